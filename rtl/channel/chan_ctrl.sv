@@ -1,0 +1,417 @@
+module chan_ctrl #(
+  parameter int ROTATIONS = 32
+) (
+  input  logic        clk,
+  input  logic        datapath_clk,
+  input  logic        histogram_clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_enable,
+  input  logic [2:0]  cfg_mode,
+  input  logic [7:0]  cfg_upat_last,
+  input  logic [7:0]  cfg_upat_anchor,
+  input  logic        cfg_restart,
+  input  logic        cfg_clear,
+  input  logic        acc_req,
+  input  logic        acc_write,
+  input  logic [9:0]  acc_addr,
+  input  logic [31:0] acc_wdata,
+  output logic        acc_ack,
+  output logic        acc_err,
+  output logic [31:0] acc_rdata,
+
+  output logic        lane_enable,
+  output logic [2:0]  lane_mode,
+  output logic [7:0]  upat_last,
+  output logic [7:0]  upat_anchor,
+  output logic        restart,
+  output logic        clear,
+  output logic        datapath_enable,
+  output logic        histogram_enable,
+
+  input  logic        word_next,
+  input  logic        word_enter,
+  input  logic        pipeline_busy,
+  input  logic        check_request,
+  input  logic        drop_next,
+  input  logic        drop_event,
+  input  logic        rx_reset_next,
+  input  logic        rx_reset_event,
+  input  logic        rx_in_reset,
+  input  logic [31:0] drop_gray,
+  input  logic        locked,
+
+  input  logic        out_valid,
+  input  logic        out_counted,
+  input  logic [5:0]  out_popcount,
+  input  logic [7:0]  out_position,
+  input  logic [7:0]  out_preceding,
+  input  logic        out_request,
+  input  logic        lost,
+  input  logic        searched,
+  input  logic        search_started,
+  input  logic        lock_found,
+  input  logic [31:0] bursts,
+  input  logic [31:0] burst_max,
+
+  input  logic        upat_read,
+  input  logic [7:0]  upat_addr,
+  input  logic [31:0] pattern_data,
+  output logic        pattern_enable,
+  output logic        pattern_write,
+  output logic [7:0]  pattern_addr,
+  output logic [31:0] pattern_wdata,
+
+  output logic        position_valid,
+  output logic [1:0]  position_op,
+  output logic [7:0]  position_bin,
+  output logic [31:0] position_value,
+  input  logic        position_result_valid,
+  input  logic [31:0] position_result,
+  input  logic        position_busy,
+  output logic        preceding_valid,
+  output logic [1:0]  preceding_op,
+  output logic [7:0]  preceding_bin,
+  output logic [31:0] preceding_value,
+  input  logic        preceding_result_valid,
+  input  logic [31:0] preceding_result,
+  input  logic        preceding_busy
+);
+
+  localparam logic [1:0] UPDATE = 2'd0;
+  localparam logic [1:0] READ = 2'd1;
+  localparam logic [1:0] WRITE = 2'd2;
+  localparam logic [1:0] CLEAR = 2'd3;
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] RESPOND = 3'd1;
+  localparam logic [2:0] PATTERN_WAIT = 3'd2;
+  localparam logic [2:0] PATTERN_DATA = 3'd3;
+  localparam logic [2:0] HISTOGRAM = 3'd4;
+
+  logic        cfg_clear_q;
+  logic        acc_req_q;
+  logic        acc_write_q;
+  logic [9:0]  acc_addr_q;
+  logic [31:0] acc_wdata_q;
+  logic [2:0]  access_state;
+  logic        access_start;
+  logic        access_error;
+  logic        respond_error;
+  logic        lane_write_ok;
+  logic        lane_read_ok;
+  logic        pattern_ok;
+  logic        host_pattern;
+  logic        host_request;
+  logic        host_inject;
+  logic        datapath_update;
+  logic        clear_active;
+  logic [7:0]  clear_addr;
+  logic [47:0] words;
+  logic [47:0] error_bits;
+  logic [47:0] error_words;
+  logic [15:0] words_high;
+  logic [15:0] error_bits_high;
+  logic [15:0] error_words_high;
+  logic [31:0] lock_losses;
+  logic [31:0] lock_words;
+  logic [31:0] search_count;
+  logic [31:0] search_base;
+  logic [31:0] search_next;
+  logic [31:0] drop_binary;
+  logic [31:0] drop_binary_q;
+  logic [31:0] drop_base;
+  logic [31:0] drops;
+  logic [31:0] register_data;
+  logic        datapath_enable_next;
+  logic        histogram_enable_next;
+
+  function automatic logic [47:0] add_saturate48(input logic [47:0] count, input logic [5:0] increment);
+    logic [48:0] sum;
+    sum = {1'b0, count} + {43'd0, increment};
+    return sum[48] ? '1 : sum[47:0];
+  endfunction
+
+  function automatic logic [31:0] add_saturate32(input logic [31:0] count, input logic increment);
+    logic [32:0] sum;
+    sum = {1'b0, count} + {32'd0, increment};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  // boundary input registers, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_enable <= 1'b0;
+      lane_mode <= 3'd0;
+      upat_last <= 8'd0;
+      upat_anchor <= 8'd0;
+      restart <= 1'b0;
+      cfg_clear_q <= 1'b0;
+      acc_req_q <= 1'b0;
+      acc_write_q <= 1'b0;
+      acc_addr_q <= 10'd0;
+      acc_wdata_q <= 32'd0;
+    end else begin
+      lane_enable <= cfg_enable;
+      lane_mode <= cfg_mode;
+      upat_last <= cfg_upat_last;
+      upat_anchor <= cfg_upat_anchor;
+      restart <= cfg_restart;
+      cfg_clear_q <= cfg_clear;
+      acc_req_q <= acc_req;
+      if (acc_req) begin
+        acc_write_q <= acc_write;
+        acc_addr_q <= acc_addr;
+        acc_wdata_q <= acc_wdata;
+      end
+    end
+  end
+
+  assign clear = cfg_clear_q;
+
+  // gate enables: a captured command opens its region for the next edge,
+  // and every valid flag is predicted one edge ahead so that it drains
+  assign datapath_enable_next = word_next | word_enter | pipeline_busy
+                              | cfg_restart | restart | cfg_clear | cfg_clear_q | acc_req | acc_req_q
+                              | (access_state != IDLE) | drop_next | drop_event | rx_reset_next | rx_reset_event;
+  assign histogram_enable_next = check_request | out_request | host_request | cfg_clear | cfg_clear_q | clear_active
+                               | position_busy | preceding_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_enable <= 1'b0;
+      histogram_enable <= 1'b0;
+    end else begin
+      datapath_enable <= datapath_enable_next;
+      histogram_enable <= histogram_enable_next;
+    end
+  end
+
+  // access decode
+  assign lane_read_ok = ~acc_write_q & (acc_addr_q[7:0] <= 8'd14);
+  assign lane_write_ok = acc_write_q & (acc_addr_q[7:0] <= 8'd1);
+  assign pattern_ok = ~lane_enable | (lane_mode != 3'd4);
+
+  always_comb begin
+    case (acc_addr_q[9:8])
+      2'd0: access_error = ~(lane_read_ok | lane_write_ok);
+      2'd1: access_error = ~pattern_ok;
+      default: access_error = clear_active;
+    endcase
+  end
+
+  assign access_start = acc_req_q & (access_state == IDLE);
+  assign host_pattern = access_start & (acc_addr_q[9:8] == 2'd1) & ~access_error;
+
+  // pattern memory: the checker reads only in user-pattern mode, where host access fails
+  assign pattern_enable = host_pattern | upat_read;
+  assign pattern_write = host_pattern & acc_write_q;
+  assign pattern_addr = host_pattern ? acc_addr_q[7:0] : upat_addr;
+  assign pattern_wdata = acc_wdata_q;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_state <= IDLE;
+      respond_error <= 1'b0;
+      host_request <= 1'b0;
+      acc_ack <= 1'b0;
+      acc_err <= 1'b0;
+      acc_rdata <= 32'd0;
+    end else begin
+      acc_ack <= 1'b0;
+      acc_err <= 1'b0;
+      case (access_state)
+        IDLE: begin
+          if (acc_req_q) begin
+            respond_error <= access_error;
+            if (access_error || (acc_addr_q[9:8] == 2'd0) || (acc_write_q && acc_addr_q[9:8] == 2'd1)) begin
+              access_state <= RESPOND;
+            end else if (acc_addr_q[9:8] == 2'd1) begin
+              access_state <= PATTERN_WAIT;
+            end else begin
+              access_state <= HISTOGRAM;
+              host_request <= 1'b1;
+            end
+          end
+        end
+        RESPOND: begin
+          access_state <= IDLE;
+          acc_ack <= 1'b1;
+          acc_err <= respond_error;
+          acc_rdata <= (respond_error || acc_write_q) ? 32'd0 : register_data;
+        end
+        PATTERN_WAIT: begin
+          access_state <= PATTERN_DATA;
+        end
+        PATTERN_DATA: begin
+          access_state <= IDLE;
+          acc_ack <= 1'b1;
+          acc_rdata <= pattern_data;
+        end
+        default: begin
+          if (host_inject) begin
+            host_request <= 1'b0;
+          end
+          if (acc_addr_q[8] ? preceding_result_valid : position_result_valid) begin
+            access_state <= IDLE;
+            acc_ack <= 1'b1;
+            acc_rdata <= acc_write_q ? 32'd0 : (acc_addr_q[8] ? preceding_result : position_result);
+          end
+        end
+      endcase
+    end
+  end
+
+  // lane register read data, also the only path for a 48-bit snapshot
+  always_comb begin
+    case (acc_addr_q[3:0])
+      4'd0: register_data = {8'd0, upat_anchor, upat_last, 1'b0, lane_mode, 3'd0, lane_enable};
+      4'd2: register_data = {28'd0, rx_in_reset, clear_active, lane_enable & ~locked, locked};
+      4'd3: register_data = 32'(ROTATIONS);
+      4'd4: register_data = words[31:0];
+      4'd5: register_data = {16'd0, words_high};
+      4'd6: register_data = error_bits[31:0];
+      4'd7: register_data = {16'd0, error_bits_high};
+      4'd8: register_data = error_words[31:0];
+      4'd9: register_data = {16'd0, error_words_high};
+      4'd10: register_data = bursts;
+      4'd11: register_data = burst_max;
+      4'd12: register_data = lock_losses;
+      4'd13: register_data = lock_words;
+      4'd14: register_data = drops;
+      default: register_data = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_high <= 16'd0;
+      error_bits_high <= 16'd0;
+      error_words_high <= 16'd0;
+    end else if (cfg_clear_q) begin
+      words_high <= 16'd0;
+      error_bits_high <= 16'd0;
+      error_words_high <= 16'd0;
+    end else if (access_state == RESPOND && !respond_error && !acc_write_q) begin
+      case (acc_addr_q[3:0])
+        4'd4: words_high <= words[47:32];
+        4'd6: error_bits_high <= error_bits[47:32];
+        4'd8: error_words_high <= error_words[47:32];
+        default: ;
+      endcase
+    end
+  end
+
+  // statistics counters, a clear wins over an update in the same cycle
+  assign search_base = search_started ? 32'd0 : search_count;
+  assign search_next = (&search_base) ? search_base : search_base + {31'd0, searched};
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words <= 48'd0;
+      error_bits <= 48'd0;
+      error_words <= 48'd0;
+      lock_losses <= 32'd0;
+      lock_words <= 32'd0;
+      search_count <= 32'd0;
+    end else begin
+      if (cfg_clear_q) begin
+        words <= 48'd0;
+        error_bits <= 48'd0;
+        error_words <= 48'd0;
+        lock_losses <= 32'd0;
+      end else begin
+        if (out_valid && out_counted) begin
+          words <= add_saturate48(words, 6'd1);
+          error_bits <= add_saturate48(error_bits, out_popcount);
+        end
+        if (out_request) begin
+          error_words <= add_saturate48(error_words, 6'd1);
+        end
+        lock_losses <= add_saturate32(lock_losses, lost);
+      end
+      if (lock_found) begin
+        search_count <= 32'd0;
+        if (!cfg_clear_q) begin
+          lock_words <= search_next;
+        end
+      end else begin
+        search_count <= search_next;
+      end
+      if (cfg_clear_q) begin
+        lock_words <= 32'd0;
+      end
+    end
+  end
+
+  // drops: the receive side counts, a clear moves the base
+  always_comb begin
+    drop_binary = drop_gray;
+    for (int span = 1; span < 32; span = span * 2) begin
+      drop_binary = drop_binary ^ (drop_binary >> span);
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_binary_q <= 32'd0;
+      drop_base <= 32'd0;
+    end else begin
+      drop_binary_q <= drop_binary;
+      if (rx_reset_event) begin
+        drop_base <= 32'd0;
+      end else if (cfg_clear_q) begin
+        drop_base <= drop_binary;
+      end
+    end
+  end
+
+  assign drops = (&drop_binary_q) ? '1 : drop_binary_q - drop_base;
+
+  // histogram requests: clear sweep, then lane updates, then the host in a free cycle
+  always_ff @(posedge histogram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active <= 1'b0;
+      clear_addr <= 8'd0;
+    end else if (cfg_clear_q) begin
+      clear_active <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clear_active) begin
+      clear_addr <= clear_addr + 8'd1;
+      if (clear_addr == 8'd255) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  assign datapath_update = out_request & ~clear_active;
+  assign host_inject = host_request & ~datapath_update & ~clear_active & histogram_enable;
+
+  always_comb begin
+    position_valid = clear_active | datapath_update | (host_inject & ~acc_addr_q[8]);
+    preceding_valid = clear_active | datapath_update | (host_inject & acc_addr_q[8]);
+    if (clear_active) begin
+      position_op = CLEAR;
+      position_bin = clear_addr;
+      position_value = 32'd0;
+      preceding_op = CLEAR;
+      preceding_bin = clear_addr;
+      preceding_value = 32'd0;
+    end else if (datapath_update) begin
+      position_op = UPDATE;
+      position_bin = out_position;
+      position_value = {26'd0, out_popcount};
+      preceding_op = UPDATE;
+      preceding_bin = out_preceding;
+      preceding_value = 32'd1;
+    end else begin
+      position_op = acc_write_q ? WRITE : READ;
+      position_bin = acc_addr_q[7:0];
+      position_value = acc_wdata_q;
+      preceding_op = acc_write_q ? WRITE : READ;
+      preceding_bin = acc_addr_q[7:0];
+      preceding_value = acc_wdata_q;
+    end
+  end
+
+endmodule

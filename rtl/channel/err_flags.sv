@@ -1,0 +1,153 @@
+module err_flags (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        valid,
+  input  logic        counted,
+  input  logic [31:0] error,
+  input  logic [31:0] expected,
+  input  logic [7:0]  position,
+  input  logic        word_zero,
+  input  logic        prbs,
+  input  logic        restart,
+  input  logic        search_word,
+  input  logic        lock_declared,
+  output logic        lose,
+  output logic        check_valid,
+  output logic        check_request,
+  output logic        lost,
+  output logic        searched,
+  output logic        search_started,
+  output logic        lock_found,
+  output logic        out_valid,
+  output logic        out_counted,
+  output logic [31:0] out_error,
+  output logic [7:0]  out_position,
+  output logic [5:0]  out_popcount,
+  output logic [7:0]  out_preceding,
+  output logic        out_request
+);
+
+  logic        valid_q;
+  logic        counted_q;
+  logic [31:0] error_q;
+  logic [31:0] expected_q;
+  logic [7:0]  expected_previous;
+  logic [7:0]  position_q;
+  logic        zero_q;
+  logic        prbs_q;
+  logic [1:0]  heavy_run;
+  logic [1:0]  zero_run;
+  logic [5:0]  popcount;
+  logic        heavy;
+  logic [4:0]  first_error;
+  logic [39:0] preceding_stream;
+
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [2:0] quad [8];
+    logic [3:0] octet [4];
+    logic [4:0] half [2];
+    for (int i = 0; i < 8; i++) begin
+      quad[i] = 3'(bits[4*i]) + 3'(bits[4*i+1]) + 3'(bits[4*i+2]) + 3'(bits[4*i+3]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      octet[i] = 4'(quad[2*i]) + 4'(quad[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      half[i] = 5'(octet[2*i]) + 5'(octet[2*i+1]);
+    end
+    return 6'(half[0]) + 6'(half[1]);
+  endfunction
+
+  // check stage results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      counted_q <= 1'b0;
+      error_q <= 32'd0;
+      position_q <= 8'd0;
+      zero_q <= 1'b0;
+      prbs_q <= 1'b0;
+      lost <= 1'b0;
+      searched <= 1'b0;
+      search_started <= 1'b0;
+      lock_found <= 1'b0;
+    end else begin
+      valid_q <= valid;
+      lost <= lose;
+      searched <= search_word;
+      search_started <= restart | lose;
+      lock_found <= lock_declared;
+      if (valid) begin
+        counted_q <= counted;
+        error_q <= error;
+        position_q <= counted ? position : 8'd0;
+        zero_q <= word_zero;
+        prbs_q <= prbs;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      expected_q <= expected;
+      expected_previous <= expected_q[31:24];
+    end
+  end
+
+  // loss of lock, applied to the word now in the check stage
+  assign popcount = count_ones(error_q);
+  assign heavy = popcount >= 6'd8;
+  assign lose = valid_q & counted_q & ((heavy & (heavy_run == 2'd3)) | (prbs_q & zero_q & (zero_run == 2'd3)));
+  assign check_valid = valid_q;
+  assign check_request = valid_q & counted_q & (|error_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      heavy_run <= 2'd0;
+      zero_run <= 2'd0;
+    end else if (valid_q) begin
+      if (!counted_q || lose) begin
+        heavy_run <= 2'd0;
+        zero_run <= 2'd0;
+      end else begin
+        heavy_run <= heavy ? heavy_run + 2'd1 : 2'd0;
+        zero_run <= zero_q ? zero_run + 2'd1 : 2'd0;
+      end
+    end
+  end
+
+  // first error and the eight expected bits before it
+  always_comb begin
+    first_error = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (error_q[i]) begin
+        first_error = 5'(i);
+      end
+    end
+  end
+
+  assign preceding_stream = {expected_q, expected_previous};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_counted <= 1'b0;
+      out_error <= 32'd0;
+      out_position <= 8'd0;
+      out_popcount <= 6'd0;
+      out_preceding <= 8'd0;
+      out_request <= 1'b0;
+    end else begin
+      out_valid <= valid_q;
+      out_request <= check_request;
+      if (valid_q) begin
+        out_counted <= counted_q;
+        out_error <= error_q;
+        out_position <= position_q;
+        out_popcount <= popcount;
+        out_preceding <= 8'(preceding_stream >> first_error);
+      end
+    end
+  end
+
+endmodule
