@@ -1,0 +1,315 @@
+Clocking
+========
+
+Agnel-ED has six clocks, all asynchronous to each other. ``clk_core`` runs the checkers, statistics and registers and
+is gated by region. Each lane's forwarded ``clk_rxN`` runs only the write side of that lane's elastic buffer, and
+``pclk`` runs only the APB slave.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 26 12 10 30
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift period
+     - Loads
+   * - ``clk_core``
+     - chip clock generator, north edge, middle
+     - 7.5 ns
+     - 40 ns
+     - 10 regional gates and the ungated trees
+   * - ``clk_rx0`` to ``clk_rx3`` (``clk_rx`` in the partition)
+     - forwarded with its lane, south edge
+     - 10 ns
+     - 40 ns
+     - write side of the lane's elastic buffer
+   * - ``pclk``
+     - north edge
+     - 20 ns
+     - 40 ns
+     - ``apb_slave``
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps in both modes. Timing is signed off at the slow corner
+(1.08 V, 125 C) and the fast corner with 5% on-chip variation.
+
+Regional clock gates
+--------------------
+
+There are ten regional gates: two in each partition and two at the top. Each is an ``agnel_clock_gate``, a wrapper of
+the kit's latch-based gate ``sg13g2_slgcp_1``, with its scan enable driven by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - Level
+     - Region
+     - Enabled by
+     - Contents
+   * - channel
+     - datapath
+     - word-available, a pending command or access, a search start, drain of stages 2 to 4
+     - pipeline stages 1 to 4, checkers, counters, ``u_pat_ram``
+   * - channel
+     - histogram
+     - a pending update, host access or clear walk, drain
+     - both ``hist_rmw`` pipelines, ``u_hist_pos_ram``, ``u_hist_pre_ram``
+   * - top
+     - codeword-and-log
+     - a captured event, a pending block, codeword or record, a host read, a clear, drain
+     - ``fec_stats``, ``event_log``, ``u_log_lo_ram``, ``u_log_hi_ram``
+   * - top
+     - register
+     - a request from ``apb_slave``, a pending channel access or response
+     - ``reg_file``
+
+The following stay ungated: the core side of each elastic buffer, every boundary input register at both levels
+(``cfg_*`` and ``acc_*`` into a partition, ``ev_*`` and access responses into the top), every gate's enable logic, the
+reset synchronizers, the timestamp counter and ``tx_stage``.
+
+Each enable is a decision registered in an ungated flop in the cycle before the edge that it gates, and that flop
+drives the gate's enable pin directly. A command, access or event captured at a boundary register opens its region for
+the next edge, and a pending bit holds the region open until the work is done. A single-cycle transfer is therefore
+not lost while its region is stopped. Every valid flag of a gated region is cleared by a clocked edge before the
+region stops, which is why each enable includes the drain of its region.
+
+At least 70% of the ``clk_core`` flops of the whole block must be behind a regional gate.
+
+Resets and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Released through a synchronizer in
+   * - ``rst_core_n``
+     - ``clk_core``
+     - each partition and the top separately
+   * - ``rst_rx0_n`` to ``rst_rx3_n`` (``rst_rx_n`` in the partition)
+     - ``clk_rxN``
+     - the lane's partition
+   * - ``presetn``
+     - ``pclk``
+     - the top
+
+Each reset asserts asynchronously only in its own domain and is released through a two-flop synchronizer, which
+``test_mode`` bypasses. Where a crossing has its other end in another domain, that domain receives the reset level
+through a two-stage synchronizer and applies it as a synchronous clear of its own end. ``rst_rx_n`` therefore never
+touches a ``clk_core`` flop asynchronously (word-available, the read pointer, the datapath gate enable), and
+``rst_core_n`` never touches a ``pclk`` flop (``pready``, ``pslverr``) or a ``clk_rx`` flop asynchronously.
+
+The pointer and toggle synchronizers have three stages, one more than the reset-level synchronizers into the same
+domain. When one end is reset, its pointer or toggle returns to zero, and the other end applies its synchronous clear
+before the changed pointer or toggle leaves its synchronizer. The two ends never combine values from before and after
+a reset. A crossing resumes only when both ends are out of reset.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 32 22 30 16
+
+   * - Crossing
+     - Direction
+     - Method
+     - Stages
+   * - Elastic buffer write pointer
+     - ``clk_rx`` to ``clk_core``
+     - 4-bit Gray pointer
+     - 3
+   * - Elastic buffer read pointer
+     - ``clk_core`` to ``clk_rx``
+     - 4-bit Gray pointer
+     - 3
+   * - Drop count
+     - ``clk_rx`` to ``clk_core``
+     - Gray count
+     - 3
+   * - APB request and response
+     - ``pclk`` to ``clk_core`` and back
+     - toggle handshake, data held stable while a toggle is in flight
+     - 3
+   * - ``rst_rx_n`` level, ``rst_core_n`` level, ``presetn`` level
+     - into every domain that shares a crossing with it
+     - synchronous clear of the local end
+     - 2
+
+The effect of each reset alone is given in Interface, section Resets. The minimum reset length and the order of
+release are given in Integration notes.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - as in the table of clocks
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - every clock at 25 MHz (40 ns)
+
+Scan uses mux-D flops. In shift mode ``scan_en`` holds every regional gate open through its scan enable pin, and
+``test_mode`` bypasses the reset release synchronizers to give the pins direct control of the resets. There are 40
+chains, each with its own ``scan_in`` and ``scan_out`` pin at the top: chains 8N to 8N+7 in ``u_chN`` and chains 32 to
+39 in the top's own logic. Each chain stays within one clock domain and one level, which needs no lockup latch, and
+holds at most 320 flops. In each partition six chains are on ``clk_core`` and two on ``clk_rx``, and at the top seven
+are on ``clk_core`` and one on ``pclk``. No chain ends on the first stage of a synchronizer. The chains therefore hold
+at most 1,920 ``clk_core`` and 640 ``clk_rx`` flops per partition, and 2,240 ``clk_core`` and 320 ``pclk`` flops at
+the top, which the flop counts of the first synthesis must confirm.
+
+Clock tree
+----------
+
+The ``clk_core`` trunk starts at the pin in the middle of the north edge and runs down the open strip of the corridor
+to the die's center line. There it splits north and south to the height of the partitions' clock pins, which are at the
+middle of their corridor edges, and then east and west to the four pins. Each of the four routes is about 1.5 mm long
+(847 um down to the center line, 423 um to a pin's height and 240 um across half the corridor). The top's two gates
+and its ungated tap hang off the same trunk. The trunk buffers are placed by script and the trunk nets are routed with
+double width and double spacing, and may use TopMetal1.
+
+Below the trunk the tree builder builds one tree per regional gate, one ungated tree per partition from its clock pin,
+and one ungated tree at the top, all balanced to the same leaf latency. Because the ungated loads get built trees like
+the gated ones, every ``clk_core`` sink meets the skew targets and no path needs hold padding against an unbuilt tree.
+``clk_rx`` and ``pclk`` get trees of their own.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Measured by
+   * - ``clk_core`` trunk arrival at the ten gates and the ungated tap
+     - at most 1.8 ns
+     - project script, flat
+   * - Spread of the four partition clock pins
+     - at most 0.15 ns
+     - project script
+   * - ``clk_core`` insertion delay
+     - at most 5.1 ns
+     - project script, flat
+   * - ``clk_core`` skew within a partition
+     - at most 0.6 ns
+     - project script, flat
+   * - ``clk_core`` skew across the block
+     - at most 0.8 ns
+     - project script, flat
+   * - Ungated ``clk_core`` sinks against the gated leaves
+     - within the skew targets
+     - project script, flat
+   * - ``clk_rx`` insertion delay and skew
+     - at most 3.0 ns and 0.5 ns
+     - project script
+   * - ``clk_core`` flops behind a regional gate
+     - at least 70%
+     - project script
+
+The 1.8 ns to the gates is shared as 1.5 ns of trunk from the ``clk_core`` pin to the partition clock pins and 0.3 ns
+from a partition clock pin to its gates, which are therefore placed next to the pin. The trees below the gates have
+5.1 - 1.8 = 3.3 ns. For the north partitions the ``clk_rx`` path runs about 0.9 mm up the corridor from the south edge
+(the margin, one partition height and the channel). The top's part of it is kept under 1.0 ns and the partition's
+under 1.5 ns.
+
+Timing budgets at the slow corner
+---------------------------------
+
+The budgets below are derived from the clock periods, the 225 ps setup uncertainty and 5% derate. Setup times are
+taken from the kit's slow Liberty at short input slews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Path
+     - Budget
+     - Rule
+   * - Enable flop to its gate
+     - about 3.7 ns
+     - enable decided in a flop next to its gate, little logic in front of the flop
+   * - SRAM output to its capture flop
+     - about 1.4 ns beyond the macro
+     - capture flops at the macro's pins, no logic
+   * - Histogram increment-and-forward loop
+     - about 6.3 ns of logic
+     - registered operands, parallel-prefix adder
+   * - Partition boundary
+     - 3.75 ns each side
+     - registered on both sides, ungated inputs
+   * - ``tx_in`` to ``tx_stage``
+     - about 3.7 ns
+     - about 850 um of buffered wire
+   * - ``tx_stage`` to ``tx_out``
+     - about 3.9 ns with clock-to-output
+     - about 850 um of buffered wire
+   * - Receive inputs to the elastic buffer
+     - 5.5 ns against the clock pin
+     - compact ``clk_rx`` region by the receive pins
+   * - APB inputs and outputs
+     - about 11.8 ns
+     - no special placement
+   * - Crossings
+     - 7.5 ns maximum delay
+     - Gray pointers, toggles, synchronizers
+
+Enable to gate
+  An enable flop is an ungated sink at the leaf latency of up to 5.1 ns, and its gate sits near the trunk at up to
+  1.8 ns. The path therefore loses 3.3 ns. The launch and capture clocks share the path to the partition clock pin. The
+  remaining 3.6 ns of launch clock and 0.3 ns of capture clock are derated in opposite directions, about 0.2 ns in all.
+  The gate's setup is about 0.1 ns at short slews. This leaves 7.5 - 3.3 - 0.225 - 0.2 - 0.1, about 3.7 ns, from
+  which the data path's own 5% derate is also taken.
+
+SRAM read
+  The two-port macro's clock-to-output of about 5.4 ns becomes 5.67 ns with derate. With 0.225 ns of uncertainty and
+  about 0.2 ns of flop setup, about 1.4 ns remain for the wire to the capture flop and the skew between the macro's
+  clock pin and the flop (1.5 ns for the single-port macro). The macro and its capture flops are on the same gated tree.
+
+Histogram loop
+  The 7.5 ns cycle less 0.225 ns of uncertainty and about 0.6 ns of clock-to-output and setup leaves 6.7 ns, and the
+  5% derate on the logic brings this to about 6.3 ns for the forwarding multiplexer, the 32-bit adder with saturation
+  and the write-data select.
+
+Partition boundary
+  Every ``clk_core`` port of the partition gets half the period, 3.75 ns, on each side, counted from the mean clock
+  arrival at the registers. For the west partitions the top's half includes about 190 um of unbuffered Metal5 over
+  the log SRAMs (Floorplan and power).
+
+Transmit
+  ``tx_in`` and ``tx_out`` have 3.4 ns outside the block each way, counted from the mean clock arrival at
+  ``tx_stage``. The input half has 7.5 - 3.4 - 0.225 - 0.2 of setup, about 3.7 ns. The output half has
+  7.5 - 3.4 - 0.225, about 3.9 ns, which includes the flop's clock-to-output. ``tx_stage`` sits at mid-height of the
+  corridor, about 850 um from each edge.
+
+Receive
+  The receive inputs arrive 4.5 ns after the forwarded clock at the pin, which leaves 5.5 ns of the 10 ns period
+  against the clock pin. The capture flops' ``clk_rx`` latency adds to the setup margin and takes from the hold margin.
+  With at most 3.0 ns of latency the hold margin stays positive without padding.
+
+APB
+  The APB ports have 8 ns outside the block each way in the 20 ns period, which leaves about 11.8 ns after uncertainty.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Paths
+     - Exception
+     - Reason
+   * - Between any two of the asynchronous clocks
+     - maximum delay of 7.5 ns, hold not checked
+     - The clocks have no phase relation. Every such path ends on a synchronizer or on data held stable by a toggle,
+       and 7.5 ns keeps the bits of a Gray pointer within one ``clk_core`` period of each other.
+   * - From the reset pins
+     - maximum delay of 7.5 ns, hold and removal not checked
+     - Every reset asserts asynchronously and is released through synchronizers, so only the wire to the first
+       stages needs a bound, which is one ``clk_core`` period.
+   * - ``scan_en``, ``test_mode``
+     - case analysis per mode
+     - Both are static within a mode.

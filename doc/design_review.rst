@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below is a
+fault that they showed with a concrete case, the fix that the plan and the specification now carry, and the testbench
+run or flow run that covers it. Rows 17 to 19 come from a second review of the revised plan, and their fixes are
+part of Interface. The last column names the run that covers a row, not its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The ungated ``clk_core`` loads (elastic buffer core side, boundary and enable flops, reset synchronizers,
+       ``tx_stage``) had no built tree. They clocked at about 1.8 ns against about 5.1 ns at the gated leaves, about
+       3 ns of skew against the 0.6 and 0.8 ns targets, with hold padding on every ungated-to-gated path and removal
+       failures.
+     - serious
+     - Every ungated root gets a built tree balanced to the gated leaves: each partition's ungated branch, the top's
+       ungated tap, ``clk_rx`` at both levels and ``pclk``.
+     - Flat clock report over all ``clk_core`` sinks and fast-corner hold, both in the first full pass. Scan shift
+       simulation.
+   * - 2
+     - An idle lane receives one word. The buffer reads it on an edge whose datapath enable was registered from the
+       older pointer. Stage 1 is not clocked and the word is lost, or with the opposite choice a lone word is read
+       twice.
+     - serious
+     - Word-available is computed from settled synchronizer values including the read under way, and registered. The
+       buffer reads only on an edge whose registered enable is set.
+     - Bursty ``rx_valid`` run, every offered word checked exactly once.
+   * - 3
+     - A clear or relock pulse to an idle lane lands in a boundary register behind the stopped datapath gate and is
+       never sampled. At the top, events arriving after a gap land in the stopped codeword-and-log region, and at 75%
+       load one in three is lost.
+     - serious
+     - Every boundary input register at both levels is ungated. A captured command, access or event opens its region
+       for the next edge and a pending bit holds it open. Gated valid flags are cleared by a clocked edge before the
+       region stops.
+     - Commands and accesses to idle lanes run. Bursty ``rx_valid`` run, block counts against the model.
+   * - 4
+     - Histogram requests for bins b, c, b in consecutive cycles. The third reads b on the edge where the first writes
+       it, is not adjacent and therefore not merged, and finds only c in flight. Bin b ends at old + 1 instead of
+       old + 2.
+     - serious
+     - The increment stage selects among the captured read data and the bins and sums of the last two writes. A read
+       whose bin is written on the same edge is not issued.
+     - Histogram b,c,b and b,b,b run at full load against the model.
+   * - 5
+     - Software polls a busy bin, and its port-B read meets the port-A write of that bin in one cycle, which is
+       undefined on the macro while the kit's model returns the old data. A clear between an update's read and write is
+       overwritten with old + 1. The event log has the same hazard.
+     - serious
+     - Host reads, writes and clears enter the update pipeline as requests and take part in forwarding. The log holds
+       a host read of the address written in that cycle. The SRAM wrappers assert on a read and a write of one address
+       in one cycle, and the assertion is seen to fire once on a deliberate collision.
+     - Busy-bin polling and filling-log run, with the wrapper assertion live.
+   * - 6
+     - With the pattern search stepping once per received word, a held word found at the last position needs 257
+       pattern reads plus confirmation, over 256 words (over 1,024 at 8 rotations). A held word that recurs in the
+       pattern stalls the search further, since scan and confirmation share one port.
+     - serious
+     - The search was first moved to every ``clk_core`` cycle and then replaced by the anchor search of row 18, whose
+       bound is derived in the specification.
+     - User-pattern lock runs at the last position and with recurring words, printing the lock time against the bound.
+   * - 7
+     - ``rst_core_n`` alone, with write pointer 13 and read pointer 10, resets only the read side. The receive side
+       sees its synchronized read pointer jump several Gray bits at once (a false full), and after release the core
+       sees 13 words in an 8-word buffer. ``presetn`` alone leaves a request toggle that the core later performs as a
+       phantom transfer.
+     - serious
+     - Either domain's reset clears both ends of each crossing (carried as in row 17), and a crossing resumes only when
+       both ends are out of reset. Outstanding APB transfers end with ``pslverr``. Any drop clears lock.
+     - Each reset alone in mid-traffic, with an access in the first cycle after each reset ends.
+   * - 8
+     - With lane 3 unlocked, lanes 0 to 2 deliver 2.35 M blocks/s each and no codeword completes. With 100 ppm
+       between two lane clocks a 16-block queue overflows in about 68 ms, after which blocks of different codewords
+       are paired or the top stalls.
+     - serious
+     - A full queue or a lock acquisition empties the queues, counts a slip and realigns the lanes. The mask is taken
+       as in row 19. An enabled lane without traffic then causes repeated slips, and software disables such a lane.
+     - Idle lane and fast lane (clock about 1% fast) run, slips and histogram against the model.
+   * - 9
+     - A muted transmitter with its forwarded clock running gives an all-zero seed, a fixed point of every polynomial,
+       so lock is declared and a dead lane reports no errors.
+     - serious
+     - An all-zero seed is refused, and four zero words while locked end lock.
+     - All-zero data run, before and after lock.
+   * - 10
+     - Words offered during a lane's own reset cannot be counted, because the only ``clk_rx`` logic is in reset.
+     - minor
+     - Such words are neither accepted nor counted. Words dropped while only the core side is in reset are counted on
+       ``clk_rx`` and the count crosses in Gray code.
+     - Each reset alone runs.
+   * - 11
+     - About 87% of a west partition's corridor edge faces the log SRAM column, whose obstructions cover Metal1 to
+       Metal4. Pins on Metal3 cannot reach the strip, and the top's boundary registers cannot sit at the pins.
+     - minor
+     - Corridor-edge pins on Metal5 between the partition's own Metal5 straps, at least 10 um between a west partition
+       and the log SRAMs, and the top's boundary registers in the strip with about 190 um of Metal5 counted in the
+       top's 3.75 ns.
+     - CI floorplan check (pin layer, keep-out). Global-route congestion at the crossing, first full pass.
+   * - 12
+     - The corridor's utilization was taken over the full die height and came to 51%, not 50%.
+     - minor
+     - The corridor area is taken between the core's north and south edges, about 480 x 1,654 um, for a die of
+       about 2,880 x 1,694 um.
+     - Outline derived again from the first synthesis (Floorplan and power). CI floorplan check.
+   * - 13
+     - The enable and transmit budgets left out uncertainty, derate and setup.
+     - minor
+     - About 3.7 ns for an enable and for the transmit input half, derived in Clocking.
+     - Placed timing report by path group. The transmit paths are at the top, first full pass.
+   * - 14
+     - The SRAM clock-to-output was quoted low. The slow Liberty gives about 5.3 ns for the single-port macro and
+       5.4 ns for the two-port macro.
+     - minor
+     - Corrected. The rule that outputs are captured at the macro's pins stands, with about 1.4 ns left beyond the
+       macro.
+     - SRAM read paths in the placed timing report by path group. The log SRAMs are at the top, first full pass.
+   * - 15
+     - With ``clk_rx`` at exactly 100 MHz, a measuring window not aligned to ``clk_rx`` edges gives 99.99 M words/s.
+     - minor
+     - The figure is measured over a whole number of ``clk_rx`` periods.
+     - Workload run.
+   * - 16
+     - The die width was read as having channels beside the corridor.
+     - minor
+     - The partitions abut the corridor, and the only channels are between stacked partitions.
+     - CI floorplan check. Outline from the first synthesis.
+   * - 17
+     - With each crossing reset as a whole, ``rst_rx_n`` cleared ``clk_core`` flops (read pointer, word-available,
+       datapath gate enable) asynchronously and released them unsynchronized to ``clk_core``. The core side could
+       go metastable on release. ``rst_core_n`` likewise cleared ``pready`` and ``pslverr`` in the middle of a
+       ``pclk`` cycle during an APB wait state.
+     - serious
+     - Each reset asserts asynchronously only in its own domain. Another domain receives it through a synchronizer and
+       applies it as a synchronous clear. The pointer and toggle synchronizers into that domain have one stage more
+       than the reset synchronizer, so the clear arrives first.
+     - Each reset alone in mid-traffic, with an access in the first cycle after each reset ends.
+   * - 18
+     - The search held one received word and scanned the pattern for it. A held word that recurs in the pattern, for
+       example in a long run of zero words, gives a candidate at each recurrence, and each must be confirmed on later
+       words through the single pattern port. Lock is then not bounded by 256 words.
+     - serious
+     - One anchor word, chosen by software to occur once in the pattern, is compared with every received two-word
+       window at ``ROTATIONS`` shifts per word. Lock takes at most (L+1) x 32 / ``ROTATIONS`` words, a product of at
+       most 8,192.
+     - User-pattern lock runs at the last position and with recurring words.
+   * - 19
+     - Codewords were formed over the lanes that were enabled and locked. A lane that loses lock leaves the mask, so
+       codewords of three lanes enter the histogram together with those of four, and the histogram no longer counts
+       errored symbols per whole codeword.
+     - serious
+     - Codewords are formed over the mask of enabled lanes. A codeword containing a block checked while its lane was
+       unlocked is counted in ``FEC_UNLOCKED`` and kept out of the histogram.
+     - Lane losing lock while the others run.
