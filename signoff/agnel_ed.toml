@@ -26,3 +26,27 @@ sdc = ["constraints/agnel_ed_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/agnel_ed_shift.sdc"]
+
+# shift-mode budgets of the functional ports, and the scan ports
+[[timing.port]]
+name = ["rx0_*", "rx1_*", "rx2_*", "rx3_*"]
+modes = ["shift"]
+input_ns = [4.5, 4.5]
+
+[[timing.port]]
+name = ["tx_in*", "tx_out*"]
+modes = ["shift"]
+input_ns = [3.4, 3.4]
+output_ns = [3.4, 3.4]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [8.0, 8.0]
+output_ns = [8.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
