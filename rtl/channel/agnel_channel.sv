@@ -43,11 +43,15 @@ module agnel_channel #(
   logic        lane_enable;
   logic [2:0]  lane_mode;
   logic [7:0]  upat_last;
-  logic [7:0]  upat_anchor;
-  logic        config_restart;
+  logic        read_enable;
+  logic        hold;
+  logic        load;
+  logic [7:0]  load_anchor;
+  logic [7:0]  load_last;
+  logic        search_reset;
+  logic        search_restart;
   logic        clear;
   logic        user_mode;
-  logic        search_restart;
 
   logic        word_next;
   logic        word_enter;
@@ -69,6 +73,7 @@ module agnel_channel #(
   logic        session_break;
 
   logic        prbs_counted;
+  logic [31:0] prbs_mismatch;
   logic [31:0] prbs_error;
   logic [31:0] prbs_expected;
   logic [7:0]  prbs_position;
@@ -82,6 +87,7 @@ module agnel_channel #(
   logic        upat_hold;
   logic        upat_busy;
   logic        upat_counted;
+  logic [31:0] upat_mismatch;
   logic [31:0] upat_error;
   logic [31:0] upat_expected;
   logic [7:0]  upat_position;
@@ -172,8 +178,8 @@ module agnel_channel #(
     .rx_valid       (rx_valid),
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
-    .lane_enable    (lane_enable),
-    .hold           (upat_hold),
+    .lane_enable    (read_enable),
+    .hold           (hold | upat_hold),
     .word_next      (word_next),
     .word_enter     (word_enter),
     .word_data      (word_data),
@@ -186,7 +192,7 @@ module agnel_channel #(
   );
 
   // input stages: the word read from the buffer, then the word being checked
-  assign session_break = ~lane_enable | rx_reset_event | drop_event;
+  assign session_break = ~lane_enable | rx_reset_event;
 
   always_ff @(posedge datapath_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -219,7 +225,6 @@ module agnel_channel #(
 
   // checkers
   assign user_mode = lane_mode == 3'd4;
-  assign search_restart = config_restart | drop_event | rx_reset_event;
 
   prbs_check u_prbs_check (
     .clk           (datapath_clk),
@@ -231,6 +236,7 @@ module agnel_channel #(
     .valid         (check_valid_in),
     .word          (check_word),
     .counted       (prbs_counted),
+    .mismatch      (prbs_mismatch),
     .error         (prbs_error),
     .expected      (prbs_expected),
     .position      (prbs_position),
@@ -243,13 +249,15 @@ module agnel_channel #(
     .clk            (datapath_clk),
     .rst_n          (core_rst_n),
     .active         (lane_enable & user_mode),
-    .reload         (config_restart),
+    .load           (load),
+    .load_anchor    (load_anchor),
+    .load_last      (load_last),
+    .search_reset   (search_reset),
     .restart        (search_restart),
     .lose           (lose),
     .last_index     (upat_last),
-    .anchor_index   (upat_anchor),
     .word_enter     (word_enter),
-    .entry_pending  (entry_valid),
+    .entry_valid    (entry_valid),
     .valid          (check_valid_in),
     .word           (check_word),
     .previous_word  (previous_word),
@@ -261,6 +269,7 @@ module agnel_channel #(
     .hold           (upat_hold),
     .busy           (upat_busy),
     .counted        (upat_counted),
+    .mismatch       (upat_mismatch),
     .error          (upat_error),
     .expected       (upat_expected),
     .position       (upat_position),
@@ -275,6 +284,7 @@ module agnel_channel #(
     .valid          (check_valid_in),
     .counted        (user_mode ? upat_counted : prbs_counted),
     .error          (user_mode ? upat_error : prbs_error),
+    .mismatch       (user_mode ? upat_mismatch : prbs_mismatch),
     .expected       (user_mode ? upat_expected : prbs_expected),
     .position       (user_mode ? upat_position : prbs_position),
     .word_zero      (check_word == 32'd0),
@@ -333,8 +343,13 @@ module agnel_channel #(
     .lane_enable            (lane_enable),
     .lane_mode              (lane_mode),
     .upat_last              (upat_last),
-    .upat_anchor            (upat_anchor),
-    .restart                (config_restart),
+    .read_enable            (read_enable),
+    .hold                   (hold),
+    .load                   (load),
+    .load_anchor            (load_anchor),
+    .load_last              (load_last),
+    .search_reset           (search_reset),
+    .search_restart         (search_restart),
     .clear                  (clear),
     .datapath_enable        (datapath_enable),
     .histogram_enable       (histogram_enable),

@@ -10,10 +10,12 @@ module burst_track (
   output logic [31:0] burst_max
 );
 
-  // word shape, then longest run, then the cross-word state
+  // word shape, longest run over three stages, cross-word run, then the two counters.
+  // a clear travels down the stages with the words, so that it cuts both counters at the same word
 
   logic        shape_valid;
   logic        shape_counted;
+  logic        shape_clear;
   logic        shape_all_ones;
   logic [5:0]  shape_lead;
   logic [5:0]  shape_trail;
@@ -21,13 +23,26 @@ module burst_track (
   logic [31:0] shape_error;
   logic [31:0] shape_positions;
   logic [1:0]  shape_length;
+  logic        search_valid;
+  logic        search_counted;
+  logic        search_clear;
+  logic        search_all_ones;
+  logic [5:0]  search_lead;
+  logic [5:0]  search_trail;
+  logic [4:0]  search_inner;
+  logic [31:0] search_error;
+  logic [31:0] search_positions;
+  logic [3:0]  search_length;
   logic        run_valid;
   logic        run_counted;
+  logic        run_clear;
   logic        run_all_ones;
-  logic [5:0]  run_lead;
-  logic [5:0]  run_trail;
   logic [4:0]  run_inner;
   logic [5:0]  run_longest;
+  logic [31:0] run_ended;
+  logic        max_valid;
+  logic        max_clear;
+  logic [31:0] max_candidate;
   logic [31:0] open_run;
   logic [5:0]  lead;
   logic [5:0]  trail;
@@ -35,11 +50,11 @@ module burst_track (
   logic [4:0]  start_count;
   logic [31:0] positions_high;
   logic [1:0]  length_high;
-  logic [31:0] positions_low;
+  logic [31:0] positions_middle;
+  logic [3:0]  length_middle;
   logic [4:0]  length_low;
   logic [32:0] ended_sum;
   logic [31:0] ended;
-  logic [31:0] candidate;
   logic [32:0] bursts_sum;
 
   function automatic logic [4:0] count_ones(input logic [29:0] bits);
@@ -109,6 +124,7 @@ module burst_track (
     if (!rst_n) begin
       shape_valid <= 1'b0;
       shape_counted <= 1'b0;
+      shape_clear <= 1'b0;
       shape_all_ones <= 1'b0;
       shape_lead <= 6'd0;
       shape_trail <= 6'd0;
@@ -116,8 +132,10 @@ module burst_track (
       shape_length <= 2'd0;
     end else begin
       shape_valid <= valid;
+      shape_clear <= clear;
       if (valid) begin
-        shape_counted <= counted;
+        // the word met by a clear is not counted
+        shape_counted <= counted & ~clear;
         shape_all_ones <= &error;
         shape_lead <= lead;
         shape_trail <= trail;
@@ -135,81 +153,121 @@ module burst_track (
     end
   end
 
-  // lower three bits of the longest run
+  // next two bits of the longest run
   always_comb begin
     logic [31:0] ones [3];
     logic [31:0] probe;
-    ones[0] = shape_error;
     ones[1] = shape_error & (shape_error >> 1);
     ones[2] = ones[1] & (ones[1] >> 2);
-    positions_low = shape_positions;
-    length_low = {shape_length, 3'd0};
-    for (int step = 2; step >= 0; step--) begin
-      probe = positions_low & (ones[step] >> length_low);
+    positions_middle = shape_positions;
+    length_middle = {shape_length, 2'd0};
+    for (int step = 2; step >= 1; step--) begin
+      probe = positions_middle & (ones[step] >> {length_middle, 1'b0});
       if (|probe) begin
-        positions_low = probe;
-        length_low = length_low + 5'(1 << step);
+        positions_middle = probe;
+        length_middle = length_middle + 4'(1 << (step - 1));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_valid <= 1'b0;
-      run_counted <= 1'b0;
-      run_all_ones <= 1'b0;
-      run_lead <= 6'd0;
-      run_trail <= 6'd0;
-      run_inner <= 5'd0;
-      run_longest <= 6'd0;
+      search_valid <= 1'b0;
+      search_counted <= 1'b0;
+      search_clear <= 1'b0;
+      search_all_ones <= 1'b0;
+      search_lead <= 6'd0;
+      search_trail <= 6'd0;
+      search_inner <= 5'd0;
+      search_length <= 4'd0;
     end else begin
-      run_valid <= shape_valid;
+      search_valid <= shape_valid;
+      search_clear <= shape_clear;
       if (shape_valid) begin
-        run_counted <= shape_counted;
-        run_all_ones <= shape_all_ones;
-        run_lead <= shape_lead;
-        run_trail <= shape_trail;
-        run_inner <= shape_inner;
-        run_longest <= shape_all_ones ? 6'd32 : {1'b0, length_low};
+        search_counted <= shape_counted;
+        search_all_ones <= shape_all_ones;
+        search_lead <= shape_lead;
+        search_trail <= shape_trail;
+        search_inner <= shape_inner;
+        search_length <= length_middle;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (shape_valid) begin
+      search_error <= shape_error;
+      search_positions <= positions_middle;
+    end
+  end
+
+  // last bit of the longest run
+  assign length_low = (|(search_positions & (search_error >> {search_length, 1'b0})))
+                    ? {search_length, 1'b1} : {search_length, 1'b0};
+
   // runs continue across words and idle cycles
-  assign ended_sum = {1'b0, open_run} + {27'd0, run_lead};
+  assign ended_sum = {1'b0, open_run} + {27'd0, search_lead};
   assign ended = ended_sum[32] ? '1 : ended_sum[31:0];
-  assign candidate = (ended > {26'd0, run_longest}) ? ended : {26'd0, run_longest};
-  assign bursts_sum = {1'b0, bursts} + {28'd0, run_inner} + {32'd0, ended >= 32'd2};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_run <= 32'd0;
-      bursts <= 32'd0;
-      burst_max <= 32'd0;
+      run_valid <= 1'b0;
+      run_counted <= 1'b0;
+      run_clear <= 1'b0;
+      run_all_ones <= 1'b0;
+      run_inner <= 5'd0;
+      run_longest <= 6'd0;
+      run_ended <= 32'd0;
     end else begin
-      if (run_valid) begin
-        if (!run_counted) begin
+      run_valid <= search_valid;
+      run_clear <= search_clear;
+      if (search_valid) begin
+        if (!search_counted) begin
           open_run <= 32'd0;
-        end else if (run_all_ones) begin
+        end else if (search_all_ones) begin
           open_run <= ended;
         end else begin
-          open_run <= {26'd0, run_trail};
+          open_run <= {26'd0, search_trail};
         end
-      end
-      if (clear) begin
-        bursts <= 32'd0;
-        burst_max <= 32'd0;
-      end else if (run_valid && run_counted) begin
-        if (!run_all_ones) begin
-          bursts <= bursts_sum[32] ? '1 : bursts_sum[31:0];
-        end
-        if (candidate > burst_max) begin
-          burst_max <= candidate;
-        end
+        run_counted <= search_counted;
+        run_all_ones <= search_all_ones;
+        run_inner <= search_inner;
+        run_longest <= search_all_ones ? 6'd32 : {1'b0, length_low};
+        run_ended <= ended;
       end
     end
   end
 
-  assign busy = shape_valid;
+  // completed bursts, and the longest run so far one stage later
+  assign bursts_sum = {1'b0, bursts} + {28'd0, run_inner} + {32'd0, run_ended >= 32'd2};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bursts <= 32'd0;
+      max_valid <= 1'b0;
+      max_clear <= 1'b0;
+      max_candidate <= 32'd0;
+      burst_max <= 32'd0;
+    end else begin
+      max_valid <= run_valid & run_counted;
+      max_clear <= run_clear;
+      if (run_valid) begin
+        max_candidate <= (run_ended > {26'd0, run_longest}) ? run_ended : {26'd0, run_longest};
+      end
+      if (run_clear) begin
+        bursts <= 32'd0;
+      end else if (run_valid && run_counted && !run_all_ones) begin
+        bursts <= bursts_sum[32] ? '1 : bursts_sum[31:0];
+      end
+      if (max_clear) begin
+        burst_max <= 32'd0;
+      end else if (max_valid && max_candidate > burst_max) begin
+        burst_max <= max_candidate;
+      end
+    end
+  end
+
+  assign busy = shape_valid | shape_clear | search_valid | search_clear | run_valid | run_clear | max_valid | max_clear;
 
 endmodule

@@ -23,8 +23,13 @@ module chan_ctrl #(
   output logic        lane_enable,
   output logic [2:0]  lane_mode,
   output logic [7:0]  upat_last,
-  output logic [7:0]  upat_anchor,
-  output logic        restart,
+  output logic        read_enable,
+  output logic        hold,
+  output logic        load,
+  output logic [7:0]  load_anchor,
+  output logic [7:0]  load_last,
+  output logic        search_reset,
+  output logic        search_restart,
   output logic        clear,
   output logic        datapath_enable,
   output logic        histogram_enable,
@@ -89,6 +94,14 @@ module chan_ctrl #(
   localparam logic [2:0] PATTERN_DATA = 3'd3;
   localparam logic [2:0] HISTOGRAM = 3'd4;
 
+  logic        request_enable;
+  logic [2:0]  request_mode;
+  logic [7:0]  request_last;
+  logic [7:0]  request_anchor;
+  logic        request_user;
+  logic        restart;
+  logic        restart_delay1;
+  logic        restart_delay2;
   logic        cfg_clear_q;
   logic        acc_req_q;
   logic        acc_write_q;
@@ -141,10 +154,10 @@ module chan_ctrl #(
   // boundary input registers, ungated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_enable <= 1'b0;
-      lane_mode <= 3'd0;
-      upat_last <= 8'd0;
-      upat_anchor <= 8'd0;
+      request_enable <= 1'b0;
+      request_mode <= 3'd0;
+      request_last <= 8'd0;
+      request_anchor <= 8'd0;
       restart <= 1'b0;
       cfg_clear_q <= 1'b0;
       acc_req_q <= 1'b0;
@@ -152,10 +165,10 @@ module chan_ctrl #(
       acc_addr_q <= 10'd0;
       acc_wdata_q <= 32'd0;
     end else begin
-      lane_enable <= cfg_enable;
-      lane_mode <= cfg_mode;
-      upat_last <= cfg_upat_last;
-      upat_anchor <= cfg_upat_anchor;
+      request_enable <= cfg_enable;
+      request_mode <= cfg_mode;
+      request_last <= cfg_upat_last;
+      request_anchor <= cfg_upat_anchor;
       restart <= cfg_restart;
       cfg_clear_q <= cfg_clear;
       acc_req_q <= acc_req;
@@ -169,10 +182,41 @@ module chan_ctrl #(
 
   assign clear = cfg_clear_q;
 
+  // a configuration takes effect in the checkers two cycles after it arrives, once the words already read
+  // from the buffer have been checked under the old one. for a user pattern the buffer reads are held
+  // meanwhile, so that the anchor and the two words after it are loaded before the first new word is checked
+  assign request_user = request_enable & (request_mode == 3'd4);
+  assign read_enable = request_enable;
+  assign hold = (restart | restart_delay1 | restart_delay2) & request_user;
+  assign load = restart_delay2 & request_user;
+  assign load_anchor = request_anchor;
+  assign load_last = request_last;
+  assign search_reset = restart_delay2 | drop_event | rx_reset_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_delay1 <= 1'b0;
+      restart_delay2 <= 1'b0;
+      search_restart <= 1'b0;
+      lane_enable <= 1'b0;
+      lane_mode <= 3'd0;
+      upat_last <= 8'd0;
+    end else begin
+      restart_delay1 <= restart;
+      restart_delay2 <= restart_delay1;
+      search_restart <= search_reset;
+      if (restart_delay2) begin
+        lane_enable <= request_enable;
+        lane_mode <= request_mode;
+        upat_last <= request_last;
+      end
+    end
+  end
+
   // gate enables: a captured command opens its region for the next edge,
   // and every valid flag is predicted one edge ahead so that it drains
   assign datapath_enable_next = word_next | word_enter | pipeline_busy
-                              | cfg_restart | restart | cfg_clear | cfg_clear_q | acc_req | acc_req_q
+                              | cfg_restart | restart | restart_delay1 | restart_delay2 | cfg_clear | cfg_clear_q | acc_req | acc_req_q
                               | (access_state != IDLE) | drop_next | drop_event | rx_reset_next | rx_reset_event;
   assign histogram_enable_next = check_request | out_request | host_request | cfg_clear | cfg_clear_q | clear_active
                                | position_busy | preceding_busy;
@@ -190,7 +234,7 @@ module chan_ctrl #(
   // access decode
   assign lane_read_ok = ~acc_write_q & (acc_addr_q[7:0] <= 8'd14);
   assign lane_write_ok = acc_write_q & (acc_addr_q[7:0] <= 8'd1);
-  assign pattern_ok = ~lane_enable | (lane_mode != 3'd4);
+  assign pattern_ok = ~request_user & ~(lane_enable & (lane_mode == 3'd4));
 
   always_comb begin
     case (acc_addr_q[9:8])
@@ -265,8 +309,8 @@ module chan_ctrl #(
   // lane register read data, also the only path for a 48-bit snapshot
   always_comb begin
     case (acc_addr_q[3:0])
-      4'd0: register_data = {8'd0, upat_anchor, upat_last, 1'b0, lane_mode, 3'd0, lane_enable};
-      4'd2: register_data = {28'd0, rx_in_reset, clear_active, lane_enable & ~locked, locked};
+      4'd0: register_data = {8'd0, request_anchor, request_last, 1'b0, request_mode, 3'd0, request_enable};
+      4'd2: register_data = {28'd0, rx_in_reset, clear_active, request_enable & ~locked, request_enable & locked};
       4'd3: register_data = 32'(ROTATIONS);
       4'd4: register_data = words[31:0];
       4'd5: register_data = {16'd0, words_high};

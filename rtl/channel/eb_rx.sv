@@ -23,26 +23,27 @@ module eb_rx (
 
   logic        rx_rst_n;
   logic        core_ready;
-  logic        core_ready_prev;
   logic [1:0]  warm;
-  logic [3:0]  read_gray_rx;
-  logic [3:0]  write_bin;
-  logic [3:0]  write_bin_next;
-  logic [3:0]  write_gray;
+  logic [31:0] rx_data_q;
+  logic        rx_valid_q;
+  logic [4:0]  read_gray_rx;
+  logic [4:0]  write_bin;
+  logic [4:0]  write_bin_next;
+  logic [4:0]  write_gray;
   logic        full;
   logic        accept;
   logic        drop;
   logic [31:0] drop_count;
   logic [31:0] drop_count_next;
   logic [31:0] drop_gray_rx;
-  logic [31:0] storage [8];
+  logic [31:0] storage [16];
   logic        rx_ready;
   logic [1:0]  rx_ready_delay;
-  logic [3:0]  write_gray_core;
-  logic [3:0]  write_bin_core;
-  logic [3:0]  read_bin;
-  logic [3:0]  read_bin_next;
-  logic [3:0]  read_gray;
+  logic [4:0]  write_gray_core;
+  logic [4:0]  write_bin_core;
+  logic [4:0]  read_bin;
+  logic [4:0]  read_bin_next;
+  logic [4:0]  read_gray;
   logic        read_now;
   logic        read_next;
   logic        drop_parity;
@@ -64,54 +65,62 @@ module eb_rx (
     .sync_out (core_ready)
   );
 
-  agnel_sync #(.WIDTH(4), .STAGES(3)) u_read_pointer_sync (
+  agnel_sync #(.WIDTH(5), .STAGES(3)) u_read_pointer_sync (
     .clk      (clk_rx),
     .rst_n    (rx_rst_n),
     .async_in (read_gray),
     .sync_out (read_gray_rx)
   );
 
-  assign full = write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]};
-  assign accept = rx_valid & core_ready & ~full;
+  // input register, so the receive pins see one flop each
+  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      rx_valid_q <= 1'b0;
+    end else begin
+      rx_valid_q <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    rx_data_q <= rx_data;
+  end
+
+  assign full = write_gray == {~read_gray_rx[4:3], read_gray_rx[2:0]};
+  assign accept = rx_valid_q & core_ready & ~full;
 
   // words offered before the core-ready synchronizer has settled are not counted
-  assign drop = rx_valid & warm[1] & ~accept;
+  assign drop = rx_valid_q & warm[1] & ~accept;
 
-  assign write_bin_next = write_bin + {3'd0, accept};
+  assign write_bin_next = write_bin + {4'd0, accept};
   assign drop_count_next = (&drop_count) ? drop_count : drop_count + {31'd0, drop};
 
   always_ff @(posedge clk_rx or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       warm <= 2'b00;
-      core_ready_prev <= 1'b0;
     end else begin
       warm <= {warm[0], 1'b1};
-      core_ready_prev <= core_ready;
     end
   end
 
   // core reset seen from here: clear the write end synchronously
   always_ff @(posedge clk_rx or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      write_bin <= 4'd0;
-      write_gray <= 4'd0;
+      write_bin <= 5'd0;
+      write_gray <= 5'd0;
     end else if (!core_ready) begin
-      write_bin <= 4'd0;
-      write_gray <= 4'd0;
+      write_bin <= 5'd0;
+      write_gray <= 5'd0;
     end else begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
   end
 
-  // the count restarts when the core side enters reset, so the core reads only drops of its own reset
+  // drop count, kept through a core reset
   always_ff @(posedge clk_rx or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       drop_count <= 32'd0;
       drop_gray_rx <= 32'd0;
-    end else if (core_ready_prev && !core_ready) begin
-      drop_count <= {31'd0, drop};
-      drop_gray_rx <= {31'd0, drop};
     end else begin
       drop_count <= drop_count_next;
       drop_gray_rx <= drop_count_next ^ (drop_count_next >> 1);
@@ -120,7 +129,7 @@ module eb_rx (
 
   always_ff @(posedge clk_rx) begin
     if (accept) begin
-      storage[write_bin[2:0]] <= rx_data;
+      storage[write_bin[3:0]] <= rx_data_q;
     end
   end
 
@@ -133,7 +142,7 @@ module eb_rx (
     .sync_out (rx_ready)
   );
 
-  agnel_sync #(.WIDTH(4), .STAGES(3)) u_write_pointer_sync (
+  agnel_sync #(.WIDTH(5), .STAGES(3)) u_write_pointer_sync (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
     .async_in (write_gray),
@@ -147,22 +156,23 @@ module eb_rx (
     .sync_out (drop_gray)
   );
 
-  assign write_bin_core = write_gray_core ^ (write_gray_core >> 1) ^ (write_gray_core >> 2) ^ (write_gray_core >> 3);
+  assign write_bin_core = write_gray_core ^ (write_gray_core >> 1) ^ (write_gray_core >> 2) ^ (write_gray_core >> 3)
+                        ^ (write_gray_core >> 4);
 
   // word-available includes the read under way, so every read lines up with a datapath edge
-  assign read_bin_next = read_bin + {3'd0, read_now};
+  assign read_bin_next = read_bin + {4'd0, read_now};
   assign read_next = rx_ready & ~hold & (write_bin_core != read_bin_next);
   assign word_next = read_next & lane_enable;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_bin <= 4'd0;
-      read_gray <= 4'd0;
+      read_bin <= 5'd0;
+      read_gray <= 5'd0;
       read_now <= 1'b0;
       word_enter <= 1'b0;
     end else if (!rx_ready) begin
-      read_bin <= 4'd0;
-      read_gray <= 4'd0;
+      read_bin <= 5'd0;
+      read_gray <= 5'd0;
       read_now <= 1'b0;
       word_enter <= 1'b0;
     end else begin
@@ -173,7 +183,7 @@ module eb_rx (
     end
   end
 
-  assign word_data = storage[read_bin[2:0]];
+  assign word_data = storage[read_bin[3:0]];
 
   // receive reset and drop notices, one cycle of warning ahead of each pulse
   always_ff @(posedge clk_core or negedge rst_core_n) begin

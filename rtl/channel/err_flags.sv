@@ -4,6 +4,7 @@ module err_flags (
   input  logic        valid,
   input  logic        counted,
   input  logic [31:0] error,
+  input  logic [31:0] mismatch,
   input  logic [31:0] expected,
   input  logic [7:0]  position,
   input  logic        word_zero,
@@ -34,11 +35,11 @@ module err_flags (
   logic [7:0]  expected_previous;
   logic [7:0]  position_q;
   logic        zero_q;
+  logic        heavy_q;
   logic        prbs_q;
   logic [1:0]  heavy_run;
   logic [1:0]  zero_run;
   logic [5:0]  popcount;
-  logic        heavy;
   logic [4:0]  first_error;
   logic [39:0] preceding_stream;
 
@@ -66,6 +67,7 @@ module err_flags (
       error_q <= 32'd0;
       position_q <= 8'd0;
       zero_q <= 1'b0;
+      heavy_q <= 1'b0;
       prbs_q <= 1'b0;
       lost <= 1'b0;
       searched <= 1'b0;
@@ -82,6 +84,8 @@ module err_flags (
         error_q <= error;
         position_q <= counted ? position : 8'd0;
         zero_q <= word_zero;
+        // decided a stage early, so that loss of lock reaches the next word through little logic
+        heavy_q <= count_ones(mismatch) >= 6'd8;
         prbs_q <= prbs;
       end
     end
@@ -96,8 +100,7 @@ module err_flags (
 
   // loss of lock, applied to the word now in the check stage
   assign popcount = count_ones(error_q);
-  assign heavy = popcount >= 6'd8;
-  assign lose = valid_q & counted_q & ((heavy & (heavy_run == 2'd3)) | (prbs_q & zero_q & (zero_run == 2'd3)));
+  assign lose = valid_q & counted_q & ((heavy_q & (heavy_run == 2'd3)) | (prbs_q & zero_q & (zero_run == 2'd3)));
   assign check_valid = valid_q;
   assign check_request = valid_q & counted_q & (|error_q);
 
@@ -110,7 +113,7 @@ module err_flags (
         heavy_run <= 2'd0;
         zero_run <= 2'd0;
       end else begin
-        heavy_run <= heavy ? heavy_run + 2'd1 : 2'd0;
+        heavy_run <= heavy_q ? heavy_run + 2'd1 : 2'd0;
         zero_run <= zero_q ? zero_run + 2'd1 : 2'd0;
       end
     end

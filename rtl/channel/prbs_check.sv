@@ -8,6 +8,7 @@ module prbs_check (
   input  logic        valid,
   input  logic [31:0] word,
   output logic        counted,
+  output logic [31:0] mismatch,
   output logic [31:0] error,
   output logic [31:0] expected,
   output logic [7:0]  position,
@@ -61,7 +62,8 @@ module prbs_check (
   assign state_now = (restart | lose | ~active) ? SEED : state;
   assign agrees = word == prediction;
   assign counted = valid & (state_now == LOCKED);
-  assign error = counted ? word ^ prediction : 32'd0;
+  assign mismatch = word ^ prediction;
+  assign error = counted ? mismatch : 32'd0;
   assign expected = counted ? prediction : word;
   assign position = count;
   assign search_word = valid & active & (state_now != LOCKED);

@@ -4,13 +4,15 @@ module upat_lock #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        active,
-  input  logic        reload,
+  input  logic        load,
+  input  logic [7:0]  load_anchor,
+  input  logic [7:0]  load_last,
+  input  logic        search_reset,
   input  logic        restart,
   input  logic        lose,
   input  logic [7:0]  last_index,
-  input  logic [7:0]  anchor_index,
   input  logic        word_enter,
-  input  logic        entry_pending,
+  input  logic        entry_valid,
   input  logic        valid,
   input  logic [31:0] word,
   input  logic [31:1] previous_word,
@@ -22,6 +24,7 @@ module upat_lock #(
   output logic        hold,
   output logic        busy,
   output logic        counted,
+  output logic [31:0] mismatch,
   output logic [31:0] error,
   output logic [31:0] expected,
   output logic [7:0]  position,
@@ -37,25 +40,30 @@ module upat_lock #(
   logic [31:0]          anchor;
   logic [31:0]          first_word;
   logic [31:0]          second_word;
-  logic [31:0]          current_word;
-  logic [31:0]          next_word;
+  logic [31:0]          third_word;
+  logic [31:0]          fourth_word;
+  logic [31:0]          spare_near;
+  logic [31:0]          spare_far;
+  logic [1:0]           spares;
+  logic [31:0]          low_word;
+  logic [31:0]          high_word;
   logic [31:0]          expected_locked;
   logic                 anchor_valid;
-  logic [2:0]           load_step;
+  logic [5:0]           load_step;
   logic                 is_locked;
   logic                 locked_now;
   logic                 searching_now;
   logic [4:0]           right_shift;
-  logic                 use_second;
   logic [7:0]           read_index;
   logic [7:0]           index_first;
-  logic [7:0]           index_second;
-  logic [7:0]           index_search;
+  logic [7:0]           index_third;
+  logic [7:0]           index_fourth;
+  logic [7:0]           index_fifth;
+  logic                 lock_read;
   logic [7:0]           pos;
   logic [1:0]           group;
-  logic [1:0]           group_now;
+  logic [1:0]           group_select;
   logic [7:0]           period_count;
-  logic [7:0]           period_base;
   logic [62:0]          window;
   logic [62:0]          window_group;
   logic [ROTATIONS-1:0] match;
@@ -65,10 +73,6 @@ module upat_lock #(
     return (index == last) ? 8'd0 : index + 8'd1;
   endfunction
 
-  function automatic logic [7:0] back_index(input logic [7:0] index, input logic [7:0] last);
-    return (index == 8'd0) ? last : index - 8'd1;
-  endfunction
-
   // read data capture, straight from the macro pins
   always_ff @(posedge clk) begin
     pattern_q <= pattern_rdata;
@@ -76,90 +80,91 @@ module upat_lock #(
 
   assign pattern_data = pattern_q;
 
-  // anchor search over the two-word window
-  assign group_now = restart ? 2'd0 : group;
+  // anchor against every shift of the group, smallest shift first
   assign window = {word, previous_word[31:1]};
-  assign window_group = window >> (32'(group_now) * ROTATIONS);
+  // a single group is tied off, because synthesis cannot see that the register stays zero
+  assign group_select = (GROUPS == 1) ? 2'd0 : group;
+  assign window_group = window >> (32'(group_select) * ROTATIONS);
 
   for (genvar i = 0; i < ROTATIONS; i++) begin : g_shift
-    if (i == ROTATIONS - 1) begin : g_whole
-      // only the last shift of the last group (s = 32) needs no earlier word
-      assign match[i] = (window_group[i +: 32] == anchor) & (previous_valid | (group_now == LAST_GROUP));
-    end else begin : g_split
-      assign match[i] = (window_group[i +: 32] == anchor) & previous_valid;
-    end
+    assign match[i] = window_group[i +: 32] == anchor;
   end
 
   always_comb begin
-    found_offset = 5'(32'(group_now) * ROTATIONS + ROTATIONS - 1);
+    found_offset = 5'(32'(group_select) * ROTATIONS + ROTATIONS - 1);
     for (int i = ROTATIONS - 1; i >= 0; i--) begin
       if (match[i]) begin
-        found_offset = 5'(32'(group_now) * ROTATIONS + i);
+        found_offset = 5'(32'(group_select) * ROTATIONS + i);
       end
     end
   end
 
   // lock state seen by the word in the check stage
   assign locked_now = is_locked & active & ~restart & ~lose;
-  assign searching_now = active & anchor_valid & ~reload & ~locked_now;
+  assign searching_now = active & anchor_valid & ~locked_now;
   assign counted = valid & locked_now;
-  assign search_word = valid & searching_now;
+  assign search_word = valid & searching_now & previous_valid;
   assign lock_declared = search_word & (|match);
   assign locked = is_locked;
 
-  // expected word: {P[a+k+1], P[a+k]} >> (32 - s)
-  assign next_word = use_second ? second_word : pattern_q;
-  assign expected_locked = 32'({next_word, current_word} >> right_shift);
-  assign error = counted ? word ^ expected_locked : 32'd0;
+  // expected word {P[a+k+1], P[a+k]} >> (32 - s)
+  assign expected_locked = 32'({high_word, low_word} >> right_shift);
+  assign mismatch = word ^ expected_locked;
+  assign error = counted ? mismatch : 32'd0;
   assign expected = counted ? expected_locked : word;
   assign position = pos;
 
-  assign pattern_read = (load_step >= 3'd2 && load_step <= 3'd4) || (word_enter && active && anchor_valid);
-  assign pattern_addr = read_index;
-  assign hold = load_step >= 3'd1 && load_step <= 3'd3;
-  assign busy = load_step != 3'd0;
-  assign period_base = restart ? 8'd0 : period_count;
+  // pattern reads: the anchor and the four words after it on a load, then one for each word read from the
+  // buffer, so that its data is at the flops when the word is checked. word k after lock reads P[a+k+2], the
+  // high word of word k+1. reads already issued when lock is declared are not used, because the first two
+  // words after lock take the preloaded words
+  assign lock_read = word_enter & active & anchor_valid;
+  assign pattern_read = load | (load_step[3:0] != 4'd0) | lock_read;
+  assign pattern_addr = load ? load_anchor : read_index;
+  assign hold = load_step[2:0] != 3'd0;
+  assign busy = load_step != 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_step <= 6'd0;
       anchor_valid <= 1'b0;
-      load_step <= 3'd0;
       read_index <= 8'd0;
       index_first <= 8'd0;
-      index_second <= 8'd0;
-      index_search <= 8'd0;
-    end else if (reload) begin
-      anchor_valid <= 1'b0;
-      load_step <= active ? 3'd1 : 3'd0;
-      read_index <= anchor_index;
-    end else if (load_step != 3'd0) begin
-      load_step <= (load_step == 3'd6) ? 3'd0 : load_step + 3'd1;
-      if (load_step >= 3'd2 && load_step <= 3'd4) begin
-        read_index <= step_index(read_index, last_index);
+      index_third <= 8'd0;
+      index_fourth <= 8'd0;
+      index_fifth <= 8'd0;
+    end else begin
+      load_step <= {load_step[4:0], load};
+      if (load) begin
+        anchor_valid <= 1'b0;
+        index_first <= step_index(load_anchor, load_last);
+        read_index <= step_index(load_anchor, load_last);
+      end else if (load_step[3:0] != 4'd0) begin
+        read_index <= step_index(read_index, load_last);
+        if (load_step[1]) begin
+          index_third <= step_index(read_index, load_last);
+        end
+        if (load_step[2]) begin
+          index_fourth <= step_index(read_index, load_last);
+        end
+        if (load_step[3]) begin
+          index_fifth <= step_index(read_index, load_last);
+        end
+      end else if (locked_now) begin
+        if (lock_read) begin
+          read_index <= step_index(read_index, last_index);
+        end
+      end else begin
+        // the next word to enter is the first, second or third after a lock in this cycle
+        case ({entry_valid, word_enter})
+          2'b00: read_index <= index_third;
+          2'b11: read_index <= index_fifth;
+          default: read_index <= index_fourth;
+        endcase
       end
-      if (load_step == 3'd3) begin
-        index_first <= read_index;
-      end
-      if (load_step == 3'd4) begin
-        index_second <= read_index;
-      end
-      if (load_step == 3'd5) begin
-        index_search <= read_index;
-      end
-      if (load_step == 3'd6) begin
+      if (load_step[5]) begin
         anchor_valid <= 1'b1;
       end
-    end else if (lock_declared) begin
-      // words already entered behind the lock word have their reads issued
-      case ({entry_pending, word_enter})
-        2'b00: read_index <= index_second;
-        2'b11: read_index <= step_index(index_search, last_index);
-        default: read_index <= index_search;
-      endcase
-    end else if (is_locked && !locked_now) begin
-      read_index <= index_search;
-    end else if (is_locked && word_enter) begin
-      read_index <= step_index(read_index, last_index);
     end
   end
 
@@ -167,58 +172,72 @@ module upat_lock #(
     if (!rst_n) begin
       is_locked <= 1'b0;
       right_shift <= 5'd0;
-      use_second <= 1'b0;
       pos <= 8'd0;
-    end else if (lock_declared) begin
-      is_locked <= 1'b1;
-      right_shift <= ~found_offset;
-      use_second <= 1'b1;
-      pos <= index_first;
     end else begin
-      is_locked <= locked_now;
-      if (counted) begin
-        use_second <= 1'b0;
+      is_locked <= locked_now | lock_declared;
+      if (!locked_now) begin
+        right_shift <= ~found_offset;
+        pos <= index_first;
+      end else if (counted) begin
         pos <= step_index(pos, last_index);
       end
     end
   end
 
-  // search groups advance after every pattern period of searched words
+  // search groups advance after every pattern period of search words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= 2'd0;
       period_count <= 8'd0;
-    end else if (lock_declared || !searching_now) begin
+    end else if (search_reset || lock_declared || !searching_now) begin
       group <= 2'd0;
       period_count <= 8'd0;
     end else if (search_word) begin
-      if (period_base == last_index) begin
-        group <= (group_now == LAST_GROUP) ? 2'd0 : group_now + 2'd1;
+      if (period_count == last_index) begin
+        group <= (group == LAST_GROUP) ? 2'd0 : group + 2'd1;
         period_count <= 8'd0;
       end else begin
-        group <= group_now;
-        period_count <= period_base + 8'd1;
+        period_count <= period_count + 8'd1;
       end
-    end else begin
-      group <= group_now;
-      period_count <= period_base;
+    end
+  end
+
+  // the registers of the first words after lock are preset on every cycle without lock, so that a lock
+  // found in this cycle needs no select of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spares <= 2'd0;
+    end else if (!locked_now) begin
+      spares <= 2'd2;
+    end else if (counted && spares != 2'd0) begin
+      spares <= spares - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_step == 3'd4) begin
+    if (load_step[1]) begin
       anchor <= pattern_q;
     end
-    if (load_step == 3'd5) begin
+    if (load_step[2]) begin
       first_word <= pattern_q;
     end
-    if (load_step == 3'd6) begin
+    if (load_step[3]) begin
       second_word <= pattern_q;
     end
-    if (lock_declared) begin
-      current_word <= first_word;
+    if (load_step[4]) begin
+      third_word <= pattern_q;
+    end
+    if (load_step[5]) begin
+      fourth_word <= pattern_q;
+    end
+    if (!locked_now) begin
+      low_word <= first_word;
+      high_word <= second_word;
+      spare_near <= third_word;
+      spare_far <= fourth_word;
     end else if (counted) begin
-      current_word <= next_word;
+      low_word <= high_word;
+      high_word <= (spares == 2'd2) ? spare_near : (spares == 2'd1) ? spare_far : pattern_q;
     end
   end
 
