@@ -1,0 +1,1193 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from agnel import *  # noqa: E402,F403
+
+COMMAND = "python3 model/cases.py"
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ROTATIONS = (8, 16, 32)
+STREAM_DEPTH = 16384
+SCRIPT_DEPTH = 8192
+
+# script operations, as decoded by tb/agnel_ed_tb.sv
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_POLL = 0x03
+OP_PLAY = 0x04
+OP_WAIT = 0x05
+OP_DELAY = 0x06
+OP_RESET = 0x07
+OP_CHECK = 0x08
+OP_FIGURE = 0x09
+OP_LOG_EXPECT = 0x0A
+OP_LOG_CHECK = 0x0B
+OP_CLOCK = 0x0C
+OP_LOG_PEEK = 0x0D
+OP_JOIN = 0x0E
+OP_OFFERED = 0x10
+OP_LABEL = 0x11
+OP_WAIT_RX = 0x12
+OP_MARK = 0x13
+
+ERR_NONE = 0
+ERR_SET = 1
+ERR_ANY = 2
+ERR_STORE = 3
+ERR_IF_ZERO = 4
+
+CHECK_MASK = 0
+CHECK_RANGE = 1
+CHECK_NONE = 2
+CHECK_CONDITION = 4
+
+FLAG_STORE = 1 << 6
+FLAG_ADD = 1 << 7
+FLAG_BACKGROUND = 1 << 8
+
+LOG_EXACT = 0
+LOG_PREFIX = 1
+LOG_SUBSEQUENCE = 2
+
+RESET_CORE = 0
+RESET_APB = 5
+
+FIGURE_LOCK_WORDS = 1
+FIGURE_RATE = 2
+
+NO_REGISTER = 0xFF
+VERBOSE = os.environ.get("CASES_VERBOSE") == "1"
+
+
+class Case:
+    def __init__(self, name, rotations):
+        self.name = name
+        self.rotations = rotations
+        self.model = Model(rotations)
+        self.script = []
+        self.streams = [[] for _ in range(4)]
+        self.exact = 0
+        self.bounds = 0
+        self.labels = 0
+        self.pending = []
+        self.sampler = random.Random(name)
+
+    # script
+
+    def emit(self, op, flags=0, reg=0, a=0, b=0, c=0, d=0):
+        self.script.append([op, flags, reg, a & MASK32, b & MASK32, c & MASK32, d & MASK32])
+        return self.script[-1]
+
+    def label(self, text):
+        self.current = text
+        self.labels += 1
+        self.emit(OP_LABEL, a=self.labels)
+        self.script[-1].append(text)
+
+    def write(self, address, data, error=None, background=False):
+        errors = self.model.write(address, data)
+        if error is None:
+            error = ERR_SET if errors == {True} else ERR_NONE if errors == {False} else ERR_ANY
+        self.emit(OP_WRITE, error | (FLAG_BACKGROUND if background else 0), a=address, b=data)
+
+    def write_raw(self, address, data, error, reg=0, d=0):
+        self.emit(OP_WRITE, error, reg=reg, a=address, b=data, d=d)
+
+    def read(self, address, mask=MASK32, store=None, add=None, background=False):
+        low, high, errors, defined = self.model.read(address)
+        error = ERR_SET if errors == {True} else ERR_NONE if errors == {False} else ERR_ANY
+        flags = error | (FLAG_BACKGROUND if background else 0)
+        reg = 0
+        if store is not None:
+            flags |= FLAG_STORE
+            reg = store
+        if add is not None:
+            flags |= FLAG_ADD
+            reg = add
+        if errors == {True} or not defined or low is None:
+            self.emit(OP_READ, flags | (CHECK_NONE << 3), reg, address)
+            return None
+        if low == high:
+            self.exact += 1
+            self.emit(OP_READ, flags | (CHECK_MASK << 3), reg, address, low & mask, mask)
+            return low
+        self.bounds += 1
+        if VERBOSE:
+            print("  bound %s: 0x%03x in [%d, %d]" % (self.current, address, low, high))
+        self.emit(OP_READ, flags | (CHECK_RANGE << 3), reg, address, low, high)
+        return None
+
+    def read_raw(self, address, check=CHECK_NONE, b=0, c=0, d=0, error=ERR_NONE, store=None, add=None):
+        flags = error | (check << 3)
+        reg = 0
+        if store is not None:
+            flags |= FLAG_STORE
+            reg = store
+        if add is not None:
+            flags |= FLAG_ADD
+            reg = add
+        if check in (CHECK_MASK, CHECK_CONDITION):
+            self.exact += 1
+        elif check == CHECK_RANGE:
+            self.bounds += 1
+        self.emit(OP_READ, flags, reg, address, b, c, d)
+
+    def read_during(self, address, store=None):
+        # bounded by the values before and after the traffic
+        low, high, _, _ = self.model.read(address)
+        command = self.emit(OP_READ, (CHECK_RANGE << 3) | (FLAG_STORE if store is not None else 0),
+                            store or 0, address, low, high)
+        self.pending.append((command, address))
+        self.bounds += 1
+
+    def poll(self, address, value, mask, tries=400):
+        self.emit(OP_POLL, a=address, b=value, c=mask, d=tries)
+
+    def check(self, first, second, low, high):
+        if low == high:
+            self.exact += 1
+        else:
+            self.bounds += 1
+        self.emit(OP_CHECK, reg=first, a=0, b=low, c=high, d=second)
+
+    def delay(self, cycles):
+        self.emit(OP_DELAY, b=cycles)
+
+    # lanes
+
+    def lane(self, number, offset):
+        return lane_address(number, offset)
+
+    def configure(self, number, enable=1, mode=0, last=0, anchor=0):
+        self.write(self.lane(number, LANE_CTRL), enable | (mode << 4) | (last << 8) | (anchor << 16))
+
+    def clear_lane(self, number):
+        self.clear_lanes([number])
+
+    def clear_lanes(self, numbers):
+        for number in numbers:
+            self.write(self.lane(number, LANE_CMD), 1)
+        for number in numbers:
+            self.poll(self.lane(number, LANE_STATUS), 0, 4)
+            for chip in self.model.worlds:
+                chip.lanes[number].clearing = False
+
+    def load_pattern(self, number, pattern, readback=4):
+        self.write(MEM_SEL, number)
+        for index, word in enumerate(pattern):
+            self.write(WINDOW + 4 * index, word)
+        for index in sorted(set(range(0, len(pattern), max(1, len(pattern) // readback)))):
+            self.read(WINDOW + 4 * index)
+
+    def check_lane(self, number, status=True):
+        if status:
+            self.read(self.lane(number, LANE_STATUS), mask=0xB)
+        self.read(self.lane(number, LANE_CTRL))
+        for offset in (WORDS_LO, WORDS_HI, ERRBITS_LO, ERRBITS_HI, ERRWORDS_LO, ERRWORDS_HI,
+                       BURSTS, BURST_MAX, LOCK_LOSSES, LOCK_WORDS, DROPS):
+            self.read(self.lane(number, offset))
+
+    def check_histograms(self, number, limit=40, zeros=4, skip=()):
+        rng = self.sampler
+        for memory in (MEMORY_POSITION, MEMORY_PRECEDING):
+            busy = set()
+            for chip in self.model.worlds:
+                lane = chip.lanes[number]
+                values = lane.hist_pos if memory == MEMORY_POSITION else lane.hist_pre
+                busy.update(index for index in range(256) if values[index])
+            busy = sorted(busy)
+            idle = [index for index in range(256) if index not in busy]
+            chosen = busy if len(busy) <= limit else sorted(rng.sample(busy, limit))
+            chosen += sorted(rng.sample(idle, min(zeros, len(idle))))
+            self.write(MEM_SEL, number | (memory << 4))
+            for index in chosen:
+                if (memory, index) in skip:
+                    continue
+                self.read(WINDOW + 4 * index)
+
+    def check_codewords(self, bins=True, zeros=32):
+        for address in (FEC_CODEWORDS, FEC_UNLOCKED, FEC_SLIPS):
+            self.read(address)
+        if bins:
+            busy = set()
+            for chip in self.model.worlds:
+                busy.update(index for index in range(32) if chip.codewords.histogram[index])
+            idle = [index for index in range(32) if index not in busy]
+            for index in sorted(busy | set(self.sampler.sample(idle, min(zeros, len(idle))))):
+                self.read(CODEWORD_HIST + 4 * index)
+
+    def check_log(self, mode=None):
+        offered = [chip.log.offered for chip in self.model.worlds]
+        per_lane = None
+        for events in offered:
+            lanes = tuple(tuple((error, pos, index) for lane, error, pos, index in events if lane == number)
+                          for number in range(4))
+            if per_lane is None:
+                per_lane = lanes
+            elif per_lane != lanes:
+                raise Ambiguous("%s: the events of a lane differ between outcomes" % self.name)
+        total = sum(len(events) for events in per_lane)
+        if mode is None:
+            mode = LOG_EXACT if total <= LOG_RECORDS else LOG_PREFIX
+        if mode != LOG_SUBSEQUENCE:
+            # five events of a lane in twelve cycles could overflow its queue of four
+            for events in per_lane:
+                indices = [index for _, _, index in events]
+                if any(later - earlier < 12 for earlier, later in zip(indices, indices[4:])):
+                    raise Ambiguous("%s: events too dense for an exact log" % self.name)
+        for number, events in enumerate(per_lane):
+            # the log fills long before a lane's later events in a dense run
+            if mode == LOG_SUBSEQUENCE:
+                events = events[:LOG_RECORDS + 64]
+            for error, pos, index in events:
+                self.emit(OP_LOG_EXPECT, a=number, b=error, c=pos, d=index)
+        if mode == LOG_SUBSEQUENCE:
+            low, high = 1, min(total, LOG_RECORDS)
+        else:
+            low = high = min(total, LOG_RECORDS)
+        self.emit(OP_LOG_CHECK, mode | FLAG_STORE, reg=60, b=low, c=high)
+        self.exact += 1
+        if mode == LOG_SUBSEQUENCE:
+            self.read_raw(LOG_LOST, add=60)
+            self.check(60, NO_REGISTER, total, total)
+        else:
+            self.read(LOG_LOST)
+        return total
+
+    # traffic
+
+    def play(self, entries, periods=(10.0, 10.0, 10.0, 10.0), cuts=None, drain=80, wait=True, model=True,
+             stagger=4):
+        # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle
+        entries = [[(0, 0, 0)] * (stagger * number) + list(lane) if lane else [] for number, lane in enumerate(entries)]
+        if cuts:
+            cuts = {number: cut for number, cut in cuts.items()}
+        bases = [len(stream) for stream in self.streams]
+        for number in range(4):
+            if entries[number]:
+                self.streams[number].extend(entries[number])
+                self.emit(OP_PLAY, a=number, b=len(entries[number]))
+        segment = Segment(entries, periods=periods, cuts=cuts)
+        self.segment = (segment, bases, model)
+        if wait:
+            self.wait(drain)
+
+    def wait(self, drain=80):
+        self.emit(OP_WAIT, d=drain)
+        segment, bases, model = self.segment
+        before = [self.model.read(address) for _, address in self.pending]
+        if model:
+            self.model.play(segment, bases)
+        for (command, address), (low_before, high_before, _, _) in zip(self.pending, before):
+            low_after, high_after, _, _ = self.model.read(address)
+            command[4] = min(low_before, low_after)
+            command[5] = max(high_before, high_after)
+        self.pending = []
+
+    # files
+
+    def write_files(self, directory):
+        header = "// generated by %s\n" % COMMAND
+        self.script.append([OP_END, 0, 0, 0, 0, 0, 0])
+        if len(self.script) > SCRIPT_DEPTH:
+            raise ValueError("%s: script too long" % self.name)
+        lines = [header]
+        for op, flags, reg, a, b, c, d, *text in self.script:
+            value = (op << 152) | (flags << 136) | (reg << 128) | (a << 96) | (b << 64) | (c << 32) | d
+            lines.append("%040x%s\n" % (value, "  // " + text[0] if text else ""))
+        with open(os.path.join(directory, "%s.r%d.hex" % (self.name, self.rotations)), "w") as handle:
+            handle.writelines(lines)
+
+    def write_streams(self, directory):
+        for number, stream in enumerate(self.streams):
+            if len(stream) > STREAM_DEPTH:
+                raise ValueError("%s: stream of lane %d too long" % (self.name, number))
+            lines = ["// generated by %s\n" % COMMAND]
+            for valid, word, reset in stream or [(0, 0, 0)]:
+                lines.append("%09x\n" % ((reset << 33) | (valid << 32) | word))
+            with open(os.path.join(directory, "%s.lane%d.hex" % (self.name, number)), "w") as handle:
+                handle.writelines(lines)
+
+
+# stimulus
+
+def full(words):
+    return [(1, word, 0) for word in words]
+
+
+def gaps(words, rng, idle=(0, 6), burst=(1, 12)):
+    entries = []
+    position = 0
+    while position < len(words):
+        length = rng.randint(*burst)
+        entries.extend((1, word, 0) for word in words[position:position + length])
+        position += length
+        entries.extend((0, rng.getrandbits(32), 0) for _ in range(rng.randint(*idle)))
+    return entries
+
+
+def prbs_start(mode, rng):
+    while True:
+        word = rng.getrandbits(32)
+        if prbs_seed_ok(word, mode):
+            return word
+
+
+class Source:
+    def __init__(self, mode, rng, pattern=None, last=0, start_bit=0):
+        self.mode = mode
+        self.rng = rng
+        self.pattern = pattern
+        self.last = last
+        self.bit = start_bit
+        self.word = prbs_start(mode, rng) if mode != MODE_USER else None
+        self.first = True
+
+    def take(self, count):
+        if self.mode == MODE_USER:
+            words = pattern_stream(self.pattern, self.last, self.bit, count)
+            self.bit = (self.bit + 32 * count) % (32 * (self.last + 1))
+            return words
+        words = []
+        for _ in range(count):
+            if not self.first:
+                self.word = prbs_next(self.word, self.mode)
+            self.first = False
+            words.append(self.word)
+        return words
+
+
+def sprinkle(words, rng, start, every, bits=(1, 3), burst=0.2, skip=()):
+    words = list(words)
+    position = start + rng.randint(0, every - 1)
+    while position < len(words):
+        if position not in skip:
+            if rng.random() < burst:
+                length = rng.randint(2, 12)
+                first = rng.randint(0, 31)
+                mask = ((1 << length) - 1) << first
+                words[position] ^= mask & MASK32
+                if mask >> 32 and position + 1 < len(words):
+                    words[position + 1] ^= mask >> 32
+            else:
+                for _ in range(rng.randint(*bits)):
+                    words[position] ^= 1 << rng.randint(0, 31)
+        position += rng.randint(max(4, every // 2), every + every // 2)
+    return words
+
+
+def random_pattern(rng, length):
+    return [rng.getrandbits(32) for _ in range(length)]
+
+
+def start_for_lock(pattern, last, anchor, shift, lock_word):
+    # the anchor's last bit lies in received word lock_word, at that shift
+    length = 32 * (last + 1)
+    return (32 * anchor + (32 - shift) - 32 * lock_word) % length
+
+
+def bring_up(case, sources, count, rng, lanes=range(4)):
+    entries = [[] for _ in range(4)]
+    for number in lanes:
+        entries[number] = full(sources[number].take(count))
+    case.play(entries)
+
+
+def check_all(case, lanes=range(4), codewords=True, log=True, histograms=True):
+    for number in lanes:
+        case.check_lane(number)
+    if histograms:
+        for number in lanes:
+            case.check_histograms(number)
+    if codewords:
+        case.check_codewords()
+    if log:
+        case.check_log()
+
+
+# runs
+
+def run_workload(case, rng):
+    modes = (0, 1, 2, MODE_USER)
+    pattern = random_pattern(rng, 32)
+    anchor = pick_anchor(pattern, 31)
+    sources = [Source(mode, rng) for mode in modes[:3]]
+    sources.append(Source(MODE_USER, rng, pattern, 31, start_for_lock(pattern, 31, anchor, 21, 20)))
+    case.label("workload configuration")
+    case.load_pattern(3, pattern)
+    case.clear_lanes(range(4))
+    for number in range(4):
+        case.configure(number, mode=modes[number], last=31 if number == 3 else 0, anchor=anchor if number == 3 else 0)
+    case.write(LOG_CTRL, 1)
+    case.label("workload lock")
+    bring_up(case, sources, 150, rng)
+    for number in range(4):
+        case.read(case.lane(number, LANE_STATUS), mask=0xB)
+        case.read(case.lane(number, LOCK_WORDS))
+    case.check_codewords(bins=False)
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    for number in range(4):
+        case.read(case.lane(number, WORDS_LO), store=2 * number)
+    case.label("workload traffic")
+    count = 1600
+    # three fully errored words on every lane at once push codewords into the last bin
+    heavy = (400, 900, 1400)
+    skip = set(position + offset for position in heavy for offset in range(-14, 18))
+    entries = []
+    for number in range(4):
+        words = sprinkle(sources[number].take(count), rng, 4, 40, skip=skip)
+        for position in heavy:
+            for offset in range(3):
+                words[position + offset] ^= MASK32
+        entries.append(full(words))
+    case.play(entries)
+    for number in range(4):
+        case.read(case.lane(number, WORDS_LO), store=2 * number + 1)
+        case.check(2 * number + 1, 2 * number, count, count)
+    case.emit(OP_FIGURE, reg=0, a=FIGURE_RATE, c=0xF, d=count)
+    # few reads, so that the run stays short for power; the other runs read the log and the histograms in full
+    case.label("workload results")
+    for number in range(4):
+        case.check_lane(number)
+        case.check_histograms(number, limit=5, zeros=1)
+    case.check_codewords(zeros=2)
+    for address in (LOG_STATUS, LOG_LOST):
+        case.read(address)
+
+
+def run_upat_last(case, rng):
+    long_pattern = random_pattern(rng, 256)
+    long_anchor = pick_anchor(long_pattern, 255)
+    mid_pattern = random_pattern(rng, 128)
+    mid_anchor = pick_anchor(mid_pattern, 127)
+    # the anchor ends in the first word, which only fills the window, so lock waits a whole period:
+    # aligned on lane 0, at shift 25 on lane 1
+    sources = [
+        Source(MODE_USER, rng, long_pattern, 255, start_for_lock(long_pattern, 255, long_anchor, 32, 0)),
+        Source(MODE_USER, rng, mid_pattern, 127, start_for_lock(mid_pattern, 127, mid_anchor, 25, 0)),
+        Source(3, rng),
+        Source(1, rng),
+    ]
+    case.label("pattern load")
+    case.load_pattern(0, long_pattern, readback=16)
+    case.load_pattern(1, mid_pattern, readback=8)
+    for number in range(4):
+        case.clear_lane(number)
+    case.configure(0, mode=MODE_USER, last=255, anchor=long_anchor)
+    case.configure(1, mode=MODE_USER, last=127, anchor=mid_anchor)
+    case.configure(2, mode=3)
+    case.configure(3, mode=1)
+    case.write(LOG_CTRL, 1)
+    case.label("pattern access while checking")
+    case.write(MEM_SEL, 0)
+    case.read(WINDOW + 4 * 7)
+    case.write(WINDOW + 4 * 7, 0x12345678)
+    case.label("lock at the last position")
+    bring_up(case, sources, 1040, rng)
+    case.read(case.lane(0, LOCK_WORDS), store=1)
+    case.emit(OP_FIGURE, reg=1, a=FIGURE_LOCK_WORDS)
+    case.check(1, NO_REGISTER, 0, 256 * 32 // case.rotations)
+    case.read(case.lane(1, LOCK_WORDS), store=2)
+    case.check(2, NO_REGISTER, 0, 128 * 32 // case.rotations)
+    for number in range(4):
+        case.check_lane(number)
+    case.label("errors after lock")
+    case.write(FEC_CTRL, 1)
+    entries = [full(sprinkle(sources[number].take(300), rng, 0, 12)) for number in range(4)]
+    case.play(entries)
+    check_all(case)
+    case.label("pattern kept")
+    case.configure(0, enable=0)
+    case.write(MEM_SEL, 0)
+    for index in (7, 0, 255):
+        case.read(WINDOW + 4 * index)
+    case.label("anchor in the first complete window")
+    case.configure(1, enable=0)
+    case.configure(0, mode=MODE_USER, last=255, anchor=long_anchor)
+    case.configure(1, mode=MODE_USER, last=127, anchor=mid_anchor)
+    sources[0].bit = start_for_lock(long_pattern, 255, long_anchor, 20, 1)
+    sources[1].bit = start_for_lock(mid_pattern, 127, mid_anchor, 32, 1)
+    entries = [full(sources[number].take(1100)) for number in range(2)] + [[], []]
+    case.play(entries)
+    for number in range(2):
+        case.check_lane(number)
+
+
+def recurring_pattern(rng):
+    pattern = []
+    while len(pattern) < 200:
+        if rng.random() < 0.25:
+            pattern.extend([0] * rng.randint(8, 40))
+        else:
+            pattern.append(rng.getrandbits(32))
+    pattern = pattern[:200]
+    # words that recur at other positions
+    pattern[150] = pattern[20]
+    pattern[151] = pattern[21]
+    pattern[90] = 0xFFFFFFFF
+    pattern[91] = 0xFFFFFFFF
+    return pattern
+
+
+def run_upat_recurring(case, rng):
+    pattern = recurring_pattern(rng)
+    last = len(pattern) - 1
+    anchor = pick_anchor(pattern, last)
+    assert anchor is not None
+    sources = [
+        Source(MODE_USER, rng, pattern, last, start_for_lock(pattern, last, anchor, 11, 0)),
+        Source(0, rng),
+        Source(2, rng),
+        Source(1, rng),
+    ]
+    case.label("recurring pattern")
+    case.load_pattern(0, pattern, readback=8)
+    for number in range(4):
+        case.clear_lane(number)
+    case.configure(0, mode=MODE_USER, last=last, anchor=anchor)
+    case.configure(1, mode=0)
+    case.configure(2, mode=2)
+    case.configure(3, mode=1)
+    case.write(LOG_CTRL, 1)
+    count = (last + 1) * 4 + 40
+    entries = [full(sources[number].take(count)) for number in range(4)]
+    case.play(entries)
+    case.read(case.lane(0, LOCK_WORDS), store=1)
+    case.emit(OP_FIGURE, reg=1, a=FIGURE_LOCK_WORDS)
+    case.check(1, NO_REGISTER, 0, (last + 1) * 32 // case.rotations)
+    case.read(case.lane(0, LANE_STATUS), mask=0xB)
+    case.check_codewords(bins=False)
+    case.label("lane 2 loses lock while the others run")
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    count = 900
+    entries = []
+    for number in range(4):
+        words = sources[number].take(count)
+        if number == 2:
+            # four heavy words end lock, then noise keeps the lane searching for a while
+            for position in range(300, 304):
+                words[position] ^= 0x0F0F0F0F
+            for position in range(304, 490):
+                words[position] = rng.getrandbits(32)
+            skip = set(range(290, 510))
+        else:
+            skip = ()
+        words = sprinkle(words, rng, 10, 35, skip=skip)
+        entries.append(full(words))
+    case.play(entries)
+    case.label("results")
+    check_all(case)
+
+
+def run_reset_core(case, rng):
+    pattern = random_pattern(rng, 32)
+    anchor = pick_anchor(pattern, 31)
+    modes = (0, 1, 3, MODE_USER)
+    sources = [Source(mode, rng) for mode in modes[:3]]
+    sources.append(Source(MODE_USER, rng, pattern, 31, start_for_lock(pattern, 31, anchor, 7, 30)))
+
+    def configure():
+        for number in range(4):
+            case.clear_lane(number)
+            case.configure(number, mode=modes[number], last=31 if number == 3 else 0,
+                           anchor=anchor if number == 3 else 0)
+
+    case.label("core reset set-up")
+    case.load_pattern(3, pattern, readback=4)
+    configure()
+    case.write(LOG_CTRL, 1)
+    case.write(MEM_SEL, 3)
+    bring_up(case, sources, 200, rng)
+    check_all(case, histograms=False, log=False)
+    case.label("core reset in mid-traffic")
+    count = 900
+    entries = [full(sprinkle(sources[number].take(count), rng, 0, 20)) for number in range(4)]
+    case.play(entries, wait=False, model=False)
+    case.delay(100)
+    case.read_raw(case.lane(1, WORDS_LO), check=CHECK_NONE, error=ERR_SET)
+    case.script[-1][1] |= FLAG_BACKGROUND
+    case.delay(3)
+    case.emit(OP_RESET, a=RESET_CORE, b=0)
+    case.emit(OP_JOIN)
+    case.read_raw(ID, error=ERR_SET)
+    case.read_raw(case.lane(0, LANE_CTRL), error=ERR_SET)
+    case.write_raw(case.lane(0, LANE_CTRL), 0x31, ERR_SET)
+    case.delay(40)
+    case.emit(OP_RESET, a=RESET_CORE, b=1)
+    # first access in the cycle after the release: it may fail but must then have no effect
+    case.write_raw(MEM_SEL, 0x21, ERR_STORE, reg=3)
+    case.read_raw(MEM_SEL, check=CHECK_CONDITION, b=0x21, c=0x00, d=3)
+    case.read_raw(ID, check=CHECK_MASK, b=ID_VALUE, c=MASK32)
+    case.wait()
+    case.model.reset_core([None] * 4)
+    case.label("state after core reset")
+    for number in range(4):
+        case.emit(OP_OFFERED, reg=10 + number, a=number)
+        case.read_raw(case.lane(number, DROPS), store=20 + number)
+        case.check(20 + number, 10 + number, -4, 4)
+        case.read_raw(case.lane(number, DROPS), check=CHECK_RANGE, b=60, c=MASK32)
+    for number in range(4):
+        case.read(case.lane(number, LANE_CTRL))
+        case.read(case.lane(number, LANE_STATUS), mask=0x7)
+        case.read(case.lane(number, LANE_INFO))
+        for offset in (WORDS_LO, ERRBITS_LO, ERRWORDS_LO, BURSTS, BURST_MAX, LOCK_LOSSES, LOCK_WORDS):
+            case.read(case.lane(number, offset))
+    for address in (FEC_CODEWORDS, FEC_UNLOCKED, FEC_SLIPS, LOG_CTRL, LOG_STATUS, LOG_LOST):
+        case.read(address)
+    case.write(MEM_SEL, 3)
+    for index in (0, 5, 31):
+        case.read(WINDOW + 4 * index)
+    case.label("traffic after core reset")
+    configure()
+    case.write(LOG_CTRL, 1)
+    sources[3].bit = start_for_lock(pattern, 31, anchor, 7, 30)
+    count = 500
+    entries = [full(sprinkle(sources[number].take(count), rng, 130, 25)) for number in range(4)]
+    case.play(entries)
+    check_all(case)
+
+
+def run_reset_rx(case, rng):
+    patterns = {0: random_pattern(rng, 16), 2: random_pattern(rng, 48)}
+    anchors = {number: pick_anchor(pattern, len(pattern) - 1) for number, pattern in patterns.items()}
+    modes = (MODE_USER, 3, MODE_USER, 0)
+    sources = []
+    for number in range(4):
+        if modes[number] == MODE_USER:
+            last = len(patterns[number]) - 1
+            sources.append(Source(MODE_USER, rng, patterns[number], last,
+                                  start_for_lock(patterns[number], last, anchors[number], 32 - 5 * number, 9)))
+        else:
+            sources.append(Source(modes[number], rng))
+    case.label("receive reset set-up")
+    for number in (0, 2):
+        case.load_pattern(number, patterns[number], readback=2)
+    for number in range(4):
+        case.clear_lane(number)
+        last = len(patterns[number]) - 1 if number in patterns else 0
+        case.configure(number, mode=modes[number], last=last, anchor=anchors.get(number, 0))
+    case.write(LOG_CTRL, 1)
+    bring_up(case, sources, 260, rng)
+    case.write(FEC_CTRL, 1)
+    for target in range(4):
+        case.label("receive reset of lane %d" % target)
+        count = 560
+        entries = []
+        for number in range(4):
+            words = sources[number].take(count)
+            skip = set(range(130, 320)) if number == target else ()
+            words = sprinkle(words, rng, 4, 30, skip=skip)
+            lane_entries = full(words)
+            if number == target:
+                for cycle in range(150, 210):
+                    lane_entries[cycle] = (1, lane_entries[cycle][1], 1)
+            entries.append(lane_entries)
+        cuts = {target: [(late, lost, skipped) for late in range(0, 3) for lost in range(0, 6) for skipped in range(0, 5)]}
+        case.play(entries, cuts=cuts, wait=False)
+        case.emit(OP_WAIT_RX, a=target + 1, b=0)
+        case.delay(6)
+        case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x8, c=0x9)
+        case.emit(OP_WAIT_RX, a=target + 1, b=1)
+        # first access after the release
+        case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+        case.read_raw(case.lane(target, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+        case.wait()
+        for number in range(4):
+            case.check_lane(number)
+        case.check_histograms(target)
+        case.check_codewords(bins=False)
+        # settle the outcomes that the reset left open before the next lane
+        case.write(case.lane(target, LANE_CMD), 3)
+        case.poll(case.lane(target, LANE_STATUS), 0, 4)
+        case.model.clear_done()
+        case.write(FEC_CTRL, 1)
+        case.write(LOG_CTRL, 3)
+    case.label("results")
+    entries = [full(sprinkle(sources[number].take(400), rng, 20, 30)) for number in range(4)]
+    case.play(entries)
+    check_all(case)
+
+
+def run_reset_apb(case, rng):
+    modes = (2, 0, 3, 1)
+    sources = [Source(mode, rng) for mode in modes]
+    case.label("apb reset set-up")
+    for number in range(4):
+        case.clear_lane(number)
+        case.configure(number, mode=modes[number])
+    case.write(LOG_CTRL, 1)
+    case.write(MEM_SEL, 3)
+    bring_up(case, sources, 100, rng)
+    case.write(FEC_CTRL, 1)
+    case.label("apb reset in mid-traffic")
+    count = 1200
+    entries = [full(sprinkle(sources[number].take(count), rng, 0, 30)) for number in range(4)]
+    case.play(entries, wait=False)
+    case.delay(60)
+    case.read_raw(case.lane(2, ERRBITS_LO), check=CHECK_NONE, error=ERR_ANY)
+    case.script[-1][1] |= FLAG_BACKGROUND
+    case.delay(3)
+    case.emit(OP_RESET, a=RESET_APB, b=0)
+    case.emit(OP_JOIN)
+    case.delay(4)
+    case.emit(OP_RESET, a=RESET_APB, b=1)
+    case.write_raw(MEM_SEL, 0x12, ERR_STORE, reg=3)
+    case.read_raw(MEM_SEL, check=CHECK_CONDITION, b=0x12, c=0x03, d=3)
+    case.read_raw(ID, check=CHECK_MASK, b=ID_VALUE, c=MASK32)
+    case.label("apb reset while idle")
+    case.emit(OP_RESET, a=RESET_APB, b=0)
+    case.delay(2)
+    case.emit(OP_RESET, a=RESET_APB, b=1)
+    case.read_raw(ID, check=CHECK_MASK, b=ID_VALUE, c=MASK32, error=ERR_ANY)
+    case.wait()
+    for chip in case.model.worlds:
+        chip.mem_sel = None
+    case.write(MEM_SEL, 3)
+    case.label("core state kept")
+    check_all(case)
+
+
+def run_bursty(case, rng):
+    pattern = random_pattern(rng, 8)
+    anchor = pick_anchor(pattern, 7)
+    modes = (1, MODE_USER, 2, 0)
+    sources = [Source(mode, rng) for mode in modes]
+    sources[1] = Source(MODE_USER, rng, pattern, 7, start_for_lock(pattern, 7, anchor, 14, 5))
+    case.label("bursty set-up")
+    case.load_pattern(1, pattern, readback=8)
+    for number in range(4):
+        case.clear_lane(number)
+        case.configure(number, mode=modes[number], last=7 if number == 1 else 0, anchor=anchor if number == 1 else 0)
+    case.write(LOG_CTRL, 1)
+    case.label("bursts with gaps")
+    entries = []
+    for number in range(4):
+        words = sprinkle(sources[number].take(500), rng, 30, 30)
+        if number == 3:
+            entries.append(gaps(words, rng, idle=(8, 30), burst=(1, 2)))
+        else:
+            entries.append(gaps(words, rng))
+    case.play(entries)
+    check_all(case, histograms=False)
+    case.label("commands to idle lanes")
+    case.write(case.lane(0, LANE_CMD), 1)
+    case.read(case.lane(0, LANE_STATUS), mask=0x4)
+    case.poll(case.lane(0, LANE_STATUS), 0, 4)
+    case.model.worlds[0].lanes[0].clearing = False
+    for chip in case.model.worlds:
+        chip.lanes[0].clearing = False
+    case.check_lane(0)
+    case.write(case.lane(1, LANE_CMD), 2)
+    case.read(case.lane(1, LANE_STATUS), mask=0xB)
+    case.configure(2, mode=3)
+    case.read(case.lane(2, LANE_STATUS), mask=0xB)
+    case.write(MEM_SEL, 3 | (MEMORY_PRECEDING << 4))
+    case.write(WINDOW + 4 * 77, 0x00C0FFEE)
+    case.read(WINDOW + 4 * 77)
+    case.write(MEM_SEL, 1)
+    case.read(WINDOW)
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    sources[2] = Source(3, rng)
+    case.label("traffic with gaps after the commands")
+    entries = []
+    for number in range(4):
+        words = sprinkle(sources[number].take(700), rng, 20, 30)
+        entries.append(gaps(words, rng, idle=(0, 3), burst=(4, 40)))
+    case.play(entries)
+    check_all(case)
+    case.label("codewords over gaps")
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    entries = []
+    for number in range(4):
+        words = sprinkle(sources[number].take(600), rng, 0, 30)
+        entries.append(gaps(words, rng, idle=(0, 9), burst=(1, 30)))
+    case.play(entries)
+    check_all(case, histograms=False)
+
+
+def run_hist_merge(case, rng):
+    lanes = {
+        0: [0x0000F00D],
+        1: [0x13579BDF, 0x2468ACE0],
+        2: [0x0F1E2D3C, 0xA5A5F00F, 0x00FF0F0F],
+    }
+    sources = []
+    for number in range(3):
+        pattern = lanes[number]
+        last = len(pattern) - 1
+        anchor = pick_anchor(pattern, last)
+        lanes[number] = (pattern, last, anchor)
+        sources.append(Source(MODE_USER, rng, pattern, last, start_for_lock(pattern, last, anchor, 32 - 3 * number, 3)))
+    sources.append(Source(2, rng))
+    case.label("histogram merge set-up")
+    for number in range(3):
+        pattern, last, anchor = lanes[number]
+        case.load_pattern(number, pattern, readback=4)
+    for number in range(4):
+        case.clear_lane(number)
+        if number < 3:
+            case.configure(number, mode=MODE_USER, last=lanes[number][1], anchor=lanes[number][2])
+        else:
+            case.configure(number, mode=2)
+    case.write(LOG_CTRL, 1)
+    bring_up(case, sources, 40, rng)
+    case.label("b,b,b and b,c,b at full load")
+    count = 1500
+    entries = []
+    for number in range(4):
+        words = sources[number].take(count)
+        for position in range(count):
+            if number == 0:
+                # one bin for both histograms on every word, then every other word
+                words[position] ^= 1 << 9 if position < 700 or position % 2 else 0
+            elif number == 1:
+                words[position] ^= (1 << 5) | (1 << (position % 3 + 20))
+            elif number == 2:
+                if position % 3 != 1:
+                    words[position] ^= 1 << rng.choice((3, 4, 17))
+            else:
+                if position % 64 < 60:
+                    words[position] ^= 1 << rng.choice((0, 1, 2, 31))
+        entries.append(full(words))
+    case.play(entries)
+    check_all(case, log=False)
+    case.check_log(mode=LOG_SUBSEQUENCE)
+    case.label("log disabled, then cleared")
+    case.write(LOG_CTRL, 0)
+    entries = [full(sprinkle(sources[number].take(200), rng, 0, 4)) for number in range(4)]
+    case.play(entries)
+    for address in (LOG_CTRL, LOG_STATUS, LOG_LOST):
+        case.read(address)
+    case.write(LOG_CTRL, 3)
+    for address in (LOG_CTRL, LOG_STATUS, LOG_LOST):
+        case.read(address)
+    entries = [full(sprinkle(sources[number].take(400), rng, 0, 30)) for number in range(4)]
+    case.play(entries)
+    case.check_log()
+
+
+def run_hist_access(case, rng):
+    pattern0 = [0x00000001]
+    pattern1 = [0x6DB6DB6D, 0x1248F0E1]
+    sources = [
+        Source(MODE_USER, rng, pattern0, 0, start_for_lock(pattern0, 0, 0, 32, 1)),
+        Source(MODE_USER, rng, pattern1, 1, start_for_lock(pattern1, 1, pick_anchor(pattern1, 1), 27, 3)),
+        Source(3, rng),
+        Source(0, rng),
+    ]
+    case.label("host access set-up")
+    case.load_pattern(0, pattern0, readback=1)
+    case.load_pattern(1, pattern1, readback=2)
+    for number in range(4):
+        case.clear_lane(number)
+    case.configure(0, mode=MODE_USER, last=0, anchor=0)
+    case.configure(1, mode=MODE_USER, last=1, anchor=pick_anchor(pattern1, 1))
+    case.configure(2, mode=3)
+    case.configure(3, mode=0)
+    bring_up(case, sources, 40, rng)
+    busy = preceding_bits(pattern0[0], pattern0[0], 1 << 3)
+    case.label("polls and writes of busy bins")
+    count = 1600
+    entries = []
+    for number in range(4):
+        words = sources[number].take(count)
+        if number == 0:
+            words = [word ^ (1 << 3) for word in words]
+        elif number == 1:
+            words = [word ^ (1 << (7 + position % 2)) for position, word in enumerate(words)]
+        else:
+            words = sprinkle(words, rng, 0, 36)
+        entries.append(full(words))
+    case.play(entries, wait=False)
+    case.write(MEM_SEL, 0 | (MEMORY_POSITION << 4))
+    case.read_during(WINDOW, store=30)
+    for poll in range(1, 6):
+        case.read_during(WINDOW, store=30 + poll)
+        case.check(30 + poll, 30 + poll - 1, 0, 2 * count)
+        case.emit(OP_LOG_PEEK)
+    # a write that replaces a busy bin, then the words after it
+    case.write_raw(WINDOW, 0, ERR_NONE)
+    case.emit(OP_MARK, reg=40, a=0)
+    case.write(MEM_SEL, 0 | (MEMORY_PRECEDING << 4))
+    case.write_raw(WINDOW + 4 * busy, 1000, ERR_NONE)
+    case.emit(OP_MARK, reg=41, a=0)
+    case.write(MEM_SEL, 1 | (MEMORY_POSITION << 4))
+    for poll in range(4):
+        case.read_during(WINDOW + 4 * (poll % 2))
+    case.wait()
+    case.label("busy bins after their writes")
+    case.write(MEM_SEL, 0 | (MEMORY_POSITION << 4))
+    case.read_raw(WINDOW, store=42)
+    case.check(42, 40, 0, 40)
+    case.write(MEM_SEL, 0 | (MEMORY_PRECEDING << 4))
+    case.read_raw(WINDOW + 4 * busy, store=43)
+    case.check(43, 41, 1000, 1040)
+    case.label("results")
+    for number in range(4):
+        case.check_lane(number)
+    for number in range(1, 4):
+        case.check_histograms(number)
+    case.check_histograms(0, skip={(MEMORY_POSITION, 0), (MEMORY_PRECEDING, busy)})
+    case.check_codewords()
+    case.label("log reads while it fills")
+    case.write(LOG_CTRL, 3)
+    entries = []
+    for number in range(4):
+        words = sources[number].take(1000)
+        if number == 0:
+            words = [word ^ (1 << 3) if position % 61 == 7 else word for position, word in enumerate(words)]
+        elif number == 1:
+            words = [word ^ (1 << 7) if position % 53 == 5 else word for position, word in enumerate(words)]
+        else:
+            words = sprinkle(words, rng, 0, 24)
+        entries.append(full(words))
+    case.play(entries, wait=False)
+    for _ in range(12):
+        case.emit(OP_LOG_PEEK)
+        case.delay(7)
+    case.read_during(LOG_STATUS)
+    case.wait()
+    case.check_log()
+    case.check_codewords()
+
+
+def run_fec_drift(case, rng):
+    modes = (0, 1, 3, 2)
+    sources = [Source(mode, rng) for mode in modes]
+    case.label("one enabled lane idle")
+    for number in range(4):
+        case.clear_lane(number)
+        case.configure(number, mode=modes[number])
+    bring_up(case, sources, 60, rng, lanes=range(3))
+    case.write(FEC_CTRL, 1)
+    entries = [full(sprinkle(sources[number].take(1100), rng, 0, 30)) for number in range(3)] + [[]]
+    case.play(entries)
+    case.read(FEC_CODEWORDS)
+    case.read(FEC_UNLOCKED)
+    case.read_raw(FEC_SLIPS, check=CHECK_RANGE, b=1, c=4)
+    case.read(FEC_SLIPS)
+    case.read(case.lane(3, LANE_STATUS), mask=0xB)
+    case.label("lane 3 disabled, lane 1 one percent fast")
+    case.configure(3, enable=0)
+    case.write(FEC_CTRL, 1)
+    case.emit(OP_CLOCK, a=1, b=4950)
+    entries = [full(sprinkle(sources[number].take(2000), rng, 0, 25)) for number in range(3)] + [[]]
+    case.play(entries, periods=(10.0, 9.9, 10.0, 10.0))
+    case.emit(OP_CLOCK, a=1, b=5000)
+    check_all(case, lanes=range(3), log=False)
+    case.label("lane 3 enabled again")
+    case.configure(3, mode=modes[3])
+    case.write(FEC_CTRL, 1)
+    entries = [full(sprinkle(sources[number].take(600), rng, 20, 25)) for number in range(4)]
+    case.play(entries)
+    check_all(case, log=False, histograms=False)
+
+
+def run_zero_data(case, rng):
+    modes = (0, 1, 2, 3)
+    sources = [Source(mode, rng) for mode in modes]
+    case.label("zeros before lock")
+    for number in range(4):
+        case.clear_lane(number)
+        case.configure(number, mode=modes[number])
+    case.write(LOG_CTRL, 1)
+    entries = []
+    for number in range(4):
+        order, _ = PRBS[modes[number]]
+        refused = [rng.getrandbits(32 - order) for _ in range(6)]
+        entries.append(full([0] * 150 + refused + [0] * 50))
+    case.play(entries)
+    for number in range(4):
+        case.check_lane(number)
+    case.check_codewords(bins=False)
+    case.label("lock, then zeros")
+    entries = []
+    for number in range(4):
+        words = sources[number].take(120)
+        words = sprinkle(words, rng, 10, 20)
+        # zeros replace words of the stream, so the lane stays aligned across the first three
+        sources[number].take(3)
+        words += [0] * 3
+        words += sources[number].take(60)
+        words += [0] * (4 + 100)
+        words += sources[number].take(150)
+        sources[number].take(2)
+        words += [0, 0] + sources[number].take(40)
+        entries.append(full(words))
+    case.play(entries)
+    check_all(case)
+    case.label("buffer overflow on a fast lane")
+    case.emit(OP_CLOCK, a=0, b=2500)
+    case.play([full(sources[0].take(400)), [], [], []], model=False)
+    case.emit(OP_CLOCK, a=0, b=5000)
+    case.read_raw(case.lane(0, DROPS), check=CHECK_RANGE, b=40, c=300)
+    case.read(case.lane(0, LOCK_LOSSES))
+    case.read_raw(case.lane(0, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+    case.configure(0, mode=modes[0])
+    case.clear_lane(0)
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    entries = [full(sprinkle(sources[number].take(200), rng, 10, 20)) for number in range(4)]
+    case.play(entries)
+    check_all(case)
+
+
+def run_registers(case, rng):
+    case.label("reset values")
+    for address in (ID, MEM_SEL, FEC_CTRL, FEC_CODEWORDS, FEC_UNLOCKED, FEC_SLIPS, LOG_CTRL, LOG_STATUS, LOG_LOST):
+        case.read(address)
+    for offset in (1, 2, 3):
+        case.read_raw(ID + offset, check=CHECK_MASK, b=ID_VALUE, c=MASK32)
+    for number in range(4):
+        case.read(case.lane(number, LANE_CMD))
+        case.read(case.lane(number, LANE_INFO))
+        case.check_lane(number)
+    for index in range(0, 32, 5):
+        case.read(CODEWORD_HIST + 4 * index)
+    case.label("addresses that fail")
+    for address in (0x024, 0x040, 0x0FC, 0x180, 0x1FC, case.lane(0, 0x3C), case.lane(1, 0x40), case.lane(3, 0x7C)):
+        case.read(address)
+        case.write(address, 0)
+    for address in (ID, FEC_CODEWORDS, FEC_UNLOCKED, FEC_SLIPS, LOG_STATUS, LOG_LOST, CODEWORD_HIST,
+                     CODEWORD_HIST + 0x7C, LOG_BASE, LOG_BASE + 0x7FC):
+        case.write(address, 0xFFFFFFFF)
+    for number in range(4):
+        for offset in (LANE_STATUS, LANE_INFO, WORDS_LO, WORDS_HI, ERRBITS_LO, ERRBITS_HI, ERRWORDS_LO,
+                       ERRWORDS_HI, BURSTS, BURST_MAX, LOCK_LOSSES, LOCK_WORDS, DROPS):
+            if (number + offset // 4) % 3 == 0 or number == 2:
+                case.write(case.lane(number, offset), 0xFFFFFFFF)
+    case.label("fields")
+    case.write(MEM_SEL + 3, 0x12)
+    case.read(MEM_SEL)
+    case.write(MEM_SEL, 0xFFFFFFE1)
+    case.read(MEM_SEL)
+    case.write(FEC_CTRL, 0xFFFFFFFF)
+    case.read(FEC_CTRL)
+    case.write(LOG_CTRL, 0xFFFFFFFF)
+    case.read(LOG_CTRL)
+    case.write(LOG_CTRL, 0)
+    case.read(LOG_CTRL)
+    for number in range(4):
+        value = [0xFFFFFFFF, 0x00A5C341, 0x12345670, 0x00FF0021][number]
+        case.write(case.lane(number, LANE_CTRL), value)
+        for other in range(4):
+            case.read(case.lane(other, LANE_CTRL))
+    for number in range(4):
+        case.configure(number, enable=0)
+    case.write(case.lane(2, LANE_CMD), 0xFFFFFFFC)
+    case.read(case.lane(2, LANE_STATUS), mask=0xF)
+    case.label("memory 3")
+    case.write(MEM_SEL, 0x21)
+    case.write_raw(MEM_SEL, 0x30, ERR_STORE, reg=2)
+    case.read_raw(MEM_SEL, check=CHECK_CONDITION, b=0x30, c=0x21, d=2)
+    case.read_raw(WINDOW + 4 * 9, error=ERR_IF_ZERO, d=2)
+    case.write_raw(WINDOW + 4 * 9, 5, ERR_IF_ZERO, d=2)
+    case.label("pattern memories")
+    words = {}
+    for number in range(4):
+        case.write(MEM_SEL, number)
+        for index in (0, 1, 2, 127, 128, 254, 255):
+            words[number, index] = rng.getrandbits(32)
+            case.write(WINDOW + 4 * index, words[number, index])
+    for number in range(4):
+        case.write(MEM_SEL, number | 0xC)
+        for index in (0, 1, 2, 127, 128, 254, 255):
+            case.read(WINDOW + 4 * index)
+    case.label("histogram clear")
+    for number in range(4):
+        case.write(case.lane(number, LANE_CMD), 1)
+        case.read(case.lane(number, LANE_STATUS), mask=0x4)
+        case.write(MEM_SEL, number | (MEMORY_POSITION << 4))
+        case.read(WINDOW + 4 * 3)
+        case.write(WINDOW + 4 * 3, 1)
+        case.poll(case.lane(number, LANE_STATUS), 0, 4)
+        for chip in case.model.worlds:
+            chip.lanes[number].clearing = False
+        for memory in (MEMORY_POSITION, MEMORY_PRECEDING):
+            case.write(MEM_SEL, number | (memory << 4))
+            for index in (0, 3, 128, 255):
+                case.read(WINDOW + 4 * index)
+    case.label("histogram windows")
+    for number in range(4):
+        for memory in (MEMORY_POSITION, MEMORY_PRECEDING):
+            case.write(MEM_SEL, number | (memory << 4))
+            for index in (1, 64, 200, 255):
+                case.write(WINDOW + 4 * index, (number << 28) | (memory << 24) | (index << 8) | 0x5A)
+    for number in range(4):
+        for memory in (MEMORY_POSITION, MEMORY_PRECEDING):
+            case.write(MEM_SEL, number | (memory << 4))
+            for index in (0, 1, 64, 200, 255):
+                case.read(WINDOW + 4 * index)
+    case.label("pattern access by mode")
+    pattern = random_pattern(rng, 4)
+    case.write(MEM_SEL, 3)
+    for index, word in enumerate(pattern):
+        case.write(WINDOW + 4 * index, word)
+    case.configure(3, mode=MODE_USER, last=3, anchor=pick_anchor(pattern, 3))
+    case.read(WINDOW)
+    case.write(WINDOW + 4, 0xFFFFFFFF)
+    case.configure(2, mode=3)
+    case.write(MEM_SEL, 2)
+    case.write(WINDOW + 4 * 5, 0xABCDEF01)
+    case.read(WINDOW + 4 * 5)
+    case.configure(3, enable=0)
+    case.write(MEM_SEL, 3)
+    for index in range(4):
+        case.read(WINDOW + 4 * index)
+    case.label("reserved modes")
+    sources = [Source(3, rng), Source(0, rng), Source(3, rng), Source(1, rng)]
+    modes = (5, 6, 7, 1)
+    for number in range(4):
+        case.clear_lane(number)
+        case.configure(number, mode=modes[number])
+    case.write(LOG_CTRL, 1)
+    entries = [full(sprinkle(sources[number].take(300), rng, 20, 20)) for number in range(4)]
+    case.play(entries)
+    check_all(case)
+
+
+RUNS = {
+    "workload": run_workload,
+    "upat_last": run_upat_last,
+    "upat_recurring": run_upat_recurring,
+    "reset_core": run_reset_core,
+    "reset_rx": run_reset_rx,
+    "reset_apb": run_reset_apb,
+    "bursty": run_bursty,
+    "hist_merge": run_hist_merge,
+    "hist_access": run_hist_access,
+    "fec_drift": run_fec_drift,
+    "zero_data": run_zero_data,
+    "registers": run_registers,
+}
+
+
+def main(names):
+    os.makedirs(CASES, exist_ok=True)
+    for name in names or RUNS:
+        streams = None
+        for rotations in ROTATIONS:
+            case = Case(name, rotations)
+            RUNS[name](case, random.Random(name))
+            # one set of lane streams serves every value of ROTATIONS
+            if streams is not None and streams != case.streams:
+                raise ValueError("%s: the streams depend on ROTATIONS" % name)
+            streams = case.streams
+            case.write_files(CASES)
+            if rotations == ROTATIONS[-1]:
+                case.write_streams(CASES)
+            print("%-15s rotations %2d: %4d commands, %4d exact, %3d bounds, %d outcomes"
+                  % (name, rotations, len(case.script), case.exact, case.bounds, len(case.model.worlds)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
