@@ -41,7 +41,6 @@ module agnel_channel #(
   logic        histogram_enable;
 
   logic        lane_enable;
-  logic [2:0]  lane_mode;
   logic [7:0]  upat_last;
   logic        read_enable;
   logic        hold;
@@ -52,6 +51,9 @@ module agnel_channel #(
   logic        search_restart;
   logic        clear;
   logic        user_mode;
+  logic        prbs_active;
+  logic        upat_active;
+  logic [1:0]  polynomial;
 
   logic        word_next;
   logic        word_enter;
@@ -68,13 +70,11 @@ module agnel_channel #(
   logic        check_valid_in;
   logic [31:0] check_word;
   logic        check_held;
-  logic [31:1] previous_word;
   logic        previous_valid;
   logic        session_break;
 
   logic        prbs_counted;
   logic [31:0] prbs_mismatch;
-  logic [31:0] prbs_error;
   logic [31:0] prbs_expected;
   logic [7:0]  prbs_position;
   logic        prbs_search_word;
@@ -88,7 +88,6 @@ module agnel_channel #(
   logic        upat_busy;
   logic        upat_counted;
   logic [31:0] upat_mismatch;
-  logic [31:0] upat_error;
   logic [31:0] upat_expected;
   logic [7:0]  upat_position;
   logic        upat_search_word;
@@ -219,25 +218,21 @@ module agnel_channel #(
     end
     if (entry_valid) begin
       check_word <= entry_word;
-      previous_word <= check_word[31:1];
     end
   end
 
   // checkers
-  assign user_mode = lane_mode == 3'd4;
-
   prbs_check u_prbs_check (
     .clk           (datapath_clk),
     .rst_n         (core_rst_n),
-    .active        (lane_enable & ~user_mode),
-    .polynomial    ((lane_mode > 3'd3) ? 2'd3 : lane_mode[1:0]),
+    .active        (prbs_active),
+    .polynomial    (polynomial),
     .restart       (search_restart),
     .lose          (lose),
     .valid         (check_valid_in),
     .word          (check_word),
     .counted       (prbs_counted),
     .mismatch      (prbs_mismatch),
-    .error         (prbs_error),
     .expected      (prbs_expected),
     .position      (prbs_position),
     .search_word   (prbs_search_word),
@@ -248,7 +243,7 @@ module agnel_channel #(
   upat_lock #(.ROTATIONS(ROTATIONS)) u_upat_lock (
     .clk            (datapath_clk),
     .rst_n          (core_rst_n),
-    .active         (lane_enable & user_mode),
+    .active         (upat_active),
     .load           (load),
     .load_anchor    (load_anchor),
     .load_last      (load_last),
@@ -258,9 +253,9 @@ module agnel_channel #(
     .last_index     (upat_last),
     .word_enter     (word_enter),
     .entry_valid    (entry_valid),
+    .entry_word     (entry_word),
     .valid          (check_valid_in),
     .word           (check_word),
-    .previous_word  (previous_word),
     .previous_valid (previous_valid),
     .pattern_rdata  (pattern_rdata),
     .pattern_read   (upat_read),
@@ -270,7 +265,6 @@ module agnel_channel #(
     .busy           (upat_busy),
     .counted        (upat_counted),
     .mismatch       (upat_mismatch),
-    .error          (upat_error),
     .expected       (upat_expected),
     .position       (upat_position),
     .search_word    (upat_search_word),
@@ -283,7 +277,6 @@ module agnel_channel #(
     .rst_n          (core_rst_n),
     .valid          (check_valid_in),
     .counted        (user_mode ? upat_counted : prbs_counted),
-    .error          (user_mode ? upat_error : prbs_error),
     .mismatch       (user_mode ? upat_mismatch : prbs_mismatch),
     .expected       (user_mode ? upat_expected : prbs_expected),
     .position       (user_mode ? upat_position : prbs_position),
@@ -341,7 +334,10 @@ module agnel_channel #(
     .acc_err                (acc_err),
     .acc_rdata              (acc_rdata),
     .lane_enable            (lane_enable),
-    .lane_mode              (lane_mode),
+    .user_mode              (user_mode),
+    .prbs_active            (prbs_active),
+    .upat_active            (upat_active),
+    .polynomial             (polynomial),
     .upat_last              (upat_last),
     .read_enable            (read_enable),
     .hold                   (hold),

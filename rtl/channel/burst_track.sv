@@ -32,7 +32,7 @@ module burst_track (
   logic [4:0]  search_inner;
   logic [31:0] search_error;
   logic [31:0] search_positions;
-  logic [3:0]  search_length;
+  logic [2:0]  search_length;
   logic        run_valid;
   logic        run_counted;
   logic        run_clear;
@@ -51,7 +51,7 @@ module burst_track (
   logic [31:0] positions_high;
   logic [1:0]  length_high;
   logic [31:0] positions_middle;
-  logic [3:0]  length_middle;
+  logic [2:0]  length_middle;
   logic [4:0]  length_low;
   logic [32:0] ended_sum;
   logic [31:0] ended;
@@ -153,20 +153,20 @@ module burst_track (
     end
   end
 
-  // next two bits of the longest run
+  // next bit of the longest run
   always_comb begin
-    logic [31:0] ones [3];
+    logic [31:0] pairs;
+    logic [31:0] quads;
     logic [31:0] probe;
-    ones[1] = shape_error & (shape_error >> 1);
-    ones[2] = ones[1] & (ones[1] >> 2);
-    positions_middle = shape_positions;
-    length_middle = {shape_length, 2'd0};
-    for (int step = 2; step >= 1; step--) begin
-      probe = positions_middle & (ones[step] >> {length_middle, 1'b0});
-      if (|probe) begin
-        positions_middle = probe;
-        length_middle = length_middle + 4'(1 << (step - 1));
-      end
+    pairs = shape_error & (shape_error >> 1);
+    quads = pairs & (pairs >> 2);
+    probe = shape_positions & (quads >> {shape_length, 3'd0});
+    if (|probe) begin
+      positions_middle = probe;
+      length_middle = {shape_length, 1'b1};
+    end else begin
+      positions_middle = shape_positions;
+      length_middle = {shape_length, 1'b0};
     end
   end
 
@@ -179,7 +179,7 @@ module burst_track (
       search_lead <= 6'd0;
       search_trail <= 6'd0;
       search_inner <= 5'd0;
-      search_length <= 4'd0;
+      search_length <= 3'd0;
     end else begin
       search_valid <= shape_valid;
       search_clear <= shape_clear;
@@ -201,9 +201,22 @@ module burst_track (
     end
   end
 
-  // last bit of the longest run
-  assign length_low = (|(search_positions & (search_error >> {search_length, 1'b0})))
-                    ? {search_length, 1'b1} : {search_length, 1'b0};
+  // last two bits of the longest run, from three probes side by side: runs one, two and three bits longer
+  always_comb begin
+    logic [31:0] pairs;
+    logic [31:0] triples;
+    logic [4:0]  shift;
+    logic        longer_by_one;
+    logic        longer_by_two;
+    logic        longer_by_three;
+    pairs = search_error & (search_error >> 1);
+    triples = pairs & (search_error >> 2);
+    shift = {search_length, 2'd0};
+    longer_by_one = |(search_positions & (search_error >> shift));
+    longer_by_two = |(search_positions & (pairs >> shift));
+    longer_by_three = |(search_positions & (triples >> shift));
+    length_low = {search_length, longer_by_two, longer_by_three | (longer_by_one & ~longer_by_two)};
+  end
 
   // runs continue across words and idle cycles
   assign ended_sum = {1'b0, open_run} + {27'd0, search_lead};

@@ -21,7 +21,10 @@ module chan_ctrl #(
   output logic [31:0] acc_rdata,
 
   output logic        lane_enable,
-  output logic [2:0]  lane_mode,
+  output logic        user_mode,
+  output logic        prbs_active,
+  output logic        upat_active,
+  output logic [1:0]  polynomial,
   output logic [7:0]  upat_last,
   output logic        read_enable,
   output logic        hold,
@@ -123,6 +126,12 @@ module chan_ctrl #(
   logic [47:0] words;
   logic [47:0] error_bits;
   logic [47:0] error_words;
+  logic        count_enable [3];
+  logic [5:0]  count_step [3];
+  logic [7:0]  count_low [3];
+  logic [8:0]  count_low_sum [3];
+  logic [39:0] count_high [3];
+  logic [4:0]  count_ones_below [3];
   logic [15:0] words_high;
   logic [15:0] error_bits_high;
   logic [15:0] error_words_high;
@@ -134,21 +143,20 @@ module chan_ctrl #(
   logic [31:0] drop_binary;
   logic [31:0] drop_binary_q;
   logic [31:0] drop_base;
+  logic        drop_base_pending;
   logic [31:0] drops;
   logic [31:0] register_data;
   logic        datapath_enable_next;
   logic        histogram_enable_next;
 
-  function automatic logic [47:0] add_saturate48(input logic [47:0] count, input logic [5:0] increment);
-    logic [48:0] sum;
-    sum = {1'b0, count} + {43'd0, increment};
-    return sum[48] ? '1 : sum[47:0];
-  endfunction
-
-  function automatic logic [31:0] add_saturate32(input logic [31:0] count, input logic increment);
-    logic [32:0] sum;
-    sum = {1'b0, count} + {32'd0, increment};
-    return sum[32] ? '1 : sum[31:0];
+  // saturating increment. ones[i] is set when bits 0 to i are
+  function automatic logic [31:0] increment32(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      ones = ones & ((ones << span) | ((32'd1 << span) - 32'd1));
+    end
+    return ones[31] ? value : value ^ {ones[30:0], 1'b1};
   endfunction
 
   // boundary input registers, ungated
@@ -199,7 +207,10 @@ module chan_ctrl #(
       restart_delay2 <= 1'b0;
       search_restart <= 1'b0;
       lane_enable <= 1'b0;
-      lane_mode <= 3'd0;
+      user_mode <= 1'b0;
+      prbs_active <= 1'b0;
+      upat_active <= 1'b0;
+      polynomial <= 2'd0;
       upat_last <= 8'd0;
     end else begin
       restart_delay1 <= restart;
@@ -207,7 +218,11 @@ module chan_ctrl #(
       search_restart <= search_reset;
       if (restart_delay2) begin
         lane_enable <= request_enable;
-        lane_mode <= request_mode;
+        // decoded here, because the selects between the checkers reach over a hundred loads
+        user_mode <= request_mode == 3'd4;
+        prbs_active <= request_enable & (request_mode != 3'd4);
+        upat_active <= request_user;
+        polynomial <= (request_mode > 3'd3) ? 2'd3 : request_mode[1:0];
         upat_last <= request_last;
       end
     end
@@ -234,7 +249,7 @@ module chan_ctrl #(
   // access decode
   assign lane_read_ok = ~acc_write_q & (acc_addr_q[7:0] <= 8'd14);
   assign lane_write_ok = acc_write_q & (acc_addr_q[7:0] <= 8'd1);
-  assign pattern_ok = ~request_user & ~(lane_enable & (lane_mode == 3'd4));
+  assign pattern_ok = ~request_user & ~upat_active;
 
   always_comb begin
     case (acc_addr_q[9:8])
@@ -348,31 +363,70 @@ module chan_ctrl #(
 
   // statistics counters, a clear wins over an update in the same cycle
   assign search_base = search_started ? 32'd0 : search_count;
-  assign search_next = (&search_base) ? search_base : search_base + {31'd0, searched};
+  assign search_next = searched ? increment32(search_base) : search_base;
+
+  // 48-bit counts: eight low bits take the step, and the upper 40 bits take its carry in bytes. a byte
+  // steps when every bit below it is set, which is read from flags registered from the value of the edge
+  // before. they are stale only on the edge after a carry, and a step below 64 cannot carry out of eight
+  // bits on two edges running
+  assign count_enable[0] = out_valid & out_counted;
+  assign count_step[0] = 6'd1;
+  assign count_enable[1] = out_valid & out_counted;
+  assign count_step[1] = out_popcount;
+  assign count_enable[2] = out_request;
+  assign count_step[2] = 6'd1;
+
+  for (genvar i = 0; i < 3; i++) begin : g_count
+    logic [4:0] byte_carry;
+
+    assign count_low_sum[i] = {1'b0, count_low[i]} + {3'd0, count_step[i]};
+    assign byte_carry = {count_ones_below[i][3:0], 1'b1};
+
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_low[i] <= 8'd0;
+        count_high[i] <= 40'd0;
+        count_ones_below[i] <= 5'd0;
+      end else begin
+        count_ones_below[i] <= {&count_high[i][39:0], &count_high[i][31:0], &count_high[i][23:0], &count_high[i][15:0],
+                                &count_high[i][7:0]};
+        if (cfg_clear_q) begin
+          count_low[i] <= 8'd0;
+          count_high[i] <= 40'd0;
+        end else if (count_enable[i]) begin
+          if (count_low_sum[i][8] && count_ones_below[i][4]) begin
+            count_low[i] <= '1;
+          end else begin
+            count_low[i] <= count_low_sum[i][7:0];
+          end
+          if (count_low_sum[i][8] && !count_ones_below[i][4]) begin
+            for (int k = 0; k < 5; k++) begin
+              if (byte_carry[k]) begin
+                count_high[i][8*k +: 8] <= count_high[i][8*k +: 8] + 8'd1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign words = {count_high[0], count_low[0]};
+  assign error_bits = {count_high[1], count_low[1]};
+  assign error_words = {count_high[2], count_low[2]};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      words <= 48'd0;
-      error_bits <= 48'd0;
-      error_words <= 48'd0;
       lock_losses <= 32'd0;
       lock_words <= 32'd0;
       search_count <= 32'd0;
     end else begin
       if (cfg_clear_q) begin
-        words <= 48'd0;
-        error_bits <= 48'd0;
-        error_words <= 48'd0;
         lock_losses <= 32'd0;
       end else begin
-        if (out_valid && out_counted) begin
-          words <= add_saturate48(words, 6'd1);
-          error_bits <= add_saturate48(error_bits, out_popcount);
+        if (lost) begin
+          lock_losses <= increment32(lock_losses);
         end
-        if (out_request) begin
-          error_words <= add_saturate48(error_words, 6'd1);
-        end
-        lock_losses <= add_saturate32(lock_losses, lost);
       end
       if (lock_found) begin
         search_count <= 32'd0;
@@ -400,17 +454,21 @@ module chan_ctrl #(
     if (!rst_n) begin
       drop_binary_q <= 32'd0;
       drop_base <= 32'd0;
+      drop_base_pending <= 1'b0;
     end else begin
       drop_binary_q <= drop_binary;
+      drop_base_pending <= cfg_clear_q & ~rx_reset_event;
       if (rx_reset_event) begin
         drop_base <= 32'd0;
-      end else if (cfg_clear_q) begin
-        drop_base <= drop_binary;
+      end else if (drop_base_pending) begin
+        drop_base <= drop_binary_q;
       end
     end
   end
 
-  assign drops = (&drop_binary_q) ? '1 : drop_binary_q - drop_base;
+  // a clear takes the base from the registered count one cycle later, to keep the Gray conversion off the
+  // path, and the count reads zero in between as it would with the base already moved
+  assign drops = (&drop_binary_q) ? '1 : drop_base_pending ? 32'd0 : drop_binary_q - drop_base;
 
   // histogram requests: clear sweep, then lane updates, then the host in a free cycle
   always_ff @(posedge histogram_clk or negedge rst_n) begin

@@ -3,7 +3,6 @@ module err_flags (
   input  logic        rst_n,
   input  logic        valid,
   input  logic        counted,
-  input  logic [31:0] error,
   input  logic [31:0] mismatch,
   input  logic [31:0] expected,
   input  logic [7:0]  position,
@@ -30,33 +29,29 @@ module err_flags (
 
   logic        valid_q;
   logic        counted_q;
+  logic [31:0] mismatch_q;
+  logic [31:0] predicted_q;
   logic [31:0] error_q;
   logic [31:0] expected_q;
   logic [7:0]  expected_previous;
   logic [7:0]  position_q;
   logic        zero_q;
-  logic        heavy_q;
+  logic [3:0]  mismatch_octet_count [4];
   logic        prbs_q;
   logic [1:0]  heavy_run;
   logic [1:0]  zero_run;
+  logic [5:0]  mismatch_count;
+  logic        heavy;
   logic [5:0]  popcount;
   logic [4:0]  first_error;
   logic [39:0] preceding_stream;
 
-  function automatic logic [5:0] count_ones(input logic [31:0] bits);
-    logic [2:0] quad [8];
-    logic [3:0] octet [4];
-    logic [4:0] half [2];
-    for (int i = 0; i < 8; i++) begin
-      quad[i] = 3'(bits[4*i]) + 3'(bits[4*i+1]) + 3'(bits[4*i+2]) + 3'(bits[4*i+3]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      octet[i] = 4'(quad[2*i]) + 4'(quad[2*i+1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      half[i] = 5'(octet[2*i]) + 5'(octet[2*i+1]);
-    end
-    return 6'(half[0]) + 6'(half[1]);
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    logic [2:0] low;
+    logic [2:0] high;
+    low = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+    high = 3'(bits[4]) + 3'(bits[5]) + 3'(bits[6]) + 3'(bits[7]);
+    return 4'(low) + 4'(high);
   endfunction
 
   // check stage results
@@ -64,10 +59,11 @@ module err_flags (
     if (!rst_n) begin
       valid_q <= 1'b0;
       counted_q <= 1'b0;
-      error_q <= 32'd0;
       position_q <= 8'd0;
       zero_q <= 1'b0;
-      heavy_q <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        mismatch_octet_count[i] <= 4'd0;
+      end
       prbs_q <= 1'b0;
       lost <= 1'b0;
       searched <= 1'b0;
@@ -81,26 +77,35 @@ module err_flags (
       lock_found <= lock_declared;
       if (valid) begin
         counted_q <= counted;
-        error_q <= error;
-        position_q <= counted ? position : 8'd0;
+        position_q <= position;
         zero_q <= word_zero;
-        // decided a stage early, so that loss of lock reaches the next word through little logic
-        heavy_q <= count_ones(mismatch) >= 6'd8;
+        // counts by octet only, the sum and the threshold are left to the next stage
+        for (int i = 0; i < 4; i++) begin
+          mismatch_octet_count[i] <= count_ones(mismatch[8*i +: 8]);
+        end
         prbs_q <= prbs;
       end
     end
   end
 
+  // error and expected word are resolved from the lock state here, a stage after the checkers
   always_ff @(posedge clk) begin
     if (valid) begin
-      expected_q <= expected;
+      mismatch_q <= mismatch;
+      predicted_q <= expected;
       expected_previous <= expected_q[31:24];
     end
   end
 
+  assign error_q = counted_q ? mismatch_q : 32'd0;
+  assign expected_q = counted_q ? predicted_q : predicted_q ^ mismatch_q;
+
   // loss of lock, applied to the word now in the check stage
-  assign popcount = count_ones(error_q);
-  assign lose = valid_q & counted_q & ((heavy_q & (heavy_run == 2'd3)) | (prbs_q & zero_q & (zero_run == 2'd3)));
+  assign mismatch_count = 6'(mismatch_octet_count[0]) + 6'(mismatch_octet_count[1]) + 6'(mismatch_octet_count[2])
+                        + 6'(mismatch_octet_count[3]);
+  assign heavy = mismatch_count >= 6'd8;
+  assign popcount = counted_q ? mismatch_count : 6'd0;
+  assign lose = valid_q & counted_q & ((heavy & (heavy_run == 2'd3)) | (prbs_q & zero_q & (zero_run == 2'd3)));
   assign check_valid = valid_q;
   assign check_request = valid_q & counted_q & (|error_q);
 
@@ -113,7 +118,7 @@ module err_flags (
         heavy_run <= 2'd0;
         zero_run <= 2'd0;
       end else begin
-        heavy_run <= heavy_q ? heavy_run + 2'd1 : 2'd0;
+        heavy_run <= heavy ? heavy_run + 2'd1 : 2'd0;
         zero_run <= zero_q ? zero_run + 2'd1 : 2'd0;
       end
     end
@@ -146,7 +151,7 @@ module err_flags (
       if (valid_q) begin
         out_counted <= counted_q;
         out_error <= error_q;
-        out_position <= position_q;
+        out_position <= counted_q ? position_q : 8'd0;
         out_popcount <= popcount;
         out_preceding <= 8'(preceding_stream >> first_error);
       end

@@ -29,12 +29,16 @@ module hist_rmw (
   logic [1:0]  capture_op;
   logic [7:0]  capture_bin;
   logic [31:0] capture_value;
+  logic        capture_replace;
+  logic        base_recent;
+  logic        base_older;
+  logic        base_read;
+  logic        recent_hit;
+  logic        older_hit;
   logic [31:0] read_data_q;
   logic        recent_valid;
   logic [7:0]  recent_bin;
   logic [31:0] recent_data;
-  logic        older_valid;
-  logic [7:0]  older_bin;
   logic [31:0] older_data;
   logic        merge;
   logic        collides;
@@ -60,6 +64,10 @@ module hist_rmw (
       capture_op <= UPDATE;
       capture_bin <= 8'd0;
       capture_value <= 32'd0;
+      capture_replace <= 1'b0;
+      base_recent <= 1'b0;
+      base_older <= 1'b0;
+      base_read <= 1'b1;
     end else begin
       read_valid <= request_valid & ~merge;
       read_op <= request_op;
@@ -69,6 +77,12 @@ module hist_rmw (
       capture_op <= read_op;
       capture_bin <= read_bin;
       capture_value <= merge ? {25'd0, read_value[6:0] + request_value[6:0]} : read_value;
+      capture_replace <= (read_op == WRITE) | (read_op == CLEAR);
+      // the source of the bin, chosen against the writes that will be the last two when this request
+      // reaches the increment stage
+      base_recent <= recent_hit;
+      base_older <= ~recent_hit & older_hit;
+      base_read <= ~recent_hit & ~older_hit;
     end
   end
 
@@ -77,16 +91,11 @@ module hist_rmw (
     read_data_q <= sram_read_data;
   end
 
+  assign recent_hit = sram_write_en & (capture_bin == read_bin);
+  assign older_hit = recent_valid & (recent_bin == read_bin);
+
   // forwarding from the last two writes, whose data the read could not see
-  always_comb begin
-    if (recent_valid && recent_bin == capture_bin) begin
-      base = recent_data;
-    end else if (older_valid && older_bin == capture_bin) begin
-      base = older_data;
-    end else begin
-      base = read_data_q;
-    end
-  end
+  assign base = ({32{base_recent}} & recent_data) | ({32{base_older}} & older_data) | ({32{base_read}} & read_data_q);
 
   // saturating add of an increment below 128, carry into the upper bits by prefix
   assign low_sum = {1'b0, base[6:0]} + {1'b0, capture_value[6:0]};
@@ -103,7 +112,7 @@ module hist_rmw (
 
   assign sram_write_en = capture_valid & (capture_op != READ);
   assign sram_write_addr = capture_bin;
-  assign sram_write_data = (capture_op == WRITE || capture_op == CLEAR) ? capture_value : update_data;
+  assign sram_write_data = capture_replace ? capture_value : update_data;
   assign result_valid = capture_valid & ((capture_op == READ) | (capture_op == WRITE));
   assign result_data = base;
 
@@ -111,13 +120,9 @@ module hist_rmw (
     if (!rst_n) begin
       recent_valid <= 1'b0;
       recent_bin <= 8'd0;
-      older_valid <= 1'b0;
-      older_bin <= 8'd0;
     end else begin
       recent_valid <= sram_write_en;
       recent_bin <= capture_bin;
-      older_valid <= recent_valid;
-      older_bin <= recent_bin;
     end
   end
 

@@ -9,7 +9,6 @@ module prbs_check (
   input  logic [31:0] word,
   output logic        counted,
   output logic [31:0] mismatch,
-  output logic [31:0] error,
   output logic [31:0] expected,
   output logic [7:0]  position,
   output logic        search_word,
@@ -63,8 +62,7 @@ module prbs_check (
   assign agrees = word == prediction;
   assign counted = valid & (state_now == LOCKED);
   assign mismatch = word ^ prediction;
-  assign error = counted ? mismatch : 32'd0;
-  assign expected = counted ? prediction : word;
+  assign expected = prediction;
   assign position = count;
   assign search_word = valid & active & (state_now != LOCKED);
   assign lock_declared = valid & (state_now == CONFIRM) & agrees & (confirmed == 2'd3);

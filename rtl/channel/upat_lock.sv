@@ -13,9 +13,9 @@ module upat_lock #(
   input  logic [7:0]  last_index,
   input  logic        word_enter,
   input  logic        entry_valid,
+  input  logic [31:0] entry_word,
   input  logic        valid,
   input  logic [31:0] word,
-  input  logic [31:1] previous_word,
   input  logic        previous_valid,
   input  logic [31:0] pattern_rdata,
   output logic        pattern_read,
@@ -25,7 +25,6 @@ module upat_lock #(
   output logic        busy,
   output logic        counted,
   output logic [31:0] mismatch,
-  output logic [31:0] error,
   output logic [31:0] expected,
   output logic [7:0]  position,
   output logic        search_word,
@@ -35,6 +34,7 @@ module upat_lock #(
 
   localparam int GROUPS = 32 / ROTATIONS;
   localparam logic [1:0] LAST_GROUP = 2'(GROUPS - 1);
+  localparam int CHOICES = (GROUPS == 1) ? 1 : 2;
 
   logic [31:0]          pattern_q;
   logic [31:0]          anchor;
@@ -63,9 +63,12 @@ module upat_lock #(
   logic [7:0]           pos;
   logic [1:0]           group;
   logic [1:0]           group_select;
+  logic [1:0]           group_early;
+  logic [1:0]           group_early_q;
   logic [7:0]           period_count;
   logic [62:0]          window;
-  logic [62:0]          window_group;
+  logic [CHOICES-1:0][ROTATIONS-1:0] match_early;
+  logic [CHOICES-1:0][ROTATIONS-1:0] match_q;
   logic [ROTATIONS-1:0] match;
   logic [4:0]           found_offset;
 
@@ -80,15 +83,32 @@ module upat_lock #(
 
   assign pattern_data = pattern_q;
 
-  // anchor against every shift of the group, smallest shift first
-  assign window = {word, previous_word[31:1]};
+  // anchor compare one stage early, on the word entering the check stage and the word before it. by the time
+  // the word is checked its group is the present one (zero after a search reset) or the next, so both are
+  // compared and the check stage takes one
+  assign window = {entry_word, word[31:1]};
+  assign group_early = search_reset ? 2'd0 : group;
+
+  for (genvar c = 0; c < CHOICES; c++) begin : g_choice
+    logic [1:0]  choice_group;
+    logic [62:0] window_group;
+    assign choice_group = (GROUPS == 1) ? 2'd0 : (group_early + 2'(c)) & LAST_GROUP;
+    assign window_group = window >> (32'(choice_group) * ROTATIONS);
+    for (genvar i = 0; i < ROTATIONS; i++) begin : g_shift
+      assign match_early[c][i] = window_group[i +: 32] == anchor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      match_q <= match_early;
+      group_early_q <= group_early;
+    end
+  end
+
   // a single group is tied off, because synthesis cannot see that the register stays zero
   assign group_select = (GROUPS == 1) ? 2'd0 : group;
-  assign window_group = window >> (32'(group_select) * ROTATIONS);
-
-  for (genvar i = 0; i < ROTATIONS; i++) begin : g_shift
-    assign match[i] = window_group[i +: 32] == anchor;
-  end
+  assign match = (CHOICES == 1 || group_select == group_early_q) ? match_q[0] : match_q[CHOICES-1];
 
   always_comb begin
     found_offset = 5'(32'(group_select) * ROTATIONS + ROTATIONS - 1);
@@ -110,8 +130,7 @@ module upat_lock #(
   // expected word {P[a+k+1], P[a+k]} >> (32 - s)
   assign expected_locked = 32'({high_word, low_word} >> right_shift);
   assign mismatch = word ^ expected_locked;
-  assign error = counted ? mismatch : 32'd0;
-  assign expected = counted ? expected_locked : word;
+  assign expected = expected_locked;
   assign position = pos;
 
   // pattern reads: the anchor and the four words after it on a load, then one for each word read from the
