@@ -117,7 +117,8 @@
   "model": "model/agnel.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "agnel_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

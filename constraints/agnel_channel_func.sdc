@@ -64,7 +64,7 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
 
 # scan
-set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_rx clk_rx}
+set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_rx clk_rx}
 
 # half the period each way, as for the other boundary ports
 set chain 0

@@ -76,11 +76,12 @@ set_false_path -hold -from $resets
 
 # scan
 set scan_clocks {
-  clk_core clk_core clk_core clk_core clk_core clk_core clk_rx0 clk_rx0
-  clk_core clk_core clk_core clk_core clk_core clk_core clk_rx1 clk_rx1
-  clk_core clk_core clk_core clk_core clk_core clk_core clk_rx2 clk_rx2
-  clk_core clk_core clk_core clk_core clk_core clk_core clk_rx3 clk_rx3
-  clk_core clk_core clk_core clk_core clk_core clk_core clk_core pclk
+  clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_rx0 clk_rx0
+  clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_rx1 clk_rx1
+  clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_rx2 clk_rx2
+  clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_rx3 clk_rx3
+  clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
+  clk_core clk_core clk_core clk_core clk_core pclk
 }
 
 # a quarter of the period each way outside, which leaves a quarter for the wire between the pin and a

@@ -88,10 +88,11 @@ Top-level ports
      - in
      -
      - Bypasses the reset synchronizers. Low in functional operation.
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``scan_in[55:0]``, ``scan_out[55:0]``
      - in, out
      - shift clocks
-     - One pair per scan chain: chains 8N to 8N+7 belong to ``u_chN``, chains 32 to 39 to the top.
+     - One pair per scan chain: chains 10N to 10N+7 are ``u_chN``'s ``clk_core`` chains and 10N+8, 10N+9 its
+       ``clk_rxN`` chains, chains 40 to 54 are the top's ``clk_core`` chains and chain 55 its ``pclk`` chain.
 
 Normal operation
 ----------------
@@ -538,6 +539,6 @@ Inputs are registered by ungated flops.
    * - ``ev_locked``, ``ev_err[31:0]``, ``ev_pos[7:0]``
      - out
      - Valid with ``ev_valid``: lock state, error vector (zero while unlocked) and ``pos`` of the word
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, in, in, out
      - Scan

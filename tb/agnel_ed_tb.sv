@@ -70,8 +70,8 @@ module agnel_ed_tb;
   logic         pslverr;
   logic [135:0] tx_in;
   logic [135:0] tx_out;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [55:0]  scan_in;
+  logic [55:0]  scan_out;
 
   agnel_ed dut (
     .clk_core   (clk_core),

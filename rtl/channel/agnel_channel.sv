@@ -30,8 +30,8 @@ module agnel_channel #(
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [9:0]  scan_in,
+  output logic [9:0]  scan_out
 );
 
   logic        core_rst_n;
@@ -144,7 +144,7 @@ module agnel_channel #(
   logic [31:0] preceding_write_data;
 
   // scan chains are stitched in the flow
-  assign scan_out = 8'd0;
+  assign scan_out = 10'd0;
 
   // core reset and regional clocks
 

@@ -31,8 +31,8 @@ module agnel_ed (
   output logic [135:0] tx_out,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [55:0]  scan_in,
+  output logic [55:0]  scan_out
 );
 
   logic             core_rst_n;
@@ -132,8 +132,8 @@ module agnel_ed (
     .ev_pos          (ev_pos[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0])
+    .scan_in         (scan_in[9:0]),
+    .scan_out        (scan_out[9:0])
   );
 
   agnel_channel u_ch1 (
@@ -162,8 +162,8 @@ module agnel_ed (
     .ev_pos          (ev_pos[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8])
+    .scan_in         (scan_in[19:10]),
+    .scan_out        (scan_out[19:10])
   );
 
   agnel_channel u_ch2 (
@@ -192,8 +192,8 @@ module agnel_ed (
     .ev_pos          (ev_pos[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16])
+    .scan_in         (scan_in[29:20]),
+    .scan_out        (scan_out[29:20])
   );
 
   agnel_channel u_ch3 (
@@ -222,12 +222,12 @@ module agnel_ed (
     .ev_pos          (ev_pos[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24])
+    .scan_in         (scan_in[39:30]),
+    .scan_out        (scan_out[39:30])
   );
 
   // top chains are stitched by the flow
-  assign scan_out[39:32] = '0;
+  assign scan_out[55:40] = '0;
 
   // boundary registers, ungated
   always_ff @(posedge clk_core or negedge core_rst_n) begin
