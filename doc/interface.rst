@@ -248,7 +248,8 @@ in bin min(T, 31) of the codeword histogram and counted in ``FEC_CODEWORDS``.
 A block that finds its lane's queue full realigns the lanes: every queue is emptied and ``FEC_SLIPS`` counts one.
 The framings run on unchanged, so the next block of each lane starts the next codeword.
 A lock acquisition of a lane in the mask also empties every queue and counts one slip, and that lane's framing starts
-again at its first locked word. A change of the mask empties the queues without counting a slip.
+again at its first locked word. Acquisitions of several lanes in one cycle count one slip. A change of the mask
+empties the queues without counting a slip.
 
 Event log (top)
 ~~~~~~~~~~~~~~~
@@ -275,7 +276,8 @@ Records of one lane are written in the order of their words. The order between l
      - ``pos``
    * - high
      - 21:0
-     - ``clk_core`` timestamp, a free-running count from the release of ``rst_core_n``
+     - ``clk_core`` timestamp, a free-running count from the release of ``rst_core_n``, wrapping at 2^22, taken when
+       the top's boundary register holds the event
 
 Register map
 ------------
@@ -316,7 +318,8 @@ A transfer to an address that is not listed, or a write to a read-only register,
      - ``MEM_SEL``
      - RW
      - 0
-     - [1:0] lane, [5:4] memory: 0 pattern, 1 position histogram, 2 preceding-bits histogram (3 is reserved and fails)
+     - [1:0] lane, [5:4] memory: 0 pattern, 1 position histogram, 2 preceding-bits histogram. The value 3 is stored,
+       and every window access fails while it is selected.
    * - 0x008
      - ``FEC_CTRL``
      - RW
@@ -373,7 +376,8 @@ Events are logged only while ``LOG_CTRL.enable`` is set. Lost events are counted
      - ``LANE_CMD``
      - WO, reads 0
      -
-     - [0] clear: clears every counter and both histograms; [1] relock: ends lock and restarts the search
+     - [0] clear: clears every counter (``LOCK_WORDS`` and ``DROPS`` included) and both histograms; [1] relock: ends lock
+       and restarts the search
    * - 0x08
      - ``LANE_STATUS``
      - RO
@@ -432,7 +436,8 @@ Memory window
 ~~~~~~~~~~~~~
 
 Word j of the window (0x400 + 4 j) is word j of the selected memory.
-The pattern memory can be read and written only while its lane is disabled or in a PRBS mode. Otherwise the access fails.
+The pattern memory can be read and written only while its lane is disabled or in a mode other than 4 (the reserved
+modes count as PRBS modes). Otherwise the access fails.
 A histogram bin can be read and written at any time except during a clear. Reads and writes enter the same update pipeline
 as the lane's own updates, so a read returns the bin with every update of a word checked before the access was issued,
 and a write replaces the bin's value, with updates of later words added to it.
