@@ -1,9 +1,12 @@
 include = "signoff/agnel_channel.limits.toml"
 design = "designs/agnel_channel.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/1_2_yosys.v"
-odb = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.odb"
+odb = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/$stage.odb"
 gds = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
 
 [[macro]]
@@ -43,3 +46,39 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# crossings
+# shift first: test_mode bypasses every reset synchronizer, so the pins drive the reset trees directly
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_rx_n"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds both resets steady around every shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_eb_rx.u_rx_reset_sync.stage1", "u_eb_rx.u_rx_reset_sync.stage2"]
+reason = "receive reset, asserted asynchronously on clk_rx flops only and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset, asserted asynchronously on clk_core flops only and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_eb_rx.u_rx_reset_sync.stage2"]
+reason = "each domain's synchronized reset enters the other domain through a synchronizer and acts there as a synchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_rx.write_gray", "u_eb_rx.write_bin[4]", "u_eb_rx.read_gray", "u_eb_rx.read_bin[4]", "u_eb_rx.drop_gray_rx", "u_eb_rx.drop_count[31]"]
+reason = "elastic-buffer pointers and the drop count cross in Gray code; synthesis takes each code's top bit from the binary flop, which equals it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_rx.storage"]
+to = ["entry_word"]
+reason = "buffer words are read only after the write pointer that covers them has passed its synchronizer"

@@ -212,12 +212,17 @@ module agnel_channel #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (word_enter) begin
-      entry_word <= word_data;
-    end
-    if (entry_valid) begin
-      check_word <= entry_word;
+  always_ff @(posedge datapath_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_word <= 32'd0;
+      check_word <= 32'd0;
+    end else begin
+      if (word_enter) begin
+        entry_word <= word_data;
+      end
+      if (entry_valid) begin
+        check_word <= entry_word;
+      end
     end
   end
 

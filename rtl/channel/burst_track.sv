@@ -146,8 +146,11 @@ module burst_track (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shape_error <= 32'd0;
+      shape_positions <= 32'd0;
+    end else if (valid) begin
       shape_error <= error;
       shape_positions <= positions_high;
     end
@@ -194,8 +197,11 @@ module burst_track (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shape_valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_error <= 32'd0;
+      search_positions <= 32'd0;
+    end else if (shape_valid) begin
       search_error <= shape_error;
       search_positions <= positions_middle;
     end

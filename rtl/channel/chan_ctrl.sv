@@ -236,14 +236,12 @@ module chan_ctrl #(
   assign histogram_enable_next = check_request | out_request | host_request | cfg_clear | cfg_clear_q | clear_active
                                | position_busy | preceding_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      datapath_enable <= 1'b0;
-      histogram_enable <= 1'b0;
-    end else begin
-      datapath_enable <= datapath_enable_next;
-      histogram_enable <= histogram_enable_next;
-    end
+  // both gates are open during reset, so a gated flop also takes its reset on a clock edge when rst_n is
+  // low from power-up and never falls. the enable is set through D, because an asynchronous set would put
+  // an inverter on the gate path
+  always_ff @(posedge clk) begin
+    datapath_enable <= ~rst_n | datapath_enable_next;
+    histogram_enable <= ~rst_n | histogram_enable_next;
   end
 
   // access decode

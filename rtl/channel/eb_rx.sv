@@ -76,13 +76,11 @@ module eb_rx (
   always_ff @(posedge clk_rx or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       rx_valid_q <= 1'b0;
+      rx_data_q <= 32'd0;
     end else begin
       rx_valid_q <= rx_valid;
+      rx_data_q <= rx_data;
     end
-  end
-
-  always_ff @(posedge clk_rx) begin
-    rx_data_q <= rx_data;
   end
 
   assign full = write_gray == {~read_gray_rx[4:3], read_gray_rx[2:0]};

@@ -89,8 +89,12 @@ module err_flags (
   end
 
   // error and expected word are resolved from the lock state here, a stage after the checkers
-  always_ff @(posedge clk) begin
-    if (valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= 32'd0;
+      predicted_q <= 32'd0;
+      expected_previous <= 8'd0;
+    end else if (valid) begin
       mismatch_q <= mismatch;
       predicted_q <= expected;
       expected_previous <= expected_q[31:24];

@@ -87,8 +87,12 @@ module hist_rmw (
   end
 
   // read data capture, straight from the macro pins
-  always_ff @(posedge clk) begin
-    read_data_q <= sram_read_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= 32'd0;
+    end else begin
+      read_data_q <= sram_read_data;
+    end
   end
 
   assign recent_hit = sram_write_en & (capture_bin == read_bin);
@@ -126,9 +130,14 @@ module hist_rmw (
     end
   end
 
-  always_ff @(posedge clk) begin
-    recent_data <= sram_write_data;
-    older_data <= recent_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_data <= 32'd0;
+      older_data <= 32'd0;
+    end else begin
+      recent_data <= sram_write_data;
+      older_data <= recent_data;
+    end
   end
 
   assign busy = read_valid;

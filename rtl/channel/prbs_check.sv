@@ -103,8 +103,10 @@ module prbs_check (
   end
 
   // locked: run on from own prediction; searching: take the received word
-  always_ff @(posedge clk) begin
-    if (valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= 32'd0;
+    end else if (valid) begin
       previous <= (state_now == LOCKED) ? prediction : word;
     end
   end

@@ -77,8 +77,12 @@ module upat_lock #(
   endfunction
 
   // read data capture, straight from the macro pins
-  always_ff @(posedge clk) begin
-    pattern_q <= pattern_rdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_q <= 32'd0;
+    end else begin
+      pattern_q <= pattern_rdata;
+    end
   end
 
   assign pattern_data = pattern_q;
@@ -99,8 +103,11 @@ module upat_lock #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_q <= '0;
+      group_early_q <= 2'd0;
+    end else if (entry_valid) begin
       match_q <= match_early;
       group_early_q <= group_early;
     end
@@ -233,30 +240,42 @@ module upat_lock #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_step[1]) begin
-      anchor <= pattern_q;
-    end
-    if (load_step[2]) begin
-      first_word <= pattern_q;
-    end
-    if (load_step[3]) begin
-      second_word <= pattern_q;
-    end
-    if (load_step[4]) begin
-      third_word <= pattern_q;
-    end
-    if (load_step[5]) begin
-      fourth_word <= pattern_q;
-    end
-    if (!locked_now) begin
-      low_word <= first_word;
-      high_word <= second_word;
-      spare_near <= third_word;
-      spare_far <= fourth_word;
-    end else if (counted) begin
-      low_word <= high_word;
-      high_word <= (spares == 2'd2) ? spare_near : (spares == 2'd1) ? spare_far : pattern_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor <= 32'd0;
+      first_word <= 32'd0;
+      second_word <= 32'd0;
+      third_word <= 32'd0;
+      fourth_word <= 32'd0;
+      low_word <= 32'd0;
+      high_word <= 32'd0;
+      spare_near <= 32'd0;
+      spare_far <= 32'd0;
+    end else begin
+      if (load_step[1]) begin
+        anchor <= pattern_q;
+      end
+      if (load_step[2]) begin
+        first_word <= pattern_q;
+      end
+      if (load_step[3]) begin
+        second_word <= pattern_q;
+      end
+      if (load_step[4]) begin
+        third_word <= pattern_q;
+      end
+      if (load_step[5]) begin
+        fourth_word <= pattern_q;
+      end
+      if (!locked_now) begin
+        low_word <= first_word;
+        high_word <= second_word;
+        spare_near <= third_word;
+        spare_far <= fourth_word;
+      end else if (counted) begin
+        low_word <= high_word;
+        high_word <= (spares == 2'd2) ? spare_near : (spares == 2'd1) ? spare_far : pattern_q;
+      end
     end
   end
 

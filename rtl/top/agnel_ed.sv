@@ -232,34 +232,34 @@ module agnel_ed (
   // boundary registers, ungated
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      acc_ack_q  <= '0;
-      ev_valid_q <= '0;
+      acc_ack_q   <= '0;
+      acc_err_q   <= '0;
+      acc_rdata_q <= '0;
+      ev_valid_q  <= '0;
+      ev_locked_q <= '0;
+      ev_err_q    <= '0;
+      ev_pos_q    <= '0;
     end else begin
-      acc_ack_q  <= acc_ack;
-      ev_valid_q <= ev_valid;
+      acc_ack_q   <= acc_ack;
+      acc_err_q   <= acc_err;
+      acc_rdata_q <= acc_rdata;
+      ev_valid_q  <= ev_valid;
+      ev_locked_q <= ev_locked;
+      ev_err_q    <= ev_err;
+      ev_pos_q    <= ev_pos;
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    acc_err_q   <= acc_err;
-    acc_rdata_q <= acc_rdata;
-    ev_locked_q <= ev_locked;
-    ev_err_q    <= ev_err;
-    ev_pos_q    <= ev_pos;
   end
 
   // gate enables, registered in the cycle before the edge they open
   // ev_valid is taken at the partition pins so the region opens for the edge that uses the
   // captured event. the region also runs one cycle after every register region edge, so it
   // sees each command pulse from reg_file.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cw_enable  <= 1'b0;
-      reg_enable <= 1'b0;
-    end else begin
-      cw_enable  <= (ev_valid != 4'd0) || (ev_valid_q != 4'd0) || fec_busy || log_busy || reg_enable;
-      reg_enable <= reg_wake;
-    end
+  // both gates are open during the core reset, so a gated flop also takes its reset on a clock edge
+  // when core_rst_n is low from power-up and never falls. the enable is set through D, because an
+  // asynchronous set would put an inverter on the gate path
+  always_ff @(posedge clk_core) begin
+    cw_enable  <= !core_rst_n || (ev_valid != 4'd0) || (ev_valid_q != 4'd0) || fec_busy || log_busy || reg_enable;
+    reg_enable <= !core_rst_n || reg_wake;
   end
 
   // timestamp

@@ -23,9 +23,11 @@ module apb_slave (
   input  logic [31:0] host_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    REFUSE,
+    FAIL,
     DONE
   } apb_state_t;
 
@@ -93,17 +95,23 @@ module apb_slave (
               req_toggle <= !req_toggle;
               state      <= WAIT;
             end else begin
-              pready  <= 1'b1;
-              pslverr <= 1'b1;
-              state   <= DONE;
+              state <= REFUSE;
             end
           end
         end
+        // pready rises no earlier than the third edge after the setup phase, so a failed transfer
+        // shows a wait state whether the master samples before or after that edge's updates
+        REFUSE: begin
+          state <= FAIL;
+        end
+        FAIL: begin
+          pready  <= 1'b1;
+          pslverr <= 1'b1;
+          state   <= DONE;
+        end
         WAIT: begin
           if (!core_run_pclk) begin
-            pready  <= 1'b1;
-            pslverr <= 1'b1;
-            state   <= DONE;
+            state <= FAIL;
           end else if (ack_pclk == req_toggle) begin
             pready  <= 1'b1;
             pslverr <= host_err;
@@ -126,6 +134,8 @@ module apb_slave (
     end
   end
 
+  // no reset: a transfer already passed to clk_core when presetn asserts is carried out as issued, and the
+  // core reads these only after a request toggle, which is issued on the edge that writes them
   always_ff @(posedge pclk) begin
     if (state == IDLE && psel && settle[1]) begin
       hold_write <= pwrite;
@@ -190,8 +200,12 @@ module apb_slave (
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (take) begin
+  always_ff @(posedge clk_reg or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      host_write <= 1'b0;
+      host_addr  <= '0;
+      host_wdata <= '0;
+    end else if (take) begin
       host_write <= hold_write;
       host_addr  <= hold_addr;
       host_wdata <= hold_wdata;

@@ -152,10 +152,16 @@ module event_log (
     assign head[n] = entry[read_ptr[n]];
   end
 
-  always_ff @(posedge clk) begin
-    write_addr <= count[7:0];
-    write_lo   <= grant_entry[31:0];
-    write_hi   <= {grant, grant_entry[61:32]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_lo   <= '0;
+      write_hi   <= '0;
+    end else begin
+      write_addr <= count[7:0];
+      write_lo   <= grant_entry[31:0];
+      write_hi   <= {grant, grant_entry[61:32]};
+    end
   end
 
   // host read, held for one cycle when it meets the write of the same record
@@ -195,9 +201,14 @@ module event_log (
   );
 
   // read data is captured at the macro pins on every edge, the macro holds it between reads
-  always_ff @(posedge clk) begin
-    capture_lo <= dout_lo;
-    capture_hi <= dout_hi;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_lo <= '0;
+      capture_hi <= '0;
+    end else begin
+      capture_lo <= dout_lo;
+      capture_hi <= dout_hi;
+    end
   end
 
   assign read_data = read_hi ? capture_hi : capture_lo;

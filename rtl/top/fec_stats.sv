@@ -179,9 +179,15 @@ module fec_stats (
   end
 
   // a lane delivers at most one block in 42 words, so codewords are far apart and the
-  // read-modify-write needs no forwarding between the bin and update stages
+  // read-modify-write needs no forwarding between the bin and update stages.
+  // the check waits for a reset to have been seen, because before that the stages hold their
+  // power-up values and rst_n may not have fallen yet
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(bin_valid && update_valid))
         else $error("fec_stats: codewords in consecutive cycles");
     end
