@@ -34,6 +34,7 @@ OP_OFFERED = 0x10
 OP_LABEL = 0x11
 OP_WAIT_RX = 0x12
 OP_MARK = 0x13
+OP_CUT = 0x14
 
 ERR_NONE = 0
 ERR_SET = 1
@@ -97,6 +98,13 @@ class Case:
 
     def write_raw(self, address, data, error, reg=0, d=0):
         self.emit(OP_WRITE, error, reg=reg, a=address, b=data, d=d)
+
+    def cut_write(self, address, data, before=2, hold=4):
+        # presetn asserts before pready, after the write has reached the core, so it must be carried out.
+        # With before = 0 that is just before the first access edge, else that many pclk cycles before the
+        # end of the previous transfer, which went to the same address.
+        self.emit(OP_CUT, a=address, b=data, c=before, d=hold)
+        self.model.write(address, data)
 
     def read(self, address, mask=MASK32, store=None, add=None, background=False):
         low, high, errors, defined = self.model.read(address)
@@ -262,17 +270,25 @@ class Case:
     # traffic
 
     def play(self, entries, periods=(10.0, 10.0, 10.0, 10.0), cuts=None, drain=80, wait=True, model=True,
-             stagger=4):
+             stagger=4, passes=0):
         # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle
-        entries = [[(0, 0, 0)] * (stagger * number) + list(lane) if lane else [] for number, lane in enumerate(entries)]
-        if cuts:
-            cuts = {number: cut for number, cut in cuts.items()}
+        entries = [list(lane) for lane in entries]
+        if passes and any(chip.log.enable for chip in self.model.worlds):
+            raise ValueError("%s: log records of a repeated play cannot be traced to their words" % self.name)
+        played = []
         bases = [len(stream) for stream in self.streams]
         for number in range(4):
-            if entries[number]:
-                self.streams[number].extend(entries[number])
-                self.emit(OP_PLAY, a=number, b=len(entries[number]))
-        segment = Segment(entries, periods=periods, cuts=cuts)
+            if not entries[number]:
+                played.append([])
+                continue
+            stored = [(0, 0, 0)] * (stagger * number) + entries[number]
+            self.streams[number].extend(stored)
+            # the lane's entries are stored once and played 1 + passes times in a row
+            self.emit(OP_PLAY, a=number, b=len(stored), c=passes, d=len(entries[number]) if passes else 0)
+            played.append(stored + entries[number] * passes)
+        if cuts:
+            cuts = {number: cut for number, cut in cuts.items()}
+        segment = Segment(played, periods=periods, cuts=cuts)
         self.segment = (segment, bases, model)
         if wait:
             self.wait(drain)
@@ -752,6 +768,25 @@ def run_reset_apb(case, rng):
     case.write(MEM_SEL, 3)
     case.label("core state kept")
     check_all(case)
+    case.label("apb reset during a write")
+    # pwdata is inverted when presetn asserts, and no inverted value reads back as either written value
+    case.write(MEM_SEL, 0x02)
+    case.cut_write(MEM_SEL, 0x30)
+    case.read(MEM_SEL)
+    case.cut_write(MEM_SEL, 0x21, before=0)
+    case.read(MEM_SEL)
+    case.write(MEM_SEL, 2)
+    case.write(WINDOW + 4 * 77, 0x0F0F1234)
+    case.cut_write(WINDOW + 4 * 77, 0xC3A55A3C)
+    case.read(WINDOW + 4 * 77)
+    case.cut_write(WINDOW + 4 * 77, 0x5A5AF00D, before=0)
+    case.read(WINDOW + 4 * 77)
+    case.write(case.lane(1, LANE_CTRL), 0x00030501)
+    case.cut_write(case.lane(1, LANE_CTRL), 0x00A0C001)
+    case.read(case.lane(1, LANE_CTRL))
+    case.cut_write(case.lane(1, LANE_CTRL), 0x00030501, before=0)
+    case.read(case.lane(1, LANE_CTRL))
+    case.read(case.lane(1, LANE_STATUS), mask=0xB)
 
 
 def run_bursty(case, rng):
@@ -812,6 +847,69 @@ def run_bursty(case, rng):
         entries.append(gaps(words, rng, idle=(0, 9), burst=(1, 30)))
     case.play(entries)
     check_all(case, histograms=False)
+    case.label("search restarted by relock and by LANE_CTRL")
+    for number in (0, 2, 3):
+        case.load_pattern(number, pattern, readback=1)
+    for number in range(4):
+        case.configure(number, mode=MODE_USER, last=7, anchor=anchor)
+    case.play([full(rng.getrandbits(32) for _ in range(17)) for _ in range(4)])
+    for number in range(4):
+        case.read(case.lane(number, LANE_STATUS), mask=0xB)
+        case.write(case.lane(number, LANE_CMD), 2)
+    case.play([full(rng.getrandbits(32) for _ in range(11)) for _ in range(4)])
+    for number in range(4):
+        case.write(case.lane(number, LANE_CTRL), 1 | (MODE_USER << 4) | (7 << 8) | (anchor << 16))
+    case.play([full(rng.getrandbits(32) for _ in range(6)) for _ in range(4)])
+    for number, shift in enumerate((9, 14, 23, 32)):
+        sources[number] = Source(MODE_USER, rng, pattern, 7, start_for_lock(pattern, 7, anchor, shift, 6))
+    case.play([full(sources[number].take(60)) for number in range(4)])
+    for number in range(4):
+        case.check_lane(number)
+    case.label("search restarted by drops")
+    # lane 1 at a 5 ns period overflows its buffer while it searches through noise, so only the words
+    # buffered at the last drop and those after it count towards the lock
+    case.emit(OP_CLOCK, a=1, b=2500)
+    case.play([[], full(rng.getrandbits(32) for _ in range(300)), [], []], model=False)
+    case.emit(OP_CLOCK, a=1, b=5000)
+    case.read_raw(case.lane(1, DROPS), check=CHECK_RANGE, b=40, c=300)
+    sources[1].bit = start_for_lock(pattern, 7, anchor, 9, 6)
+    case.play([[], full(sources[1].take(60)), [], []], model=False)
+    case.read_raw(case.lane(1, LOCK_WORDS), check=CHECK_RANGE, b=7, c=7 + 16 + 8 * 32 // case.rotations)
+    case.read_raw(case.lane(1, LANE_STATUS), check=CHECK_MASK, b=0x1, c=0xB)
+    case.configure(1, enable=0)
+    case.clear_lane(1)
+    case.configure(1, mode=MODE_USER, last=7, anchor=anchor)
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 3)
+    case.play([full(sources[number].take(50)) for number in range(4)])
+    case.label("runs at the start of a word")
+    # error vectors per word, None for a cycle without a word
+    runs = [
+        [0x000000FF],
+        [0x80000000, 0x000000FF],
+        [0x0000007F, 0, 0x000001FF],
+        [0xC0000000, None, None, 0x000000FF],
+        [0x000000FF, 0x000000FF, 0x00FF00FF],
+        [0xFFFFFFFF, 0x000000FF, 0xFF000000, 0x00000001],
+    ]
+    for errors in runs:
+        case.clear_lanes(range(4))
+        entries = []
+        for number in range(4):
+            lane_entries = full(sources[number].take(3))
+            for error in errors + [0, 0]:
+                if error is None:
+                    lane_entries.append((0, rng.getrandbits(32), 0))
+                else:
+                    lane_entries.append((1, sources[number].take(1)[0] ^ error, 0))
+            entries.append(lane_entries)
+        case.play(entries, drain=40)
+        for number in range(4):
+            for offset in (BURSTS, BURST_MAX, ERRBITS_LO):
+                case.read(case.lane(number, offset))
+    for number in range(4):
+        case.check_lane(number)
+    case.check_codewords(bins=False)
 
 
 def run_hist_merge(case, rng):
@@ -873,6 +971,28 @@ def run_hist_merge(case, rng):
     entries = [full(sprinkle(sources[number].take(400), rng, 0, 30)) for number in range(4)]
     case.play(entries)
     case.check_log()
+    case.label("counters past bit 15")
+    case.write(LOG_CTRL, 0)
+    case.configure(3, mode=0)
+    sources[3] = Source(0, rng)
+    bring_up(case, sources, 40, rng)
+    # PRBS7 repeats every 127 words and the patterns every 1, 2 and 3 words, so a block of 762 words
+    # is played 46 times on every lane without a seam
+    block = 762
+    entries = []
+    for number in range(4):
+        words = sources[number].take(block)
+        for position in range(block):
+            step = position % 61
+            if step in (10, 11, 12):
+                # three heavy words, and the next has fewer than 8 errored bits, so lock holds
+                words[position] ^= MASK32
+            elif step != 30:
+                for _ in range(rng.randint(1, 3)):
+                    words[position] ^= 1 << rng.randint(0, 31)
+        entries.append(full(words))
+    case.play(entries, passes=45)
+    check_all(case, log=False)
 
 
 def run_hist_access(case, rng):

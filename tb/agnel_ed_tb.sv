@@ -33,6 +33,7 @@ module agnel_ed_tb;
   localparam logic [7:0] OP_LABEL = 8'h11;
   localparam logic [7:0] OP_WAIT_RX = 8'h12;
   localparam logic [7:0] OP_MARK = 8'h13;
+  localparam logic [7:0] OP_CUT = 8'h14;
 
   // pslverr expectations
   localparam int ERR_NONE = 0;
@@ -160,6 +161,8 @@ module agnel_ed_tb;
 
   int unsigned play_index [4];
   int unsigned play_left [4];
+  int unsigned loop_length [4];
+  int unsigned loop_passes [4];
   int unsigned offered_in_reset [4];
   logic [3:0] stream_reset;
   logic [3:0] script_reset;
@@ -218,8 +221,14 @@ module agnel_ed_tb;
         if (entry[32] && !rst_core_n) begin
           offered_in_reset[lane] <= offered_in_reset[lane] + 1;
         end
-        play_index[lane] <= play_index[lane] + 1;
-        play_left[lane] <= play_left[lane] - 1;
+        if (play_left[lane] == 1 && loop_passes[lane] != 0) begin
+          play_index[lane] <= play_index[lane] + 1 - loop_length[lane];
+          play_left[lane] <= loop_length[lane];
+          loop_passes[lane] <= loop_passes[lane] - 1;
+        end else begin
+          play_index[lane] <= play_index[lane] + 1;
+          play_left[lane] <= play_left[lane] - 1;
+        end
       end else begin
         rx_valid[lane] <= 1'b0;
         stream_reset[lane] <= 1'b0;
@@ -264,48 +273,89 @@ module agnel_ed_tb;
   end
 
   // apb master
+  // Inputs change 1 ns after a pclk edge and the slave's outputs are sampled as they were before the edge, so
+  // that neither side depends on the order in which the simulator runs the events of one edge.
+  localparam real APB_DRIVE_NS = 1.0;
+
+  clocking apb_sample @(posedge pclk);
+    default input #1step;
+    input pready, prdata, pslverr;
+  endclocking
+
+  // presetn during a write, after cut_waits wait states, or 2 ns before the first access edge when cut_waits is 0
+  localparam real EARLY_CUT_NS = 18.0;
+  int last_waits;
+  int cut_waits;
+
+  // a master in reset need not hold the transfer's values
+  task automatic cut(input bit write, input logic [11:0] address, input logic [31:0] data);
+    presetn = 1'b0;
+    pwrite = !write;
+    paddr = address ^ 12'hA5C;
+    pwdata = ~data;
+  endtask
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output bit error, output bit aborted);
     int waits;
     aborted = 1'b0;
     @(posedge pclk);
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= data;
+    #(APB_DRIVE_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
     @(posedge pclk);
-    penable <= 1'b1;
+    #(APB_DRIVE_NS);
+    penable = 1'b1;
+    if (cut_waits == 0) begin
+      #(EARLY_CUT_NS - APB_DRIVE_NS);
+      cut(write, address, data);
+    end
     waits = 0;
     forever begin
-      @(posedge pclk);
+      @(apb_sample);
       if (!presetn) begin
         aborted = 1'b1;
         break;
       end
-      if (pready === 1'b1) begin
+      if (cut_waits > 0 && waits >= cut_waits) begin
+        #(APB_DRIVE_NS);
+        cut(write, address, data);
+        aborted = 1'b1;
         break;
       end
-      if (pready !== 1'b0) begin
-        fail($sformatf("pready is %b at 0x%03h", pready, address));
+      if (apb_sample.pready === 1'b1) begin
+        break;
       end
-      if (prdata !== '0) begin
-        fail($sformatf("prdata %h during a wait state at 0x%03h", prdata, address));
+      if (apb_sample.pready !== 1'b0) begin
+        fail($sformatf("pready is %b at 0x%03h", apb_sample.pready, address));
+      end
+      if (apb_sample.prdata !== '0) begin
+        fail($sformatf("prdata %h during a wait state at 0x%03h", apb_sample.prdata, address));
       end
       waits++;
       if (waits > APB_TIMEOUT) begin
         fail($sformatf("no pready after %0d cycles at 0x%03h", waits, address));
       end
     end
-    read_data = prdata;
-    error = pslverr;
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
-    if (!aborted && waits == 0) begin
+    read_data = apb_sample.prdata;
+    error = apb_sample.pslverr;
+    last_waits = waits;
+    if (aborted) begin
+      psel = 1'b0;
+      penable = 1'b0;
+      return;
+    end
+    #(APB_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    if (waits == 0) begin
       fail($sformatf("transfer at 0x%03h completed without a wait state", address));
     end
-    if (!aborted && ($isunknown(pslverr) || (!write && !error && $isunknown(read_data)))) begin
+    if ($isunknown(error) || (!write && !error && $isunknown(read_data))) begin
       fail($sformatf("unknown response at 0x%03h", address));
     end
   endtask
@@ -546,6 +596,12 @@ module agnel_ed_tb;
           if (play_index[a[1:0]] + b > STREAM_DEPTH || stream_entry(int'(a[1:0]), play_index[a[1:0]] + b - 1) === UNLOADED) begin
             fail($sformatf("stream of lane %0d is shorter than the script says", a[1:0]));
           end
+          // the last d entries are then played c more times
+          if (d > b) begin
+            fail($sformatf("loop of %0d entries in a play of %0d", d, b));
+          end
+          loop_length[a[1:0]] = d;
+          loop_passes[a[1:0]] = c;
           play_left[a[1:0]] = b;
         end
         OP_WAIT: begin
@@ -599,6 +655,24 @@ module agnel_ed_tb;
         OP_LABEL: label = a;
         OP_WAIT_RX: wait (rst_rx_n[a[1:0] - 2'd1] == b[0]);
         OP_MARK: regs[register[5:0]] = 64'(play_left[a[1:0]]);
+        OP_CUT: begin
+          bit error;
+          bit aborted;
+          // presetn asserts c pclk cycles before the previous transfer's completion, or just before the first
+          // access edge when c is 0, and stays low for d cycles
+          cut_waits = c == 0 ? 0 : last_waits - int'(c);
+          if (c != 0 && cut_waits < 1) begin
+            fail($sformatf("previous transfer had %0d wait states, too few to cut one %0d before the end",
+                           last_waits, c));
+          end
+          apb(1'b1, a[11:0], b, value, error, aborted);
+          cut_waits = -1;
+          if (!aborted) begin
+            fail($sformatf("write at 0x%03h completed before presetn", a[11:0]));
+          end
+          repeat (int'(d)) @(posedge pclk);
+          presetn = 1'b1;
+        end
         default: fail($sformatf("unknown script operation %h", op));
       endcase
     end
@@ -623,6 +697,8 @@ module agnel_ed_tb;
       rx_data[n] = '0;
       play_index[n] = 0;
       play_left[n] = 0;
+      loop_length[n] = 0;
+      loop_passes[n] = 0;
       offered_in_reset[n] = 0;
       expect_count[n] = 0;
     end
@@ -648,6 +724,8 @@ module agnel_ed_tb;
     tx_sent = '0;
     tx_checking = 1'b0;
     background_busy = 1'b0;
+    last_waits = 0;
+    cut_waits = -1;
     snapshot_count = 0;
     exact_checks = 0;
     bound_checks = 0;
