@@ -1,0 +1,32 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = agnel_ed
+export DESIGN_NICKNAME = agnel_ed
+LEVEL_DIR = $(FLOW_DIR)/agnel_ed
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/channel/*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+TOP_SDC_FILE ?= $(PROJECT_DIR)/constraints/agnel_ed_flow.sdc
+export SDC_FILE = $(TOP_SDC_FILE)
+
+# the partition as a hard macro, from its own build
+export SYNTH_BLACKBOXES = agnel_channel
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth.tcl
+PARTITION_DIR ?= $(PROJECT_DIR)/build/agnel_channel/results/ihp-sg13g2/agnel_channel/base
+LEVEL_LEFS = $(PARTITION_DIR)/agnel_channel.lef
+LEVEL_SLOW_LIBS = $(PARTITION_DIR)/agnel_channel_slow.lib
+LEVEL_FAST_LIBS = $(PARTITION_DIR)/agnel_channel_fast.lib
+
+# floorplan from the die arrangement
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl top_die)
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl top_core)
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PIN_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# scan chains of the top's own flops: scan_in/scan_out pairs
+export SCAN_CHAINS = clk_core:40-54 pclk:55
+TOP_SCAN_MAX_LENGTH ?= 320
+export SCAN_MAX_LENGTH = $(TOP_SCAN_MAX_LENGTH)

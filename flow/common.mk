@@ -1,0 +1,54 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+export FLOW_LIB = $(FLOW_DIR)/lib
+
+# sram views from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+SRAM_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+SRAM_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+
+# corners, with every macro's view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(LEVEL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) $(LEVEL_FAST_LIBS)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LEVEL_LEFS)
+export ADDITIONAL_GDS = $(SRAM_GDS) $(LEVEL_GDS)
+
+# project hooks
+export POST_SYNTH_TCL = $(FLOW_LIB)/post_synth.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_LIB)/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_timing.tcl
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/lib/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/lib/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/lib/tapcell.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement: the timing-driven placer does not run with scan flops in on this kit
+export GPL_TIMING_DRIVEN = 0
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,86 @@
+# levels: partition first, then the top with the partition's views
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+STAGE = BUILD=$(BUILD) flow/stage.sh
+STAGE_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+export STAGE_SETTINGS
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+export PARTITION_DIR = $(CURDIR)/$(call results,agnel_channel)
+
+FLOW_COMMON = flow/common.mk
+SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
+FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
+  flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
+PLACE_HOOKS = flow/lib/post_global_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+
+channel_RTL = $(sort $(wildcard rtl/channel/*.sv rtl/common/*.sv))
+channel_SDC = constraints/agnel_channel_flow.sdc constraints/agnel_channel_func.sdc
+top_RTL = $(sort $(wildcard rtl/top/*.sv rtl/channel/*.sv rtl/common/*.sv))
+top_SDC = constraints/agnel_ed_flow.sdc constraints/agnel_ed_func.sdc
+
+CHECK = CHECK_LEVEL=$(1) CHECK_DB=$(call results,$(1))/$(2).odb CHECK_NETLIST=$(call results,$(1))/1_2_yosys.v \
+  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(1))/synth_units.txt \
+  openroad -exit -no_splash scripts/report_units.tcl
+
+# level, make name, rtl, sdc, steps after yosys in synthesis, steps ahead of the floorplan,
+# floorplan prerequisites and their stamps, outline figures the level uses (all if none)
+define level_rules
+$(2)-synth:
+	@$(STAGE) $(1) synth "$(call orfs,$(1)) do-yosys-canonicalize do-yosys $(5)" \
+	  flow/$(1)/config.mk $(FLOW_COMMON) $(3) $(4) $(SYNTH_HOOKS) scripts/report_units.tcl $(wildcard flow/$(1)/synth.tcl)
+
+$(2)-floorplan: $(2)-synth $(7)
+	@mkdir -p $(BUILD)/$(1) && tclsh flow/outline.tcl $(9) > $(BUILD)/$(1)/outline.txt
+	@$(STAGE) $(1) floorplan "$(6) $(call orfs,$(1)) do-floorplan" \
+	  $(BUILD)/$(1)/stamps/synth flow/$(1)/config.mk $(FLOW_COMMON) $(FLOORPLAN_HOOKS) \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/keepout.tcl) \
+	  $(BUILD)/$(1)/outline.txt $(8)
+
+$(2)-global-place: $(2)-floorplan
+	@$(STAGE) $(1) global_place "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+	  $(BUILD)/$(1)/stamps/floorplan flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS)
+
+$(2)-place: $(2)-global-place
+	@$(STAGE) $(1) place "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS)
+
+$(2)-check: $(2)-place
+	$(call CHECK,$(1),3_place)
+
+$(2)-images: $(2)-place
+	@mkdir -p runs
+	RESULTS_DIR=$(call results,$(1)) IMAGE_DB=3_place.odb IMAGE_FILE=runs/$(1)_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/save_image.tcl
+
+$(2)-clean:
+	rm -rf $(addprefix $(BUILD)/$(1)/,results logs reports objects stamps)
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-images $(2)-clean
+endef
+
+# the top's netlist is linked only once the partition's views exist
+$(eval $(call level_rules,agnel_channel,channel,$(channel_RTL),$(channel_SDC),do-1_synth && $(call UNITS,agnel_channel),,,,\
+  partition_die partition_core))
+$(eval $(call level_rules,agnel_ed,top,$(top_RTL),$(top_SDC),,$(call orfs,agnel_ed) do-1_synth && $(call UNITS,agnel_ed) &&,\
+  channel-abstract,$(BUILD)/agnel_channel/stamps/abstract,))
+
+# partition views for the top, one corner a session so that each keeps its own clock-to-output
+channel-abstract: channel-place
+	@$(STAGE) agnel_channel abstract "$(call orfs,agnel_channel) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
+	  $(call orfs,agnel_channel) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract" \
+	  $(BUILD)/agnel_channel/stamps/place
+
+.PHONY: channel-abstract
+
+# every landing: the partition through global placement, with the flow's own checks, then its floorplan
+ci-flow: channel-global-place
+	CHECK_GLOBAL_PLACEMENT=1 $(call CHECK,agnel_channel,3_3_place_gp)
+
+.PHONY: ci-flow

@@ -1,0 +1,6 @@
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/checks.tcl
+
+stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_MAX_LENGTH) $::env(RESULTS_DIR)/1_2_yosys.v
+estimate_parasitics -placement
+check_unconstrained_endpoints
