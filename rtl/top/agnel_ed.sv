@@ -40,6 +40,7 @@ module agnel_ed (
   logic             clk_cw;
   logic             clk_reg;
   logic             cw_enable;
+  logic             cw_gate_enable;
   logic             reg_enable;
   logic             reg_wake;
   logic             fec_busy;
@@ -53,7 +54,9 @@ module agnel_ed (
   logic [3:0]       cfg_restart;
   logic [3:0]       cfg_clear;
   logic [3:0]       acc_req;
-  logic [9:0]       acc_addr;
+  logic [3:0]       acc_write;
+  logic [3:0][9:0]  acc_addr;
+  logic [3:0][31:0] acc_wdata;
   logic [3:0]       acc_ack;
   logic [3:0]       acc_err;
   logic [3:0][31:0] acc_rdata;
@@ -81,6 +84,7 @@ module agnel_ed (
   logic [31:0]      fec_codewords;
   logic [31:0]      fec_unlocked;
   logic [31:0]      fec_slips;
+  logic [31:0]      hist_select;
   logic [31:0]      hist_data;
   logic             log_enable;
   logic             log_clear;
@@ -120,9 +124,9 @@ module agnel_ed (
     .cfg_restart     (cfg_restart[0]),
     .cfg_clear       (cfg_clear[0]),
     .acc_req         (acc_req[0]),
-    .acc_write       (host_write),
-    .acc_addr        (acc_addr),
-    .acc_wdata       (host_wdata),
+    .acc_write       (acc_write[0]),
+    .acc_addr        (acc_addr[0]),
+    .acc_wdata       (acc_wdata[0]),
     .acc_ack         (acc_ack[0]),
     .acc_err         (acc_err[0]),
     .acc_rdata       (acc_rdata[0]),
@@ -150,9 +154,9 @@ module agnel_ed (
     .cfg_restart     (cfg_restart[1]),
     .cfg_clear       (cfg_clear[1]),
     .acc_req         (acc_req[1]),
-    .acc_write       (host_write),
-    .acc_addr        (acc_addr),
-    .acc_wdata       (host_wdata),
+    .acc_write       (acc_write[1]),
+    .acc_addr        (acc_addr[1]),
+    .acc_wdata       (acc_wdata[1]),
     .acc_ack         (acc_ack[1]),
     .acc_err         (acc_err[1]),
     .acc_rdata       (acc_rdata[1]),
@@ -180,9 +184,9 @@ module agnel_ed (
     .cfg_restart     (cfg_restart[2]),
     .cfg_clear       (cfg_clear[2]),
     .acc_req         (acc_req[2]),
-    .acc_write       (host_write),
-    .acc_addr        (acc_addr),
-    .acc_wdata       (host_wdata),
+    .acc_write       (acc_write[2]),
+    .acc_addr        (acc_addr[2]),
+    .acc_wdata       (acc_wdata[2]),
     .acc_ack         (acc_ack[2]),
     .acc_err         (acc_err[2]),
     .acc_rdata       (acc_rdata[2]),
@@ -210,9 +214,9 @@ module agnel_ed (
     .cfg_restart     (cfg_restart[3]),
     .cfg_clear       (cfg_clear[3]),
     .acc_req         (acc_req[3]),
-    .acc_write       (host_write),
-    .acc_addr        (acc_addr),
-    .acc_wdata       (host_wdata),
+    .acc_write       (acc_write[3]),
+    .acc_addr        (acc_addr[3]),
+    .acc_wdata       (acc_wdata[3]),
     .acc_ack         (acc_ack[3]),
     .acc_err         (acc_err[3]),
     .acc_rdata       (acc_rdata[3]),
@@ -251,16 +255,19 @@ module agnel_ed (
   end
 
   // gate enables, registered in the cycle before the edge they open
-  // ev_valid is taken at the partition pins so the region opens for the edge that uses the
-  // captured event. the region also runs one cycle after every register region edge, so it
-  // sees each command pulse from reg_file.
+  // an event in the boundary registers opens the codeword-and-log region for the next edge through
+  // the or below, so no partition pin reaches the gate, and cw_enable holds it open for one more edge.
+  // the region also runs one cycle after every register region edge, so it sees each command pulse
+  // from reg_file.
   // both gates are open during the core reset, so a gated flop also takes its reset on a clock edge
   // when core_rst_n is low from power-up and never falls. the enable is set through D, because an
   // asynchronous set would put an inverter on the gate path
   always_ff @(posedge clk_core) begin
-    cw_enable  <= !core_rst_n || (ev_valid != 4'd0) || (ev_valid_q != 4'd0) || fec_busy || log_busy || reg_enable;
+    cw_enable  <= !core_rst_n || (ev_valid_q != 4'd0) || fec_busy || log_busy || reg_enable;
     reg_enable <= !core_rst_n || reg_wake;
   end
+
+  assign cw_gate_enable = cw_enable || (ev_valid_q != 4'd0);
 
   // timestamp
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -273,7 +280,7 @@ module agnel_ed (
 
   agnel_clock_gate u_cw_gate (
     .clk       (clk_core),
-    .enable    (cw_enable),
+    .enable    (cw_gate_enable),
     .scan_en   (scan_en),
     .gated_clk (clk_cw)
   );
@@ -326,7 +333,9 @@ module agnel_ed (
     .cfg_restart     (cfg_restart),
     .cfg_clear       (cfg_clear),
     .acc_req         (acc_req),
+    .acc_write       (acc_write),
     .acc_addr        (acc_addr),
+    .acc_wdata       (acc_wdata),
     .acc_ack         (acc_ack_q),
     .acc_err         (acc_err_q),
     .acc_rdata       (acc_rdata_q),
@@ -334,6 +343,7 @@ module agnel_ed (
     .fec_codewords   (fec_codewords),
     .fec_unlocked    (fec_unlocked),
     .fec_slips       (fec_slips),
+    .hist_select     (hist_select),
     .hist_data       (hist_data),
     .log_enable      (log_enable),
     .log_clear       (log_clear),
@@ -345,19 +355,19 @@ module agnel_ed (
   );
 
   fec_stats u_fec_stats (
-    .clk       (clk_cw),
-    .rst_n     (core_rst_n),
-    .mask      (cfg_enable),
-    .clear     (fec_clear),
-    .ev_valid  (ev_valid_q),
-    .ev_locked (ev_locked_q),
-    .ev_err    (ev_err_q),
-    .hist_bin  (host_addr[4:0]),
-    .hist_data (hist_data),
-    .codewords (fec_codewords),
-    .unlocked  (fec_unlocked),
-    .slips     (fec_slips),
-    .busy      (fec_busy)
+    .clk         (clk_cw),
+    .rst_n       (core_rst_n),
+    .mask        (cfg_enable),
+    .clear       (fec_clear),
+    .ev_valid    (ev_valid_q),
+    .ev_locked   (ev_locked_q),
+    .ev_err      (ev_err_q),
+    .hist_select (hist_select),
+    .hist_data   (hist_data),
+    .codewords   (fec_codewords),
+    .unlocked    (fec_unlocked),
+    .slips       (fec_slips),
+    .busy        (fec_busy)
   );
 
   event_log u_event_log (

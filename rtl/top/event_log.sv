@@ -17,7 +17,7 @@ module event_log (
   output logic             busy
 );
 
-  logic [3:0][61:0] head;
+  logic [3:0][61:0] move_entries;
   logic [3:0][1:0]  write_ptr;
   logic [3:0][1:0]  read_ptr;
   logic [3:0][2:0]  fill;
@@ -29,7 +29,15 @@ module event_log (
   logic [3:0]       stored;
   logic             grant_valid;
   logic [1:0]       grant;
-  logic [61:0]      grant_entry;
+  logic             move_valid;
+  logic [1:0]       move_lane;
+  logic [3:0][3:0]  move_select;
+  logic [7:0]       move_addr;
+  logic [61:0]      move_entry;
+  logic             record_valid;
+  logic [7:0]       record_addr;
+  logic [31:0]      record_lo;
+  logic [31:0]      record_hi;
   logic             log_full;
   logic [2:0]       lost_now;
   logic [2:0]       lost_pending;
@@ -41,6 +49,7 @@ module event_log (
   logic [31:0]      write_hi;
 
   logic             read_pending;
+  logic             read_blocked;
   logic             read_wait;
   logic             read_issue;
   logic             read_hi;
@@ -70,8 +79,6 @@ module event_log (
     end
     grant_valid = grant_valid && !clear;
   end
-
-  assign grant_entry = head[grant];
 
   always_comb begin
     pop      = '0;
@@ -110,7 +117,7 @@ module event_log (
       write_en     <= 1'b0;
     end else begin
       lost_pending <= clear ? 3'd0 : lost_now;
-      write_en     <= grant_valid && !log_full;
+      write_en     <= record_valid && !clear;
       if (clear) begin
         write_ptr <= '0;
         read_ptr  <= '0;
@@ -139,42 +146,84 @@ module event_log (
   end
 
   // queue entry: pos, timestamp, error vector
-  // a clear resets the pointers, so an entry written in that cycle is dropped
+  // every word of the lane is written into the free slot at write_ptr, and only an event moves the
+  // pointer, which keeps the error vector test off the write enables. a clear resets the pointers, so
+  // an entry written in that cycle is dropped
   for (genvar n = 0; n < 4; n++) begin : g_queue
     logic [61:0] entry [4];
 
     always_ff @(posedge clk) begin
-      if (stored[n]) begin
+      if (ev_valid[n] && fill[n] != 3'd4) begin
         entry[write_ptr[n]] <= {ev_pos[n], timestamp, ev_err[n]};
       end
     end
 
-    assign head[n] = entry[read_ptr[n]];
+    always_comb begin
+      move_entries[n] = '0;
+      for (int s = 0; s < 4; s++) begin
+        move_entries[n] = move_entries[n] | (entry[s] & {62{move_select[n][s]}});
+      end
+    end
   end
 
+  // the granted entry is read on the edge after the pop, through a one-hot select of lane and slot.
+  // the freed slot cannot be written before that edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_addr <= '0;
-      write_lo   <= '0;
-      write_hi   <= '0;
+      move_valid  <= 1'b0;
+      move_lane   <= '0;
+      move_select <= '0;
+      move_addr   <= '0;
     end else begin
-      write_addr <= count[7:0];
-      write_lo   <= grant_entry[31:0];
-      write_hi   <= {grant, grant_entry[61:32]};
+      move_valid  <= grant_valid && !log_full;
+      move_lane   <= grant;
+      move_select <= '0;
+      if (grant_valid && !log_full) begin
+        move_select[grant][read_ptr[grant]] <= 1'b1;
+      end
+      move_addr <= count[7:0];
+    end
+  end
+
+  assign move_entry = move_entries[0] | move_entries[1] | move_entries[2] | move_entries[3];
+
+  // the record is registered by the queues and again at the macro pins, so the wire between them
+  // carries no logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      record_addr  <= '0;
+      record_lo    <= '0;
+      record_hi    <= '0;
+      write_addr   <= '0;
+      write_lo     <= '0;
+      write_hi     <= '0;
+    end else begin
+      record_valid <= move_valid && !clear;
+      record_addr  <= move_addr;
+      record_lo    <= move_entry[31:0];
+      record_hi    <= {move_lane, move_entry[61:32]};
+      write_addr   <= record_addr;
+      write_lo     <= record_lo;
+      write_hi     <= record_hi;
     end
   end
 
   // host read, held for one cycle when it meets the write of the same record
+  // read_addr holds for the whole transfer, so the compare with the next write is registered a cycle
+  // ahead of the read
   assign read_hi    = read_addr[0];
-  assign read_issue = read_pending && !(write_en && write_addr == read_addr[8:1]);
+  assign read_issue = read_pending && !read_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      read_blocked <= 1'b0;
       read_wait    <= 1'b0;
       read_done    <= 1'b0;
     end else begin
       read_pending <= read || (read_pending && !read_issue);
+      read_blocked <= record_valid && !clear && record_addr == read_addr[8:1];
       read_wait    <= read_issue;
       read_done    <= read_wait;
     end
@@ -212,6 +261,7 @@ module event_log (
   end
 
   assign read_data = read_hi ? capture_hi : capture_lo;
-  assign busy      = (not_empty != 4'd0) || (lost_pending != 3'd0) || write_en || read_pending || read_wait || read_done;
+  assign busy      = (not_empty != 4'd0) || (lost_pending != 3'd0) || move_valid || record_valid || write_en || read_pending || read_wait
+                     || read_done;
 
 endmodule

@@ -18,7 +18,9 @@ module reg_file (
   output logic [3:0]       cfg_clear,
 
   output logic [3:0]       acc_req,
-  output logic [9:0]       acc_addr,
+  output logic [3:0]       acc_write,
+  output logic [3:0][9:0]  acc_addr,
+  output logic [3:0][31:0] acc_wdata,
   input  logic [3:0]       acc_ack,
   input  logic [3:0]       acc_err,
   input  logic [3:0][31:0] acc_rdata,
@@ -27,6 +29,7 @@ module reg_file (
   input  logic [31:0]      fec_codewords,
   input  logic [31:0]      fec_unlocked,
   input  logic [31:0]      fec_slips,
+  output logic [31:0]      hist_select,
   input  logic [31:0]      hist_data,
 
   output logic             log_enable,
@@ -40,34 +43,48 @@ module reg_file (
 
   localparam logic [31:0] BLOCK_ID = 32'h4145_4431;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_CHANNEL,
-    WAIT_LOG
+    WAIT_LOG,
+    HIST_SELECT,
+    HIST_VALUE
   } access_state_t;
 
-  access_state_t state;
-  logic [1:0]    mem_lane;
-  logic [1:0]    mem_select;
-  logic [1:0]    wait_lane;
+  access_state_t   state;
+  logic [1:0]      mem_lane;
+  logic [1:0]      mem_select;
+  logic [1:0]      wait_lane;
 
-  logic          is_global;
-  logic          is_hist;
-  logic          is_lane;
-  logic          is_window;
-  logic          is_log;
-  logic [5:0]    global_word;
-  logic [1:0]    lane;
-  logic [4:0]    lane_word;
-  logic          lane_remote;
-  logic          global_ok;
-  logic [31:0]   global_data;
-  logic [31:0]   lane_ctrl_data;
-  logic          local_ok;
-  logic [31:0]   local_data;
-  logic          to_channel;
-  logic [1:0]    channel_lane;
-  logic [9:0]    channel_addr;
+  logic            is_global;
+  logic            is_hist;
+  logic            is_lane;
+  logic            is_window;
+  logic            is_log;
+  logic [5:0]      global_word;
+  logic [1:0]      lane;
+  logic [4:0]      lane_word;
+  logic            lane_remote;
+  logic            global_ok;
+  logic [31:0]     global_data;
+  logic [31:0]     lane_ctrl_data;
+  logic            local_ok;
+  logic [31:0]     local_data;
+  logic            to_channel;
+  logic [1:0]      channel_lane;
+  logic [9:0]      channel_addr;
+
+  logic            access_local;
+  logic [3:0]      access_channel;
+  logic            access_log;
+  logic            access_hist;
+  logic [3:0]      access_copy;
+  logic [31:0]     hist_value;
+  logic            write_mem_sel;
+  logic            write_fec_ctrl;
+  logic            write_log_ctrl;
+  logic [3:0]      write_lane_ctrl;
+  logic [3:0]      write_lane_cmd;
 
   // address decode, host_addr is the word address
   assign is_global   = host_addr[9:6] == 4'b0000;
@@ -126,8 +143,7 @@ module reg_file (
       local_ok   = global_ok;
       local_data = global_data;
     end else if (is_hist) begin
-      local_ok   = !host_write;
-      local_data = hist_data;
+      local_ok = !host_write;
     end else if (is_lane && lane_word == 5'd0) begin
       local_ok   = 1'b1;
       local_data = lane_ctrl_data;
@@ -140,6 +156,53 @@ module reg_file (
   assign to_channel   = (is_lane && lane_remote && !host_write) || (is_window && mem_select != 2'd3);
   assign channel_lane = is_window ? mem_lane : lane;
   assign channel_addr = is_window ? {mem_select + 2'd1, host_addr[7:0]} : {5'd0, lane_word};
+
+  // request strobes, host_req is only raised in IDLE
+  assign access_local   = host_req && !to_channel && !(is_log && !host_write) && !(is_hist && !host_write);
+  assign access_log     = host_req && is_log && !host_write;
+  assign access_hist    = host_req && is_hist && !host_write;
+  assign write_mem_sel  = host_req && host_write && is_global && global_word == 6'd1;
+  assign write_fec_ctrl = host_req && host_write && is_global && global_word == 6'd2;
+  assign write_log_ctrl = host_req && host_write && is_global && global_word == 6'd6;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      access_channel[n]  = host_req && to_channel && channel_lane == 2'(n);
+      access_copy[n]     = host_req && channel_lane == 2'(n);
+      write_lane_ctrl[n] = host_req && host_write && is_lane && lane == 2'(n) && lane_word == 5'd0;
+      write_lane_cmd[n]  = host_req && host_write && is_lane && lane == 2'(n) && lane_word == 5'd1;
+    end
+  end
+
+  // each partition has its own copy of the access registers, loaded on every request that names its
+  // lane, so that the copies stay apart and each can sit at its partition's pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_write <= '0;
+      acc_addr  <= '0;
+      acc_wdata <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (access_copy[n]) begin
+          acc_write[n] <= host_write;
+          acc_addr[n]  <= channel_addr;
+          acc_wdata[n] <= host_wdata;
+        end
+      end
+    end
+  end
+
+  // a bin is read through a registered one-hot select and a registered value, two edges later than
+  // the other local registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_select <= '0;
+      hist_value  <= '0;
+    end else begin
+      hist_select <= is_hist ? 32'd1 << host_addr[4:0] : '0;
+      hist_value  <= hist_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,7 +220,6 @@ module reg_file (
       cfg_restart     <= '0;
       cfg_clear       <= '0;
       acc_req         <= '0;
-      acc_addr        <= '0;
       fec_clear       <= 1'b0;
       log_enable      <= 1'b0;
       log_clear       <= 1'b0;
@@ -171,48 +233,51 @@ module reg_file (
       log_clear   <= 1'b0;
       log_read    <= 1'b0;
 
+      // register writes
+      if (write_mem_sel) begin
+        mem_lane   <= host_wdata[1:0];
+        mem_select <= host_wdata[5:4];
+      end
+      if (write_fec_ctrl) begin
+        fec_clear <= host_wdata[0];
+      end
+      if (write_log_ctrl) begin
+        log_enable <= host_wdata[0];
+        log_clear  <= host_wdata[1];
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (write_lane_ctrl[n]) begin
+          cfg_enable[n]      <= host_wdata[0];
+          cfg_mode[n]        <= host_wdata[6:4];
+          cfg_upat_last[n]   <= host_wdata[15:8];
+          cfg_upat_anchor[n] <= host_wdata[23:16];
+          cfg_restart[n]     <= 1'b1;
+        end
+        if (write_lane_cmd[n]) begin
+          cfg_clear[n]   <= host_wdata[0];
+          cfg_restart[n] <= host_wdata[1];
+        end
+      end
+
+      if (access_local) begin
+        host_done  <= 1'b1;
+        host_err   <= !local_ok;
+        host_rdata <= (local_ok && !host_write) ? local_data : '0;
+      end
+
       case (state)
         IDLE: begin
-          if (host_req) begin
-            if (to_channel) begin
-              acc_req[channel_lane] <= 1'b1;
-              acc_addr              <= channel_addr;
-              wait_lane             <= channel_lane;
-              state                 <= WAIT_CHANNEL;
-            end else if (is_log && !host_write) begin
-              log_read <= 1'b1;
-              state    <= WAIT_LOG;
-            end else begin
-              host_done  <= 1'b1;
-              host_err   <= !local_ok;
-              host_rdata <= (local_ok && !host_write) ? local_data : '0;
-            end
+          if (access_channel != 4'd0) begin
+            acc_req   <= access_channel;
+            wait_lane <= channel_lane;
+            state     <= WAIT_CHANNEL;
           end
-
-          // register writes
-          if (host_req && host_write && local_ok) begin
-            if (is_global && global_word == 6'd1) begin
-              mem_lane   <= host_wdata[1:0];
-              mem_select <= host_wdata[5:4];
-            end
-            if (is_global && global_word == 6'd2) begin
-              fec_clear <= host_wdata[0];
-            end
-            if (is_global && global_word == 6'd6) begin
-              log_enable <= host_wdata[0];
-              log_clear  <= host_wdata[1];
-            end
-            if (is_lane && lane_word == 5'd0) begin
-              cfg_enable[lane]      <= host_wdata[0];
-              cfg_mode[lane]        <= host_wdata[6:4];
-              cfg_upat_last[lane]   <= host_wdata[15:8];
-              cfg_upat_anchor[lane] <= host_wdata[23:16];
-              cfg_restart[lane]     <= 1'b1;
-            end
-            if (is_lane && lane_word == 5'd1) begin
-              cfg_clear[lane]   <= host_wdata[0];
-              cfg_restart[lane] <= host_wdata[1];
-            end
+          if (access_log) begin
+            log_read <= 1'b1;
+            state    <= WAIT_LOG;
+          end
+          if (access_hist) begin
+            state <= HIST_SELECT;
           end
         end
         WAIT_CHANNEL: begin
@@ -222,6 +287,15 @@ module reg_file (
             host_rdata <= (acc_err[wait_lane] || host_write) ? '0 : acc_rdata[wait_lane];
             state      <= IDLE;
           end
+        end
+        HIST_SELECT: begin
+          state <= HIST_VALUE;
+        end
+        HIST_VALUE: begin
+          host_done  <= 1'b1;
+          host_err   <= 1'b0;
+          host_rdata <= hist_value;
+          state      <= IDLE;
         end
         default: begin
           if (log_read_done) begin
