@@ -49,32 +49,40 @@ the kit's latch-based gate ``sg13g2_slgcp_1``, with its scan enable driven by ``
      - Contents
    * - channel
      - datapath
-     - word-available, a pending command or access, a search start, drain of stages 2 to 4
-     - pipeline stages 1 to 4, checkers, counters, ``u_pat_ram``
+     - word-available, a configuration restart or pattern load, a pending command or access, a drop or receive
+       reset notice, drain of stages 1 to 4 and of burst tracking
+     - pipeline stages 1 to 4, checkers, burst tracking, counters, access state, ``u_pat_ram``
    * - channel
      - histogram
      - a pending update, host access or clear walk, drain
-     - both ``hist_rmw`` pipelines, ``u_hist_pos_ram``, ``u_hist_pre_ram``
+     - both ``hist_rmw`` pipelines, the clear walk, ``u_hist_pos_ram``, ``u_hist_pre_ram``
    * - top
      - codeword-and-log
-     - a captured event, a pending block, codeword or record, a host read, a clear, drain
+     - an event in the boundary registers, a pending block, codeword, record or host read, a clear, drain, and the
+       cycle after every register region edge
      - ``fec_stats``, ``event_log``, ``u_log_lo_ram``, ``u_log_hi_ram``
    * - top
      - register
-     - a request from ``apb_slave``, a pending channel access or response
-     - ``reg_file``
+     - a request toggle in the second synchronizer stage, a transfer in progress, a reset of the APB side
+     - ``reg_file``, the ``clk_core`` end of the ``apb_slave`` handshake
 
 The following stay ungated: the core side of each elastic buffer, every boundary input register at both levels
-(``cfg_*`` and ``acc_*`` into a partition, ``ev_*`` and access responses into the top), every gate's enable logic, the
-reset synchronizers, the timestamp counter and ``tx_stage``.
+(``cfg_*`` and ``acc_*`` into a partition, ``ev_*`` and access responses into the top), the partition's configuration
+registers, every gate's enable logic, every synchronizer into ``clk_core``, the timestamp counter and ``tx_stage``.
 
-Each enable is a decision registered in an ungated flop in the cycle before the edge that it gates, and that flop
-drives the gate's enable pin directly. A command, access or event captured at a boundary register opens its region for
-the next edge, and a pending bit holds the region open until the work is done. A single-cycle transfer is therefore
-not lost while its region is stopped. Every valid flag of a gated region is cleared by a clocked edge before the
-region stops, which is why each enable includes the drain of its region.
+Each enable is a decision registered in an ungated flop in the cycle before the edge that it gates. In the partition
+that flop samples ``cfg_restart``, ``cfg_clear`` and ``acc_req`` at the pins on the same edge as their boundary
+registers, so a command opens its region for the next edge. At the top the codeword-and-log gate takes the OR of its
+enable flop and the four ``ev_valid`` boundary flops, so that an event opens the region for the next edge while no
+partition pin reaches the gate. A pending bit holds a region open until its work is done, and a single-cycle transfer
+is therefore not lost while its region is stopped. Every valid flag of a gated region is cleared by a clocked edge
+before the region stops, which is why each enable includes the drain of its region.
 
-At least 70% of the ``clk_core`` flops of the whole block must be behind a regional gate.
+Every enable is set while its level's core reset is applied, so every region is clocked during reset. The enable is
+set through the flop's D input, because an asynchronous set would put an inverter on the path to the gate.
+
+At least 70% of the ``clk_core`` flops of the whole block must be behind a regional gate. The first synthesis has
+1,831 of 2,047 behind a gate in each partition (89%) and 3,415 of 3,886 at the top, 88.9% for the whole block.
 
 Resets and crossings
 --------------------
@@ -99,7 +107,8 @@ Each reset asserts asynchronously only in its own domain and is released through
 ``test_mode`` bypasses. Where a crossing has its other end in another domain, that domain receives the reset level
 through a two-stage synchronizer and applies it as a synchronous clear of its own end. ``rst_rx_n`` therefore never
 touches a ``clk_core`` flop asynchronously (word-available, the read pointer, the datapath gate enable), and
-``rst_core_n`` never touches a ``pclk`` flop (``pready``, ``pslverr``) or a ``clk_rx`` flop asynchronously.
+``rst_core_n`` never touches a ``pclk`` flop (``pready``, ``pslverr``) or a ``clk_rx`` flop asynchronously. The
+partitions receive the raw ``rst_core_n`` and synchronize it themselves.
 
 The pointer and toggle synchronizers have three stages, one more than the reset-level synchronizers into the same
 domain. When one end is reset, its pointer or toggle returns to zero, and the other end applies its synchronous clear
@@ -116,15 +125,19 @@ a reset. A crossing resumes only when both ends are out of reset.
      - Stages
    * - Elastic buffer write pointer
      - ``clk_rx`` to ``clk_core``
-     - 4-bit Gray pointer
+     - 5-bit Gray pointer
      - 3
+   * - Elastic buffer words
+     - ``clk_rx`` to ``clk_core``
+     - read only after the write pointer that covers them has passed its synchronizer
+     -
    * - Elastic buffer read pointer
      - ``clk_core`` to ``clk_rx``
-     - 4-bit Gray pointer
+     - 5-bit Gray pointer
      - 3
    * - Drop count
      - ``clk_rx`` to ``clk_core``
-     - Gray count
+     - 32-bit Gray count
      - 3
    * - APB request and response
      - ``pclk`` to ``clk_core`` and back
@@ -134,6 +147,15 @@ a reset. A crossing resumes only when both ends are out of reset.
      - into every domain that shares a crossing with it
      - synchronous clear of the local end
      - 2
+
+In functional mode each raw reset reaches only its own synchronizer. The crossings check of the partition's sign-off
+configuration, run on the synthesized partition with
+``signoff run signoff/agnel_channel.toml --only crossings -D stage=1_synth``, passed all 10 of its items. It found
+``rst_core_n`` only at the two stages of ``u_core_reset_sync`` and ``rst_rx_n`` only at the two stages of
+``u_eb_rx.u_rx_reset_sync``, and no crossing without an entry in the configuration. The check reads structure only,
+and it leaves Gray coding and the stability of held data to the testbench. In shift mode ``test_mode`` bypasses the
+synchronizers, and that entry is listed with its reason but not checked. At the top the same check has not yet run
+through, because its first attempt found no Liberty view of the partition.
 
 The effect of each reset alone is given in Interface, section Resets. The minimum reset length and the order of
 release are given in Integration notes.
@@ -155,21 +177,50 @@ Modes and scan
      - every clock at 25 MHz (40 ns)
 
 Scan uses mux-D flops. In shift mode ``scan_en`` holds every regional gate open through its scan enable pin, and
-``test_mode`` bypasses the reset release synchronizers to give the pins direct control of the resets. There are 40
-chains, each with its own ``scan_in`` and ``scan_out`` pin at the top: chains 8N to 8N+7 in ``u_chN`` and chains 32 to
-39 in the top's own logic. Each chain stays within one clock domain and one level, which needs no lockup latch, and
-holds at most 320 flops. In each partition six chains are on ``clk_core`` and two on ``clk_rx``, and at the top seven
-are on ``clk_core`` and one on ``pclk``. No chain ends on the first stage of a synchronizer. The chains therefore hold
-at most 1,920 ``clk_core`` and 640 ``clk_rx`` flops per partition, and 2,240 ``clk_core`` and 320 ``pclk`` flops at
-the top, which the flop counts of the first synthesis must confirm.
+``test_mode`` bypasses the reset release synchronizers to give the pins direct control of the resets. There are 56
+chains, each with its own ``scan_in`` and ``scan_out`` pin at the top. Each chain stays within one clock domain and one
+level, which needs no lockup latch, and holds at most 320 flops. No chain ends on the first stage of a synchronizer.
+The flow stitches the chains by location after global placement.
+
+.. list-table:: Scan chains, with the lengths of the first placement
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops
+     - Length
+   * - 10N to 10N+7
+     - ``u_chN``
+     - ``clk_core``
+     - 2,047
+     - 255 or 256
+   * - 10N+8, 10N+9
+     - ``u_chN``
+     - ``clk_rxN``
+     - 638
+     - 319
+   * - 40 to 54
+     - top
+     - ``clk_core``
+     - 3,886
+     - about 259
+   * - 55
+     - top
+     - ``pclk``
+     - 92
+     - 92
+
+The two ``clk_rx`` chains of a partition are two flops short of their capacity of 640, so a few more receive-side flops
+would need a third ``clk_rx`` chain.
 
 Clock tree
 ----------
 
 The ``clk_core`` trunk starts at the pin in the middle of the north edge and runs down the open strip of the corridor
 to the die's center line. There it splits north and south to the height of the partitions' clock pins, which are at the
-middle of their corridor edges, and then east and west to the four pins. Each of the four routes is about 1.5 mm long
-(847 um down to the center line, 423 um to a pin's height and 240 um across half the corridor). The top's two gates
+middle of their corridor edges, and then east and west to the four pins. Each of the four routes is about 1.7 mm long
+(900 um down to the center line, 448 um to a pin's height and 333 um across half the corridor). The top's two gates
 and its ungated tap hang off the same trunk. The trunk buffers are placed by script and the trunk nets are routed with
 double width and double spacing, and may use TopMetal1.
 
@@ -246,9 +297,9 @@ taken from the kit's slow Liberty at short input slews.
    * - ``tx_stage`` to ``tx_out``
      - about 3.9 ns with clock-to-output
      - about 850 um of buffered wire
-   * - Receive inputs to the elastic buffer
+   * - Receive inputs to their input register
      - 5.5 ns against the clock pin
-     - compact ``clk_rx`` region by the receive pins
+     - one flop per input, by the receive pins
    * - APB inputs and outputs
      - about 11.8 ns
      - no special placement
@@ -276,7 +327,8 @@ Histogram loop
 Partition boundary
   Every ``clk_core`` port of the partition gets half the period, 3.75 ns, on each side, counted from the mean clock
   arrival at the registers. For the west partitions the top's half includes about 190 um of unbuffered Metal5 over
-  the log SRAMs (Floorplan and power).
+  the log SRAMs (Floorplan and power). The partition's outputs therefore drive 20 fF in its constraints, about 16 fF
+  of that wire and the top's input flop.
 
 Transmit
   ``tx_in`` and ``tx_out`` have 3.4 ns outside the block each way, counted from the mean clock arrival at
@@ -286,8 +338,10 @@ Transmit
 
 Receive
   The receive inputs arrive 4.5 ns after the forwarded clock at the pin, which leaves 5.5 ns of the 10 ns period
-  against the clock pin. The capture flops' ``clk_rx`` latency adds to the setup margin and takes from the hold margin.
-  With at most 3.0 ns of latency the hold margin stays positive without padding.
+  against the clock pin. Each input goes to one flop in the partition, by its receive pins. The top may add up to
+  1.0 ns, on the data for setup and on the clock for hold, so the partition's inputs have 3.5 to 5.5 ns of input
+  delay. The capture flops' ``clk_rx`` latency adds to the setup margin and takes from the hold margin. With at most
+  3.0 ns of latency the hold margin stays positive without padding.
 
 APB
   The APB ports have 8 ns outside the block each way in the 20 ns period, which leaves about 11.8 ns after uncertainty.

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below is a
 fault that they showed with a concrete case, the fix that the plan and the specification now carry, and the testbench
 run or flow run that covers it. Rows 17 to 19 come from a second review of the revised plan, and their fixes are
-part of Interface. The last column names the run that covers a row, not its result.
+part of Interface. The last column names the run that covers a row, not its result. Testbench runs are named as in
+Top-level testbench, section Checks, and "first full pass" marks a flow run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - Word-available is computed from settled synchronizer values including the read under way, and registered. The
        buffer reads only on an edge whose registered enable is set.
-     - Bursty ``rx_valid`` run, every offered word checked exactly once.
+     - ``bursty``: bursts and single words with idle gaps, every offered word checked exactly once.
    * - 3
      - A clear or relock pulse to an idle lane lands in a boundary register behind the stopped datapath gate and is
        never sampled. At the top, events arriving after a gap land in the stopped codeword-and-log region, and at 75%
@@ -41,7 +42,8 @@ part of Interface. The last column names the run that covers a row, not its resu
      - Every boundary input register at both levels is ungated. A captured command, access or event opens its region
        for the next edge and a pending bit holds it open. Gated valid flags are cleared by a clocked edge before the
        region stops.
-     - Commands and accesses to idle lanes run. Bursty ``rx_valid`` run, block counts against the model.
+     - ``bursty``: clear, relock and configuration commands and accesses to idle lanes, then codewords over gaps
+       against the model.
    * - 4
      - Histogram requests for bins b, c, b in consecutive cycles. The third reads b on the edge where the first writes
        it, is not adjacent and therefore not merged, and finds only c in flight. Bin b ends at old + 1 instead of
@@ -49,7 +51,7 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - The increment stage selects among the captured read data and the bins and sums of the last two writes. A read
        whose bin is written on the same edge is not issued.
-     - Histogram b,c,b and b,b,b run at full load against the model.
+     - ``hist_merge``: bins hit as b,b,b, b,c,b and next-but-one on every word at full load, against the model.
    * - 5
      - Software polls a busy bin, and its port-B read meets the port-A write of that bin in one cycle, which is
        undefined on the macro while the kit's model returns the old data. A clear between an update's read and write is
@@ -57,8 +59,9 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - Host reads, writes and clears enter the update pipeline as requests and take part in forwarding. The log holds
        a host read of the address written in that cycle. The SRAM wrappers assert on a read and a write of one address
-       in one cycle, and the assertion is seen to fire once on a deliberate collision.
-     - Busy-bin polling and filling-log run, with the wrapper assertion live.
+       in one cycle, and the assertion is to be seen to fire once on a deliberate collision.
+     - ``hist_access``: polls and writes of busy bins, reads of the newest log record while the log fills, with the
+       wrapper assertion live. The deliberate collision has not been run yet.
    * - 6
      - With the pattern search stepping once per received word, a held word found at the last position needs 257
        pattern reads plus confirmation, over 256 words (over 1,024 at 8 rotations). A held word that recurs in the
@@ -66,16 +69,18 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - The search was first moved to every ``clk_core`` cycle and then replaced by the anchor search of row 18, whose
        bound is derived in the specification.
-     - User-pattern lock runs at the last position and with recurring words, printing the lock time against the bound.
+     - ``upat_last`` (anchor at the worst position) and ``upat_recurring`` (recurring words), each printing
+       ``FIGURE upat_lock_words`` against the bound.
    * - 7
      - ``rst_core_n`` alone, with write pointer 13 and read pointer 10, resets only the read side. The receive side
        sees its synchronized read pointer jump several Gray bits at once (a false full), and after release the core
-       sees 13 words in an 8-word buffer. ``presetn`` alone leaves a request toggle that the core later performs as a
-       phantom transfer.
+       sees 13 words in the plan's 8-word buffer. ``presetn`` alone leaves a request toggle that the core later
+       performs as a phantom transfer.
      - serious
      - Either domain's reset clears both ends of each crossing (carried as in row 17), and a crossing resumes only when
        both ends are out of reset. Outstanding APB transfers end with ``pslverr``. Any drop clears lock.
-     - Each reset alone in mid-traffic, with an access in the first cycle after each reset ends.
+     - ``reset_core``, ``reset_rx`` and ``reset_apb``: each reset alone in mid-traffic, with an access in the first
+       cycle after each reset ends.
    * - 8
      - With lane 3 unlocked, lanes 0 to 2 deliver 2.35 M blocks/s each and no codeword completes. With 100 ppm
        between two lane clocks a 16-block queue overflows in about 68 ms, after which blocks of different codewords
@@ -83,19 +88,19 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - A full queue or a lock acquisition empties the queues, counts a slip and realigns the lanes. The mask is taken
        as in row 19. An enabled lane without traffic then causes repeated slips, and software disables such a lane.
-     - Idle lane and fast lane (clock about 1% fast) run, slips and histogram against the model.
+     - ``fec_drift``: one enabled lane idle, then lane 1 about 1% fast, slips and histogram against the model.
    * - 9
      - A muted transmitter with its forwarded clock running gives an all-zero seed, a fixed point of every polynomial,
        so lock is declared and a dead lane reports no errors.
      - serious
      - An all-zero seed is refused, and four zero words while locked end lock.
-     - All-zero data run, before and after lock.
+     - ``zero_data``: all-zero words and refused seeds before lock in all four PRBS modes, zero words while locked.
    * - 10
      - Words offered during a lane's own reset cannot be counted, because the only ``clk_rx`` logic is in reset.
      - minor
      - Such words are neither accepted nor counted. Words dropped while only the core side is in reset are counted on
        ``clk_rx`` and the count crosses in Gray code.
-     - Each reset alone runs.
+     - ``reset_core`` and ``reset_rx``.
    * - 11
      - About 87% of a west partition's corridor edge faces the log SRAM column, whose obstructions cover Metal1 to
        Metal4. Pins on Metal3 cannot reach the strip, and the top's boundary registers cannot sit at the pins.
@@ -126,7 +131,7 @@ part of Interface. The last column names the run that covers a row, not its resu
      - With ``clk_rx`` at exactly 100 MHz, a measuring window not aligned to ``clk_rx`` edges gives 99.99 M words/s.
      - minor
      - The figure is measured over a whole number of ``clk_rx`` periods.
-     - Workload run.
+     - ``workload``, which prints ``FIGURE lane_mwords_per_s``.
    * - 16
      - The die width was read as having channels beside the corridor.
      - minor
@@ -141,7 +146,9 @@ part of Interface. The last column names the run that covers a row, not its resu
      - Each reset asserts asynchronously only in its own domain. Another domain receives it through a synchronizer and
        applies it as a synchronous clear. The pointer and toggle synchronizers into that domain have one stage more
        than the reset synchronizer, so the clear arrives first.
-     - Each reset alone in mid-traffic, with an access in the first cycle after each reset ends.
+     - ``reset_core``, ``reset_rx`` and ``reset_apb``. The crossings check of ``signoff/agnel_channel.toml``, which
+       showed on the synthesized partition that in functional mode each raw reset reaches only its own synchronizer
+       (Clocking, section Resets and crossings). The same check at the top, first full pass.
    * - 18
      - The search held one received word and scanned the pattern for it. A held word that recurs in the pattern, for
        example in a long run of zero words, gives a candidate at each recurrence, and each must be confirmed on later
@@ -150,7 +157,7 @@ part of Interface. The last column names the run that covers a row, not its resu
      - One anchor word, chosen by software to occur once in the pattern, is compared with every received two-word
        window at ``ROTATIONS`` shifts per word. Lock takes at most (L+1) x 32 / ``ROTATIONS`` words, a product of at
        most 8,192.
-     - User-pattern lock runs at the last position and with recurring words.
+     - ``upat_last`` and ``upat_recurring``.
    * - 19
      - Codewords were formed over the lanes that were enabled and locked. A lane that loses lock leaves the mask, so
        codewords of three lanes enter the histogram together with those of four, and the histogram no longer counts
@@ -158,4 +165,43 @@ part of Interface. The last column names the run that covers a row, not its resu
      - serious
      - Codewords are formed over the mask of enabled lanes. A codeword containing a block checked while its lane was
        unlocked is counted in ``FEC_UNLOCKED`` and kept out of the histogram.
-     - Lane losing lock while the others run.
+     - ``upat_recurring``: lane 2 loses lock and searches through noise while the others run.
+
+Departures from the plan
+------------------------
+
+The design as built differs from the reviewed plan in the points below. Each is derived in the document named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Departure
+     - Reason
+     - Described in
+   * - Elastic buffer of sixteen words instead of eight
+     - Eight words left no spare slot in the pointer loop, and a user-pattern restart holds the reads for six
+       ``clk_core`` cycles, during which up to five more words arrive.
+     - Specification, section Elastic buffer depth
+   * - Receive inputs registered at the pins before the buffer
+     - One flop per input keeps the receive input budget independent of the buffer's write logic. It adds latency but
+       no slot to the pointer loop.
+     - Specification, section Receive
+   * - ``LOCK_WORDS`` counted from the first word that completes a window
+     - An anchor that ended in the first word after enable needed one word more than the bound.
+     - Specification, section User-pattern lock bound
+   * - Comparators at 8 and 16 rotations
+     - The search group can move on between the comparison and the check stage, so two groups are compared side by
+       side: 16 comparators at 8 rotations and 32 at 16.
+     - Specification, section User-pattern lock
+   * - Top cell area 1.9 times the plan
+     - The codeword histogram (1,024 flops), the block and event queues and the partitions' boundary registers are
+       held in flops.
+     - Specification, section Units and sizes
+   * - Die of 3,062.88 x 1,799.28 um instead of about 2,880 x 1,694 um
+     - The outline was derived again from the first synthesis, and the corridor grew with the top's area.
+     - Floorplan and power, section Outline
+   * - 56 scan chains instead of 40
+     - The first synthesis has 2,047 ``clk_core`` flops per partition and 3,886 at the top, more than the plan's six
+       and seven chains of 320 flops hold.
+     - Clocking, section Modes and scan

@@ -14,7 +14,7 @@ to the registers at the north end.
     |  u_ch1  R0              | o |  strip    |              MY  u_ch2  |
     |                         | g |           |                         |
     +-------------------------+   |  trunk    +-------------------------+
-    |   40 um channel          gap   tx_stage     40 um channel         |
+    |   38 um channel          gap   tx_stage     38 um channel         |
     +-------------------------+---+           +-------------------------+
     |                         | l |           |                         |
     |  u_ch0  R0              | o |           |              MY  u_ch3  |
@@ -45,15 +45,18 @@ Arrangement
      - MY
 
 The partition is drawn at R0 with its pin edge to the east. Mirrored (MY), the east partitions also face the corridor.
-The partitions abut the corridor. The only channels are the two 40 um channels between stacked partitions, and the
-core is surrounded by a 20 um margin.
+The partitions abut the corridor. The only channels are the two channels between stacked partitions, 37.8 um high, and
+the core is surrounded by a margin of 20.16 um on the west and east and 22.68 um on the north and south. These
+figures are the plan's 40 um and 20 um moved onto the row grid (3.78 um) and the site grid (0.48 um). No standard cell
+is placed in the channels or the margins.
 
 Partition
 ~~~~~~~~~
 
 Within a partition (at R0) the two histogram SRAMs sit against the outer west edge and ``u_pat_ram`` in the north-east
-corner. The receive logic sits by the receive pins, the gates and their enable logic by the clock pin, the histogram
-pipelines along their SRAMs' pin edges and the datapath in the band between.
+corner, each with a 40 um halo. The receive logic sits by the receive pins, the gates and their enable logic by the
+clock pin, the histogram pipelines along their SRAMs' pin edges and the datapath in the band between. The partition's
+core is inset from its outline by 4.80 um on the west and east and 3.78 um on the north and south.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +86,28 @@ pipelines along their SRAMs' pin edges and the datapath in the band between.
      -
      -
 
-The north edge carries ``u_hist_pos_ram`` and ``u_pat_ram`` side by side, 702.83 + 416.64 = 1,119.5 um. The partition
-must be at least that wide plus the macros' keep-outs.
+The north edge carries ``u_hist_pos_ram`` and ``u_pat_ram`` side by side with one halo between them,
+702.83 + 40 + 416.64 = 1,159.5 um. The outline script widens the partition to that if its utilization would make it
+narrower. With the first synthesis the core is 1,168.32 um wide, so the rule does not bind.
 
 Corridor
 ~~~~~~~~
 
-The corridor is about 480 um wide and the two-port macros are 703 um long, so the log SRAMs stand rotated (R90, pins
-facing east) in one column near the corridor's west side, at least 10 um from the west partitions. The column is split
-at the die's center line by a 40 um gap that lines up with the channel between the west partitions. It is
-2 x 702.83 + 40 = 1,445.7 um tall, 87% of the core height.
+The corridor is 666.72 um wide and the two-port macros are 703 um long, so the log SRAMs stand rotated (R90, pins
+facing east) in one column near the corridor's west side, 10.08 um from the west partitions (x = 1,208.16 um). The
+column is split at the die's center line by a 38 um gap that lines up with the channel between the west partitions
+(``u_log_lo_ram`` at y = 177.66 um, ``u_log_hi_ram`` at y = 918.54 um). It is 1,443.7 um tall, 82% of the core height.
 
-The open strip east of the column, about 480 - 10 - 137 = 333 um wide, holds the trunk, the 136-bit transmit lane
-with ``tx_stage`` at mid-height, ``apb_slave`` and ``reg_file`` at the north end, and ``fec_stats`` and ``event_log``
-along the SRAM pins.
+The open strip east of the column, 666.72 - 10.08 - 136.97 = 519.7 um wide, holds the trunk, the 136-bit transmit
+lane with ``tx_stage`` at mid-height, ``apb_slave`` and ``reg_file`` at the north end, and ``fec_stats`` and
+``event_log`` along the SRAM pins. Rows within 40 um of the SRAMs' pin edges are blocked so that the pins can be
+routed, which leaves about 480 um of rows.
 
 The west partitions reach the strip over the log SRAMs on Metal5, because the SRAM obstructions cover Metal1 to
-Metal4. A log SRAM offers 702.83 / 0.48, about 1,460, horizontal Metal5 tracks before the via stacks to its supply
-pins, for the 197 signal ports of a partition. The top's boundary registers for the west partitions therefore sit in
-the strip, about 190 um of unbuffered Metal5 from the partition's pins, and that wire is part of the top's 3.75 ns
-(Clocking, section Timing budgets at the slow corner).
+Metal4. A log SRAM offers 702.83 / 0.42, about 1,670, horizontal Metal5 tracks, less those taken by the via stacks to
+its supply pins, for the 201 signal ports of a partition. The top's boundary registers for the west partitions
+therefore sit in the strip, about 190 um of unbuffered Metal5 from the partition's pins, and that wire is part of the
+top's 3.75 ns (Clocking, section Timing budgets at the slow corner).
 
 Pins
 ----
@@ -129,8 +134,10 @@ Pins
      - over the partition
      - TopMetal1
 
-The partition's corridor-edge pins are on Metal5, placed between the partition's own Metal5 straps, to let the top
-carry them over the log SRAMs.
+The partition's corridor-edge pins are on Metal5, placed between the partition's own Metal5 straps and clear of the
+halo of ``u_pat_ram``, to let the top carry them over the log SRAMs. From south to north they follow the logic behind
+them: the receive pins and the ``clk_rx`` scan pins, the event stream, ``clk_core`` and ``rst_core_n`` at the middle of
+the edge, then the configuration inputs, ``scan_en``, ``test_mode``, the ``clk_core`` scan pins and the access port.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -141,26 +148,33 @@ carry them over the log SRAMs.
    * - ``clk_core``, ``rst_core_n``
      - north, middle
      - Metal4
+   * - ``scan_en``, ``test_mode``, scan pins of chains 0 to 19
+     - north, corridor, west of the APB pins
+     - Metal4
    * - ``pclk``, ``presetn`` and the APB signals
-     - north, over the corridor
+     - north, corridor, west of ``clk_core``
      - Metal4
    * - ``tx_in``
-     - north, within the corridor
+     - north, corridor, east of ``clk_core``
      - Metal4
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - north
+   * - Scan pins of chains 20 to 55
+     - north, corridor, east of ``tx_in``
      - Metal4
-   * - Lane N receive ports
-     - south, next to the corridor on the side of ``u_chN``'s receive pins
+   * - Lane 0 and lane 1 receive ports
+     - south, in 40 um bands just west and just east of the corridor's west edge
+     - Metal4
+   * - Lane 2 and lane 3 receive ports
+     - south, in 40 um bands just west and just east of the corridor's east edge
      - Metal4
    * - ``tx_out``
-     - south, within the corridor, between the receive groups
+     - south, corridor, between the bands of lanes 1 and 2
      - Metal4
    * - Supply
      - over the die
      - TopMetal2
 
-The south edge within the corridor carries 4 x 35 receive pins and 136 transmit pins, about 1.7 um of edge a pin.
+Each lane's 35 receive pins take about 1.1 um of edge a pin, and the 136 ``tx_out`` pins are spread over about
+580 um.
 
 Power grid
 ----------
@@ -168,19 +182,20 @@ Power grid
 The block has one supply, ``VDD`` and ``VSS``. The macros' ``VDDARRAY!`` pin is joined to ``VDD``.
 
 Partition
-  Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The supply pins are the
-  TopMetal1 straps. The Metal5 straps run across the SRAMs' Metal4 supply pins, which run north-south at R0 and MX,
-  and join them with vias.
+  Metal1 rails along the rows joined to vertical TopMetal1 straps, which are the supply pins. Horizontal Metal5 straps
+  join the TopMetal1 straps. They are defined as a grid of their own, because the grid generator leaves rails
+  unconnected near them when both are in one grid (PDN-0178). Over the SRAMs, denser Metal5 straps run across the
+  macros' Metal4 supply pins, which run north-south at R0 and MX, and join them with vias.
 
 Top
-  The corridor's standard-cell area has Metal1 rails with Metal5 and TopMetal1 straps. TopMetal2 straps run across the
+  The corridor's standard-cell area has Metal1 rails joined to TopMetal1 straps, and TopMetal2 straps run across the
   whole die and join the partitions' TopMetal1 pins. The rotated log SRAMs have their Metal4 supply pins running
-  east-west, and they are reached from TopMetal1 straps through stacked vias. The top puts no Metal5 straps over the log
-  SRAMs, which keeps Metal5 there for the partition signals.
+  east-west, and they are reached from TopMetal1 straps through stacked vias. The top has no Metal5 straps, which keeps
+  Metal5 over the log SRAMs for the partition signals.
 
 Static IR drop is held within 3% per rail. Because the drops of the two levels add, the budget is split as 1.5% in each
 partition and 1.5% at the top. The strap widths and pitches are set in the power grid scripts and are kept when the
-sign-off IR result meets the split.
+sign-off IR result meets the split. The IR drop has not been analysed yet.
 
 Routing layers
 --------------
@@ -199,7 +214,8 @@ Routing layers
    * - ``agnel_ed``
      - Metal1 to Metal5
      - ``clk_core`` trunk may use TopMetal1
-     - Metal1, Metal5, TopMetal1, TopMetal2
+     - Metal1, TopMetal1, TopMetal2
+
 
 Outline
 -------
@@ -209,16 +225,22 @@ the top it is the corridor, taken between the partitions' inner edges and betwee
 because the channels and the edge margins are routing space. The targets are 54% in the partitions and 50% in the
 corridor.
 
-The outline follows from these rules. With a partition of width W and height h, a cell count N_p per partition and
-N_t at the top, and a cell area a:
+The outline follows from these rules. With a partition core of width W and height h, partition and top cell areas
+C_p and C_t, and the insets, channel and margins given above:
 
-- partition area A_p = (N_p x a + partition macro area) / 0.54 = W x h
-- core height H = 2h + 40 um (two partitions and the channel)
-- corridor width w = (N_t x a + top macro area) / 0.50 / H
-- die width 2W + w + 2 x 20 um, die height H + 2 x 20 um
+- partition core area W x h = (C_p + partition macro area) / 0.54
+- partition outline W + 9.60 um by h + 7.56 um
+- core height H = 2 x (h + 7.56 um) + 37.8 um, two partitions and the channel
+- corridor width w = (C_t + top macro area) / 0.50 / H
+- die width 2 x (W + 9.60 um) + w + 2 x 20.16 um, die height H + 2 x 22.68 um
 - die width / die height = 1.7, which fixes h
 
-The first estimate takes 17 um2 a cell. The single-port macro covers 49,488 um2 and the two-port macro 96,267 um2.
+Widths are rounded up to the site grid and heights to the row grid. ``flow/outline.tcl`` does this arithmetic, and
+the floorplan scripts of both levels take the partition outline, the die, the corridor and the macro places from it.
+The single-port macro covers 49,488 um2 and the two-port macro 96,267 um2, so a partition holds 242,022 um2 of macros
+and the corridor 192,533 um2.
+
+The plan's first estimate took 17 um2 a cell and the plan's round figures (40 um channel, 20 um margins, no insets).
 
 .. list-table:: Outline from the first estimate
    :header-rows: 1
@@ -227,21 +249,18 @@ The first estimate takes 17 um2 a cell. The single-port macro covers 49,488 um2 
      - Value
    * - Partition cells, 16,000 x 17 um2
      - 272,000 um2
-   * - Partition macros, 1 single-port and 2 two-port
-     - 242,022 um2
    * - Partition area at 54%
      - 951,900 um2, about 1,180 x 807 um
    * - Top cells, 12,000 x 17 um2
      - 204,000 um2
-   * - Top macros, 2 two-port
-     - 192,533 um2
    * - Corridor area at 50%
      - 793,100 um2, about 480 x 1,654 um
    * - Die
      - about 2,879 x 1,694 um (1.70:1)
 
-The outline is derived again from the first synthesis, with the scan flops in and the measured cell area in place of
-N x a, and is then fixed.
+The outline was then derived again from the first synthesis, commit f8dc681 of the project, and is now fixed. The cell
+area is that of the synthesized netlist without buffers, with every flop counted as the kit's mux-D scan flop
+(``sg13g2_sdfrbpq_1``), so that scan insertion does not change it.
 
 .. list-table:: Outline from the first synthesis
    :header-rows: 1
@@ -249,12 +268,58 @@ N x a, and is then fixed.
    * - Quantity
      - Value
    * - Partition cell area
-     - Entered from the first synthesis run.
+     - 294,406 um2 (255,433 um2 before scan)
    * - Top cell area
-     - Entered from the first synthesis run.
+     - 391,751 um2 (334,009 um2 before scan)
+   * - Partition core area at 54%
+     - 993,385 um2
+   * - Partition core
+     - 1,168.32 x 850.50 um, 53.99%
    * - Partition outline
-     - Entered from the first synthesis run.
-   * - Corridor outline
-     - Entered from the first synthesis run.
-   * - Die outline
-     - Entered from the first synthesis run.
+     - 1,177.92 x 858.06 um
+   * - Corridor area at 50%
+     - 1,168,568 um2
+   * - Corridor
+     - 666.72 x 1,753.92 um, 49.97%
+   * - Die
+     - 3,062.88 x 1,799.28 um (1.702:1)
+   * - Partition places (lower left)
+     - ``u_ch0`` (20.16, 22.68) R0, ``u_ch1`` (20.16, 918.54) R0, ``u_ch2`` (1,864.80, 918.54) MY,
+       ``u_ch3`` (1,864.80, 22.68) MY
+
+Against the first estimate the die is 6% wider and 6% taller. The corridor grew from about 480 um to 667 um, because
+the top's cell area came out 1.9 times the estimate (Specification, section Units and sizes).
+
+First placement
+~~~~~~~~~~~~~~~
+
+Both levels have been taken through detailed placement at commit f8dc681, without timing repair and before the clock
+tree. Routing, the clock tree and sign-off have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``agnel_channel``
+     - ``agnel_ed``
+   * - Utilization after placement (target)
+     - 54.8% (54%)
+     - 51.4% of the corridor (50%)
+   * - Setup WNS, slow corner
+     - -3.27 ns
+     - -9.25 ns
+   * - Setup TNS, slow corner
+     - -444.1 ns
+     - -20,102 ns
+   * - Global route
+     - converged after 6 extra iterations, Metal2 61%, Metal3 46%, Metal4 39%, Metal5 19%
+     - did not converge, stopped after 25 minutes from Metal2 67% and Metal3 52%
+
+In the partition the worst path runs from the error count in stage 3 through the loss-of-lock decision to the
+expected-word registers of ``upat_lock``. Almost half of its 10.2 ns is spent in trees of ``sg13g2_buf_1``, four to
+six deep, that the repair of design rules built for the register enables, since timing repair has not been run yet.
+
+At the top, ``scan_en`` and ``test_mode`` were still timed against every clock in the flow's constraints, which made
+inter-clock paths through trees of about 3,900 loads. Within the top's units the worst slacks were -4.94 ns in
+``fec_stats``, -1.40 ns in ``event_log`` and -1.34 ns in ``reg_file``. The transmit paths met timing with +1.33 ns and
++1.71 ns.

@@ -36,12 +36,16 @@ Views
      - ``agnel_ed``
      - See below.
 
+So far only the partition's LEF and its slow and fast Liberty views have been generated, from its placed database, for
+the top's own runs. The views from the routed databases follow the first full pass.
+
 Clocks
 ------
 
 ``clk_core`` enters at the middle of the north edge, and the block's insertion delay is at most 5.1 ns at the slow
 corner. The chip's clock tree must balance ``clk_core`` at this pin against that delay. ``tx_out`` is ``tx_in``
-delayed by exactly one ``clk_core`` cycle, through a register on the block's ungated tap.
+delayed by exactly one ``clk_core`` cycle, through a register on the block's ungated tap. That register has no reset,
+so ``tx_out`` follows ``tx_in`` also while ``rst_core_n`` is asserted.
 
 The trunk report is produced from the routed database, flat across the hierarchy, at the slow corner with extracted
 parasitics. It lists the trunk arrival at each of the ten regional gates and at the ungated tap, the arrival at each of
@@ -94,16 +98,22 @@ The rules below follow from the synchronizers that carry each reset into the dom
 
 - A reset is released through a synchronizer on its own clock and reaches the domains that share a crossing with it
   through synchronizers on their clocks. Those clocks must run while the reset is asserted and while it is released.
-- Each reset must stay asserted for at least three cycles of every clock that samples it: 60 ns for ``rst_core_n``
-  (``clk_rx`` and ``pclk``), 30 ns for ``rst_rxN_n`` (``clk_rxN`` and ``clk_core``) and 60 ns for ``presetn``
-  (``pclk`` and ``clk_core``). A shorter pulse can be missed at the far end of a crossing.
+  Every regional gate is held open while the core reset is applied, so the block draws its full clock power then.
+- Each reset must stay asserted for at least four cycles of the slowest clock that samples it: 80 ns for
+  ``rst_core_n`` (``pclk``), 40 ns for ``rst_rxN_n`` (``clk_rxN``) and 80 ns for ``presetn`` (``pclk``). A shorter
+  pulse can be missed at the far end of a crossing.
 - ``test_mode`` must be low in functional operation. When it is high the reset synchronizers are bypassed.
 
 A crossing resumes only when both of its ends are out of reset, and the release order is free. An APB transfer issued
-while the core side is still in reset completes with ``pslverr`` and has no effect. Software can poll ``ID`` after a
-reset until a transfer succeeds. After ``rst_core_n`` every lane is disabled and its configuration is at reset values.
-Memory contents survive but are not defined as statistics. Software writes ``LANE_CTRL`` again, reloads or keeps the
-user pattern, and clears the lane (``LANE_CMD`` clear) before it reads statistics.
+while the core side is still in reset, or within about 2 ``clk_core`` and 3 ``pclk`` cycles of its release, completes
+with ``pslverr`` and has no effect. Software can poll ``ID`` after a reset until a transfer succeeds. A transfer
+started just after ``presetn`` is released waits with ``pready`` low until the APB slave has left reset, and is then
+carried out.
+
+After ``rst_core_n`` every lane is disabled and its configuration is at reset values. Memory contents survive but are
+not defined as statistics. Software writes ``LANE_CTRL`` again, reloads or keeps the user pattern, and clears the lane
+(``LANE_CMD`` clear) before it reads statistics. A pattern write that was outstanding when ``rst_core_n`` asserted ends
+with ``pslverr`` but may have been carried out, so the pattern is reloaded if a load was cut by the reset.
 
 User patterns
 -------------
@@ -120,19 +130,22 @@ effect.
 
 The anchor a must be a pattern word that occurs at exactly one position and one shift in the repeated pattern, that
 is, P[a] must equal exactly one of the 32 x (L+1) 32-bit slices of the pattern's cyclic bit stream. The reference model
-contains a function that picks such a word. With a distinctive anchor and an error-free stream, lock takes at most
-(L+1) x 32 / ``ROTATIONS`` words (``LANE_INFO`` gives ``ROTATIONS``), one more when the stream starts inside the anchor.
-A pattern with no distinctive word, such as one made of a shorter repeated sequence, is covered in Specification,
-section Special cases.
+contains a function that picks such a word (``pick_anchor`` in ``model/agnel.py``). With a distinctive anchor and an
+error-free stream, lock takes at most (L+1) x 32 / ``ROTATIONS`` words (``LANE_INFO`` gives ``ROTATIONS``), counted
+from the first word of the search that completes a window. The first word after the lane is enabled only fills the
+window. A pattern with no distinctive word, such as one made of a shorter repeated sequence, is covered in
+Specification, section Special cases.
 
 Scan
 ----
 
-The block has 40 scan chains with one ``scan_in`` and ``scan_out`` pin each. Chains 8N to 8N+5 run through
-``clk_core`` flops of ``u_chN`` and chains 8N+6 and 8N+7 through its ``clk_rx`` flops. Chains 32 to 38 run through the
-top's own ``clk_core`` flops and chain 39 through its ``pclk`` flops. Each chain stays in one clock domain and holds
-at most 320 mux-D flops. In shift mode ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz.
-``scan_en`` also holds every regional clock gate open. The chain lengths are reported by the scan insertion run.
+The block has 56 scan chains with one ``scan_in`` and ``scan_out`` pin each. Chains 10N to 10N+7 run through
+``clk_core`` flops of ``u_chN`` and chains 10N+8 and 10N+9 through its ``clk_rxN`` flops. Chains 40 to 54 run through
+the top's own ``clk_core`` flops and chain 55 through its ``pclk`` flops. Each chain stays in one clock domain and holds
+at most 320 mux-D flops. The lengths of the first placement are given in Clocking, section Modes and scan. In shift
+mode ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz. ``scan_en`` also holds every regional clock
+gate open, and ``test_mode`` gives the reset pins direct control of the reset trees, so the resets must be held steady
+around every shift.
 
 Supply
 ------

@@ -10,8 +10,9 @@ timestamp. Software reaches all of it through one APB3 slave.
 The block is hardened at two levels. Four copies of the channel partition ``agnel_channel`` (``u_ch0`` to ``u_ch3``)
 sit under the top, ``agnel_ed``, which holds the codeword statistics, the event log, the registers and a one-stage
 pass-through of a neighboring block's 136-bit transmit bus. The ports, registers and the behavior seen at them are
-fixed in the interface contract (Interface). This chapter describes how the block produces that behavior. Clocks,
-resets and timing are described in Clocking, and the physical arrangement in Floorplan and power.
+fixed in the interface contract (Interface). This chapter describes how the block produces that behavior and records
+the outcomes that the contract leaves to the design. Clocks, resets and timing are described in Clocking, and the
+physical arrangement in Floorplan and power.
 
 Every channel accepts one word per ``clk_core`` cycle. The sustained load is 100 M words/s a lane (3.2 Gb/s), which is
 75% of the 133.3 MHz ``clk_core`` cycles. The channel pipeline therefore needs no back-pressure, and it is clocked only
@@ -23,16 +24,17 @@ Operation
 Receive
 ~~~~~~~
 
-Each lane's words enter an elastic buffer (``eb_rx``) on the lane's ``clk_rx``. The buffer holds eight words of 32 bits
-in flops, addressed by Gray-coded write and read pointers that cross between the two clocks through synchronizers.
-The core side of the buffer is clocked by the ungated ``clk_core`` tree. It computes word-available from the settled
-synchronizer outputs, taking the read already under way into account, and registers it. That register is the
-datapath gate's enable. The buffer is read only on an edge whose registered enable is set, which makes the read and
-the first pipeline stage see the same edge. Every accepted word of an enabled lane is checked exactly once and in
-order. The cost is one cycle of latency.
+Each lane's words are registered at the receive pins on the lane's ``clk_rx`` and then written into a sixteen-word
+elastic buffer (``eb_rx``) of 32-bit flops. Five-bit Gray-coded write and read pointers cross between the two clocks
+through three-stage synchronizers. The core side of the buffer is clocked by the ungated ``clk_core`` tree. It computes
+word-available from the synchronized write pointer and the read pointer, taking the read already under way into
+account, and registers it. That register also opens the datapath gate. The buffer is read only on an edge whose
+registered enable is set, so the read and the first pipeline stage see the same edge. Every accepted word of an enabled
+lane is checked exactly once and in order, at the cost of one cycle of latency.
 
-Words are dropped only when the buffer is full or while the core side is in reset. Drops are counted on ``clk_rx`` and
-the count crosses to ``clk_core`` in Gray code. A change in that count clears the lane's lock.
+Words are dropped only when the buffer is full or while the core side is in reset. Drops are counted on ``clk_rx`` in a
+32-bit saturating count, which crosses to ``clk_core`` in Gray code. The core side sees a change of the count a few
+cycles after the drop and ends the lane's lock.
 
 Checking
 ~~~~~~~~
@@ -42,158 +44,259 @@ received stream. The comparison registers a 32-bit error vector, from which the 
 index of the first errored bit, the eight expected bits preceding it and the burst state. While the lane is unlocked
 the same datapath runs the lock search instead, and the error vector passed on is zero.
 
+A ``LANE_CTRL`` write or the relock command reaches the checkers three ``clk_core`` cycles after it is captured at the
+partition's input register. Words already read from the buffer by then are checked under the old configuration and
+lock state, and are counted if the lane was locked.
+
 PRBS lock
 ~~~~~~~~~
 
-``prbs_check`` holds a 31-bit state and advances it by 32 bits a cycle for any of the four polynomials. While searching
+``prbs_check`` holds a 32-bit state and advances it by 32 bits a cycle for any of the four polynomials. While searching
 it loads the received word as its seed and predicts the next word. A seed whose last n bits are zero (PRBSn) is
 refused, because zero is a fixed point of every polynomial. Four consecutive exact predictions declare lock, and from
 then on the state runs on by itself and is never reseeded. Four consecutive received words of zero end lock in a PRBS
-mode. A muted transmitter with a running clock therefore cannot hold a lane in lock.
+mode, so a muted transmitter with a running clock cannot hold a lane in lock.
+
+``LOCK_WORDS`` counts every word of the search, refused seeds included, through the fourth confirming word. A PRBS
+lock therefore reads at least 5.
 
 User-pattern lock
 ~~~~~~~~~~~~~~~~~
 
 A user pattern of ``upat_last`` + 1 words is held in the lane's pattern memory (``u_pat_ram``). Software names one
-pattern word as the anchor (``upat_anchor``) when it loads the pattern. ``upat_lock`` reads the anchor once when a
-search starts and keeps it in a register. On every received word it forms the 64-bit window of that word and the
-previous one and compares the anchor with ``ROTATIONS`` shifted 32-bit slices of the window in parallel. With fewer
-than 32 rotations the shifts are taken in groups, and the group moves on after every pattern period of received words.
+pattern word as the anchor (``upat_anchor``) when it loads the pattern. Every ``LANE_CTRL`` write or relock command
+that leaves the lane in mode 4 holds the buffer reads for six ``clk_core`` cycles, during which ``upat_lock`` reads
+the anchor P[a] and the four words after it, P[a+1] to P[a+4]. The anchor stays in a register for the whole search,
+and the other four supply the expected words of the first words after lock.
+
+On every received word the search forms the 64-bit window of that word and the previous one and compares the anchor
+with ``ROTATIONS`` shifted 32-bit slices of it. The comparison is made one stage early, while the new word is in stage 1
+and its predecessor in stage 2, and the match vector is registered. With fewer than 32 rotations the shifts are taken in
+groups, and the group moves on after every pattern period of search words. Because the group can move on between the
+comparison and the check stage, the present group and the next one are compared side by side, which takes 32
+comparators at 16 rotations and 16 at 8. At 32 rotations there is one group of 32 comparators.
+
 A match declares lock at the matching shift, and the expected word is then built from two consecutive pattern words
-shifted by that amount. The checker reads one new pattern word for each checked word, one word ahead of its use, and a
-checked word never waits for the memory. The window, shift and position formulas are those of Interface, section User
-patterns. The lock time is derived in `User-pattern lock bound`_.
+shifted by that amount. The checker reads one pattern word for each word read from the buffer, the one that the
+following word will need, so a checked word never waits for the memory. The window, shift and position formulas are
+those of Interface, section User patterns. The lock time is derived in `User-pattern lock bound`_.
+
+The window's earlier word is forgotten when the lane is disabled or its receive side is reset, so the first word after
+either only fills the window. A drop does not clear it, and the first window after a drop spans the dropped words.
 
 Statistics and histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only words checked while locked are counted. ``chan_ctrl`` keeps the 48-bit word, errored-bit and errored-word counts
-and the burst, lock and drop counts. ``burst_track`` follows runs of errored bits across word boundaries and across
-cycles without words. Each errored word updates two histograms. The position histogram (``u_hist_pos_ram``) adds the
-popcount to the bin of the word's position (``pos``), and the preceding-bits histogram (``u_hist_pre_ram``) adds one to
-the bin selected by the eight expected bits before the first error. Both are read-modify-write pipelines on two-port
-SRAMs (`Histogram update pipeline`_). Counters and bins saturate.
+and the lock and drop counts. ``burst_track`` follows runs of errored bits across word boundaries and across cycles
+without words, in five register stages after the event registers, of which three find the longest run within a word.
+Each errored word updates two histograms. The position histogram (``u_hist_pos_ram``) adds the popcount to the bin of
+the word's position (``pos``), and the preceding-bits histogram (``u_hist_pre_ram``) adds one to the bin selected by
+the eight expected bits before the first error. Both are read-modify-write pipelines on two-port SRAMs
+(`Histogram update pipeline`_). Counters and bins saturate.
+
+A clear (``LANE_CMD`` bit 0) zeroes the counters and walks both histograms to zero in 256 cycles. The word that meets
+the clear is counted nowhere, and an open burst run is discarded with it. The lock state is kept, and so is a search
+in progress, whose ``LOCK_WORDS`` then counts from the start of the search.
 
 Codeword statistics
 ~~~~~~~~~~~~~~~~~~~
 
 Each channel sends every checked word of an enabled lane to the top as an event (``ev_valid`` with the error vector,
 lock state and position). ``fec_stats`` divides each lane's stream into 10-bit symbols and 136-symbol blocks of
-1,360 bits (42.5 words), counts the errored symbols of each block and marks a block tainted if any of its words was
-checked while the lane was unlocked. Block counts wait in a queue of 16 per lane. When every lane in the mask of enabled
-lanes has a block, one block is taken from each and forms a codeword. A codeword with a tainted block is counted in
-``FEC_UNLOCKED`` and kept out of the histogram. Otherwise the sum of its block counts selects a bin of the 32-bin
-codeword histogram. A full queue or a lock acquisition in the mask empties the queues and counts a slip, as described
-in `Special cases`_.
+1,360 bits (42.5 words, so 85 words hold exactly two blocks), counts the errored symbols of each block and marks a
+block tainted if any of its words was checked while the lane was unlocked. Block counts wait in a queue of 16 per lane.
+When every lane in the mask of enabled lanes has a block, one block is taken from each and forms a codeword. A codeword
+with a tainted block is counted in ``FEC_UNLOCKED`` and kept out of the histogram. Otherwise the sum of its block counts
+selects a bin of the 32-bin codeword histogram, which is held in 1,024 flops and read through a one-hot select.
 
-At 100 M words/s a lane delivers 3.2 Gb/s / 1,360 bits, about 2.35 M blocks/s.
+At 100 M words/s a lane delivers 3.2 Gb/s / 1,360 bits, about 2.35 M blocks/s. A lane delivers at most one block in
+42 words, so at most one codeword is in the four histogram update stages at a time, and the update needs no
+forwarding. An assertion in ``fec_stats`` checks this.
+
+A block that finds its queue full, or a lock acquisition of a lane in the mask, empties every queue and counts a slip,
+as described in `Special cases`_. A lane's acquisition is detected from the lock state of its previous word.
 
 Event log
 ~~~~~~~~~
 
 Every errored word checked while locked is an event. ``event_log`` keeps a queue of four events per lane and writes at
-most one 64-bit record per cycle, chosen round-robin among the lanes, into ``u_log_lo_ram`` and ``u_log_hi_ram``. The
-log holds 256 records and stops when full. The record carries a 22-bit timestamp from a free-running ``clk_core``
-counter, which wraps every 2^22 x 7.5 ns, about 31.5 ms.
+most one 64-bit record per cycle, chosen round-robin among the lanes starting after the lane last granted, into
+``u_log_lo_ram`` and ``u_log_hi_ram``. The log holds 256 records and stops when full. The record carries a 22-bit
+timestamp from a free-running ``clk_core`` counter, taken when the top's boundary register holds the event. It wraps
+every 2^22 x 7.5 ns, about 31.5 ms.
 
 Register access
 ~~~~~~~~~~~~~~~
 
 ``apb_slave`` takes one APB3 transfer at a time on ``pclk`` and passes it to ``clk_core`` through a toggle handshake,
 holding ``pready`` low until the answer returns. ``reg_file`` holds the global registers and ``LANE_CTRL`` of every
-lane, and turns lane register and memory window accesses into requests on the channel's access port (``acc_req`` to
-``acc_ack``). A channel has at most one access outstanding. Inside the channel, histogram accesses enter the update
-pipeline as requests, and pattern memory accesses use the single port of ``u_pat_ram``, which the checker does not use
-outside user-pattern mode.
+lane, answers ``LANE_CTRL`` and ``LANE_CMD`` itself and fails writes to the read-only lane registers. Reads of the
+other lane registers and every memory window access become requests on the channel's access port (``acc_req`` to
+``acc_ack``). ``reg_file`` keeps a separate copy of ``acc_write``, ``acc_addr`` and ``acc_wdata`` for each partition, so
+that each copy can be placed at its partition's pins. A channel has at most one access outstanding. Inside the
+channel, histogram accesses enter the update pipeline as requests, and pattern memory accesses use the single port of
+``u_pat_ram``, which the checker does not use outside user-pattern mode.
+
+``prdata`` is zero for writes and for failed transfers. A read of a ``_HI`` register returns the bits that the last read
+of its ``_LO`` register copied, and zero before any such read. A clear zeroes the three copies.
 
 Units and sizes
 ---------------
 
-``ROTATIONS`` is the channel's sizing parameter. It is set in the channel's own parameter default (32) and may be 8,
-16 or 32. The top instantiates the partitions without overrides. The cell counts below are the first estimates. They are
-replaced by the counts of the first synthesis, which also fix the outline (Floorplan and power).
+``ROTATIONS`` is the channel's sizing parameter. It is set in the channel's own parameter default and may be 8, 16 or
+32. The top instantiates the partitions without overrides. ``ROTATIONS`` is 32. That value gives the partition nearest
+to its planned 16,000 cells, and because the search compares two groups at 8 or 16 rotations, a smaller value would
+remove at most 16 of the 32 comparators.
+
+The table gives the plan's estimate and the cell count of the first synthesis, commit f8dc681 of the project, with
+buffers left out.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 16 18 42 14 10
+   :widths: 14 16 40 14 8 8
 
    * - Level
      - Unit
      - Function
      - Clock region
-     - Est. cells
+     - Plan
+     - Synthesis
    * - ``agnel_channel``
      - ``eb_rx``
-     - Elastic buffer, 8 x 32 bits in flops, Gray pointers, drop count
+     - Input register, elastic buffer of 16 x 32 bits in flops, Gray pointers, drop count and its synchronizer
      - ``clk_rx``, ungated
      - 900
+     - 3,204
    * -
      - ``prbs_check``
      - Parallel PRBS7/15/23/31, 32 bits a cycle, seeding and lock
      - datapath
      - 1,500
+     - 792
    * -
      - ``upat_lock``
      - Anchor search over ``ROTATIONS`` shifts, expected-word alignment
      - datapath
      - 4,500
+     - 3,807
    * -
      - ``err_flags``
-     - Error vector, popcount, first-error index, preceding bits
+     - Error vector, popcount, loss of lock, first-error index, preceding bits
      - datapath
      - 1,500
+     - 1,163
    * -
      - ``burst_track``
-     - Bursts across word boundaries, counts and longest run
+     - Bursts across word boundaries, counts and longest run, five stages
      - datapath
      - 900
+     - 2,767
    * -
      - ``hist_rmw`` (2, together)
      - Read-modify-write pipeline with merge and forwarding
      - histogram
      - 2,400
+     - 1,304
    * -
      - ``chan_ctrl``
      - Counters, access port, boundary registers, enable logic
      - datapath, ungated
      - 3,500
+     - 3,116
+   * -
+     - level
+     - Input and check stages, checker selects
+     - datapath
+     -
+     - 314
    * -
      - wrappers
-     - 3 SRAMs, 2 clock gates, synchronizers
+     - 3 SRAMs, 2 clock gates, core reset synchronizer
      -
      - 800
+     - 19
    * - ``agnel_ed``
      - ``apb_slave``
      - APB3 slave, toggle handshake to ``clk_core``
      - ``pclk``
      - 700
+     - 573
    * -
      - ``reg_file``
      - Global and lane control registers, channel access engine
      - register
      - 3,300
+     - 1,237
    * -
      - ``fec_stats``
-     - Symbol and block assembly, codeword alignment, codeword histogram
+     - Symbol and block assembly, block queues, codeword histogram in flops
      - codeword-and-log
      - 4,300
+     - 12,721
    * -
      - ``event_log``
      - Per-lane event queues, arbiter, 64-bit records
      - codeword-and-log
      - 2,200
+     - 5,246
    * -
      - ``tx_stage``
      - 136-bit pass-through register
      - ungated
      - 650
+     - 137
+   * -
+     - level
+     - Boundary registers, timestamp, gate enables
+     - ungated
+     -
+     - 396
    * -
      - wrappers
-     - 2 SRAMs, 2 clock gates, reset synchronizers, boundary registers
+     - 2 SRAMs, 2 clock gates, 2 reset synchronizers
      -
      - 850
+     - 16
 
-This is about 16,000 cells a partition and 12,000 at the top, about 76,000 in all.
+.. list-table:: Totals from the first synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells, plan
+     - Cells without buffers
+     - Cells with buffers
+     - Flops
+     - Cell area with mux-D flops
+   * - ``agnel_channel``, each
+     - 16,000
+     - 16,486
+     - 18,032
+     - 2,685
+     - 294,406 um2
+   * - ``agnel_ed``, own logic
+     - 12,000
+     - 20,326
+     - 22,276
+     - 3,978
+     - 391,751 um2
+   * - Whole block
+     - 76,000
+     - 86,270
+     - 94,404
+     - 14,718
+     - 1,569,375 um2
+
+The partition is 3% above its planned cell count. Its cell area is 6% below the plan's 272,000 um2 as synthesized
+(255,433 um2) and 8% above it with each of its 2,685 flops counted as a mux-D scan flop (294,406 um2). The buffer grew
+to sixteen words (512 flops and a 16-to-1 read multiplexer) and burst tracking to five stages, while the lock search
+and the histogram pipelines came out smaller than planned.
+
+The top's own logic is 1.7 times its planned cell count and 1.9 times its planned cell area of 204,000 um2. Most of the
+difference is storage held in flops: the codeword histogram (1,024 flops), the four block
+queues of 16 entries (576 flops) and the four event queues of four 62-bit entries (992 flops). The top also holds
+304 boundary flops for the partitions' access responses and events, and a copy of the access request registers per
+partition. The outline was derived again from these areas (Floorplan and power, section Outline).
 
 .. list-table:: Storage
    :header-rows: 1
@@ -202,7 +305,7 @@ This is about 16,000 cells a partition and 12,000 at the top, about 76,000 in al
      - Size
      - Held in
    * - Elastic buffer, per lane
-     - 8 words of 32 bits
+     - 16 words of 32 bits
      - flops
    * - User pattern, per lane
      - 256 words of 32 bits
@@ -211,13 +314,13 @@ This is about 16,000 cells a partition and 12,000 at the top, about 76,000 in al
      - 256 bins of 32 bits each
      - ``u_hist_pos_ram``, ``u_hist_pre_ram``
    * - Block queue, per lane
-     - 16 block counts
+     - 16 block counts with their taint bits
      - flops
    * - Event queue, per lane
      - 4 events
      - flops
    * - Codeword histogram
-     - 32 bins
+     - 32 bins of 32 bits
      - flops
    * - Event log
      - 256 records of 64 bits
@@ -239,18 +342,26 @@ except the histogram stages, which are in the histogram region.
      - Core side of the elastic buffer (ungated). Word-available is registered from the synchronized write pointer,
        the read pointer and the read under way. It enables the datapath gate for the next edge.
    * - 1
-     - The buffer is read and the word registered, on the edge that the registered word-available enables.
+     - The buffer is read and the word registered, on the edge that the registered word-available enables. In
+       user-pattern mode the next pattern word is read, and the anchor is compared with the window of this word and
+       the one in stage 2.
    * - 2
-     - Compare with the expected word (PRBS prediction or aligned pattern words) and register the 32-bit error vector.
-       During a search, the seed check or the anchor comparison at ``ROTATIONS`` shifts.
+     - Check stage. Compare with the expected word (PRBS prediction or aligned pattern words), apply the lock state,
+       and register the 32-bit error vector with its error count per byte. During a search, the seed check or the
+       registered anchor match.
    * - 3
-     - Popcount, first-error index, the eight preceding expected bits, burst state, lock and loss-of-lock decision.
+     - Error count, heavy-word and zero-word rules and loss of lock, first-error index and the eight preceding
+       expected bits.
    * - 4
-     - Counter updates, histogram requests to both ``hist_rmw`` pipelines, and the registered event to the top.
+     - Event registers (``ev_*``), histogram requests to both ``hist_rmw`` pipelines, and counter updates on the
+       following edge. ``burst_track`` follows the event registers in five stages of its own.
 
-The datapath gate's enable covers a word arriving, a pending command or access, a search start (which reads the
-anchor) and the drain of stages 2 to 4. The drain term makes sure that every valid flag of the region is cleared by a
-clocked edge before the region stops.
+A loss of lock is decided in stage 3 and applies to the word then in stage 2, which becomes the first word of the new
+search. The fourth heavy word, or the fourth zero word, is itself still counted.
+
+The datapath gate's enable covers a word arriving, a pending command or access, a configuration restart, a drop or
+receive reset notice, and the drain of stages 1 to 4 and of ``burst_track``. The drain term makes sure that every
+valid flag of the region is cleared by a clocked edge before the region stops.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -259,16 +370,21 @@ A buffer slot can be written again once the write side sees the read that emptie
 edge that writes a word, the write pointer leaves the three-stage synchronizer in ``clk_core`` after at most 30 ns
 (three edges, plus one when the first stage resolves to the old value). Word-available is registered on the next
 edge and the read happens on the edge after, at most 45 ns after the write. The first ``clk_rx`` edge after the read
-is at most 50 ns after the write, the read pointer leaves the three-stage synchronizer in ``clk_rx`` 20 ns later, and
-the write side uses it on the following edge, 80 ns after the write. A slot therefore returns within eight ``clk_rx``
-cycles, and eight words carry a word on every ``clk_rx`` cycle. This holds for a lane clock 1% fast as well, but it
-leaves no spare slot. No register stage may be added anywhere in this loop.
+is at most 50 ns after the write, and the read pointer leaves the three-stage synchronizer in ``clk_rx`` at most 30 ns
+later. The write side can use the slot on the following edge, 90 ns after the write. In steady flow at most nine slots
+are therefore taken.
+
+A user-pattern restart holds the reads for six ``clk_core`` cycles (45 ns), during which up to five more words arrive.
+That makes 14 of the 16 slots, which also holds for a lane clock 1% fast. After the hold the reads run at the
+``clk_core`` rate and catch up. The input register at the receive pins sits before the write and adds latency but no
+slot.
 
 Histogram update pipeline
 -------------------------
 
 Each ``hist_rmw`` owns one two-port macro. Port B reads and port A writes, both on the histogram region's clock.
-A request carries a bin and an increment. It comes from stage 4 of the channel pipeline or from the access port.
+A request carries a bin and an increment. It comes from stage 4 of the channel pipeline, from the access port or from
+the clear walk.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +409,8 @@ A request carries a bin and an increment. It comes from stage 4 of the channel p
 
 A read on edge k+1 does not see writes on edge k+1 or later, which are the writes of the two requests ahead of it.
 The increment stage therefore selects the old value in this order: the newest forwarding register if it holds the same
-bin, else the older one if it does, else the captured read data. Two updates of one bin in consecutive cycles are
-merged into one update with the sum of their increments. A request two cycles behind another for the same bin
+bin, else the older one if it does, else the captured read data. An update of the same bin as the update one cycle
+ahead is merged into it, with the sum of both increments. A request two cycles behind another for the same bin
 (b, c, b) takes the older forwarding register, and its read, which would meet that bin's write on port A, is not
 issued. No port-B read ever meets a port-A write to the same address, and the SRAM wrapper asserts on any read and
 write of one address in one cycle.
@@ -302,14 +418,15 @@ write of one address in one cycle.
 Host accesses are requests of their own kind. A read has a zero increment and returns the selected old value. A write
 replaces the value. Both wait for a cycle without an update, which comes within a few cycles because updates arrive at
 most at the receive word rate. Being in the same pipeline, they are ordered against the updates and take part in
-forwarding.
+forwarding. The access is acknowledged from the increment stage.
 
-The clear command walks both histograms, writing zero to one bin per cycle for 256 cycles. Updates and accesses that
-arrive during the walk are discarded or fail, as Interface states.
+The clear walk writes zero to one bin of both histograms per cycle for 256 cycles. Updates that arrive during the walk
+are discarded and accesses fail, as Interface states.
 
-The increment-and-forward loop closes in one cycle: the forwarding multiplexer, a 32-bit adder with saturation, and
-the write-data select that feeds the newest forwarding register. Its operands come from flops, and the adder is a
-parallel-prefix adder.
+The increment-and-forward loop closes in one cycle: the forwarding multiplexer, the adder with saturation, and the
+write-data select that feeds the newest forwarding register. Its operands come from flops. An increment is below 128
+(at most 64 after a merge), so the adder is a 7-bit add whose carry enters the upper 25 bits through a parallel-prefix
+all-ones detect.
 
 Memories
 --------
@@ -359,11 +476,11 @@ between. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs are tied inac
 
 The two-port macro has no handling of a read and a write to one address in one cycle, and the kit's behavioral model
 hides such a collision by returning the old data. The histogram pipelines never issue one. The log holds a host read
-for one cycle when its address equals that cycle's write address. The SRAM wrapper carries an assertion that fails on
-any such collision, which a testbench would otherwise pass over.
+for one cycle when its address equals that of the record being written. The SRAM wrapper carries an assertion that
+fails on any such collision, which a testbench would otherwise pass over.
 
-The pattern memory is single-ported. Host accesses are allowed only while the lane is disabled or in a PRBS mode, when
-the checker does not read it.
+The pattern memory is single-ported. Host accesses are allowed only while the lane is disabled or in a mode other than
+4, when the checker does not read it.
 
 Top
 ---
@@ -373,7 +490,8 @@ and drives every output to them (``cfg_*``, ``acc_*``) from flops. A captured ev
 for the next edge, and a pending bit holds the region open until the work is done.
 
 ``tx_stage`` registers ``tx_in`` and drives ``tx_out``, exactly one ungated ``clk_core`` stage, which is the latency
-that the neighboring block's budget allows.
+that the neighboring block's budget allows. It has no reset, so ``tx_out`` follows ``tx_in`` from the first clock edge,
+also while ``rst_core_n`` is asserted.
 
 User-pattern lock bound
 -----------------------
@@ -383,8 +501,9 @@ anchor appears in the received stream once per period and always at the same shi
 group of shifts that contains s and wait for the anchor to pass.
 
 With ``ROTATIONS`` = R, the 32 shifts fall into 32/R groups and each group is compared for one whole period of L+1
-words. The worst case is an anchor whose shift lies in the last group and which completes in the last word of that
-group's period. Counting from the first word of the search through the word that declares lock, this gives
+search words. The worst case is an anchor whose shift lies in the last group and which completes in the last word of
+that group's period. Search words are counted from the first word that completes a window through the word that
+declares lock, which gives
 
   lock words <= (L+1) x 32 / R <= 256 x 32 / R
 
@@ -406,30 +525,27 @@ with a distinctive anchor and an error-free stream. The product of lock words an
      - 8,192
    * - 16
      - 2
-     - 16
+     - 32
      - 512 words
      - 8,192
    * - 8
      - 4
-     - 8
+     - 16
      - 1,024 words
      - 8,192
 
-The bound is reached when the anchor ends in the last word of the last group's period. The testbench checks it with
-that case for a 256-word pattern and with a pattern whose words recur, and prints ``FIGURE upat_lock_words`` (the
-``LOCK_WORDS`` register) and ``FIGURE rotations``. The specification's limit is 8,192 on their product.
-
-One word is added when the anchor straddles the first word after the lane is enabled or reset, because that word has
-no predecessor to form a window with. Its shift then lies in the first group, and the anchor is found when that group
-comes round again, at (L+1) x 32/R + 1 words, which for a 256-word pattern puts the product above 8,192. The lock runs
-that print the figure therefore start the stream at a word that does not split the anchor.
+The first word after the lane is enabled or reset only fills the window and is not a search word. An anchor that ends
+in that word is found when it next passes in the compared group, which is the worst case within the bound. The
+testbench's ``upat_last`` run uses it for a 256-word and a 128-word pattern, and ``upat_recurring`` runs a 200-word
+pattern whose words recur. Both print ``FIGURE upat_lock_words`` (the ``LOCK_WORDS`` register) and
+``FIGURE rotations``. The specification's limit is 8,192 on their product.
 
 Special cases
 -------------
 
 Disabled lane
   Words of a disabled lane are accepted by the buffer and discarded without being counted or sent as events. The lane
-  leaves the codeword mask.
+  leaves the codeword mask, and its framing is held at the start of a block until it is enabled again.
 
 Buffer full
   A word that finds the buffer full is dropped and counted in ``DROPS``, and the lane loses lock. With the depth
@@ -457,7 +573,7 @@ Block queue overflow and slips
 
 Enabled lane without traffic
   An enabled lane that receives no words delivers no blocks, and no codeword completes. The other lanes' queues then
-  fill, and each overflow counts a slip, about every 16 blocks (7 us at the sustained load). Software must disable an
+  fill, and each overflow counts a slip, about every 17 blocks (7 us at the sustained load). Software must disable an
   idle lane to keep codeword statistics for the others.
 
 Clears in flight
@@ -475,3 +591,57 @@ Reset of one domain
   Each reset alone has the effect given in Interface, section Resets. How the crossings carry it is described in
   Clocking, section Resets and crossings. ``DROPS`` is counted in the ``clk_rx`` domain. It keeps the words dropped
   while the core side was in reset and restarts only on a clear or a reset of its own lane's receive side.
+
+Outcomes left open by Interface
+-------------------------------
+
+The outcomes below are the design's choices where the contract allows more than one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``LANE_CTRL`` write or relock with words in flight
+     - Takes effect three ``clk_core`` cycles after it reaches the partition. Earlier words are checked under the old
+       configuration and lock state. In mode 4 the buffer reads are held for six cycles.
+   * - Loss of lock by the heavy-word or zero-word rule
+     - The fourth heavy or zero word is counted. The next word is the first of the new search.
+   * - Drop while locked
+     - Lock ends when the core sees the drop count change, a few cycles after the drop. Words checked meanwhile are
+       counted. The search window keeps its earlier word.
+   * - ``LANE_CMD`` clear during a search or a burst
+     - The search goes on, and its ``LOCK_WORDS`` counts from its start. An open burst run is discarded. The word that
+       meets the clear is counted nowhere.
+   * - ``_HI`` read before any ``_LO`` read
+     - Returns zero. A clear zeroes the copies.
+   * - ``DROPS`` around resets
+     - 32 bits, saturating. Kept through ``rst_core_n``, restarted by ``rst_rxN_n``. Words offered in the first two
+       ``clk_rxN`` cycles after ``rst_rxN_n`` is released are neither accepted nor counted. When ``rst_core_n``
+       asserts, words still in the buffer are lost without being counted, and words offered from about two ``clk_rxN``
+       cycles later until the receive side sees the release are counted.
+   * - Block queue full
+     - Judged on the fill at the start of the cycle (16 blocks). The cycle of a realignment discards the blocks that
+       finish in it and forms no codeword.
+   * - Acquisition and overflow in one cycle, or acquisitions of several lanes
+     - One slip.
+   * - Lane outside the mask
+     - Words that still arrive from it in the cycles after the ``LANE_CTRL`` write that disabled it are ignored by
+       ``fec_stats`` but logged. Its lock state is forgotten, so its first locked word after it is enabled again is an
+       acquisition. ``FEC_CTRL`` clear keeps the lock state of enabled lanes.
+   * - Event queue full
+     - Judged on the fill at the start of the cycle (4 events). Events already queued when the log reaches 256 records
+       are lost and counted. ``LOG_LOST`` counts a loss one cycle after it.
+   * - ``LOG_CTRL.enable`` cleared
+     - Stops the capture of new events only. Events already queued are still written.
+   * - Transfer while the core side is in reset
+     - Fails with wait states. ``pready`` rises no earlier than the third ``pclk`` edge after the setup phase.
+   * - Transfer just after ``rst_core_n`` is released
+     - The APB side counts the core as in reset until the release has passed the core's and the ``pclk``
+       synchronizers, so a transfer starting within about 2 ``clk_core`` and 3 ``pclk`` cycles of the release fails.
+   * - Transfer just after ``presetn`` is released
+     - Waits with ``pready`` low until 2 ``pclk`` cycles after the slave's reset synchronizer releases, then is carried
+       out. A setup phase that fell in the reset is taken in its access phase.
+   * - Memory write outstanding when ``rst_core_n`` asserts
+     - Ends with ``pslverr``. If it had already reached the partition, the memory word may have been written.
