@@ -124,8 +124,7 @@
   "flow": {
     "config": "flow/agnel_ed/config.mk",
     "sdc": [
-      "constraints/agnel_ed_func.sdc",
-      "constraints/agnel_ed_shift.sdc"
+      "constraints/agnel_ed_func.sdc"
     ]
   },
   "goal": {

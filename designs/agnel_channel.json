@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/agnel_channel/config.mk",
     "sdc": [
-      "constraints/agnel_channel_func.sdc",
-      "constraints/agnel_channel_shift.sdc"
+      "constraints/agnel_channel_func.sdc"
     ]
   },
   "goal": {

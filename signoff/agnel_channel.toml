@@ -31,19 +31,16 @@ load_ff = 20
 
 [[timing.port]]
 name = ["rx_data*", "rx_valid"]
-modes = ["func"]
 input_ns = [3.5, 5.5]
 against = "pin"
 
 [[timing.port]]
 name = ["cfg_*", "acc_*", "ev_*"]
-modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 

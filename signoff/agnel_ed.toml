@@ -50,6 +50,5 @@ output_ns = [8.0, 8.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
