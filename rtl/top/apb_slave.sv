@@ -38,11 +38,18 @@ module apb_slave (
   logic [31:0] hold_wdata;
   logic        ack_pclk;
   logic        core_run_pclk;
-  logic [1:0]  settle;
+  logic [4:0]  apb_settle;
+  logic        apb_ready;
+  logic        issue;
 
   logic        req_early;
   logic        req_late;
+  logic        apb_run_early;
+  logic        apb_run_late;
   logic        apb_run_core;
+  logic [4:0]  core_settle;
+  logic        core_adopt;
+  logic        core_ready;
   logic        req_seen;
   logic        busy;
   logic        ack_toggle;
@@ -55,11 +62,11 @@ module apb_slave (
   ) u_core_run_sync (
     .clk      (pclk),
     .rst_n    (apb_rst_n),
-    .async_in (core_rst_n),
+    .async_in (core_ready),
     .sync_out (core_run_pclk)
   );
 
-  // one stage more than the reset synchronizer, so a core reset is seen before its ack change
+  // one stage more than u_core_run_sync, so a core reset is seen no later than the ack change it causes
   agnel_sync #(
     .WIDTH  (1),
     .STAGES (3)
@@ -70,14 +77,20 @@ module apb_slave (
     .sync_out (ack_pclk)
   );
 
-  // core_run_pclk is not valid until its synchronizer has refilled after presetn
+  // after presetn, req_toggle takes the core's ack once u_ack_sync has refilled (fourth edge), and the
+  // slave opens an edge later, so the core never sees the toggle's reset value as a request
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      settle <= '0;
+      apb_settle <= '0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      apb_settle <= {apb_settle[3:0], 1'b1};
     end
   end
+
+  assign apb_ready = apb_settle[4];
+
+  // a new request waits until the last one has been answered, even if that answer came after a failure
+  assign issue = state == IDLE && psel && apb_ready && core_run_pclk && ack_pclk == req_toggle;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -90,13 +103,11 @@ module apb_slave (
       case (state)
         // penable is not checked, so a setup phase that fell in the reset is taken in its access phase
         IDLE: begin
-          if (psel && settle[1]) begin
-            if (core_run_pclk) begin
-              req_toggle <= !req_toggle;
-              state      <= WAIT;
-            end else begin
-              state <= REFUSE;
-            end
+          if (issue) begin
+            req_toggle <= !req_toggle;
+            state      <= WAIT;
+          end else if (psel && apb_ready && !core_run_pclk) begin
+            state <= REFUSE;
           end
         end
         // pready rises no earlier than the third edge after the setup phase, so a failed transfer
@@ -127,9 +138,8 @@ module apb_slave (
         end
       endcase
 
-      // the core end of the handshake restarts from zero after its reset
-      if (!core_run_pclk) begin
-        req_toggle <= 1'b0;
+      if (apb_settle[2] && !apb_settle[3]) begin
+        req_toggle <= ack_pclk;
       end
     end
   end
@@ -137,7 +147,7 @@ module apb_slave (
   // no reset: a transfer already passed to clk_core when presetn asserts is carried out as issued, and the
   // core reads these only after a request toggle, which is issued on the edge that writes them
   always_ff @(posedge pclk) begin
-    if (state == IDLE && psel && settle[1]) begin
+    if (issue) begin
       hold_write <= pwrite;
       hold_addr  <= paddr[11:2];
       hold_wdata <= pwdata;
@@ -151,8 +161,8 @@ module apb_slave (
   ) u_apb_run_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
-    .async_in (apb_rst_n),
-    .sync_out (apb_run_core)
+    .async_in (apb_ready),
+    .sync_out (apb_run_early)
   );
 
   agnel_sync #(
@@ -165,19 +175,40 @@ module apb_slave (
     .sync_out (req_early)
   );
 
-  // third request stage, ungated, so the second stage can wake the register region a cycle ahead
+  // third request stage, ungated, so the second stage can wake the register region a cycle ahead.
+  // the APB side counts as running after three samples of apb_ready, so the toggle it took over on its
+  // release has reached req_late, and as stopped after two, before its reset value reaches req_late
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      req_late <= 1'b0;
+      req_late     <= 1'b0;
+      apb_run_late <= 1'b0;
     end else begin
-      req_late <= req_early;
+      req_late     <= req_early;
+      apb_run_late <= apb_run_early;
     end
   end
 
-  assign reg_wake = (req_early != req_seen) || busy || (!apb_run_core && (req_seen || ack_toggle));
-  assign take = apb_run_core && !busy && (req_late != req_seen);
+  assign apb_run_core = apb_run_early && apb_run_late;
 
-  // a transfer under way when presetn asserts still completes, but its ack is withheld
+  // after rst_core_n, req_seen and ack_toggle take the request toggle once u_req_sync and req_late have
+  // refilled (fourth edge), so a toggle left by a stopped pclk is not replayed, and core_ready opens the
+  // pclk side an edge later
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settle <= '0;
+    end else begin
+      core_settle <= {core_settle[3:0], 1'b1};
+    end
+  end
+
+  assign core_adopt = core_settle[2] && !core_settle[3];
+  assign core_ready = core_settle[4];
+
+  assign reg_wake = (apb_run_core && req_early != req_seen) || busy || !core_ready;
+  assign take = core_ready && apb_run_core && !busy && (req_late != req_seen);
+
+  // while the APB side is in reset the answer to a transfer under way is withheld and req_seen returns to
+  // the last answer, which is what that side takes over on its release
   always_ff @(posedge clk_reg or negedge core_rst_n) begin
     if (!core_rst_n) begin
       req_seen   <= 1'b0;
@@ -190,12 +221,17 @@ module apb_slave (
         req_seen <= req_late;
         busy     <= 1'b1;
       end else if (host_done) begin
-        busy       <= 1'b0;
-        ack_toggle <= req_seen;
+        busy <= 1'b0;
+        if (apb_run_core) begin
+          ack_toggle <= req_seen;
+        end
       end
       if (!apb_run_core) begin
-        req_seen   <= 1'b0;
-        ack_toggle <= 1'b0;
+        req_seen <= ack_toggle;
+      end
+      if (core_adopt) begin
+        req_seen   <= req_late;
+        ack_toggle <= req_late;
       end
     end
   end

@@ -80,6 +80,9 @@ module reg_file (
   logic            access_hist;
   logic [3:0]      access_copy;
   logic [31:0]     hist_value;
+  logic            respond;
+  logic            respond_err;
+  logic [31:0]     respond_data;
   logic            write_mem_sel;
   logic            write_fec_ctrl;
   logic            write_log_ctrl;
@@ -209,8 +212,6 @@ module reg_file (
       state           <= IDLE;
       wait_lane       <= '0;
       host_done       <= 1'b0;
-      host_err        <= 1'b0;
-      host_rdata      <= '0;
       mem_lane        <= '0;
       mem_select      <= '0;
       cfg_enable      <= '0;
@@ -225,7 +226,7 @@ module reg_file (
       log_clear       <= 1'b0;
       log_read        <= 1'b0;
     end else begin
-      host_done   <= 1'b0;
+      host_done   <= respond;
       cfg_restart <= '0;
       cfg_clear   <= '0;
       acc_req     <= '0;
@@ -259,12 +260,6 @@ module reg_file (
         end
       end
 
-      if (access_local) begin
-        host_done  <= 1'b1;
-        host_err   <= !local_ok;
-        host_rdata <= (local_ok && !host_write) ? local_data : '0;
-      end
-
       case (state)
         IDLE: begin
           if (access_channel != 4'd0) begin
@@ -282,30 +277,59 @@ module reg_file (
         end
         WAIT_CHANNEL: begin
           if (acc_ack[wait_lane]) begin
-            host_done  <= 1'b1;
-            host_err   <= acc_err[wait_lane];
-            host_rdata <= (acc_err[wait_lane] || host_write) ? '0 : acc_rdata[wait_lane];
-            state      <= IDLE;
+            state <= IDLE;
           end
         end
         HIST_SELECT: begin
           state <= HIST_VALUE;
         end
         HIST_VALUE: begin
-          host_done  <= 1'b1;
-          host_err   <= 1'b0;
-          host_rdata <= hist_value;
-          state      <= IDLE;
+          state <= IDLE;
         end
         default: begin
           if (log_read_done) begin
-            host_done  <= 1'b1;
-            host_err   <= 1'b0;
-            host_rdata <= log_read_data;
-            state      <= IDLE;
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // response to the APB slave
+  always_comb begin
+    respond      = access_local;
+    respond_err  = !local_ok;
+    respond_data = (local_ok && !host_write) ? local_data : '0;
+    case (state)
+      WAIT_CHANNEL: begin
+        if (acc_ack[wait_lane]) begin
+          respond      = 1'b1;
+          respond_err  = acc_err[wait_lane];
+          respond_data = (acc_err[wait_lane] || host_write) ? '0 : acc_rdata[wait_lane];
+        end
+      end
+      HIST_VALUE: begin
+        respond      = 1'b1;
+        respond_err  = 1'b0;
+        respond_data = hist_value;
+      end
+      WAIT_LOG: begin
+        if (log_read_done) begin
+          respond      = 1'b1;
+          respond_err  = 1'b0;
+          respond_data = log_read_data;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // no reset: the slave can still capture a response that left before rst_core_n asserted, and a reset
+  // here could change it under the capture edge. the slave reads it only after an answer
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      host_err   <= respond_err;
+      host_rdata <= respond_data;
     end
   end
 
