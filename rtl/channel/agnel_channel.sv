@@ -73,12 +73,14 @@ module agnel_channel #(
   logic        previous_valid;
   logic        session_break;
 
-  logic        prbs_counted;
+  logic        prbs_counted_kept;
   logic [31:0] prbs_mismatch;
   logic [31:0] prbs_expected;
   logic [7:0]  prbs_position;
-  logic        prbs_search_word;
-  logic        prbs_lock_declared;
+  logic        prbs_search_kept;
+  logic        prbs_search_lost;
+  logic        prbs_declared_kept;
+  logic        prbs_declared_lost;
   logic        prbs_locked;
 
   logic        upat_read;
@@ -86,12 +88,14 @@ module agnel_channel #(
   logic [31:0] pattern_data;
   logic        upat_hold;
   logic        upat_busy;
-  logic        upat_counted;
+  logic        upat_counted_kept;
   logic [31:0] upat_mismatch;
   logic [31:0] upat_expected;
   logic [7:0]  upat_position;
-  logic        upat_search_word;
-  logic        upat_lock_declared;
+  logic        upat_search_kept;
+  logic        upat_search_lost;
+  logic        upat_declared_kept;
+  logic        upat_declared_lost;
   logic        upat_locked;
 
   logic        lose;
@@ -104,6 +108,8 @@ module agnel_channel #(
   logic [5:0]  out_popcount;
   logic [7:0]  out_preceding;
   logic        out_request;
+  logic [7:0]  position_next;
+  logic [7:0]  preceding_next;
   logic        burst_busy;
   logic [31:0] bursts;
   logic [31:0] burst_max;
@@ -119,6 +125,9 @@ module agnel_channel #(
   logic [1:0]  position_op;
   logic [7:0]  position_bin;
   logic [31:0] position_value;
+  logic        position_next_valid;
+  logic [1:0]  position_next_op;
+  logic [7:0]  position_next_bin;
   logic        position_result_valid;
   logic [31:0] position_result;
   logic        position_busy;
@@ -133,6 +142,9 @@ module agnel_channel #(
   logic [1:0]  preceding_op;
   logic [7:0]  preceding_bin;
   logic [31:0] preceding_value;
+  logic        preceding_next_valid;
+  logic [1:0]  preceding_next_op;
+  logic [7:0]  preceding_next_bin;
   logic        preceding_result_valid;
   logic [31:0] preceding_result;
   logic        preceding_busy;
@@ -236,12 +248,14 @@ module agnel_channel #(
     .lose          (lose),
     .valid         (check_valid_in),
     .word          (check_word),
-    .counted       (prbs_counted),
+    .counted_kept  (prbs_counted_kept),
     .mismatch      (prbs_mismatch),
     .expected      (prbs_expected),
     .position      (prbs_position),
-    .search_word   (prbs_search_word),
-    .lock_declared (prbs_lock_declared),
+    .search_kept   (prbs_search_kept),
+    .search_lost   (prbs_search_lost),
+    .declared_kept (prbs_declared_kept),
+    .declared_lost (prbs_declared_lost),
     .locked        (prbs_locked)
   );
 
@@ -268,12 +282,14 @@ module agnel_channel #(
     .pattern_data   (pattern_data),
     .hold           (upat_hold),
     .busy           (upat_busy),
-    .counted        (upat_counted),
+    .counted_kept   (upat_counted_kept),
     .mismatch       (upat_mismatch),
     .expected       (upat_expected),
     .position       (upat_position),
-    .search_word    (upat_search_word),
-    .lock_declared  (upat_lock_declared),
+    .search_kept    (upat_search_kept),
+    .search_lost    (upat_search_lost),
+    .declared_kept  (upat_declared_kept),
+    .declared_lost  (upat_declared_lost),
     .locked         (upat_locked)
   );
 
@@ -281,15 +297,17 @@ module agnel_channel #(
     .clk            (datapath_clk),
     .rst_n          (core_rst_n),
     .valid          (check_valid_in),
-    .counted        (user_mode ? upat_counted : prbs_counted),
+    .counted_kept   (user_mode ? upat_counted_kept : prbs_counted_kept),
     .mismatch       (user_mode ? upat_mismatch : prbs_mismatch),
     .expected       (user_mode ? upat_expected : prbs_expected),
     .position       (user_mode ? upat_position : prbs_position),
     .word_zero      (check_word == 32'd0),
     .prbs           (~user_mode),
     .restart        (search_restart),
-    .search_word    (user_mode ? upat_search_word : prbs_search_word),
-    .lock_declared  (user_mode ? upat_lock_declared : prbs_lock_declared),
+    .search_kept    (user_mode ? upat_search_kept : prbs_search_kept),
+    .search_lost    (user_mode ? upat_search_lost : prbs_search_lost),
+    .declared_kept  (user_mode ? upat_declared_kept : prbs_declared_kept),
+    .declared_lost  (user_mode ? upat_declared_lost : prbs_declared_lost),
     .lose           (lose),
     .check_valid    (check_valid),
     .check_request  (check_request),
@@ -297,6 +315,8 @@ module agnel_channel #(
     .searched       (searched),
     .search_started (search_started),
     .lock_found     (lock_found),
+    .position_next  (position_next),
+    .preceding_next (preceding_next),
     .out_valid      (ev_valid),
     .out_counted    (ev_locked),
     .out_error      (ev_err),
@@ -371,6 +391,8 @@ module agnel_channel #(
     .out_position           (ev_pos),
     .out_preceding          (out_preceding),
     .out_request            (out_request),
+    .position_next          (position_next),
+    .preceding_next         (preceding_next),
     .lost                   (lost),
     .searched               (searched),
     .search_started         (search_started),
@@ -388,6 +410,9 @@ module agnel_channel #(
     .position_op            (position_op),
     .position_bin           (position_bin),
     .position_value         (position_value),
+    .position_next_valid    (position_next_valid),
+    .position_next_op       (position_next_op),
+    .position_next_bin      (position_next_bin),
     .position_result_valid  (position_result_valid),
     .position_result        (position_result),
     .position_busy          (position_busy),
@@ -395,6 +420,9 @@ module agnel_channel #(
     .preceding_op           (preceding_op),
     .preceding_bin          (preceding_bin),
     .preceding_value        (preceding_value),
+    .preceding_next_valid   (preceding_next_valid),
+    .preceding_next_op      (preceding_next_op),
+    .preceding_next_bin     (preceding_next_bin),
     .preceding_result_valid (preceding_result_valid),
     .preceding_result       (preceding_result),
     .preceding_busy         (preceding_busy)
@@ -413,7 +441,12 @@ module agnel_channel #(
 
   hist_rmw u_hist_pos (
     .clk             (histogram_clk),
+    .free_clk        (clk_core),
     .rst_n           (core_rst_n),
+    .advance         (histogram_enable),
+    .next_valid      (position_next_valid),
+    .next_op         (position_next_op),
+    .next_bin        (position_next_bin),
     .request_valid   (position_valid),
     .request_op      (position_op),
     .request_bin     (position_bin),
@@ -441,7 +474,12 @@ module agnel_channel #(
 
   hist_rmw u_hist_pre (
     .clk             (histogram_clk),
+    .free_clk        (clk_core),
     .rst_n           (core_rst_n),
+    .advance         (histogram_enable),
+    .next_valid      (preceding_next_valid),
+    .next_op         (preceding_next_op),
+    .next_bin        (preceding_next_bin),
     .request_valid   (preceding_valid),
     .request_op      (preceding_op),
     .request_bin     (preceding_bin),

@@ -55,6 +55,8 @@ module chan_ctrl #(
   input  logic [7:0]  out_position,
   input  logic [7:0]  out_preceding,
   input  logic        out_request,
+  input  logic [7:0]  position_next,
+  input  logic [7:0]  preceding_next,
   input  logic        lost,
   input  logic        searched,
   input  logic        search_started,
@@ -74,6 +76,9 @@ module chan_ctrl #(
   output logic [1:0]  position_op,
   output logic [7:0]  position_bin,
   output logic [31:0] position_value,
+  output logic        position_next_valid,
+  output logic [1:0]  position_next_op,
+  output logic [7:0]  position_next_bin,
   input  logic        position_result_valid,
   input  logic [31:0] position_result,
   input  logic        position_busy,
@@ -81,6 +86,9 @@ module chan_ctrl #(
   output logic [1:0]  preceding_op,
   output logic [7:0]  preceding_bin,
   output logic [31:0] preceding_value,
+  output logic        preceding_next_valid,
+  output logic [1:0]  preceding_next_op,
+  output logic [7:0]  preceding_next_bin,
   input  logic        preceding_result_valid,
   input  logic [31:0] preceding_result,
   input  logic        preceding_busy
@@ -119,10 +127,24 @@ module chan_ctrl #(
   logic        pattern_ok;
   logic        host_pattern;
   logic        host_request;
+  logic        host_request_set;
+  logic        host_request_d;
   logic        host_inject;
-  logic        datapath_update;
   logic        clear_active;
   logic [7:0]  clear_addr;
+  logic        clear_active_next;
+  logic [7:0]  clear_addr_next;
+  logic        update_next;
+  logic        host_inject_next;
+  logic [1:0]  host_op;
+  logic        clear_active_ahead;
+  logic [7:0]  clear_addr_ahead;
+  logic        out_request_ahead;
+  logic        host_request_ahead;
+  logic [7:0]  position_ahead;
+  logic [7:0]  preceding_ahead;
+  logic        request_clear;
+  logic        request_update;
   logic [47:0] words;
   logic [47:0] error_bits;
   logic [47:0] error_words;
@@ -138,16 +160,18 @@ module chan_ctrl #(
   logic [31:0] lock_losses;
   logic [31:0] lock_words;
   logic [31:0] search_count;
-  logic [31:0] search_base;
+  logic [31:0] search_stepped;
   logic [31:0] search_next;
+  logic [31:0] drop_split;
+  logic [31:0] drop_split_q;
   logic [31:0] drop_binary;
-  logic [31:0] drop_binary_q;
   logic [31:0] drop_base;
   logic        drop_base_pending;
   logic [31:0] drops;
   logic [31:0] register_data;
   logic        datapath_enable_next;
   logic        histogram_enable_next;
+  logic        histogram_held;
 
   // saturating increment. ones[i] is set when bits 0 to i are
   function automatic logic [31:0] increment32(input logic [31:0] value);
@@ -233,8 +257,9 @@ module chan_ctrl #(
   assign datapath_enable_next = word_next | word_enter | pipeline_busy
                               | cfg_restart | restart | restart_delay1 | restart_delay2 | cfg_clear | cfg_clear_q | acc_req | acc_req_q
                               | (access_state != IDLE) | drop_next | drop_event | rx_reset_next | rx_reset_event;
-  assign histogram_enable_next = check_request | out_request | host_request | cfg_clear | cfg_clear_q | clear_active
-                               | position_busy | preceding_busy;
+  assign histogram_held = check_request | out_request | host_request | cfg_clear_q | clear_active | position_busy
+                        | preceding_busy;
+  assign histogram_enable_next = histogram_held | cfg_clear;
 
   // both gates are open during reset, so a gated flop also takes its reset on a clock edge when rst_n is
   // low from power-up and never falls. the enable is set through D, because an asynchronous set would put
@@ -266,17 +291,21 @@ module chan_ctrl #(
   assign pattern_addr = host_pattern ? acc_addr_q[7:0] : upat_addr;
   assign pattern_wdata = acc_wdata_q;
 
+  assign host_request_set = (access_state == IDLE) & acc_req_q & ~access_error & acc_addr_q[9];
+  assign host_request_d = host_request_set | (host_request & ~(host_inject & (access_state == HISTOGRAM)));
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
+      host_request <= 1'b0;
       access_state <= IDLE;
       respond_error <= 1'b0;
-      host_request <= 1'b0;
       acc_ack <= 1'b0;
       acc_err <= 1'b0;
       acc_rdata <= 32'd0;
     end else begin
       acc_ack <= 1'b0;
       acc_err <= 1'b0;
+      host_request <= host_request_d;
       case (access_state)
         IDLE: begin
           if (acc_req_q) begin
@@ -287,7 +316,6 @@ module chan_ctrl #(
               access_state <= PATTERN_WAIT;
             end else begin
               access_state <= HISTOGRAM;
-              host_request <= 1'b1;
             end
           end
         end
@@ -306,9 +334,6 @@ module chan_ctrl #(
           acc_rdata <= pattern_data;
         end
         default: begin
-          if (host_inject) begin
-            host_request <= 1'b0;
-          end
           if (acc_addr_q[8] ? preceding_result_valid : position_result_valid) begin
             access_state <= IDLE;
             acc_ack <= 1'b1;
@@ -360,8 +385,8 @@ module chan_ctrl #(
   end
 
   // statistics counters, a clear wins over an update in the same cycle
-  assign search_base = search_started ? 32'd0 : search_count;
-  assign search_next = searched ? increment32(search_base) : search_base;
+  assign search_stepped = increment32(search_count);
+  assign search_next = search_started ? {31'd0, searched} : searched ? search_stepped : search_count;
 
   // 48-bit counts: eight low bits take the step, and the upper 40 bits take its carry in bytes. a byte
   // steps when every bit below it is set, which is read from flags registered from the value of the edge
@@ -440,78 +465,108 @@ module chan_ctrl #(
     end
   end
 
-  // drops: the receive side counts, a clear moves the base
-  always_comb begin
-    drop_binary = drop_gray;
-    for (int span = 1; span < 32; span = span * 2) begin
-      drop_binary = drop_binary ^ (drop_binary >> span);
-    end
+  // drops: the receive side counts, a clear moves the base. the Gray code is converted in two halves
+  // before the flops and the lower half takes the upper parity after them, to keep the conversion
+  // chain short without a cycle of latency
+  for (genvar i = 0; i < 16; i++) begin : g_drop_split
+    assign drop_split[16 + i] = ^drop_gray[31:16 + i];
+    assign drop_split[i] = ^drop_gray[15:i];
   end
+
+  assign drop_binary = {drop_split_q[31:16], drop_split_q[15:0] ^ {16{drop_split_q[16]}}};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_binary_q <= 32'd0;
+      drop_split_q <= 32'd0;
       drop_base <= 32'd0;
       drop_base_pending <= 1'b0;
     end else begin
-      drop_binary_q <= drop_binary;
+      drop_split_q <= drop_split;
       drop_base_pending <= cfg_clear_q & ~rx_reset_event;
       if (rx_reset_event) begin
         drop_base <= 32'd0;
       end else if (drop_base_pending) begin
-        drop_base <= drop_binary_q;
+        drop_base <= drop_binary;
       end
     end
   end
 
   // a clear takes the base from the registered count one cycle later, to keep the Gray conversion off the
   // path, and the count reads zero in between as it would with the base already moved
-  assign drops = (&drop_binary_q) ? '1 : drop_base_pending ? 32'd0 : drop_binary_q - drop_base;
+  assign drops = (&drop_binary) ? '1 : drop_base_pending ? 32'd0 : drop_binary - drop_base;
 
-  // histogram requests: clear sweep, then lane updates, then the host in a free cycle
+  // histogram requests: clear sweep, then lane updates, then the host in a free cycle. the request of
+  // each cycle is worked out a cycle ahead from the next state of its sources and held in free-running
+  // flops, so that the histogram pipelines can decide their macro reads ahead as well
   always_ff @(posedge histogram_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
       clear_addr <= 8'd0;
-    end else if (cfg_clear_q) begin
-      clear_active <= 1'b1;
-      clear_addr <= 8'd0;
+    end else begin
+      clear_active <= clear_active_next;
+      clear_addr <= clear_addr_next;
+    end
+  end
+
+  always_comb begin
+    clear_active_next = clear_active;
+    clear_addr_next = clear_addr;
+    if (cfg_clear_q) begin
+      clear_active_next = 1'b1;
+      clear_addr_next = 8'd0;
     end else if (clear_active) begin
-      clear_addr <= clear_addr + 8'd1;
+      clear_addr_next = clear_addr + 8'd1;
       if (clear_addr == 8'd255) begin
-        clear_active <= 1'b0;
+        clear_active_next = 1'b0;
       end
     end
   end
 
-  assign datapath_update = out_request & ~clear_active;
-  assign host_inject = host_request & ~datapath_update & ~clear_active & histogram_enable;
+  // next values seen from this cycle: histogram flops move only when the histogram gate opens the next
+  // edge and datapath flops only when the datapath gate does. acc_addr_q and acc_write_q cannot change
+  // while a host request is pending, because there is one access at a time
+  assign clear_active_ahead = histogram_enable ? clear_active_next : clear_active;
+  assign clear_addr_ahead = histogram_enable ? clear_addr_next : clear_addr;
+  assign out_request_ahead = datapath_enable ? check_request : out_request;
+  assign host_request_ahead = datapath_enable ? host_request_d : host_request;
+  assign position_ahead = datapath_enable ? position_next : out_position;
+  assign preceding_ahead = datapath_enable ? preceding_next : out_preceding;
+  assign update_next = out_request_ahead & ~clear_active_ahead;
+  assign host_inject_next = host_request_ahead & ~update_next & ~clear_active_ahead & (histogram_held | cfg_clear);
+  assign host_op = acc_write_q ? WRITE : READ;
 
-  always_comb begin
-    position_valid = clear_active | datapath_update | (host_inject & ~acc_addr_q[8]);
-    preceding_valid = clear_active | datapath_update | (host_inject & acc_addr_q[8]);
-    if (clear_active) begin
-      position_op = CLEAR;
-      position_bin = clear_addr;
-      position_value = 32'd0;
-      preceding_op = CLEAR;
-      preceding_bin = clear_addr;
-      preceding_value = 32'd0;
-    end else if (datapath_update) begin
-      position_op = UPDATE;
-      position_bin = out_position;
-      position_value = {26'd0, out_popcount};
-      preceding_op = UPDATE;
-      preceding_bin = out_preceding;
-      preceding_value = 32'd1;
+  assign position_next_valid = clear_active_ahead | update_next | (host_inject_next & ~acc_addr_q[8]);
+  assign preceding_next_valid = clear_active_ahead | update_next | (host_inject_next & acc_addr_q[8]);
+  assign position_next_op = clear_active_ahead ? CLEAR : update_next ? UPDATE : host_op;
+  assign preceding_next_op = position_next_op;
+  assign position_next_bin = clear_active_ahead ? clear_addr_ahead : update_next ? position_ahead : acc_addr_q[7:0];
+  assign preceding_next_bin = clear_active_ahead ? clear_addr_ahead : update_next ? preceding_ahead : acc_addr_q[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_clear <= 1'b0;
+      request_update <= 1'b0;
+      host_inject <= 1'b0;
+      position_valid <= 1'b0;
+      position_op <= UPDATE;
+      position_bin <= 8'd0;
+      preceding_valid <= 1'b0;
+      preceding_op <= UPDATE;
+      preceding_bin <= 8'd0;
     end else begin
-      position_op = acc_write_q ? WRITE : READ;
-      position_bin = acc_addr_q[7:0];
-      position_value = acc_wdata_q;
-      preceding_op = acc_write_q ? WRITE : READ;
-      preceding_bin = acc_addr_q[7:0];
-      preceding_value = acc_wdata_q;
+      request_clear <= clear_active_ahead;
+      request_update <= update_next;
+      host_inject <= host_inject_next;
+      position_valid <= position_next_valid;
+      position_op <= position_next_op;
+      position_bin <= position_next_bin;
+      preceding_valid <= preceding_next_valid;
+      preceding_op <= preceding_next_op;
+      preceding_bin <= preceding_next_bin;
     end
   end
+
+  assign position_value = request_clear ? 32'd0 : request_update ? {26'd0, out_popcount} : acc_wdata_q;
+  assign preceding_value = request_clear ? 32'd0 : request_update ? 32'd1 : acc_wdata_q;
 
 endmodule

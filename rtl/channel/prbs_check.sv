@@ -7,12 +7,14 @@ module prbs_check (
   input  logic        lose,
   input  logic        valid,
   input  logic [31:0] word,
-  output logic        counted,
+  output logic        counted_kept,
   output logic [31:0] mismatch,
   output logic [31:0] expected,
   output logic [7:0]  position,
-  output logic        search_word,
-  output logic        lock_declared,
+  output logic        search_kept,
+  output logic        search_lost,
+  output logic        declared_kept,
+  output logic        declared_lost,
   output logic        locked
 );
 
@@ -21,7 +23,12 @@ module prbs_check (
   localparam logic [1:0] LOCKED = 2'd2;
 
   logic [1:0]  state;
-  logic [1:0]  state_now;
+  logic [1:0]  state_kept;
+  logic [1:0]  state_seed;
+  logic [1:0]  state_next;
+  logic [1:0]  confirmed_next;
+  logic [7:0]  count_next;
+  logic        locked_now;
   logic [1:0]  confirmed;
   logic [31:0] previous;
   logic [7:0]  count;
@@ -58,47 +65,65 @@ module prbs_check (
     endcase
   end
 
-  assign state_now = (restart | lose | ~active) ? SEED : state;
+  // a loss of lock found on the word before arrives late, so the next state is worked out as if lock
+  // were kept and as for a new seed, and the loss picks between the two at the flops. the word's own
+  // results are given for both cases and chosen where they are registered
+  assign state_kept = (restart | ~active) ? SEED : state;
+  assign locked_now = (state_kept == LOCKED) & ~lose;
   assign agrees = word == prediction;
-  assign counted = valid & (state_now == LOCKED);
+  assign counted_kept = valid & (state_kept == LOCKED);
   assign mismatch = word ^ prediction;
   assign expected = prediction;
   assign position = count;
-  assign search_word = valid & active & (state_now != LOCKED);
-  assign lock_declared = valid & (state_now == CONFIRM) & agrees & (confirmed == 2'd3);
+  assign search_lost = valid & active;
+  assign search_kept = search_lost & (state_kept != LOCKED);
+  assign declared_lost = 1'b0;
+  assign declared_kept = valid & (state_kept == CONFIRM) & agrees & (confirmed == 2'd3);
   assign locked = state == LOCKED;
+
+  assign state_seed = seed_ok ? CONFIRM : SEED;
+
+  always_comb begin
+    state_next = state_kept;
+    confirmed_next = confirmed;
+    count_next = count;
+    if (valid && active) begin
+      case (state_kept)
+        LOCKED: begin
+          count_next = count + 8'd1;
+        end
+        CONFIRM: begin
+          if (agrees) begin
+            confirmed_next = confirmed + 2'd1;
+            if (confirmed == 2'd3) begin
+              state_next = LOCKED;
+              count_next = 8'd0;
+            end
+          end else begin
+            confirmed_next = 2'd0;
+            state_next = state_seed;
+          end
+        end
+        default: begin
+          confirmed_next = 2'd0;
+          state_next = state_seed;
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEED;
       confirmed <= 2'd0;
       count <= 8'd0;
-    end else if (valid && active) begin
-      case (state_now)
-        LOCKED: begin
-          count <= count + 8'd1;
-        end
-        CONFIRM: begin
-          if (agrees) begin
-            confirmed <= confirmed + 2'd1;
-            if (confirmed == 2'd3) begin
-              state <= LOCKED;
-              count <= 8'd0;
-            end else begin
-              state <= CONFIRM;
-            end
-          end else begin
-            confirmed <= 2'd0;
-            state <= seed_ok ? CONFIRM : SEED;
-          end
-        end
-        default: begin
-          confirmed <= 2'd0;
-          state <= seed_ok ? CONFIRM : SEED;
-        end
-      endcase
+    end else if (lose) begin
+      state <= (valid && active) ? state_seed : SEED;
+      confirmed <= (valid && active) ? 2'd0 : confirmed;
     end else begin
-      state <= state_now;
+      state <= state_next;
+      confirmed <= confirmed_next;
+      count <= count_next;
     end
   end
 
@@ -107,7 +132,7 @@ module prbs_check (
     if (!rst_n) begin
       previous <= 32'd0;
     end else if (valid) begin
-      previous <= (state_now == LOCKED) ? prediction : word;
+      previous <= locked_now ? prediction : word;
     end
   end
 

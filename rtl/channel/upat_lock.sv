@@ -23,12 +23,14 @@ module upat_lock #(
   output logic [31:0] pattern_data,
   output logic        hold,
   output logic        busy,
-  output logic        counted,
+  output logic        counted_kept,
   output logic [31:0] mismatch,
   output logic [31:0] expected,
   output logic [7:0]  position,
-  output logic        search_word,
-  output logic        lock_declared,
+  output logic        search_kept,
+  output logic        search_lost,
+  output logic        declared_kept,
+  output logic        declared_lost,
   output logic        locked
 );
 
@@ -42,8 +44,6 @@ module upat_lock #(
   logic [31:0]          second_word;
   logic [31:0]          third_word;
   logic [31:0]          fourth_word;
-  logic [31:0]          spare_near;
-  logic [31:0]          spare_far;
   logic [1:0]           spares;
   logic [31:0]          low_word;
   logic [31:0]          high_word;
@@ -51,8 +51,10 @@ module upat_lock #(
   logic                 anchor_valid;
   logic [5:0]           load_step;
   logic                 is_locked;
+  logic                 locked_kept;
   logic                 locked_now;
-  logic                 searching_now;
+  logic                 preset;
+  logic                 searching;
   logic [4:0]           right_shift;
   logic [7:0]           read_index;
   logic [7:0]           index_first;
@@ -126,12 +128,19 @@ module upat_lock #(
     end
   end
 
-  // lock state seen by the word in the check stage
-  assign locked_now = is_locked & active & ~restart & ~lose;
-  assign searching_now = active & anchor_valid & ~locked_now;
-  assign counted = valid & locked_now;
-  assign search_word = valid & searching_now & previous_valid;
-  assign lock_declared = search_word & (|match);
+  // lock state seen by the word in the check stage. a loss of lock found on the word before arrives late,
+  // so the registers below take it only as the last select and the word's own results are given for both
+  // cases and chosen where they are registered. the wide registers load their presets on the next word
+  // when lock ends in a cycle without one, which keeps the loss out of their enables
+  assign locked_kept = is_locked & active & ~restart;
+  assign locked_now = locked_kept & ~lose;
+  assign preset = ~locked_now;
+  assign searching = active & anchor_valid;
+  assign counted_kept = valid & locked_kept;
+  assign search_lost = valid & searching & previous_valid;
+  assign search_kept = search_lost & ~locked_kept;
+  assign declared_lost = search_lost & (|match);
+  assign declared_kept = search_kept & (|match);
   assign locked = is_locked;
 
   // expected word {P[a+k+1], P[a+k]} >> (32 - s)
@@ -200,12 +209,12 @@ module upat_lock #(
       right_shift <= 5'd0;
       pos <= 8'd0;
     end else begin
-      is_locked <= locked_now | lock_declared;
+      is_locked <= locked_now | (valid & searching & previous_valid & (|match));
       if (!locked_now) begin
         right_shift <= ~found_offset;
-        pos <= index_first;
-      end else if (counted) begin
-        pos <= step_index(pos, last_index);
+      end
+      if (!locked_kept || valid) begin
+        pos <= preset ? index_first : step_index(pos, last_index);
       end
     end
   end
@@ -215,10 +224,10 @@ module upat_lock #(
     if (!rst_n) begin
       group <= 2'd0;
       period_count <= 8'd0;
-    end else if (search_reset || lock_declared || !searching_now) begin
+    end else if (locked_now || search_reset || !searching || (valid && previous_valid && (|match))) begin
       group <= 2'd0;
       period_count <= 8'd0;
-    end else if (search_word) begin
+    end else if (valid && previous_valid) begin
       if (period_count == last_index) begin
         group <= (group == LAST_GROUP) ? 2'd0 : group + 2'd1;
         period_count <= 8'd0;
@@ -228,15 +237,13 @@ module upat_lock #(
     end
   end
 
-  // the registers of the first words after lock are preset on every cycle without lock, so that a lock
-  // found in this cycle needs no select of its own
+  // the first two words after lock come from the preset registers. the third and fourth are taken from
+  // the load registers, which cannot change while locked because a load ends lock first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spares <= 2'd0;
-    end else if (!locked_now) begin
-      spares <= 2'd2;
-    end else if (counted && spares != 2'd0) begin
-      spares <= spares - 2'd1;
+    end else if (!locked_kept || valid) begin
+      spares <= preset ? 2'd2 : (spares == 2'd0) ? 2'd0 : spares - 2'd1;
     end
   end
 
@@ -249,8 +256,6 @@ module upat_lock #(
       fourth_word <= 32'd0;
       low_word <= 32'd0;
       high_word <= 32'd0;
-      spare_near <= 32'd0;
-      spare_far <= 32'd0;
     end else begin
       if (load_step[1]) begin
         anchor <= pattern_q;
@@ -267,14 +272,9 @@ module upat_lock #(
       if (load_step[5]) begin
         fourth_word <= pattern_q;
       end
-      if (!locked_now) begin
-        low_word <= first_word;
-        high_word <= second_word;
-        spare_near <= third_word;
-        spare_far <= fourth_word;
-      end else if (counted) begin
-        low_word <= high_word;
-        high_word <= (spares == 2'd2) ? spare_near : (spares == 2'd1) ? spare_far : pattern_q;
+      if (!locked_kept || valid) begin
+        low_word <= preset ? first_word : high_word;
+        high_word <= preset ? second_word : (spares == 2'd2) ? third_word : (spares == 2'd1) ? fourth_word : pattern_q;
       end
     end
   end
