@@ -3,13 +3,13 @@ include flow/flow.mk
 ci:
 	scripts/ci.sh
 
-# the top's netlist where the landing checks read it
-ci-top-synth: top-synth
+# the top's netlist where the landing checks read it, with the partition's views beside it
+ci-top-synth: top-synth channel-abstract
 	@mkdir -p build/ci
 	cp $(call results,agnel_ed)/1_2_yosys.v build/ci/agnel_ed_synth.v
 
 # the floorplan check must refuse a deliberately broken copy of the partition placed in ci-flow
-ci-floorplan-negative: ci-flow
+ci-floorplan-negative: channel-global-place
 	@mkdir -p build/ci
 	BROKEN_DB=build/ci/agnel_channel_broken.odb openroad -exit -no_splash \
 	  -db $(call results,agnel_channel)/3_3_place_gp.odb tests/cases/flow/agnel_channel_floorplan_broken.tcl

@@ -6,9 +6,13 @@ source constraints/agnel_channel_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# both are static while in use, so each is given the whole period of every clock it reaches
+# test controls
+# scan_en changes only between shift and capture and test_mode only on entering or leaving test, both
+# at the 40 ns shift period. each is timed against clk_core alone and bounded to a quarter of that period
+# into every domain, so that no pair of asynchronous clock edges sets its budget. the top keeps another
+# quarter for its wire to the pin. hold is not checked, because neither changes near an active edge
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}[dict get $arrival clk_core] -max 0.0 $test_controls
 set_input_delay {*}[dict get $arrival clk_core] -min 0.0 $test_controls
-set_input_delay {*}[dict get $arrival clk_rx] -max 0.0 -add_delay $test_controls
-set_input_delay {*}[dict get $arrival clk_rx] -min 0.0 -add_delay $test_controls
+set_max_delay 10.0 -ignore_clock_latency -from $test_controls
+set_false_path -hold -from $test_controls

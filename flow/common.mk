@@ -12,11 +12,13 @@ SRAM_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
 SRAM_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 SRAM_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 
 # corners, with every macro's view in both
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(LEVEL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) $(LEVEL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS) $(LEVEL_TYP_LIBS)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LEVEL_LEFS)
@@ -27,7 +29,7 @@ export POST_SYNTH_TCL = $(FLOW_LIB)/post_synth.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl
 export POST_PDN_TCL = $(FLOW_LIB)/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_timing.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_detail_place.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -42,8 +44,15 @@ export TAPCELL_TCL = $(FLOW_DIR)/lib/tapcell.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# global route keeps Metal2 free for pin access, which shortens detailed routing
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
 # placement: the timing-driven placer does not run with scan flops in on this kit
 export GPL_TIMING_DRIVEN = 0
+
+# repair builds its fanout trees from the smallest buffer, and buf_1 trees four to six deep cost 2 to 3 ns
+# on enable nets. without it the trees are buf_2 and about half as deep. the platform appends its own list
+export DONT_USE_CELLS = sg13g2_buf_1
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

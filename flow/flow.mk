@@ -16,7 +16,7 @@ FLOW_COMMON = flow/common.mk
 SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
 FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
   flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
-PLACE_HOOKS = flow/lib/post_global_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+PLACE_HOOKS = flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 
 channel_RTL = $(sort $(wildcard rtl/channel/*.sv rtl/common/*.sv))
 channel_SDC = constraints/agnel_channel_flow.sdc constraints/agnel_channel_func.sdc
@@ -71,11 +71,12 @@ $(eval $(call level_rules,agnel_channel,channel,$(channel_RTL),$(channel_SDC),do
 $(eval $(call level_rules,agnel_ed,top,$(top_RTL),$(top_SDC),,$(call orfs,agnel_ed) do-1_synth && $(call UNITS,agnel_ed) &&,\
   channel-abstract,$(BUILD)/agnel_channel/stamps/abstract,))
 
-# partition views for the top, one corner a session so that each keeps its own clock-to-output
+# partition views for the top: the abstract and one Liberty a corner, each corner in a session of its own
+VIEW = $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=3_place \
+  VIEW_SDC=constraints/agnel_channel_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
 channel-abstract: channel-place
-	@$(STAGE) agnel_channel abstract "$(call orfs,agnel_channel) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
-	  $(call orfs,agnel_channel) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract" \
-	  $(BUILD)/agnel_channel/stamps/place
+	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast)" \
+	  $(BUILD)/agnel_channel/stamps/place flow/lib/abstract.tcl $(channel_SDC)
 
 .PHONY: channel-abstract
 

@@ -10,8 +10,9 @@ shift 3
 stamps=${BUILD:-build}/$level/stamps
 mkdir -p "$stamps"
 
+# runs that differ only in their thread count share a stamp
 hash=$({
-  echo "$command"
+  echo "$command" | sed 's/NUM_CORES=[0-9]*//g'
   echo "${STAGE_SETTINGS:-}"
   for input in "$@"; do
     echo "$input"

@@ -8,23 +8,41 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-step() {
-  local name=$1
-  shift
-  local start=$(date +%s)
-  if "$@" > "$out/$name.log" 2>&1; then
+tally() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "pass $name ($(($(date +%s) - start)) s)"
+    echo "pass $name ($seconds s)"
   else
     failed=$((failed + 1))
-    echo "FAIL $name ($(($(date +%s) - start)) s), last lines of $out/$name.log:"
+    echo "FAIL $name ($seconds s), last lines of $out/$name.log:"
     tail -15 "$out/$name.log"
   fi
 }
 
+# runs a step and keeps its status and time for the tally
+record() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  echo "$? $(($(date +%s) - start))" > "$out/$name.result"
+}
+
+step() {
+  record "$@"
+  collect "$1"
+}
+
+collect() {
+  local result
+  result=$(cat "$out/$1.result" 2>/dev/null || echo "1 0")
+  tally "$1" $result
+}
+
 # a signoff run passes on PASS, PARTIAL or OPEN (listed misses), never on FAIL or ERROR
 signoff_step() {
-  signoff run "$@" -j 4
+  signoff run "$@"
 }
 
 tools() {
@@ -34,14 +52,27 @@ tools() {
 }
 
 step tools tools
-step channel-function signoff_step signoff/agnel_channel.toml --only lock,design,bench,mutants --out "$out/channel-function"
-step top-function signoff_step signoff/agnel_ed.toml --only lock,design,bench,mutants --out "$out/top-function"
-step channel-flow make ci-flow NUM_CORES=8
-step channel-early signoff_step signoff/agnel_channel.toml \
+rm -f "$out"/*-function.result
+
+# the function checks need no build, so they run one after the other beside the flow, four threads each
+(
+  record channel-function signoff_step signoff/agnel_channel.toml --only lock,design,bench,mutants -j 4 \
+    --out "$out/channel-function"
+  record top-function signoff_step signoff/agnel_ed.toml --only lock,design,bench,mutants -j 4 \
+    --out "$out/top-function"
+) &
+function_checks=$!
+
+step channel-flow make ci-flow NUM_CORES=4
+step channel-early signoff_step signoff/agnel_channel.toml -j 4 \
   --early build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/3_3_place_gp.odb --out "$out/channel-early"
-step top-synth make ci-top-synth NUM_CORES=8
-step top-early signoff_step signoff/agnel_ed.toml --early build/ci/agnel_ed_synth.v --out "$out/top-early"
-step floorplan-check-bad make ci-floorplan-negative
+step top-synth make ci-top-synth NUM_CORES=4
+step top-early signoff_step signoff/agnel_ed.toml -j 4 --early build/ci/agnel_ed_synth.v --out "$out/top-early"
+step floorplan-check-bad make ci-floorplan-negative NUM_CORES=4
+
+wait "$function_checks"
+collect channel-function
+collect top-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

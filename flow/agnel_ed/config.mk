@@ -16,6 +16,7 @@ PARTITION_DIR ?= $(PROJECT_DIR)/build/agnel_channel/results/ihp-sg13g2/agnel_cha
 LEVEL_LEFS = $(PARTITION_DIR)/agnel_channel.lef
 LEVEL_SLOW_LIBS = $(PARTITION_DIR)/agnel_channel_slow.lib
 LEVEL_FAST_LIBS = $(PARTITION_DIR)/agnel_channel_fast.lib
+LEVEL_TYP_LIBS = $(PARTITION_DIR)/agnel_channel_typ.lib
 
 # floorplan from the die arrangement
 export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl top_die)
@@ -25,6 +26,11 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PIN_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# the corridor's cells stand in a strip about 480 um wide and 1,750 um tall, so their nets run mostly
+# north-south (placed, 3.6 m of vertical span against 1.4 m across). the vertical layers therefore keep
+# most of their tracks here, unlike in the partition, or global route cannot converge
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.5 Metal4 0.05 Metal5 0.15
 
 # scan chains of the top's own flops: scan_in/scan_out pairs
 export SCAN_CHAINS = clk_core:40-54 pclk:55

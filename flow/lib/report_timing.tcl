@@ -9,25 +9,30 @@ with_output_to_variable setup {
     -fields {fanout capacitance slew} -format full_clock_expanded
 }
 
-# failing endpoints by the unit that holds them
+# endpoints within half a nanosecond of failing, by the unit that holds them
 with_output_to_variable endpoints {
-  report_checks -path_delay max -scenes slow -format end -group_path_count 100000 -slack_max 0
+  report_checks -path_delay max -scenes slow -format end -group_path_count 100000 -slack_max 0.5
 }
+array set critical {}
 array set failing {}
 array set worst {}
 foreach line [split $endpoints \n] {
-  if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+  if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
     set parts [split $pin /]
     set unit [expr {[llength $parts] > 2 ? [lindex $parts 0] : "(level)"}]
-    incr failing($unit)
+    incr critical($unit)
+    if {$slack < 0} {
+      incr failing($unit)
+    }
     if {![info exists worst($unit)] || $slack < $worst($unit)} {
       set worst($unit) $slack
     }
   }
 }
-set summary "\nfailing setup endpoints by unit\n"
-foreach unit [lsort [array names failing]] {
-  append summary [format "%-20s %6d %8.2f\n" $unit $failing($unit) $worst($unit)]
+set summary "\nsetup endpoints by unit: under 0.5 ns, failing, worst slack\n"
+foreach unit [lsort [array names critical]] {
+  set count [expr {[info exists failing($unit)] ? $failing($unit) : 0}]
+  append summary [format "%-20s %6d %6d %8.2f\n" $unit $critical($unit) $count $worst($unit)]
 }
 
 set file [open $report_file w]
