@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below is a
 fault that they showed with a concrete case, the fix that the plan and the specification now carry, and the testbench
 run or flow run that covers it. Rows 17 to 19 come from a second review of the revised plan, and their fixes are
-part of Interface. The last column names the run that covers a row, not its result. Testbench runs are named as in
+part of Interface. Rows 20 to 27 come from a review of the changes that followed, and rows that say Open are
+not fixed yet. The last column names the run that covers a row, not its result. Testbench runs are named as in
 Top-level testbench, section Checks, and "first full pass" marks a flow run that has not been made yet.
 
 .. list-table::
@@ -166,6 +167,60 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
      - Codewords are formed over the mask of enabled lanes. A codeword containing a block checked while its lane was
        unlocked is counted in ``FEC_UNLOCKED`` and kept out of the histogram.
      - ``upat_recurring``: lane 2 loses lock and searches through noise while the others run.
+   * - 20
+     - A read whose answer is already on its way to ``pclk`` when ``rst_core_n`` asserts completed without
+       ``pslverr`` and returned zero, because the held answer was reset. With ``presetn``, the core could carry out a
+       transfer with the reset values of the held request.
+     - serious
+     - Held request and answer data carry no reset, so a transfer in flight completes with the values it was issued
+       with. The exact rule for a transfer answered just before ``rst_core_n`` is in Interface, section Resets.
+     - ``reset_core`` and ``reset_apb``, and a directed sweep of the reset time over an answer's window (run once on
+       the RTL of commit 49c39aa, not part of the bench).
+   * - 21
+     - After a ``LANE_CTRL`` write, ``pclk`` stops and ``rst_core_n`` pulses. The core clears its last-seen request
+       toggle, sees the held toggle after release as a new request and performs the write again.
+     - serious
+     - Each end takes over the far end's synchronized toggle on its release instead of assuming zero.
+     - A directed test with ``pclk`` stopped across ``rst_core_n`` (run once on commit 49c39aa, not part of the bench).
+       A bench run with a stopped clock is still to be added.
+   * - 22
+     - The reset clear and a changed pointer can leave their synchronizers on the same edge when the two resolve
+       differently.
+     - minor
+     - Not yet checked in the RTL or stated as a rule. The specification is to give the clear priority over every
+       register loaded from those synchronizers.
+     - Open. A test that forces equal arrival is to be added.
+   * - 23
+     - Interface did not give the receive-side windows around ``rst_core_n``: words accepted and lost uncounted in the
+       first receive edges, and dropped and counted after release until the receive side sees it.
+     - minor
+     - To be stated in Interface, section Resets, with edge bounds.
+     - ``reset_core`` checks ``DROPS`` within a range. Open.
+   * - 24
+     - ``DROPS`` after drops, a clear, more drops and then ``rst_core_n`` counts from the last receive-side reset,
+       because the core reset clears the base that the clear set.
+     - minor
+     - To be stated in Interface, or a clear crossing added to ``clk_rx``.
+     - Open.
+   * - 25
+     - User-pattern restarts closer than about 24 ``clk_core`` cycles each hold the buffer's reads for six cycles
+       and together overflow the sixteen-word buffer at nominal clocks.
+     - minor
+     - To be fixed by reading on during the anchor load, or stated as a spacing rule.
+     - Open.
+   * - 26
+     - A single anchor match declares lock, so unrelated data gives about 0.75 false locks a second at 32 rotations,
+       each counting four heavy words, a lock loss and a slip at the top.
+     - minor
+     - To be fixed by confirming lock on one or two words after the anchor, with ``LOCK_WORDS`` still counted through
+       the anchor word.
+     - Open.
+   * - 27
+     - The preceding bits of the first counted word after a user-pattern lock come from received bits of the anchor
+       word that were never compared.
+     - minor
+     - To be fixed by taking them from the expected word of the anchor word.
+     - Open.
 
 Departures from the plan
 ------------------------

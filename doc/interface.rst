@@ -472,7 +472,11 @@ Where requests meet
      - The clear wins. The word is not counted.
    * - APB transfer and ``rst_core_n``
      - A transfer issued while the core side is in reset, or outstanding when ``rst_core_n`` asserts, completes with
-       ``pslverr`` and no effect. A transfer cut by ``presetn`` is not completed, as stated under Resets.
+       ``pslverr`` and no effect, unless the core had already answered it. An answer that reached the APB side at least
+       two ``pclk`` edges before the reset did completes normally with its own data, and a write that completes so
+       took effect before the reset returned the register to its reset value. An answer less than one ``pclk`` period
+       ahead of the reset ends with ``pslverr``, and in between either outcome can occur. A transfer cut by
+       ``presetn`` is not completed, as stated under Resets.
 
 Resets
 ------

@@ -79,3 +79,10 @@ scheme = "qualified"
 from = ["u_eb_rx.storage"]
 to = ["entry_word"]
 reason = "buffer words are read only after the write pointer that covers them has passed its synchronizer"
+
+# scan chains are stitched by the flow after synthesis; the RTL carries the ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"

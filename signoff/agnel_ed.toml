@@ -52,3 +52,10 @@ output_ns = [8.0, 8.0]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# scan chains are stitched by the flow after synthesis; the RTL carries the ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
