@@ -95,3 +95,4 @@ Records of the runs that decided something:
 
 - ``partition_placement.rst``: P1 to P5, the partition's long paths and the RTL passes that shortened them.
 - ``top_placement.rst``: T1 and T2, the top's placements.
+- ``agnel_ed_congestion.rst``: why the placed top does not route globally, and what was tried.
