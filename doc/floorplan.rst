@@ -290,36 +290,37 @@ area is that of the synthesized netlist without buffers, with every flop counted
 Against the first estimate the die is 6% wider and 6% taller. The corridor grew from about 480 um to 667 um, because
 the top's cell area came out 1.9 times the estimate (Specification, section Units and sizes).
 
-First placement
-~~~~~~~~~~~~~~~
+Placement
+~~~~~~~~~
 
-Both levels have been taken through detailed placement at commit f8dc681, without timing repair and before the clock
-tree. Routing, the clock tree and sign-off have not been run.
+Both levels have been taken through detailed placement. Routing, the clock tree and sign-off have not been run. The
+first placement (commit f8dc681) had no timing repair. The current one (commit e29d9ac, runs P5 and T2) repairs setup
+on the legal placement, keeps ``sg13g2_buf_1`` out of repair trees and carries the RTL passes that followed.
 
 .. list-table::
    :header-rows: 1
 
    * - Result
-     - ``agnel_channel``
-     - ``agnel_ed``
+     - ``agnel_channel`` first / current
+     - ``agnel_ed`` first / current
    * - Utilization after placement (target)
-     - 54.8% (54%)
-     - 51.4% of the corridor (50%)
+     - 54.8% / 55.6% (54%)
+     - 51.4% / 53.2% of the corridor (50%)
    * - Setup WNS, slow corner
-     - -3.27 ns
-     - -9.25 ns
+     - -3.27 ns / met
+     - -9.25 ns / met (worst clk_core endpoint +0.07 ns)
    * - Setup TNS, slow corner
-     - -444.1 ns
-     - -20,102 ns
+     - -444.1 ns / 0
+     - -20,102 ns / 0
    * - Global route
-     - converged after 6 extra iterations, Metal2 61%, Metal3 46%, Metal4 39%, Metal5 19%
-     - did not converge, stopped after 25 minutes from Metal2 67% and Metal3 52%
+     - converged after 6 extra iterations (first placement)
+     - did not converge (both)
 
-In the partition the worst path runs from the error count in stage 3 through the loss-of-lock decision to the
-expected-word registers of ``upat_lock``. Almost half of its 10.2 ns is spent in trees of ``sg13g2_buf_1``, four to
-six deep, that the repair of design rules built for the register enables, since timing repair has not been run yet.
+In the first partition placement the worst path ran from the error count in stage 3 through the loss-of-lock
+decision to the expected-word registers of ``upat_lock``, and almost half of it was spent in trees of
+``sg13g2_buf_1`` that the repair of design rules built. At the top, ``scan_en`` and ``test_mode`` were timed against
+every clock in the flow's constraints, and the codeword histogram was updated in one cycle. The record of each fix is in
+the project's run records.
 
-At the top, ``scan_en`` and ``test_mode`` were still timed against every clock in the flow's constraints, which made
-inter-clock paths through trees of about 3,900 loads. Within the top's units the worst slacks were -4.94 ns in
-``fec_stats``, -1.40 ns in ``event_log`` and -1.34 ns in ``reg_file``. The transmit paths met timing with +1.33 ns and
-+1.71 ns.
+The placed top does not route globally. The strip east of the log SRAMs needs about as many north-south tracks as
+Metal2 and Metal4 hold there, so the corridor's north-south wiring has to be reduced before the first full pass.
