@@ -1159,6 +1159,56 @@ def run_zero_data(case, rng):
     entries = [full(sprinkle(sources[number].take(200), rng, 10, 20)) for number in range(4)]
     case.play(entries)
     check_all(case)
+    heavy_words(case, sources, rng)
+
+
+def heavy_error(rng, kind):
+    # 8 to 16 errored bits in bits 0-15 with both octets hit, in bits 16-31, or all of bits 8-15
+    if kind == "octet":
+        return 0x0000FF00
+    while True:
+        if kind == "low":
+            bits = rng.sample(range(16), rng.randint(8, 16))
+        else:
+            bits = rng.sample(range(16, 32), rng.randint(8, 16))
+        if kind == "high" or (min(bits) < 8 <= max(bits)):
+            return sum(1 << bit for bit in bits)
+
+
+def heavy_words(case, sources, rng):
+    case.label("heavy words in one half of the word")
+    for number in range(4):
+        case.write(case.lane(number, LANE_CMD), 3)
+    for number in range(4):
+        case.poll(case.lane(number, LANE_STATUS), 0, 4)
+    case.model.clear_done()
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 2)
+    # the losses come 149, 59 and 209 words after lock, and every relock is followed by errors in the low bins,
+    # so a position count that is not restarted shows. The third search runs through 140 noise words.
+    phases = (("low", 150, 0, 0x00000F07), ("high", 60, 0, 0x007F0000), ("octet", 210, 140, 0x00007F00))
+    for kind, count, noise, light in phases:
+        entries = []
+        for number in range(4):
+            words = [rng.getrandbits(32) for _ in range(noise)]
+            words += sprinkle(sources[number].take(count), rng, 7, 9, skip=set(range(5, 9)) | set(range(count - 16, count)))
+            # three heavy words and one with 7 errored bits keep lock, also as the first words after a relock
+            for start in (noise + count - 14, 5) if noise == 0 else (noise + count - 14,):
+                for offset in range(3):
+                    words[start + offset] ^= heavy_error(rng, kind)
+                words[start + 3] ^= light
+            words += [word ^ heavy_error(rng, kind) for word in sources[number].take(4)]
+            entries.append(full(words))
+        case.play(entries, drain=40)
+        for number in range(4):
+            for offset in (LOCK_LOSSES, WORDS_LO, ERRBITS_LO, ERRWORDS_LO, LOCK_WORDS, LANE_STATUS):
+                case.read(case.lane(number, offset))
+    entries = [full(sprinkle(sources[number].take(90), rng, 5, 7)) for number in range(4)]
+    case.play(entries)
+    for number in range(4):
+        case.check_lane(number)
+        case.check_histograms(number, limit=256, zeros=8)
+    case.check_codewords(bins=False)
 
 
 def run_registers(case, rng):
