@@ -62,7 +62,9 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
        a host read of the address written in that cycle. The SRAM wrappers assert on a read and a write of one address
        in one cycle, and the assertion is to be seen to fire once on a deliberate collision.
      - ``hist_access``: polls and writes of busy bins, reads of the newest log record while the log fills, with the
-       wrapper assertion live. The deliberate collision has not been run yet.
+       wrapper assertion live. The deliberate collision is the fault
+       ``tests/faults/hist_read_write_collision.patch`` of ``signoff/agnel_channel.toml``: with it, run ``hist_merge``
+       fails on the assertion (``signoff run ... --only faults`` on commit d7fd828).
    * - 6
      - With the pattern search stepping once per received word, a held word found at the last position needs 257
        pattern reads plus confirmation, over 256 words (over 1,024 at 8 rotations). A held word that recurs in the

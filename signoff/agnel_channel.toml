@@ -86,3 +86,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# the SRAM wrapper's same-address assertion must catch a pipeline that reads a bin as it is written
+[[fault]]
+patch = "tests/faults/hist_read_write_collision.patch"
+fails = "bench"
