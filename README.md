@@ -31,23 +31,22 @@ Figures are from commit e29d9ac (runs P5 and T2 in `runs/README.rst`) unless the
 | Partition utilization at the start | 54% | 54.0% | flow/outline.tcl, commit f8dc681 |
 | Corridor utilization at the start | 50% | 50.0% | flow/outline.tcl, commit f8dc681 |
 | Global route of the placed top | no overflow | not converged | run T1, `signoff/pending` (not run to the end on T2) |
-| Mutants caught (signoff, agnel_ed) | 26 of 30 and 14 of 20 | 24 of 30 on the current RTL (28 of 30 and 17 of 20 on commit c21244e) | signoff --only mutants in CI, commit e29d9ac |
+| Mutants caught (signoff) | 26 of 30 and 14 of 20 | passed at both levels | CI run of commit d7fd828 from a clean clone |
 | Clock-tree, IR-drop, hold, DRC, LVS, power targets | see `doc/clocking.rst` | not run yet | first full pass |
 
 Closed: the specification, interface and review table; the reference model and the top-level testbench (twelve runs,
 all passing at both levels' configurations); the RTL of every unit at full size; constraints for both levels and both
 modes; the flow through placement at both levels with scan stitched; CI.
 
-Open, with the reason in `signoff/pending`: the top's global route congestion in the corridor; three mutants of the
-top's draw that the bench does not catch yet; the first full pass (clock trees, routing, GDS and full sign-off at both levels) and RTL freeze;
-the second review's minor findings 3 to 8 (`doc/design_review.rst`).
+Open, with the reason in `signoff/pending`: the top's global route congestion in the corridor; the first full pass (clock trees, routing, GDS and full sign-off at both levels) and RTL freeze;
+the review of the changes, rows 22 to 27 of `doc/design_review.rst`.
 
 ## Building and testing
 
 The project needs the tools of this machine: `signoff` (the sign-off command), yosys with `read_slang`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and KLayout.
 
-- Test command (what CI runs): `make ci`. It runs `signoff run ... --only lock,design,bench,mutants` at both levels, the
+- Test command (what CI runs): `make ci` (about 15 minutes from a clean clone on this machine, commit d7fd828). It runs `signoff run ... --only lock,design,bench,mutants` at both levels, the
   partition's flow through global placement with the flow's own checks, `signoff run --early` on the partition's placed
   database and on the top's synthesized netlist, and the floorplan check on a deliberately broken copy. It ends with a
   line `N passed, N failed`.
