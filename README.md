@@ -56,3 +56,15 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 
 Only a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. The project's own open items stand in
 `signoff/pending` under keys without a colon.
+
+## Known weaknesses
+
+- From an all-ones start the RTL's SRAM wrapper assertion fires on the first clock edge, before reset has acted. The
+  sign-off bench starts from zero and gate-level runs carry no assertions, so no sign-off check sees it.
+- The `reset_rx` run reads `LANE_STATUS` right after a receive reset and passes by one `clk_core` cycle of access
+  latency, which the interface does not fix.
+- At 8 or 16 rotations the channel compares two shift groups side by side (16 or 32 comparators), so `ROTATIONS` does
+  not scale the comparators one for one. The built design uses 32.
+- Mutants that the bench does not catch: bit 28 of the codeword-histogram read (it needs 2^28 codewords), the datapath
+  gate enable held high (it changes power only) and bit 7 of the PRBS search count after a loss of lock (not visible at
+  the ports).
