@@ -3,10 +3,13 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD ?= build
 STAGE = BUILD=$(BUILD) flow/stage.sh
-STAGE_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+STAGE_SETTINGS = $(filter-out NUM_CORES=% CHANNEL_VIEW_SOURCE=%,$(MAKEOVERRIDES))
 export STAGE_SETTINGS
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+# from the clock tree on, a level's settings come through flow/route.mk
+orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk LEVEL=$(1) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -17,6 +20,8 @@ SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
 FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
   flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
 PLACE_HOOKS = flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+CTS_HOOKS = flow/route.mk flow/lib/post_cts.tcl
+ROUTE_HOOKS = flow/route.mk flow/lib/fastroute.tcl $(wildcard flow/lib/pre_global_route.tcl flow/lib/pre_detail_route.tcl)
 
 channel_RTL = $(sort $(wildcard rtl/channel/*.sv rtl/common/*.sv))
 channel_SDC = constraints/agnel_channel_flow.sdc constraints/agnel_channel_func.sdc
@@ -51,6 +56,22 @@ $(2)-place: $(2)-global-place
 	@$(STAGE) $(1) place "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS)
 
+$(2)-cts: $(2)-place
+	@$(STAGE) $(1) cts "$(call orfs_late,$(1)) do-cts" \
+	  $(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $(FLOW_COMMON) $(CTS_HOOKS) $(4) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/route.mk)
+
+$(2)-grt: $(2)-cts
+	@$(STAGE) $(1) grt "$(call orfs_late,$(1)) do-5_1_grt" \
+	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
+
+$(2)-route: $(2)-grt
+	@$(STAGE) $(1) route "$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
+
+$(2)-finish: $(2)-route
+	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
+
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
 
@@ -62,7 +83,8 @@ $(2)-images: $(2)-place
 $(2)-clean:
 	rm -rf $(addprefix $(BUILD)/$(1)/,results logs reports objects stamps)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-images $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-finish $(2)-check \
+  $(2)-images $(2)-clean
 endef
 
 # the top's netlist is linked only once the partition's views exist
@@ -71,12 +93,15 @@ $(eval $(call level_rules,agnel_channel,channel,$(channel_RTL),$(channel_SDC),do
 $(eval $(call level_rules,agnel_ed,top,$(top_RTL),$(top_SDC),,$(call orfs,agnel_ed) do-1_synth && $(call UNITS,agnel_ed) &&,\
   channel-abstract,$(BUILD)/agnel_channel/stamps/abstract,))
 
-# partition views for the top: the abstract and one Liberty a corner, each corner in a session of its own
-VIEW = $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=3_place \
+# partition views for the top: the abstract and one Liberty a corner, each corner in a session of its own.
+# the routed partition gives them; CHANNEL_VIEW_SOURCE=3_place lets the top start from the placed one
+CHANNEL_VIEW_SOURCE ?= 6_final
+channel_view_stage = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),finish,place)
+VIEW = $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE) \
   VIEW_SDC=constraints/agnel_channel_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
-channel-abstract: channel-place
+channel-abstract: channel-$(channel_view_stage)
 	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast)" \
-	  $(BUILD)/agnel_channel/stamps/place flow/lib/abstract.tcl $(channel_SDC)
+	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl $(channel_SDC)
 
 .PHONY: channel-abstract
 

@@ -66,7 +66,7 @@ function_checks=$!
 step channel-flow make ci-flow NUM_CORES=4
 step channel-early signoff_step signoff/agnel_channel.toml -j 4 \
   --early build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/3_3_place_gp.odb --out "$out/channel-early"
-step top-synth make ci-top-synth NUM_CORES=4
+step top-synth make ci-top-synth NUM_CORES=4 CHANNEL_VIEW_SOURCE=3_place
 step top-early signoff_step signoff/agnel_ed.toml -j 4 --early build/ci/agnel_ed_synth.v --out "$out/top-early"
 step floorplan-check-bad make ci-floorplan-negative NUM_CORES=4
 

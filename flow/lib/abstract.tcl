@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
+# a routed source carries its tree, so its clocks are propagated and its wires extracted
+set routed [string match 6_* $::env(ABSTRACT_SOURCE)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # write_timing_model counts the port's driving cell into every arc of the view, so the constraints are
 # read with set_driving_cell skipped. the level above drives these pins itself
 rename set_driving_cell ""
@@ -9,8 +15,12 @@ proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # one corner a session, so that each view keeps its own clock-to-output
 if {[llength $::env(CORNERS)] != 1} {

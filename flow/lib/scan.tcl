@@ -221,7 +221,8 @@ proc stitch_scan_chains {chain_spec max_length netlist} {
       set key [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $key $flop]
     }
-    set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+    # serpentine through bands of rows: by band first, then along the band in alternating directions
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
     set start 0
     set remaining [llength $chains]
