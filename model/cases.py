@@ -1320,8 +1320,19 @@ def run_registers(case, rng):
         case.clear_lane(number)
         case.configure(number, mode=modes[number])
     case.write(LOG_CTRL, 1)
+    # every position bin of lane 0 starts one below the top, so that errored words saturate it
+    case.write(MEM_SEL, 0 | (MEMORY_POSITION << 4))
+    for index in range(256):
+        case.write(WINDOW + 4 * index, MASK32 - 1)
     entries = [full(sprinkle(sources[number].take(300), rng, 20, 20)) for number in range(4)]
     case.play(entries)
+    case.label("saturated bins")
+    full_bins = set()
+    for chip in case.model.worlds:
+        full_bins.update(index for index in range(256) if chip.lanes[0].hist_pos[index] == MASK32)
+    case.write(MEM_SEL, 0 | (MEMORY_POSITION << 4))
+    for index in sorted(full_bins):
+        case.read(WINDOW + 4 * index)
     check_all(case)
 
 

@@ -91,3 +91,9 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 [[fault]]
 patch = "tests/faults/hist_read_write_collision.patch"
 fails = "bench"
+
+# coverage
+[[coverage.exclude]]
+module = "upat_lock"
+text = ["group <= (group == LAST_GROUP) ? 2'd0 : group + 2'd1;"]
+reason = "with ROTATIONS = 32 LAST_GROUP is 0 and group never leaves 0, so no input reaches the advance arm"

@@ -59,3 +59,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# coverage
+[[coverage.exclude]]
+module = "upat_lock"
+text = ["group <= (group == LAST_GROUP) ? 2'd0 : group + 2'd1;"]
+reason = "with ROTATIONS = 32 LAST_GROUP is 0 and group never leaves 0, so no input reaches the advance arm"
