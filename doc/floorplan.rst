@@ -191,7 +191,9 @@ Top
   The corridor's standard-cell area has Metal1 rails joined to TopMetal1 straps, and TopMetal2 straps run across the
   whole die and join the partitions' TopMetal1 pins. The rotated log SRAMs have their Metal4 supply pins running
   east-west, and they are reached from TopMetal1 straps through stacked vias. The top has no Metal5 straps, which keeps
-  Metal5 over the log SRAMs for the partition signals.
+  Metal5 over the log SRAMs for the partition signals. Every stacked via down to a Metal4 supply bar also takes the
+  Metal5 tracks above that bar, so each log SRAM is reached from three pairs of TopMetal1 straps, 45.6 um apart,
+  rather than from a pair every 11.4 um (``runs/agnel_ed_global_route.rst``).
 
 Static IR drop is held within 3% per rail. Because the drops of the two levels add, the budget is split as 1.5% in each
 partition and 1.5% at the top. The strap widths and pitches are set in the power grid scripts and are kept when the

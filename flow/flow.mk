@@ -62,7 +62,7 @@ $(2)-cts: $(2)-place
 
 $(2)-grt: $(2)-cts
 	@$(STAGE) $(1) grt "$(call orfs_late,$(1)) do-5_1_grt" \
-	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
+	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk flow/$(1)/antennas.tcl flow/$(1)/pre_global_route.tcl)
 
 $(2)-route: $(2)-grt
 	@$(STAGE) $(1) route "$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -75,9 +75,9 @@ $(2)-finish: $(2)-route
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
 
-$(2)-images: $(2)-place
+$(2)-images: $(2)-finish
 	@mkdir -p runs
-	RESULTS_DIR=$(call results,$(1)) IMAGE_DB=3_place.odb IMAGE_FILE=runs/$(1)_placed.png \
+	RESULTS_DIR=$(call results,$(1)) IMAGE_DB=6_final.odb IMAGE_FILE=runs/$(1)_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/save_image.tcl
 
 $(2)-clean:

@@ -56,9 +56,9 @@ rm -f "$out"/*-function.result
 
 # the function checks need no build, so they run one after the other beside the flow, four threads each
 (
-  record channel-function signoff_step signoff/agnel_channel.toml --only lock,design,bench,mutants -j 4 \
+  record channel-function signoff_step signoff/agnel_channel.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out "$out/channel-function"
-  record top-function signoff_step signoff/agnel_ed.toml --only lock,design,bench,mutants -j 4 \
+  record top-function signoff_step signoff/agnel_ed.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out "$out/top-function"
 ) &
 function_checks=$!

@@ -19,8 +19,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells agnel_channel -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# log srams: standing at R90, their Metal4 supply pins run east-west under TopMetal1 straps
+# log srams: standing at R90, their Metal4 supply pins run east-west under TopMetal1 straps. every via stack
+# down to Metal4 also takes the Metal5 tracks that the west partitions' nets need to cross the column, so the
+# straps come in three pairs per macro rather than twelve
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -spacing 3.5 -pitch 11.4 -offset 2.0
+add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -spacing 3.5 -pitch 45.6 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}

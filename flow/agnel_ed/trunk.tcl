@@ -1,0 +1,152 @@
+source $::env(FLOW_LIB)/pins.tcl
+source $::env(FLOW_LIB)/macros.tcl
+source [file join $::env(FLOW_LIB) .. outline.tcl]
+
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_port [$block findBTerm clk_core]
+set port_net [$clock_port getNet]
+
+# sinks of the core clock as placed: partition pins, regional gates and the ungated loads
+set partition_pins {}
+set gate_pins {}
+set ungated_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "agnel_channel"} {
+    lappend partition_pins $iterm
+  } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend ungated_pins $iterm
+  }
+}
+if {[llength $partition_pins] != 4 || [llength $gate_pins] != 2} {
+  utl::error FLW 801 "clk_core reaches [llength $partition_pins] partition pins and [llength $gate_pins] gates, not 4 and 2"
+}
+utl::info FLW 802 "clk_core: 4 partition pins, 2 gates, [llength $ungated_pins] ungated loads"
+
+# trunk column on the die's center line, branch columns east of the log srams and mirrored about it
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+proc on_site {x} {
+  upvar core core site_width site_width
+  return [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+}
+proc on_row {y} {
+  upvar core core row_height row_height
+  return [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+}
+set half_width [expr {[$trunk_master getWidth] / 2}]
+set trunk_x [on_site [expr {[microns_to_dbu [lindex $outline(top_die) 2]] / 2 - $half_width}]]
+set sram_east 0
+foreach name {u_log_lo_ram u_log_hi_ram} {
+  set sram_east [expr {max($sram_east, [[[find_macro "*/$name"] getBBox] xMax])}]
+}
+set west_x [on_site [expr {$sram_east + [microns_to_dbu 44.0]}]]
+set east_x [on_site [expr {2 * ($trunk_x + $half_width) - $west_x - 2 * $half_width}]]
+set center_y [on_row [expr {[microns_to_dbu [lindex $outline(top_die) 3]] / 2}]]
+set north_y [on_row [expr {[$core yMax] - [microns_to_dbu 12.0]}]]
+
+# partition pins by quadrant
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  set side [expr {[$box xMin] < $trunk_x ? "west" : "east"}]
+  set level [expr {[$box yMin] < $center_y ? "south" : "north"}]
+  set pin($side,$level) $iterm
+  set pin_y($level) [on_row [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc trunk_buffer {name x y} {
+  upvar block block trunk_master trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+
+proc drive {inst iterms} {
+  set net [[$inst findITerm X] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# down the corridor from the north pin to the center line
+set north [trunk_buffer clk_trunk_north $trunk_x $north_y]
+[$north findITerm A] connect $port_net
+set middle [trunk_buffer clk_trunk_middle $trunk_x [on_row [expr {($north_y + $center_y) / 2}]]]
+drive $north [list [$middle findITerm A]]
+set center [trunk_buffer clk_trunk_center $trunk_x $center_y]
+drive $middle [list [$center findITerm A]]
+
+# north and south to the height of the partition pins, then west and east
+foreach level {north south} {
+  set branch [trunk_buffer clk_trunk_branch_$level $trunk_x $pin_y($level)]
+  drive $center [list [$branch findITerm A]]
+  foreach side {west east} x [list $west_x $east_x] {
+    set leaf [trunk_buffer clk_trunk_${side}_$level $x $pin_y($level)]
+    drive $branch [list [$leaf findITerm A]]
+    drive $leaf [list $pin($side,$level)]
+  }
+}
+
+# the top's regional gates and its ungated tree hang off the center, beside the trunk
+set tap [trunk_buffer clk_trunk_tap_ungated [expr {$trunk_x - 4 * $half_width - $site_width}] $center_y]
+drive $center [list [$tap findITerm A]]
+drive $tap $ungated_pins
+set offset [expr {2 * $half_width + $site_width}]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  $gate setLocation [expr {$trunk_x + $offset}] $center_y
+  $gate setPlacementStatus FIRM
+  set offset [expr {$offset + [[$gate getMaster] getWidth] + $site_width}]
+  drive $center [list $iterm]
+}
+if {[llength [$port_net getITerms]] != 1} {
+  utl::error FLW 803 "the clk_core port still drives [llength [$port_net getITerms]] pins"
+}
+
+# double width and spacing on every trunk net
+create_ndr -name clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
+set trunk_nets [list $port_net]
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]] && [$inst getName] ne "clk_trunk_tap_ungated"} {
+    lappend trunk_nets [[$inst findITerm X] getNet]
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+utl::info FLW 804 "trunk: [llength $trunk_nets] nets with double width and spacing"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# the tree builder works only below the trunk: the gated nets, the ungated tap, the receive clocks and pclk
+set roots [list [[$tap findITerm X] getNet]]
+foreach iterm $gate_pins {
+  lappend roots [[[$iterm getInst] findITerm GCLK] getNet]
+}
+foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 pclk} {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
+  -clk_nets [lmap net $roots {$net getName}]]
+utl::info FLW 805 "tree roots: [lmap net $roots {$net getName}]"
