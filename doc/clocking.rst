@@ -111,9 +111,59 @@ touches a ``clk_core`` flop asynchronously (word-available, the read pointer, th
 partitions receive the raw ``rst_core_n`` and synchronize it themselves.
 
 The pointer and toggle synchronizers have three stages, one more than the reset-level synchronizers into the same
-domain. When one end is reset, its pointer or toggle returns to zero, and the other end applies its synchronous clear
-before the changed pointer or toggle leaves its synchronizer. The two ends never combine values from before and after
-a reset. A crossing resumes only when both ends are out of reset.
+domain. When one end is reset, its pointer or toggle returns to zero, and the other end sees the reset level no later
+than the changed pointer or toggle. The two can still leave their synchronizers on the same edge when their first stages
+resolve differently. Every register loaded from a pointer or toggle synchronizer therefore gives the local clear
+priority over its load, as listed below, so that the changed pointer or toggle is never acted on. A crossing resumes
+only when both ends are out of reset.
+
+.. list-table:: Clear priority at the far end of a reset
+   :header-rows: 1
+   :widths: 34 10 16 40
+
+   * - Registers
+     - Clock
+     - Clear while low
+     - Priority
+   * - ``eb_rx``: ``write_bin``, ``write_gray``
+     - ``clk_rx``
+     - ``core_ready``
+     - The clear branch comes before the load.
+   * - ``eb_rx``: buffer write and drop count
+     - ``clk_rx``
+     - ``core_ready``
+     - ``accept`` includes ``core_ready``, so the word is not written and is counted as a drop whatever the
+       synchronized read pointer shows.
+   * - ``eb_rx``: ``read_bin``, ``read_gray``, ``read_now``, ``word_enter``
+     - ``clk_core``
+     - ``rx_ready``
+     - The clear branch comes before the load, and ``read_next``, which also opens the datapath gate, includes
+       ``rx_ready``.
+   * - ``apb_slave``: ``state``, ``pready``, ``pslverr``, ``prdata``, ``req_toggle`` and the held request
+     - ``pclk``
+     - ``core_run_pclk``
+     - In the wait state the failure branch comes before the comparison with ``ack_pclk``, and ``issue`` includes
+       ``core_run_pclk``.
+   * - ``apb_slave``: ``req_seen``, ``busy``, ``host_req``, ``ack_toggle``, ``host_write``, ``host_addr``,
+       ``host_wdata``
+     - ``clk_core``
+     - ``apb_run_core``
+     - ``take`` includes ``apb_run_core``, an answer changes ``ack_toggle`` only while it is high, and ``req_seen``
+       returns to ``ack_toggle`` while it is low.
+
+When an APB end leaves its own reset it takes over the far end's toggle, without regard to the clear. ``req_toggle``
+copies ``ack_pclk`` on the fourth ``pclk`` edge after the slave's reset synchronizer releases, and ``req_seen`` and
+``ack_toggle`` copy ``req_late`` on the fourth ``clk_core`` edge after the core's. A copy issues nothing. It can meet a
+change of the far end's toggle only while the far end is being reset, and with the minimum reset lengths of Integration
+notes the far end then takes the copied toggle over on its own release.
+
+The drop count does not follow the rule, because its ``clk_core`` end has no clear. A receive-side reset returns the
+count to zero, which is not a Gray step, and ``drop_split_q`` in ``chan_ctrl`` and ``drop_parity`` in ``eb_rx`` load
+whatever the count synchronizer passes. The base that a clear has set is zeroed by the receive reset notice two edges
+after ``rx_ready`` falls, and the two resolve independently. ``DROPS`` can therefore read a value that is neither the
+old nor the new one in a single ``clk_core`` cycle, between the fourth and fifth ``clk_core`` edges after ``rst_rx_n``
+asserts, for example the negative of the base or the count without the base subtracted. The drop notice that the count
+change gives only restarts the search, which the receive reset notice restarts as well.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -189,21 +189,35 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
      - The reset clear and a changed pointer can leave their synchronizers on the same edge when the two resolve
        differently.
      - minor
-     - Not yet checked in the RTL or stated as a rule. The specification is to give the clear priority over every
-       register loaded from those synchronizers.
-     - Open. A test that forces equal arrival is to be added.
+     - Checked in the RTL and stated in Clocking, section Resets and crossings, with the registers it covers. The
+       elastic buffer pointers and the APB toggles give the clear priority at both ends. The drop count does not,
+       because its ``clk_core`` end has no clear. ``drop_split_q`` and ``drop_parity`` load the count's return to
+       zero as it resolves, and the base is zeroed by the receive reset notice two edges after ``rx_ready`` falls, so
+       ``DROPS`` can read a wrong value for one cycle. With ``rx_ready`` or the drop count held one edge late, a
+       simulation read 0xFFFFFFF0 and 16 in that cycle for a base of 16.
+     - Clocking, section Resets and crossings. No test in the bench. The simulation was a directed run of the
+       partition (run once on commit 1c095ce, not part of the bench). Open for the drop count.
    * - 23
      - Interface did not give the receive-side windows around ``rst_core_n``: words accepted and lost uncounted in the
        first receive edges, and dropped and counted after release until the receive side sees it.
      - minor
-     - To be stated in Interface, section Resets, with edge bounds.
-     - ``reset_core`` checks ``DROPS`` within a range. Open.
+     - Stated in Interface, section Resets, from the two-stage synchronizers. The word of the first ``clk_rxN`` edge
+       after the assertion is accepted and lost uncounted, and so is the word of the second edge if the synchronizer
+       resolves late. After the release the core side leaves reset on the second or third ``clk_core`` edge, and
+       words are dropped and counted until the second or third ``clk_rxN`` edge after that, 1 to 3 edges at the
+       nominal clocks and at most 5. A sweep of the reset phase saw 1 word accepted and 1 to 3 edges dropped.
+     - Interface, section Resets. ``reset_core`` checks ``DROPS`` within 4 of the words offered while ``rst_core_n``
+       was low, and the windows allow 1 fewer to 4 more. The sweep covered 120 phases at the nominal clocks (run once
+       on commit 1c095ce, not part of the bench).
    * - 24
      - ``DROPS`` after drops, a clear, more drops and then ``rst_core_n`` counts from the last receive-side reset,
        because the core reset clears the base that the clear set.
      - minor
-     - To be stated in Interface, or a clear crossing added to ``clk_rx``.
-     - Open.
+     - Stated in Interface, section Resets and the ``DROPS`` field, with no clear crossing added. The clear moves a
+       base on the core side only, and ``rst_core_n`` zeroes the base while the count on ``clk_rx`` runs on. A
+       directed run read 1,171 after 1,150 drops, a clear and 21 more drops across ``rst_core_n``.
+     - Interface, section Resets. No test in the bench. The directed run was made on the partition (run once on
+       commit 1c095ce, not part of the bench).
    * - 25
      - User-pattern restarts closer than about 24 ``clk_core`` cycles each hold the buffer's reads for six cycles
        and together overflow the sixteen-word buffer at nominal clocks.

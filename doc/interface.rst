@@ -427,7 +427,8 @@ Events are logged only while ``LOG_CTRL.enable`` is set. Lost events are counted
      - ``DROPS``
      - RO
      - 0
-     - Words dropped since the last clear or receive-side reset
+     - Words dropped since the last clear or receive-side reset. After ``rst_core_n``, since the last receive-side
+       reset only (see Resets).
 
 Offsets 0x3C to 0x7C of a lane are reserved and fail. ``LANE_CMD`` clear takes 256 ``clk_core`` cycles, during which
 ``LANE_STATUS`` bit 2 is set, histogram updates are discarded and histogram accesses fail. The lock state is kept.
@@ -498,12 +499,25 @@ out of reset.
    * - ``rst_core_n``
      - Every core register, counter, the log state, the codeword statistics and the lane configuration return to their reset
        values. Memory contents are kept but are not defined as statistics. The receive sides drop offered words and count
-       them in their own domain, so ``DROPS`` read after the reset includes them. The APB side answers transfers with
-       ``pslverr``.
+       them in their own domain, in the windows given below, so ``DROPS`` read after the reset includes them. The APB
+       side answers transfers with ``pslverr``.
    * - ``presetn``
      - The APB slave returns to idle and the transfer under way is not completed on the bus. If it had already been passed
        to ``clk_core``, it is carried out there and its response is discarded. Core state is not changed by the reset
        itself.
+
+Each lane's receive side follows ``rst_core_n`` through a two-stage synchronizer on ``clk_rxN``, fed by the
+partition's own two-stage release synchronizer on ``clk_core``. Edges below are counted from the assertion or the
+release at the pin. After the assertion, the word offered on the first ``clk_rxN`` edge is still accepted, and so is the
+word on the second edge if the synchronizer's first stage resolves late. These words are lost with the words already
+in the buffer and are not counted. Words from the next edge on are dropped and counted in ``DROPS``. After the release,
+the core side leaves reset on the second ``clk_core`` edge, or on the third if its synchronizer's first stage resolves
+late. The receive side accepts words again from the second ``clk_rxN`` edge after that, or from the third, and words
+offered before then are dropped and counted. At the nominal clocks these are the words of 1 to 3 edges after the
+release, and of at most 5 when both first stages resolve late.
+
+``LANE_CMD`` clear restarts ``DROPS`` on the core side only. ``rst_core_n`` undoes the clear, so that ``DROPS`` then
+counts every word dropped since the lane's last receive-side reset, including the words dropped before the last clear.
 
 ``test_mode`` bypasses the release synchronizers so that resets are controlled from the pins during test.
 

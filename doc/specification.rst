@@ -590,7 +590,8 @@ Reserved modes
 Reset of one domain
   Each reset alone has the effect given in Interface, section Resets. How the crossings carry it is described in
   Clocking, section Resets and crossings. ``DROPS`` is counted in the ``clk_rx`` domain. It keeps the words dropped
-  while the core side was in reset and restarts only on a clear or a reset of its own lane's receive side.
+  while the core side was in reset and restarts on a reset of its own lane's receive side. A clear restarts it on the
+  core side only, so ``rst_core_n`` undoes a clear and ``DROPS`` then counts from the last receive-side reset.
 
 Outcomes left open by Interface
 -------------------------------
@@ -617,7 +618,7 @@ The outcomes below are the design's choices where the contract allows more than 
    * - ``_HI`` read before any ``_LO`` read
      - Returns zero. A clear zeroes the copies.
    * - ``DROPS`` around resets
-     - 32 bits, saturating. Kept through ``rst_core_n``, restarted by ``rst_rxN_n``. Words offered in the first two
+     - 32 bits, saturating. Kept through ``rst_core_n`` back to the last ``rst_rxN_n``, restarted by ``rst_rxN_n``. Words offered in the first two
        ``clk_rxN`` cycles after ``rst_rxN_n`` is released are neither accepted nor counted. When ``rst_core_n``
        asserts, words still in the buffer are lost without being counted, and words offered from about two ``clk_rxN``
        cycles later until the receive side sees the release are counted.
