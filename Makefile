@@ -69,3 +69,69 @@ scan-shift-negative:
 
 .PHONY: scan-shift scan-shift-negative
 
+# flat analysis of both levels at STAGE from the flow's results: timing in every mode at the slow and fast
+# corners, the clock trees at the slow corner, and utilization. with ESTIMATE=1 the databases of STAGE are
+# timed with parasitics estimated from placement instead, a development path for stages without extraction
+flat-timing clock-report clock-report-negative utilization: STAGE = 6_final
+CHANNEL_STAGE ?= $(STAGE)
+TOP_STAGE ?= $(STAGE)
+REPORTS ?= $(BUILD)/reports
+FLAT_WORK ?= $(BUILD)/flat
+LIMITS ?= scripts/limits.tcl
+level_stage = $(if $(filter agnel_channel,$(1)),$(CHANNEL_STAGE),$(TOP_STAGE))
+flat_view = $(if $(filter 1,$(ESTIMATE)),$(FLAT_WORK)/$(1)_$(call level_stage,$(1)),$(call results,$(1))/$(call level_stage,$(1)))
+flat_netlist = $(if $(filter 1,$(ESTIMATE)),$(call flat_view,$(1)).v,$(FLAT_WORK)/$(1)_$(call level_stage,$(1)).v)
+FLAT = FLAT_TOP_NETLIST=$(call flat_netlist,agnel_ed) FLAT_TOP_SPEF=$(call flat_view,agnel_ed).spef \
+  FLAT_CHANNEL_NETLIST=$(call flat_netlist,agnel_channel) FLAT_CHANNEL_SPEF=$(call flat_view,agnel_channel).spef \
+  FLAT_ESTIMATED=$(ESTIMATE) FLAT_RUN="make $@ $(MAKEOVERRIDES)"
+ESTIMATED_VIEWS = mkdir -p $(FLAT_WORK) && $(foreach level,agnel_channel agnel_ed,$(if $(filter 1,$(ESTIMATE)),\
+  VIEW_DB=$(call results,$(level))/$(call level_stage,$(level)).odb VIEW_OUT=$(call flat_view,$(level)) \
+  FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -exit -no_splash scripts/estimated_views.tcl,\
+  NETLIST_DB=$(call results,$(level))/$(call level_stage,$(level)).odb NETLIST_OUT=$(call flat_netlist,$(level)) \
+  openroad -threads 2 -exit -no_splash scripts/write_netlist.tcl > /dev/null) &&) true
+
+# one sta session of a flat script: its summary lines are shown, its log and report kept
+flat_session = $(FLAT) FLAT_LIMITS=$(4) $(3) FLAT_REPORT=$(REPORTS)/$(2).rpt \
+  sta -no_splash -threads 2 -exit scripts/$(1).tcl > $(REPORTS)/$(2).log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|$(1)) ' $(REPORTS)/$(2).log || { echo "FAIL $(2) gave no summary, see $(REPORTS)/$(2).log"; status=1; }
+
+# each mode in a session of its own: a port delay with a reference pin cannot be replaced within one
+flat-timing:
+	@mkdir -p $(REPORTS)
+	@$(ESTIMATED_VIEWS)
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  $(call flat_session,flat_timing,flat_timing_$${corner}_$${mode},FLAT_CORNER=$$corner FLAT_MODE=$$mode,$(LIMITS)); \
+	done; done; exit $$status
+
+clock-report:
+	@mkdir -p $(REPORTS)
+	@$(ESTIMATED_VIEWS)
+	@status=0; $(call flat_session,clock_report,clock_report,FLAT_TRUNK_REPORT=$(REPORTS)/trunk_arrival.rpt,$(LIMITS)); \
+	  exit $$status
+
+# the clock report must refuse the same trees held to limits that no tree can meet
+NEGATIVE = $(REPORTS)/negative
+UNREACHABLE = tests/cases/flow/limits_unreachable.tcl
+clock-report-negative:
+	@mkdir -p $(NEGATIVE)
+	@$(ESTIMATED_VIEWS)
+	@status=0; $(call flat_session,clock_report,negative/clock_report,FLAT_TRUNK_REPORT=$(NEGATIVE)/trunk_arrival.rpt,$(UNREACHABLE)); \
+	  test $$status -ne 0
+	! grep -q "^FAIL clock report .*not run" $(NEGATIVE)/clock_report.log
+	grep -Eq "^FAIL trunk arrival u_ch0/.* limit <= 0\.0( |$$)" $(NEGATIVE)/clock_report.log
+	grep -Eq "^FAIL partition pin spread .* limit <= -1\.0( |$$)" $(NEGATIVE)/clock_report.log
+	grep -Eq "^FAIL clk_core skew block .* limit <= -1\.0( |$$)" $(NEGATIVE)/clock_report.log
+	grep -Eq "^FAIL clk_rx3 insertion .* limit <= 0\.0( |$$)" $(NEGATIVE)/clock_report.log
+	grep -Eq "^FAIL clk_core flops behind a gate .* limit >= 1\.01( |$$)" $(NEGATIVE)/clock_report.log
+	@echo "clock-report-negative: refused as it must be"
+
+# both levels, each in a session of its own; a report only, which fails only when it cannot run
+CHANNEL_DB ?= $(call results,agnel_channel)/$(CHANNEL_STAGE).odb
+TOP_DB ?= $(call results,agnel_ed)/$(TOP_STAGE).odb
+util_session = UTIL_LEVEL=$(1) UTIL_DB=$(2) UTIL_REPORT=$(REPORTS)/utilization_$(1).rpt UTIL_RUN="make $@ $(MAKEOVERRIDES)" \
+  openroad -threads 2 -exit -no_splash scripts/utilization.tcl || status=1
+utilization:
+	@mkdir -p $(REPORTS)
+	@status=0; $(call util_session,agnel_channel,$(CHANNEL_DB)); $(call util_session,agnel_ed,$(TOP_DB)); exit $$status
+
+.PHONY: flat-timing clock-report clock-report-negative utilization

@@ -13,7 +13,8 @@ define handoff_level
 	cp $(call results,$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_typ.lib $(call results,$(1))/$(1)_fast.lib \
 	  $(HANDOFF)/$(1)/
-	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	NETLIST_DB=$(call results,$(1))/6_final.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1).v \
+	  openroad -threads 2 -exit -no_splash scripts/write_netlist.tcl > /dev/null
 	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 endef
