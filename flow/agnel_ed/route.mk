@@ -16,3 +16,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # the tree, and misses after routing are mended by ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 12
+
+# antenna repair after global route found 509 nets, placed 459 diodes and then did not finish its incremental
+# reroute within 30 minutes against the same counted overflow. the diodes on the partitions' nets stay, and the
+# sign-off antenna check gives what is left
+export SKIP_ANTENNA_REPAIR = 1
