@@ -7,13 +7,13 @@ STAGE_SETTINGS = $(filter-out NUM_CORES=% CHANNEL_VIEW_SOURCE=%,$(MAKEOVERRIDES)
 export STAGE_SETTINGS
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(abspath $(BUILD))/$(1) NUM_CORES=$(NUM_CORES)
 # from the clock tree on, a level's settings come through flow/route.mk
 orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk LEVEL=$(1) \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(abspath $(BUILD))/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
-export PARTITION_DIR = $(CURDIR)/$(call results,agnel_channel)
+export PARTITION_DIR = $(abspath $(call results,agnel_channel))
 
 FLOW_COMMON = flow/common.mk
 SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
@@ -45,7 +45,7 @@ $(2)-floorplan: $(2)-synth $(7)
 	@mkdir -p $(BUILD)/$(1) && tclsh flow/outline.tcl $(9) > $(BUILD)/$(1)/outline.txt
 	@$(STAGE) $(1) floorplan "$(6) $(call orfs,$(1)) do-floorplan" \
 	  $(BUILD)/$(1)/stamps/synth flow/$(1)/config.mk $(FLOW_COMMON) $(FLOORPLAN_HOOKS) \
-	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/keepout.tcl) \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/gates.tcl) \
 	  $(BUILD)/$(1)/outline.txt $(8)
 
 $(2)-global-place: $(2)-floorplan

@@ -9,6 +9,13 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 # repair after the tree runs in the hook, once the constraints have been read with propagated clocks
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# margins for repair on placement and global route parasitics. the first pass lost 0.09 ns of hold at the fast
+# corner and 0.14 ns of setup at the slow corner between the tree and extraction, and left 445 um two-pin nets
+# over the slew limit
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1

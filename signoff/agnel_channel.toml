@@ -3,11 +3,12 @@ design = "designs/agnel_channel.json"
 
 [vars]
 stage = "6_final"
+build = "build"
 
 [files]
-synth = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/1_2_yosys.v"
-odb = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/$stage.odb"
-gds = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
+synth = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/1_2_yosys.v"
+odb = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/$stage.odb"
+gds = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -48,3 +48,5 @@ foreach names [list $receive $events $clock $upper] positions [list $receive_slo
   }
 }
 check_all_pins_placed
+
+source [file join [file dirname $::env(PIN_PLACEMENT_TCL)] gates.tcl]

@@ -185,6 +185,33 @@ proc expand_chain_list {spec} {
 }
 
 # chains by location: serpentine through bands of rows, cut into equal pieces per clock domain
+# a buffer between a scan port and its chain, at the pin, as the functional ports have
+proc buffer_scan_port {bterm} {
+  set block [$bterm getBlock]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+  set port_net [$bterm getNet]
+  set inner [odb::dbNet_create $block "${name}_chain"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 proc stitch_scan_chains {chain_spec max_length netlist} {
   set block [ord::get_db_block]
   set top [$block getName]
@@ -280,6 +307,8 @@ proc stitch_scan_chains {chain_spec max_length netlist} {
           odb::dbNet_destroy $tie_net
         }
       }
+      buffer_scan_port $scan_in
+      buffer_scan_port $scan_out
       utl::info FLW 716 "scan chain $chain: $domain, [llength $members] flops"
     }
   }
