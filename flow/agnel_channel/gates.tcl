@@ -7,6 +7,17 @@ set site_width [$site getWidth]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set y [expr {[$core yMin] + (([$pin_box yCenter] - [$core yMin]) / $row_height) * $row_height}]
 
+# the row's orientation, so that the gates' supply pins meet their own rails
+set orient ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $y} {
+    set orient [$row getOrient]
+  }
+}
+if {$orient eq ""} {
+  utl::error FLW 733 "no row starts at the clock pin's height"
+}
+
 # cells already fixed in that row: taps and end caps
 set taken {}
 foreach inst [$block getInsts] {
@@ -36,7 +47,7 @@ foreach name {u_datapath_gate/u_cell u_histogram_gate/u_cell} {
   while {![free_at $x $width]} {
     set x [expr {$x - $site_width}]
   }
-  $gate setOrient R0
+  $gate setOrient $orient
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
   lappend taken [list $x [expr {$x + $width}]]

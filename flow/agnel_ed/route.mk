@@ -15,7 +15,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # macros, where no row can take them (DPL-0036 on 16 wire buffers). the top keeps the slack of its repair after
 # the tree, and misses after routing are mended by ECO
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 12
+# the first pass stopped after three passes of detailed routing (25,839, 13,194 and 11,967 violations, about
+# 12 minutes each), to reach sign-off with what they leave
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # antenna repair after global route found 509 nets, placed 459 diodes and then did not finish its incremental
 # reroute within 30 minutes against the same counted overflow. the diodes on the partitions' nets stay, and the

@@ -62,9 +62,20 @@ foreach iterm $partition_pins {
   set pin_y($level) [on_row [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a cell takes its row's orientation, or its supply pins land on the other net's rails
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  utl::error FLW 806 "no row starts at y [expr {$y / 1000.0}] um"
+}
+
 proc trunk_buffer {name x y} {
   upvar block block trunk_master trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setOrient [row_orient $block $y]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set net [odb::dbNet_create $block ${name}_out]
@@ -109,6 +120,7 @@ drive $tap $ungated_pins
 set offset [expr {2 * $half_width + $site_width}]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
+  $gate setOrient [row_orient $block $center_y]
   $gate setLocation [expr {$trunk_x + $offset}] $center_y
   $gate setPlacementStatus FIRM
   set offset [expr {$offset + [[$gate getMaster] getWidth] + $site_width}]
