@@ -48,10 +48,16 @@ module agnel_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
-  // the macro has no collision logic and its model returns the old data
-  // checked only when both enables are known high, so an unreset start does not fire it
+  // the macro has no collision logic and its model returns the old data.
+  // the check starts once both enables have been low together, which the owner's reset brings about,
+  // because from an all-ones start both are high at the first edges. armed feeds only the assertion
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (write_en && read_en) begin
+    if (!write_en && !read_en) begin
+      armed <= 1'b1;
+    end
+    if (armed && write_en && read_en) begin
       assert (write_addr != read_addr)
         else $error("agnel_sram_2p: read and write of address %0d in one cycle", write_addr);
     end
