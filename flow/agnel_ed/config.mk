@@ -17,6 +17,7 @@ LEVEL_LEFS = $(PARTITION_DIR)/agnel_channel.lef
 LEVEL_SLOW_LIBS = $(PARTITION_DIR)/agnel_channel_slow.lib
 LEVEL_FAST_LIBS = $(PARTITION_DIR)/agnel_channel_fast.lib
 LEVEL_TYP_LIBS = $(PARTITION_DIR)/agnel_channel_typ.lib
+LEVEL_GDS = $(PARTITION_DIR)/6_final.gds
 
 # floorplan from the die arrangement
 export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl top_die)

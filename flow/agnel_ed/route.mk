@@ -15,8 +15,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # macros, where no row can take them (DPL-0036 on 16 wire buffers). the top keeps the slack of its repair after
 # the tree, and misses after routing are mended by ECO
 export SKIP_INCREMENTAL_REPAIR = 1
-# the first pass stopped after three passes of detailed routing (25,839, 13,194 and 11,967 violations, about
-# 12 minutes each), to reach sign-off with what they leave
+# the first pass stops detailed routing after its fourth pass (25,839, 13,194, 11,967 and 884 violations, the
+# first three about 12 minutes each), to reach sign-off with what is left
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # antenna repair after global route found 509 nets, placed 459 diodes and then did not finish its incremental
