@@ -232,7 +232,7 @@ chains, each with its own ``scan_in`` and ``scan_out`` pin at the top. Each chai
 level, which needs no lockup latch, and holds at most 320 flops. No chain ends on the first stage of a synchronizer.
 The flow stitches the chains by location after global placement.
 
-.. list-table:: Scan chains, with the lengths of the first placement
+.. list-table:: Scan chains, as traced by ``make scan-shift`` on the placed netlists of commit 4b52a9c
    :header-rows: 1
 
    * - Chains
@@ -243,8 +243,8 @@ The flow stitches the chains by location after global placement.
    * - 10N to 10N+7
      - ``u_chN``
      - ``clk_core``
-     - 2,047
-     - 255 or 256
+     - 2,019
+     - 253 (10N to 10N+2) or 252
    * - 10N+8, 10N+9
      - ``u_chN``
      - ``clk_rxN``
@@ -253,13 +253,13 @@ The flow stitches the chains by location after global placement.
    * - 40 to 54
      - top
      - ``clk_core``
-     - 3,886
-     - about 259
+     - 4,306
+     - 288 (40) or 287
    * - 55
      - top
      - ``pclk``
-     - 92
-     - 92
+     - 95
+     - 95
 
 The two ``clk_rx`` chains of a partition are two flops short of their capacity of 640, so a few more receive-side flops
 would need a third ``clk_rx`` chain.
@@ -311,7 +311,24 @@ the gated ones, every ``clk_core`` sink meets the skew targets and no path needs
      - project script
 
 The 1.8 ns to the gates is shared as 1.5 ns of trunk from the ``clk_core`` pin to the partition clock pins and 0.3 ns
-from a partition clock pin to its gates, which are therefore placed next to the pin. The trees below the gates have
+from a partition clock pin to its gates, which are therefore placed next to the pin.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``flow/agnel_ed/trunk.tcl`` builds the trunk ahead of the tree builder from nine ``sg13g2_buf_16``: ``clk_trunk_north``
+12 um below the core's north edge on the die's center line, ``clk_trunk_middle`` halfway down, ``clk_trunk_center`` on the
+center line, ``clk_trunk_branch_north`` and ``clk_trunk_branch_south`` at the height of the partition pins, and one leaf
+buffer a partition (``clk_trunk_west_north`` and so on), 44 um east of the log SRAM column for the west partitions and
+mirrored about the center line for the east ones, so that the four last wires are equally long. The clock port's net
+and the nine buffers' output nets get a non-default rule of twice the width and spacing on Metal2 to Metal5. The trunk
+is routed on Metal2 to Metal5 and does not use TopMetal1. The top's two gates and ``clk_trunk_tap_ungated``, which
+drives the top's ungated sinks, are fixed beside ``clk_trunk_center``. The tree builder then works only on the nets
+below them and on ``clk_rx0`` to ``clk_rx3`` and ``pclk``.
+
+In each partition the two gates are fixed beside the clock pin before placement (``flow/agnel_channel/gates.tcl``), and
+the tree builder builds the gated trees and the ungated tree from the pin. It balances the ungated branch against the
+gated ones with a chain of delay buffers. The trees below the gates have
 5.1 - 1.8 = 3.3 ns. For the north partitions the ``clk_rx`` path runs about 0.9 mm up the corridor from the south edge
 (the margin, one partition height and the channel). The top's part of it is kept under 1.0 ns and the partition's
 under 1.5 ns.

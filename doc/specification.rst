@@ -646,3 +646,30 @@ The outcomes below are the design's choices where the contract allows more than 
        out. A setup phase that fell in the reset is taken in its access phase.
    * - Memory write outstanding when ``rst_core_n`` asserts
      - Ends with ``pslverr``. If it had already reached the partition, the memory word may have been written.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 8ba8e18, the last change to ``rtl/``. The first full pass at both levels (runs P6 and
+T3 in ``runs/first_pass.rst``) called for no RTL change: each miss it found lies in the flow. From here on, an RTL
+change needs a reason from a report, a review finding or a failing test, and is recorded with it. The changes already
+asked for are review rows 22 (the drop count's ``clk_core`` end has no clear, so ``DROPS`` can read wrong for one
+cycle after ``rst_rxN_n`` asserts), 25, 26 and 27 of Design review.
+
+The final floorplan uses this outline, with every figure in um and the lower left corner of the die at the origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+   * - ``agnel_channel``
+     - 1,177.92 x 858.06
+     - 4.80, 3.78 to 1,173.12, 854.28 (1,168.32 x 850.50)
+   * - ``agnel_ed``
+     - 3,062.88 x 1,799.28
+     - 20.16, 22.68 to 3,042.72, 1,776.60 (3,022.56 x 1,753.92)
+
+The corridor runs from x = 1,198.08 to 1,864.80 over the height of the top's core. ``flow/outline.tcl`` derives these
+figures from the synthesized cell areas and the starting utilizations, and both levels' flows read them from it.

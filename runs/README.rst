@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below is a flow or sign-off run on this machine (8 threads for the flow). WNS and TNS are setup figures at
-the slow corner (slow_1p08V_125C, 225 ps uncertainty, 5% derate) after detailed placement with ideal clocks, from
-``reports/.../3_timing_slow.rpt`` of the flow. From P5 and T2 on, the flow repairs setup on the legal placement before
-that report (``flow/lib/post_detail_place.tcl``). Hold, DRC and routed figures come only from the first full pass, which has
-not run yet. Area is the synthesized cell area without buffers, with mux-D scan flops counted.
+Every run below is a flow or sign-off run on this machine (8 threads for the flow unless stated). For placed runs,
+WNS and TNS are setup figures at the slow corner (slow_1p08V_125C, 225 ps uncertainty, 5% derate) with ideal clocks,
+from ``reports/.../3_timing_slow.rpt`` of the flow, and area is the synthesized cell area without buffers, with mux-D
+scan flops counted. From P5 and T2 on, the flow repairs setup on the legal placement before that report
+(``flow/lib/post_detail_place.tcl``). For routed runs, WNS and TNS are the sign-off command's at the slow corner in
+functional mode, hold is its worst hold slack over every mode and corner, overflow is the first global route's, DRC
+is the sign-off DRC count, and area is the placed standard-cell area that sign-off reports.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +92,52 @@ not run yet. Area is the synthesized cell area without buffers, with mux-D scan 
      - not run
      - not run
      - 405,644 (own logic)
+   * - P6
+     - 4b52a9c
+     - agnel_channel
+     - routed, GDS, sign-off (FAIL: routing, lvs, slack, electrical)
+     - -0.092
+     - -0.092
+     - -0.041 (fast, 16 endpoints)
+     - 0
+     - 0 (1 supply short in routing and LVS)
+     - 375,203
+   * - T3
+     - 8a5b69b, detailed route as in 8781d3f
+     - agnel_ed
+     - routed with 1,458 router violations, GDS, sign-off (FAIL, 11 checks)
+     - -0.621
+     - -1.688
+     - -0.066 (fast, 52 endpoints)
+     - 1,335 (counted over the log SRAMs)
+     - not finished (run apart)
+     - 527,900
+   * - P7
+     - 200d381 without the strap order
+     - agnel_channel
+     - routed, GDS, sign-off (FAIL: slack, electrical; routing and lvs listed)
+     - -0.061
+     - -0.061
+     - met
+     - 0
+     - 0 (1 supply short in routing and LVS)
+     - 379,255
+   * - P8
+     - 200d381
+     - agnel_channel
+     - routed, GDS, sign-off (one listed miss: slew of four pins)
+     - +0.144 (met)
+     - 0.00
+     - +0.052 (met)
+     - 0
+     - 0
+     - 379,266
 
 Records of the runs that decided something:
 
 - ``partition_placement.rst``: P1 to P5, the partition's long paths and the RTL passes that shortened them.
 - ``top_placement.rst``: T1 and T2, the top's placements.
-- ``agnel_ed_congestion.rst``: why the placed top does not route globally, and what was tried.
+- ``agnel_ed_congestion.rst``: why the placed top did not route globally in T1 and T2, and what was tried.
+- ``agnel_ed_global_route.rst``: the scan order and the log SRAM column as the causes, and the fixes.
+- ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
+- ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).
