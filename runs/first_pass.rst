@@ -204,8 +204,9 @@ reversed; P8 is commit 200d381.
 
 ``signoff run`` on P8 passed 25 checks, DRC, LVS, IR drop (0.12%) and gate-level simulation among them. Its verdict
 was FAIL only because the pending rows of P6 were still in place for misses that P8 no longer has (routing, lvs,
-slack and the scan ports under electrical). With those rows removed, the slew of four pins on two ``u_err_flags`` nets
-of 380 to 430 um (at most 0.10 ns over) is the one miss left, and it is listed. The run's figures are recorded in
+slack and the scan ports under electrical). With those rows removed, a rerun of those four checks on P8 gave PASS for
+slack, routing and lvs and OPEN for electrical: the slew of four pins on two ``u_err_flags`` nets of 380 to 430 um (at
+most 0.10 ns over) is the one miss left, and it is listed. The run's figures are recorded in
 ``signoff.csv``.
 
 Next
