@@ -71,11 +71,13 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   synthesized netlist, and the floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
   `finish`, with `-check` and `-images`. `make views` writes the hand-off views of both levels (GDS, LEF, Liberty for
-  each corner, netlist, SPEF, SDC) to `build/handoff/`. A stage reruns only when the content of its inputs changes.
+  each corner, netlist, SPEF, SDC) to `build/handoff/` (not yet run as one target; the views of T3 were written by
+  the same scripts). A stage reruns only when the content of its inputs changes.
   Build output goes to `build/`, which is best made a link to a cache folder.
 - `make signoff` rebuilds both levels from the sources, runs `signoff run` on each and then the project's checks:
   `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report` (which also writes the trunk
-  arrival at every gate, `build/reports/trunk_arrival.rpt`) and `make utilization`. It takes hours.
+  arrival at every gate, `build/reports/trunk_arrival.rpt`) and `make utilization`. It takes hours, and has not yet been run end
+  to end: the runs in `runs/` drove the same stages and checks one at a time.
 - Test inputs: `python3 model/cases.py` regenerates `tests/cases/` from the reference model.
 
 Only a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. The project's own open items stand in
