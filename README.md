@@ -65,7 +65,7 @@ changes under the freeze rule; the second pass at both levels with the flow fixe
 The project needs the tools of this machine: `signoff` (the sign-off command), yosys with `read_slang`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and KLayout.
 
-- Test command (what CI runs): `make ci` (about 16 minutes from a clean clone on this machine, commit 1c095ce). It
+- Test command (what CI runs): `make ci` (16.5 minutes from a clean clone on this machine, commit de29111). It
   runs `signoff run ... --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through global
   placement with the flow's own checks, `signoff run --early` on the partition's placed database and on the top's
   synthesized netlist, and the floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
