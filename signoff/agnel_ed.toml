@@ -60,6 +60,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
 
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "paddr is a byte address of word registers, so bits 1:0 are ignored (Interface, ports); the slave starts a transfer on psel and answers in the access phase, so penable carries no information it needs"
+
+# crossings at the top
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "core reset, asserted asynchronously on the top's clk_core flops and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
+reason = "APB reset, asserted asynchronously on pclk flops and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+to = ["u_ch0.rst_core_n", "u_ch1.rst_core_n", "u_ch2.rst_core_n", "u_ch3.rst_core_n", "u_ch0.rst_rx_n", "u_ch1.rst_rx_n", "u_ch2.rst_rx_n", "u_ch3.rst_rx_n"]
+reason = "the partitions take the raw resets and synchronize each in its own domain; the partition's own crossings check judges those synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req_toggle", "u_apb_slave.ack_toggle"]
+reason = "APB request and answer toggles, each through its synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.apb_settle[4]", "u_apb_slave.core_settle[4]"]
+reason = "each side's ready after its reset enters the other side through a synchronizer, so a reset on one side stops the handshake on the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_write", "u_apb_slave.hold_addr", "u_apb_slave.hold_wdata"]
+reason = "request held on pclk while its toggle is in flight; clk_core takes it only after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.host_rdata", "u_reg_file.host_err"]
+reason = "answer held on clk_core while the answer toggle is in flight; pclk takes it only after the synchronized answer toggle changes"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"
