@@ -326,6 +326,17 @@ is routed on Metal2 to Metal5 and does not use TopMetal1. The top's two gates an
 drives the top's ungated sinks, are fixed beside ``clk_trunk_center``. The tree builder then works only on the nets
 below them and on ``clk_rx0`` to ``clk_rx3`` and ``pclk``.
 
+The tree builder balances each of those trees on its own, and it does not see the partitions' leaves behind their
+clock pins. In the first full pass (T3) the top's ungated flops arrived 0.88 ns and those behind its register gate
+0.80 ns before the partitions' flops, which gave 1.66 ns of ``clk_core`` skew across the block. After the tree is
+built, ``flow/agnel_ed/balance.tcl`` therefore takes the partitions' leaf latency from the partition's slow view (the
+mean of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``), adds the mean arrival at the
+four partition clock pins, and puts ``sg13g2_buf_2`` one at a time ahead of the ungated tap and each top gate whose
+flops arrive earlier than that, until the mean of its flops is within half a buffer's delay of the target. Timing
+repair after the tree then runs on the balanced trees. On T3's tree database this took eight buffers ahead of the
+ungated tap, eight ahead of the register gate and one ahead of the codeword gate, about 0.11 ns each at the slow
+corner.
+
 In each partition the two gates are fixed beside the clock pin before placement (``flow/agnel_channel/gates.tcl``), and
 the tree builder builds the gated trees and the ungated tree from the pin. It balances the ungated branch against the
 gated ones with a chain of delay buffers. The trees below the gates have

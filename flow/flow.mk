@@ -45,7 +45,7 @@ $(2)-floorplan: $(2)-synth $(7)
 	@mkdir -p $(BUILD)/$(1) && tclsh flow/outline.tcl $(9) > $(BUILD)/$(1)/outline.txt
 	@$(STAGE) $(1) floorplan "$(6) $(call orfs,$(1)) do-floorplan" \
 	  $(BUILD)/$(1)/stamps/synth flow/$(1)/config.mk $(FLOW_COMMON) $(FLOORPLAN_HOOKS) \
-	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/gates.tcl) \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/gates.tcl flow/$(1)/tx_band.tcl) \
 	  $(BUILD)/$(1)/outline.txt $(8)
 
 $(2)-global-place: $(2)-floorplan
@@ -58,15 +58,15 @@ $(2)-place: $(2)-global-place
 
 $(2)-cts: $(2)-place
 	@$(STAGE) $(1) cts "$(call orfs_late,$(1)) do-cts" \
-	  $(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $(FLOW_COMMON) $(CTS_HOOKS) $(4) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/route.mk)
+	  $(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $(FLOW_COMMON) $(CTS_HOOKS) $(4) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/post_cts.tcl flow/$(1)/balance.tcl flow/$(1)/route.mk)
 
 $(2)-grt: $(2)-cts
 	@$(STAGE) $(1) grt "$(call orfs_late,$(1)) do-5_1_grt" \
 	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk flow/$(1)/antennas.tcl flow/$(1)/pre_global_route.tcl)
 
 $(2)-route: $(2)-grt
-	@$(STAGE) $(1) route "$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
+	@$(STAGE) $(1) route "$(call orfs_late,$(1)) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/lib/eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) flow/lib/eco.tcl $(wildcard flow/$(1)/route.mk)
 
 $(2)-finish: $(2)-route
 	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \

@@ -28,10 +28,16 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PIN_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 
-# the corridor's cells stand in a strip about 480 um wide and 1,750 um tall, so their nets run mostly
-# north-south (placed, 3.6 m of vertical span against 1.4 m across). the vertical layers therefore keep
-# most of their tracks here, unlike in the partition, or global route cannot converge
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.5 Metal4 0.05 Metal5 0.15
+# the first pass kept most of the vertical layers' tracks for global route (Metal2 0.15, Metal4 0.05) while the
+# scan chains still ran the whole height; detailed routing then met 968 Metal2 faults in the middle of the strip,
+# where pin access needs Metal2 free. with the chains stitched in bands, Metal2 is held back as the flow's
+# default keeps it in the partition, a little less, and Metal3, which overflowed over the log srams, gets more
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+
+# repair at placement sees wires as placed: keep 20% of the slew and capacitance limits in hand, since the
+# first pass left 60 pins over their capacitance limit and 65 over the slew limit after routing
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # scan chains of the top's own flops: scan_in/scan_out pairs
 export SCAN_CHAINS = clk_core:40-54 pclk:55

@@ -14,3 +14,4 @@ foreach name {u_log_lo_ram u_log_hi_ram} {
   set box [[find_macro "*/$name"] getBBox]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + [microns_to_dbu 40.0]}] [$box yMax]
 }
+

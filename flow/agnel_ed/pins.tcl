@@ -61,3 +61,6 @@ foreach name $transmit_out position [spread_slots [pin_slots $low $high 0.48 2 {
 }
 
 check_all_pins_placed
+
+# the transmit stage's fixed band, now that the rows are cut
+source [file join [file dirname $::env(PIN_PLACEMENT_TCL)] tx_band.tcl]

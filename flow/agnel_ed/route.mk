@@ -1,5 +1,7 @@
 # the clk_core trunk is built by script ahead of the tree builder, which then works below it
 export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
+# after the tree, the top's own trees are brought to the partitions' leaf latency ahead of repair
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # diodes on the nets that cross a partition's edge, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
@@ -15,9 +17,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # macros, where no row can take them (DPL-0036 on 16 wire buffers). the top keeps the slack of its repair after
 # the tree, and misses after routing are mended by ECO
 export SKIP_INCREMENTAL_REPAIR = 1
-# the first pass stops detailed routing after its fourth pass (25,839, 13,194, 11,967 and 884 violations, the
-# first three about 12 minutes each), to reach sign-off with what is left
-export DETAILED_ROUTE_END_ITERATION = 3
+# the first pass stopped detailed routing after its fourth pass with 1,458 violations; the router now runs
+# to its twelfth pass, and an ECO stage takes what is left
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # antenna repair after global route found 509 nets, placed 459 diodes and then did not finish its incremental
 # reroute within 30 minutes against the same counted overflow. the diodes on the partitions' nets stay, and the

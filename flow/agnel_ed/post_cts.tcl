@@ -1,0 +1,7 @@
+# the top first brings its own clk_core trees to the partitions' leaf latency (balance.tcl), then takes the
+# common step after the tree: constraints with propagated clocks, timing repair and legalisation
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+source $::env(LEVEL_DIR)/balance.tcl
+source $::env(FLOW_LIB)/post_cts.tcl
