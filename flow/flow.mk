@@ -65,12 +65,17 @@ $(2)-grt: $(2)-cts
 	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk flow/$(1)/antennas.tcl flow/$(1)/pre_global_route.tcl)
 
 $(2)-route: $(2)-grt
-	@$(STAGE) $(1) route "$(call orfs_late,$(1)) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/lib/eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) flow/lib/eco.tcl $(wildcard flow/$(1)/route.mk)
+	@$(STAGE) $(1) route "$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
 
-$(2)-finish: $(2)-route
+$(2)-eco: $(2)-route
+	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/lib/eco.tcl \
+	  $(wildcard flow/$(1)/route.mk)
+
+$(2)-finish: $(2)-eco
 	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
-	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
+	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
 
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
@@ -83,7 +88,7 @@ $(2)-images: $(2)-finish
 $(2)-clean:
 	rm -rf $(addprefix $(BUILD)/$(1)/,results logs reports objects stamps)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-finish $(2)-check \
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-finish $(2)-check \
   $(2)-images $(2)-clean
 endef
 
