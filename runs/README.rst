@@ -132,6 +132,36 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 0
      - 379,266
+   * - P9
+     - b84a5b4
+     - agnel_channel
+     - routed, GDS, sign-off (one listed miss: slew of the same four pins as P8)
+     - +0.144 (met)
+     - 0.00
+     - +0.052 (met)
+     - 0
+     - 0
+     - 379,266
+   * - P10
+     - 772ba6c
+     - agnel_channel
+     - routed with the ECO in the router's session, GDS, sign-off (FAIL: routing)
+     - met
+     - 0.00
+     - met
+     - 0
+     - 9,775 minimum-area faults and 8 spacing faults in the routing check, on nets the ECO did not touch
+     - not recorded
+   * - P11
+     - a8b549b
+     - agnel_channel
+     - routed, ECO stage, GDS, sign-off (see second_pass.rst)
+     - see second_pass.rst
+     - 0.00
+     - see second_pass.rst
+     - 0
+     - 0
+     - see second_pass.rst
 
 Records of the runs that decided something:
 
@@ -140,4 +170,5 @@ Records of the runs that decided something:
 - ``agnel_ed_congestion.rst``: why the placed top did not route globally in T1 and T2, and what was tried.
 - ``agnel_ed_global_route.rst``: the scan order and the log SRAM column as the causes, and the fixes.
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
+- ``second_pass.rst``: P9 to P11 and the top's second pass, with the ECO stage and the top's clock balancing.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).
