@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build"
 stage = "6_final"
 
 [files]
-synth = "build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/1_2_yosys.v"
-odb = "build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/$stage.odb"
-gds = "build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/6_final.gds"
+synth = "$build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/1_2_yosys.v"
+odb = "$build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/$stage.odb"
+gds = "$build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -18,9 +19,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "agnel_channel"
-lef = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel.lef"
-gds = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
-lib = { slow = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_slow.lib", typical = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_typ.lib", fast = "build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_fast.lib" }
+lef = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel.lef"
+gds = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
+lib = { slow = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_slow.lib", typical = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_typ.lib", fast = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel_channel_fast.lib" }
 
 [[mode]]
 name = "func"
