@@ -31,9 +31,7 @@ proc faulty_nets {block report} {
   return $faulty
 }
 
-# the finishing step clears the routing stages' variables, so the router's pass limit is given here: the
-# same twelve passes as the top's detailed routing (route.mk)
-set end_iteration 12
+source $::env(FASTROUTE_TCL)
 set round_report $::env(REPORTS_DIR)/6_faults_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
   set faulty [faulty_nets $block $report]
@@ -47,7 +45,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   utl::info FLW 863 "round $round: [dict size $faulty] nets in the router's faults routed again: [dict keys $faulty]"
-  detailed_route -droute_end_iter $end_iteration -verbose 1 -output_drc $round_report
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $round_report
   set report $round_report
 }
 utl::info FLW 864 "routing faults left: [dict size [faulty_nets $block $report]] nets"
