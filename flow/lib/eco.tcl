@@ -118,42 +118,8 @@ if {[llength $changed] == 0} {
     }
   }
   utl::info FLW 855 "[dict size $touched] nets routed again"
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
-
-  # what the router leaves, it leaves among few nets: those nets lose their wires and are routed again, up to
-  # three times (run T5: five Metal5 shorts over the log srams after the twelfth pass)
-  for {set round 1} {$round <= 3} {incr round} {
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set faulty [dict create]
-    foreach {- names} [regexp -all -inline {srcs:([^\n]*)} $text] {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $names] {
-        set net [$block findNet [string map {\\ ""} $name]]
-        if {$net eq "NULL"} {
-          set net [$block findNet $name]
-        }
-        if {$net eq "NULL"} {
-          utl::error FLW 858 "the router's report names net $name, which the design does not have"
-        }
-        if {![$net isSpecial]} {
-          dict set faulty [$net getName] $net
-        }
-      }
-    }
-    if {[dict size $faulty] == 0} {
-      break
-    }
-    dict for {name net} $faulty {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    utl::info FLW 859 "round $round: [dict size $faulty] nets in the router's faults routed again: [dict keys $faulty]"
-    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
-  }
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   utl::info FLW 857 "antenna violations after the ECO: [check_antennas]"
 }
 
