@@ -153,15 +153,35 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 9,775 minimum-area faults and 8 spacing faults in the routing check, on nets the ECO did not touch
      - not recorded
    * - P11
-     - a8b549b
+     - a8b549b (sign-off on 1563c3a)
      - agnel_channel
-     - routed, ECO stage, GDS, sign-off (see second_pass.rst)
-     - see second_pass.rst
+     - routed, ECO stage, GDS, sign-off: SIGNOFF PASS
+     - +0.144 (met)
      - 0.00
-     - see second_pass.rst
+     - +0.051 (met)
      - 0
      - 0
+     - 379,326
+   * - T4
+     - 772ba6c, P10's views
+     - agnel_ed
+     - stopped in the router's first pass (17,608 violations after it)
+     - not run
+     - not run
+     - not run
+     - 1,540 (counted over the log SRAMs)
+     - not run
+     - not recorded
+   * - T5
+     - a8b549b, P11's views (sign-off on db0f536)
+     - agnel_ed
+     - routed, ECO stage, GDS, sign-off (FAIL: routing, lvs, parasitics, antenna, slack, electrical, clocks)
+     - -0.332
      - see second_pass.rst
+     - met
+     - 1,583 (counted over the log SRAMs)
+     - see second_pass.rst
+     - not recorded
 
 Records of the runs that decided something:
 

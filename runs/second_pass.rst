@@ -36,8 +36,9 @@ tried:
        their wires and were routed again among the others, and the router ended with 0 violations in 584 s.
 
 Sign-off of P11 (commit a8b549b): every check passed, the slew pins included; the run failed only on the pending row
-that still listed them (28 passed). Setup +0.144 ns, hold +0.051 ns, 15.29 mW. The row was removed (commit
-1563c3a) and the run repeated for the verdict; see the table below.
+that still listed them (28 passed). Setup +0.144 ns, hold +0.051 ns, 15.29 mW. With the row removed (commit
+1563c3a) the run was repeated: **SIGNOFF PASS agnel_channel**, 29 passed (setup +0.144 ns, hold +0.051 ns, DRC and
+LVS clean, 15.29 mW; figures in ``signoff.csv``).
 
 Top: what changed for the second pass
 -------------------------------------
@@ -56,3 +57,80 @@ Top: what changed for the second pass
 
 Run T4 (commit 772ba6c, P10's views) was stopped in the router's first pass, once the ECO in the router's session
 had been found to lose patches. It ended that pass with 17,608 violations (T3: 25,839).
+
+Top: run T5
+-----------
+
+T5 (commit a8b549b, P11's views) ran every stage of the committed flow: floorplan 102 s, global placement 145 s,
+placement 150 s, tree and balance 260 s, global route 281 s, detailed routing 3,340 s, ECO 1,178 s, finishing 175 s.
+
+- Global route: 1,583 overflow (Metal5 626, Metal3 477, Metal4 434, Metal2 46), over the log SRAM column as in T3.
+- Detailed routing: 18,218 violations after the first pass (T3: 25,839) and 5,286 after the second (T3: 13,194);
+  12 after the twelfth, then three rounds of antenna repair. The flow's extraction then gave setup -0.169 ns, hold
+  +0.088 ns and three capacitance pins.
+- ECO stage: 44 cells resized or added, 93 nets routed again, 5 router violations left (Metal5 shorts over the log
+  SRAM column); the flow's extraction after it gave setup +0.198 ns, hold +0.088 ns, no slew or capacitance pin.
+
+Sign-off of T5 (commit db0f536, whose flow equals a8b549b; configuration with the crossing entries of 515c3f9), run
+from a copy of the build without ``--record``, so ``signoff.csv`` still holds the top's figures of T3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T3
+     - T5
+   * - crossings, structure
+     - 92 unlisted crossings; 3 unread inputs
+     - pass
+   * - grid, ir
+     - three trunk buffers on swapped supplies; IR not computed
+     - pass
+   * - clocks
+     - port skew 0.82 ns
+     - port skew passes; one clock pin at 155.6 ps against 150 ps at the typical corner
+   * - electrical
+     - 65 slew, 60 capacitance pins, 25 unbuffered scan ports
+     - only the pclk tree's root, ``clkbuf_0_pclk``, at fanout 16 against 8
+   * - slack
+     - setup -0.621 ns, hold -0.066 ns
+     - setup -0.332 ns (26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``), hold met
+   * - routing, lvs, parasitics
+     - 145 shorts, 46 LVS shorts
+     - 4 opens (the trunk nets north, middle and center and the first balance buffer's net), 5 Metal5 shorts over
+       the log SRAMs
+   * - antenna
+     - pass
+     - 10 nets over the ratio, all among the nets the ECO routed again
+   * - drc
+     - not finished
+     - see below
+
+The four opens come from the ECO stage. The router's own connectivity check passed at the end of the routing stage
+and of the ECO's routing, but in the database that the ECO wrote the trunk nets are in two pieces, and their shapes
+differ from those in ``5_2_route.odb`` (``clk_trunk_north_out``: 174 points and 16 vias before, 82 and 14 after): the
+ECO's router took their non-default-rule wires back from the database and wrote them anew, although the ECO had
+not touched them. A top-only step that routed the nets of the remaining faults again in
+the finishing session (commits 0f71281 to 14e920e, reverted) stopped on the same trunk nets (DRT-0206, "pin not
+visited").
+
+The setup miss is a sign-off figure only: the flow's ECO extraction, at nominal RC, saw +0.198 ns, and sign-off times
+the slow corner with maximum RC. Flat timing (``make flat-timing``, from the flow's SPEF) gave setup +0.067 ns and
+hold +0.038 ns.
+
+Project checks on T5 with P11: scan shift passes at both levels, the four-state reset simulation passes,
+utilization passes; the clock report meets every target but the skew across the block, 1.419 ns: the top's flops
+arrive between 6.52 and 6.91 ns on the tree database, but the log SRAMs' clock pins at 5.46 ns, as the tree builder
+clocks macros early, and the report counts them. Flat timing and the clock report also fail on the four open nets,
+which have no parasitics.
+
+Next
+----
+
+- Keep the trunk out of the ECO's reach: route the ECO from the guides in full at the top, or restore the trunk's
+  wires after the ECO's router.
+- Extract at the slow corner with maximum RC in the ECO, so that its setup figure matches sign-off's.
+- Repair antennas in the ECO session, and route the nets of the router's last faults again there (without
+  extraction in that session).
+- Split the pclk root's fanout after the tree, upsize the leaf driving ``acc_rdata_q[64]``'s clock, and hang the log
+  SRAMs' clock pins on the flops' tree.
