@@ -74,8 +74,8 @@ $(2)-eco: $(2)-route
 	  $(wildcard flow/$(1)/route.mk)
 
 $(2)-finish: $(2)-eco
-	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
-	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
+	@$(STAGE) $(1) finish "$(call orfs_late,$(1))$(if $(wildcard flow/$(1)/faults.tcl), PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(1)/faults.tcl) do-finish && $(call orfs_late,$(1)) do-gds" \
+	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(wildcard flow/$(1)/faults.tcl)
 
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
