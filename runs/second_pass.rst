@@ -124,13 +124,36 @@ arrive between 6.52 and 6.91 ns on the tree database, but the log SRAMs' clock p
 clocks macros early, and the report counts them. Flat timing and the clock report also fail on the four open nets,
 which have no parasitics.
 
+Top: run T6
+-----------
+
+T5's sign-off ran to its end (SIGNOFF FAIL, 19 passed). Its DRC finished in 36 minutes with every rule deck, the
+partitions checked in their own run: 4 minimum-area faults (M2.d twice, M3.d twice), all on the open trunk nets.
+
+T6 (commit 7907ad8) keeps every stage of T5 up to the ECO and adds a step to the top's finishing session
+(``flow/agnel_ed/faults.tcl``): that session reads the database from its file and runs no extraction, and every
+clock net (989) and every net of the ECO's routing report (7 more) loses its wires and is routed again from its
+guides. The router ended its first round with 0 violations (2,632, 221, 65 ... 2, 0 over its passes); finishing took
+1,286 s. A first version of the step (commits 9732272 and 14e920e, reverted) routed only the faulty nets and stopped
+on the open trunk nets (DRT-0206).
+
+Sign-off of T6 from a copy of the build, first run (commit f7ef058, stopped after LVS so that the rows it had cleared
+could go): routing passes (0 opens, 0 shorts), LVS passes, parasitics, grid, ir and the clock slew pass. What stays:
+setup -0.342 ns (the same 26 endpoints), ten antenna nets, the pclk root's fanout. The full run on commit 6b2bfd3
+gives the verdict below.
+
+Project checks on T6 with P11: ``make flat-timing`` passes in both modes at both corners (setup +0.056 ns slow/func,
+hold +0.027 ns fast), scan shift and the reset simulation pass, ``make views`` writes the hand-off views (82 s).
+``make clock-report`` meets every target but the skew across the block, 1.392 ns: trunk arrival 0.726 to 1.489 ns,
+partition pin spread 0.012 ns, insertion 3.056 ns, skew within a partition 0.421 ns; the top's sinks span 1.664 to
+2.956 ns with the log SRAMs' clock pins early, as in T5.
+
 Next
 ----
 
-- Keep the trunk out of the ECO's reach: route the ECO from the guides in full at the top, or restore the trunk's
-  wires after the ECO's router.
+- Keep the trunk out of the ECO's reach in the ECO stage itself, so that finishing need not route the clock nets
+  again.
 - Extract at the slow corner with maximum RC in the ECO, so that its setup figure matches sign-off's.
 - Repair antennas in the ECO session, and route the nets of the router's last faults again there (without
   extraction in that session).
-- Split the pclk root's fanout after the tree, upsize the leaf driving ``acc_rdata_q[64]``'s clock, and hang the log
-  SRAMs' clock pins on the flops' tree.
+- Split the pclk root's fanout after the tree, and hang the log SRAMs' clock pins on the flops' tree.

@@ -16,9 +16,10 @@ records in `runs/`.
 ## Status
 
 **The partition is signed off; the top is not.** The partition `agnel_channel`, run P11 (flow of commit a8b549b,
-sign-off on commit 1563c3a), gives `SIGNOFF PASS`. The top `agnel_ed`, run T5 (flow of commit a8b549b with P11's
-views, sign-off on commit db0f536), has been through every check of the sign-off command and still misses several,
-each in `signoff/pending` with its figure (`runs/second_pass.rst`). The RTL is frozen (`doc/specification.rst`,
+sign-off on commit 1563c3a), gives `SIGNOFF PASS`. The top `agnel_ed`, run T6 (flow of commit 7907ad8 with P11's
+views, sign-off on commit 6b2bfd3), has been through every check of the sign-off command and misses three: setup on
+the register read path, ten antenna nets and the pclk tree root's fanout, each in `signoff/pending` with its figure
+(`runs/second_pass.rst`). The RTL is frozen (`doc/specification.rst`,
 section RTL freeze). Figures below name their run.
 
 | Target | Specification | Measured | Source |
@@ -36,18 +37,19 @@ section RTL freeze). Figures below name their run.
 | Static IR drop, partition | at most 1.5% of its 3% | 0.12% (VSS), 0.05% (VDD) | sign-off, run P11 |
 | clk_core skew within the partition | at most 0.6 ns | port registers within 0.185 ns of the mean | sign-off clocks, run P11 |
 | DRC and LVS, partition | clean | clean, clean | sign-off, run P11 |
-| Setup, top, slow corner | no negative slack | -0.332 ns, 26 endpoints (APB address to register read data) | sign-off, run T5 |
-| Hold, top, every corner | no negative slack | met | sign-off, run T5 |
-| Routing and LVS, top | clean | 4 opens (three trunk nets, one balance net), 5 Metal5 shorts | sign-off, run T5 |
-| Electrical, top | within the Liberty limits | one fanout miss: the pclk tree's root drives 16 against 8 | sign-off, run T5 |
-| Flat timing across the hierarchy | no negative slack | setup +0.067 ns, hold +0.038 ns; fails on 4 nets without parasitics | `make flat-timing`, T5 with P11 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.574 to 1.321 ns | `make clock-report`, T5 with P11 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.068 ns | `make clock-report`, T5 with P11 |
-| clk_core insertion | at most 5.1 ns | 2.932 ns | `make clock-report`, T5 with P11 |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.421 ns, 1.419 ns (missed: the log SRAMs' clock pins come about 1.2 ns early) | `make clock-report`, T5 with P11 |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.628 ns and 0.173 ns | `make clock-report`, T5 with P11 |
-| clk_core flops behind a regional gate | at least 70% | 88.3% | `make clock-report`, T5 with P11 |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass | `make scan-shift`, T5 with P11 |
+| Setup, top, slow corner | no negative slack | -0.342 ns, 26 endpoints (APB address to register read data) | sign-off, run T6 |
+| Hold, top, every corner | no negative slack | met | sign-off, run T6 |
+| Routing and LVS, top | clean | clean, clean (T5: 4 opens and 5 shorts left by the ECO stage) | sign-off, run T6 |
+| Antenna, top | within the kit's ratios | 10 nets over, all routed again by the ECO stage | sign-off, run T6 |
+| Electrical, top | within the Liberty limits | one fanout miss: the pclk tree's root drives 16 against 8 | sign-off, run T6 |
+| Flat timing across the hierarchy | no negative slack | setup +0.056 ns, hold +0.027 ns, both modes | `make flat-timing`, T6 with P11 |
+| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.726 to 1.489 ns | `make clock-report`, T6 with P11 |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.012 ns | `make clock-report`, T6 with P11 |
+| clk_core insertion | at most 5.1 ns | 3.056 ns | `make clock-report`, T6 with P11 |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.421 ns, 1.392 ns (missed: the log SRAMs' clock pins come about 1.2 ns early) | `make clock-report`, T6 with P11 |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.628 ns and 0.173 ns | `make clock-report`, T6 with P11 |
+| clk_core flops behind a regional gate | at least 70% | 88.3% | `make clock-report`, T6 with P11 |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass | `make scan-shift`, T6 with P11 |
 | Four-state reset simulation | no unknown control output | pass at both levels | `make reset-x` |
 | Power on the workload run | | 15.29 mW a partition (typical corner) | sign-off, run P11 |
 
@@ -55,14 +57,12 @@ Closed: the specification, interface and review table; the reference model and t
 all passing at both levels); the RTL of every unit at full size, now frozen; constraints for both levels and both
 modes; the flow from synthesis to GDS at both levels, with scan stitched by band, the scripted clk_core trunk at the
 top, the top's own trees balanced to the partitions' leaf latency, the transmit stage fixed mid-strip, an ECO stage
-on the routed design, and the partition's views written one corner a session; `make views` (run end to end on P11
-and T5); the partition's sign-off; the project's own checks (scan shift, four-state reset simulation, flat timing,
+on the routed design and, at the top, the clock nets routed again in finishing, and the partition's views written one corner a session; `make views` (run end to end on P11
+and T6); the partition's sign-off; the project's own checks (scan shift, four-state reset simulation, flat timing,
 clock report, utilization); CI with coverage.
 
-Open: every row of `signoff/pending`, all at the top: the trunk nets that the ECO stage's router leaves open, the
-Metal5 shorts over the log SRAM column, ten antenna nets, the setup miss on the register read path, the pclk root's
-fanout, one clock pin's slew and the block skew from the log SRAMs' early clocks (`runs/second_pass.rst`, section
-Next); the locked cell limits (`cells_limit`); review rows 22 and 25 to 27 of `doc/design_review.rst`, which ask for
+Open: every row of `signoff/pending`, all at the top: the setup miss on the register read path, ten antenna nets,
+the pclk root's fanout and the block skew from the log SRAMs' early clocks (`runs/second_pass.rst`, section Next); the locked cell limits (`cells_limit`); review rows 22 and 25 to 27 of `doc/design_review.rst`, which ask for
 RTL changes under the freeze rule.
 
 ## Building and testing
@@ -76,7 +76,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   synthesized netlist, and the floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
   `eco` (the ECO stage on the routed design), `finish`, with `-check` and `-images`. `make views` writes the hand-off views of both levels (GDS, LEF, Liberty for
-  each corner, netlist, SPEF, SDC) to `build/handoff/` (run end to end on P11 and T5 in 114 s, with every
+  each corner, netlist, SPEF, SDC) to `build/handoff/` (run end to end on P11 and T6 in 82 s, with every
   flow stage kept). A stage reruns only when the content of its inputs changes.
   Build output goes to `build/`, which is best made a link to a cache folder.
 - `make signoff` rebuilds both levels from the sources, runs `signoff run` on each and then the project's checks:
@@ -94,7 +94,8 @@ Only a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. Th
   after it fired from the all-ones start of the top's gate-level runs), so a collision before reset has acted goes
   unchecked.
 - The ECO stage's router takes the routed wires back from the database and writes them anew, the clk_core trunk's
-  non-default-rule nets included, and in T5 it left three of them open. Its extraction is the flow's nominal one,
+  non-default-rule nets included, and in T5 it left three of them open. At the top, finishing therefore routes every
+  clock net again from its guides (T6); the ECO stage itself still has the fault. Its extraction is the flow's nominal one,
   while sign-off times the slow corner with maximum RC: on T5 the stage saw +0.198 ns of setup where sign-off reads
   -0.332 ns.
 - The `reset_rx` run reads `LANE_STATUS` right after a receive reset and passes by one `clk_core` cycle of access
