@@ -182,6 +182,17 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 1,583 (counted over the log SRAMs)
      - see second_pass.rst
      - not recorded
+   * - T6
+     - 7907ad8, P11's views (sign-off on 6b2bfd3)
+     - agnel_ed
+     - routed, ECO stage, clock nets routed again in finishing, GDS, sign-off: SIGNOFF OPEN (antenna, slack,
+       electrical listed)
+     - -0.342
+     - see second_pass.rst
+     - +0.062 (met)
+     - 1,583 (counted over the log SRAMs)
+     - 0
+     - 533,660
 
 Records of the runs that decided something:
 
@@ -190,5 +201,6 @@ Records of the runs that decided something:
 - ``agnel_ed_congestion.rst``: why the placed top did not route globally in T1 and T2, and what was tried.
 - ``agnel_ed_global_route.rst``: the scan order and the log SRAM column as the causes, and the fixes.
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
-- ``second_pass.rst``: P9 to P11 and the top's second pass, with the ECO stage and the top's clock balancing.
+- ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
+- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5 and T6.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).

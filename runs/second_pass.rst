@@ -139,8 +139,11 @@ on the open trunk nets (DRT-0206).
 
 Sign-off of T6 from a copy of the build, first run (commit f7ef058, stopped after LVS so that the rows it had cleared
 could go): routing passes (0 opens, 0 shorts), LVS passes, parasitics, grid, ir and the clock slew pass. What stays:
-setup -0.342 ns (the same 26 endpoints), ten antenna nets, the pclk root's fanout. The full run on commit 6b2bfd3
-gives the verdict below.
+setup -0.342 ns (the same 26 endpoints), ten antenna nets, the pclk root's fanout. The full run on commit 6b2bfd3,
+with ``--record``, gave **SIGNOFF OPEN agnel_ed**: 27 checks passed, DRC (all rule decks, 29 minutes) and LVS clean,
+levels passing on P11's run, IR drop 0.25% (VDD) and 0.22% (VSS), hold +0.062 ns, power 94.21 mW on the workload at
+the typical corner; open, each under its pending row: setup -0.342 ns (26 endpoints), ten antenna nets, and the pclk
+root's fanout of 16.
 
 Project checks on T6 with P11: ``make flat-timing`` passes in both modes at both corners (setup +0.056 ns slow/func,
 hold +0.027 ns fast), scan shift and the reset simulation pass, ``make views`` writes the hand-off views (82 s).

@@ -17,9 +17,9 @@ records in `runs/`.
 
 **The partition is signed off; the top is not.** The partition `agnel_channel`, run P11 (flow of commit a8b549b,
 sign-off on commit 1563c3a), gives `SIGNOFF PASS`. The top `agnel_ed`, run T6 (flow of commit 7907ad8 with P11's
-views, sign-off on commit 6b2bfd3), has been through every check of the sign-off command and misses three: setup on
-the register read path, ten antenna nets and the pclk tree root's fanout, each in `signoff/pending` with its figure
-(`runs/second_pass.rst`). The RTL is frozen (`doc/specification.rst`,
+views, sign-off on commit 6b2bfd3) gives `SIGNOFF OPEN`: 27 checks pass, DRC and LVS included, and three stay open,
+each in `signoff/pending` with its figure: setup on the register read path, ten antenna nets and the pclk tree
+root's fanout (`runs/second_pass.rst`). The RTL is frozen (`doc/specification.rst`,
 section RTL freeze). Figures below name their run.
 
 | Target | Specification | Measured | Source |
@@ -38,8 +38,9 @@ section RTL freeze). Figures below name their run.
 | clk_core skew within the partition | at most 0.6 ns | port registers within 0.185 ns of the mean | sign-off clocks, run P11 |
 | DRC and LVS, partition | clean | clean, clean | sign-off, run P11 |
 | Setup, top, slow corner | no negative slack | -0.342 ns, 26 endpoints (APB address to register read data) | sign-off, run T6 |
-| Hold, top, every corner | no negative slack | met | sign-off, run T6 |
-| Routing and LVS, top | clean | clean, clean (T5: 4 opens and 5 shorts left by the ECO stage) | sign-off, run T6 |
+| Hold, top, every corner | no negative slack | +0.062 ns | sign-off, run T6 |
+| Routing, DRC and LVS, top | clean | clean, clean, clean (T5: 4 opens and 5 shorts left by the ECO stage) | sign-off, run T6 |
+| Static IR drop, top | at most 1.5% | 0.25% (VDD), 0.22% (VSS) | sign-off, run T6 |
 | Antenna, top | within the kit's ratios | 10 nets over, all routed again by the ECO stage | sign-off, run T6 |
 | Electrical, top | within the Liberty limits | one fanout miss: the pclk tree's root drives 16 against 8 | sign-off, run T6 |
 | Flat timing across the hierarchy | no negative slack | setup +0.056 ns, hold +0.027 ns, both modes | `make flat-timing`, T6 with P11 |
@@ -51,7 +52,7 @@ section RTL freeze). Figures below name their run.
 | clk_core flops behind a regional gate | at least 70% | 88.3% | `make clock-report`, T6 with P11 |
 | Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass | `make scan-shift`, T6 with P11 |
 | Four-state reset simulation | no unknown control output | pass at both levels | `make reset-x` |
-| Power on the workload run | | 15.29 mW a partition (typical corner) | sign-off, run P11 |
+| Power on the workload run | | 94.21 mW, the top with its four partitions (15.29 mW a partition), typical corner | sign-off, runs T6 and P11 |
 
 Closed: the specification, interface and review table; the reference model and the top-level testbench (twelve runs,
 all passing at both levels); the RTL of every unit at full size, now frozen; constraints for both levels and both
