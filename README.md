@@ -28,9 +28,9 @@ section RTL freeze). Figures below name their run.
 | User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, run P11 |
 | `ROTATIONS` | 8 to 32, nearest 16,000 cells a partition | 32 (the largest value is still the nearest) | flow synthesis |
 | Partition cells (synthesis, no buffers) | about 16,000 | 17,632 (19,265 with buffers) | sign-off size check, run P11 |
-| Top's own cells (synthesis, no buffers) | about 12,000 | 19,161 (20,782 with buffers) | sign-off size check, run T3 |
-| Line and branch coverage | at least 90% each | 99.8% and 98.0% (partition, P11), 99.9% and 98.4% (top, T3) | sign-off coverage, runs P11 and T3 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 16 (partition, P11), 27 and 15 (top, T3) | sign-off mutants, runs P11 and T3 |
+| Top's own cells (synthesis, no buffers) | about 12,000 | 19,161 (20,782 with buffers) | sign-off size check, run T6 |
+| Line and branch coverage | at least 90% each | 99.8% and 98.0% (partition), 99.9% and 98.4% (top) | sign-off coverage, runs P11 and T6 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 16 (partition), 27 and 15 (top) | sign-off mutants, runs P11 and T6 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run P11 |
 | Setup, partition, slow corner | no negative slack | +0.144 ns | sign-off, run P11 |
 | Hold, partition, every corner | no negative slack | +0.051 ns | sign-off, run P11 |
