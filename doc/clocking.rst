@@ -333,9 +333,10 @@ built, ``flow/agnel_ed/balance.tcl`` therefore takes the partitions' leaf latenc
 mean of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``), adds the mean arrival at the
 four partition clock pins, and puts ``sg13g2_buf_2`` one at a time ahead of the ungated tap and each top gate whose
 flops arrive earlier than that, until the mean of its flops is within half a buffer's delay of the target. Timing
-repair after the tree then runs on the balanced trees. On T3's tree database this took eight buffers ahead of the
-ungated tap, eight ahead of the register gate and one ahead of the codeword gate, about 0.11 ns each at the slow
-corner.
+repair after the tree then runs on the balanced trees. With P11's views (runs T5 and T6) this took nine buffers ahead
+of the ungated tap, nine ahead of the register gate and two ahead of the codeword gate, about 0.11 ns each at the
+slow corner, and the top's flops then arrive between 6.52 and 6.91 ns against a target of 6.70 ns. The log SRAMs'
+clock pins, which the tree builder clocks about 1.2 ns early, are not moved by it.
 
 In each partition the two gates are fixed beside the clock pin before placement (``flow/agnel_channel/gates.tcl``), and
 the tree builder builds the gated trees and the ungated tree from the pin. It balances the ungated branch against the
