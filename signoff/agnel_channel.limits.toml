@@ -23,6 +23,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.225]
 
+[[goal]]
+figure = "die_area_um2"
+max = 1011000
+
 [limits]
 ir_drop_pct = 1.5
 

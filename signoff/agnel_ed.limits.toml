@@ -61,6 +61,10 @@ figure = "upat_lock_bound"
 value = "bench_max_upat_lock_words * bench_rotations"
 max = 8192
 
+[[goal]]
+figure = "die_area_um2"
+max = 5511000
+
 [limits]
 ir_drop_pct = 1.5
 
