@@ -50,20 +50,24 @@
       "rtl/top/fec_stats.sv",
       "rtl/top/reg_file.sv",
       "rtl/top/tx_stage.sv",
-      "tb/agnel_ed_tb.sv"
+      "tb/agnel_ed_tb.sv",
+      "tb/agnel_sync_jitter.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "defines": [
+      "AGNEL_SYNC_JITTER"
+    ],
     "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
       "+test=upat_last",
       "+test=upat_recurring",
       "+test=reset_core",
-      "+test=reset_rx",
+      "+test=reset_rx +sync_jitter",
       "+test=reset_apb",
       "+test=bursty",
       "+test=hist_merge",

@@ -139,6 +139,11 @@ only when both ends are out of reset.
      - ``rx_ready``
      - The clear branch comes before the load, and ``read_next``, which also opens the datapath gate, includes
        ``rx_ready``.
+   * - ``chan_ctrl``: ``drop_split_q``, ``drop_base``. ``eb_rx``: ``drop_parity``
+     - ``clk_core``
+     - ``rx_ready``
+     - The clear branch comes before the load of the count and of the base, and ``drop_parity`` takes the parity
+       only while ``rx_ready`` is high.
    * - ``apb_slave``: ``state``, ``pready``, ``pslverr``, ``prdata``, ``req_toggle`` and the held request
      - ``pclk``
      - ``core_run_pclk``
@@ -157,13 +162,19 @@ copies ``ack_pclk`` on the fourth ``pclk`` edge after the slave's reset synchron
 change of the far end's toggle only while the far end is being reset, and with the minimum reset lengths of Integration
 notes the far end then takes the copied toggle over on its own release.
 
-The drop count does not follow the rule, because its ``clk_core`` end has no clear. A receive-side reset returns the
-count to zero, which is not a Gray step, and ``drop_split_q`` in ``chan_ctrl`` and ``drop_parity`` in ``eb_rx`` load
-whatever the count synchronizer passes. The base that a clear has set is zeroed by the receive reset notice two edges
-after ``rx_ready`` falls, and the two resolve independently. ``DROPS`` can therefore read a value that is neither the
-old nor the new one in a single ``clk_core`` cycle, between the fourth and fifth ``clk_core`` edges after ``rst_rx_n``
-asserts, for example the negative of the base or the count without the base subtracted. The drop notice that the count
-change gives only restarts the search, which the receive reset notice restarts as well.
+The drop count follows the rule as well. A receive-side reset returns the count to zero, which is not a Gray step, so
+its bits can leave the count synchronizer on different edges. ``rx_ready`` falls on the second or third ``clk_core``
+edge after ``rst_rx_n`` asserts and the first changed count bit arrives on the third or fourth, so the count register
+and the base are cleared together before any changed bit is loaded. ``DROPS`` reads the value from before the reset
+until that edge and zero after it. The count is loaded again when ``rx_ready`` rises, by which time the jump has passed
+the synchronizer, because ``rst_rx_n`` is asserted for at least 40 ns (Integration notes, section Resets) and the
+receive side counts no drop in its first two cycles after the release. Later changes are Gray steps.
+
+The testbench has a model of late resolution for the synchronizers. When ``agnel_sync`` is compiled with the macro
+``AGNEL_SYNC_JITTER``, which only the testbench defines, its first stage takes its input through the testbench module
+``agnel_sync_jitter``. In a run given ``+sync_jitter``, every input bit that changes is then taken one edge late with
+a chance of one half (seed ``+sync_seed=N``, 1 by default). Synthesis, equivalence and the design reads never define
+the macro and see the plain two- or three-flop synchronizer.
 
 .. list-table:: Crossings
    :header-rows: 1

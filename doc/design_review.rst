@@ -190,13 +190,15 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
        differently.
      - minor
      - Checked in the RTL and stated in Clocking, section Resets and crossings, with the registers it covers. The
-       elastic buffer pointers and the APB toggles give the clear priority at both ends. The drop count does not,
-       because its ``clk_core`` end has no clear. ``drop_split_q`` and ``drop_parity`` load the count's return to
-       zero as it resolves, and the base is zeroed by the receive reset notice two edges after ``rx_ready`` falls, so
-       ``DROPS`` can read a wrong value for one cycle. With ``rx_ready`` or the drop count held one edge late, a
-       simulation read 0xFFFFFFF0 and 16 in that cycle for a base of 16.
-     - Clocking, section Resets and crossings. No test in the bench. The simulation was a directed run of the
-       partition (run once on commit 1c095ce, not part of the bench). Open for the drop count.
+       elastic buffer pointers and the APB toggles give the clear priority at both ends. The drop count's
+       ``clk_core`` end first had no clear: ``drop_split_q`` and ``drop_parity`` loaded the count's return to zero as
+       it resolved, and the base was zeroed by the receive reset notice two edges after ``rx_ready`` fell. With
+       ``rx_ready`` or the drop count held one edge late, a simulation read 0xFFFFFFF0 and 16 in one cycle for a base
+       of 16. ``drop_split_q``, the base and ``drop_parity`` are now cleared while ``rx_ready`` is low, with priority
+       over the load, so ``DROPS`` reads the old value and then zero. For the test, ``agnel_sync`` takes in the
+       testbench's model of late resolution (Clocking, section Resets and crossings).
+     - ``reset_rx``, run with ``+sync_jitter``, section drops across receive resets: receive resets of a lane with a
+       nonzero drop count at many phases while ``DROPS`` is read back to back.
    * - 23
      - Interface did not give the receive-side windows around ``rst_core_n``: words accepted and lost uncounted in the
        first receive edges, and dropped and counted after release until the receive side sees it.
@@ -222,21 +224,28 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
      - User-pattern restarts closer than about 24 ``clk_core`` cycles each hold the buffer's reads for six cycles
        and together overflow the sixteen-word buffer at nominal clocks.
      - minor
-     - To be fixed by reading on during the anchor load, or stated as a spacing rule.
-     - Open.
+     - The reads are not held. The anchor and the five words after it are read while words go on, and the words
+       checked during the load only fill the window. The buffer holds the nine words of steady flow at the closest
+       restart spacing, about seven ``pclk`` cycles (Specification, section Elastic buffer depth).
+     - ``bursty``, section restarts at the closest spacing: 64 back-to-back ``LANE_CTRL`` writes to a mode-4 lane
+       receiving a word every ``clk_rx`` cycle, ``DROPS`` read as 0, then lock and exact counts.
    * - 26
      - A single anchor match declares lock, so unrelated data gives about 0.75 false locks a second at 32 rotations,
        each counting four heavy words, a lock loss and a slip at the top.
      - minor
-     - To be fixed by confirming lock on one or two words after the anchor, with ``LOCK_WORDS`` still counted through
-       the anchor word.
-     - Open.
+     - A match is a candidate. The next word must equal its expected word in all 32 bits before lock is declared,
+       and neither word is counted. A failed confirmation leaves no trace. ``LOCK_WORDS`` is still counted through
+       the anchor word, so the lock bound is unchanged.
+     - ``upat_recurring``, section anchor in unrelated data: the anchor inserted at a fixed shift into PRBS data and
+       followed by words that do not continue the pattern, one of them a single bit off. The lane never locks.
    * - 27
      - The preceding bits of the first counted word after a user-pattern lock come from received bits of the anchor
        word that were never compared.
      - minor
-     - To be fixed by taking them from the expected word of the anchor word.
-     - Open.
+     - The preceding bits always come from the checker's expected word. The first counted word follows the
+       confirming word, so they come from its expected word E[t+1].
+     - ``upat_last``, section errors beside the anchor: errors in the anchor word outside the compared slice and in
+       the first bits of the next word. The preceding-bits histogram holds only bins of expected bits.
 
 Departures from the plan
 ------------------------
@@ -251,8 +260,8 @@ The design as built differs from the reviewed plan in the points below. Each is 
      - Reason
      - Described in
    * - Elastic buffer of sixteen words instead of eight
-     - Eight words left no spare slot in the pointer loop, and a user-pattern restart holds the reads for six
-       ``clk_core`` cycles, during which up to five more words arrive.
+     - Steady flow takes up to nine slots in the pointer loop, so eight words left no spare slot. A user-pattern
+       restart no longer holds the reads.
      - Specification, section Elastic buffer depth
    * - Receive inputs registered at the pins before the buffer
      - One flop per input keeps the receive input budget independent of the buffer's write logic. It adds latency but

@@ -171,19 +171,24 @@ and the group advances after every L+1 words of the search, so that each group s
 ``ROTATIONS`` is 8, 16 or 32, so the groups cover the 32 shifts exactly.
 When several shifts match in one word, the smallest s is taken.
 
-A match at shift s in word w[t] declares lock. The word w[t] holds the last bit of the anchor and is not counted.
-From then on, word w[t+k] (k >= 1) is checked against
+A match at shift s in word w[t] makes w[t] a candidate. The word w[t] holds the last bit of the anchor. With
 
   E[t+k] = ( {P[a+k+1], P[a+k]} >> (32 - s) )[31:0], with a = ``upat_anchor`` and indices taken modulo L+1,
 
-and its position is ``pos`` = (a + k) mod (L+1), the pattern word whose bit 31 lies in that received word.
-With s = 32 this is simply E = P[a+k].
+the next accepted word w[t+1] confirms the candidate when it equals E[t+1] in all 32 bits, and lock is then declared.
+Neither w[t] nor w[t+1] is counted. From then on, word w[t+k] (k >= 2) is checked against E[t+k], and its position is
+``pos`` = (a + k) mod (L+1), the pattern word whose bit 31 lies in that received word. With s = 32 this is simply
+E = P[a+k]. If w[t+1] differs from E[t+1] in any bit, nothing is counted, logged or flagged, and the search goes on
+with w[t] and w[t+1] as search words. w[t+1] is then compared with the anchor like any search word, in the window
+{w[t+1], w[t]}.
 
 The anchor should be a word that occurs at only one position and one shift in the repeated pattern. The reference model
 gives a function that picks one. The search counts words from the first word that completes a window, that is the first word of the search that has
 an accepted predecessor in the same enable period. After the lane is enabled or reset, the first word only fills the
-window. With a distinctive anchor and an error-free stream, lock then takes at most (L+1) x 32/``ROTATIONS`` words,
-counted through w[t]. Lock on a word that is not distinctive is ended by the rule below and the search starts again.
+window. A ``LANE_CTRL`` write or relock command that leaves the lane in mode 4 loads the anchor while words go on
+arriving, and up to four words checked meanwhile only fill the window as well. With a distinctive anchor and an
+error-free stream, lock then takes at most (L+1) x 32/``ROTATIONS`` words, counted through the candidate w[t].
+Lock on a word that is not distinctive is ended by the rule below and the search starts again.
 
 Loss of lock
 ~~~~~~~~~~~~
@@ -221,8 +226,8 @@ For a PRBS lane ``pos`` is the number of words counted since lock, modulo 256 (t
 B is built from the expected stream (the prediction, which equals the received stream wherever there is no error).
 With i the index of the lowest set bit of e, bit k of B (k = 0 to 7) is expected stream bit i-8+k, counted from bit 0 of
 the current word, so bits with negative index come from the previous expected word. Bit 7 of B is the bit right before
-the first error. The previous expected word of the first counted word is the word checked just before it, w[t] in the
-user-pattern case (which equals its expected word wherever it matched).
+the first error. The previous expected word of the first counted word is the expected word of the last confirming
+word, E[t+1] in the user-pattern case.
 
 A burst is a maximal run of consecutive errored bits of length 2 or more in the lane's stream of counted words,
 with runs continuing across word boundaries and across cycles without words. ``BURSTS`` counts runs when they end
@@ -427,8 +432,8 @@ Events are logged only while ``LOG_CTRL.enable`` is set. Lost events are counted
      - ``DROPS``
      - RO
      - 0
-     - Words dropped since the last clear or receive-side reset. After ``rst_core_n``, since the last receive-side
-       reset only (see Resets).
+     - Words dropped since the last clear or receive-side reset, counted from zero in each receive session.
+       After ``rst_core_n``, since the last receive-side reset only (see Resets).
 
 Offsets 0x3C to 0x7C of a lane are reserved and fail. ``LANE_CMD`` clear takes 256 ``clk_core`` cycles, during which
 ``LANE_STATUS`` bit 2 is set, histogram updates are discarded and histogram accesses fail. The lock state is kept.
@@ -495,7 +500,8 @@ out of reset.
    * - ``rst_rxN_n``
      - Lane N's receive side and its elastic buffer are cleared. The core side clears its end of the buffer synchronously
        and ends the lane's lock. Counters, histograms, the pattern memory and the registers keep their values.
-       ``DROPS`` starts again from zero. Words offered during the reset are ignored.
+       ``DROPS`` starts again from zero. It reads its value from before the reset until the core side sees the reset
+       and zero from then on, never a value in between. Words offered during the reset are ignored.
    * - ``rst_core_n``
      - Every core register, counter, the log state, the codeword statistics and the lane configuration return to their reset
        values. Memory contents are kept but are not defined as statistics. The receive sides drop offered words and count

@@ -179,6 +179,7 @@ class Lane:
         self.lock_words = 0
         self.drops = (0, 0)
         self.clearing = False
+        self.candidates = 0
         self.window_state = "none"
         self.previous_word = None
         self.new_search()
@@ -208,6 +209,7 @@ class Lane:
         self.locked = False
         self.search_words = 0
         self.confirmed = None
+        self.candidate = None
         self.prediction = 0
         self.run = 0
 
@@ -264,7 +266,7 @@ class Lane:
             self.confirmed += 1
             self.prediction = prbs_next(word, self.mode)
             if self.confirmed == 4:
-                self.acquire(word)
+                self.acquire(word, self.search_words)
                 self.expected_next = self.prediction
                 self.pos = 0
                 return True
@@ -277,6 +279,15 @@ class Lane:
         return False
 
     def search_user(self, word):
+        # an anchor match is a candidate, and lock needs the next word to equal its expected word in every bit
+        if self.candidate is not None:
+            self.shift = self.candidate
+            self.candidate = None
+            expected, _ = self.expected_user(1)
+            if word == expected:
+                self.acquire(expected, self.search_words - 1)
+                self.k = 1
+                return True
         period = self.last + 1
         group = ((self.search_words - 1) // period) % (32 // self.rotations)
         shifts = range(group * self.rotations + 1, group * self.rotations + self.rotations + 1)
@@ -288,17 +299,15 @@ class Lane:
             if hit:
                 match = shift
                 break
-        if match is None:
-            return False
-        self.shift = match
-        self.acquire(word)
-        self.k = 0
-        return True
+        if match is not None:
+            self.candidate = match
+            self.candidates += 1
+        return False
 
-    def acquire(self, word):
+    def acquire(self, expected, words):
         self.locked = True
-        self.lock_words = saturate(self.search_words, MASK32)
-        self.previous_expected = word
+        self.lock_words = saturate(words, MASK32)
+        self.previous_expected = expected
         self.bad_words = 0
         self.zero_words = 0
         self.run = 0
@@ -487,7 +496,8 @@ class Chip:
     def signature(self):
         lanes = []
         for lane in self.lanes:
-            lanes.append((lane.control_value(), lane.locked, lane.search_words, lane.confirmed, lane.prediction,
+            lanes.append((lane.control_value(), lane.locked, lane.search_words, lane.confirmed, lane.candidate,
+                          lane.prediction,
                           tuple(sorted(lane.statistics().items())), lane.drops, lane.run, tuple(lane.hist_pos),
                           tuple(lane.hist_pre), lane.window_state, lane.previous_word,
                           getattr(lane, "k", None), getattr(lane, "pos", None),

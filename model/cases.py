@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -45,11 +46,13 @@ ERR_IF_ZERO = 4
 CHECK_MASK = 0
 CHECK_RANGE = 1
 CHECK_NONE = 2
+CHECK_EITHER = 3
 CHECK_CONDITION = 4
 
 FLAG_STORE = 1 << 6
 FLAG_ADD = 1 << 7
 FLAG_BACKGROUND = 1 << 8
+FLAG_CHAINED = 1 << 9
 
 LOG_EXACT = 0
 LOG_PREFIX = 1
@@ -90,11 +93,12 @@ class Case:
         self.emit(OP_LABEL, a=self.labels)
         self.script[-1].append(text)
 
-    def write(self, address, data, error=None, background=False):
+    def write(self, address, data, error=None, background=False, chained=False):
         errors = self.model.write(address, data)
         if error is None:
             error = ERR_SET if errors == {True} else ERR_NONE if errors == {False} else ERR_ANY
-        self.emit(OP_WRITE, error | (FLAG_BACKGROUND if background else 0), a=address, b=data)
+        flags = error | (FLAG_BACKGROUND if background else 0) | (FLAG_CHAINED if chained else 0)
+        self.emit(OP_WRITE, flags, a=address, b=data)
 
     def write_raw(self, address, data, error, reg=0, d=0):
         self.emit(OP_WRITE, error, reg=reg, a=address, b=data, d=d)
@@ -130,8 +134,8 @@ class Case:
         self.emit(OP_READ, flags | (CHECK_RANGE << 3), reg, address, low, high)
         return None
 
-    def read_raw(self, address, check=CHECK_NONE, b=0, c=0, d=0, error=ERR_NONE, store=None, add=None):
-        flags = error | (check << 3)
+    def read_raw(self, address, check=CHECK_NONE, b=0, c=0, d=0, error=ERR_NONE, store=None, add=None, chained=False):
+        flags = error | (check << 3) | (FLAG_CHAINED if chained else 0)
         reg = 0
         if store is not None:
             flags |= FLAG_STORE
@@ -139,7 +143,7 @@ class Case:
         if add is not None:
             flags |= FLAG_ADD
             reg = add
-        if check in (CHECK_MASK, CHECK_CONDITION):
+        if check in (CHECK_MASK, CHECK_CONDITION, CHECK_EITHER):
             self.exact += 1
         elif check == CHECK_RANGE:
             self.bounds += 1
@@ -407,6 +411,40 @@ def start_for_lock(pattern, last, anchor, shift, lock_word):
     return (32 * anchor + (32 - shift) - 32 * lock_word) % length
 
 
+def plant_anchor(words, position, anchor_word, shift):
+    # the anchor's last bit lands in words[position], at that shift of the two-word window
+    window = (words[position] << 32) | words[position - 1]
+    window = (window & ~(MASK32 << shift)) | (anchor_word << shift)
+    words[position - 1] = window & MASK32
+    words[position] = window >> 32
+
+
+def expected_after(pattern, last, anchor, shift, k):
+    period = last + 1
+    low = pattern[(anchor + k) % period]
+    high = pattern[(anchor + k + 1) % period]
+    return (((high << 32) | low) >> (32 - shift)) & MASK32
+
+
+def settle(case, numbers):
+    # the lanes are cleared and disabled and the codeword statistics cleared, so every outcome left open by the
+    # timing ends in one state
+    for number in numbers:
+        case.configure(number, enable=0)
+    case.clear_lanes(numbers)
+    case.write(FEC_CTRL, 1)
+    case.write(LOG_CTRL, 2)
+    for chip in case.model.worlds:
+        for number in numbers:
+            lane = chip.lanes[number]
+            lane.k = lane.pos = lane.expected_next = lane.bad_words = lane.zero_words = None
+            lane.search_words = 0
+            lane.lock_words = None
+    case.model.deduplicate()
+    if len(case.model.worlds) != 1:
+        raise Ambiguous("%s: %d outcomes after settling" % (case.name, len(case.model.worlds)))
+
+
 def bring_up(case, sources, count, rng, lanes=range(4)):
     entries = [[] for _ in range(4)]
     for number in lanes:
@@ -477,7 +515,56 @@ def run_workload(case, rng):
         case.read(address)
 
 
+def errors_beside_anchor(case):
+    sampler = case.sampler
+    case.sampler = random.Random(case.name + " errors beside anchor")
+    rng = random.Random("upat_last errors beside the anchor")
+    pattern = random_pattern(rng, 16)
+    last = 15
+    anchor = pick_anchor(pattern, last)
+    shifts = {0: 5, 1: 20}
+    case.label("errors beside the anchor")
+    for number in shifts:
+        case.load_pattern(number, pattern, readback=2)
+    case.clear_lanes(range(4))
+    for number in shifts:
+        case.configure(number, mode=MODE_USER, last=last, anchor=anchor)
+    case.write(LOG_CTRL, 1)
+    # the first anchor word carries errors above the compared slice and the next word one at bit 0, so the
+    # candidate is not confirmed. The next anchor word has the same errors, its confirming word is clean and the
+    # word after it has an error at bit 1. The preceding bits of both errors lie in the anchor word if they are
+    # taken from received bits.
+    first = 10
+    second = first + last + 1
+    entries = []
+    for number, shift in shifts.items():
+        words = pattern_stream(pattern, last, start_for_lock(pattern, last, anchor, shift, first), 200)
+        for position in (first, second):
+            words[position] ^= (MASK32 << shift) & MASK32 & (rng.getrandbits(32) | 0xFF000000)
+        words[first + 1] ^= 1
+        words[second + 2] ^= 2
+        words = sprinkle(words, rng, second + 8, 12)
+        entries.append(full(words))
+    case.play(entries + [[], []])
+    for chip in case.model.worlds:
+        for number in shifts:
+            if chip.lanes[number].candidates < 2 and case.rotations == 32:
+                raise ValueError("%s: lane %d saw %d candidates" % (case.name, number, chip.lanes[number].candidates))
+    for number in shifts:
+        case.write(MEM_SEL, number | (MEMORY_PRECEDING << 4))
+        for index in range(256):
+            case.read(WINDOW + 4 * index)
+    for number in shifts:
+        case.check_lane(number)
+        case.check_histograms(number)
+    case.check_codewords(bins=False)
+    case.check_log()
+    settle(case, list(shifts))
+    case.sampler = sampler
+
+
 def run_upat_last(case, rng):
+    errors_beside_anchor(case)
     long_pattern = random_pattern(rng, 256)
     long_anchor = pick_anchor(long_pattern, 255)
     mid_pattern = random_pattern(rng, 128)
@@ -551,7 +638,71 @@ def recurring_pattern(rng):
     return pattern
 
 
+def anchor_in_noise(case):
+    sampler = case.sampler
+    case.sampler = random.Random(case.name + " anchor in noise")
+    rng = random.Random("upat_recurring anchor in unrelated data")
+    pattern = random_pattern(rng, 24)
+    last = 23
+    anchor = pick_anchor(pattern, last)
+    shifts = {0: 13, 1: 32}
+    case.label("anchor in unrelated data")
+    for number in shifts:
+        case.load_pattern(number, pattern, readback=2)
+    case.clear_lanes(range(4))
+    for number in shifts:
+        case.configure(number, mode=MODE_USER, last=last, anchor=anchor)
+    case.write(LOG_CTRL, 1)
+    # PRBS31 data with the anchor planted at one shift, each followed by a word that is not the pattern's next,
+    # every third one off by a single bit
+    count = 640
+    places = range(40, count - 40, 70)
+    entries = []
+    for number, shift in shifts.items():
+        words = Source(3, rng).take(count)
+        for place, position in enumerate(places):
+            plant_anchor(words, position, pattern[anchor], shift)
+            follow = expected_after(pattern, last, anchor, shift, 1)
+            if place % 3 == 1:
+                words[position + 1] = follow ^ (1 << rng.randint(0, 31))
+            elif words[position + 1] == follow:
+                words[position + 1] ^= 1
+        entries.append(full(words))
+    case.play(entries + [[], []])
+    for chip in case.model.worlds:
+        for number in shifts:
+            lane = chip.lanes[number]
+            if lane.locked or lane.lock_losses or (case.rotations == 32 and lane.candidates < len(places)):
+                raise ValueError("%s: lane %d locked or saw %d candidates" % (case.name, number, lane.candidates))
+    for number in shifts:
+        for offset in (LANE_STATUS, LOCK_LOSSES, WORDS_LO, ERRWORDS_LO):
+            case.read(case.lane(number, offset), mask=0xB if offset == LANE_STATUS else MASK32)
+    for address in (FEC_SLIPS, LOG_STATUS, FEC_CODEWORDS, FEC_UNLOCKED):
+        case.read(address)
+    case.label("pattern after unrelated data")
+    # on lane 0 a planted anchor fails on the very word in which the real anchor ends
+    noise = Source(3, rng).take(40)
+    real = pattern_stream(pattern, last, start_for_lock(pattern, last, anchor, 20, 1), 300)
+    words = noise + real
+    plant_anchor(words, len(noise), pattern[anchor], shifts[0])
+    if words[len(noise) + 1] == expected_after(pattern, last, anchor, shifts[0], 1):
+        raise ValueError("%s: the planted anchor is confirmed" % case.name)
+    lanes = [sprinkle(words, rng, len(noise) + 10, 14)]
+    words = Source(3, rng).take(40)
+    words += pattern_stream(pattern, last, start_for_lock(pattern, last, anchor, 32, 7), 300)
+    lanes.append(sprinkle(words, rng, 60, 14))
+    case.play([full(words) for words in lanes] + [[], []])
+    for number in shifts:
+        case.check_lane(number)
+        case.check_histograms(number)
+    case.check_codewords(bins=False)
+    case.check_log()
+    settle(case, list(shifts))
+    case.sampler = sampler
+
+
 def run_upat_recurring(case, rng):
+    anchor_in_noise(case)
     pattern = recurring_pattern(rng)
     last = len(pattern) - 1
     anchor = pick_anchor(pattern, last)
@@ -670,7 +821,49 @@ def run_reset_core(case, rng):
     check_all(case)
 
 
+def drops_across_resets(case):
+    sampler = case.sampler
+    case.sampler = random.Random(case.name + " drops across resets")
+    rng = random.Random("reset_rx drops across receive resets")
+    sources = [Source(3, rng) for _ in range(4)]
+    case.label("drops across receive resets")
+    case.clear_lanes(range(4))
+    for number in range(4):
+        case.configure(number, mode=3)
+    # each phase overflows every buffer at a 5 ns period and stores each lane's DROPS. The receive resets then
+    # assert one lane after the other, 16 clk_rx cycles apart and one cycle later in each phase, while DROPS of
+    # the lanes is read in turn in chained transfers, so that every read meets its lane's reset at another point.
+    # Every read must give the stored count or zero.
+    for phase in range(80):
+        for number in range(4):
+            case.emit(OP_CLOCK, a=number, b=2500)
+        # one word played over and over keeps the streams short
+        case.play([full(sources[number].take(1)) for number in range(4)], model=False, drain=40, stagger=0,
+                  passes=99 + (phase * 7) % 40)
+        for number in range(4):
+            case.emit(OP_CLOCK, a=number, b=5000)
+        for number in range(4):
+            case.read_raw(case.lane(number, DROPS), check=CHECK_RANGE, b=1, c=140, store=30 + number)
+        entries = []
+        for number in range(4):
+            before = 4 + phase % 16 + 16 * number
+            length = 6 + (phase * 5 + number * 3) % 17
+            lane_entries = full(sources[number].take(before))
+            lane_entries += [(1, word, 1) for word in sources[number].take(length)]
+            lane_entries += full(sources[number].take(24))
+            entries.append(lane_entries)
+        case.play(entries, wait=False, model=False, stagger=0)
+        for read in range(12):
+            case.read_raw(case.lane(read % 4, DROPS), check=CHECK_EITHER, b=0, d=30 + read % 4, chained=True)
+        case.wait(drain=20)
+        for number in range(4):
+            case.read_raw(case.lane(number, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+    settle(case, list(range(4)))
+    case.sampler = sampler
+
+
 def run_reset_rx(case, rng):
+    drops_across_resets(case)
     patterns = {0: random_pattern(rng, 16), 2: random_pattern(rng, 48)}
     anchors = {number: pick_anchor(pattern, len(pattern) - 1) for number, pattern in patterns.items()}
     modes = (MODE_USER, 3, MODE_USER, 0)
@@ -789,7 +982,58 @@ def run_reset_apb(case, rng):
     case.read(case.lane(1, LANE_STATUS), mask=0xB)
 
 
+def restarts_closest(case):
+    sampler = case.sampler
+    case.sampler = random.Random(case.name + " restarts closest")
+    rng = random.Random("bursty restarts at the closest spacing")
+    pattern = random_pattern(rng, 8)
+    last = 7
+    anchor = pick_anchor(pattern, last)
+    control = 1 | (MODE_USER << 4) | (last << 8) | (anchor << 16)
+    case.label("restarts at the closest spacing")
+    case.load_pattern(1, pattern, readback=2)
+    case.clear_lane(1)
+    case.write(case.lane(1, LANE_CTRL), control)
+    noise = 1500
+    case.play([[], full(rng.getrandbits(32) for _ in range(noise)), [], []], wait=False)
+    for restart in range(64):
+        case.write(case.lane(1, LANE_CTRL), control, chained=restart > 0)
+    # words still to come after the last restart, which must have been issued while the lane received
+    case.emit(OP_MARK, reg=50, a=1)
+    case.check(50, NO_REGISTER, 1, noise)
+    case.read(case.lane(1, DROPS))
+    case.read(case.lane(1, LANE_STATUS), mask=0xB)
+    # with fewer rotations the search group that meets the anchor depends on how many noise words followed the
+    # last restart, so the model follows every phase of the group count.
+    worlds = []
+    for chip in case.model.worlds:
+        for offset in range((last + 1) * 32 // case.rotations):
+            world = copy.deepcopy(chip)
+            world.lanes[1].search_words = offset
+            worlds.append(world)
+    case.model.worlds = worlds
+    case.wait()
+    case.read(case.lane(1, DROPS))
+    for chip in case.model.worlds:
+        chip.noise_words = chip.lanes[1].search_words
+    source = Source(MODE_USER, rng, pattern, last, start_for_lock(pattern, last, anchor, 11, 3))
+    case.play([[], full(sprinkle(source.take(400), rng, 40, 15)), [], []])
+    spans = [chip.lanes[1].lock_words - chip.noise_words for chip in case.model.worlds]
+    for chip in case.model.worlds:
+        chip.lanes[1].lock_words = None
+    # LOCK_WORDS counts the noise words after the last restart: those still to come when its write completed,
+    # up to 16 buffered and those of the write's return to pclk, less any that only filled the window
+    case.read_raw(case.lane(1, LOCK_WORDS), store=51)
+    case.check(51, 50, min(spans) - 4, max(spans) + 40)
+    case.check_lane(1)
+    case.check_histograms(1)
+    case.check_codewords(bins=False)
+    settle(case, [1])
+    case.sampler = sampler
+
+
 def run_bursty(case, rng):
+    restarts_closest(case)
     pattern = random_pattern(rng, 8)
     anchor = pick_anchor(pattern, 7)
     modes = (1, MODE_USER, 2, 0)

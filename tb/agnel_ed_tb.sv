@@ -42,10 +42,11 @@ module agnel_ed_tb;
   localparam int ERR_STORE = 3;
   localparam int ERR_IF_ZERO = 4;
 
-  // value checks: mask and condition are exact, range is a bound
+  // value checks: mask, either and condition are exact, range is a bound
   localparam int CHECK_MASK = 0;
   localparam int CHECK_RANGE = 1;
   localparam int CHECK_NONE = 2;
+  localparam int CHECK_EITHER = 3;
   localparam int CHECK_CONDITION = 4;
 
   localparam int LOG_EXACT = 0;
@@ -295,12 +296,20 @@ module agnel_ed_tb;
     pwdata = ~data;
   endtask
 
+  // A chained transfer starts its setup phase in the cycle after the previous transfer completed, with psel held
+  // high, which is the closest spacing that APB allows.
+  realtime last_end_ns;
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
-                     output logic [31:0] read_data, output bit error, output bit aborted);
+                     output logic [31:0] read_data, output bit error, output bit aborted, input bit chained = 1'b0);
     int waits;
     aborted = 1'b0;
-    @(posedge pclk);
-    #(APB_DRIVE_NS);
+    if (!chained) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+    end else if ($realtime != last_end_ns) begin
+      fail($sformatf("chained transfer at 0x%03h does not follow a completed transfer", address));
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -352,6 +361,7 @@ module agnel_ed_tb;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
+    last_end_ns = $realtime;
     if (waits == 0) begin
       fail($sformatf("transfer at 0x%03h completed without a wait state", address));
     end
@@ -374,6 +384,7 @@ module agnel_ed_tb;
     case (mode)
       CHECK_MASK: return (value & c) == b;
       CHECK_RANGE: return value >= b && value <= c;
+      CHECK_EITHER: return value == b || 64'(value) == regs[d[5:0]];
       CHECK_CONDITION: return regs[d[5:0]] == 0 ? value == b : value == c;
       default: return 1'b1;
     endcase
@@ -396,7 +407,7 @@ module agnel_ed_tb;
     {op, flags, register, a, b, c, d} = command;
     error_mode = int'(flags[2:0]);
     check_mode = int'(flags[5:3]);
-    apb(op == OP_WRITE, a[11:0], b, value, error, aborted);
+    apb(op == OP_WRITE, a[11:0], b, value, error, aborted, flags[9]);
     if (aborted) begin
       return;
     end
@@ -411,6 +422,9 @@ module agnel_ed_tb;
       if (!value_expected(check_mode, value, b, c, d)) begin
         if (check_mode == CHECK_RANGE) begin
           fail($sformatf("read 0x%03h: %0d (0x%h), bound [%0d, %0d]", a[11:0], value, value, b, c));
+        end else if (check_mode == CHECK_EITHER) begin
+          fail($sformatf("read 0x%03h: 0x%h, expected 0x%h or register %0d (0x%h)", a[11:0], value, b, d[5:0],
+                         regs[d[5:0]][31:0]));
         end else begin
           fail($sformatf("read 0x%03h: 0x%h, expected 0x%h (mask or alternative 0x%h)", a[11:0], value, b, c));
         end
@@ -725,6 +739,7 @@ module agnel_ed_tb;
     tx_checking = 1'b0;
     background_busy = 1'b0;
     last_waits = 0;
+    last_end_ns = 0.0;
     cut_waits = -1;
     snapshot_count = 0;
     exact_checks = 0;

@@ -43,7 +43,6 @@ module agnel_channel #(
   logic        lane_enable;
   logic [7:0]  upat_last;
   logic        read_enable;
-  logic        hold;
   logic        load;
   logic [7:0]  load_anchor;
   logic [7:0]  load_last;
@@ -58,6 +57,7 @@ module agnel_channel #(
   logic        word_next;
   logic        word_enter;
   logic [31:0] word_data;
+  logic        rx_ready;
   logic        rx_in_reset;
   logic        rx_reset_next;
   logic        rx_reset_event;
@@ -86,7 +86,6 @@ module agnel_channel #(
   logic        upat_read;
   logic [7:0]  upat_addr;
   logic [31:0] pattern_data;
-  logic        upat_hold;
   logic        upat_busy;
   logic        upat_counted_kept;
   logic [31:0] upat_mismatch;
@@ -190,10 +189,10 @@ module agnel_channel #(
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
     .lane_enable    (read_enable),
-    .hold           (hold | upat_hold),
     .word_next      (word_next),
     .word_enter     (word_enter),
     .word_data      (word_data),
+    .rx_ready       (rx_ready),
     .rx_in_reset    (rx_in_reset),
     .rx_reset_next  (rx_reset_next),
     .rx_reset_event (rx_reset_event),
@@ -280,7 +279,6 @@ module agnel_channel #(
     .pattern_read   (upat_read),
     .pattern_addr   (upat_addr),
     .pattern_data   (pattern_data),
-    .hold           (upat_hold),
     .busy           (upat_busy),
     .counted_kept   (upat_counted_kept),
     .mismatch       (upat_mismatch),
@@ -365,7 +363,6 @@ module agnel_channel #(
     .polynomial             (polynomial),
     .upat_last              (upat_last),
     .read_enable            (read_enable),
-    .hold                   (hold),
     .load                   (load),
     .load_anchor            (load_anchor),
     .load_last              (load_last),
@@ -378,6 +375,7 @@ module agnel_channel #(
     .word_enter             (word_enter),
     .pipeline_busy          (pipeline_busy),
     .check_request          (check_request),
+    .rx_ready               (rx_ready),
     .drop_next              (drop_next),
     .drop_event             (drop_event),
     .rx_reset_next          (rx_reset_next),

@@ -27,7 +27,6 @@ module chan_ctrl #(
   output logic [1:0]  polynomial,
   output logic [7:0]  upat_last,
   output logic        read_enable,
-  output logic        hold,
   output logic        load,
   output logic [7:0]  load_anchor,
   output logic [7:0]  load_last,
@@ -43,6 +42,7 @@ module chan_ctrl #(
   input  logic        check_request,
   input  logic        drop_next,
   input  logic        drop_event,
+  input  logic        rx_ready,
   input  logic        rx_reset_next,
   input  logic        rx_reset_event,
   input  logic        rx_in_reset,
@@ -215,11 +215,10 @@ module chan_ctrl #(
   assign clear = cfg_clear_q;
 
   // a configuration takes effect in the checkers two cycles after it arrives, once the words already read
-  // from the buffer have been checked under the old one. for a user pattern the buffer reads are held
-  // meanwhile, so that the anchor and the two words after it are loaded before the first new word is checked
+  // from the buffer have been checked under the old one. the buffer reads are never held: for a user
+  // pattern, the words that arrive while the anchor is loaded only fill the search window
   assign request_user = request_enable & (request_mode == 3'd4);
   assign read_enable = request_enable;
-  assign hold = (restart | restart_delay1 | restart_delay2) & request_user;
   assign load = restart_delay2 & request_user;
   assign load_anchor = request_anchor;
   assign load_last = request_last;
@@ -467,7 +466,10 @@ module chan_ctrl #(
 
   // drops: the receive side counts, a clear moves the base. the Gray code is converted in two halves
   // before the flops and the lower half takes the upper parity after them, to keep the conversion
-  // chain short without a cycle of latency
+  // chain short without a cycle of latency.
+  // a receive reset returns the count to zero in one jump, which is not a Gray step. rx_ready leaves its
+  // synchronizer no later than any bit of the jump leaves the count's, so the count and the base are
+  // cleared together while it is low, and the count is never loaded with a mix of old and new bits
   for (genvar i = 0; i < 16; i++) begin : g_drop_split
     assign drop_split[16 + i] = ^drop_gray[31:16 + i];
     assign drop_split[i] = ^drop_gray[15:i];
@@ -481,12 +483,15 @@ module chan_ctrl #(
       drop_base <= 32'd0;
       drop_base_pending <= 1'b0;
     end else begin
-      drop_split_q <= drop_split;
-      drop_base_pending <= cfg_clear_q & ~rx_reset_event;
-      if (rx_reset_event) begin
+      drop_base_pending <= cfg_clear_q;
+      if (!rx_ready) begin
+        drop_split_q <= 32'd0;
         drop_base <= 32'd0;
-      end else if (drop_base_pending) begin
-        drop_base <= drop_binary;
+      end else begin
+        drop_split_q <= drop_split;
+        if (drop_base_pending) begin
+          drop_base <= drop_binary;
+        end
       end
     end
   end

@@ -8,11 +8,11 @@ module eb_rx (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        lane_enable,
-  input  logic        hold,
 
   output logic        word_next,
   output logic        word_enter,
   output logic [31:0] word_data,
+  output logic        rx_ready,
   output logic        rx_in_reset,
   output logic        rx_reset_next,
   output logic        rx_reset_event,
@@ -37,7 +37,6 @@ module eb_rx (
   logic [31:0] drop_count_next;
   logic [31:0] drop_gray_rx;
   logic [31:0] storage [16];
-  logic        rx_ready;
   logic [1:0]  rx_ready_delay;
   logic [4:0]  write_gray_core;
   logic [4:0]  write_bin_core;
@@ -159,7 +158,7 @@ module eb_rx (
 
   // word-available includes the read under way, so every read lines up with a datapath edge
   assign read_bin_next = read_bin + {4'd0, read_now};
-  assign read_next = rx_ready & ~hold & (write_bin_core != read_bin_next);
+  assign read_next = rx_ready & (write_bin_core != read_bin_next);
   assign word_next = read_next & lane_enable;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -191,7 +190,7 @@ module eb_rx (
       drop_parity_delay <= 2'b00;
     end else begin
       rx_ready_delay <= {rx_ready_delay[0], rx_ready};
-      drop_parity <= ^drop_gray;
+      drop_parity <= rx_ready & (^drop_gray);
       drop_parity_delay <= {drop_parity_delay[0], drop_parity};
     end
   end

@@ -39,7 +39,6 @@ module err_flags (
   logic [31:0] mismatch_q;
   logic [31:0] predicted_q;
   logic [31:0] error_q;
-  logic [31:0] expected_q;
   logic [7:0]  expected_previous;
   logic [7:0]  position_q;
   logic        zero_q;
@@ -105,7 +104,9 @@ module err_flags (
     end
   end
 
-  // error and expected word are resolved from the lock state here, a stage after the checkers
+  // the error word is resolved from the lock state here, a stage after the checkers. the preceding bits
+  // take the checker's expected word also for an uncounted word, because the word before the first counted
+  // one is the last confirming word, which equalled its expected word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_q <= 32'd0;
@@ -114,12 +115,11 @@ module err_flags (
     end else if (valid) begin
       mismatch_q <= mismatch;
       predicted_q <= expected;
-      expected_previous <= expected_q[31:24];
+      expected_previous <= predicted_q[31:24];
     end
   end
 
   assign error_q = counted_q ? mismatch_q : 32'd0;
-  assign expected_q = counted_q ? predicted_q : predicted_q ^ mismatch_q;
 
   // loss of lock, applied to the word now in the check stage. everything but the heavy-word sum is
   // decided a cycle ahead into two flops, so that the decision is one gate after the sum

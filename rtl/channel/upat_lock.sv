@@ -21,7 +21,6 @@ module upat_lock #(
   output logic        pattern_read,
   output logic [7:0]  pattern_addr,
   output logic [31:0] pattern_data,
-  output logic        hold,
   output logic        busy,
   output logic        counted_kept,
   output logic [31:0] mismatch,
@@ -44,23 +43,32 @@ module upat_lock #(
   logic [31:0]          second_word;
   logic [31:0]          third_word;
   logic [31:0]          fourth_word;
+  logic [31:0]          fifth_word;
   logic [1:0]           spares;
   logic [31:0]          low_word;
   logic [31:0]          high_word;
+  logic [31:0]          high_locked;
+  logic [63:0]          expected_source;
   logic [31:0]          expected_locked;
   logic                 anchor_valid;
-  logic [5:0]           load_step;
+  logic [6:0]           load_step;
   logic                 is_locked;
   logic                 locked_kept;
   logic                 locked_now;
-  logic                 preset;
+  logic                 confirming;
+  logic                 confirm_kept;
+  logic                 confirm_now;
+  logic                 agrees;
+  logic                 confirmed;
+  logic                 search_now;
+  logic                 shift_hold;
   logic                 searching;
   logic [4:0]           right_shift;
   logic [7:0]           read_index;
-  logic [7:0]           index_first;
-  logic [7:0]           index_third;
+  logic [7:0]           index_second;
   logic [7:0]           index_fourth;
   logic [7:0]           index_fifth;
+  logic [7:0]           index_sixth;
   logic                 lock_read;
   logic [7:0]           pos;
   logic [1:0]           group;
@@ -134,50 +142,68 @@ module upat_lock #(
   // when lock ends in a cycle without one, which keeps the loss out of their enables
   assign locked_kept = is_locked & active & ~restart;
   assign locked_now = locked_kept & ~lose;
-  assign preset = ~locked_now;
   assign searching = active & anchor_valid;
   assign counted_kept = valid & locked_kept;
-  assign search_lost = valid & searching & previous_valid;
-  assign search_kept = search_lost & ~locked_kept;
-  assign declared_lost = search_lost & (|match);
-  assign declared_kept = search_kept & (|match);
   assign locked = is_locked;
 
+  // an anchor match makes the word a candidate, and the next word confirms it by equalling its expected
+  // word in every bit. the confirming word uses the comparator of the locked check, and a word that fails
+  // is a search word like any other. a loss of lock never meets a confirming word, because the word before
+  // it was not counted. the result reaches only a few flops: the wide registers load the values for the
+  // first counted word in every cycle without lock, and the comparator takes the confirming word's pattern
+  // words through a select driven by a flop
+  assign confirm_kept = confirming & searching & ~restart;
+  assign confirm_now = confirm_kept & ~lose;
+  assign agrees = mismatch == 32'd0;
+  assign confirmed = valid & confirm_now & previous_valid & agrees;
+  assign search_lost = valid & searching & previous_valid;
+  assign search_kept = search_lost & ~locked_kept & ~(confirm_kept & agrees);
+  assign search_now = search_lost & ~locked_now & ~(confirm_now & agrees);
+  assign declared_lost = 1'b0;
+  assign declared_kept = valid & confirm_kept & previous_valid & agrees;
+  assign shift_hold = locked_now | (confirm_now & ~valid) | confirmed;
+
   // expected word {P[a+k+1], P[a+k]} >> (32 - s)
-  assign expected_locked = 32'({high_word, low_word} >> right_shift);
+  assign expected_source = confirming ? {second_word, first_word} : {high_word, low_word};
+  assign expected_locked = 32'(expected_source >> right_shift);
   assign mismatch = word ^ expected_locked;
   assign expected = expected_locked;
   assign position = pos;
 
-  // pattern reads: the anchor and the four words after it on a load, then one for each word read from the
-  // buffer, so that its data is at the flops when the word is checked. word k after lock reads P[a+k+2], the
-  // high word of word k+1. reads already issued when lock is declared are not used, because the first two
-  // words after lock take the preloaded words
+  // pattern reads: the anchor and the five words after it on a load, then one for each word read from the
+  // buffer, so that its data is at the flops when the word is checked. word k after the anchor's word reads
+  // P[a+k+2], the high word of word k+1. reads already issued when lock is confirmed are not used, because
+  // the confirming word and the three words after it take the preloaded words
   assign lock_read = word_enter & active & anchor_valid;
-  assign pattern_read = load | (load_step[3:0] != 4'd0) | lock_read;
+  assign pattern_read = load | (load_step[4:0] != 5'd0) | lock_read;
   assign pattern_addr = load ? load_anchor : read_index;
-  assign hold = load_step[2:0] != 3'd0;
-  assign busy = load_step != 6'd0;
+  assign busy = load_step != 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_step <= 6'd0;
+      load_step <= 7'd0;
       anchor_valid <= 1'b0;
       read_index <= 8'd0;
-      index_first <= 8'd0;
-      index_third <= 8'd0;
+      index_second <= 8'd0;
       index_fourth <= 8'd0;
       index_fifth <= 8'd0;
+      index_sixth <= 8'd0;
     end else begin
-      load_step <= {load_step[4:0], load};
+      load_step <= {load_step[5:0], load};
+
+      // the search starts once the anchor and the two words after it are in, and a later load starts over
       if (load) begin
         anchor_valid <= 1'b0;
-        index_first <= step_index(load_anchor, load_last);
+      end else if (load_step[3] && load_step[2:0] == 3'd0) begin
+        anchor_valid <= 1'b1;
+      end
+
+      if (load) begin
         read_index <= step_index(load_anchor, load_last);
-      end else if (load_step[3:0] != 4'd0) begin
+      end else if (load_step[4:0] != 5'd0) begin
         read_index <= step_index(read_index, load_last);
-        if (load_step[1]) begin
-          index_third <= step_index(read_index, load_last);
+        if (load_step[0]) begin
+          index_second <= step_index(read_index, load_last);
         end
         if (load_step[2]) begin
           index_fourth <= step_index(read_index, load_last);
@@ -185,20 +211,21 @@ module upat_lock #(
         if (load_step[3]) begin
           index_fifth <= step_index(read_index, load_last);
         end
+        if (load_step[4]) begin
+          index_sixth <= step_index(read_index, load_last);
+        end
       end else if (locked_now) begin
         if (lock_read) begin
           read_index <= step_index(read_index, last_index);
         end
       end else begin
-        // the next word to enter is the first, second or third after a lock in this cycle
+        // the next word to enter is the second, third or fourth after the anchor's word, if this cycle
+        // confirms
         case ({entry_valid, word_enter})
-          2'b00: read_index <= index_third;
-          2'b11: read_index <= index_fifth;
-          default: read_index <= index_fourth;
+          2'b00: read_index <= index_fourth;
+          2'b11: read_index <= index_sixth;
+          default: read_index <= index_fifth;
         endcase
-      end
-      if (load_step[5]) begin
-        anchor_valid <= 1'b1;
       end
     end
   end
@@ -206,15 +233,17 @@ module upat_lock #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       is_locked <= 1'b0;
+      confirming <= 1'b0;
       right_shift <= 5'd0;
       pos <= 8'd0;
     end else begin
-      is_locked <= locked_now | (valid & searching & previous_valid & (|match));
-      if (!locked_now) begin
+      is_locked <= locked_now | confirmed;
+      confirming <= valid ? search_now & (|match) : confirm_now;
+      if (!shift_hold) begin
         right_shift <= ~found_offset;
       end
       if (!locked_kept || valid) begin
-        pos <= preset ? index_first : step_index(pos, last_index);
+        pos <= locked_now ? step_index(pos, last_index) : index_second;
       end
     end
   end
@@ -224,7 +253,7 @@ module upat_lock #(
     if (!rst_n) begin
       group <= 2'd0;
       period_count <= 8'd0;
-    end else if (locked_now || search_reset || !searching || (valid && previous_valid && (|match))) begin
+    end else if (locked_now || search_reset || !searching) begin
       group <= 2'd0;
       period_count <= 8'd0;
     end else if (valid && previous_valid) begin
@@ -237,14 +266,23 @@ module upat_lock #(
     end
   end
 
-  // the first two words after lock come from the preset registers. the third and fourth are taken from
-  // the load registers, which cannot change while locked because a load ends lock first
+  // the first counted word is checked against the second and third words after the anchor, and the next two
+  // take their high word from the load registers, which cannot change while locked because a load ends lock
+  // first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spares <= 2'd0;
     end else if (!locked_kept || valid) begin
-      spares <= preset ? 2'd2 : (spares == 2'd0) ? 2'd0 : spares - 2'd1;
+      spares <= !locked_now ? 2'd2 : (spares == 2'd0) ? 2'd0 : spares - 2'd1;
     end
+  end
+
+  always_comb begin
+    case (spares)
+      2'd2: high_locked = fourth_word;
+      2'd1: high_locked = fifth_word;
+      default: high_locked = pattern_q;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,6 +292,7 @@ module upat_lock #(
       second_word <= 32'd0;
       third_word <= 32'd0;
       fourth_word <= 32'd0;
+      fifth_word <= 32'd0;
       low_word <= 32'd0;
       high_word <= 32'd0;
     end else begin
@@ -272,9 +311,12 @@ module upat_lock #(
       if (load_step[5]) begin
         fourth_word <= pattern_q;
       end
+      if (load_step[6]) begin
+        fifth_word <= pattern_q;
+      end
       if (!locked_kept || valid) begin
-        low_word <= preset ? first_word : high_word;
-        high_word <= preset ? second_word : (spares == 2'd2) ? third_word : (spares == 2'd1) ? fourth_word : pattern_q;
+        low_word <= locked_now ? high_word : second_word;
+        high_word <= locked_now ? high_locked : third_word;
       end
     end
   end

@@ -45,11 +45,23 @@ module reg_file (
 
   typedef enum logic [2:0] {
     IDLE,
+    LOCAL,
     WAIT_CHANNEL,
     WAIT_LOG,
     HIST_SELECT,
     HIST_VALUE
   } access_state_t;
+
+  typedef struct packed {
+    logic       log_lost;
+    logic       log_count;
+    logic       log_ctrl;
+    logic       fec_slips;
+    logic       fec_unlocked;
+    logic       fec_codewords;
+    logic       mem_sel;
+    logic       block_id;
+  } global_select_t;
 
   access_state_t   state;
   logic [1:0]      mem_lane;
@@ -66,9 +78,14 @@ module reg_file (
   logic [4:0]      lane_word;
   logic            lane_remote;
   logic            global_ok;
-  logic [31:0]     global_data;
-  logic [31:0]     lane_ctrl_data;
+  global_select_t  global_select;
   logic            local_ok;
+  global_select_t  local_global;
+  logic [3:0]      local_lane;
+  global_select_t  read_global;
+  logic [3:0]      read_lane;
+  logic            read_err;
+  logic [3:0][31:0] lane_ctrl_data;
   logic [31:0]     local_data;
   logic            to_channel;
   logic [1:0]      channel_lane;
@@ -102,56 +119,59 @@ module reg_file (
 
   // global registers
   always_comb begin
-    global_ok   = 1'b1;
-    global_data = '0;
+    global_ok     = 1'b1;
+    global_select = '0;
     case (global_word)
       6'd0: begin
-        global_ok   = !host_write;
-        global_data = BLOCK_ID;
+        global_ok              = !host_write;
+        global_select.block_id = 1'b1;
       end
-      6'd1: global_data = {26'd0, mem_select, 2'd0, mem_lane};
-      6'd2: global_data = '0;
+      6'd1: global_select.mem_sel = 1'b1;
+      6'd2: ;
       6'd3: begin
-        global_ok   = !host_write;
-        global_data = fec_codewords;
+        global_ok                   = !host_write;
+        global_select.fec_codewords = 1'b1;
       end
       6'd4: begin
-        global_ok   = !host_write;
-        global_data = fec_unlocked;
+        global_ok                  = !host_write;
+        global_select.fec_unlocked = 1'b1;
       end
       6'd5: begin
-        global_ok   = !host_write;
-        global_data = fec_slips;
+        global_ok               = !host_write;
+        global_select.fec_slips = 1'b1;
       end
-      6'd6: global_data = {31'd0, log_enable};
+      6'd6: global_select.log_ctrl = 1'b1;
       6'd7: begin
-        global_ok   = !host_write;
-        global_data = {23'd0, log_count};
+        global_ok               = !host_write;
+        global_select.log_count = 1'b1;
       end
       6'd8: begin
-        global_ok   = !host_write;
-        global_data = log_lost;
+        global_ok              = !host_write;
+        global_select.log_lost = 1'b1;
       end
       default: global_ok = 1'b0;
     endcase
   end
 
-  assign lane_ctrl_data = {8'd0, cfg_upat_anchor[lane], cfg_upat_last[lane], 1'b0, cfg_mode[lane], 3'd0, cfg_enable[lane]};
-
   // accesses that finish in the register region
   always_comb begin
-    local_ok   = 1'b0;
-    local_data = '0;
+    local_ok     = 1'b0;
+    local_global = '0;
+    local_lane   = '0;
     if (is_global) begin
-      local_ok   = global_ok;
-      local_data = global_data;
+      local_ok     = global_ok;
+      local_global = global_select;
     end else if (is_hist) begin
       local_ok = !host_write;
     end else if (is_lane && lane_word == 5'd0) begin
       local_ok   = 1'b1;
-      local_data = lane_ctrl_data;
+      local_lane = 4'b0001 << lane;
     end else if (is_lane && lane_word == 5'd1) begin
-      local_ok   = 1'b1;
+      local_ok = 1'b1;
+    end
+    if (!local_ok || host_write) begin
+      local_global = '0;
+      local_lane   = '0;
     end
   end
 
@@ -195,7 +215,43 @@ module reg_file (
     end
   end
 
-  // a bin is read through a registered one-hot select and a registered value, two edges later than
+  // local read select
+  // a local access is answered one cycle after its request, from a registered one-hot select. the address
+  // decode and the read mux do not fit in one clk_core cycle together at the slow corner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_global <= '0;
+      read_lane   <= '0;
+      read_err    <= 1'b0;
+    end else if (access_local) begin
+      read_global <= local_global;
+      read_lane   <= local_lane;
+      read_err    <= !local_ok;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lane_ctrl_data[n] = {8'd0, cfg_upat_anchor[n], cfg_upat_last[n], 1'b0, cfg_mode[n], 3'd0, cfg_enable[n]};
+    end
+  end
+
+  always_comb begin
+    local_data = '0;
+    if (read_global.block_id)      local_data |= BLOCK_ID;
+    if (read_global.mem_sel)       local_data |= {26'd0, mem_select, 2'd0, mem_lane};
+    if (read_global.fec_codewords) local_data |= fec_codewords;
+    if (read_global.fec_unlocked)  local_data |= fec_unlocked;
+    if (read_global.fec_slips)     local_data |= fec_slips;
+    if (read_global.log_ctrl)      local_data |= {31'd0, log_enable};
+    if (read_global.log_count)     local_data |= {23'd0, log_count};
+    if (read_global.log_lost)      local_data |= log_lost;
+    for (int n = 0; n < 4; n++) begin
+      if (read_lane[n]) local_data |= lane_ctrl_data[n];
+    end
+  end
+
+  // a bin is read through a registered one-hot select and a registered value, one edge later than
   // the other local registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,6 +318,9 @@ module reg_file (
 
       case (state)
         IDLE: begin
+          if (access_local) begin
+            state <= LOCAL;
+          end
           if (access_channel != 4'd0) begin
             acc_req   <= access_channel;
             wait_lane <= channel_lane;
@@ -280,6 +339,9 @@ module reg_file (
             state <= IDLE;
           end
         end
+        LOCAL: begin
+          state <= IDLE;
+        end
         HIST_SELECT: begin
           state <= HIST_VALUE;
         end
@@ -297,10 +359,15 @@ module reg_file (
 
   // response to the APB slave
   always_comb begin
-    respond      = access_local;
-    respond_err  = !local_ok;
-    respond_data = (local_ok && !host_write) ? local_data : '0;
+    respond      = 1'b0;
+    respond_err  = 1'b0;
+    respond_data = '0;
     case (state)
+      LOCAL: begin
+        respond      = 1'b1;
+        respond_err  = read_err;
+        respond_data = local_data;
+      end
       WAIT_CHANNEL: begin
         if (acc_ack[wait_lane]) begin
           respond      = 1'b1;
