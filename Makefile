@@ -81,14 +81,20 @@ LIMITS ?= scripts/limits.tcl
 level_stage = $(if $(filter agnel_channel,$(1)),$(CHANNEL_STAGE),$(TOP_STAGE))
 flat_view = $(if $(filter 1,$(ESTIMATE)),$(FLAT_WORK)/$(1)_$(call level_stage,$(1)),$(call results,$(1))/$(call level_stage,$(1)))
 flat_netlist = $(if $(filter 1,$(ESTIMATE)),$(call flat_view,$(1)).v,$(FLAT_WORK)/$(1)_$(call level_stage,$(1)).v)
-FLAT = FLAT_TOP_NETLIST=$(call flat_netlist,agnel_ed) FLAT_TOP_SPEF=$(call flat_view,agnel_ed).spef \
-  FLAT_CHANNEL_NETLIST=$(call flat_netlist,agnel_channel) FLAT_CHANNEL_SPEF=$(call flat_view,agnel_channel).spef \
+# routed views are extracted at each corner as the flow's ECO stage does (flow/lib/extract.tcl); a session reads the
+# parasitics of the corner that it times
+flat_spef = $(if $(filter 1,$(ESTIMATE)),$(call flat_view,$(1)).spef,$(FLAT_WORK)/$(1)_$(call level_stage,$(1)).$${corner}.spef)
+FLAT = FLAT_TOP_NETLIST=$(call flat_netlist,agnel_ed) FLAT_TOP_SPEF=$(call flat_spef,agnel_ed) \
+  FLAT_CHANNEL_NETLIST=$(call flat_netlist,agnel_channel) FLAT_CHANNEL_SPEF=$(call flat_spef,agnel_channel) \
   FLAT_ESTIMATED=$(ESTIMATE) FLAT_RUN="make $@ $(MAKEOVERRIDES)"
 ESTIMATED_VIEWS = mkdir -p $(FLAT_WORK) && $(foreach level,agnel_channel agnel_ed,$(if $(filter 1,$(ESTIMATE)),\
   VIEW_DB=$(call results,$(level))/$(call level_stage,$(level)).odb VIEW_OUT=$(call flat_view,$(level)) \
   FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -exit -no_splash scripts/estimated_views.tcl,\
   NETLIST_DB=$(call results,$(level))/$(call level_stage,$(level)).odb NETLIST_OUT=$(call flat_netlist,$(level)) \
-  openroad -threads 2 -exit -no_splash scripts/write_netlist.tcl > /dev/null) &&) true
+  openroad -threads 2 -exit -no_splash scripts/write_netlist.tcl > /dev/null && \
+  EXTRACT_DB=$(call results,$(level))/$(call level_stage,$(level)).odb EXTRACT_CORNER="slow fast" \
+  EXTRACT_SPEF=$(FLAT_WORK)/$(level)_$(call level_stage,$(level)).{corner}.spef \
+  openroad -threads 4 -exit -no_splash flow/lib/extract.tcl > $(FLAT_WORK)/$(level)_extract.log) &&) true
 
 # one sta session of a flat script: its summary lines are shown, its log and report kept
 flat_session = $(FLAT) FLAT_LIMITS=$(4) $(3) FLAT_REPORT=$(REPORTS)/$(2).rpt \
@@ -106,7 +112,7 @@ flat-timing:
 clock-report:
 	@mkdir -p $(REPORTS)
 	@$(ESTIMATED_VIEWS)
-	@status=0; $(call flat_session,clock_report,clock_report,FLAT_TRUNK_REPORT=$(REPORTS)/trunk_arrival.rpt,$(LIMITS)); \
+	@status=0; corner=slow; $(call flat_session,clock_report,clock_report,FLAT_TRUNK_REPORT=$(REPORTS)/trunk_arrival.rpt,$(LIMITS)); \
 	  exit $$status
 
 # the clock report must refuse the same trees held to limits that no tree can meet
@@ -115,7 +121,7 @@ UNREACHABLE = tests/cases/flow/limits_unreachable.tcl
 clock-report-negative:
 	@mkdir -p $(NEGATIVE)
 	@$(ESTIMATED_VIEWS)
-	@status=0; $(call flat_session,clock_report,negative/clock_report,FLAT_TRUNK_REPORT=$(NEGATIVE)/trunk_arrival.rpt,$(UNREACHABLE)); \
+	@status=0; corner=slow; $(call flat_session,clock_report,negative/clock_report,FLAT_TRUNK_REPORT=$(NEGATIVE)/trunk_arrival.rpt,$(UNREACHABLE)); \
 	  test $$status -ne 0
 	! grep -q "^FAIL clock report .*not run" $(NEGATIVE)/clock_report.log
 	grep -Eq "^FAIL trunk arrival u_ch0/.* limit <= 0\.0( |$$)" $(NEGATIVE)/clock_report.log

@@ -62,7 +62,7 @@ $(2)-cts: $(2)-place
 
 $(2)-grt: $(2)-cts
 	@$(STAGE) $(1) grt "$(call orfs_late,$(1)) do-5_1_grt" \
-	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk flow/$(1)/antennas.tcl flow/$(1)/pre_global_route.tcl)
+	  $(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk flow/$(1)/antennas.tcl flow/$(1)/pre_global_route.tcl flow/$(1)/post_global_route.tcl)
 
 $(2)-route: $(2)-grt
 	@$(STAGE) $(1) route "$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -70,12 +70,12 @@ $(2)-route: $(2)-grt
 
 $(2)-eco: $(2)-route
 	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
-	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/lib/eco.tcl \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/lib/eco.tcl flow/lib/extract.tcl \
 	  $(wildcard flow/$(1)/route.mk)
 
 $(2)-finish: $(2)-eco
-	@$(STAGE) $(1) finish "$(call orfs_late,$(1))$(if $(wildcard flow/$(1)/faults.tcl), PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(1)/faults.tcl) do-finish && $(call orfs_late,$(1)) do-gds" \
-	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(wildcard flow/$(1)/faults.tcl)
+	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
+	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
 
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)

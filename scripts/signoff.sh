@@ -27,11 +27,28 @@ step() {
   return $status
 }
 
-# the partition first, then the top with the routed partition's views
-step build make views NUM_CORES=$cores || { echo "$passed passed, $failed failed"; exit 1; }
+# the partition first; its sign-off runs beside the top's build, which reads the partition's views
+step channel make channel-abstract NUM_CORES=$cores || { echo "$passed passed, $failed failed"; exit 1; }
+signoff run signoff/agnel_channel.toml -j 4 > "$out/agnel_channel.log" 2>&1 &
+channel_signoff=$!
+step build make views NUM_CORES=$cores
+built=$?
 
-step agnel_channel signoff run signoff/agnel_channel.toml -j $cores
+wait $channel_signoff
+channel_status=$?
+if [ $channel_status -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "pass agnel_channel"
+else
+  failed=$((failed + 1))
+  echo "FAIL agnel_channel, last lines of $out/agnel_channel.log:"
+  tail -8 "$out/agnel_channel.log"
+fi
+[ $built -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
+tail -1 "$out/agnel_channel.log"
+
 step agnel_ed signoff run signoff/agnel_ed.toml -j $cores
+tail -1 "$out/agnel_ed.log"
 
 step scan-shift-agnel_channel make scan-shift LEVEL=agnel_channel
 step scan-shift-agnel_ed make scan-shift LEVEL=agnel_ed

@@ -158,7 +158,15 @@ foreach iterm $gate_pins {
 foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 pclk} {
   lappend roots [[$block findBTerm $port] getNet]
 }
+
+# pclk's 95 flops lie within 220 x 90 um, where the H-tree's upper branches are shorter than the buffer
+# distance and went unbuffered, so that its root drove 16 buffers (runs T5, T6); buffers at every branch point
+# longer than 10 um keep each driver within the fanout limit and left the clk_core trees' depth as it was.
+# the tree builder allows for an insertion delay inside a macro, and clocked the log srams about 1.2 ns before
+# the flops around them (run T6). with no allowance their pins arrive with the flops: 6.73 to 6.75 ns against a
+# mean of 6.74 ns after balancing, on T6's placement
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -branching_point_buffers_distance 10 -no_insertion_delay -repair_clock_nets \
   -clk_nets [lmap net $roots {$net getName}]]
 utl::info FLW 805 "tree roots: [lmap net $roots {$net getName}]"

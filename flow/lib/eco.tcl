@@ -1,10 +1,10 @@
 # ECO stage on the routed design, between detailed routing and finishing.
-# the router's output before fill (5_2_route.odb) is extracted, in a session of its own, and timed at every
-# corner. the resizer then mends slew and capacitance with the stage's margins, and setup or hold if either is
-# negative; only new and resized cells are legalised, global route updates the guides of the nets that
-# changed, their wires are cleared, and the router routes them again among the others. the fill goes in, and the
-# result is written as 5_route.odb, which finishing reads; the router's output stays as it was, so the stage can
-# run again from it.
+# the router's output before fill (5_2_route.odb) is extracted at the slow and fast corners, in a session of its
+# own, and timed at both. the resizer then mends slew and capacitance with the stage's margins, and setup or hold
+# if either is negative; only new and resized cells are legalised, global route updates the guides of the nets
+# that changed, their wires are cleared, and the router routes them again among the others with the clock nets
+# held out of its reach. antennas on the routed nets are repaired, the fill goes in, and the result is written as
+# 5_route.odb, which finishing reads; the router's output stays as it was, so the stage can run again from it.
 #
 # extraction drops the wires' patches and extensions in the database it runs on. in the design that is to be
 # routed again this gave DRT-1010 ("non-orthogonal wire") at the srams' off-grid pins and 205,621 violations in
@@ -19,19 +19,13 @@ set block [ord::get_db_block]
 set slew_margin $::env(SLEW_MARGIN)
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $slew_margin}]
 
-# extraction in a session of its own, from a database file; this session reads the result
+# extraction in a session of its own, from a database file, at each corner that the flow times
 proc eco_extract {db stem} {
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  set script $::env(RESULTS_DIR)/$stem.tcl
-  set stream [open $script w]
-  puts $stream [list read_db $db]
-  puts $stream "define_process_corner -ext_model_index 0 X"
-  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-  puts $stream [list write_spef $spef]
-  close $stream
-  exec openroad -exit -no_splash -threads $::env(NUM_CORES) $script > $::env(LOG_DIR)/$stem.log 2>@1
+  set spef $::env(RESULTS_DIR)/$stem.{corner}.spef
+  exec env EXTRACT_DB=$db EXTRACT_CORNER=$::env(CORNERS) EXTRACT_SPEF=$spef \
+    openroad -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_LIB)/extract.tcl > $::env(LOG_DIR)/$stem.log 2>@1
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list "{corner}" $corner] $spef]
   }
 }
 
@@ -51,6 +45,108 @@ proc eco_misses {when} {
 proc eco_clean {misses} {
   return [expr {[dict get $misses slew] == 0 && [dict get $misses capacitance] == 0
     && [dict get $misses setup] >= 0.0 && [dict get $misses hold] >= 0.0}]
+}
+
+# nets that the router's report names, special nets aside
+proc eco_faulty_nets {block report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set faulty [dict create]
+  foreach {- names} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 862 "the router's report names net $name, which the design does not have"
+      }
+      if {![$net isSpecial]} {
+        dict set faulty [$net getName] $net
+      }
+    }
+  }
+  return $faulty
+}
+
+# each shape of a routed wire as {layer xlo ylo xhi yhi}, vias by their boxes
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set bbox [$via getBBox]
+      set dx [expr {[$shape xMin] - [$bbox xMin]}]
+      set dy [expr {[$shape yMin] - [$bbox yMin]}]
+      foreach box [$via getBoxes] {
+        lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# clock and non-default-rule nets that the ECO left alone leave the router's view: the wire is detached, its
+# shapes stand as obstructions, the guides go and the cells' pins are disconnected. a special net does not do: the
+# router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its net, or the
+# router crashes as it reads the ports
+proc eco_hold_clock_nets {block touched} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set blockages {}
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape layer xlo ylo xhi yhi
+      lappend blockages [odb::dbObstruction_create $block $layer $xlo $ylo $xhi $yhi]
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $net clearGuides
+    $wire detach
+    lappend held [list $net $wire $blockages $iterms]
+  }
+  return $held
+}
+
+proc eco_release_clock_nets {block held} {
+  foreach entry $held {
+    lassign $entry net wire blockages iterms
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 860 "held clock net [$net getName] was routed by the ECO"
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+  }
 }
 
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
@@ -118,9 +214,38 @@ if {[llength $changed] == 0} {
     }
   }
   utl::info FLW 855 "[dict size $touched] nets routed again"
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  utl::info FLW 857 "antenna violations after the ECO: [check_antennas]"
+
+  # the router takes back the wires of the regions it works in: it left the trunk's non-default-rule nets open
+  # in run T5 and changed 38 of the 989 clock nets in run T6. so the clock nets that the ECO left alone are out
+  # of its view while it runs
+  set held [eco_hold_clock_nets $block $touched]
+  utl::info FLW 858 "[llength $held] clock nets held out of the router"
+
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+
+  # the router's last faults, and antennas on the rerouted nets, each round on what the last one left: the
+  # faulty nets lose their wires and are routed again from their guides, antennas get diodes
+  set faulty [eco_faulty_nets $block $report]
+  set antennas [check_antennas]
+  for {set round 1} {$round <= 3 && ([dict size $faulty] > 0 || $antennas > 0)} {incr round} {
+    utl::info FLW 859 "round $round: [dict size $faulty] nets with routing faults, $antennas antenna nets"
+    if {$antennas > 0} {
+      repair_antennas -ratio_margin 10
+    }
+    dict for {name net} $faulty {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+    set faulty [eco_faulty_nets $block $report]
+    set antennas [check_antennas]
+  }
+  utl::info FLW 861 "routing faults after the ECO: [dict size $faulty] nets"
+  eco_release_clock_nets $block $held
+  utl::info FLW 857 "antenna violations after the ECO: $antennas"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,1 @@
+$::global_route_srams setType BLOCK
