@@ -1,94 +1,247 @@
 Integration notes
 =================
 
-Agnel-ED is delivered as one hard block, ``agnel_ed``, which contains four hardened instances of ``agnel_channel``.
-It has one supply, six asynchronous clocks and no power switching. Its ports and registers are specified in Interface,
-and its pin placement in Floorplan and power, section Pins.
+Agnel-ED is delivered as one hard block, ``agnel_ed``, which contains four hardened instances of the channel
+partition ``agnel_channel``. It has one supply, six asynchronous clocks and no power switching. Its ports and registers
+are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
+takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Views
------
+Figures measured on a layout name their run: P11 for the partition and T6 for the top (flow of commit 7907ad8, with
+P11's views). A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM macros have
+slow, typical and fast Liberty views, so no figure here rests on a typical-only model. T6 is not signed off. Its
+sign-off ends ``SIGNOFF OPEN``, with the setup miss, ten antenna nets and the ``pclk`` root's fanout listed as open
+items, and the clock report misses the skew across the block (see Clocks).
 
-.. list-table::
+Outline and pins
+----------------
+
+The block is a rectangle of 3,062.88 x 1,799.28 um. Four partitions of 1,177.92 x 858.06 um sit two on each side of a
+666.72 um corridor, which holds the top's own logic, the two log SRAMs and the ``clk_core`` trunk. The core has a margin
+of 20.16 um on the west and east and 22.68 um on the north and south, and stacked partitions are 37.8 um apart.
+
+.. list-table:: Partition places (lower left corner, um)
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Notes
-   * - GDS
-     - ``agnel_ed``, ``agnel_channel``
-     - The top's GDS contains the partitions.
-   * - LEF abstract
-     - ``agnel_ed``, ``agnel_channel``
-     - Pins, obstructions and supply pins.
-   * - Liberty
-     - ``agnel_ed``, ``agnel_channel``
-     - Slow, typical and fast corners, from the routed database.
-   * - Verilog netlist
-     - ``agnel_ed``, ``agnel_channel``
-     - With scan chains.
-   * - SPEF
-     - ``agnel_ed``, ``agnel_channel``
-     - From the routed database.
-   * - SDC
-     - ``agnel_ed``, ``agnel_channel``
-     - One file per mode (``func``, ``shift``).
-   * - ``clk_core`` trunk report
-     - ``agnel_ed``
-     - See below.
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_ch0``
+     - 20.16, 22.68
+     - R0
+   * - ``u_ch1``
+     - 20.16, 918.54
+     - R0
+   * - ``u_ch2``
+     - 1,864.80, 918.54
+     - MY
+   * - ``u_ch3``
+     - 1,864.80, 22.68
+     - MY
 
-So far only the partition's LEF and its slow and fast Liberty views have been generated, from its placed database, for
-the top's own runs. The views from the routed databases follow the first full pass.
+Every signal pin of the block is on Metal4. The receive pins and ``tx_out`` are on the south edge, everything else on
+the north edge, and all of them lie within the corridor or in bands just outside it.
+
+.. list-table:: Pin map of ``agnel_ed``
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from west to east
+     - Layer
+   * - north
+     - ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 19, then ``pclk``, ``presetn`` and the APB
+       signals, then ``clk_core`` and ``rst_core_n`` at the middle of the edge, then ``tx_in[135:0]``, then the scan
+       pins of chains 20 to 55
+     - Metal4
+   * - south
+     - lane 0 and lane 1 receive ports in 40 um bands on either side of the corridor's west edge, ``tx_out[135:0]``
+       spread over about 580 um between lanes 1 and 2, lane 2 and lane 3 receive ports in 40 um bands on either side
+       of the corridor's east edge
+     - Metal4
+   * - over the die
+     - ``VDD`` and ``VSS``, east-west straps across the whole die
+     - TopMetal2
+
+Each lane has 35 receive pins (``clk_rxN``, ``rst_rxN_n``, ``rxN_data``, ``rxN_valid``) at about 1.1 um a pin. The
+exact pin shapes are in the LEF abstract.
+
+The partition's signal pins are on Metal5 on its corridor edge (east at R0) and its supply pins are TopMetal1 straps.
+From south to north they follow the logic behind them: the receive pins and the ``clk_rx`` scan pins, the event
+stream, ``clk_core`` and ``rst_core_n`` at the middle of the edge, then the configuration inputs, ``scan_en``,
+``test_mode``, the ``clk_core`` scan pins and the access port.
 
 Clocks
 ------
 
-``clk_core`` enters at the middle of the north edge, and the block's insertion delay is at most 5.1 ns at the slow
-corner. The chip's clock tree must balance ``clk_core`` at this pin against that delay. ``tx_out`` is ``tx_in``
-delayed by exactly one ``clk_core`` cycle, through a register on the block's ungated tap. That register has no reset,
-so ``tx_out`` follows ``tx_in`` also while ``rst_core_n`` is asserted.
+.. list-table::
+   :header-rows: 1
 
-The trunk report is produced from the routed database, flat across the hierarchy, at the slow corner with extracted
-parasitics. It lists the trunk arrival at each of the ten regional gates and at the ungated tap, the arrival at each of
-the four partition clock pins and their spread, and the insertion delay and skew within each partition and across the
-block, each with its target from Clocking, section Clock tree.
+   * - Clock
+     - Pin
+     - Functional period
+     - Shift period
+   * - ``clk_core``
+     - north, middle
+     - 7.5 ns
+     - 40 ns
+   * - ``clk_rx0`` to ``clk_rx3``
+     - south, in its lane's band
+     - 10 ns
+     - 40 ns
+   * - ``pclk``
+     - north
+     - 20 ns
+     - 40 ns
+
+The clocks are asynchronous to each other. A lane carries a word on every cycle of its forwarded clock without drops
+up to 1% above 100 MHz (Specification, section Elastic buffer depth). The block gates its own regions, and each clock
+must keep running while a reset of its domain is asserted and released.
+
+Every figure below comes from ``make clock-report``, which times the routed top with its four partitions flat, from
+each level's netlist and extracted parasitics, at the slow corner in functional mode. Arrivals are counted from the
+clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt``).
+
+.. list-table:: ``clk_core`` trunk arrival (limit 1.8 ns)
+   :header-rows: 1
+
+   * - Regional gate or tap
+     - Arrival
+     - Run
+   * - ``u_ch0/u_datapath_gate``
+     - 1.010 ns
+     - T6 with P11
+   * - ``u_ch0/u_histogram_gate``
+     - 1.107 ns
+     - T6 with P11
+   * - ``u_ch1/u_datapath_gate``
+     - 1.012 ns
+     - T6 with P11
+   * - ``u_ch1/u_histogram_gate``
+     - 1.108 ns
+     - T6 with P11
+   * - ``u_ch2/u_datapath_gate``
+     - 1.004 ns
+     - T6 with P11
+   * - ``u_ch2/u_histogram_gate``
+     - 1.101 ns
+     - T6 with P11
+   * - ``u_ch3/u_datapath_gate``
+     - 1.016 ns
+     - T6 with P11
+   * - ``u_ch3/u_histogram_gate``
+     - 1.113 ns
+     - T6 with P11
+   * - ``u_cw_gate``
+     - 0.726 ns
+     - T6 with P11
+   * - ``u_reg_gate``
+     - 1.489 ns
+     - T6 with P11
+   * - ``clk_trunk_tap_ungated``
+     - 1.427 ns
+     - T6 with P11
+
+.. list-table:: Clock arrival at the sinks
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Value
+     - Run
+   * - Spread of the four partition clock pins
+     - at most 0.15 ns
+     - 0.012 ns
+     - T6 with P11
+   * - ``clk_core`` insertion delay
+     - at most 5.1 ns
+     - 3.056 ns
+     - T6 with P11
+   * - ``clk_core`` sinks in each partition
+     -
+     - 2.624 to 3.056 ns, skew 0.421 ns (at most 0.6 ns)
+     - T6 with P11
+   * - ``clk_core`` sinks of the top
+     -
+     - 1.664 to 2.956 ns
+     - T6 with P11
+   * - ``clk_core`` skew across the block
+     - at most 0.8 ns
+     - 1.392 ns, missed, because the log SRAMs' clock pins come about 1.2 ns early
+     - T6 with P11
+   * - ``clk_rx0`` to ``clk_rx3`` insertion delay
+     - at most 3.0 ns
+     - 1.255, 1.628, 1.524 and 1.241 ns
+     - T6 with P11
+   * - ``clk_rx`` skew, each lane
+     - at most 0.5 ns
+     - 0.173 ns
+     - T6 with P11
+   * - ``clk_core`` flops behind a regional gate
+     - at least 70%
+     - 88.3% (10,933 of 12,382)
+     - T6 with P11
+
+The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
+constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
+timing counts the budgets from the same point as the block's sign-off.
 
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the registers, except the receive inputs, which are timed against
-their forwarded clock at the pin. Sign-off assumes that every input is driven by an ``sg13g2_buf_4`` and every output
-drives 10 fF. Every switching port has a buffer inside the block.
+The budgets hold outside the block and are those of the hand-off SDC. Inputs are taken as driven by an
+``sg13g2_buf_4`` and outputs as loaded with 10 fF. Every switching port has a buffer inside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Outside the block
+     - Timed against
+     - ``func``
+     - ``shift``
    * - ``rxN_data``, ``rxN_valid``
      - ``clk_rxN`` at its pin
      - 4.5 ns input delay
+     - 4.5 ns input delay
    * - ``tx_in``
-     - ``clk_core``
+     - ``clk_core``, mean arrival
+     - 3.4 ns input delay
      - 3.4 ns input delay
    * - ``tx_out``
-     - ``clk_core``
+     - ``clk_core``, mean arrival
+     - 3.4 ns output delay
      - 3.4 ns output delay
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
-     - ``pclk``
+     - ``pclk``, mean arrival
+     - 8 ns input delay
      - 8 ns input delay
    * - ``prdata``, ``pready``, ``pslverr``
-     - ``pclk``
+     - ``pclk``, mean arrival
      - 8 ns output delay
-   * - ``scan_in``, ``scan_out``
-     - clock of the chain
-     - a quarter of the period each way, 10 ns in shift mode
+     - 8 ns output delay
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain k, mean arrival
+     - a quarter of that clock's period each way (1.875 ns, 2.5 ns or 5 ns)
+     - 10 ns each way
+   * - ``rst_core_n``, ``rst_rxN_n``, ``presetn``
+     - none
+     - 7.5 ns to the first synchronizer stages, hold and removal not checked
+     - as in ``func``
    * - ``scan_en``, ``test_mode``
      - none
-     - static within a mode, not timed
+     - held at 0
+     - held at 1
 
-A lane can carry a word on every cycle of its forwarded clock, up to 1% above 100 MHz, without drops
-(Specification, section Elastic buffer depth).
+The shift mode keeps the functional budgets of the functional ports, since the outside delays do not change with the
+clock rate. The minimum input and output delays equal the maximum ones, except on the scan ports, whose minimum is 0.
+
+Transmit pass-through
+---------------------
+
+``tx_out`` is ``tx_in`` delayed by exactly one ``clk_core`` cycle, 7.5 ns, which is the latency that the neighboring
+block's budget allows. The one stage is ``tx_stage``, 136 flops without reset on the top's ungated tree
+(``clk_trunk_tap_ungated``), fixed in a band below the middle of the corridor, about 850 um from each edge. ``tx_out`` therefore follows ``tx_in`` from the first clock edge, also while ``rst_core_n`` is
+asserted and while the regional gates are closed. Inside the block the input half has about 3.7 ns after the 3.4 ns
+outside, and the output half about 3.9 ns including the flop's clock-to-output (Clocking, section Timing budgets at the
+slow corner).
 
 Resets
 ------
@@ -96,60 +249,204 @@ Resets
 The effect of each reset alone is given in Interface, section Resets. Resets may assert at any time and in any order.
 The rules below follow from the synchronizers that carry each reset into the domains that share a crossing with it.
 
-- A reset is released through a synchronizer on its own clock and reaches the domains that share a crossing with it
-  through synchronizers on their clocks. Those clocks must run while the reset is asserted and while it is released.
-  Every regional gate is held open while the core reset is applied, so the block draws its full clock power then.
-- Each reset must stay asserted for at least four cycles of the slowest clock that samples it: 80 ns for
-  ``rst_core_n`` (``pclk``), 40 ns for ``rst_rxN_n`` (``clk_rxN``) and 80 ns for ``presetn`` (``pclk``). A shorter
-  pulse can be missed at the far end of a crossing.
-- ``test_mode`` must be low in functional operation. When it is high the reset synchronizers are bypassed.
+.. list-table::
+   :header-rows: 1
 
-A crossing resumes only when both of its ends are out of reset, and the release order is free. An APB transfer issued
-while the core side is still in reset, or within about 2 ``clk_core`` and 3 ``pclk`` cycles of its release, completes
-with ``pslverr`` and has no effect. Software can poll ``ID`` after a reset until a transfer succeeds. A transfer
-started just after ``presetn`` is released waits with ``pready`` low until the APB slave has left reset, and is then
-carried out.
+   * - Reset
+     - Domain
+     - Minimum assertion
+   * - ``rst_core_n``
+     - ``clk_core``, synchronized in each partition and in the top
+     - 80 ns (four ``pclk`` cycles)
+   * - ``rst_rx0_n`` to ``rst_rx3_n``
+     - ``clk_rxN``, synchronized in the lane's partition
+     - 40 ns (four ``clk_rxN`` cycles)
+   * - ``presetn``
+     - ``pclk``, synchronized in the top
+     - 80 ns (four ``pclk`` cycles)
 
-After ``rst_core_n`` every lane is disabled and its configuration is at reset values. Memory contents survive but are
-not defined as statistics. Software writes ``LANE_CTRL`` again, reloads or keeps the user pattern, and clears the lane
-(``LANE_CMD`` clear) before it reads statistics. A pattern write that was outstanding when ``rst_core_n`` asserted ends
-with ``pslverr`` but may have been carried out, so the pattern is reloaded if a load was cut by the reset.
+A reset is released through a synchronizer on its own clock and reaches the domains that share a crossing with it
+through synchronizers on their clocks. Those clocks must run while the reset is asserted and while it is released. A
+shorter pulse than the minimum can be missed at the far end of a crossing. Every regional gate is held open while the
+core reset is applied, so the block draws its full clock power then. ``test_mode`` must be low in functional operation,
+because it bypasses the reset synchronizers.
 
-User patterns
--------------
+The release order is free. A crossing resumes only when both of its ends are out of reset. An APB transfer issued while
+the core side is still in reset, or within about 2 ``clk_core`` and 3 ``pclk`` cycles of its release, completes with
+``pslverr`` and has no effect. Software can poll ``ID`` after a reset until a transfer succeeds. A transfer started just
+after ``presetn`` is released waits with ``pready`` low until the APB slave has left reset, and is then carried out.
 
-A pattern is loaded while its lane cannot read it:
-
-1. Disable the lane, or set it to a PRBS mode, with a ``LANE_CTRL`` write.
-2. Write ``MEM_SEL`` with the lane and memory 0 (pattern).
-3. Write the pattern words P[0] to P[L] to the memory window at 0x400 + 4 j.
-4. Write ``LANE_CTRL`` with mode 4, ``upat_last`` = L, ``upat_anchor`` = a and enable set. The write starts the search.
-
-While the lane is enabled in user-pattern mode, every access to its pattern memory fails with ``pslverr`` and has no
-effect.
-
-The anchor a must be a pattern word that occurs at exactly one position and one shift in the repeated pattern, that
-is, P[a] must equal exactly one of the 32 x (L+1) 32-bit slices of the pattern's cyclic bit stream. The reference model
-contains a function that picks such a word (``pick_anchor`` in ``model/agnel.py``). With a distinctive anchor and an
-error-free stream, lock takes at most (L+1) x 32 / ``ROTATIONS`` words (``LANE_INFO`` gives ``ROTATIONS``), counted
-from the first word of the search that completes a window. The first word after the lane is enabled only fills the
-window. A pattern with no distinctive word, such as one made of a shorter repeated sequence, is covered in
-Specification, section Special cases.
+After ``rst_core_n`` every lane is disabled and its configuration is at reset values. Software writes ``LANE_CTRL``
+again, reloads the user pattern if a load was cut by the reset, and clears the lane (``LANE_CMD`` clear) before it reads
+statistics.
 
 Scan
 ----
 
-The block has 56 scan chains with one ``scan_in`` and ``scan_out`` pin each. Chains 10N to 10N+7 run through
-``clk_core`` flops of ``u_chN`` and chains 10N+8 and 10N+9 through its ``clk_rxN`` flops. Chains 40 to 54 run through
-the top's own ``clk_core`` flops and chain 55 through its ``pclk`` flops. Each chain stays in one clock domain and holds
-at most 320 mux-D flops. The lengths of the first placement are given in Clocking, section Modes and scan. In shift
-mode ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz. ``scan_en`` also holds every regional clock
-gate open, and ``test_mode`` gives the reset pins direct control of the reset trees, so the resets must be held steady
-around every shift.
+The block has 56 scan chains of mux-D flops, each with its own ``scan_in`` and ``scan_out`` pin. Each chain stays in
+one clock domain and one level, which needs no lockup latch, and holds at most 320 flops. In shift mode ``scan_en`` and
+``test_mode`` are high and every clock runs at 25 MHz (40 ns). ``scan_en`` also holds every regional clock gate open,
+and ``test_mode`` gives the reset pins direct control of the reset trees, so the resets must be held steady around
+every shift.
 
-Supply
-------
+.. list-table:: Chains, as traced on the placed netlists of commit 4b52a9c (Clocking, section Modes and scan)
+   :header-rows: 1
 
-The supply nets are ``VDD`` and ``VSS``, reached on the block's TopMetal2 straps. Inside the block the static IR drop is
-held within 3% per rail, measured from those straps, with 1.5% allotted to the top and 1.5% to each partition. The
-drop of the chip's grid up to the block's straps is outside this budget.
+   * - Chains
+     - Level
+     - Clock
+     - Length
+   * - 10N to 10N+7
+     - ``u_chN``
+     - ``clk_core``
+     - 253 (10N to 10N+2) or 252
+   * - 10N+8, 10N+9
+     - ``u_chN``
+     - ``clk_rxN``
+     - 319
+   * - 40 to 54
+     - top
+     - ``clk_core``
+     - 288 (40) or 287
+   * - 55
+     - top
+     - ``pclk``
+     - 95
+
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T6 with P11.
+
+Supply and power
+----------------
+
+The supply nets are ``VDD`` and ``VSS``, reached on the block's TopMetal2 straps. The SRAMs' ``VDDARRAY!`` pins are
+joined to ``VDD`` inside the block.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ``agnel_channel``
+     - Metal1 rails, Metal5 and TopMetal1 straps, denser Metal5 over the SRAMs' Metal4 supply pins
+     - TopMetal1
+   * - ``agnel_ed``
+     - Metal1 rails and TopMetal1 straps in the corridor, TopMetal2 straps over the whole die joining the partitions'
+       TopMetal1 pins, stacked vias to the log SRAMs' Metal4 supply pins
+     - TopMetal2
+
+Static IR drop is held within 3% per rail, measured from the block's TopMetal2 straps. The drops of the two levels add,
+so 1.5% is allotted to the top and 1.5% to each partition. The drop of the chip's grid up to the block's straps is
+outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Value
+     - Run
+   * - Static IR drop, partition
+     - 1.5%
+     - 0.05% (VDD), 0.12% (VSS)
+     - P11
+   * - Static IR drop, top
+     - 1.5%
+     - 0.25% (VDD), 0.22% (VSS), estimate
+     - T6
+   * - Power on the workload run, typical corner
+     -
+     - 94.21 mW for the block, of which 15.29 mW a partition
+     - T6 with P11
+
+The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
+testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
+the power of its own run.
+
+Timing at the block's boundary
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup, partition, slow corner
+     - +0.144 ns
+     - P11
+   * - Hold, partition, every corner
+     - +0.051 ns
+     - P11
+   * - Partition port registers against the mean ``clk_core`` arrival
+     - within 0.185 ns
+     - P11
+   * - Setup, top, slow corner
+     - -0.342 ns on 26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``, estimate
+     - T6
+   * - Hold, top, every corner
+     - +0.062 ns, estimate
+     - T6
+   * - Setup and hold, flat across both levels, both modes
+     - setup +0.056 ns (slow, ``func``), hold +0.027 ns (fast)
+     - T6 with P11
+
+The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
+figures read each level's netlist and extracted parasitics and rest on no abstract.
+
+Keep-outs and routing
+---------------------
+
+The block's signals use Metal1 to Metal5, and the ``clk_core`` trunk may also use TopMetal1. The grid takes TopMetal1
+and TopMetal2. The LEF abstract therefore obstructs every layer from Metal1 to TopMetal2 over the block, apart from
+its west and east margins, and the chip must route no wire across the block. Inside the block the partitions' SRAMs
+carry 40 um halos, no standard cell is placed in the channels or the margins, the log SRAM column keeps 10.08 um from
+the west partitions, and rows within 40 um of the log SRAMs' pin edges are left empty. These are part of the layout and
+need nothing from the chip.
+
+What integration must not change
+--------------------------------
+
+- The block's outline, pins, supply straps and the partitions' places and orientations. The views, the trunk and
+  the scan order are built for them.
+- The SDC of each mode. ``scan_en`` and ``test_mode`` are low in functional operation and high in shift, and no
+  other combination is timed.
+- The reset minimum lengths above, and running clocks while a reset is asserted and released.
+- The one-cycle ``tx_in`` to ``tx_out`` latency, which the neighboring block's budget counts on.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels from the routed databases to ``build/handoff``. It
+reruns any flow stage whose inputs have changed, writes each level's Liberty views, runs ``make clock-report`` and then
+``make handoff``, which writes the folder from what the build already holds and runs no flow stage. A clock report that
+misses a target is handed off as it stands, with its verdict in the manifest. A report that is missing, did not run to
+its end or is older than either routed database stops the hand-off, and so does any view that is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``LEVEL`` is ``agnel_ed`` or ``agnel_channel``)
+     - Contents
+   * - ``LEVEL/LEVEL.gds``
+     - Layout. The top's GDS contains the partitions.
+   * - ``LEVEL/LEVEL.lef``
+     - Abstract with pins, obstructions and supply pins as drawn.
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views from the routed database and its parasitics, one corner a session.
+   * - ``LEVEL/LEVEL.v``
+     - Netlist without supply connections, with scan chains and antenna diodes, without fill and tap cells.
+   * - ``LEVEL/LEVEL_supply.v``
+     - The same netlist with ``VDD`` and ``VSS`` connected to every cell and macro.
+   * - ``LEVEL/LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the routed database, each extracted with its corner's settings.
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - Constraints of each mode. The committed constraints find their reference registers through a procedure of
+       the sign-off command. These copies are read on the routed design at the slow and fast corners and written out
+       with the registers named, so they load on their own.
+   * - ``agnel_ed/trunk_arrival.rpt``
+     - Trunk arrival at the ten regional gates and the ungated tap.
+   * - ``agnel_ed/clock_report.rpt``
+     - Insertion delay, skew and gated share of every clock tree, flat across both levels.
+   * - ``manifest.txt``
+     - Every file with its size and the commit it came from, and the clock report's verdict.
