@@ -90,6 +90,162 @@ The north edge carries ``u_hist_pos_ram`` and ``u_pat_ram`` side by side with on
 702.83 + 40 + 416.64 = 1,159.5 um. The outline script widens the partition to that if its utilization would make it
 narrower. With the first synthesis the core is 1,168.32 um wide, so the rule does not bind.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: ../runs/agnel_channel_units.png
+
+   Standard cells of ``agnel_channel`` after detailed placement (run P11), coloured by unit
+
+The partition is placed at the platform's target density of 0.65, and its standard cells take 51.4% of the rows that the
+SRAMs and their halos leave free. Every unit is drawn towards its pins on the east edge. The elastic buffer fills the
+south-east corner by the receive pins, ``u_burst_track`` runs along the east edge above it, ``u_upat_lock`` holds the
+middle and ``u_chan_ctrl`` the band under the north SRAMs. The histogram pipelines lie along their SRAMs' pin edges,
+centred on the address and control pins (x = 320 to 392 um). The data pins span the whole macro width (x = 7 to
+705 um), and the cells at their west end are the tie cells and buffers of the SRAM wrappers.
+
+.. list-table:: Units after placement (P11)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Centroid x, y (um)
+     - Spread x, y (um)
+     - Band of 90% of cells, x / y (um)
+   * - ``u_eb_rx``
+     - 4,246
+     - 77,698
+     - 826, 197
+     - 287, 155
+     - 233 to 1,136 / 32 to 505
+   * - ``u_upat_lock``
+     - 4,264
+     - 61,292
+     - 788, 388
+     - 127, 94
+     - 582 to 999 / 251 to 497
+   * - ``u_chan_ctrl``
+     - 3,521
+     - 59,316
+     - 684, 564
+     - 218, 65
+     - 335 to 970 / 490 to 660
+   * - ``u_burst_track``
+     - 3,056
+     - 44,275
+     - 1,046, 449
+     - 81, 127
+     - 912 to 1,147 / 263 to 633
+   * - ``u_hist_pos``
+     - 1,193
+     - 21,626
+     - 401, 631
+     - 125, 25
+     - 217 to 585 / 592 to 663
+   * - ``u_hist_pre``
+     - 1,188
+     - 21,580
+     - 408, 262
+     - 102, 93
+     - 254 to 556 / 202 to 289
+   * - ``u_err_flags``
+     - 1,482
+     - 21,297
+     - 524, 378
+     - 214, 60
+     - 330 to 939 / 297 to 474
+   * - ``u_prbs_check``
+     - 920
+     - 10,455
+     - 588, 425
+     - 116, 31
+     - 494 to 912 / 369 to 463
+   * - Level logic and boundary buffers
+     - 1,190
+     - 15,172
+     - 784, 354
+     - 222, 139
+     - 399 to 1,169 / 217 to 626
+   * - SRAM wrappers
+     - 673
+     - 5,033
+     -
+     -
+     - along the pin edges
+
+Centroids and spreads are weighted by cell area, and the spread is one standard deviation. The wide spread of
+``u_eb_rx`` comes from its drop counter and the synchronizer of its Gray count (about 10,000 um2), which have few nets
+to the rest of the unit and are placed at the west end of the ``u_chan_ctrl`` band. That of ``u_hist_pre`` comes from
+its 24 read-value flops, which sit by the access port's read data in ``u_chan_ctrl``.
+
+West of the pipelines
+^^^^^^^^^^^^^^^^^^^^^
+
+The rows at the west edge between the two histogram bands (x = 4.8 to 200 um, y = 180.75 to 676.31 um, 96,700 um2)
+carry 4,300 um2 of cells, which is 4.5%. The rows east of x = 600 um between the same heights are 63% filled. The west
+middle is the whitespace of the placement. At a target density of 0.65 the global placer spreads 85,700 um2 of filler
+with the cells, and the filler collects where no net pulls. Every signal pin is on the east edge, and the only pins
+at the west end are the SRAM data pins along the two pin edges. The SRAMs face the middle and the pipelines lie on
+their pin edges as planned, so the empty rows are not caused by the pins or the macros. No region guides the units.
+
+Lower targets fill the west middle, because every unit moves west, away from its pins. They were tried at global and
+detailed placement on the P11 netlist and were not routed.
+
+.. list-table:: Placement at other target densities (P11 netlist)
+   :header-rows: 1
+
+   * - Target density
+     - 0.65
+     - 0.60
+     - 0.55
+     - 0.70
+   * - Cell area in the west middle
+     - 4.5%
+     - 13.8%
+     - 33.9%
+     - 1.4%
+   * - Wire length after global placement (um)
+     - 624,472
+     - 653,386
+     - 694,970
+     - 608,075
+   * - Density overflow at the end of global placement
+     - 0.099
+     - 0.098
+     - 0.099
+     - 0.100
+   * - Routing overflow estimate, last routability pass
+     - 3.24 (7.03% of tiles)
+     - 3.47 (7.78%)
+     - 5.10 (8.57%)
+     - 3.65 (6.57%)
+   * - Wire length after detailed placement (um)
+     - 948,747
+     - 981,139
+     - 1,021,346
+     - 929,637
+   * - Setup WNS before repair (ns)
+     - -0.519
+     - -0.577
+     - -0.458
+     - -0.681
+   * - Setup WNS after repair (ns)
+     - 0.111
+     - 0.029
+     - 0.040
+     - 0.153
+   * - Setup endpoints within 0.5 ns
+     - 28
+     - 14
+     - 28
+     - 18
+
+The wire lengths are half-perimeter sums, and the detailed-placement figure includes the stitched scan chains. A lower
+target costs 3.4% (0.60) and 7.7% (0.55) of wire length and raises the routing overflow estimate, and the placed slack
+after repair is lower at both. The target stays at 0.65. A target of 0.70 shortens the wire by 2.0%, but its first
+routability pass estimates more routing overflow (14.2 against 10.7), and it was not routed.
+
 Corridor
 ~~~~~~~~
 
