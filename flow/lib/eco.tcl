@@ -70,6 +70,38 @@ proc eco_faulty_nets {block report} {
   return $faulty
 }
 
+# held clock nets whose shapes, standing as obstructions, take part in a fault of the router's report
+proc eco_blocking_nets {report held} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set number {(-?[0-9.]+)}
+  set pattern "srcs:(\[^\n\]*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)"
+  set blocking {}
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    if {[string first "obstruction" $sources] < 0} {
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach entry $held {
+      lassign $entry net wire blockages
+      if {$net in $blocking} {
+        continue
+      }
+      foreach blockage $blockages {
+        set box [$blockage getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x1 && [$box xMax] >= $x0
+            && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          lappend blocking $net
+          break
+        }
+      }
+    }
+  }
+  return $blocking
+}
+
 # each shape of a routed wire as {layer xlo ylo xhi yhi}, vias by their boxes
 proc eco_wire_shapes {wire} {
   set shapes {}
@@ -101,7 +133,7 @@ proc eco_wire_shapes {wire} {
 }
 
 # clock and non-default-rule nets that the ECO left alone leave the router's view: the wire is detached, its
-# shapes stand as obstructions, the guides go and the cells' pins are disconnected. a special net does not do: the
+# shapes stand as obstructions, the guides are put aside and the cells' pins are disconnected. a special net does not do: the
 # router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its net, or the
 # router crashes as it reads the ports
 proc eco_hold_clock_nets {block touched} {
@@ -126,16 +158,21 @@ proc eco_hold_clock_nets {block touched} {
     foreach iterm $iterms {
       $iterm disconnect
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
     $net clearGuides
     $wire detach
-    lappend held [list $net $wire $blockages $iterms]
+    lappend held [list $net $wire $blockages $iterms $guides]
   }
   return $held
 }
 
 proc eco_release_clock_nets {block held} {
   foreach entry $held {
-    lassign $entry net wire blockages iterms
+    lassign $entry net wire blockages iterms guides
     foreach blockage $blockages {
       odb::dbObstruction_destroy $blockage
     }
@@ -144,6 +181,12 @@ proc eco_release_clock_nets {block held} {
     }
     foreach iterm $iterms {
       $iterm connect $net
+    }
+    foreach saved $guides {
+      lassign $saved layer via_layer box congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
     }
     $wire attach $net
   }
@@ -225,11 +268,14 @@ if {[llength $changed] == 0} {
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
 
   # the router's last faults, and antennas on the rerouted nets, each round on what the last one left: the
-  # faulty nets lose their wires and are routed again from their guides, antennas get diodes
+  # faulty nets lose their wires and are routed again from their guides, antennas get diodes, and a held clock
+  # net that a fault meets is given back to the router with its wire, so that the router can move it there
   set faulty [eco_faulty_nets $block $report]
+  set blocking [eco_blocking_nets $report $held]
   set antennas [check_antennas]
-  for {set round 1} {$round <= 3 && ([dict size $faulty] > 0 || $antennas > 0)} {incr round} {
-    utl::info FLW 859 "round $round: [dict size $faulty] nets with routing faults, $antennas antenna nets"
+  for {set round 1} {$round <= 3 && ([dict size $faulty] + [llength $blocking] + $antennas) > 0} {incr round} {
+    utl::info FLW 859 "round $round: [dict size $faulty] nets with routing faults, [llength $blocking] held\
+ clock nets at a fault, $antennas antenna nets"
     if {$antennas > 0} {
       repair_antennas -ratio_margin 10
     }
@@ -239,8 +285,18 @@ if {[llength $changed] == 0} {
         odb::dbWire_destroy $wire
       }
     }
+    set kept {}
+    foreach entry $held {
+      if {[lindex $entry 0] in $blocking} {
+        eco_release_clock_nets $block [list $entry]
+      } else {
+        lappend kept $entry
+      }
+    }
+    set held $kept
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
     set faulty [eco_faulty_nets $block $report]
+    set blocking [eco_blocking_nets $report $held]
     set antennas [check_antennas]
   }
   utl::info FLW 861 "routing faults after the ECO: [dict size $faulty] nets"
