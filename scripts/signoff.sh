@@ -1,5 +1,6 @@
 #!/bin/bash
-# full build of both levels, then sign-off and the project's own checks; every step runs and counts
+# full build of both levels, then sign-off and the project's own checks; every step runs and counts. the sign-off
+# runs record their figures in runs/signoff.csv, which is committed with the run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,7 +30,7 @@ step() {
 
 # the partition first; its sign-off runs beside the top's build, which reads the partition's views
 step channel make channel-abstract NUM_CORES=$cores || { echo "$passed passed, $failed failed"; exit 1; }
-signoff run signoff/agnel_channel.toml -j 4 > "$out/agnel_channel.log" 2>&1 &
+signoff run signoff/agnel_channel.toml --record -j 4 > "$out/agnel_channel.log" 2>&1 &
 channel_signoff=$!
 step build make views NUM_CORES=$cores
 built=$?
@@ -47,7 +48,7 @@ fi
 [ $built -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
 tail -1 "$out/agnel_channel.log"
 
-step agnel_ed signoff run signoff/agnel_ed.toml -j $cores
+step agnel_ed signoff run signoff/agnel_ed.toml --record -j $cores
 tail -1 "$out/agnel_ed.log"
 
 step scan-shift-agnel_channel make scan-shift LEVEL=agnel_channel
