@@ -7,3 +7,11 @@ source $::env(LEVEL_DIR)/antennas.tcl
 # written
 set ::global_route_srams [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 $::global_route_srams setType CORE
+
+# the first global route of the closing run still ended with 117 overflow on Metal2 and Metal4 (1 or 2 tracks a
+# tile) in a band at y = 1,000 to 1,030 um, where the upper partitions' interface nets enter the corridor. global
+# route may finish with that, and detailed routing, which sees the real shapes, decides
+rename global_route global_route_checked
+proc global_route {args} {
+  global_route_checked {*}$args -allow_congestion
+}

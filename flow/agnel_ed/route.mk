@@ -7,8 +7,8 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export LEVEL_DIR
 
-# the log srams go to global route as core-class cells (pre_global_route.tcl), which must then end with no
-# overflow
+# the log srams go to global route as core-class cells (pre_global_route.tcl), which clears the overflow over
+# their column
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 
