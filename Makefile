@@ -141,3 +141,12 @@ utilization:
 	@status=0; $(call util_session,agnel_channel,$(CHANNEL_DB)); $(call util_session,agnel_ed,$(TOP_DB)); exit $$status
 
 .PHONY: flat-timing clock-report clock-report-negative utilization
+
+# the README's picture of the routed top: partitions, log srams, corridor cells and the clk_core trunk
+layout-picture:
+	rm -f runs/agnel_ed_layout.png
+	PICTURE_DB=$(call results,agnel_ed)/6_final.odb PICTURE_FILE=runs/agnel_ed_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui scripts/layout_picture.tcl
+	test -s runs/agnel_ed_layout.png
+
+.PHONY: layout-picture

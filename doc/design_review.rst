@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below is a
 fault that they showed with a concrete case, the fix that the plan and the specification now carry, and the testbench
 run or flow run that covers it. Rows 17 to 19 come from a second review of the revised plan, and their fixes are
-part of Interface. Rows 20 to 27 come from a review of the changes that followed, and rows that say Open are
-not fixed yet. The last column names the run that covers a row, not its result. Testbench runs are named as in
+part of Interface. Rows 20 to 27 come from a review of the changes that followed. Rows 22 and 25 to 27 were fixed
+after RTL freeze, each with a bench section that fails on the RTL before the fix (commit 7e21ad9). The last column names the run that covers a row, not its result. Testbench runs are named as in
 Top-level testbench, section Checks, and "first full pass" marks a flow run that has not been made yet.
 
 .. list-table::

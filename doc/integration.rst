@@ -348,8 +348,8 @@ outside this budget.
      - Run
    * - Static IR drop, partition
      - 1.5%
-     - 0.05% (VDD), 0.12% (VSS)
-     - P11
+     - 0.083% (VDD), 0.054% (VSS)
+     - P12
    * - Static IR drop, top
      - 1.5%
      - 0.25% (VDD), 0.22% (VSS), estimate
@@ -373,14 +373,14 @@ Timing at the block's boundary
      - Value
      - Run
    * - Setup, partition, slow corner
-     - +0.144 ns
-     - P11
+     - +0.024 ns
+     - P12
    * - Hold, partition, every corner
-     - +0.051 ns
-     - P11
+     - +0.031 ns
+     - P12
    * - Partition port registers against the mean ``clk_core`` arrival
-     - within 0.185 ns
-     - P11
+     - within 0.210 ns
+     - P12
    * - Setup, top, slow corner
      - -0.342 ns on 26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``, estimate
      - T6

@@ -193,6 +193,16 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 1,583 (counted over the log SRAMs)
      - 0
      - 533,660
+   * - P12
+     - d1a6d82 (closing run, ``make signoff``)
+     - agnel_channel
+     - routed, ECO stage, GDS, sign-off: SIGNOFF PASS
+     - +0.024 (met)
+     - 0.00
+     - +0.031 (met)
+     - 0
+     - 0
+     - 382,918
 
 Records of the runs that decided something:
 
@@ -202,5 +212,7 @@ Records of the runs that decided something:
 - ``agnel_ed_global_route.rst``: the scan order and the log SRAM column as the causes, and the fixes.
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
-- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5 and T6.
+- ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
+- ``closure.rst``: the closing run (P12 and T7), each class of the top's misses before and after.
+- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6 and the closing run.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).

@@ -2,19 +2,19 @@ name,figure,value
 agnel_channel,bench_lane_mwords_per_s,100
 agnel_channel,bench_rotations,32
 agnel_channel,bench_upat_lock_words,256
-agnel_channel,cell_area_um2,379326
+agnel_channel,cell_area_um2,382918
 agnel_channel,core_area_um2,993656
 agnel_channel,die_area_um2,1.01073e+06
-agnel_channel,excepted_endpoints,4608
+agnel_channel,excepted_endpoints,4674
 agnel_channel,exceptions,16
-agnel_channel,hold_slack_ns,0.050675
+agnel_channel,hold_slack_ns,0.03127
 agnel_channel,max_delays_ns,7.5
 agnel_channel,period_ns,7.5
-agnel_channel,power_mw,15.2875
-agnel_channel,setup_slack_ns,0.144279
-agnel_channel,synth_cells,19265
-agnel_channel,timed_endpoints,15381
-agnel_channel,wire_length_um,1.20431e+06
+agnel_channel,power_mw,15.2335
+agnel_channel,setup_slack_ns,0.024098
+agnel_channel,synth_cells,19411
+agnel_channel,timed_endpoints,15584
+agnel_channel,wire_length_um,1.21712e+06
 agnel_ed,bench_lane_mwords_per_s,100
 agnel_ed,bench_rotations,32
 agnel_ed,bench_upat_lock_words,256
