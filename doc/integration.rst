@@ -6,11 +6,12 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P11 for the partition and T6 for the top (flow of commit 7907ad8, with
-P11's views). A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM macros have
-slow, typical and fast Liberty views, so no figure here rests on a typical-only model. T6 is not signed off. Its
-sign-off ends ``SIGNOFF OPEN``, with the setup miss, ten antenna nets and the ``pclk`` root's fanout listed as open
-items, and the clock report misses the skew across the block (see Clocks).
+Figures measured on a layout name their run: P12 for the partition (the closing run, signed off) and T6 for the top
+(flow of commit 7907ad8, with P11's views), the last top that reached sign-off. A figure that rests on the partition's
+abstract is marked as an estimate. The kit's SRAM macros have slow, typical and fast Liberty views, so no figure here
+rests on a typical-only model. T6 is not signed off. Its sign-off ends ``SIGNOFF OPEN``, with the setup miss, ten
+antenna nets and the ``pclk`` root's fanout listed as open items, and its clock report misses the skew across the
+block (see Clocks). Each of these has a fix in the RTL or the flow since, which a top sign-off has yet to show.
 
 Outline and pins
 ----------------
