@@ -34,6 +34,9 @@ CHECK = CHECK_LEVEL=$(1) CHECK_DB=$(call results,$(1))/$(2).odb CHECK_NETLIST=$(
 UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(1))/synth_units.txt \
   openroad -exit -no_splash scripts/report_units.tcl
 
+# a level's own ECO stage, if it has one, else the common one
+eco_script = $(firstword $(wildcard flow/$(1)/eco.tcl) flow/lib/eco.tcl)
+
 # level, make name, rtl, sdc, steps after yosys in synthesis, steps ahead of the floorplan,
 # floorplan prerequisites and their stamps, outline figures the level uses (all if none)
 define level_rules
@@ -69,8 +72,8 @@ $(2)-route: $(2)-grt
 	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
 
 $(2)-eco: $(2)-route
-	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
-	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/lib/eco.tcl flow/lib/extract.tcl \
+	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1)) RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call eco_script,$(1)) flow/lib/extract.tcl \
 	  $(wildcard flow/$(1)/route.mk)
 
 $(2)-finish: $(2)-eco

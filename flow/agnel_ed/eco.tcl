@@ -1,0 +1,348 @@
+# ECO stage of the top on its routed design, between detailed routing and finishing.
+#
+# it is the partition's stage (flow/lib/eco.tcl) with one difference: a held clock net that meets one of the
+# router's faults is routed again from its guides, like the faulty nets themselves, instead of being given back
+# to the router with its wire. on the closing run's top the first pass ended with 16 faults, all on Metal2
+# between a rerouted net and the held wire of a leaf clock net (clknet_leaf_17_clk_reg and eight more, none with
+# a non-default rule); given back with their wires, the nine nets took the next pass from 16 to 1,881 faults,
+# and nine passes later 217 were left, falling by one or two a pass. the partition's closing run was built
+# with flow/lib/eco.tcl, and its first pass left no fault, so no round ran there; the two stages become one
+# when the partition is next rebuilt.
+#
+# the router's output before fill (5_2_route.odb) is extracted at the slow and fast corners, in a session of its
+# own, and timed at both. the resizer then mends slew and capacitance with the stage's margins, and setup or hold
+# if either is negative; only new and resized cells are legalised, global route updates the guides of the nets
+# that changed, their wires are cleared, and the router routes them again among the others with the clock nets
+# held out of its reach. antennas on the routed nets are repaired, the fill goes in, and the result is written as
+# 5_route.odb, which finishing reads; the router's output stays as it was, so the stage can run again from it.
+#
+# extraction drops the wires' patches and extensions in the database it runs on. in the design that is to be
+# routed again this gave DRT-1010 ("non-orthogonal wire") at the srams' off-grid pins and 205,621 violations in
+# the router's first pass, and in run P10, where the ECO ran in the router's session, 9,775 minimum-area faults
+# at sign-off on nets that the ECO never touched. so extraction runs apart, on the database as read, and the
+# figures after the ECO are taken only once the result is written.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+set slew_margin $::env(SLEW_MARGIN)
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $slew_margin}]
+
+# extraction in a session of its own, from a database file, at each corner that the flow times
+proc eco_extract {db stem} {
+  set spef $::env(RESULTS_DIR)/$stem.{corner}.spef
+  exec env EXTRACT_DB=$db EXTRACT_CORNER=$::env(CORNERS) EXTRACT_SPEF=$spef \
+    openroad -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_LIB)/extract.tcl > $::env(LOG_DIR)/$stem.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [string map [list "{corner}" $corner] $spef]
+  }
+}
+
+# misses as the flow counts them: slew and capacitance at every corner, worst setup and hold slack
+proc eco_misses {when} {
+  sta::find_timing
+  set misses [dict create \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+  utl::info FLW 851 "$when: slew pins [dict get $misses slew], capacitance pins [dict get $misses capacitance],\
+ setup [dict get $misses setup] ns, hold [dict get $misses hold] ns"
+  return $misses
+}
+
+proc eco_clean {misses} {
+  return [expr {[dict get $misses slew] == 0 && [dict get $misses capacitance] == 0
+    && [dict get $misses setup] >= 0.0 && [dict get $misses hold] >= 0.0}]
+}
+
+# nets that the router's report names, special nets aside
+proc eco_faulty_nets {block report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set faulty [dict create]
+  foreach {- names} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 862 "the router's report names net $name, which the design does not have"
+      }
+      if {![$net isSpecial]} {
+        dict set faulty [$net getName] $net
+      }
+    }
+  }
+  return $faulty
+}
+
+# held clock nets whose shapes, standing as obstructions, take part in a fault of the router's report
+proc eco_blocking_nets {report held} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set number {(-?[0-9.]+)}
+  set pattern "srcs:(\[^\n\]*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)"
+  set blocking {}
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    if {[string first "obstruction" $sources] < 0} {
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach entry $held {
+      lassign $entry net wire blockages
+      if {$net in $blocking} {
+        continue
+      }
+      foreach blockage $blockages {
+        set box [$blockage getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x1 && [$box xMax] >= $x0
+            && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          lappend blocking $net
+          break
+        }
+      }
+    }
+  }
+  return $blocking
+}
+
+# each shape of a routed wire as {layer xlo ylo xhi yhi}, vias by their boxes
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set bbox [$via getBBox]
+      set dx [expr {[$shape xMin] - [$bbox xMin]}]
+      set dy [expr {[$shape yMin] - [$bbox yMin]}]
+      foreach box [$via getBoxes] {
+        lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# clock and non-default-rule nets that the ECO left alone leave the router's view: the wire is detached, its
+# shapes stand as obstructions, the guides are put aside and the cells' pins are disconnected. a special net does not do: the
+# router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its net, or the
+# router crashes as it reads the ports
+proc eco_hold_clock_nets {block touched} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set blockages {}
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape layer xlo ylo xhi yhi
+      lappend blockages [odb::dbObstruction_create $block $layer $xlo $ylo $xhi $yhi]
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $wire detach
+    lappend held [list $net $wire $blockages $iterms $guides]
+  }
+  return $held
+}
+
+# a held net at a fault gets back its pins and guides without its wire, so that the router routes it anew
+proc eco_reroute_clock_nets {block held} {
+  foreach entry $held {
+    lassign $entry net wire blockages iterms guides
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach saved $guides {
+      lassign $saved layer via_layer box congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+    $wire attach $net
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 863 "held clock net [$net getName] meets a fault and is routed again"
+  }
+}
+
+proc eco_release_clock_nets {block held} {
+  foreach entry $held {
+    lassign $entry net wire blockages iterms guides
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 860 "held clock net [$net getName] was routed by the ECO"
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach saved $guides {
+      lassign $saved layer via_layer box congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+    $wire attach $net
+  }
+}
+
+eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
+set misses [eco_misses "routed"]
+
+# every cell as routed, by master
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
+# limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
+# flow's extraction left under the limit)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[dict get $misses setup] < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+}
+if {[dict get $misses hold] < 0.0} {
+  repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+}
+
+# only new and resized cells may move while they are legalised
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $changed] > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
+
+if {[llength $changed] == 0} {
+  if {![eco_clean $misses]} {
+    utl::error FLW 854 "the resizer changed nothing, and the misses above remain"
+  }
+  utl::info FLW 852 "nothing to mend: the routed design goes to finishing as it is"
+} else {
+  # every net on a changed cell loses its wires and is routed again
+  set touched [dict create]
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  utl::info FLW 855 "[dict size $touched] nets routed again"
+
+  # the router takes back the wires of the regions it works in: it left the trunk's non-default-rule nets open
+  # in run T5 and changed 38 of the 989 clock nets in run T6. so the clock nets that the ECO left alone are out
+  # of its view while it runs
+  set held [eco_hold_clock_nets $block $touched]
+  utl::info FLW 858 "[llength $held] clock nets held out of the router"
+
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+
+  # the router's last faults, and antennas on the rerouted nets, each round on what the last one left: the
+  # faulty nets lose their wires and are routed again from their guides, antennas get diodes, and a held clock
+  # net that a fault meets is given back to the router without its wire, to be routed again with them
+  set faulty [eco_faulty_nets $block $report]
+  set blocking [eco_blocking_nets $report $held]
+  set antennas [check_antennas]
+  for {set round 1} {$round <= 3 && ([dict size $faulty] + [llength $blocking] + $antennas) > 0} {incr round} {
+    utl::info FLW 859 "round $round: [dict size $faulty] nets with routing faults, [llength $blocking] held\
+ clock nets at a fault, $antennas antenna nets"
+    if {$antennas > 0} {
+      repair_antennas -ratio_margin 10
+    }
+    dict for {name net} $faulty {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set kept {}
+    foreach entry $held {
+      if {[lindex $entry 0] in $blocking} {
+        eco_reroute_clock_nets $block [list $entry]
+      } else {
+        lappend kept $entry
+      }
+    }
+    set held $kept
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+    set faulty [eco_faulty_nets $block $report]
+    set blocking [eco_blocking_nets $report $held]
+    set antennas [check_antennas]
+  }
+  utl::info FLW 861 "routing faults after the ECO: [dict size $faulty] nets"
+  eco_release_clock_nets $block $held
+  utl::info FLW 857 "antenna violations after the ECO: $antennas"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 856 "placement violations after the ECO: [check_placement -verbose]"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the figures after the ECO, on the written result
+if {[llength $changed] > 0} {
+  eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_out
+  eco_misses "after the ECO"
+}
