@@ -1,13 +1,15 @@
 # ECO stage of the top on its routed design, between detailed routing and finishing.
 #
-# it is the partition's stage (flow/lib/eco.tcl) with one difference: a held clock net that meets one of the
-# router's faults is routed again from its guides, like the faulty nets themselves, instead of being given back
-# to the router with its wire. on the closing run's top the first pass ended with 16 faults, all on Metal2
-# between a rerouted net and the held wire of a leaf clock net (clknet_leaf_17_clk_reg and eight more, none with
-# a non-default rule); given back with their wires, the nine nets took the next pass from 16 to 1,881 faults,
-# and nine passes later 217 were left, falling by one or two a pass. the partition's closing run was built
-# with flow/lib/eco.tcl, and its first pass left no fault, so no round ran there; the two stages become one
-# when the partition is next rebuilt.
+# it is the partition's stage (flow/lib/eco.tcl) with two differences, both from the closing run's top, whose first
+# pass ended with 16 faults, all on Metal2 between a rerouted net and the held wire of a leaf clock net
+# (clknet_leaf_17_clk_reg and eight more, none with a non-default rule):
+# - a clock net without a non-default rule whose Metal1 or Metal2 wire passes over a cell of a rerouted net stays
+#   with the router, which may move it, instead of being held out of its reach;
+# - a held clock net that meets a fault is routed again from its guides, like the faulty nets themselves. given
+#   back with their wires as in the partition's stage, the nine nets took the next pass from 16 to 1,881 faults,
+#   and nine passes later 217 were left, falling by one or two a pass.
+# the partition's closing run was built with flow/lib/eco.tcl, and its first pass left no fault, so no round ran
+# there; the two stages become one when the partition is next rebuilt.
 #
 # the router's output before fill (5_2_route.odb) is extracted at the slow and fast corners, in a session of its
 # own, and timed at both. the resizer then mends slew and capacitance with the stage's margins, and setup or hold
@@ -142,11 +144,70 @@ proc eco_wire_shapes {wire} {
   return $shapes
 }
 
+# the cells on the nets that are routed again, bloated by half a micron, in bins of 10 um: a held clock wire over one
+# of them covers pins that the router must reach. on the closing run's top all 16 faults of the first pass lay
+# where a rerouted net met the held Metal2 wire of a leaf clock net
+proc eco_touched_cells {block touched} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bloat [expr {$dbu / 2}]
+  set bin [expr {10 * $dbu}]
+  set cells [dict create]
+  set seen [dict create]
+  dict for {name -} $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set box [$inst getBBox]
+      set xlo [expr {[$box xMin] - $bloat}]
+      set ylo [expr {[$box yMin] - $bloat}]
+      set xhi [expr {[$box xMax] + $bloat}]
+      set yhi [expr {[$box yMax] + $bloat}]
+      for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+        for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+          dict lappend cells "$i,$j" [list $xlo $ylo $xhi $yhi]
+        }
+      }
+    }
+  }
+  return [dict create bin $bin boxes $cells]
+}
+
+# whether a wire's shapes on Metal1 and Metal2, where the cells' pins are reached, meet one of those cells
+proc eco_near_touched_cells {cells shapes} {
+  set bin [dict get $cells bin]
+  set boxes [dict get $cells boxes]
+  foreach shape $shapes {
+    lassign $shape layer xlo ylo xhi yhi
+    if {[$layer getName] ni {Metal1 Metal2}} {
+      continue
+    }
+    for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+      for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+        if {![dict exists $boxes "$i,$j"]} {
+          continue
+        }
+        foreach box [dict get $boxes "$i,$j"] {
+          lassign $box bxlo bylo bxhi byhi
+          if {$xlo <= $bxhi && $xhi >= $bxlo && $ylo <= $byhi && $yhi >= $bylo} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # clock and non-default-rule nets that the ECO left alone leave the router's view: the wire is detached, its
 # shapes stand as obstructions, the guides are put aside and the cells' pins are disconnected. a special net does not do: the
 # router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its net, or the
 # router crashes as it reads the ports
 proc eco_hold_clock_nets {block touched} {
+  set cells [eco_touched_cells $block $touched]
+  set free 0
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
@@ -159,8 +220,13 @@ proc eco_hold_clock_nets {block touched} {
     if {$wire eq "NULL"} {
       continue
     }
+    set shapes [eco_wire_shapes $wire]
+    if {[$net getNonDefaultRule] eq "NULL" && [eco_near_touched_cells $cells $shapes]} {
+      incr free
+      continue
+    }
     set blockages {}
-    foreach shape [eco_wire_shapes $wire] {
+    foreach shape $shapes {
       lassign $shape layer xlo ylo xhi yhi
       lappend blockages [odb::dbObstruction_create $block $layer $xlo $ylo $xhi $yhi]
     }
@@ -177,6 +243,8 @@ proc eco_hold_clock_nets {block touched} {
     $wire detach
     lappend held [list $net $wire $blockages $iterms $guides]
   }
+  utl::info FLW 864 "$free clock nets without a non-default rule pass over a cell of a rerouted net and stay\
+ with the router"
   return $held
 }
 
