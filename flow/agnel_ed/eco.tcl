@@ -1,13 +1,15 @@
 # ECO stage of the top on its routed design, between detailed routing and finishing.
 #
-# it is the partition's stage (flow/lib/eco.tcl) with two differences, both from the closing run's top, whose first
-# pass ended with 16 faults, all on Metal2 between a rerouted net and the held wire of a leaf clock net
+# it is the partition's stage (flow/lib/eco.tcl) with three differences, all from the closing run's top, whose
+# first pass ended with 16 faults, all on Metal2 between a rerouted net and the held wire of a leaf clock net
 # (clknet_leaf_17_clk_reg and eight more, none with a non-default rule):
 # - a clock net without a non-default rule whose Metal1 or Metal2 wire passes over a cell of a rerouted net stays
 #   with the router, which may move it, instead of being held out of its reach;
 # - a held clock net that meets a fault is routed again from its guides, like the faulty nets themselves. given
 #   back with their wires as in the partition's stage, the nine nets took the next pass from 16 to 1,881 faults,
-#   and nine passes later 217 were left, falling by one or two a pass.
+#   and nine passes later 217 were left, falling by one or two a pass;
+# - the repair, routing and timing run again on the written result while it misses, up to three passes: the
+#   first pass, with the two changes above, routed clean but left -0.048 ns of hold on a scan path.
 # the partition's closing run was built with flow/lib/eco.tcl, and its first pass left no fault, so no round ran
 # there; the two stages become one when the partition is next rebuilt.
 #
@@ -28,8 +30,8 @@ load_design 5_2_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-set slew_margin $::env(SLEW_MARGIN)
-set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $slew_margin}]
+set ::slew_margin $::env(SLEW_MARGIN)
+set ::cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $::slew_margin}]
 
 # extraction in a session of its own, from a database file, at each corner that the flow times
 proc eco_extract {db stem} {
@@ -295,52 +297,71 @@ proc eco_release_clock_nets {block held} {
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
 set misses [eco_misses "routed"]
 
-# every cell as routed, by master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
-# limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
-# flow's extraction left under the limit)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[dict get $misses setup] < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-}
-if {[dict get $misses hold] < 0.0} {
-  repair_timing -hold -hold_margin 0.02 -allow_setup_violations
-}
-
-# only new and resized cells may move while they are legalised
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# one pass: repair on the parasitics in the session, legalise, route the changed nets again, fill, write
+# 5_route.odb, and extract and time the written result. it returns whether it changed anything, and the misses
+# after it
+proc eco_pass {pass misses} {
+  set block [ord::get_db_block]
+  if {$pass > 1} {
+    remove_fillers
   }
-}
-if {[llength $changed] > 0} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
-
-if {[llength $changed] == 0} {
-  if {![eco_clean $misses]} {
-    utl::error FLW 854 "the resizer changed nothing, and the misses above remain"
+  # every cell as routed, by master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  utl::info FLW 852 "nothing to mend: the routed design goes to finishing as it is"
-} else {
+
+  # repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
+  # limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
+  # flow's extraction left under the limit)
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  if {[dict get $misses setup] < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+  }
+  if {[dict get $misses hold] < 0.0} {
+    repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+  }
+
+  # only new and resized cells may move while they are legalised
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $changed] > 0} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
+
+  if {[llength $changed] == 0} {
+    if {![eco_clean $misses] && $pass == 1} {
+      utl::error FLW 854 "the resizer changed nothing, and the misses above remain"
+    } elseif {![eco_clean $misses]} {
+      utl::warn FLW 866 "pass $pass: the resizer changed nothing, and the misses above remain"
+    } else {
+      utl::info FLW 852 "nothing to mend: the routed design goes to finishing as it is"
+    }
+    # a later pass leaves the last pass's 5_route.odb as it was written
+    if {$pass == 1} {
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+      orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    }
+    return [list 0 $misses]
+  }
+
   # every net on a changed cell loses its wires and is routed again
   set touched [dict create]
   foreach name $changed {
@@ -399,18 +420,26 @@ if {[llength $changed] == 0} {
     set blocking [eco_blocking_nets $report $held]
     set antennas [check_antennas]
   }
-  utl::info FLW 861 "routing faults after the ECO: [dict size $faulty] nets"
+  utl::info FLW 861 "routing faults after pass $pass: [dict size $faulty] nets"
   eco_release_clock_nets $block $held
-  utl::info FLW 857 "antenna violations after the ECO: $antennas"
+  utl::info FLW 857 "antenna violations after pass $pass: $antennas"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 856 "placement violations after pass $pass: [check_placement -verbose]"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+  # the figures after the pass, on the written result
+  eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_out$pass
+  return [list 1 [eco_misses "after pass $pass"]]
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-utl::info FLW 856 "placement violations after the ECO: [check_placement -verbose]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# the figures after the ECO, on the written result
-if {[llength $changed] > 0} {
-  eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_out
-  eco_misses "after the ECO"
+# routing moves wires that the repair before it did not see: on the closing run's top the first pass left
+# hold at -0.048 ns on a scan path that read +0.024 ns before it. a further pass repairs what the last one
+# left, up to three in all
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [eco_pass $pass $misses] changed misses
+  if {!$changed || [eco_clean $misses]} {
+    break
+  }
 }
