@@ -5,9 +5,11 @@
 # (clknet_leaf_17_clk_reg and eight more, none with a non-default rule):
 # - a clock net without a non-default rule whose Metal1 or Metal2 wire passes over a cell of a rerouted net stays
 #   with the router, which may move it, instead of being held out of its reach;
-# - a held clock net that meets a fault is routed again from its guides, like the faulty nets themselves. given
-#   back with their wires as in the partition's stage, the nine nets took the next pass from 16 to 1,881 faults,
-#   and nine passes later 217 were left, falling by one or two a pass;
+# - a held clock net that meets a fault is routed again from its guides, like the faulty nets themselves. neither
+#   this nor the partition stage's way, which gives it back with its wire, converged on those 16 faults: with the
+#   wires of the nine nets the next pass went to 1,881 faults and held at 217 nine passes later, and from their
+#   guides to 1,244 and 237 ten passes later. with the first difference the first pass leaves no fault, so no
+#   net had to be given back;
 # - the repair, routing and timing run again on the written result while it misses, up to three passes: the
 #   first pass, with the two changes above, routed clean but left -0.048 ns of hold on a scan path.
 # the partition's closing run was built with flow/lib/eco.tcl, and its first pass left no fault, so no round ran
