@@ -10,8 +10,9 @@
 #   wires of the nine nets the next pass went to 1,881 faults and held at 217 nine passes later, and from their
 #   guides to 1,244 and 237 ten passes later. with the first difference the first pass leaves no fault, so no
 #   net had to be given back;
-# - the repair, routing and timing run again on the written result while it misses, up to three passes: the
-#   first pass, with the two changes above, routed clean but left -0.048 ns of hold on a scan path.
+# - the repair, routing and timing run again on the written result while it misses, up to three passes, each
+#   in a session of its own: the first pass, with the two changes above, routed clean but left -0.048 ns of
+#   hold on a scan path.
 # the partition's closing run was built with flow/lib/eco.tcl, and its first pass left no fault, so no round ran
 # there; the two stages become one when the partition is next rebuilt.
 #
@@ -27,8 +28,11 @@
 # the router's first pass, and in run P10, where the ECO ran in the router's session, 9,775 minimum-area faults
 # at sign-off on nets that the ECO never touched. so extraction runs apart, on the database as read, and the
 # figures after the ECO are taken only once the result is written.
+#
+# each pass after the first runs in a session of its own, from the result that the last one wrote
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_route.sdc
+load_design [expr {$pass == 1 ? "5_2_route.odb" : "5_route.odb"}] 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
@@ -296,8 +300,16 @@ proc eco_release_clock_nets {block held} {
   }
 }
 
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
-set misses [eco_misses "routed"]
+if {$pass == 1} {
+  eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
+  set misses [eco_misses "routed"]
+} else {
+  # the last pass extracted the result it wrote, which is the database read here
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out[expr {$pass - 1}].$corner.spef
+  }
+  set misses [eco_misses "written by pass [expr {$pass - 1}]"]
+}
 
 # one pass: repair on the parasitics in the session, legalise, route the changed nets again, fill, write
 # 5_route.odb, and extract and time the written result. it returns whether it changed anything, and the misses
@@ -437,11 +449,15 @@ proc eco_pass {pass misses} {
 }
 
 # routing moves wires that the repair before it did not see: on the closing run's top the first pass left
-# hold at -0.048 ns on a scan path that read +0.024 ns before it. a further pass repairs what the last one
-# left, up to three in all
-for {set pass 1} {$pass <= 3} {incr pass} {
-  lassign [eco_pass $pass $misses] changed misses
-  if {!$changed || [eco_clean $misses]} {
-    break
+# hold at -0.048 ns on a scan path that read +0.024 ns before it. a further pass repairs what the last one left,
+# up to three in all, each in a new session: a second detailed route in one session, once held clock nets had
+# been given back or held anew, stalled with 217 to 718 faults where the first reached none
+lassign [eco_pass $pass $misses] changed misses
+if {$changed && ![eco_clean $misses] && $pass < 3} {
+  set script [info script]
+  if {$script eq ""} {
+    utl::error FLW 867 "the stage's own script is not known, so pass [expr {$pass + 1}] cannot start"
   }
+  set ::env(ECO_PASS) [expr {$pass + 1}]
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 }
