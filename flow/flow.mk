@@ -36,6 +36,10 @@ UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(
 
 # a level's own ECO stage, if it has one, else the common one
 eco_script = $(firstword $(wildcard flow/$(1)/eco.tcl) flow/lib/eco.tcl)
+# a level's last router call after its ECO stage, if it has one (flow/agnel_ed/route_check.tcl), and the stage
+# that finishing follows
+route_check = $(wildcard flow/$(1)/route_check.tcl)
+routed_stage = $(if $(call route_check,$(1)),route_check,eco)
 
 # level, make name, rtl, sdc, steps after yosys in synthesis, steps ahead of the floorplan,
 # floorplan prerequisites and their stamps, outline figures the level uses (all if none)
@@ -76,9 +80,15 @@ $(2)-eco: $(2)-route
 	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call eco_script,$(1)) flow/lib/extract.tcl \
 	  $(wildcard flow/$(1)/route.mk)
 
-$(2)-finish: $(2)-eco
+$(2)-route-check: $(2)-eco
+	@$(if $(call route_check,$(1)),$(STAGE) $(1) route_check \
+	  "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call route_check,$(1)) RUN_LOG_NAME_STEM=5_5_route_check run" \
+	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call route_check,$(1)) \
+	  flow/lib/extract.tcl $(wildcard flow/$(1)/route.mk),true)
+
+$(2)-finish: $(2)-route-check
 	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
-	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
+	  $(BUILD)/$(1)/stamps/$(call routed_stage,$(1)) flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
 
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
@@ -91,7 +101,8 @@ $(2)-images: $(2)-finish
 $(2)-clean:
 	rm -rf $(addprefix $(BUILD)/$(1)/,results logs reports objects stamps)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-finish $(2)-check \
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-route-check \
+  $(2)-finish $(2)-check \
   $(2)-images $(2)-clean
 endef
 
