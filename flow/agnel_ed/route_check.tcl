@@ -13,14 +13,29 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# each net's wire length and extent, to tell afterwards which nets the router changed
+# each net's wire as its encoding's size and its path shapes, to tell afterwards which nets the router changed. in
+# the closing run this kept the wire's length and box as returned, which Tcl sees as handles that differ on each
+# call, and the count read 28,786 nets, every net with a wire; it now keeps plain numbers, and two reads of an
+# unchanged database differ on no net
 proc route_check_wires {block} {
   set wires [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires [$net getName] [list [$wire getLength] [$wire getBBox]]
+    if {$wire eq "NULL"} {
+      continue
     }
+    set shapes [list [$wire length] [$wire count]]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        lappend shapes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+    dict set wires [$net getName] $shapes
   }
   return $wires
 }
@@ -53,10 +68,7 @@ dict for {name wire} $after {
     incr changed
     continue
   }
-  lassign [dict get $before $name] length box
-  lassign $wire new_length new_box
-  if {$length != $new_length || [$box xMin] != [$new_box xMin] || [$box yMin] != [$new_box yMin]
-      || [$box xMax] != [$new_box xMax] || [$box yMax] != [$new_box yMax]} {
+  if {[dict get $before $name] ne $wire} {
     incr changed
   }
 }
