@@ -6,12 +6,17 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P12 for the partition (the closing run, signed off) and T6 for the top
-(flow of commit 7907ad8, with P11's views), the last top that reached sign-off. A figure that rests on the partition's
-abstract is marked as an estimate. The kit's SRAM macros have slow, typical and fast Liberty views, so no figure here
-rests on a typical-only model. T6 is not signed off. Its sign-off ends ``SIGNOFF OPEN``, with the setup miss, ten
-antenna nets and the ``pclk`` root's fanout listed as open items, and its clock report misses the skew across the
-block (see Clocks). Each of these has a fix in the RTL or the flow since, which a top sign-off has yet to show.
+Figures measured on a layout name their run: P12 for the partition (the closing run, signed off) and T7a, T7b and
+T7c for the top, three builds of the closing run (``runs/closure.rst``). The hand-off views come from T7c, at commit
+4e80cdf, the release 1.0. A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM
+macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
+
+**The top is not signed off.** Setup, hold, antennas, the electrical limits, IR drop and every clock target are met,
+but T7c's layout has the trunk net ``clk_trunk_center_out`` open in four pieces, left so by the top's route check
+after its ECO stage, and T7a and T7b, built without that check, have seven or eight spacing faults and one short
+beside held clock wires. A chip must not take these views as final. Clock and flat timing figures of T7c rest on
+that open net's partial parasitics. T7b's clock report, with every net extracted, read trunk arrivals of 1.048 to
+1.375 ns, a ``clk_core`` insertion delay of 3.117 ns and a skew across the block of 0.572 ns, every target met.
 
 Outline and pins
 ----------------
@@ -108,38 +113,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 1.010 ns
-     - T6 with P11
+     - 0.956 ns
+     - T7c with P12
    * - ``u_ch0/u_histogram_gate``
-     - 1.107 ns
-     - T6 with P11
+     - 1.148 ns
+     - T7c with P12
    * - ``u_ch1/u_datapath_gate``
-     - 1.012 ns
-     - T6 with P11
+     - 0.959 ns
+     - T7c with P12
    * - ``u_ch1/u_histogram_gate``
-     - 1.108 ns
-     - T6 with P11
+     - 1.150 ns
+     - T7c with P12
    * - ``u_ch2/u_datapath_gate``
-     - 1.004 ns
-     - T6 with P11
+     - 0.966 ns
+     - T7c with P12
    * - ``u_ch2/u_histogram_gate``
-     - 1.101 ns
-     - T6 with P11
+     - 1.158 ns
+     - T7c with P12
    * - ``u_ch3/u_datapath_gate``
-     - 1.016 ns
-     - T6 with P11
+     - 0.962 ns
+     - T7c with P12
    * - ``u_ch3/u_histogram_gate``
-     - 1.113 ns
-     - T6 with P11
+     - 1.154 ns
+     - T7c with P12
    * - ``u_cw_gate``
-     - 0.726 ns
-     - T6 with P11
+     - 1.048 ns
+     - T7c with P12
    * - ``u_reg_gate``
-     - 1.489 ns
-     - T6 with P11
+     - 1.332 ns
+     - T7c with P12
    * - ``clk_trunk_tap_ungated``
-     - 1.427 ns
-     - T6 with P11
+     - 1.355 ns
+     - T7c with P12
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -150,36 +155,36 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - Spread of the four partition clock pins
      - at most 0.15 ns
-     - 0.012 ns
-     - T6 with P11
+     - 0.007 ns
+     - T7c with P12
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.056 ns
-     - T6 with P11
+     - 3.026 ns
+     - T7c with P12
    * - ``clk_core`` sinks in each partition
      -
-     - 2.624 to 3.056 ns, skew 0.421 ns (at most 0.6 ns)
-     - T6 with P11
+     - 2.641 to 3.026 ns, skew 0.376 ns (at most 0.6 ns)
+     - T7c with P12
    * - ``clk_core`` sinks of the top
      -
-     - 1.664 to 2.956 ns
-     - T6 with P11
+     - 2.525 to 3.026 ns
+     - T7c with P12
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 1.392 ns, missed, because the log SRAMs' clock pins come about 1.2 ns early
-     - T6 with P11
+     - 0.501 ns (0.572 ns in T7b)
+     - T7c with P12
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.255, 1.628, 1.524 and 1.241 ns
-     - T6 with P11
+     - 1.193, 1.578, 1.474 and 1.182 ns
+     - T7c with P12
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
-     - 0.173 ns
-     - T6 with P11
+     - 0.124 ns
+     - T7c with P12
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
-     - 88.3% (10,933 of 12,382)
-     - T6 with P11
+     - 88.4% (11,083 of 12,532)
+     - T7c with P12
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -314,7 +319,7 @@ every shift.
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T6 with P11.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T7c with P12.
 
 Supply and power
 ----------------
@@ -353,12 +358,12 @@ outside this budget.
      - P12
    * - Static IR drop, top
      - 1.5%
-     - 0.25% (VDD), 0.22% (VSS), estimate
-     - T6
+     - 0.213% (VDD), 0.170% (VSS), estimate
+     - T7a
    * - Power on the workload run, typical corner
      -
-     - 94.21 mW for the block, of which 15.29 mW a partition
-     - T6 with P11
+     - 92.67 mW for the block, of which 15.23 mW a partition
+     - T7a with P12
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -383,14 +388,16 @@ Timing at the block's boundary
      - within 0.210 ns
      - P12
    * - Setup, top, slow corner
-     - -0.342 ns on 26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``, estimate
-     - T6
+     - +0.116 ns (T7a); met in T7b and T7c, estimate
+     - T7a to T7c
    * - Hold, top, every corner
-     - +0.062 ns, estimate
-     - T6
+     - met in T7b and T7c (T7a: -0.048 ns on one scan endpoint, repaired in the ECO stage's second pass),
+       estimate
+     - T7a to T7c
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.056 ns (slow, ``func``), hold +0.027 ns (fast)
-     - T6 with P11
+     - setup -0.143 ns (slow, ``func``, inside each partition), hold -0.012 ns (fast, ``tx_in`` to
+       ``u_tx_stage``), with the trunk net ``clk_trunk_center_out`` open and partly extracted
+     - T7c with P12
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.

@@ -203,6 +203,38 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 0
      - 382,918
+   * - T7a
+     - d32de6b, P12's views (closing run, ECO pass 1; sign-off on a copy)
+     - agnel_ed
+     - routed, ECO stage, GDS, sign-off: SIGNOFF FAIL (routing, DRC, LVS; antenna and electrical on stale pending
+       rows; hold listed)
+     - +0.116 (met)
+     - 0.00
+     - -0.048 (one endpoint)
+     - 117
+     - 6 (M2.b 4, M2.e 2)
+     - 530,520
+   * - T7b
+     - 2820dab, P12's views (closing run, ECO pass 2)
+     - agnel_ed
+     - routed, ECO stage, GDS, views; sign-off stopped after routing failed (8 faults), every other check reached
+       passing
+     - met
+     - 0.00
+     - met
+     - 117
+     - not run
+     - not recorded
+   * - T7c
+     - 4e80cdf, P12's views (closing run, release 1.0)
+     - agnel_ed
+     - routed, ECO stage, route check, GDS, views, sign-off: SIGNOFF FAIL (routing, LVS, parasitics: the trunk net ``clk_trunk_center_out`` open)
+     - +0.113 (met)
+     - 0.00
+     - +0.029 (met)
+     - 117
+     - 0
+     - 530,610
 
 Records of the runs that decided something:
 
@@ -214,5 +246,5 @@ Records of the runs that decided something:
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
 - ``closure.rst``: the closing run (P12 and T7), each class of the top's misses before and after.
-- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6 and the closing run.
+- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6 and the closing run (T7b, T7c).
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).

@@ -34,6 +34,60 @@ the partition, whose inputs did not change, was reused and signed off again each
        117 overflow and finished; detailed routing reached 2 violations in its twelfth pass and then, in the stock
        flow's antenna round, routed the whole top again. The landing stopped the run in the top's ECO stage, in the
        first detailed route after its repair, with 16 violations left in the later passes.
+   * - 4
+     - ce27f6f (records only since 47e08c6)
+     - The top's ECO stage from its start: 98 cells added or resized, 222 nets routed again, 881 clock nets held.
+       The router's first call ended with 16 faults, all on Metal2 between a rerouted net and the held wire of a
+       leaf clock net. Its first round gave the nine clock nets back with their wires: the next call went to 1,881
+       faults and held at 217 nine router passes later. Stopped.
+   * - 5
+     - aa504d2
+     - The top's own ECO stage (``flow/agnel_ed/eco.tcl``) routes such nets again from their guides instead: 1,244
+       faults, 237 ten router passes later. Stopped.
+   * - 6
+     - d32de6b
+     - Clock nets without a non-default rule whose Metal1 or Metal2 wire passes over a cell of a rerouted net stay
+       with the router (181 of 881; 700 held). The first call ended with no fault, one round repaired 9 antenna
+       nets, and the written result read no slew or capacitance miss, setup +0.116 ns and hold -0.048 ns. Finished
+       to GDS; sign-off on a copy of that build is run T7a below.
+   * - 7
+     - d3d9f51
+     - A second pass in the same session: 6 cells, 12 nets, and the router went from 1,436 to 229 faults in five
+       passes and stalled. Stopped.
+   * - 8
+     - 2820dab, with the pending rows of 894fc7f
+     - The second pass in a session of its own: the same 6 cells (a hold buffer among them) and 12 nets, 15 clock
+       nets left with the router and 869 held; the router went from 485 faults to none. The written result read no
+       slew or capacitance miss, setup +0.112 ns and hold +0.029 ns. Finished, hand-off views written (2,607 s),
+       partition signed off again (SIGNOFF PASS). The top's sign-off (T7b) passed every check it reached but
+       routing, which failed as T7a's had, and was stopped.
+   * - 9
+     - 4e80cdf (release 1.0)
+     - A last router call after the ECO stage, in a session of its own with every net in view and the non-default
+       rules off (``flow/agnel_ed/route_check.tcl``); the ECO stage was reused. The router counted 27 faults and
+       left none (719 s), and the extracted result read setup +0.113 ns and hold +0.029 ns. Finished and views
+       written (the build step 1,399 s), partition signed off again (SIGNOFF PASS), then the top's sign-off, T7c.
+
+Runs T7a and T7b are sign-off runs without ``--record`` on the top of invocations 6 and 8. T7a ran on a copy of
+that build while the ECO stage was changed; its verdict was SIGNOFF FAIL. It found no antenna net and no electrical
+miss (the pclk root within the fanout limit), so it failed those two checks only on their stale pending rows, which
+were then removed; setup met at every corner; hold missed by 0.048 ns at the fast corner on one endpoint,
+``u_tx_stage/tx_out[97]`` to ``u_event_log/lost_pending[2]``'s scan input, the figure the ECO stage had read to the
+picosecond; and routing, DRC and LVS failed on the same spots: six Metal2 spacing faults (M2.b four, M2.e two) and one
+Metal3 short between ``clk_reg`` and the new net ``net7910``, each where a net that the ECO had routed again ran
+beside a held clock wire. The held wires stand in the router's view as obstructions made from their path shapes.
+These carry no min-area patch (the short lies 0.24 um beside ``clk_reg``'s via stack on Metal3, where none of its
+path shapes reaches, which points at a patch; the patches themselves were not listed) and no wide-metal or
+end-of-line spacing of a wire (both M2.e faults lie beside non-default-rule wires 0.4 um wide). T7b, on invocation 8's top with the hold repaired, passed slack, antenna and electrical and failed
+routing on T7a's seven spots and one more, a Metal2 spacing fault between ``clknet_leaf_57_clk_reg`` and ``scan_in_40_chain``.
+
+T7c, the closing run's top at 4e80cdf, passes DRC (the faults of T7a and T7b are gone), setup (+0.113 ns), hold
+(+0.029 ns), antennas, the electrical limits, IR drop, power and every other check but three, which fail on one net:
+the route check rerouted the trunk net ``clk_trunk_center_out``, without its non-default rule, and left it open in
+four pieces (``u_cw_gate/clk_balance_u_cw_gate_u_cell_07411/A`` does not reach
+``clk_balance_clk_trunk_tap_ungated_07395/A``), with five Metal3 minimum-area faults on it. Routing, LVS and
+parasitics fail on that net. The flow's router reported no fault, and the flow's extraction wrote the net in four
+unconnected pieces, which the clock report and flat timing flag as not annotated.
 
 The first fault is the band of vertical congestion described under Global route below. The second came from the
 log SRAMs' pin access, made while global route saw them as core-class cells: restoring their block class left stale
@@ -53,8 +107,9 @@ Verdicts
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
      - SIGNOFF PASS, 31 checks passed, the record check among them
    * - ``agnel_ed``
-     - not reached
-     - not run
+     - T7c: @@T7C_VERDICT_FULL@@
+     - SIGNOFF FAIL at 4e80cdf, 27 checks passed; routing, LVS and parasitics failed on ``clk_trunk_center_out``,
+       and record failed against the T6 figures then in ``runs/signoff.csv``
 
 The partition's sign-off reads, among its figures::
 
@@ -82,41 +137,47 @@ sign-off on commit 6b2bfd3), the figures after are the closing run's.
      - the ECO stage saw +0.198 ns (T5) where sign-off read -0.332 ns
      - One nominal extraction for every corner. ``flow/lib/extract.tcl`` scales the kit's nominal extraction to each
        corner and matched sign-off's worst setup and hold on T6 exactly (``flow_correlation.rst``)
-     - the partition's ECO stage saw -0.413 ns at the slow corner and repaired it; sign-off then read +0.024 ns
+     - closed: the partition's ECO saw -0.413 ns and repaired it (sign-off +0.024 ns); the top's ECO read setup
+       +0.116 ns and hold -0.048 ns on T7a, and sign-off read +0.1159 ns and -0.0482 ns
    * - Setup
      - -0.342 ns, 26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``
      - Logic depth, not wire: 6.5 ns of the path is the address's fan-out, its decode and the read mux. The read
        select is registered one cycle ahead (commit 30c827f)
-     - +0.74 ns worst setup after the tree, on placement parasitics. Routed and extracted at the slow corner, the
-       ECO stage read -0.371 ns, with 9 slew and 13 capacitance pins over their limits, and added or resized 98
-       cells; which path that is was not reported before the landing
+     - closed: +0.74 ns after the tree; routed, the ECO read -0.371 ns (``u_fec_stats/read_ptr`` and the
+       register read data among the 14 endpoints) and repaired it with 98 cells added or resized; sign-off met
+       setup in T7a (+0.116 ns), T7b and T7c. Hold, met before the ECO, missed by 0.048 ns on one scan endpoint
+       after its routing (T7a) and was repaired by a second pass (T7b, T7c met)
    * - Antennas
      - 10 nets over the ratio, all rerouted by the ECO stage
      - The stage counted antennas but did not repair them. It now repairs them in up to three rounds
-     - not measured at the top; the partition's ECO left none
+     - closed: no antenna net at sign-off in T7a, T7b and T7c; the ECO repaired 9 nets in one round
    * - Electrical
      - the pclk root drove 16 against the fanout limit of 8
      - pclk's 95 flops lie within 220 x 90 um, and the H-tree's upper branches were shorter than the buffer distance.
        Buffers at every branch point over 10 um
-     - pclk tree depth 5 (2 in T6); the other trees kept their depth
+     - closed: every electrical item passes in T7a to T7c, worst fanout 7 of 8 (``fanout7875/X``), worst slew
+       0.331 of 0.595 ns
    * - Block skew
      - 1.392 ns against 0.8 ns
      - The tree builder allowed for an insertion delay inside the log SRAMs and clocked them 1.2 ns early.
        ``-no_insertion_delay``
-     - not measured on a routed top; on T6's placement the SRAM pins arrived at 6.73 to 6.75 ns against the
-       flops' mean of 6.74 ns (1.26 ns early before)
+     - closed: 0.572 ns in T7b and 0.501 ns in T7c (``make clock-report``, slow corner), every other clock
+       target met; in T7c the report also flags the open trunk net as not annotated
    * - Trunk in the ECO router
      - finishing routed all 989 clock nets again (``faults.tcl``), since the ECO's router had changed 38 of them
      - The router takes back the wires of the regions it works in. The ECO stage holds every clock and
        non-default-rule net it did not touch out of the router (wire detached, shapes as obstructions, pins
        disconnected) and restores it after; ``faults.tcl`` is gone
-     - the partition's ECO held 570 clock nets and ended with no routing fault
+     - open (``top_eco_routing``): the top's ECO no longer routes the trunk, but its held wires, standing as
+       obstructions without patches or wide-metal spacing, leave 7 or 8 faults beside them at sign-off (T7a, T7b);
+       the route check after it mends these and leaves ``clk_trunk_center_out`` open (T7c)
    * - Global route
      - 1,583 overflow, over the log SRAM column
      - Global route takes every Metal5 track above a block-class macro. The SRAMs go to global route as
        core-class cells, which gave 385,483 Metal5 resources, the same as their shapes drawn as obstructions, instead
        of 343,659
-     - 117, Metal2 48 and Metal4 69, in a band at y = 1,000 to 1,030 um; none over the SRAMs
+     - open (``top_global_route``): 117, Metal2 48 and Metal4 69, in a band at y = 1,000 to 1,030 um; none over
+       the SRAMs; detailed routing clears it
 
 Partition
 ---------
@@ -165,11 +226,22 @@ The partition's ECO stage timed the routed partition with the corner extraction 
 the slow corner and +0.031 ns of hold at the fast corner: 25 ps and 10 ps apart. The run does not show which of
 the later steps (fill, finishing, sign-off's own extraction of the final layout) moved them.
 
+At the top the ECO stage's own figures on its written result equal sign-off's on the same layout. On T7a the stage
+read setup +0.116 ns and hold -0.048 ns after its first pass; sign-off read setup +0.1159 ns at the slow corner and
+hold -0.0482 ns at the fast corner, on the one endpoint that the stage had seen. After the second pass the stage read
++0.112 ns and +0.029 ns, and sign-off of T7b met both.
+
 What was not run or stays open
 ------------------------------
 
-- The top's sign-off, its ECO stage's figures, the clock report, flat timing and scan shift on the closing run's top,
-  and the top's release run were not reached before the landing.
+- The top is not signed off. Its routing after the ECO stage stays open (``signoff/pending``, ``top_eco_routing``)
+  after four attempts, each recorded above: held clock nets given back with their wires, then from their guides (both
+  stalled at over 200 faults); clock nets over the cells of rerouted nets left with the router (T7a and T7b: 7 and 8
+  faults at sign-off beside held wires); and the route check with every net in view and the non-default rules off
+  (T7c: the flow counts no fault, sign-off finds ``clk_trunk_center_out`` open). The next attempt keeps the
+  non-default-rule nets held in the route check, with obstructions widened by the wide-metal spacing and over their
+  via stacks, so that the router mends the faults beside them without rerouting the trunk.
+- ``make signoff`` did not run to its end at 4e80cdf before the landing: @@SIGNOFF_SH@@
 - The top's global route still ends with 117 overflow (``signoff/pending``, ``top_global_route``). Thirty extra
   iterations did not clear it; the band lies where the upper partitions' interface nets enter the corridor, and the
   next attempt is at their pin order or the corridor's placement density there.
