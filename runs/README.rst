@@ -228,12 +228,12 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
    * - T7c
      - 4e80cdf, P12's views (closing run, release 1.0)
      - agnel_ed
-     - routed, ECO stage, route check, GDS, views, sign-off: SIGNOFF FAIL (routing, LVS, parasitics: the trunk net ``clk_trunk_center_out`` open)
+     - routed, ECO stage, route check, GDS, views, sign-off: SIGNOFF FAIL (routing, DRC, LVS, parasitics: the trunk net ``clk_trunk_center_out`` open)
      - +0.113 (met)
      - 0.00
      - +0.029 (met)
      - 117
-     - 0
+     - 5 (M3.d, on the trunk net)
      - 530,610
 
 Records of the runs that decided something:
@@ -247,4 +247,4 @@ Records of the runs that decided something:
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
 - ``closure.rst``: the closing run (P12 and T7), each class of the top's misses before and after.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6 and the closing run (T7b, T7c).
-- ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``).
+- ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``): P12 and T7c of the closing run.

@@ -81,12 +81,12 @@ path shapes reaches, which points at a patch; the patches themselves were not li
 end-of-line spacing of a wire (both M2.e faults lie beside non-default-rule wires 0.4 um wide). T7b, on invocation 8's top with the hold repaired, passed slack, antenna and electrical and failed
 routing on T7a's seven spots and one more, a Metal2 spacing fault between ``clknet_leaf_57_clk_reg`` and ``scan_in_40_chain``.
 
-T7c, the closing run's top at 4e80cdf, passes DRC (the faults of T7a and T7b are gone), setup (+0.113 ns), hold
-(+0.029 ns), antennas, the electrical limits, IR drop, power and every other check but three, which fail on one net:
+T7c, the closing run's top at 4e80cdf, is clear of the faults of T7a and T7b and passes setup (+0.113 ns), hold
+(+0.029 ns), antennas, the electrical limits, IR drop, power and every other check but four, which fail on one net:
 the route check rerouted the trunk net ``clk_trunk_center_out``, without its non-default rule, and left it open in
 four pieces (``u_cw_gate/clk_balance_u_cw_gate_u_cell_07411/A`` does not reach
-``clk_balance_clk_trunk_tap_ungated_07395/A``), with five Metal3 minimum-area faults on it. Routing, LVS and
-parasitics fail on that net. The flow's router reported no fault, and the flow's extraction wrote the net in four
+``clk_balance_clk_trunk_tap_ungated_07395/A``), with five Metal3 minimum-area faults on it. Routing, DRC, LVS and
+parasitics fail on that net; the release run, which leaves out the kit's extra DRC rules at this size, passes DRC. The flow's router reported no fault, and the flow's extraction wrote the net in four
 unconnected pieces, which the clock report and flat timing flag as not annotated.
 
 The first fault is the band of vertical congestion described under Global route below. The second came from the
@@ -107,7 +107,8 @@ Verdicts
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
      - SIGNOFF PASS, 31 checks passed, the record check among them
    * - ``agnel_ed``
-     - T7c: @@T7C_VERDICT_FULL@@
+     - T7c: SIGNOFF FAIL, 26 checks passed; routing, DRC (5 Metal3 minimum-area faults), LVS and parasitics
+       failed, all on ``clk_trunk_center_out``
      - SIGNOFF FAIL at 4e80cdf, 27 checks passed; routing, LVS and parasitics failed on ``clk_trunk_center_out``,
        and record failed against the T6 figures then in ``runs/signoff.csv``
 

@@ -20,10 +20,11 @@ specification is in `doc/` (start at `doc/index.rst`; ports and registers in `do
 closing run: `make signoff` in a clean clone with `build/` linked to an empty cache folder, resumed after each fix in
 the same build folder so that only changed stages reran (`runs/closure.rst`). Its partition, P12, gives
 `SIGNOFF PASS` with 30 checks, and `signoff run --release` at 4e80cdf gives `SIGNOFF PASS` with 31. Its top, T7c,
-gives `SIGNOFF FAIL`: routing, LVS and parasitics fail, all three on one net, the trunk's
-`clk_trunk_center_out`, which is open in four pieces; DRC and the 26 other checks pass. `signoff run --release` at
-4e80cdf on the same build gives `SIGNOFF FAIL` with 27 checks passed; it fails the same three and its record check,
-which compares against the T6 figures that `runs/signoff.csv` then held. Every class of the top's misses in
+gives `SIGNOFF FAIL` with 26 checks passed: routing, DRC, LVS and parasitics fail, all four on one net, the
+trunk's `clk_trunk_center_out`, which is open in four pieces with five Metal3 minimum-area faults (M3.d). `signoff
+run --release` at 4e80cdf on the same build gives `SIGNOFF FAIL` with 27 checks passed; it leaves out the kit's
+extra DRC rules for a design of this size and so passes DRC, and fails routing, LVS, parasitics and its record
+check, which compares against the T6 figures that `runs/signoff.csv` then held. Every class of the top's misses in
 T6 (setup, antennas, the pclk fanout, the block skew, flow against sign-off) is now met at sign-off or in the clock
 report. What keeps the top from sign-off is the ECO stage's routing: the ECO holds clock wires out of the router as
 obstructions, which lack the wires' patches and wide-metal spacing, so sign-off finds seven or eight spacing faults
@@ -45,10 +46,10 @@ and one short beside held wires (T7a, T7b); the route check added after it mends
 | Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P12 |
 | clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P12 |
 | DRC, LVS and antennas, partition | clean | clean | sign-off, run P12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS and parasitics, all on the open trunk net `clk_trunk_center_out`; every other check passes | sign-off and `--release`, run T7c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: routing, DRC, LVS and parasitics fail, all on the open trunk net `clk_trunk_center_out` | sign-off, run T7c |
 | Setup, top, slow corner | no negative slack | +0.113 ns (T7c), +0.116 ns (T7a) | sign-off, runs T7a to T7c |
 | Hold, top, every corner | no negative slack | +0.029 ns (T7c); T7a: -0.048 ns on one scan endpoint, repaired by the ECO's second pass | sign-off, runs T7a to T7c |
-| Routing, DRC and LVS, top | clean | T7a: 6 Metal2 spacing faults and one Metal3 short beside held clock wires; T7c: DRC clean; routing and LVS fail on one net, the trunk's `clk_trunk_center_out`, open in four pieces with 5 Metal3 minimum-area faults | sign-off, runs T7a and T7c |
+| Routing, DRC and LVS, top | clean | T7a: 6 Metal2 spacing faults and one Metal3 short beside held clock wires; T7c: routing, DRC and LVS fail on one net, the trunk's `clk_trunk_center_out`, open in four pieces with 5 Metal3 minimum-area faults (M3.d); no other fault | sign-off, runs T7a and T7c |
 | Parasitics, top | every net extracted | T7c: `clk_trunk_center_out` partial (open) | sign-off, run T7c |
 | Static IR drop, top | at most 1.5% | 0.213% (VDD), 0.170% (VSS), estimate | sign-off, run T7a |
 | Antenna, top | within the kit's ratios | clean | sign-off, runs T7a to T7c |
@@ -86,6 +87,15 @@ non-default rules off (sign-off finds the trunk net open). The next step is to k
 that last call, with obstructions widened by the wide-metal spacing and over their via stacks' patches.
 `make flat-timing` on T7c misses setup by 0.143 ns and hold by 0.012 ns with the trunk net open and partly extracted
 (`top_flat_timing`); it was not run on T7b, whose trunk is whole.
+
+The rows of `signoff/pending` at this commit:
+
+- `top_global_route`: 117 global-route overflow in a band at y = 1,000 to 1,030 um, where the upper partitions'
+  interface nets enter the corridor; detailed routing clears it.
+- `top_eco_routing`: the top's routing after the ECO stage, as above, with the four attempts and the next step.
+- `agnel_ed:parasitics:*`, `agnel_ed:routing:*`, `agnel_ed:drc:*`, `agnel_ed:lvs:*`: T7c's four failing checks, all on
+  the open `clk_trunk_center_out`.
+- `top_flat_timing`: T7c's flat setup and hold misses, with the trunk net open.
 
 ## Building and testing
 
