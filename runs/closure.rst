@@ -242,7 +242,9 @@ What was not run or stays open
   (T7c: the flow counts no fault, sign-off finds ``clk_trunk_center_out`` open). The next attempt keeps the
   non-default-rule nets held in the route check, with obstructions widened by the wide-metal spacing and over their
   via stacks, so that the router mends the faults beside them without rerouting the trunk.
-- ``make signoff`` did not run to its end at 4e80cdf before the landing: @@SIGNOFF_SH@@
+- ``make signoff`` at 4e80cdf ran to its end with 7 passed and 3 failed: the top's sign-off, ``make flat-timing``
+  and ``make clock-report``, whose only failing item is the parasitics of the open trunk net. Scan shift at both
+  levels, the four-state reset simulation, utilization, the partition's build and its sign-off passed.
 - The top's global route still ends with 117 overflow (``signoff/pending``, ``top_global_route``). Thirty extra
   iterations did not clear it; the band lies where the upper partitions' interface nets enter the corridor, and the
   next attempt is at their pin order or the corridor's placement density there.
