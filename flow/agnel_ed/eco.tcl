@@ -21,7 +21,8 @@
 # if either is negative; only new and resized cells are legalised, global route updates the guides of the nets
 # that changed, their wires are cleared, and the router routes them again among the others with the clock nets
 # held out of its reach. antennas on the routed nets are repaired, the fill goes in, and the result is written as
-# 5_route.odb, which finishing reads; the router's output stays as it was, so the stage can run again from it.
+# 5_4_eco.odb, which the route check (route_check.tcl) reads and finishes as 5_route.odb; the router's output stays as
+# it was, so the stage can run again from it, and the route check can run again from the ECO's result.
 #
 # extraction drops the wires' patches and extensions in the database it runs on. in the design that is to be
 # routed again this gave DRT-1010 ("non-orthogonal wire") at the srams' off-grid pins and 205,621 violations in
@@ -32,7 +33,7 @@
 # each pass after the first runs in a session of its own, from the result that the last one wrote
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr {$pass == 1 ? "5_2_route.odb" : "5_route.odb"}] 5_route.sdc
+load_design [expr {$pass == 1 ? "5_2_route.odb" : "5_4_eco.odb"}] 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
@@ -312,7 +313,7 @@ if {$pass == 1} {
 }
 
 # one pass: repair on the parasitics in the session, legalise, route the changed nets again, fill, write
-# 5_route.odb, and extract and time the written result. it returns whether it changed anything, and the misses
+# 5_4_eco.odb, and extract and time the written result. it returns whether it changed anything, and the misses
 # after it
 proc eco_pass {pass misses} {
   set block [ord::get_db_block]
@@ -367,11 +368,11 @@ proc eco_pass {pass misses} {
     } else {
       utl::info FLW 852 "nothing to mend: the routed design goes to finishing as it is"
     }
-    # a later pass leaves the last pass's 5_route.odb as it was written
+    # a later pass leaves the last pass's 5_4_eco.odb as it was written
     if {$pass == 1} {
       filler_placement $::env(FILL_CELLS)
       global_connect
-      orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+      orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     }
     return [list 0 $misses]
   }
@@ -441,10 +442,10 @@ proc eco_pass {pass misses} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   utl::info FLW 856 "placement violations after pass $pass: [check_placement -verbose]"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
   # the figures after the pass, on the written result
-  eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_out$pass
+  eco_extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_out$pass
   return [list 1 [eco_misses "after pass $pass"]]
 }
 

@@ -6,9 +6,9 @@
 # faults where nets that the ECO had routed again ran beside held wires: two of M2.e (0.24 um beside a line wider
 # than 0.195 um), beside the trunk's non-default-rule nets clk_trunk_center_out and a u_reg_gate balance net, and
 # four of M2.b (0.21 um). with every net in view the router counts such faults as its own and mends them. the stage
-# reads and writes 5_route.odb, which finishing reads; run again on its own output it finds nothing to mend.
+# reads the ECO's result, 5_4_eco.odb, and writes 5_route.odb, which finishing reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
