@@ -84,7 +84,7 @@ $(2)-route-check: $(2)-eco
 	@$(if $(call route_check,$(1)),$(STAGE) $(1) route_check \
 	  "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call route_check,$(1)) RUN_LOG_NAME_STEM=5_5_route_check run" \
 	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call route_check,$(1)) \
-	  flow/lib/extract.tcl $(wildcard flow/$(1)/route.mk),true)
+	  flow/lib/extract.tcl flow/lib/annotation.tcl $(wildcard flow/$(1)/route.mk),true)
 
 $(2)-finish: $(2)-route-check
 	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
