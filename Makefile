@@ -97,7 +97,7 @@ ESTIMATED_VIEWS = mkdir -p $(FLAT_WORK) && $(foreach level,agnel_channel agnel_e
   openroad -threads 4 -exit -no_splash flow/lib/extract.tcl > $(FLAT_WORK)/$(level)_extract.log) &&) true
 
 # one sta session of a flat script: its summary lines are shown, its log and report kept
-flat_session = $(FLAT) FLAT_LIMITS=$(4) $(3) FLAT_REPORT=$(REPORTS)/$(2).rpt \
+flat_session = $(FLAT) FLAT_LIMITS=$(4) $(3) FLAT_REPORT=$(REPORTS)/$(2).rpt FLOW_HOME=$(FLOW_HOME) \
   sta -no_splash -threads 2 -exit scripts/$(1).tcl > $(REPORTS)/$(2).log 2>&1 || status=1; \
   grep -E '^(PASS|FAIL|$(1)) ' $(REPORTS)/$(2).log || { echo "FAIL $(2) gave no summary, see $(REPORTS)/$(2).log"; status=1; }
 

@@ -12,9 +12,9 @@ if {![file exists $::env(VIEW_DB)]} {
 }
 read_db $::env(VIEW_DB)
 
-# slow corner liberty
+# slow corner liberty: the cells' from the flow platform, as the flow and sign-off read them (flat_design.tcl)
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $library/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $library/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }

@@ -83,13 +83,23 @@ proc finish {script corner mode} {
   exit 0
 }
 
-# liberty of one corner, cells and srams only. the partitions are timed from their netlist
+# liberty of one corner, cells and srams only. the partitions are timed from their netlist.
+#
+# the cells' liberty is the flow platform's copy ($FLOW_HOME/platforms/ihp-sg13g2/lib), which the flow builds with
+# and sign-off times with; the srams' is the kit's (libs.ref/sg13g2_sram), as in both. the kit's own copy of the
+# cells' liberty (libs.ref/sg13g2_stdcell/lib) is a later revision (0.1.4 against 0.1.3) with slower cells: read
+# from it, the closing run's flat timing missed setup by 0.143 ns inside the partitions, on a path that the
+# partition's sign-off met by 0.078 ns, for 0.20 ns more delay over its 27 cells (runs/closure.rst)
 proc read_corner {corner} {
   set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  if {![info exists ::env(FLOW_HOME)]} {
+    error "FLOW_HOME is not set: the cells' liberty is the flow platform's"
+  }
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}
     typ {typ_1p20V_25C typ_1p20V_25C}} $corner]
   lassign $suffix cells srams
-  set files [list $library/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  set files [list $platform/sg13g2_stdcell_$cells.lib]
   foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     lappend files $library/sg13g2_sram/lib/${sram}_$srams.lib
   }

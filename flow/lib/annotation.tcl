@@ -1,7 +1,8 @@
 # whether the parasitics read in the session reach every load of every driver: OpenSTA's annotation report lists
 # each driver whose net the SPEF does not reach to all its loads ("partially unannotated"), which a net left open
-# in pieces gives. such a driver is an error; the count of drivers without any parasitics (ports, and the SRAMs'
-# outputs, whose nets the extraction writes under the macro's side) is only reported.
+# in pieces gives. such a driver is an error. drivers without any parasitics are only counted: at the top they are
+# 216 pins that drive no wire (149 dummy loads of the trees, the input ports that nothing reads: paddr[1:0] and
+# penable, and the 64 read outputs of the log SRAMs' write ports, each on a net of its own).
 proc check_annotation {what} {
   sta::with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
