@@ -150,3 +150,21 @@ layout-picture:
 	test -s runs/agnel_ed_layout.png
 
 .PHONY: layout-picture
+
+# the top's global route again with the log srams' tie cells beside their pins, and without the move at the same
+# thread count for reference (runs/agnel_ed_global_route.rst, section Tie cells of the log SRAMs). a probe: it
+# writes no database, and fails when either route gives no final congestion line
+PROBE_DIR = $(REPORTS)/sram_tie_probe
+tie_probe = PROBE_DB=$(call results,agnel_ed)/5_1_grt.odb PROBE_MOVE=$(1) PROBE_REPORT=$(PROBE_DIR)/move_$(1).rpt \
+  PROBE_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_LAYER_ADJUSTMENTS = //p' flow/agnel_ed/config.mk)" \
+  openroad -threads 4 -exit -no_splash scripts/sram_tie_probe.tcl > $(PROBE_DIR)/move_$(1).log 2>&1
+sram-tie-probe:
+	@mkdir -p $(PROBE_DIR)
+	$(call tie_probe,0)
+	$(call tie_probe,1)
+	@for move in 0 1; do cat $(PROBE_DIR)/move_$$move.rpt; \
+	  grep -A9 'Final congestion report' $(PROBE_DIR)/move_$$move.log | grep -E '^Total ' \
+	    || { echo "FAIL sram-tie-probe: no final congestion line in $(PROBE_DIR)/move_$$move.log"; exit 1; }; \
+	  grep -E 'Total wirelength' $(PROBE_DIR)/move_$$move.log; done
+
+.PHONY: sram-tie-probe

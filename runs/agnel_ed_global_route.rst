@@ -81,3 +81,51 @@ Fix
   (``-allow_congestion`` in ``flow/agnel_ed/route.mk``), and the detailed router's violation count decides.
 
 Not yet measured: the first overflow with the sparser SRAM grid, and the detailed route of the top.
+
+Tie cells of the log SRAMs
+--------------------------
+
+With the SRAMs given to global route as core-class cells (``flow/agnel_ed/pre_global_route.tcl``), the first
+global route of the top still ended with 117 overflow, Metal2 48 and Metal4 69, at most 2 a tile, in a band at
+y = 1,000 to 1,036 um across the whole corridor and a second short one at y = 1,102 um (runs T7 and T8). Placement
+density and partition pins in the band are no higher than around it, and no blockage, obstruction or supply shape
+other than the regular grid lies there (probes on T8's ``5_1_grt.odb``). The congested tiles list, besides the
+corridor's own nets, single nets crossing the log SRAM column on Metal2 and Metal4, where there is no capacity:
+ties of the upper SRAM's BIST inputs, each to a tie cell some 570 um away.
+
+Each log SRAM has 254 inputs tied off (the BIST ports, byte masks and unused data), each by a tie cell of its
+own. The global placer put every one of these cells at the same offset from its pin, about 282 um east and 284 um
+south, so that their nets sum 285 mm of wire (of 3.51 m globally routed), and about 100 of them cross every
+horizontal line of the corridor. The offset equals half the difference of the SRAM's sides
+((702.83 - 136.97) / 2 = 282.9 um): the placer pulls these cells toward the pins of an SRAM standing at R90 as if
+the macro's center were taken from its unrotated size. The partition's SRAMs stand at R0 and MX, and its tie cells
+lie a median 53 to 58 um from their pins. The cells on the log SRAMs' 86 signal pins each also lie a median 125 um
+(upper SRAM) and 203 um (lower) from their pins, against the 40 um keepout of the pin edge; that was not probed
+further.
+
+``make sram-tie-probe`` (``scripts/sram_tie_probe.tcl``) measures this on the top after global route, moves each
+tie cell to the first row beside its pin, legalises, and routes globally again at 4 threads, once without the move
+for reference. On T8 (commit 1af9618):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, 4 threads
+     - Tie cells to their pins (median, sum)
+     - Overflow
+     - Usage
+     - Wire length
+   * - as placed by the flow
+     - 566 um, 285 mm
+     - 133 (Metal2 67, Metal4 66)
+     - 36.5%
+     - 3.509 m
+   * - tie cells beside their pins
+     - 43 um, 22.6 mm
+     - 0
+     - 32.7%
+     - 3.146 m
+
+The flow's own global route at 12 threads counted 117 on the same placement. The move is not yet in the flow: it
+changes the top's placement, and so every stage after it, and enters with the next build of the top, which must
+then be signed off again. ``top_global_route`` stays in ``signoff/pending`` until then.
