@@ -6,17 +6,15 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P12 for the partition (the closing run, signed off) and T7a, T7b and
-T7c for the top, three builds of the closing run (``runs/closure.rst``). The hand-off views come from T7c, at commit
-4e80cdf, the release 1.0. A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM
+Figures measured on a layout name their run: P13 for the partition and T8 for the top, the second closing run,
+``make signoff`` at commit 1af9618 from an empty build folder, in which both levels gave SIGNOFF PASS and every
+project check passed (``runs/closure.rst``). The hand-off views come from that build; release 1.1 (tag ``v1.1``) adds
+only records to 1af9618. A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM
 macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
 
-**The top is not signed off.** Setup, hold, antennas, the electrical limits, IR drop and every clock target are met,
-but T7c's layout has the trunk net ``clk_trunk_center_out`` open in four pieces, left so by the top's route check
-after its ECO stage, and T7a and T7b, built without that check, have seven or eight spacing faults and one short
-beside held clock wires. A chip must not take these views as final. Clock and flat timing figures of T7c rest on
-that open net's partial parasitics. T7b's clock report, with every net extracted, read trunk arrivals of 1.048 to
-1.375 ns, a ``clk_core`` insertion delay of 3.117 ns and a skew across the block of 0.572 ns, every target met.
+The top's first global route ends with 117 overflow, which detailed routing clears; the hand-off layout is clean at
+sign-off (routing, DRC, LVS, parasitics). A change of the top's placement that removes the overflow is measured but
+not yet built through sign-off (``runs/agnel_ed_global_route.rst``).
 
 Outline and pins
 ----------------
@@ -113,38 +111,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 0.956 ns
-     - T7c with P12
+     - 1.038 ns
+     - T8 with P13
    * - ``u_ch0/u_histogram_gate``
-     - 1.148 ns
-     - T7c with P12
+     - 1.229 ns
+     - T8 with P13
    * - ``u_ch1/u_datapath_gate``
-     - 0.959 ns
-     - T7c with P12
+     - 1.036 ns
+     - T8 with P13
    * - ``u_ch1/u_histogram_gate``
-     - 1.150 ns
-     - T7c with P12
+     - 1.226 ns
+     - T8 with P13
    * - ``u_ch2/u_datapath_gate``
-     - 0.966 ns
-     - T7c with P12
+     - 1.043 ns
+     - T8 with P13
    * - ``u_ch2/u_histogram_gate``
-     - 1.158 ns
-     - T7c with P12
+     - 1.234 ns
+     - T8 with P13
    * - ``u_ch3/u_datapath_gate``
-     - 0.962 ns
-     - T7c with P12
+     - 1.045 ns
+     - T8 with P13
    * - ``u_ch3/u_histogram_gate``
-     - 1.154 ns
-     - T7c with P12
+     - 1.235 ns
+     - T8 with P13
    * - ``u_cw_gate``
-     - 1.048 ns
-     - T7c with P12
+     - 1.076 ns
+     - T8 with P13
    * - ``u_reg_gate``
-     - 1.332 ns
-     - T7c with P12
+     - 1.353 ns
+     - T8 with P13
    * - ``clk_trunk_tap_ungated``
-     - 1.355 ns
-     - T7c with P12
+     - 1.362 ns
+     - T8 with P13
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -156,35 +154,35 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
    * - Spread of the four partition clock pins
      - at most 0.15 ns
      - 0.007 ns
-     - T7c with P12
+     - T8 with P13
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.026 ns
-     - T7c with P12
+     - 3.089 ns
+     - T8 with P13
    * - ``clk_core`` sinks in each partition
      -
-     - 2.641 to 3.026 ns, skew 0.376 ns (at most 0.6 ns)
-     - T7c with P12
+     - 2.699 to 3.089 ns, skew 0.381 ns (at most 0.6 ns)
+     - T8 with P13
    * - ``clk_core`` sinks of the top
      -
-     - 2.525 to 3.026 ns
-     - T7c with P12
+     - 2.519 to 3.024 ns
+     - T8 with P13
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.501 ns (0.572 ns in T7b)
-     - T7c with P12
+     - 0.570 ns
+     - T8 with P13
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.193, 1.578, 1.474 and 1.182 ns
-     - T7c with P12
+     - 1.179, 1.564, 1.460 and 1.167 ns
+     - T8 with P13
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
-     - 0.124 ns
-     - T7c with P12
+     - 0.122 ns
+     - T8 with P13
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
      - 88.4% (11,083 of 12,532)
-     - T7c with P12
+     - T8 with P13
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -319,7 +317,7 @@ every shift.
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T7c with P12.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T8 with P13.
 
 Supply and power
 ----------------
@@ -355,15 +353,15 @@ outside this budget.
    * - Static IR drop, partition
      - 1.5%
      - 0.083% (VDD), 0.054% (VSS)
-     - P12
+     - P13
    * - Static IR drop, top
      - 1.5%
-     - 0.213% (VDD), 0.170% (VSS), estimate
-     - T7a
+     - 0.212% (VDD), 0.169% (VSS), estimate
+     - T8
    * - Power on the workload run, typical corner
      -
      - 92.67 mW for the block, of which 15.23 mW a partition
-     - T7a with P12
+     - T8 with P13
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -380,24 +378,23 @@ Timing at the block's boundary
      - Run
    * - Setup, partition, slow corner
      - +0.024 ns
-     - P12
+     - P13
    * - Hold, partition, every corner
      - +0.031 ns
-     - P12
+     - P13
    * - Partition port registers against the mean ``clk_core`` arrival
      - within 0.210 ns
-     - P12
+     - P13
    * - Setup, top, slow corner
-     - +0.116 ns (T7a); met in T7b and T7c, estimate
-     - T7a to T7c
+     - +0.111 ns, estimate
+     - T8
    * - Hold, top, every corner
-     - met in T7b and T7c (T7a: -0.048 ns on one scan endpoint, repaired in the ECO stage's second pass),
-       estimate
-     - T7a to T7c
+     - +0.031 ns (fast corner), estimate
+     - T8
    * - Setup and hold, flat across both levels, both modes
-     - setup -0.143 ns (slow, ``func``, inside each partition), hold -0.012 ns (fast, ``tx_in`` to
-       ``u_tx_stage``), with the trunk net ``clk_trunk_center_out`` open and partly extracted
-     - T7c with P12
+     - setup +0.078 ns (slow, ``func``, inside each partition), +0.682 ns (slow, ``shift``); hold +0.148 ns
+       (slow) and +0.031 ns (fast, both modes); every driver with a wire annotated
+     - T8 with P13
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.

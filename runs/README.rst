@@ -235,16 +235,49 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 117
      - 5 (M3.d, on the trunk net)
      - 530,610
+   * - T7d
+     - 8bb6859, P12's views (first closing run, invocation 10)
+     - agnel_ed
+     - routed, ECO stage, route check holding the non-default-rule nets, GDS, views, sign-off: SIGNOFF PASS
+     - +0.111 (met)
+     - 0.00
+     - +0.031 (met)
+     - 117
+     - 0
+     - 5.3061e5 (figures line)
+   * - P13
+     - 1af9618 (second closing run, ``make signoff`` from an empty build folder)
+     - agnel_channel
+     - routed, ECO stage, GDS, sign-off: SIGNOFF PASS
+     - +0.024 (met)
+     - 0.00
+     - +0.031 (met)
+     - 0
+     - 0
+     - 382,918
+   * - T8
+     - 1af9618, P13's views (second closing run, release 1.1)
+     - agnel_ed
+     - routed, ECO stage, route check, GDS, views, sign-off: SIGNOFF PASS; every project check passed
+     - +0.111 (met)
+     - 0.00
+     - +0.031 (met)
+     - 117 (0 in ``make sram-tie-probe``)
+     - 0
+     - 530,612
 
 Records of the runs that decided something:
 
 - ``partition_placement.rst``: P1 to P5, the partition's long paths and the RTL passes that shortened them.
 - ``top_placement.rst``: T1 and T2, the top's placements.
 - ``agnel_ed_congestion.rst``: why the placed top did not route globally in T1 and T2, and what was tried.
-- ``agnel_ed_global_route.rst``: the scan order and the log SRAM column as the causes, and the fixes.
+- ``agnel_ed_global_route.rst``: the scan order, the log SRAM column and the log SRAMs' tie cells as the causes,
+  and the fixes.
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
-- ``closure.rst``: the closing run (P12 and T7), each class of the top's misses before and after.
-- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6 and the closing run (T7b, T7c).
-- ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run --record``): P12 and T7c of the closing run.
+- ``closure.rst``: the closing runs (P12 and T7, then P13 and T8), each class of the top's misses before and after.
+- ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run
+  (T7b, T7c) and the second (T8).
+- ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
+  --record``): P13 and T8 of the second closing run.

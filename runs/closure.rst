@@ -1,12 +1,15 @@
-Closing run
-===========
+Closing runs
+============
 
-The closing run is ``make signoff`` (``scripts/signoff.sh``, 12 threads) in a clean clone with ``build/`` linked to
-an empty cache folder: partition P12 and top T7. It builds both levels from the sources through the ECO stage to GDS
-and the hand-off views, runs ``signoff run --record`` on each level and then the project's own checks.
+A closing run is ``make signoff`` (``scripts/signoff.sh``, 12 threads) in a clean clone with ``build/`` linked to
+an empty cache folder. It builds both levels from the sources through the ECO stage to GDS and the hand-off views,
+runs ``signoff run --record`` on each level and then the project's own checks. The first closing run (partition P12,
+top T7) was resumed after each fix in the same build folder (invocations 1 to 10 below). The second (P13 and T8)
+ran once, at commit 1af9618, from an empty build folder on a new machine, and signed both levels off
+(section Second closing run); the README's figures come from it.
 
-How it ran
-----------
+First closing run
+-----------------
 
 The first invocation started on commit 2ef15d2. Before the partition's ECO stage began, ``flow/lib/eco.tcl`` was
 advanced to commit 16d1a95 in the clone, so the partition's ECO and later stages ran on that content. The top then
@@ -67,6 +70,15 @@ the partition, whose inputs did not change, was reused and signed off again each
        rules off (``flow/agnel_ed/route_check.tcl``); the ECO stage was reused. The router counted 27 faults and
        left none (719 s), and the extracted result read setup +0.113 ns and hold +0.029 ns. Finished and views
        written (the build step 1,399 s), partition signed off again (SIGNOFF PASS), then the top's sign-off, T7c.
+   * - 10
+     - 8bb6859, with the pending rows of 830c431
+     - The route check now holds the 51 non-default-rule nets (the trunk, its balance stages and the tree roots,
+       ``clk_core`` among them) out of the router as obstructions 0.03 um wider than their wires above Via1, with
+       their 67 minimum-area patches, and keeps their rules; the ECO stage ran again from its start, with the same
+       figures as in invocation 8. The router went from 68 faults to none and changed 31 nets, none of them held;
+       the extracted result read setup +0.111 ns and hold +0.031 ns, with 216 drivers that have no wire and none
+       partly annotated. The top's sign-off, T7d, gave SIGNOFF PASS with 30 checks. ``make signoff`` ended with 9
+       passed and 1 failed: ``make flat-timing`` (below).
 
 Runs T7a and T7b are sign-off runs without ``--record`` on the top of invocations 6 and 8. T7a ran on a copy of
 that build while the ECO stage was changed; its verdict was SIGNOFF FAIL. It found no antenna net and no electrical
@@ -89,10 +101,63 @@ four pieces (``u_cw_gate/clk_balance_u_cw_gate_u_cell_07411/A`` does not reach
 parasitics fail on that net; the release run, which leaves out the kit's extra DRC rules at this size, passes DRC. The flow's router reported no fault, and the flow's extraction wrote the net in four
 unconnected pieces, which the clock report and flat timing flag as not annotated.
 
-The first fault is the band of vertical congestion described under Global route below. The second came from the
+T7d is T7c's layout with the route check of invocation 10. Sign-off passed routing (0 opens of 28,853 nets), DRC
+(862 KLayout rules), LVS and parasitics, and read setup +0.111 ns and hold +0.031 ns. Its annotation check, run on
+T7c's layout as a bad input, failed on the open trunk (FLW-0883, ``clk_trunk_center/X``), and on T7d passed.
+``make flat-timing`` on T7d with P12 missed setup by 0.143 ns at the slow corner, inside each partition, on
+``u_upat_lock/confirming`` to ``u_err_flags/mismatch_octet_count[14]``, which the partition's sign-off times at
++0.078 ns; its data path read 6.990 ns flat and 6.788 ns at sign-off. With sign-off's own parasitics the flat figure
+stayed at -0.143 ns, so the extraction was not the cause. The cells' Liberty was: the flat script read the kit's copy
+(revision 0.1.4), whose cells are about 3% slower, while the flow and sign-off read the platform's copy (0.1.3).
+The flat script and the estimated views now read the platform's (commit 210ee1a). Run by hand on T7d with it, flat
+timing met setup (+0.078 ns slow ``func``, +0.682 ns slow ``shift``, +3.054 ns fast ``func``, +5.066 ns fast
+``shift``) and hold (+0.148, +0.148, +0.031 and +0.031 ns). The first closing run's build folder was lost with its
+machine before commit 210ee1a was built in it.
+
+Invocations 1 and 2 stopped on two faults. The first is the band of vertical congestion described under Global
+route below. The second came from the
 log SRAMs' pin access, made while global route saw them as core-class cells: restoring their block class left stale
 access points that the detailed router could not match. ``flow/agnel_ed/post_global_route.tcl`` now clears them, and
 pin access on the same database then passed.
+
+Second closing run
+------------------
+
+``make signoff`` at commit 1af9618 in a clean clone on a new machine, with ``build/`` linked to an empty cache
+folder, ran once from 12:04 to 15:46 (UTC, 2026-12-21) and ended with 10 passed, 0 failed. Its stages, from the stamps'
+times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - What it gave
+   * - Partition P13, synthesis to views
+     - 2,176 s (detailed routing 1,290 s, ECO stage 305 s)
+     - the ECO read setup -0.413 ns and hold +0.020 ns after routing, added or resized 20 cells and routed 65 nets
+       again, then read +0.049 ns and +0.021 ns; every figure equal to P12's
+   * - Partition sign-off (beside the top's build)
+     - about 25 minutes
+     - SIGNOFF PASS, 30 checks; setup +0.024 ns, hold +0.031 ns, the same figures as P12
+   * - Top T8, synthesis to views
+     - 7,962 s (detailed routing 4,209 s, ECO stage 1,351 s, route check 503 s, finishing 191 s)
+     - global route 117 overflow; the ECO's first pass read setup -0.371 ns and hold +0.024 ns, added or resized 98
+       cells, routed 222 nets with 700 clock nets held, repaired 9 antenna nets, and wrote setup +0.116 ns and hold
+       -0.048 ns; its second pass (6 cells, 12 nets, 869 held) wrote +0.112 ns and +0.029 ns; the route check held
+       51 non-default-rule nets with 67 patches, changed 31 nets, left no fault or antenna, and read +0.111 ns and
+       +0.031 ns with every driver that has a wire annotated. The clock report run by ``make views`` met every target
+   * - Top sign-off
+     - 2,481 s
+     - SIGNOFF PASS, 30 checks
+   * - Project checks
+     - 728 s
+     - all pass: scan shift at both levels, the four-state reset simulation, flat timing in both modes at both
+       corners (setup +0.078 ns, hold +0.031 ns at worst), the clock report with every target, utilization
+       (``excerpts/t8_project_checks.txt``)
+
+Every figure of P13 and T8 that both runs print equals that of P12 and T7d, built from the same sources at the same
+thread count on the other machine.
 
 Verdicts
 --------
@@ -101,30 +166,52 @@ Verdicts
    :header-rows: 1
 
    * - Level
-     - Closing run
-     - Release run on the same build
+     - Run
+     - Sign-off
+     - Release run
    * - ``agnel_channel``
+     - P12 (first closing run)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
-     - SIGNOFF PASS, 31 checks passed, the record check among them
+     - SIGNOFF PASS at 4e80cdf (release 1.0), 31 checks passed, the record check among them
    * - ``agnel_ed``
-     - T7c: SIGNOFF FAIL, 26 checks passed; routing, DRC (5 Metal3 minimum-area faults), LVS and parasitics
-       failed, all on ``clk_trunk_center_out``
+     - T7c (first closing run, 4e80cdf)
+     - SIGNOFF FAIL, 26 checks passed; routing, DRC (5 Metal3 minimum-area faults), LVS and parasitics failed, all
+       on ``clk_trunk_center_out``
      - SIGNOFF FAIL at 4e80cdf, 27 checks passed; routing, LVS and parasitics failed on ``clk_trunk_center_out``,
        and record failed against the T6 figures then in ``runs/signoff.csv``
+   * - ``agnel_ed``
+     - T7d (first closing run, 8bb6859)
+     - SIGNOFF PASS, 30 checks passed
+     - not run
+   * - ``agnel_channel``
+     - P13 (second closing run, 1af9618)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
+     - run at the tag after this record
+   * - ``agnel_ed``
+     - T8 (second closing run, 1af9618)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
+     - run at the tag after this record
 
-The partition's sign-off reads, among its figures::
+The sign-off runs of the second closing run end (``build/signoff_runs``)::
 
     figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=19411
     die_area_um2=1.0107e+06 core_area_um2=9.9366e+05 cell_area_um2=3.8292e+05 wire_length_um=1.2171e+06
     power_mw=15.233 period_ns=7.5 setup_slack_ns=0.024098 hold_slack_ns=0.03127 timed_endpoints=15584
     exceptions=16 excepted_endpoints=4674 max_delays_ns=7.5
-    SIGNOFF PASS agnel_channel: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS agnel_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=20771
+    die_area_um2=5.511e+06 core_area_um2=5.3013e+06 cell_area_um2=5.3061e+05 wire_length_um=2.8498e+06
+    power_mw=92.667 period_ns=7.5 setup_slack_ns=0.11078 hold_slack_ns=0.031068 timed_endpoints=22445
+    exceptions=16 excepted_endpoints=3628 max_delays_ns=7.5 upat_lock_bound=8192
+    SIGNOFF PASS agnel_ed: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Classes at the top
 ------------------
 
-Each class of T6's misses was fixed at its cause before the run. The figures before are T6's (flow of commit 7907ad8,
-sign-off on commit 6b2bfd3), the figures after are the closing run's.
+Each class of T6's misses was fixed at its cause before the first closing run, and the trunk's routing within it.
+The figures before are T6's (flow of commit 7907ad8, sign-off on commit 6b2bfd3), the figures after are the
+closing runs'; T8's equal T7d's wherever both were read.
 
 .. list-table::
    :header-rows: 1
@@ -133,52 +220,62 @@ sign-off on commit 6b2bfd3), the figures after are the closing run's.
    * - Class
      - T6
      - Cause and fix
-     - Closing run (T7)
+     - Closing runs (T7, T8)
    * - Flow against sign-off
      - the ECO stage saw +0.198 ns (T5) where sign-off read -0.332 ns
      - One nominal extraction for every corner. ``flow/lib/extract.tcl`` scales the kit's nominal extraction to each
        corner and matched sign-off's worst setup and hold on T6 exactly (``flow_correlation.rst``)
-     - closed: the partition's ECO saw -0.413 ns and repaired it (sign-off +0.024 ns); the top's ECO read setup
-       +0.116 ns and hold -0.048 ns on T7a, and sign-off read +0.1159 ns and -0.0482 ns
+     - closed: the partition's ECO saw -0.413 ns and repaired it (sign-off +0.024 ns in P12 and P13); the top's ECO
+       read setup +0.116 ns and hold -0.048 ns on T7a, and sign-off read +0.1159 ns and -0.0482 ns; the route check
+       read +0.111 ns and +0.031 ns on T8, and sign-off read +0.1108 ns and +0.0311 ns
    * - Setup
      - -0.342 ns, 26 endpoints, ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``
      - Logic depth, not wire: 6.5 ns of the path is the address's fan-out, its decode and the read mux. The read
        select is registered one cycle ahead (commit 30c827f)
      - closed: +0.74 ns after the tree; routed, the ECO read -0.371 ns (``u_fec_stats/read_ptr`` and the
        register read data among the 14 endpoints) and repaired it with 98 cells added or resized; sign-off met
-       setup in T7a (+0.116 ns), T7b and T7c. Hold, met before the ECO, missed by 0.048 ns on one scan endpoint
-       after its routing (T7a) and was repaired by a second pass (T7b, T7c met)
+       setup in T7a (+0.116 ns), T7b, T7c, T7d and T8 (+0.111 ns). Hold, met before the ECO, missed by 0.048 ns on
+       one scan endpoint after its routing (T7a) and was repaired by a second pass (T8: +0.031 ns)
    * - Antennas
      - 10 nets over the ratio, all rerouted by the ECO stage
      - The stage counted antennas but did not repair them. It now repairs them in up to three rounds
-     - closed: no antenna net at sign-off in T7a, T7b and T7c; the ECO repaired 9 nets in one round
+     - closed: no antenna net at sign-off in T7a to T7d and T8; the ECO repaired 9 nets in one round
    * - Electrical
      - the pclk root drove 16 against the fanout limit of 8
      - pclk's 95 flops lie within 220 x 90 um, and the H-tree's upper branches were shorter than the buffer distance.
        Buffers at every branch point over 10 um
-     - closed: every electrical item passes in T7a to T7c, worst fanout 7 of 8 (``fanout7875/X``), worst slew
-       0.331 of 0.595 ns
+     - closed: every electrical item passes in T7a to T7d and T8; in T8 the worst fanout is 8 of 8
+       (``clkbuf_6_0_0_clk_cw/X``) and the worst slew 0.329 of 0.595 ns
    * - Block skew
      - 1.392 ns against 0.8 ns
      - The tree builder allowed for an insertion delay inside the log SRAMs and clocked them 1.2 ns early.
        ``-no_insertion_delay``
-     - closed: 0.572 ns in T7b and 0.501 ns in T7c (``make clock-report``, slow corner), every other clock
-       target met; in T7c the report also flags the open trunk net as not annotated
+     - closed: 0.570 ns in T8 (``make clock-report``, slow corner, the platform's Liberty), 0.572 ns in T7b;
+       every other clock target met
    * - Trunk in the ECO router
      - finishing routed all 989 clock nets again (``faults.tcl``), since the ECO's router had changed 38 of them
      - The router takes back the wires of the regions it works in. The ECO stage holds every clock and
        non-default-rule net it did not touch out of the router (wire detached, shapes as obstructions, pins
        disconnected) and restores it after; ``faults.tcl`` is gone
-     - open (``top_eco_routing``): the top's ECO no longer routes the trunk, but its held wires, standing as
-       obstructions without patches or wide-metal spacing, leave 7 or 8 faults beside them at sign-off (T7a, T7b);
-       the route check after it mends these and leaves ``clk_trunk_center_out`` open (T7c)
+     - closed: the top's ECO no longer routes the trunk, but its held wires, standing as obstructions without
+       patches or wide-metal spacing, left 7 or 8 faults beside them at sign-off (T7a, T7b), and a route check with
+       the rules off left ``clk_trunk_center_out`` open (T7c). The route check now holds the 51 non-default-rule nets
+       as obstructions 0.03 um wider than their wires, with their patches, and mends the rest: routing, DRC, LVS
+       and parasitics pass in T7d and T8
    * - Global route
      - 1,583 overflow, over the log SRAM column
      - Global route takes every Metal5 track above a block-class macro. The SRAMs go to global route as
        core-class cells, which gave 385,483 Metal5 resources, the same as their shapes drawn as obstructions, instead
        of 343,659
-     - open (``top_global_route``): 117, Metal2 48 and Metal4 69, in a band at y = 1,000 to 1,030 um; none over
-       the SRAMs; detailed routing clears it
+     - open (``top_global_route``): 117 in T7 and T8, Metal2 48 and Metal4 69, in a band at y = 1,000 to
+       1,036 um; detailed routing clears it. Cause: the 508 tie cells of the log SRAMs' tied inputs, left by the
+       global placer about 283 um from their pins (``agnel_ed_global_route.rst``). With them beside their pins,
+       global route ends with 0 overflow on T8's placement (``make sram-tie-probe``); not yet in the flow
+   * - Flat timing against sign-off (found in T7d)
+     - not run on T6's flow
+     - ``make flat-timing`` read the kit's copy of the cells' Liberty (0.1.4, about 3% slower), the flow and
+       sign-off the platform's (0.1.3). The flat script now reads the platform's (commit 210ee1a)
+     - closed: T7d by hand and T8 in ``make signoff``: flat setup +0.078 ns and hold +0.031 ns at worst, both modes at both corners
 
 Partition
 ---------
@@ -186,7 +283,8 @@ Partition
 The partition was rebuilt once with the RTL fixes of review rows 22 and 25 to 27 (commit 30c827f). Its logic grew
 from 17,632 to 17,777 cells. Routed at maximum RC, it missed setup by 0.413 ns at the slow corner; the ECO stage, now
 timing with corner extraction, repaired it to +0.049 ns with 20 cells added or resized, routed 65 nets again with 570
-clock nets held out of the router, and left no routing fault and no antenna.
+clock nets held out of the router, and left no routing fault and no antenna. P13, the second closing run's build
+of the same sources, gave every figure of the table below as P12 did.
 
 .. list-table::
    :header-rows: 1
@@ -230,23 +328,18 @@ the later steps (fill, finishing, sign-off's own extraction of the final layout)
 At the top the ECO stage's own figures on its written result equal sign-off's on the same layout. On T7a the stage
 read setup +0.116 ns and hold -0.048 ns after its first pass; sign-off read setup +0.1159 ns at the slow corner and
 hold -0.0482 ns at the fast corner, on the one endpoint that the stage had seen. After the second pass the stage read
-+0.112 ns and +0.029 ns, and sign-off of T7b met both.
++0.112 ns and +0.029 ns, and sign-off of T7b met both. On T8 the route check, the last step that times the
+layout before finishing, read +0.111 ns and +0.031 ns, and sign-off read +0.1108 ns and +0.0311 ns.
 
 What was not run or stays open
 ------------------------------
 
-- The top is not signed off. Its routing after the ECO stage stays open (``signoff/pending``, ``top_eco_routing``)
-  after four attempts, each recorded above: held clock nets given back with their wires, then from their guides (both
-  stalled at over 200 faults); clock nets over the cells of rerouted nets left with the router (T7a and T7b: 7 and 8
-  faults at sign-off beside held wires); and the route check with every net in view and the non-default rules off
-  (T7c: the flow counts no fault, sign-off finds ``clk_trunk_center_out`` open). The next attempt keeps the
-  non-default-rule nets held in the route check, with obstructions widened by the wide-metal spacing and over their
-  via stacks, so that the router mends the faults beside them without rerouting the trunk.
-- ``make signoff`` at 4e80cdf ran to its end with 7 passed and 3 failed: the top's sign-off, ``make flat-timing``
-  and ``make clock-report``, whose only failing item is the parasitics of the open trunk net. Scan shift at both
-  levels, the four-state reset simulation, utilization, the partition's build and its sign-off passed.
-- The top's global route still ends with 117 overflow (``signoff/pending``, ``top_global_route``). Thirty extra
-  iterations did not clear it; the band lies where the upper partitions' interface nets enter the corridor, and the
-  next attempt is at their pin order or the corridor's placement density there.
-- The stock flow's antenna round after detailed routing routes the whole top again. The ECO stage repairs antennas
-  itself, so that round can go (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
+- The top's global route still ends with 117 overflow on the signed-off build (``signoff/pending``,
+  ``top_global_route``). The attempts: the SRAMs given to global route as core-class cells (1,583 to 117), thirty
+  extra iterations (no change), and the tie cells of the log SRAMs placed beside their pins, which removes the
+  overflow at global route (``agnel_ed_global_route.rst``)on T8's placement. The move is not yet in the flow; it changes the top's placement, and the build that takes it must be signed off again.
+- The stock flow's antenna round after detailed routing routes the whole top again (about 30 minutes). The ECO stage
+  repairs antennas itself, so that round can go (``MAX_REPAIR_ANTENNAS_ITER_DRT``); not tried.
+- ``make signoff`` at 4e80cdf (first closing run, invocation 9) ended with 7 passed and 3 failed, all three on the
+  open trunk net of T7c; at 8bb6859 (invocation 10) with 9 passed and 1 failed, flat timing on the Liberty
+  revision. Both causes are fixed and the second closing run passed every step.

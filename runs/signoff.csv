@@ -23,12 +23,12 @@ agnel_ed,core_area_um2,5.30133e+06
 agnel_ed,die_area_um2,5.51098e+06
 agnel_ed,excepted_endpoints,3628
 agnel_ed,exceptions,16
-agnel_ed,hold_slack_ns,0.028741
+agnel_ed,hold_slack_ns,0.031068
 agnel_ed,max_delays_ns,7.5
 agnel_ed,period_ns,7.5
-agnel_ed,power_mw,92.6477
-agnel_ed,setup_slack_ns,0.113346
+agnel_ed,power_mw,92.6673
+agnel_ed,setup_slack_ns,0.110783
 agnel_ed,synth_cells,20771
 agnel_ed,timed_endpoints,22445
 agnel_ed,upat_lock_bound,8192
-agnel_ed,wire_length_um,2.84964e+06
+agnel_ed,wire_length_um,2.84984e+06

@@ -8,94 +8,76 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T7c: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T8: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T7c. The
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T8. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-**The partition is signed off; the top is not.** Release 1.0 is commit 4e80cdf (tag `v1.0`), the commit of the
-closing run: `make signoff` in a clean clone with `build/` linked to an empty cache folder, resumed after each fix in
-the same build folder so that only changed stages reran (`runs/closure.rst`). Its partition, P12, gives
-`SIGNOFF PASS` with 30 checks, and `signoff run --release` at 4e80cdf gives `SIGNOFF PASS` with 31. Its top, T7c,
-gives `SIGNOFF FAIL` with 26 checks passed: routing, DRC, LVS and parasitics fail, all four on one net, the
-trunk's `clk_trunk_center_out`, which is open in four pieces with five Metal3 minimum-area faults (M3.d). `signoff
-run --release` at 4e80cdf on the same build gives `SIGNOFF FAIL` with 27 checks passed; it leaves out the kit's
-extra DRC rules for a design of this size and so passes DRC, and fails routing, LVS, parasitics and its record
-check, which compares against the T6 figures that `runs/signoff.csv` then held. Every class of the top's misses in
-T6 (setup, antennas, the pclk fanout, the block skew, flow against sign-off) is now met at sign-off or in the clock
-report. What keeps the top from sign-off is the ECO stage's routing: the ECO holds clock wires out of the router as
-obstructions, which lack the wires' patches and wide-metal spacing, so sign-off finds seven or eight spacing faults
-and one short beside held wires (T7a, T7b); the route check added after it mends those but leaves the trunk net
-`clk_trunk_center_out` open (T7c). Figures below name their run; the T7 runs are all builds of the closing run.
+**Both levels are signed off.** The figures below come from the second closing run (`runs/closure.rst`): `make
+signoff` at commit 1af9618 in a clean clone, with `build/` linked to an empty cache folder on a new machine, in one
+invocation from the sources to GDS, the hand-off views, both sign-off runs and every project check. Its partition, P13,
+gives `SIGNOFF PASS` with 30 checks and its top, T8, `SIGNOFF PASS` with 30 checks; the project's checks (scan shift at
+both levels, the four-state reset simulation, flat timing in both modes at both corners, the clock report with every
+clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed. Release 1.1 is the commit
+tagged `v1.1`, which adds to 1af9618 only these records and a probe that builds nothing; its `signoff run --release`
+runs are recorded in `runs/closure.rst`. Release 1.0 (tag `v1.0`, 4e80cdf) signed off the partition only.
+
+One target stays open: the top's global route ends with 117 overflow before detailed routing (`top_global_route`),
+which detailed routing clears. Its cause is found: the global placer leaves the 508 tie cells of the log SRAMs' tied
+inputs about 283 um from their pins. `make sram-tie-probe` moves them beside their pins on T8's placement, and global route then ends with 0
+overflow and 10% less wire (`runs/agnel_ed_global_route.rst`). The move is not yet in the flow: it changes the top's
+placement and so needs a new build and sign-off of the top.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P12 and T7c |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P12 and T7c |
+| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P13 and T8 |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P13 and T8 |
 | `ROTATIONS` | 8 to 32, nearest the planned size | 32 (the largest value is still the nearest) | flow synthesis |
-| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777 | sign-off size check, run P12 |
-| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178 | sign-off size check, run T7a |
-| Line and branch coverage | at least 90% each | 99.8% and 98.0% (partition), 99.9% and 98.4% (top) | sign-off coverage, runs P12 and T7a |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 27 and 15 (top) | sign-off mutants, runs P12 and T7a |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release` at 4e80cdf, 31 | sign-off, run P12 |
-| Setup, partition, slow corner | no negative slack | +0.024 ns | sign-off, run P12 |
-| Hold, partition, every corner | no negative slack | +0.031 ns (fast corner) | sign-off, run P12 |
-| Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P12 |
-| clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P12 |
-| DRC, LVS and antennas, partition | clean | clean | sign-off, run P12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: routing, DRC, LVS and parasitics fail, all on the open trunk net `clk_trunk_center_out` | sign-off, run T7c |
-| Setup, top, slow corner | no negative slack | +0.113 ns (T7c), +0.116 ns (T7a) | sign-off, runs T7a to T7c |
-| Hold, top, every corner | no negative slack | +0.029 ns (T7c); T7a: -0.048 ns on one scan endpoint, repaired by the ECO's second pass | sign-off, runs T7a to T7c |
-| Routing, DRC and LVS, top | clean | T7a: 6 Metal2 spacing faults and one Metal3 short beside held clock wires; T7c: routing, DRC and LVS fail on one net, the trunk's `clk_trunk_center_out`, open in four pieces with 5 Metal3 minimum-area faults (M3.d); no other fault | sign-off, runs T7a and T7c |
-| Parasitics, top | every net extracted | T7c: `clk_trunk_center_out` partial (open) | sign-off, run T7c |
-| Static IR drop, top | at most 1.5% | 0.213% (VDD), 0.170% (VSS), estimate | sign-off, run T7a |
-| Antenna, top | within the kit's ratios | clean | sign-off, runs T7a to T7c |
-| Electrical, top | within the Liberty limits | clean; worst slew 0.331 of 0.595 ns, worst fanout 7 of 8 | sign-off, runs T7a to T7c |
-| Global route overflow, top | none | 117 in a band at the upper partitions' pins (1,583 over the log SRAMs in T6) | flow, run T7 |
-| Flat timing across the hierarchy | no negative slack | T7c: setup -0.143 ns (inside each partition), hold -0.012 ns (`tx_in` to `u_tx_stage`), with the trunk net open; not run on T7b | `make flat-timing`, T7c with P12 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.956 to 1.355 ns (T7c); 1.048 to 1.375 ns (T7b) | `make clock-report`, T7b and T7c with P12 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.007 ns (T7c), 0.006 ns (T7b) | `make clock-report` |
-| clk_core insertion | at most 5.1 ns | 3.026 ns (T7c), 3.117 ns (T7b) | `make clock-report` |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.376 ns, 0.501 ns (T7c); 0.376 ns, 0.572 ns (T7b) | `make clock-report` |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.578 ns and 0.124 ns | `make clock-report`, T7b and T7c |
-| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T7b and T7c |
-| Clock report, parasitics | every driver annotated | T7b: all; T7c: `clk_trunk_center/X` not annotated (the open trunk net) | `make clock-report` |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels | `make scan-shift`, T7c with P12 |
-| Four-state reset simulation | no unknown control output | pass at both levels | `make reset-x`, commit 4e80cdf |
-| Power on the workload run, typical corner | | 15.23 mW a partition (P12); 92.65 mW for the block (T7c) | sign-off, runs P12 and T7c |
+| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777 | sign-off size check, run P13 |
+| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178 | sign-off size check, run T8 |
+| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P13 and T8 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 27 and 15 (top) | sign-off mutants, runs P13 and T8 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run P13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T8 |
+| Setup, partition, slow corner | no negative slack | +0.024 ns | sign-off, run P13 |
+| Hold, partition, every corner | no negative slack | +0.031 ns (fast corner) | sign-off, run P13 |
+| Setup, top, slow corner | no negative slack | +0.111 ns (`u_apb_slave/host_addr[0]` to `u_reg_file/cfg_restart[0]`) | sign-off, run T8 |
+| Hold, top, every corner | no negative slack | +0.031 ns (fast corner, `u_event_log/write_hi[8]` to the upper log SRAM) | sign-off, run T8 |
+| Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P13 |
+| Static IR drop, top | at most 1.5% | 0.212% (VDD), 0.169% (VSS), estimate | sign-off, run T8 |
+| clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P13 |
+| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level | sign-off, runs P13 and T8 |
+| Parasitics, top | every net extracted | every net | sign-off, run T8 |
+| Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.329 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P13 and T8 |
+| Global route overflow, top | none | 117 (Metal2 48, Metal4 69) in a band at y = 1,000 to 1,036 um; 0 with the log SRAMs' tie cells beside their pins (probe) | flow, run T8; `make sram-tie-probe` on T8 |
+| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.078 ns (slow, `func`, inside each partition), +0.682 ns (slow, `shift`); hold +0.031 ns (fast, both modes); every driver annotated | `make flat-timing`, T8 with P13 |
+| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 1.036 to 1.362 ns | `make clock-report`, T8 with P13 |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.007 ns | `make clock-report`, T8 with P13 |
+| clk_core insertion | at most 5.1 ns | 3.089 ns | `make clock-report`, T8 with P13 |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.381 ns, 0.570 ns | `make clock-report`, T8 with P13 |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.167 to 1.564 ns and 0.122 ns | `make clock-report`, T8 with P13 |
+| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T8 with P13 |
+| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T8 with P13 |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of 95 to 319 | `make scan-shift`, T8 with P13 |
+| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 1af9618 |
+| Power on the workload run, typical corner | | 15.23 mW a partition (P13); 92.67 mW for the block (T8) | sign-off, runs P13 and T8 |
 
 Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze and
 each covered by a bench section that fails on the RTL before the fix; the registered read select of the register file;
 the reference model and the top-level testbench (twelve runs, all passing at both levels); constraints for both levels
 and both modes; the flow from synthesis to GDS at both levels, with corner extraction that matches sign-off
-(`runs/flow_correlation.rst`; on T7a the ECO stage's read of hold, -0.048 ns, equalled sign-off's); the partition's
-sign-off and release run (P12); at the top, setup, hold, antennas, every electrical limit (the pclk root within the
-fanout limit), the block skew (0.572 ns in T7b and 0.501 ns in T7c against 0.8, with the log SRAMs clocked with the
-flops) and every other clock
-target, IR drop, power, scan shift and reset; `make views` with every hand-off view and `doc/integration.rst`; CI with
-coverage and mutants.
+(`runs/flow_correlation.rst`); the ECO stage and the top's route check, which holds the non-default-rule nets (the
+trunk, its balance stages, the tree roots) with their wide-metal margin and patches and leaves the routing clean; both
+levels' sign-off; every class of the top's misses of T6 but global route (setup, hold, antennas, the pclk fanout, the
+block skew, flow against sign-off, the trunk in the ECO's router), each in `runs/closure.rst`; flat timing, which now
+reads the cells' Liberty that the flow and sign-off read; every clock-tree target; IR drop, power, scan shift and reset;
+`make views` with every hand-off view and `doc/integration.rst`; CI with coverage and mutants.
 
-Open (each with its row in `signoff/pending`): the top's routing after the ECO stage (`top_eco_routing`, and the
-`agnel_ed` rows of the checks it fails), and the top's global route, which still ends with 117 overflow in one band
-(`top_global_route`). The attempts on the first, in order: held clock nets given back to the router with their wires,
-then from their guides (both stalled at over 200 faults); clock nets over the cells of rerouted nets left with the
-router (the flow's router ends clean, sign-off finds 7 faults); a last router call with every net in view and the
-non-default rules off (sign-off finds the trunk net open). The next step is to keep the non-default-rule nets held in
-that last call, with obstructions widened by the wide-metal spacing and over their via stacks' patches.
-`make flat-timing` on T7c misses setup by 0.143 ns and hold by 0.012 ns with the trunk net open and partly extracted
-(`top_flat_timing`); it was not run on T7b, whose trunk is whole.
-
-The rows of `signoff/pending` at this commit:
-
-- `top_global_route`: 117 global-route overflow in a band at y = 1,000 to 1,030 um, where the upper partitions'
-  interface nets enter the corridor; detailed routing clears it.
-- `top_eco_routing`: the top's routing after the ECO stage, as above, with the four attempts and the next step.
-- `agnel_ed:parasitics:*`, `agnel_ed:routing:*`, `agnel_ed:drc:*`, `agnel_ed:lvs:*`: T7c's four failing checks, all on
-  the open `clk_trunk_center_out`.
-- `top_flat_timing`: T7c's flat setup and hold misses, with the trunk net open.
+Open: the top's first global route ends with 117 overflow (`top_global_route`, the only row of `signoff/pending`),
+with its cause and the fix as above.
 
 ## Building and testing
 
@@ -111,40 +93,53 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
   `eco` (the ECO stage on the routed design: `flow/lib/eco.tcl` for the partition, `flow/agnel_ed/eco.tcl` for the
-  top), `route-check` (the top only: a last router call with every net in view, `flow/agnel_ed/route_check.tcl`),
+  top), `route-check` (the top only: a last router call in a session of its own, which holds the non-default-rule
+  nets as obstructions widened by the wide-metal margin and with their patches, mends whatever faults are left,
+  fails if a held net changed and checks that the extraction annotates every driver, `flow/agnel_ed/route_check.tcl`),
   `finish`, with `-check` and `-images`. A stage reruns only when the content of its inputs changes. Build output goes
   to `build/`, which is best made a link to a cache folder.
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
   hand-off views, runs `signoff run --record` on each level (the partition's beside the top's build) and then the
   project's checks: `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report` and
-  `make utilization`. From a clean build it takes about four and a half hours with 12 threads, most of it in the top's detailed
-  routing (about 85 minutes), its ECO stage (about 30) and the two sign-off runs.
+  `make utilization`. From an empty build folder it took 3 hours 42 minutes with 12 threads in the second closing
+  run: the partition 36 minutes, the top and the views 133 (detailed routing 70, the ECO stage 23, the route check
+  8), the top's sign-off 41, the project's checks 12; the partition's sign-off (25 minutes) runs beside the
+  top's build.
+- `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
+  cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`).
 - `make views` writes the hand-off views of both levels to `build/handoff/`: GDS, LEF, Liberty at the slow, typical
   and fast corners, the netlist with and without supplies, SPEF at each corner, SDC for each mode, the top's trunk
   arrival and clock reports, and a manifest (`doc/integration.rst`, section Views).
 - Corner parasitics: `flow/lib/extract.tcl` extracts a routed database with the kit's rules and scales capacitance to
-  each corner. The ECO stage, `make flat-timing`, `make clock-report` and `make views` use it
-  (`runs/flow_correlation.rst`).
+  each corner. The ECO stage, the route check, `make flat-timing`, `make clock-report` and `make views` use it
+  (`runs/flow_correlation.rst`). The flow, sign-off and the project's timing scripts read the cells' Liberty of the
+  flow's platform (revision 0.1.3); the kit's own copy (0.1.4, about 3% slower cells) is read by none of them.
 - Test inputs: `python3 model/cases.py` regenerates `tests/cases/` from the reference model.
 
 ## Known weaknesses
 
-- The ECO stage holds clock wires out of the router as obstructions built from their path shapes, without their
-  min-area patches and without the wide-metal spacing of non-default-rule wires. Sign-off then finds spacing faults
-  and a short beside them (T7a, T7b). The partition's ECO (P12) routed 65 nets and met none of these.
-- The top's route check takes the non-default rules off for its router call and left the trunk net
-  `clk_trunk_center_out` open in four pieces (T7c); the flow's own router reported no fault there.
+- The top's global route ends with 117 overflow on the signed-off build (`top_global_route`); the fix is known and
+  measured at global route, not built through sign-off (Status).
+- The global placer leaves the cells on the log SRAMs' 86 signal pins a median 125 um (upper SRAM) and 203 um
+  (lower) from their pins, beyond the 40 um keepout; the tie cells' fix does not touch them
+  (`runs/agnel_ed_global_route.rst`).
+- The route check holds the non-default-rule nets as obstructions 0.03 um wider than the wires on every layer above
+  Via1, a margin that is wider than some spacing rules need, so the router keeps further from them than it must.
+- 216 drivers of the top have no wire and so no parasitics: 149 dummy clock loads, the unread ports `paddr[1:0]`
+  and `penable`, and the 64 unused `A_DOUT` pins of the log SRAMs' write ports; the annotation check lists them
+  and fails only on a driver that is partly annotated.
 - A second detailed route in one OpenROAD session, after held clock nets were given back or held anew, stalled with
-  217 to 718 faults each time it was tried (closing run, invocations 4, 5 and 7, and on P11); the router's first call
-  in a session always converged, so each ECO pass runs in a session of its own.
+  217 to 718 faults each time it was tried (first closing run, invocations 4, 5 and 7, and on P11); the router's first
+  call in a session always converged, so each ECO pass and the route check run in sessions of their own.
 - The top's detailed routing ends with an antenna round of the stock flow that routes the whole top again (about 30
-  minutes in T7), although the ECO stage repairs antennas itself.
+  minutes), although the ECO stage repairs antennas itself.
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
-  and `clk_trunk_middle_out` among them in T7, and detailed routing then routes them with their rule.
+  and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
+  tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
+- The top's ECO stage is a copy of the partition's with the held-net handling added, so a fix in one must be made
+  in the other.
 - The partition's timing views are written from the flow's nominal extraction, one corner a session; the fast view
   thus carries nominal wire delay at the partition's ports, not the fast corner's smaller capacitance.
-- The route check's count of changed nets read every net in the closing run (28,786), from wire handles that differ
-  on each call in Tcl; it was fixed after the run (commit f18a651) and that fix has not yet run in a build.
 - The row-22 test needs the testbench's model of late synchronizer resolution (`+sync_jitter`); it caught the old
   RTL on every seed tried, but by chance rather than by construction.
 - The SRAM wrapper's collision assertion is armed only once both enables have been low in one cycle (commit d528d8c),
