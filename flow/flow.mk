@@ -57,11 +57,11 @@ $(2)-floorplan: $(2)-synth $(7)
 
 $(2)-global-place: $(2)-floorplan
 	@$(STAGE) $(1) global_place "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
-	  $(BUILD)/$(1)/stamps/floorplan flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS)
+	  $(BUILD)/$(1)/stamps/floorplan flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/post_global_place.tcl)
 
 $(2)-place: $(2)-global-place
 	@$(STAGE) $(1) place "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
-	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS)
+	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/post_global_place.tcl)
 
 $(2)-cts: $(2)-place
 	@$(STAGE) $(1) cts "$(call orfs_late,$(1)) do-cts" \

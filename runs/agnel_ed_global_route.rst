@@ -126,6 +126,44 @@ for reference. On T8 (commit 1af9618):
      - 32.7%
      - 3.146 m
 
-The flow's own global route at 12 threads counted 117 on the same placement. The move is not yet in the flow: it
-changes the top's placement, and so every stage after it, and enters with the next build of the top, which must
-then be signed off again. ``top_global_route`` stays in ``signoff/pending`` until then.
+The flow's own global route at 12 threads counted 117 on the same placement.
+
+The flow now makes the move itself, after global placement and ahead of detailed placement
+(``flow/agnel_ed/post_global_place.tcl``, after release 1.1); it stops if it finds other than 508 such cells or a tied
+pin off the east pin edge. Run T9 built the top with it from synthesis through global route and detailed routing,
+with P13's views, at 3 threads in a build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T8 (signed off)
+     - T9
+   * - Wire length after detailed placement, estimated
+     - 2.370 m
+     - 2.113 m
+   * - Setup after detailed placement, ideal clocks
+     - -0.154 ns
+     - -0.200 ns
+   * - Hold buffers of the tree stage
+     - 449
+     - 527
+   * - Global route overflow
+     - 117 (12 threads)
+     - 0 (3 threads)
+   * - Global route usage and wire
+     - 36.5%, 3.507 m
+     - 32.7%, 3.153 m
+   * - Nets whose non-default rule global route dropped (GRT-0273)
+     - 5 (``clknet_0_clk_reg``, ``clk_reg``, ``clk_trunk_center_out``, ``clk_trunk_middle_out``,
+       ``clknet_2_2_0_clk_cw``)
+     - none
+   * - Detailed routing, first and twelfth pass
+     - 16,395 and 2 violations
+     - 13,588 and 1
+   * - Nets over the antenna ratio after those passes
+     - 417
+     - 255
+
+T9 was stopped in the stock flow's first antenna round, so it has no ECO stage, route check, GDS or sign-off.
+``top_global_route`` stays in ``signoff/pending`` until a closing run builds and signs off a top with the move.

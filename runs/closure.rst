@@ -270,7 +270,8 @@ closing runs'; T8's equal T7d's wherever both were read.
      - open (``top_global_route``): 117 in T7 and T8, Metal2 48 and Metal4 69, in a band at y = 1,000 to
        1,036 um; detailed routing clears it. Cause: the 508 tie cells of the log SRAMs' tied inputs, left by the
        global placer about 283 um from their pins (``agnel_ed_global_route.rst``). With them beside their pins,
-       global route ends with 0 overflow on T8's placement (``make sram-tie-probe``); not yet in the flow
+       global route ends with 0 overflow on T8's placement (``make sram-tie-probe``) and in T9, a build of the flow
+       that places them so (after release 1.1), which was not routed to the end or signed off
    * - Flat timing against sign-off (found in T7d)
      - not run on T6's flow
      - ``make flat-timing`` read the kit's copy of the cells' Liberty (0.1.4, about 3% slower), the flow and
@@ -337,7 +338,8 @@ What was not run or stays open
 - The top's global route still ends with 117 overflow on the signed-off build (``signoff/pending``,
   ``top_global_route``). The attempts: the SRAMs given to global route as core-class cells (1,583 to 117), thirty
   extra iterations (no change), and the tie cells of the log SRAMs placed beside their pins, which removes the
-  overflow at global route (``agnel_ed_global_route.rst``)on T8's placement. The move is not yet in the flow; it changes the top's placement, and the build that takes it must be signed off again.
+  overflow at global route (``agnel_ed_global_route.rst``)on T8's placement and in run T9's global route (0 overflow). The flow makes the move since release 1.1; T9 was not
+  routed to the end, and the next closing run must build and sign off a top with it.
 - The stock flow's antenna round after detailed routing routes the whole top again (about 30 minutes). The ECO stage
   repairs antennas itself, so that round can go (``MAX_REPAIR_ANTENNAS_ITER_DRT``); not tried.
 - ``make signoff`` at 4e80cdf (first closing run, invocation 9) ended with 7 passed and 3 failed, all three on the

@@ -39,6 +39,9 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# after global placement, the log srams' tie cells go beside their pins (post_global_place.tcl)
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+
 # scan chains of the top's own flops: scan_in/scan_out pairs
 export SCAN_CHAINS = clk_core:40-54 pclk:55
 TOP_SCAN_MAX_LENGTH ?= 320

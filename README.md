@@ -27,9 +27,14 @@ runs are recorded in `runs/closure.rst`. Release 1.0 (tag `v1.0`, 4e80cdf) signe
 
 One target stays open: the top's global route ends with 117 overflow before detailed routing (`top_global_route`),
 which detailed routing clears. Its cause is found: the global placer leaves the 508 tie cells of the log SRAMs' tied
-inputs about 283 um from their pins. `make sram-tie-probe` moves them beside their pins on T8's placement, and global route then ends with 0
-overflow and 10% less wire (`runs/agnel_ed_global_route.rst`). The move is not yet in the flow: it changes the top's
-placement and so needs a new build and sign-off of the top.
+inputs about 283 um from their pins (`runs/agnel_ed_global_route.rst`). `make sram-tie-probe` moved them beside their
+pins on T8's placement, and global route then ended with 0 overflow and 10% less wire. Since release 1.1 the flow
+places them there itself after global placement (`flow/agnel_ed/post_global_place.tcl`). A build of this flow's top
+from P13's views, run T9 (3 threads, in a build folder of its own), ended global route with 0 overflow and 3.15 m of
+wire (T8: 117 and 3.51 m), and its detailed routing's twelve passes ended with 1 violation (T8: 2); T9 was stopped in
+the stock flow's antenna round and has not been routed to the end or signed off. So the top flow at the head of main
+differs from the signed-off release 1.1 in this one step; the row stays open until a closing run signs a build with
+it off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,7 +57,7 @@ placement and so needs a new build and sign-off of the top.
 | DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level | sign-off, runs P13 and T8 |
 | Parasitics, top | every net extracted | every net | sign-off, run T8 |
 | Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.329 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P13 and T8 |
-| Global route overflow, top | none | 117 (Metal2 48, Metal4 69) in a band at y = 1,000 to 1,036 um; 0 with the log SRAMs' tie cells beside their pins (probe) | flow, run T8; `make sram-tie-probe` on T8 |
+| Global route overflow, top | none | 117 (Metal2 48, Metal4 69) in a band at y = 1,000 to 1,036 um (T8, signed off); 0 with the log SRAMs' tie cells beside their pins (probe on T8, and T9, not signed off) | flow, runs T8 and T9; `make sram-tie-probe` on T8 |
 | Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.078 ns (slow, `func`, inside each partition), +0.682 ns (slow, `shift`); hold +0.031 ns (fast, both modes); every driver annotated | `make flat-timing`, T8 with P13 |
 | Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 1.036 to 1.362 ns | `make clock-report`, T8 with P13 |
 | Spread of the four partition clock pins | at most 0.15 ns | 0.007 ns | `make clock-report`, T8 with P13 |
@@ -76,8 +81,8 @@ block skew, flow against sign-off, the trunk in the ECO's router), each in `runs
 reads the cells' Liberty that the flow and sign-off read; every clock-tree target; IR drop, power, scan shift and reset;
 `make views` with every hand-off view and `doc/integration.rst`; CI with coverage and mutants.
 
-Open: the top's first global route ends with 117 overflow (`top_global_route`, the only row of `signoff/pending`),
-with its cause and the fix as above.
+Open: the top's first global route ends with 117 overflow in the signed-off build (`top_global_route`, the only row
+of `signoff/pending`); the flow now holds the fix, which a closing run has still to build and sign off (above).
 
 ## Building and testing
 
@@ -106,7 +111,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   8), the top's sign-off 41, the project's checks 12; the partition's sign-off (25 minutes) runs beside the
   top's build.
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
-  cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`).
+  cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
+  whose flow already places them there, both routes see the same placement.
 - `make views` writes the hand-off views of both levels to `build/handoff/`: GDS, LEF, Liberty at the slow, typical
   and fast corners, the netlist with and without supplies, SPEF at each corner, SDC for each mode, the top's trunk
   arrival and clock reports, and a manifest (`doc/integration.rst`, section Views).
@@ -118,8 +124,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 
 ## Known weaknesses
 
-- The top's global route ends with 117 overflow on the signed-off build (`top_global_route`); the fix is known and
-  measured at global route, not built through sign-off (Status).
+- The top's global route ends with 117 overflow on the signed-off build (`top_global_route`); the fix is in the flow
+  and measured through detailed routing (T9), not built through sign-off (Status).
 - The global placer leaves the cells on the log SRAMs' 86 signal pins a median 125 um (upper SRAM) and 203 um
   (lower) from their pins, beyond the 40 um keepout; the tie cells' fix does not touch them
   (`runs/agnel_ed_global_route.rst`).
