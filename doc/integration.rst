@@ -409,6 +409,9 @@ carry 40 um halos, no standard cell is placed in the channels or the margins, th
 the west partitions, and rows within 40 um of the log SRAMs' pin edges are left empty. These are part of the layout and
 need nothing from the chip.
 
+The block carries no metal fill, and its sign-off did not check the kit's density rules. The chip's fill must
+cover the block's area on every metal layer, and the chip's density check must include it.
+
 What integration must not change
 --------------------------------
 

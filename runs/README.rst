@@ -265,6 +265,16 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 117 (0 in ``make sram-tie-probe``)
      - 0
      - 530,612
+   * - T9
+     - 244acc8's top flow (tie cells beside the log SRAMs' pins), P13's views; 3 threads, a build folder of its own
+     - agnel_ed
+     - detailed routing's twelve passes (1 violation), stopped in the stock antenna round; no sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
 
 Records of the runs that decided something:
 

@@ -156,8 +156,10 @@ times:
        corners (setup +0.078 ns, hold +0.031 ns at worst), the clock report with every target, utilization
        (``excerpts/t8_project_checks.txt``)
 
-Every figure of P13 and T8 that both runs print equals that of P12 and T7d, built from the same sources at the same
-thread count on the other machine.
+The sign-off figures of P13 and T8, and the ECO stage's and route check's, equal those of P12 and T7d, built from
+the same sources at the same thread count on the other machine. The clock report differs from T7d's, which read the
+kit's Liberty: T7d's trunk arrivals were 1.046 to 1.374 ns and its block skew 0.573 ns, T8's 1.036 to 1.362 ns and
+0.570 ns.
 
 Verdicts
 --------
@@ -186,11 +188,15 @@ Verdicts
    * - ``agnel_channel``
      - P13 (second closing run, 1af9618)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
-     - run at the tag after this record
+     - SIGNOFF PASS at the tag ``v1.1`` on the same build, 31 checks passed, the record check among them (18 figures)
    * - ``agnel_ed``
      - T8 (second closing run, 1af9618)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
-     - run at the tag after this record
+     - SIGNOFF PASS at the tag ``v1.1`` on the same build, 31 checks passed, the record check among them (19 figures)
+
+A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
+run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:
+density was not checked), since the configuration does not ask for it and the flow inserts no metal fill.
 
 The sign-off runs of the second closing run end (``build/signoff_runs``)::
 

@@ -22,8 +22,8 @@ invocation from the sources to GDS, the hand-off views, both sign-off runs and e
 gives `SIGNOFF PASS` with 30 checks and its top, T8, `SIGNOFF PASS` with 30 checks; the project's checks (scan shift at
 both levels, the four-state reset simulation, flat timing in both modes at both corners, the clock report with every
 clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed. Release 1.1 is the commit
-tagged `v1.1`, which adds to 1af9618 only these records and a probe that builds nothing; its `signoff run --release`
-runs are recorded in `runs/closure.rst`. Release 1.0 (tag `v1.0`, 4e80cdf) signed off the partition only.
+tagged `v1.1`, which adds to 1af9618 only these records and a probe that builds nothing; `signoff run --release`
+at the tag on the same build gives `SIGNOFF PASS` at both levels, 31 checks each. Release 1.0 (tag `v1.0`, 4e80cdf) signed off the partition only.
 
 One target stays open: the top's global route ends with 117 overflow before detailed routing (`top_global_route`),
 which detailed routing clears. Its cause is found: the global placer leaves the 508 tie cells of the log SRAMs' tied
@@ -54,7 +54,7 @@ it off.
 | Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P13 |
 | Static IR drop, top | at most 1.5% | 0.212% (VDD), 0.169% (VSS), estimate | sign-off, run T8 |
 | clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P13 |
-| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level | sign-off, runs P13 and T8 |
+| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below) | sign-off, runs P13 and T8 |
 | Parasitics, top | every net extracted | every net | sign-off, run T8 |
 | Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.329 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P13 and T8 |
 | Global route overflow, top | none | 117 (Metal2 48, Metal4 69) in a band at y = 1,000 to 1,036 um (T8, signed off); 0 with the log SRAMs' tie cells beside their pins (probe on T8, and T9, not signed off) | flow, runs T8 and T9; `make sram-tie-probe` on T8 |
@@ -129,6 +129,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - The global placer leaves the cells on the log SRAMs' 86 signal pins a median 125 um (upper SRAM) and 203 um
   (lower) from their pins, beyond the 40 um keepout; the tie cells' fix does not touch them
   (`runs/agnel_ed_global_route.rst`).
+- No metal fill is inserted at either level (the flow's fill step copies the routed database), and sign-off's DRC
+  does not check the kit's density rules (its `[decks]` density setting is off; each run notes that density was not
+  checked). The chip's fill must cover the block, or the block needs fill and a density run before tape-out.
 - The route check holds the non-default-rule nets as obstructions 0.03 um wider than the wires on every layer above
   Via1, a margin that is wider than some spacing rules need, so the router keeps further from them than it must.
 - 216 drivers of the top have no wire and so no parasitics: 149 dummy clock loads, the unread ports `paddr[1:0]`
