@@ -19,7 +19,7 @@ FLOW_COMMON = flow/common.mk
 SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
 FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
   flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
-PLACE_HOOKS = flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+PLACE_HOOKS = flow/lib/upright.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 CTS_HOOKS = flow/route.mk flow/lib/post_cts.tcl
 ROUTE_HOOKS = flow/route.mk flow/lib/fastroute.tcl $(wildcard flow/lib/pre_global_route.tcl flow/lib/pre_detail_route.tcl)
 
@@ -57,11 +57,11 @@ $(2)-floorplan: $(2)-synth $(7)
 
 $(2)-global-place: $(2)-floorplan
 	@$(STAGE) $(1) global_place "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
-	  $(BUILD)/$(1)/stamps/floorplan flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/post_global_place.tcl)
+	  $(BUILD)/$(1)/stamps/floorplan flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/pre_global_place.tcl flow/$(1)/post_global_place.tcl)
 
 $(2)-place: $(2)-global-place
 	@$(STAGE) $(1) place "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
-	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/post_global_place.tcl)
+	  $(BUILD)/$(1)/stamps/global_place flow/$(1)/config.mk $(FLOW_COMMON) $(PLACE_HOOKS) $(wildcard flow/$(1)/pre_global_place.tcl flow/$(1)/post_global_place.tcl)
 
 $(2)-cts: $(2)-place
 	@$(STAGE) $(1) cts "$(call orfs_late,$(1)) do-cts" \
@@ -116,11 +116,15 @@ $(eval $(call level_rules,agnel_ed,top,$(top_RTL),$(top_SDC),,$(call orfs,agnel_
 # the routed partition gives them; CHANNEL_VIEW_SOURCE=3_place lets the top start from the placed one
 CHANNEL_VIEW_SOURCE ?= 6_final
 channel_view_stage = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),finish,place)
-VIEW = $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE) \
+# a routed view is timed with its own corner's extraction: level, corner
+view_extract = EXTRACT_DB=$(call results,$(1))/6_final.odb EXTRACT_CORNER=$(2) EXTRACT_SPEF=$(call results,$(1))/6_final.$(2).spef \
+  openroad -threads $(NUM_CORES) -exit -no_splash flow/lib/extract.tcl > $(BUILD)/$(1)/view_extract_$(2).log
+VIEW = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),$(call view_extract,agnel_channel,$(1)) &&) \
+  $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE) \
   VIEW_SDC=constraints/agnel_channel_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
 channel-abstract: channel-$(channel_view_stage)
 	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast)" \
-	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl $(channel_SDC)
+	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl flow/lib/extract.tcl $(channel_SDC)
 
 .PHONY: channel-abstract
 

@@ -5,11 +5,11 @@ VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 EXTRACT_SCRIPT ?= flow/lib/extract.tcl
 
-TOP_VIEW = $(call orfs,agnel_ed) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=6_final \
+TOP_VIEW = $(call view_extract,agnel_ed,$(1)) && $(call orfs,agnel_ed) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=6_final \
   VIEW_SDC=constraints/agnel_ed_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
 top-abstract: top-finish
 	@$(STAGE) agnel_ed abstract "$(call TOP_VIEW,slow) && $(call TOP_VIEW,typ) && $(call TOP_VIEW,fast)" \
-	  $(BUILD)/agnel_ed/stamps/finish flow/lib/abstract.tcl $(top_SDC)
+	  $(BUILD)/agnel_ed/stamps/finish flow/lib/abstract.tcl flow/lib/extract.tcl $(top_SDC)
 
 # a clock report that misses a target is handed off as it stands, with its verdict in the manifest. one that
 # did not run to its end stops the hand-off

@@ -167,3 +167,49 @@ with P13's views, at 3 threads in a build folder of its own:
 
 T9 was stopped in the stock flow's first antenna round, so it has no ECO stage, route check, GDS or sign-off.
 ``top_global_route`` stays in ``signoff/pending`` until a closing run builds and signs off a top with the move.
+
+Upright log SRAMs for the global placer
+---------------------------------------
+
+The cells on the log SRAMs' 86 signal pins each stood at the same offset as the tie cells after global placement: the
+nearest cell on each signal pin lay a median 543 um (``u_log_lo_ram``) and 569 um (``u_log_hi_ram``) from its pin in
+T8's ``3_3_place_gp.odb``, about 283 + 283 um, and timing repair and legalization then pulled them to 234 and 157 um.
+The global placer therefore misplaces every pin of a macro standing at R90, not the tied ones alone. The database
+itself is consistent: the outline, the pins and the routed wires agree, and the macros' origins from
+``place_macro_at`` give the outline asked for.
+
+Since then the flow swaps each log SRAM for an upright copy while the global placer runs (``flow/lib/upright.tcl``,
+Floorplan, section Corridor), and the tie cells' move after global placement is gone. Probe G1 placed T8's floorplan
+(``2_floorplan.odb``, partition P13) with this flow at 4 threads, through detailed placement, and routed the placed
+design globally without a clock tree with ``scripts/sram_tie_probe.tcl`` (``PROBE_MOVE=0``), as was T9's placement.
+
+.. list-table:: Global placement of the same floorplan
+   :header-rows: 1
+
+   * - Figure
+     - T8 (no move)
+     - T9 (tie cells moved)
+     - G1 (upright copies)
+   * - Nearest cell on a signal pin, median, lower and upper SRAM, after global placement
+     - 543, 569 um
+     - 543, 569 um
+     - 79, 113 um
+   * - The same after detailed placement
+     - 234, 157 um
+     - 235, 163 um
+     - 76, 84 um
+   * - Tie cell to its pin, median, after detailed placement
+     - 563, 566 um
+     - 51, 51 um
+     - 52, 52 um
+   * - Wire after detailed placement (HPWL)
+     - 2.352 m
+     - 2.094 m
+     - 1.998 m
+   * - Global route of the placed design, without a tree (4 threads)
+     - not run
+     - 0 overflow, 2.965 m
+     - 0 overflow, 2.858 m
+
+The tie cells now sit at the edge of the 40 um keepout east of the pins, where legalization puts them. The cells on
+the signal pins stand 76 to 84 um away, and these also connect to the event log logic east of the keepout.

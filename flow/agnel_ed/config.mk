@@ -39,7 +39,8 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# after global placement, the log srams' tie cells go beside their pins (post_global_place.tcl)
+# the log srams stand upright while the global placer runs (flow/lib/upright.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 # scan chains of the top's own flops: scan_in/scan_out pairs

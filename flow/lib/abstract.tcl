@@ -14,9 +14,10 @@ rename set_driving_cell ""
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 
+# a routed view reads its own corner's extraction (extract.tcl), written ahead of this session
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).$::env(CORNERS).spef
 } else {
   estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
