@@ -182,6 +182,7 @@ Since then the flow swaps each log SRAM for an upright copy while the global pla
 Floorplan, section Corridor), and the tie cells' move after global placement is gone. Probe G1 placed T8's floorplan
 (``2_floorplan.odb``, partition P13) with this flow at 4 threads, through detailed placement, and routed the placed
 design globally without a clock tree with ``scripts/sram_tie_probe.tcl`` (``PROBE_MOVE=0``), as was T9's placement.
+It then ran the flow's tree and global route stages at 6 threads, and stopped there.
 
 .. list-table:: Global placement of the same floorplan
    :header-rows: 1
@@ -210,6 +211,10 @@ design globally without a clock tree with ``scripts/sram_tie_probe.tcl`` (``PROB
      - not run
      - 0 overflow, 2.965 m
      - 0 overflow, 2.858 m
+   * - The flow's global route after the tree
+     - 117 overflow, 3.507 m (12 threads)
+     - 0 overflow, 3.153 m (3 threads)
+     - 0 overflow, 3.033 m (6 threads), no non-default rule dropped
 
 The tie cells now sit at the edge of the 40 um keepout east of the pins, where legalization puts them. The cells on
 the signal pins stand 76 to 84 um away, and these also connect to the event log logic east of the keepout.
