@@ -21,6 +21,20 @@ ci-floorplan-negative: channel-global-place
 	grep -q "ev_valid is on the north edge on Metal4" build/ci/agnel_channel_broken.log
 	grep -q "chain 0 ends on , not scan_out" build/ci/agnel_channel_broken.log
 
+# the antenna figures must be refused for a pin that the partition does not have, and for a pin left open
+LEF_ANTENNA_NEGATIVE = $(BUILD)/lef_antenna/negative
+
+lef-antenna-negative: channel-$(channel_view_stage)
+	@mkdir -p $(LEF_ANTENNA_NEGATIVE)
+	! $(call LEF_ANTENNA,tests/cases/flow/agnel_channel_renamed_pin.lef,$(LEF_ANTENNA_NEGATIVE)/renamed_pin.lef) \
+	  > $(LEF_ANTENNA_NEGATIVE)/renamed_pin.log 2>&1
+	grep -q "pin acc_address\[0\] of the LEF is not a port of agnel_channel" $(LEF_ANTENNA_NEGATIVE)/renamed_pin.log
+	! $(call LEF_ANTENNA,tests/cases/flow/agnel_channel_open_pin.lef,$(LEF_ANTENNA_NEGATIVE)/open_pin.lef) \
+	  > $(LEF_ANTENNA_NEGATIVE)/open_pin.log 2>&1
+	grep -q "END agnel_channel inside pin acc_ack" $(LEF_ANTENNA_NEGATIVE)/open_pin.log
+	test ! -e $(LEF_ANTENNA_NEGATIVE)/renamed_pin.lef -a ! -e $(LEF_ANTENNA_NEGATIVE)/open_pin.lef
+	@echo "lef-antenna-negative: both broken views refused"
+
 # four-state reset simulation of both levels from RTL
 reset-x:
 	RESET_X_BUILD=$(BUILD)/reset_x scripts/reset_x.sh
@@ -43,7 +57,7 @@ reset-x-negative:
 	grep -q "^FAIL agnel_channel: ev_locked is x" $(RESET_X_BROKEN)/agnel_channel.log
 	@echo "reset-x-negative: both broken copies refused"
 
-.PHONY: ci ci-top-synth ci-floorplan-negative reset-x reset-x-negative
+.PHONY: ci ci-top-synth ci-floorplan-negative lef-antenna-negative reset-x reset-x-negative
 
 # shift simulation of every scan chain of LEVEL (agnel_channel or agnel_ed) on the netlist of SCAN_STAGE
 SCAN_STAGE ?= 6_final

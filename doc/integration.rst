@@ -439,7 +439,7 @@ its end or is older than either routed database stops the hand-off, and so does 
    * - ``LEVEL/LEVEL.gds``
      - Layout. The top's GDS contains the partitions.
    * - ``LEVEL/LEVEL.lef``
-     - Abstract with pins, obstructions and supply pins as drawn.
+     - Abstract with pins, obstructions and supply pins as drawn. See below for the partition's antenna figures.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing views from the routed database and its parasitics, one corner a session.
    * - ``LEVEL/LEVEL.v``
@@ -458,3 +458,10 @@ its end or is older than either routed database stops the hand-off, and so does 
      - Insertion delay, skew and gated share of every clock tree, flat across both levels.
    * - ``manifest.txt``
      - Every file with its size and the commit it came from, and the clock report's verdict.
+
+The partition's abstract also carries antenna figures, which the flow adds from the routed partition after writing
+it (``flow/lib/lef_antenna.py``). ``ANTENNAGATEAREA`` on an input pin is the gate area of the cell and SRAM pins that
+its net reaches inside the partition, and ``ANTENNADIFFAREA`` is the diffusion area of the net's driver and diodes.
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wires, vias and pin inside the
+partition on each layer. OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the partial areas,
+so the top's antenna check counts only the top's own wires on these nets.

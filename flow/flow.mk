@@ -118,9 +118,13 @@ CHANNEL_VIEW_SOURCE ?= 6_final
 channel_view_stage = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),finish,place)
 VIEW = $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE) \
   VIEW_SDC=constraints/agnel_channel_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
+# write_abstract_lef gives no antenna figures, so they are added to the abstract from the same database
+LEF_ANTENNA = LEF_ANTENNA_DB=$(call results,agnel_channel)/$(CHANNEL_VIEW_SOURCE).odb LEF_ANTENNA_IN=$(1) \
+  LEF_ANTENNA_OUT=$(2) openroad -python -exit -no_splash -threads 1 flow/lib/lef_antenna.py
 channel-abstract: channel-$(channel_view_stage)
-	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast)" \
-	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl $(channel_SDC)
+	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast) && \
+	  $(call LEF_ANTENNA,$(call results,agnel_channel)/agnel_channel.lef,$(call results,agnel_channel)/agnel_channel.lef)" \
+	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl flow/lib/lef_antenna.py $(channel_SDC)
 
 .PHONY: channel-abstract
 

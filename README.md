@@ -113,6 +113,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
   cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
   whose flow already places them there, both routes see the same placement.
+- `make lef-antenna-negative` checks that the script that adds antenna figures to the partition's abstract
+  (`flow/lib/lef_antenna.py`, run in the `channel-abstract` stage) refuses a LEF with a pin that the partition does
+  not have and a LEF with an unclosed pin (`tests/cases/flow/`).
 - `make views` writes the hand-off views of both levels to `build/handoff/`: GDS, LEF, Liberty at the slow, typical
   and fast corners, the netlist with and without supplies, SPEF at each corner, SDC for each mode, the top's trunk
   arrival and clock reports, and a manifest (`doc/integration.rst`, section Views).
