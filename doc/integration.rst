@@ -464,4 +464,7 @@ it (``flow/lib/lef_antenna.py``). ``ANTENNAGATEAREA`` on an input pin is the gat
 its net reaches inside the partition, and ``ANTENNADIFFAREA`` is the diffusion area of the net's driver and diodes.
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wires, vias and pin inside the
 partition on each layer. OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the partial areas,
-so the top's antenna check counts only the top's own wires on these nets.
+so the top's antenna check counts only the top's own wires on these nets. With the figures written from P13, T8's
+routed top read again with the new abstract has its 460 partition input pins checked as gates and no violation. The
+largest ratio on them is 897 (cumulative, Metal5, a scan input of ``u_ch0``), against 54,444 allowed by the diffusion
+of the top's driver.
