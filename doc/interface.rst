@@ -522,6 +522,15 @@ late. The receive side accepts words again from the second ``clk_rxN`` edge afte
 offered before then are dropped and counted. At the nominal clocks these are the words of 1 to 3 edges after the
 release, and of at most 5 when both first stages resolve late.
 
+``LANE_STATUS`` bit 3 follows ``rst_rxN_n`` through the lane's receive reset synchronizer on ``clk_rxN`` and a
+two-stage synchronizer and one register on ``clk_core``. It is set from the third ``clk_core`` edge after the assertion,
+or the fourth if the synchronizer resolves late. After the release, the receive side leaves reset on the second
+``clk_rxN`` edge, or the third, and bit 3 clears on the third or fourth ``clk_core`` edge after that, at most 60 ns after
+the release at the nominal clocks. A read returns the bit of the ``clk_core`` cycle in which the partition takes the
+access, which comes after the transfer's setup phase. A ``LANE_STATUS`` read whose setup phase starts 60 ns or more
+after ``rst_rxN_n`` rises therefore returns bit 3 clear. A read issued earlier, as in the first ``pclk`` cycle after
+the release, can return bit 3 set or clear, and its other bits are as for any read.
+
 ``LANE_CMD`` clear restarts ``DROPS`` on the core side only. ``rst_core_n`` undoes the clear, so that ``DROPS`` then
 counts every word dropped since the lane's last receive-side reset, including the words dropped before the last clear.
 

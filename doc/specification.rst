@@ -505,6 +505,15 @@ hides such a collision by returning the old data. The histogram pipelines never 
 for one cycle when its address equals that of the record being written. The SRAM wrapper carries an assertion that
 fails on any such collision, which a testbench would otherwise pass over.
 
+The assertion is armed on the first edge at which both enables are low and checks every edge after it. Both enables
+of every two-port SRAM come from flops that the core reset clears asynchronously (``sram_read_en`` and
+``capture_valid`` in ``hist_rmw``, ``write_en`` and ``read_pending`` in ``event_log``), and the histogram and
+codeword-and-log gates are held open while the reset is asserted. The check is therefore armed on the first edge of
+every core reset, and from then on no cycle goes unchecked. The only edges it skips come before the first reset
+asserts, when the pipelines hold their power-up values, no access has been issued and no memory word holds a
+statistic, so a collision there cannot change a result. A gate-level start from all ones has both enables high on
+the same address at those edges, which is why the check does not start at the first edge.
+
 The pattern memory is single-ported. Host accesses are allowed only while the lane is disabled or in a mode other than
 4, when the checker does not read it.
 

@@ -840,6 +840,11 @@ def drops_across_resets(case):
         # one word played over and over keeps the streams short
         case.play([full(sources[number].take(1)) for number in range(4)], model=False, drain=40, stagger=0,
                   passes=99 + (phase * 7) % 40)
+        # a clear between two overflows leaves a nonzero base, which the reset must zero together with the count
+        if phase % 2 == 1:
+            case.clear_lanes(range(4))
+            case.play([full(sources[number].take(1)) for number in range(4)], model=False, drain=40, stagger=0,
+                      passes=60 + (phase * 11) % 40)
         for number in range(4):
             case.emit(OP_CLOCK, a=number, b=5000)
         for number in range(4):
@@ -904,8 +909,13 @@ def run_reset_rx(case, rng):
         case.delay(6)
         case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x8, c=0x9)
         case.emit(OP_WAIT_RX, a=target + 1, b=1)
-        # first access after the release
-        case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+        if target % 2 == 0:
+            # first access after the release, in which bit 3 is free
+            case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+        else:
+            # setup phase on the fourth pclk edge after the release, 60 to 80 ns, where bit 3 has cleared
+            case.delay(3)
+            case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x0, c=0x8)
         case.read_raw(case.lane(target, DROPS), check=CHECK_MASK, b=0, c=MASK32)
         case.wait()
         for number in range(4):

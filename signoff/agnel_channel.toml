@@ -93,6 +93,11 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 patch = "tests/faults/hist_read_write_collision.patch"
 fails = "bench"
 
+# review row 22 as first built: run reset_rx must read the new count against the old base
+[[fault]]
+patch = "tests/faults/drop_count_late_clear.patch"
+fails = "bench"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"
