@@ -247,6 +247,73 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
      - ``upat_last``, section errors beside the anchor: errors in the anchor word outside the compared slice and in
        the first bits of the next word. The preceding-bits histogram holds only bins of expected bits.
 
+Sign-off mutants and bench weaknesses
+-------------------------------------
+
+The mutants that the release run's sign-off left as survivors, and three weaknesses of the bench, are listed below
+with the bench section that now catches each, or the reason why no input sequence tells it from the design. Mutant
+numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (partition) and ``signoff/agnel_ed.toml``
+(top), whose draw is stable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Item
+     - Case
+     - Outcome
+   * - Partition 1
+     - ``chan_ctrl.sv:278``, ``lane_read_ok | lane_write_ok`` stuck at 1, so no lane-register access fails in the partition.
+     - Argued. ``reg_file`` answers every lane-register write and every reserved offset itself and forwards to a partition only reads of words 2 to 14, for which the term is 1. No APB sequence reaches the partition with another lane address, and Interface gives ``acc_err`` for lane registers no other meaning.
+   * - Partition 24
+     - ``upat_lock.busy`` stuck at 1, so the datapath gate of the lane stays open.
+     - Argued, not proved. The enable only saves power. Behind the gate, each flop loads under an enable of its own (a valid word, a load step, a restart) or reloads the value that the last enabled edge gave it (``pattern_q``, ``spares``, ``pos`` and ``read_index`` while unlocked), so an extra edge changes no output. The sign-off proof did not finish.
+   * - Partition 31
+     - ``upat_lock.second_word`` not reset.
+     - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
+   * - Partition 103
+     - ``prbs_check.sv:79``, ``state_kept != LOCKED`` stuck at 1, so locked words also step the search count.
+     - Argued. Every end of lock (``lose``, a restart, a drop or a receive reset) sets ``search_started``, which restarts the count, and ``LOCK_WORDS`` takes the count only on the declaring word, which follows such a restart.
+   * - Partition 105
+     - ``chan_ctrl.sv:418``, bit 26 of the upper 40 bits of a 48-bit counter stuck at 0.
+     - Argued. The bit is bit 34 of ``WORDS``, ``ERRBITS`` or ``ERRWORDS``. No register presets a counter, and 2^34 counted words take 172 s at 100 M words/s, against 1.5 ms of simulated time for a run.
+   * - Partition 108
+     - ``prbs_check.sv:81``, ``valid & (state_kept == CONFIRM)`` stuck at 1 in ``declared_kept``.
+     - Still surviving. A restart that reaches the checker in a cycle without a word after the third confirming word leaves ``confirmed`` at 3 in the seed state, and the next word that continues the sequence then pulses ``lock_found`` with the mutant. ``LOCK_WORDS`` shows it only if the search does not lock afterwards. The bench has no section that places a restart at that cycle.
+   * - Top 5
+     - ``prbs_check.sv:120``, ``count[7]`` inverted on a loss of lock.
+     - Argued. ``count`` gives ``pos`` only while locked, and the word that declares lock loads it with 0.
+   * - Top 11
+     - ``fec_stats.sv:162``, bit 28 of the codeword histogram's read data stuck at 0.
+     - Argued. The bins are read only, zeroed by reset and clear, and step by one per codeword. A bin reaches 2^28 only after 2^28 codewords, about 45 s of traffic at four lanes.
+   * - Top 23
+     - ``u_ch3.u_chan_ctrl.datapath_enable`` stuck at 1.
+     - Argued, not proved, as for partition mutant 24: the datapath gate's enable only saves power.
+   * - Top 93
+     - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
+     - Still surviving. The read then meets the write on the log SRAM, and the wrapper's assertion would fail the run, but no run issues a read of the record written in that cycle. Interface leaves the value of a record not yet written unspecified, so such a read can only be checked by the assertion.
+   * - Top 94
+     - ``u_ch1.u_err_flags.lock_found`` not reset.
+     - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.
+   * - Top 99
+     - ``fec_stats.sv:269``, ``carry[1]`` of ``FEC_SLIPS`` inverted as the load condition of ``count_full``.
+     - Still surviving. ``count_full[1]`` then also loads on edges without a carry into byte 1, so byte 2 steps early once ``FEC_SLIPS`` passes 0xFEFF. Four lanes that lose and regain lock every nine words reach 65,280 slips in about 1.5 ms of traffic, which no run of the bench's time reaches.
+   * - Top 100
+     - ``fec_stats.write_pending`` not reset.
+     - Argued. The flag only holds the codeword-and-log gate open for the bins' zeroing write. The gate is open during the core reset and on the first edge after it, which takes that write, and after that edge the flag is the same in both designs.
+   * - Top 106
+     - ``fec_stats.sv:282``, the codeword pipeline's ``busy`` inverted.
+     - Still surviving. With the inversion, the region can stop with a codeword in the update stages once the events end, but every APB access opens the register region and with it the codeword-and-log region, so the stages finish before any read is answered. Interface does not state when a codeword is counted after its last word, and no output shows the delay without an access.
+   * - Row 22 test
+     - The drops section of ``reset_rx`` caught the old drop-count RTL only through the random late resolution of ``+sync_jitter``.
+     - Done. ``+sync_late=u_rx_ready_sync`` holds the receive reset one edge late at every lane's ``clk_core`` side, and every second phase meets the reset with a nonzero base. On the old RTL (fault ``tests/faults/drop_count_late_clear.patch``) the run fails with ``+sync_late`` alone, reading 0xFFFFFFDF against a base of 0x21.
+   * - Collision check
+     - The SRAM wrapper's assertion starts only after both enables have been low together.
+     - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.
+   * - LANE_STATUS after a receive reset
+     - ``reset_rx`` passed by one ``clk_core`` cycle of access latency that Interface did not fix.
+     - Interface, section Resets, gives the latency of bit 3. ``reset_rx`` reads lanes 0 and 2 in the first cycle with bit 3 free and lanes 1 and 3 from the fourth ``pclk`` edge with bit 3 clear.
+
 Departures from the plan
 ------------------------
 

@@ -149,13 +149,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   in the other.
 - The partition's timing views are written from the flow's nominal extraction, one corner a session; the fast view
   thus carries nominal wire delay at the partition's ports, not the fast corner's smaller capacitance.
-- The row-22 test needs the testbench's model of late synchronizer resolution (`+sync_jitter`); it caught the old
-  RTL on every seed tried, but by chance rather than by construction.
-- The SRAM wrapper's collision assertion is armed only once both enables have been low in one cycle (commit d528d8c),
-  so a collision before reset has acted goes unchecked.
-- The `reset_rx` run reads `LANE_STATUS` right after a receive reset and passes by one `clk_core` cycle of access
-  latency, which the interface does not fix.
+- The row-22 test forces the receive reset one edge late at every lane's core side (`+sync_late`) and fails on the
+  old drop-count RTL (`tests/faults/drop_count_late_clear.patch`), but whether a `DROPS` read meets the one wrong
+  cycle still rests on the sweep of reset phases, not on a read placed at that cycle.
 - At 8 or 16 rotations the channel compares two shift groups side by side (16 or 32 comparators), so `ROTATIONS` does
   not scale the comparators one for one. The built design uses 32.
-- Mutants that the bench does not catch are listed in each sign-off run's mutants report, for example a stuck
-  confirm term of the PRBS lock (survivor 108 of the partition) and the codeword queue's busy term at the top.
+- Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
+  Sign-off mutants and bench weaknesses, argues each survivor of the release run that no input can tell from the
+  design and names those still open: partition mutant 108 (a restart between PRBS confirmations) and top mutants 93
+  (a log read meeting its record's write), 99 (`FEC_SLIPS` past 0xFEFF) and 106 (the codeword queue's busy term).
