@@ -291,7 +291,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued, not proved, as for partition mutant 24: the datapath gate's enable only saves power.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
-     - Still surviving. The read then meets the write on the log SRAM, and the wrapper's assertion would fail the run, but no run issues a read of the record written in that cycle. Interface leaves the value of a record not yet written unspecified, so such a read can only be checked by the assertion.
+     - Caught by ``hist_access``, section log reads ahead of its writes: lanes 0 and 1 err on every word, so the log takes a record every cycle, and chained reads of records ahead of the write address at 22 offsets meet a record's write. The log SRAM wrapper's assertion then fails the run (address 67 of ``u_log_hi_ram`` on a copy of the RTL with the mutation).
    * - Top 94
      - ``u_ch1.u_err_flags.lock_found`` not reset.
      - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.

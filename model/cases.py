@@ -1332,6 +1332,35 @@ def run_hist_access(case, rng):
     case.wait()
     case.check_log()
     case.check_codewords()
+    log_reads_ahead(case, sources)
+
+
+def log_reads_ahead(case, sources):
+    # Lanes 0 and 1 err on every word, so the log takes a record on every clk_core cycle until it is full, and
+    # chained reads of records ahead of the write address sweep 22 offsets, one fill each. Some read then meets
+    # its record's write, which the log must hold, and the SRAM wrapper's assertion fails the run if it does not.
+    # The value of a record not yet written is unspecified.
+    case.label("log reads ahead of its writes")
+    for offset in range(22):
+        case.write(LOG_CTRL, 3)
+        entries = []
+        for number in range(4):
+            words = sources[number].take(320)
+            if number < 2:
+                words = [word ^ (1 << (3 + 4 * number)) for word in words]
+            entries.append(full(words))
+        case.play(entries, wait=False, stagger=0)
+        for read in range(12):
+            record = offset + 22 * read
+            if record < LOG_RECORDS:
+                case.read_raw(LOG_BASE + 8 * record + 4 * (read % 2), chained=read > 0)
+        case.wait()
+    case.write(LOG_CTRL, 2)
+    case.read(LOG_STATUS)
+    case.read(LOG_LOST)
+    for number in range(4):
+        case.check_lane(number)
+    case.check_codewords()
 
 
 def run_fec_drift(case, rng):
