@@ -303,7 +303,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The flag only holds the codeword-and-log gate open for the bins' zeroing write. The gate is open during the core reset and on the first edge after it, which takes that write, and after that edge the flag is the same in both designs.
    * - Top 106
      - ``fec_stats.sv:282``, the codeword pipeline's ``busy`` inverted.
-     - Still surviving. With the inversion, the region can stop with a codeword in the update stages once the events end, but every APB access opens the register region and with it the codeword-and-log region, so the stages finish before any read is answered. Interface does not state when a codeword is counted after its last word, and no output shows the delay without an access.
+     - Caught by ``hist_access``, section codeword at the end of traffic. With the inversion the codeword-and-log region stops once the events end while a block waits for the queue, so the last codeword is not counted until an access opens the region. Interface now states that a codeword is counted within eight cycles whether or not words or accesses follow, and the section reads ``FEC_CODEWORDS`` as the first access 200 cycles after traffic that ends with a codeword's last word. A copy of the RTL with the inversion read 1 instead of 2.
    * - Row 22 test
      - The drops section of ``reset_rx`` caught the old drop-count RTL only through the random late resolution of ``+sync_jitter``.
      - Done. ``+sync_late=u_rx_ready_sync`` holds the receive reset one edge late at every lane's ``clk_core`` side, and every second phase meets the reset with a nonzero base. On the old RTL (fault ``tests/faults/drop_count_late_clear.patch``) the run fails with ``+sync_late`` alone, reading 0xFFFFFFDF against a base of 0x21.

@@ -249,6 +249,8 @@ Blocks wait in a queue of 16 per lane. Codewords are formed over the mask of ena
 when every queue in the mask holds a block, one block is taken from each. A codeword with a tainted block is counted in
 ``FEC_UNLOCKED`` and is not entered in the histogram. Otherwise its total T (sum of the blocks' counts) is entered
 in bin min(T, 31) of the codeword histogram and counted in ``FEC_CODEWORDS``.
+A codeword is counted, and entered in the histogram, within eight ``clk_core`` cycles after the top registers the
+event of the word that completes its last block, whether or not further words or accesses follow.
 
 A block that finds its lane's queue full realigns the lanes: every queue is emptied and ``FEC_SLIPS`` counts one.
 The framings run on unchanged, so the next block of each lane starts the next codeword.

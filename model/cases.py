@@ -1362,6 +1362,17 @@ def log_reads_ahead(case, sources):
         case.check_lane(number)
     case.check_codewords()
 
+    # the traffic ends with the word that completes the second codeword, and its count is the first access after
+    case.label("codeword at the end of traffic")
+    case.write(FEC_CTRL, 1)
+    entries = []
+    for number in range(4):
+        words = sources[number].take(85)
+        words = [word ^ (0x3 << (5 * number)) if position % 17 == 3 else word for position, word in enumerate(words)]
+        entries.append(full(words))
+    case.play(entries, stagger=0, drain=200)
+    case.check_codewords()
+
 
 def run_fec_drift(case, rng):
     modes = (0, 1, 3, 2)
