@@ -276,7 +276,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. Every end of lock (``lose``, a restart, a drop or a receive reset) sets ``search_started``, which restarts the count, and ``LOCK_WORDS`` takes the count only on the declaring word, which follows such a restart.
    * - Partition 105
      - ``chan_ctrl.sv:418``, bit 26 of the upper 40 bits of a 48-bit counter stuck at 0.
-     - Argued. The bit is bit 34 of ``WORDS``, ``ERRBITS`` or ``ERRWORDS``. No register presets a counter, and 2^34 counted words take 172 s at 100 M words/s, against 1.5 ms of simulated time for a run.
+     - Argued. The bit is bit 34 of ``WORDS``, ``ERRBITS`` or ``ERRWORDS``. No register presets a counter, and 2^34 counted words take 172 s at 100 M words/s, against 2.5 ms of simulated time for a run.
    * - Partition 108
      - ``prbs_check.sv:81``, ``valid & (state_kept == CONFIRM)`` stuck at 1 in ``declared_kept``.
      - Still surviving. A restart that reaches the checker in a cycle without a word after the third confirming word leaves ``confirmed`` at 3 in the seed state, and the next word that continues the sequence then pulses ``lock_found`` with the mutant. ``LOCK_WORDS`` shows it only if the search does not lock afterwards. The bench has no section that places a restart at that cycle.
@@ -297,7 +297,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.
    * - Top 99
      - ``fec_stats.sv:269``, ``carry[1]`` of ``FEC_SLIPS`` inverted as the load condition of ``count_full``.
-     - Still surviving. ``count_full[1]`` then also loads on edges without a carry into byte 1, so byte 2 steps early once ``FEC_SLIPS`` passes 0xFEFF. Four lanes that lose and regain lock every nine words reach 65,280 slips in about 1.5 ms of traffic, which no run of the bench's time reaches.
+     - Caught by ``fec_drift``, section slips past 0xFEFF: four lanes lose and regain lock every nine words, 16,352 times, which takes ``FEC_SLIPS`` to 0xFF80. With the mutation, byte 2 steps early at 0xFEFF and the register reads 0x1FF80 until byte 1 wraps, which the check's bound refuses (copy of the RTL with the mutation).
    * - Top 100
      - ``fec_stats.write_pending`` not reset.
      - Argued. The flag only holds the codeword-and-log gate open for the bins' zeroing write. The gate is open during the core reset and on the first edge after it, which takes that write, and after that edge the flag is the same in both designs.

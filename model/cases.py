@@ -1404,6 +1404,26 @@ def run_fec_drift(case, rng):
     entries = [full(sprinkle(sources[number].take(600), rng, 20, 25)) for number in range(4)]
     case.play(entries)
     check_all(case, log=False, histograms=False)
+    slips_past_two_bytes(case, sources, rng)
+
+
+def slips_past_two_bytes(case, sources, rng):
+    # Every lane loses lock on four heavy words and locks again on the next five, nine words a round and two words
+    # apart, so that FEC_SLIPS counts four acquisitions a round. It ends near 0xFF80, past the carry out of byte 0
+    # at 0xFEFF and short of the carry into byte 2 at 0xFFFF, where a byte flag that loads early shows.
+    case.label("slips past 0xFEFF")
+    case.write(FEC_CTRL, 1)
+    entries = []
+    for number in range(4):
+        words = sources[number].take(9)
+        words = words[:5] + [word ^ heavy_error(rng, "octet") for word in words[5:]]
+        entries.append(full(words))
+    case.play(entries, stagger=2, passes=16352)
+    case.read(FEC_SLIPS)
+    case.read(FEC_CODEWORDS)
+    case.read(FEC_UNLOCKED)
+    for number in range(4):
+        case.read(case.lane(number, LOCK_LOSSES))
 
 
 def run_zero_data(case, rng):

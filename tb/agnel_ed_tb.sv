@@ -7,7 +7,7 @@ module agnel_ed_tb;
   localparam int EXPECT_DEPTH = 4096;
   localparam int SNAPSHOT_DEPTH = 64;
   localparam int APB_TIMEOUT = 400;
-  localparam real WATCHDOG_NS = 1500000.0;
+  localparam real WATCHDOG_NS = 2500000.0;
 
   localparam logic [31:0] ID_VALUE = 32'h4145_4431;
   localparam logic [11:0] LOG_STATUS = 12'h01C;

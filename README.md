@@ -156,5 +156,4 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   not scale the comparators one for one. The built design uses 32.
 - Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
   Sign-off mutants and bench weaknesses, argues each survivor of the release run that no input can tell from the
-  design and names those still open: partition mutant 108 (a restart between PRBS confirmations) and top mutant 99
-  (`FEC_SLIPS` past 0xFEFF).
+  design and names the one still open, partition mutant 108 (a restart between PRBS confirmations).
