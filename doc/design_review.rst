@@ -197,8 +197,10 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
        of 16. ``drop_split_q``, the base and ``drop_parity`` are now cleared while ``rx_ready`` is low, with priority
        over the load, so ``DROPS`` reads the old value and then zero. For the test, ``agnel_sync`` takes in the
        testbench's model of late resolution (Clocking, section Resets and crossings).
-     - ``reset_rx``, run with ``+sync_jitter``, section drops across receive resets: receive resets of a lane with a
-       nonzero drop count at many phases while ``DROPS`` is read back to back.
+     - ``reset_rx``, run with ``+sync_jitter`` and ``+sync_late=u_rx_ready_sync``, section drops across receive
+       resets: receive resets of a lane with a nonzero drop count and, in every second phase, a nonzero base at many
+       phases while ``DROPS`` is read back to back. The faults check of ``signoff/agnel_channel.toml`` applies the
+       old RTL (``tests/faults/drop_count_late_clear.patch``), on which the run fails.
    * - 23
      - Interface did not give the receive-side windows around ``rst_core_n``: words accepted and lost uncounted in the
        first receive edges, and dropped and counted after release until the receive side sees it.
