@@ -156,4 +156,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   not scale the comparators one for one. The built design uses 32.
 - Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
   Sign-off mutants and bench weaknesses, argues each survivor of the release run that no input can tell from the
-  design and names the one still open, partition mutant 108 (a restart between PRBS confirmations).
+  design and names the one still open, partition mutant 108 (a restart between PRBS confirmations). Top mutant 93 (a log read
+  meeting its record's write) fails the SRAM wrapper's assertion in `hist_access` but survives sign-off's mutants
+  check, which simulates without assertions.
