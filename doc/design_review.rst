@@ -293,7 +293,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued, not proved, as for partition mutant 24: the datapath gate's enable only saves power.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
-     - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives there (run so_ed_1).
+     - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives its mutants check.
    * - Top 94
      - ``u_ch1.u_err_flags.lock_found`` not reset.
      - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.
