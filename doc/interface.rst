@@ -249,6 +249,8 @@ Blocks wait in a queue of 16 per lane. Codewords are formed over the mask of ena
 when every queue in the mask holds a block, one block is taken from each. A codeword with a tainted block is counted in
 ``FEC_UNLOCKED`` and is not entered in the histogram. Otherwise its total T (sum of the blocks' counts) is entered
 in bin min(T, 31) of the codeword histogram and counted in ``FEC_CODEWORDS``.
+A codeword is counted, and entered in the histogram, within eight ``clk_core`` cycles after the top registers the
+event of the word that completes its last block, whether or not further words or accesses follow.
 
 A block that finds its lane's queue full realigns the lanes: every queue is emptied and ``FEC_SLIPS`` counts one.
 The framings run on unchanged, so the next block of each lane starts the next codeword.
@@ -521,6 +523,15 @@ the core side leaves reset on the second ``clk_core`` edge, or on the third if i
 late. The receive side accepts words again from the second ``clk_rxN`` edge after that, or from the third, and words
 offered before then are dropped and counted. At the nominal clocks these are the words of 1 to 3 edges after the
 release, and of at most 5 when both first stages resolve late.
+
+``LANE_STATUS`` bit 3 follows ``rst_rxN_n`` through the lane's receive reset synchronizer on ``clk_rxN`` and a
+two-stage synchronizer and one register on ``clk_core``. It is set from the third ``clk_core`` edge after the assertion,
+or the fourth if the synchronizer resolves late. After the release, the receive side leaves reset on the second
+``clk_rxN`` edge, or the third, and bit 3 clears on the third or fourth ``clk_core`` edge after that, at most 60 ns after
+the release at the nominal clocks. A read returns the bit of the ``clk_core`` cycle in which the partition takes the
+access, which comes after the transfer's setup phase. A ``LANE_STATUS`` read whose setup phase starts 60 ns or more
+after ``rst_rxN_n`` rises therefore returns bit 3 clear. A read issued earlier, as in the first ``pclk`` cycle after
+the release, can return bit 3 set or clear, and its other bits are as for any read.
 
 ``LANE_CMD`` clear restarts ``DROPS`` on the core side only. ``rst_core_n`` undoes the clear, so that ``DROPS`` then
 counts every word dropped since the lane's last receive-side reset, including the words dropped before the last clear.

@@ -840,6 +840,11 @@ def drops_across_resets(case):
         # one word played over and over keeps the streams short
         case.play([full(sources[number].take(1)) for number in range(4)], model=False, drain=40, stagger=0,
                   passes=99 + (phase * 7) % 40)
+        # a clear between two overflows leaves a nonzero base, which the reset must zero together with the count
+        if phase % 2 == 1:
+            case.clear_lanes(range(4))
+            case.play([full(sources[number].take(1)) for number in range(4)], model=False, drain=40, stagger=0,
+                      passes=60 + (phase * 11) % 40)
         for number in range(4):
             case.emit(OP_CLOCK, a=number, b=5000)
         for number in range(4):
@@ -904,8 +909,13 @@ def run_reset_rx(case, rng):
         case.delay(6)
         case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x8, c=0x9)
         case.emit(OP_WAIT_RX, a=target + 1, b=1)
-        # first access after the release
-        case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+        if target % 2 == 0:
+            # first access after the release, in which bit 3 is free
+            case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x2, c=0x3)
+        else:
+            # setup phase on the fourth pclk edge after the release, 60 to 80 ns, where bit 3 has cleared
+            case.delay(3)
+            case.read_raw(case.lane(target, LANE_STATUS), check=CHECK_MASK, b=0x0, c=0x8)
         case.read_raw(case.lane(target, DROPS), check=CHECK_MASK, b=0, c=MASK32)
         case.wait()
         for number in range(4):
@@ -1322,6 +1332,46 @@ def run_hist_access(case, rng):
     case.wait()
     case.check_log()
     case.check_codewords()
+    log_reads_ahead(case, sources)
+
+
+def log_reads_ahead(case, sources):
+    # Lanes 0 and 1 err on every word, so the log takes a record on every clk_core cycle until it is full, and
+    # chained reads of records ahead of the write address sweep 22 offsets, one fill each. Some read then meets
+    # its record's write, which the log must hold, and the SRAM wrapper's assertion fails the run if it does not.
+    # The value of a record not yet written is unspecified.
+    case.label("log reads ahead of its writes")
+    for offset in range(22):
+        case.write(LOG_CTRL, 3)
+        entries = []
+        for number in range(4):
+            words = sources[number].take(320)
+            if number < 2:
+                words = [word ^ (1 << (3 + 4 * number)) for word in words]
+            entries.append(full(words))
+        case.play(entries, wait=False, stagger=0)
+        for read in range(12):
+            record = offset + 22 * read
+            if record < LOG_RECORDS:
+                case.read_raw(LOG_BASE + 8 * record + 4 * (read % 2), chained=read > 0)
+        case.wait()
+    case.write(LOG_CTRL, 2)
+    case.read(LOG_STATUS)
+    case.read(LOG_LOST)
+    for number in range(4):
+        case.check_lane(number)
+    case.check_codewords()
+
+    # the traffic ends with the word that completes the second codeword, and its count is the first access after
+    case.label("codeword at the end of traffic")
+    case.write(FEC_CTRL, 1)
+    entries = []
+    for number in range(4):
+        words = sources[number].take(85)
+        words = [word ^ (0x3 << (5 * number)) if position % 17 == 3 else word for position, word in enumerate(words)]
+        entries.append(full(words))
+    case.play(entries, stagger=0, drain=200)
+    case.check_codewords()
 
 
 def run_fec_drift(case, rng):
@@ -1354,6 +1404,26 @@ def run_fec_drift(case, rng):
     entries = [full(sprinkle(sources[number].take(600), rng, 20, 25)) for number in range(4)]
     case.play(entries)
     check_all(case, log=False, histograms=False)
+    slips_past_two_bytes(case, sources, rng)
+
+
+def slips_past_two_bytes(case, sources, rng):
+    # Every lane loses lock on four heavy words and locks again on the next five, nine words a round and two words
+    # apart, so that FEC_SLIPS counts four acquisitions a round. It ends near 0xFF80, past the carry out of byte 0
+    # at 0xFEFF and short of the carry into byte 2 at 0xFFFF, where a byte flag that loads early shows.
+    case.label("slips past 0xFEFF")
+    case.write(FEC_CTRL, 1)
+    entries = []
+    for number in range(4):
+        words = sources[number].take(9)
+        words = words[:5] + [word ^ heavy_error(rng, "octet") for word in words[5:]]
+        entries.append(full(words))
+    case.play(entries, stagger=2, passes=16352)
+    case.read(FEC_SLIPS)
+    case.read(FEC_CODEWORDS)
+    case.read(FEC_UNLOCKED)
+    for number in range(4):
+        case.read(case.lane(number, LOCK_LOSSES))
 
 
 def run_zero_data(case, rng):
