@@ -34,8 +34,8 @@ CHECK = CHECK_LEVEL=$(1) CHECK_DB=$(call results,$(1))/$(2).odb CHECK_NETLIST=$(
 UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(1))/synth_units.txt \
   openroad -exit -no_splash scripts/report_units.tcl
 
-# a level's own ECO stage, if it has one, else the common one
-eco_script = $(firstword $(wildcard flow/$(1)/eco.tcl) flow/lib/eco.tcl)
+# one ECO stage for both levels, with each level's settings in its route.mk
+ECO_SCRIPT = flow/lib/eco.tcl
 # a level's last router call after its ECO stage, if it has one (flow/agnel_ed/route_check.tcl), and the stage
 # that finishing follows
 route_check = $(wildcard flow/$(1)/route_check.tcl)
@@ -76,8 +76,8 @@ $(2)-route: $(2)-grt
 	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
 
 $(2)-eco: $(2)-route
-	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1)) RUN_LOG_NAME_STEM=5_4_eco run" \
-	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call eco_script,$(1)) flow/lib/extract.tcl \
+	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(ECO_SCRIPT) flow/lib/extract.tcl \
 	  $(wildcard flow/$(1)/route.mk)
 
 $(2)-route-check: $(2)-eco

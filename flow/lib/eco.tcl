@@ -1,25 +1,38 @@
-# ECO stage on the routed design, between detailed routing and finishing.
+# ECO stage on the routed design, between detailed routing and finishing, at both levels.
 # the router's output before fill (5_2_route.odb) is extracted at the slow and fast corners, in a session of its
 # own, and timed at both. the resizer then mends slew and capacitance with the stage's margins, and setup or hold
-# if either is negative; only new and resized cells are legalised, global route updates the guides of the nets
-# that changed, their wires are cleared, and the router routes them again among the others with the clock nets
-# held out of its reach. antennas on the routed nets are repaired, the fill goes in, and the result is written as
-# 5_route.odb, which finishing reads; the router's output stays as it was, so the stage can run again from it.
+# if either is negative. only new and resized cells are legalised, global route updates the guides of the nets
+# that changed, their wires are cleared, and antennas on the nets that keep their wires get diodes. the router
+# then routes both sets of nets in one call, with the clock nets held out of its reach, and rounds of repair take
+# its last faults and antennas. the fill goes in, the result is written and timed again, and the router's output
+# stays as it was, so that the stage can run again from it.
 #
-# extraction drops the wires' patches and extensions in the database it runs on. in the design that is to be
-# routed again this gave DRT-1010 ("non-orthogonal wire") at the srams' off-grid pins and 205,621 violations in
-# the router's first pass, and in run P10, where the ECO ran in the router's session, 9,775 minimum-area faults
-# at sign-off on nets that the ECO never touched. so extraction runs apart, on the database as read, and the
-# figures after the ECO are taken only once the result is written.
+# settings, from the level's route.mk:
+#   ECO_RESULT            database written (5_route.odb for finishing, 5_4_eco.odb for the top's route check)
+#   ECO_MAX_PASSES        passes while the written result misses, since routing moves wires that repair did not see
+#   ECO_CLOCK_NEAR_CELLS  hold, or free to leave a clock net without a non-default rule with the router where its
+#                         Metal1 or Metal2 wire passes over a cell of a rerouted net, whose pins it can cover
+#   ECO_CLOCK_AT_FAULT    wire to give a held clock net at a fault back with its wire, or guides to route it anew,
+#                         which the top needs because its wire alone did not converge there
+
+# each pass after the first runs in a session of its own, from the result that the last one wrote
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set result $::env(ECO_RESULT)
+if {$::env(ECO_CLOCK_NEAR_CELLS) ni {hold free} || $::env(ECO_CLOCK_AT_FAULT) ni {wire guides}} {
+  error "ECO_CLOCK_NEAR_CELLS must be hold or free, and ECO_CLOCK_AT_FAULT wire or guides"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_route.sdc
+load_design [expr {$pass == 1 ? "5_2_route.odb" : $result}] 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-set slew_margin $::env(SLEW_MARGIN)
-set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $slew_margin}]
+set ::slew_margin $::env(SLEW_MARGIN)
+set ::cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : $::slew_margin}]
 
-# extraction in a session of its own, from a database file, at each corner that the flow times
+# extraction in a session of its own, from a database file, at each corner that the flow times. extraction drops
+# the wires' patches and extensions in the database it runs on, which gave DRT-1010 ("non-orthogonal wire") at the
+# srams' off-grid pins when that design was routed again, and in run P10 9,775 minimum-area faults at sign-off on
+# nets that the ECO never touched. so the figures after a pass are taken only once its result is written
 proc eco_extract {db stem} {
   set spef $::env(RESULTS_DIR)/$stem.{corner}.spef
   exec env EXTRACT_DB=$db EXTRACT_CORNER=$::env(CORNERS) EXTRACT_SPEF=$spef \
@@ -132,11 +145,73 @@ proc eco_wire_shapes {wire} {
   return $shapes
 }
 
+# the cells on the nets that are routed again, bloated by half a micron, in bins of 10 um: a held clock wire over one
+# of them covers pins that the router must reach. on the closing run's top all 16 faults of the first pass lay
+# where a rerouted net met the held Metal2 wire of a leaf clock net
+proc eco_touched_cells {block touched} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bloat [expr {$dbu / 2}]
+  set bin [expr {10 * $dbu}]
+  set cells [dict create]
+  set seen [dict create]
+  dict for {name -} $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set box [$inst getBBox]
+      set xlo [expr {[$box xMin] - $bloat}]
+      set ylo [expr {[$box yMin] - $bloat}]
+      set xhi [expr {[$box xMax] + $bloat}]
+      set yhi [expr {[$box yMax] + $bloat}]
+      for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+        for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+          dict lappend cells "$i,$j" [list $xlo $ylo $xhi $yhi]
+        }
+      }
+    }
+  }
+  return [dict create bin $bin boxes $cells]
+}
+
+# whether a wire's shapes on Metal1 and Metal2, where the cells' pins are reached, meet one of those cells
+proc eco_near_touched_cells {cells shapes} {
+  set bin [dict get $cells bin]
+  set boxes [dict get $cells boxes]
+  foreach shape $shapes {
+    lassign $shape layer xlo ylo xhi yhi
+    if {[$layer getName] ni {Metal1 Metal2}} {
+      continue
+    }
+    for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+      for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+        if {![dict exists $boxes "$i,$j"]} {
+          continue
+        }
+        foreach box [dict get $boxes "$i,$j"] {
+          lassign $box bxlo bylo bxhi byhi
+          if {$xlo <= $bxhi && $xhi >= $bxlo && $ylo <= $byhi && $yhi >= $bylo} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # clock and non-default-rule nets that the ECO left alone leave the router's view: the wire is detached, its
-# shapes stand as obstructions, the guides are put aside and the cells' pins are disconnected. a special net does not do: the
-# router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its net, or the
-# router crashes as it reads the ports
+# shapes stand as obstructions, the guides are put aside and the cells' pins are disconnected. a special net does
+# not do: the router then ends on DRT-0300, for want of an access point on its pins; and a port must stay on its
+# net, or the router crashes as it reads the ports
 proc eco_hold_clock_nets {block touched} {
+  set near_cells [expr {$::env(ECO_CLOCK_NEAR_CELLS) eq "free"}]
+  if {$near_cells} {
+    set cells [eco_touched_cells $block $touched]
+  }
+  set free 0
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
@@ -149,8 +224,13 @@ proc eco_hold_clock_nets {block touched} {
     if {$wire eq "NULL"} {
       continue
     }
+    set shapes [eco_wire_shapes $wire]
+    if {$near_cells && [$net getNonDefaultRule] eq "NULL" && [eco_near_touched_cells $cells $shapes]} {
+      incr free
+      continue
+    }
     set blockages {}
-    foreach shape [eco_wire_shapes $wire] {
+    foreach shape $shapes {
       lassign $shape layer xlo ylo xhi yhi
       lappend blockages [odb::dbObstruction_create $block $layer $xlo $ylo $xhi $yhi]
     }
@@ -166,6 +246,10 @@ proc eco_hold_clock_nets {block touched} {
     $net clearGuides
     $wire detach
     lappend held [list $net $wire $blockages $iterms $guides]
+  }
+  if {$near_cells} {
+    utl::info FLW 864 "$free clock nets without a non-default rule pass over a cell of a rerouted net and stay\
+ with the router"
   }
   return $held
 }
@@ -192,55 +276,89 @@ proc eco_release_clock_nets {block held} {
   }
 }
 
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
-set misses [eco_misses "routed"]
-
-# every cell as routed, by master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
-# limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
-# flow's extraction left under the limit)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[dict get $misses setup] < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-}
-if {[dict get $misses hold] < 0.0} {
-  repair_timing -hold -hold_margin 0.02 -allow_setup_violations
-}
-
-# only new and resized cells may move while they are legalised
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# a held net at a fault gets back its pins and guides without its wire, so that the router routes it anew
+proc eco_reroute_clock_nets {block held} {
+  eco_release_clock_nets $block $held
+  foreach entry $held {
+    set net [lindex $entry 0]
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 863 "held clock net [$net getName] meets a fault and is routed again"
   }
 }
-if {[llength $changed] > 0} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
 
-if {[llength $changed] == 0} {
-  if {![eco_clean $misses]} {
+if {$pass == 1} {
+  eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
+  set misses [eco_misses "routed"]
+} else {
+  # the last pass extracted the result it wrote, which is the database read here
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out[expr {$pass - 1}].$corner.spef
+  }
+  set misses [eco_misses "written by pass [expr {$pass - 1}]"]
+}
+
+# one pass: repair on the parasitics in the session, legalise, diode the antennas, route the changed nets again,
+# fill, write the result, and extract and time it. it returns whether it changed anything, and the misses after it
+proc eco_pass {pass misses} {
+  set block [ord::get_db_block]
+  set result $::env(RESULTS_DIR)/$::env(ECO_RESULT)
+  if {$pass > 1} {
+    remove_fillers
+  }
+
+  # every cell as routed, by master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
+  # limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
+  # flow's extraction left under the limit)
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  if {[dict get $misses setup] < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+  }
+  if {[dict get $misses hold] < 0.0} {
+    repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+  }
+
+  # only new and resized cells may move while they are legalised
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $changed] > 0} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
+
+  # a later pass that changes nothing leaves the last pass's result as it was written
+  if {[llength $changed] == 0 && $pass > 1} {
+    if {![eco_clean $misses]} {
+      utl::warn FLW 866 "pass $pass: the resizer changed nothing, and the misses above remain"
+    } else {
+      utl::info FLW 852 "nothing to mend"
+    }
+    return [list 0 $misses]
+  }
+  if {[llength $changed] == 0 && ![eco_clean $misses]} {
     utl::error FLW 854 "the resizer changed nothing, and the misses above remain"
   }
-  utl::info FLW 852 "nothing to mend: the routed design goes to finishing as it is"
-} else {
+
   # every net on a changed cell loses its wires and is routed again
   set touched [dict create]
   foreach name $changed {
@@ -256,7 +374,39 @@ if {[llength $changed] == 0} {
       }
     }
   }
-  utl::info FLW 855 "[dict size $touched] nets routed again"
+  set rerouted [dict size $touched]
+
+  # antennas on the nets that keep their wires get diodes now, so that the router connects the diodes in the same
+  # call as it routes the changed nets. a net with a new diode stays in the router's view
+  set antennas [check_antennas]
+  if {$antennas > 0} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] 1
+    }
+    repair_antennas -ratio_margin 10
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+
+  if {[llength $changed] == 0 && $antennas == 0} {
+    utl::info FLW 852 "nothing to mend: the routed design is written as it is"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    utl::info FLW 856 "placement violations after pass $pass: [check_placement -verbose]"
+    orfs_write_db $result
+    return [list 0 $misses]
+  }
+  utl::info FLW 855 "$rerouted nets routed again, [expr {[dict size $touched] - $rerouted}] nets given diodes"
 
   # the router takes back the wires of the regions it works in: it left the trunk's non-default-rule nets open
   # in run T5 and changed 38 of the 989 clock nets in run T6. so the clock nets that the ECO left alone are out
@@ -267,9 +417,9 @@ if {[llength $changed] == 0} {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
 
-  # the router's last faults, and antennas on the rerouted nets, each round on what the last one left: the
-  # faulty nets lose their wires and are routed again from their guides, antennas get diodes, and a held clock
-  # net that a fault meets is given back to the router with its wire, so that the router can move it there
+  # the router's last faults, and antennas on the routed nets, each round on what the last one left: the faulty
+  # nets lose their wires and are routed again from their guides, antennas get diodes, and a held clock net that
+  # a fault meets goes back to the router as ECO_CLOCK_AT_FAULT says
   set faulty [eco_faulty_nets $block $report]
   set blocking [eco_blocking_nets $report $held]
   set antennas [check_antennas]
@@ -287,10 +437,12 @@ if {[llength $changed] == 0} {
     }
     set kept {}
     foreach entry $held {
-      if {[lindex $entry 0] in $blocking} {
-        eco_release_clock_nets $block [list $entry]
-      } else {
+      if {[lindex $entry 0] ni $blocking} {
         lappend kept $entry
+      } elseif {$::env(ECO_CLOCK_AT_FAULT) eq "guides"} {
+        eco_reroute_clock_nets $block [list $entry]
+      } else {
+        eco_release_clock_nets $block [list $entry]
       }
     }
     set held $kept
@@ -299,18 +451,30 @@ if {[llength $changed] == 0} {
     set blocking [eco_blocking_nets $report $held]
     set antennas [check_antennas]
   }
-  utl::info FLW 861 "routing faults after the ECO: [dict size $faulty] nets"
+  utl::info FLW 861 "routing faults after pass $pass: [dict size $faulty] nets"
   eco_release_clock_nets $block $held
-  utl::info FLW 857 "antenna violations after the ECO: $antennas"
+  utl::info FLW 857 "antenna violations after pass $pass: [check_antennas]"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 856 "placement violations after pass $pass: [check_placement -verbose]"
+  orfs_write_db $result
+
+  # the figures after the pass, on the written result
+  eco_extract $result 5_4_eco_out$pass
+  return [list 1 [eco_misses "after pass $pass"]]
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-utl::info FLW 856 "placement violations after the ECO: [check_placement -verbose]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# the figures after the ECO, on the written result
-if {[llength $changed] > 0} {
-  eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_out
-  eco_misses "after the ECO"
+# routing moves wires that the repair before it did not see: on the closing run's top the first pass left
+# hold at -0.048 ns on a scan path that read +0.024 ns before it. a further pass repairs what the last one left,
+# up to ECO_MAX_PASSES in all, each in a new session: a second detailed route in one session, once held clock nets
+# had been given back or held anew, stalled with 217 to 718 faults where the first reached none
+lassign [eco_pass $pass $misses] changed misses
+if {$changed && ![eco_clean $misses] && $pass < $::env(ECO_MAX_PASSES)} {
+  set script [info script]
+  if {$script eq ""} {
+    utl::error FLW 867 "the stage's own script is not known, so pass [expr {$pass + 1}] cannot start"
+  }
+  set ::env(ECO_PASS) [expr {$pass + 1}]
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 }

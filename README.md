@@ -97,10 +97,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, and the
   floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
-  `eco` (the ECO stage on the routed design: `flow/lib/eco.tcl` for the partition, `flow/agnel_ed/eco.tcl` for the
-  top), `route-check` (the top only: a last router call in a session of its own, which holds the non-default-rule
-  nets as obstructions widened by the wide-metal margin and with their patches, mends whatever faults are left,
-  fails if a held net changed and checks that the extraction annotates every driver, `flow/agnel_ed/route_check.tcl`),
+  `eco` (the ECO stage on the routed design, which also repairs the antennas that detailed routing leaves:
+  `flow/lib/eco.tcl` at both levels, with each level's settings in its `route.mk`), `route-check` (the top only: a
+  last router call in a session of its own, which holds the non-default-rule nets as obstructions widened by the
+  wide-metal margin and with their patches, mends whatever faults are left, fails if a held net changed and checks
+  that the extraction annotates every driver, `flow/agnel_ed/route_check.tcl`),
   `finish`, with `-check` and `-images`. A stage reruns only when the content of its inputs changes. Build output goes
   to `build/`, which is best made a link to a cache folder.
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
@@ -140,13 +141,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - A second detailed route in one OpenROAD session, after held clock nets were given back or held anew, stalled with
   217 to 718 faults each time it was tried (first closing run, invocations 4, 5 and 7, and on P11); the router's first
   call in a session always converged, so each ECO pass and the route check run in sessions of their own.
-- The top's detailed routing ends with an antenna round of the stock flow that routes the whole top again (about 30
-  minutes), although the ECO stage repairs antennas itself.
+- Detailed routing no longer ends with the stock flow's antenna round, which routed the whole top again (about 30
+  minutes), and the ECO stage takes those antennas instead. No build with this step has been signed off yet.
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
   tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
-- The top's ECO stage is a copy of the partition's with the held-net handling added, so a fix in one must be made
-  in the other.
 - The partition's timing views are written from the flow's nominal extraction, one corner a session; the fast view
   thus carries nominal wire delay at the partition's ports, not the fast corner's smaller capacitance.
 - The row-22 test needs the testbench's model of late synchronizer resolution (`+sync_jitter`); it caught the old
