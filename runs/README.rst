@@ -287,6 +287,8 @@ Records of the runs that decided something:
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
 - ``closure.rst``: the closing runs (P12 and T7, then P13 and T8), each class of the top's misses before and after.
+- ``eco_unified.rst``: the shared ECO stage on T8's and P13's routed designs, and P14, the partition routed without
+  the stock antenna round.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run
   (T7b, T7c) and the second (T8).
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
