@@ -142,7 +142,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   217 to 718 faults each time it was tried (first closing run, invocations 4, 5 and 7, and on P11); the router's first
   call in a session always converged, so each ECO pass and the route check run in sessions of their own.
 - Detailed routing no longer ends with the stock flow's antenna round, which routed the whole top again (about 30
-  minutes), and the ECO stage takes those antennas instead. No build with this step has been signed off yet.
+  minutes), and the ECO stage takes those antennas instead. On the partition routed this way (P14) the stage placed
+  5 diodes on 2 antenna nets and its router then stopped on DRT-1231, a resized flop's scan pin without an access
+  point, whose cause is not yet found (`runs/eco_unified.rst`). No build with this step has been signed off.
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
   tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
