@@ -105,10 +105,10 @@ and then ran the ECO stage on the result at 2 threads.
 
 P14's ECO stage stopped in the first pass of its first router call on ``[ERROR DRT-1231] Pin
 u_upat_lock/confirming$_DFF_PN0_/SCD does not have access point``, after 640 s. That flop was resized in P13's ECO
-too, where the router reached it, so the likely cause is one of the 5 diodes that ``repair_antennas`` placed on the
-2 antenna nets ahead of the call. A second try that legalised the diodes moved none of them (0 um). The cause is not
-yet found, so the antenna path of the stage has not routed a design to the end, and P14 has no figures after the
-ECO.
+too, where the router reached it. Two further tries stopped on the same pin: one that legalised the 5 new diodes
+(none moved), and one with ``ECO_CLOCK_NEAR_CELLS=free`` (31 clock nets left with the router, 539 held). The cause
+is not yet found, so the antenna path of the stage has not routed a design to the end, and P14 has no figures after
+the ECO.
 
 Top, route check on the shared stage's result
 ---------------------------------------------
