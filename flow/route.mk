@@ -18,8 +18,5 @@ export SLEW_MARGIN = 20
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# the ECO stage repairs antennas on the routed design, so the stock round after detailed routing, which routes
-# the whole design again (about 30 minutes at the top), is left out
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 -include $(LEVEL_DIR)/route.mk

@@ -23,13 +23,13 @@ and the three changes are settings in each level's ``route.mk``:
      - wire
      - guides
 
-Detailed routing no longer runs the stock flow's antenna round (``SKIP_ANTENNA_REPAIR_POST_DRT``). In T8 that round
+The stock flow's antenna round after detailed routing was left out (``SKIP_ANTENNA_REPAIR_POST_DRT``) for the runs
+below. In T8 that round
 took about 1,560 s of the 4,201 s of the top's ``5_2_route`` at 12 threads, after 2,640 s of detailed routing. It
 ran three rounds (417 nets and 513 diodes, then 12 and 15, then 2 and 5), each routing the whole top again. In P13
 it took about 280 s of 1,284 s, after 1,005 s of detailed routing, for one round of 2 nets and 5 diodes. The ECO
-stage now checks antennas on the routed design in every pass, also when the resizer changes no cell. Nets that
-keep their wires get diodes ahead of the router, which connects them in the same call that routes the repaired
-nets.
+stage was given a step that checks antennas on the routed design in every pass and puts diodes on the nets that
+keep their wires ahead of the router, which connects them in the same call that routes the repaired nets.
 
 The runs below were made on copies of the closing build's databases, each in a results folder of its own.
 
@@ -116,3 +116,13 @@ Top, route check on the shared stage's result
 ``flow/agnel_ed/route_check.tcl`` on the top's new ``5_4_eco.odb`` at 2 threads took 1,680 s (T8: 503 s at 12
 threads). It changed 31 nets and left 0 faults, 0 antenna nets, setup +0.111 ns and hold +0.031 ns, and its
 ``5_route.odb`` is byte for byte T8's.
+
+Outcome
+-------
+
+The shared stage stays. The antenna step ahead of the router has not routed a design to the end (P14), and without
+the stock round the top would leave its ECO stage about 255 to 417 antenna nets (T9, T8) to repair in the rounds
+after its first router call, where a second detailed route in one session has stalled before. The step is therefore
+taken out of the stage again and the stock round stays at both levels; the stage repairs what the round leaves in its
+rounds after routing, as T8's did for 9 antenna nets. With no antenna step ahead of the router, the stage's result
+on T8's and P13's routed designs is the one measured above.

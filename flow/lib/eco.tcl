@@ -2,9 +2,8 @@
 # the router's output before fill (5_2_route.odb) is extracted at the slow and fast corners, in a session of its
 # own, and timed at both. the resizer then mends slew and capacitance with the stage's margins, and setup or hold
 # if either is negative. only new and resized cells are legalised, global route updates the guides of the nets
-# that changed, their wires are cleared, and antennas on the nets that keep their wires get diodes. the router
-# then routes both sets of nets in one call, with the clock nets held out of its reach, and rounds of repair take
-# its last faults and antennas. the fill goes in, the result is written and timed again, and the router's output
+# that changed, and their wires are cleared. the router then routes them again with the clock nets held out of
+# its reach, and rounds of repair take its last faults and antennas. the fill goes in, the result is written and timed again, and the router's output
 # stays as it was, so that the stage can run again from it.
 #
 # settings, from the level's route.mk:
@@ -297,7 +296,7 @@ if {$pass == 1} {
   set misses [eco_misses "written by pass [expr {$pass - 1}]"]
 }
 
-# one pass: repair on the parasitics in the session, legalise, diode the antennas, route the changed nets again,
+# one pass: repair on the parasitics in the session, legalise, route the changed nets again,
 # fill, write the result, and extract and time it. it returns whether it changed anything, and the misses after it
 proc eco_pass {pass misses} {
   set block [ord::get_db_block]
@@ -376,29 +375,7 @@ proc eco_pass {pass misses} {
   }
   set rerouted [dict size $touched]
 
-  # antennas on the nets that keep their wires get diodes now, so that the router connects the diodes in the same
-  # call as it routes the changed nets. a net with a new diode stays in the router's view
-  set antennas [check_antennas]
-  if {$antennas > 0} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells [$inst getName] 1
-    }
-    repair_antennas -ratio_margin 10
-    foreach inst [$block getInsts] {
-      if {[dict exists $cells [$inst getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] 1
-        }
-      }
-    }
-  }
-
-  if {[llength $changed] == 0 && $antennas == 0} {
+  if {[llength $changed] == 0} {
     utl::info FLW 852 "nothing to mend: the routed design is written as it is"
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -406,7 +383,7 @@ proc eco_pass {pass misses} {
     orfs_write_db $result
     return [list 0 $misses]
   }
-  utl::info FLW 855 "$rerouted nets routed again, [expr {[dict size $touched] - $rerouted}] nets given diodes"
+  utl::info FLW 855 "$rerouted nets routed again"
 
   # the router takes back the wires of the regions it works in: it left the trunk's non-default-rule nets open
   # in run T5 and changed 38 of the 989 clock nets in run T6. so the clock nets that the ECO left alone are out

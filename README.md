@@ -97,7 +97,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, and the
   floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
-  `eco` (the ECO stage on the routed design, which also repairs the antennas that detailed routing leaves:
+  `eco` (the ECO stage on the routed design, which also repairs the antennas left after detailed routing:
   `flow/lib/eco.tcl` at both levels, with each level's settings in its `route.mk`), `route-check` (the top only: a
   last router call in a session of its own, which holds the non-default-rule nets as obstructions widened by the
   wide-metal margin and with their patches, mends whatever faults are left, fails if a held net changed and checks
@@ -144,10 +144,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - A second detailed route in one OpenROAD session, after held clock nets were given back or held anew, stalled with
   217 to 718 faults each time it was tried (first closing run, invocations 4, 5 and 7, and on P11); the router's first
   call in a session always converged, so each ECO pass and the route check run in sessions of their own.
-- Detailed routing no longer ends with the stock flow's antenna round, which routed the whole top again (about 30
-  minutes), and the ECO stage takes those antennas instead. On the partition routed this way (P14) the stage placed
-  5 diodes on 2 antenna nets and its router then stopped on DRT-1231, a resized flop's scan pin without an access
-  point, whose cause is not yet found (`runs/eco_unified.rst`). No build with this step has been signed off.
+- Detailed routing still ends with the stock flow's antenna round, which routes the whole design again (about 1,560 s
+  of T8's 4,201 s route stage, three rounds). A version of the ECO stage that put diodes on the antenna nets ahead of
+  its own router call, with the round left out, was tried on the partition (P14): its router stopped on DRT-1231, a
+  resized flop's scan pin without an access point, whose cause is not yet found (`runs/eco_unified.rst`). The round
+  therefore stays, and the ECO stage repairs what it leaves in its rounds after routing, as before.
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
   tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
