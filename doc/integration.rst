@@ -441,7 +441,7 @@ its end or is older than either routed database stops the hand-off, and so does 
    * - ``LEVEL/LEVEL.lef``
      - Abstract with pins, obstructions and supply pins as drawn. See below for the partition's antenna figures.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing views from the routed database and its parasitics, one corner a session.
+     - Timing views from the routed database, one corner a session, each timed with that corner's extraction.
    * - ``LEVEL/LEVEL.v``
      - Netlist without supply connections, with scan chains and antenna diodes, without fill and tap cells.
    * - ``LEVEL/LEVEL_supply.v``

@@ -152,8 +152,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
   tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
-- The partition's timing views are written from the flow's nominal extraction, one corner a session; the fast view
-  thus carries nominal wire delay at the partition's ports, not the fast corner's smaller capacitance.
 - The row-22 test forces the receive reset one edge late at every lane's core side (`+sync_late`) and fails on the
   old drop-count RTL (`tests/faults/drop_count_late_clear.patch`), but whether a `DROPS` read meets the one wrong
   cycle still rests on the sweep of reset phases, not on a read placed at that cycle.
