@@ -259,9 +259,9 @@ lane with ``tx_stage`` at mid-height, ``apb_slave`` and ``reg_file`` at the nort
 ``event_log`` along the SRAM pins. Rows within 40 um of the SRAMs' pin edges are blocked so that the pins can be
 routed, which leaves about 480 um of rows.
 
-The global placer takes the center of a macro that stands at R90 from the macro's unrotated size, so it sees
-every pin of a log SRAM (702.83 x 136.97 um) (702.83 - 136.97) / 2 = 282.93 um east and south of where the pin is,
-and pulls the cells on those pins there. The flow cannot correct the placer, so it gives the placer a correct picture
+The global placer misplaces the pins of a macro that stands at R90. It sees every pin of a log SRAM (702.83 x
+136.97 um) (702.83 - 136.97) / 2 = 282.93 um east and south of where the pin is, the offset that results when the
+macro's center is taken from its unrotated size, and pulls the cells on those pins there. The flow cannot correct the placer, so it gives the placer a correct picture
 instead: ahead of global placement each log SRAM's master is swapped for an upright copy (R0, 136.97 x 702.83 um, its
 pins and obstructions rotated), written at run time in the build folder from the kit's abstract and Liberty, with the
 same outline and pin positions; after global placement the kit's master goes back at R90 and the copy is removed

@@ -6,15 +6,14 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P13 for the partition and T8 for the top, the second closing run,
-``make signoff`` at commit 1af9618 from an empty build folder, in which both levels gave SIGNOFF PASS and every
-project check passed (``runs/closure.rst``). The hand-off views come from that build; release 1.1 (tag ``v1.1``) adds
-only records to 1af9618. A figure that rests on the partition's abstract is marked as an estimate. The kit's SRAM
-macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
+Figures measured on a layout name their run: P15 for the partition and T10 for the top, the third closing run,
+``make signoff`` at commit 423e346 from an empty build folder, in which both levels gave SIGNOFF PASS and every
+project check passed (``runs/closure.rst``). The hand-off views come from that build; release 1.2 (tag ``v1.2``) adds
+only documents and records to 423e346. A figure that rests on the partition's abstract is marked as an estimate. The
+kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
 
-The top's first global route ends with 117 overflow, which detailed routing clears; the hand-off layout is clean at
-sign-off (routing, DRC, LVS, parasitics). A change of the top's placement that removes the overflow is measured but
-not yet built through sign-off (``runs/agnel_ed_global_route.rst``).
+The top's first global route ends with 0 overflow, and the hand-off layout is clean at sign-off (routing, DRC, LVS,
+parasitics, antennas with the partitions' inputs counted).
 
 Outline and pins
 ----------------
@@ -111,38 +110,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 1.038 ns
-     - T8 with P13
+     - 1.006 ns
+     - T10 with P15
    * - ``u_ch0/u_histogram_gate``
-     - 1.229 ns
-     - T8 with P13
+     - 1.196 ns
+     - T10 with P15
    * - ``u_ch1/u_datapath_gate``
-     - 1.036 ns
-     - T8 with P13
+     - 1.033 ns
+     - T10 with P15
    * - ``u_ch1/u_histogram_gate``
-     - 1.226 ns
-     - T8 with P13
+     - 1.224 ns
+     - T10 with P15
    * - ``u_ch2/u_datapath_gate``
-     - 1.043 ns
-     - T8 with P13
+     - 1.040 ns
+     - T10 with P15
    * - ``u_ch2/u_histogram_gate``
-     - 1.234 ns
-     - T8 with P13
+     - 1.230 ns
+     - T10 with P15
    * - ``u_ch3/u_datapath_gate``
-     - 1.045 ns
-     - T8 with P13
+     - 1.009 ns
+     - T10 with P15
    * - ``u_ch3/u_histogram_gate``
-     - 1.235 ns
-     - T8 with P13
+     - 1.200 ns
+     - T10 with P15
    * - ``u_cw_gate``
-     - 1.076 ns
-     - T8 with P13
+     - 1.020 ns
+     - T10 with P15
    * - ``u_reg_gate``
-     - 1.353 ns
-     - T8 with P13
+     - 1.450 ns
+     - T10 with P15
    * - ``clk_trunk_tap_ungated``
-     - 1.362 ns
-     - T8 with P13
+     - 1.480 ns
+     - T10 with P15
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -153,36 +152,36 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - Spread of the four partition clock pins
      - at most 0.15 ns
-     - 0.007 ns
-     - T8 with P13
+     - 0.032 ns
+     - T10 with P15
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.089 ns
-     - T8 with P13
+     - 3.084 ns
+     - T10 with P15
    * - ``clk_core`` sinks in each partition
      -
-     - 2.699 to 3.089 ns, skew 0.381 ns (at most 0.6 ns)
-     - T8 with P13
+     - 2.669 to 3.084 ns, skew 0.381 ns (at most 0.6 ns)
+     - T10 with P15
    * - ``clk_core`` sinks of the top
      -
-     - 2.519 to 3.024 ns
-     - T8 with P13
+     - 2.604 to 2.986 ns
+     - T10 with P15
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.570 ns
-     - T8 with P13
+     - 0.479 ns
+     - T10 with P15
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.179, 1.564, 1.460 and 1.167 ns
-     - T8 with P13
+     - 1.182, 1.587, 1.490 and 1.166 ns
+     - T10 with P15
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
      - 0.122 ns
-     - T8 with P13
+     - T10 with P15
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
      - 88.4% (11,083 of 12,532)
-     - T8 with P13
+     - T10 with P15
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -317,7 +316,7 @@ every shift.
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T8 with P13.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T10 with P15.
 
 Supply and power
 ----------------
@@ -353,15 +352,15 @@ outside this budget.
    * - Static IR drop, partition
      - 1.5%
      - 0.083% (VDD), 0.054% (VSS)
-     - P13
+     - P15
    * - Static IR drop, top
      - 1.5%
-     - 0.212% (VDD), 0.169% (VSS), estimate
-     - T8
+     - 0.233% (VDD), 0.203% (VSS), estimate
+     - T10
    * - Power on the workload run, typical corner
      -
-     - 92.67 mW for the block, of which 15.23 mW a partition
-     - T8 with P13
+     - 91.98 mW for the block, of which 15.23 mW a partition
+     - T10 with P15
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -378,23 +377,23 @@ Timing at the block's boundary
      - Run
    * - Setup, partition, slow corner
      - +0.024 ns
-     - P13
+     - P15
    * - Hold, partition, every corner
      - +0.031 ns
-     - P13
+     - P15
    * - Partition port registers against the mean ``clk_core`` arrival
      - within 0.210 ns
-     - P13
+     - P15
    * - Setup, top, slow corner
-     - +0.111 ns, estimate
-     - T8
+     - +0.033 ns, estimate
+     - T10
    * - Hold, top, every corner
-     - +0.031 ns (fast corner), estimate
-     - T8
+     - +0.049 ns (fast corner), estimate
+     - T10
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.078 ns (slow, ``func``, inside each partition), +0.682 ns (slow, ``shift``); hold +0.148 ns
-       (slow) and +0.031 ns (fast, both modes); every driver with a wire annotated
-     - T8 with P13
+     - setup +0.033 ns (slow, ``func``), +2.288 ns (slow, ``shift``); hold +0.148 ns (slow) and +0.039 ns
+       (fast, both modes); every driver with a wire annotated
+     - T10 with P15
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.
@@ -464,7 +463,7 @@ it (``flow/lib/lef_antenna.py``). ``ANTENNAGATEAREA`` on an input pin is the gat
 its net reaches inside the partition, and ``ANTENNADIFFAREA`` is the diffusion area of the net's driver and diodes.
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wires, vias and pin inside the
 partition on each layer. OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the partial areas,
-so the top's antenna check counts only the top's own wires on these nets. With the figures written from P13, T8's
-routed top read again with the new abstract has its 460 partition input pins checked as gates and no violation. The
-largest ratio on them is 897 (cumulative, Metal5, a scan input of ``u_ch0``), against 54,444 allowed by the diffusion
-of the top's driver.
+so the top's antenna check counts only the top's own wires on these nets. T10, built with this abstract, has its 460
+partition input pins checked as gates, and sign-off finds no net over an antenna rule. Before T10, T8's routed top
+read again with the new abstract showed a largest ratio on these nets of 897 (cumulative, Metal5, a scan input of
+``u_ch0``), against 54,444 allowed by the diffusion of the top's driver.

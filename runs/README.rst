@@ -275,6 +275,46 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - not run
      - not recorded
+   * - P14
+     - b96beb3's partition flow (no stock antenna round), P13's global route; 2 threads, a results folder of its own
+     - agnel_channel
+     - detailed routing (0 violations, 2 antenna nets), ECO stage stopped on DRT-1231 (``eco_unified.rst``)
+     - not run
+     - not run
+     - not run
+     - 0 (P13's)
+     - not run
+     - not recorded
+   * - G1
+     - cd398f5's top flow (log SRAMs upright for the global placer) on T8's floorplan; 4 and 6 threads
+     - agnel_ed
+     - placement, clock tree and global route; a probe (``agnel_ed_global_route.rst``)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+   * - P15
+     - 423e346 (third closing run, ``make signoff`` from an empty build folder)
+     - agnel_channel
+     - routed, ECO stage, GDS, sign-off: SIGNOFF PASS
+     - +0.024 (met)
+     - 0.00
+     - +0.031 (met)
+     - 0
+     - 0
+     - 382,918
+   * - T10
+     - 423e346, P15's views (third closing run, release 1.2)
+     - agnel_ed
+     - routed, ECO stage, route check, GDS, views, sign-off: SIGNOFF PASS; every project check passed
+     - +0.033 (met)
+     - 0.00
+     - +0.049 (met)
+     - 0
+     - 0
+     - 526,022
 
 Records of the runs that decided something:
 
@@ -286,10 +326,11 @@ Records of the runs that decided something:
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
-- ``closure.rst``: the closing runs (P12 and T7, then P13 and T8), each class of the top's misses before and after.
+- ``closure.rst``: the closing runs (P12 and T7, P13 and T8, then P15 and T10), each class of the top's misses before
+  and after.
 - ``eco_unified.rst``: the shared ECO stage on T8's and P13's routed designs, and P14, the partition routed without
   the stock antenna round.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run
-  (T7b, T7c) and the second (T8).
+  (T7b, T7c), the second (T8) and the third (T10).
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P13 and T8 of the second closing run.
+  --record``): P15 and T10 of the third closing run.

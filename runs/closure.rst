@@ -6,7 +6,9 @@ an empty cache folder. It builds both levels from the sources through the ECO st
 runs ``signoff run --record`` on each level and then the project's own checks. The first closing run (partition P12,
 top T7) was resumed after each fix in the same build folder (invocations 1 to 10 below). The second (P13 and T8)
 ran once, at commit 1af9618, from an empty build folder on a new machine, and signed both levels off
-(section Second closing run); the README's figures come from it.
+(section Second closing run). The third (P15 and T10) ran once at commit 423e346, from an empty build folder, with
+the log SRAMs upright for the global placer, views timed at their own corner's extraction, antenna figures in the
+partition's abstract and one ECO stage for both levels (section Third closing run); the README's figures come from it.
 
 First closing run
 -----------------
@@ -161,6 +163,102 @@ the same sources at the same thread count on the other machine. The clock report
 kit's Liberty: T7d's trunk arrivals were 1.046 to 1.374 ns and its block skew 0.573 ns, T8's 1.036 to 1.362 ns and
 0.570 ns.
 
+Third closing run
+-----------------
+
+``make signoff`` at commit 423e346 in a clean clone, with ``build/`` linked to an empty cache folder, ran once from
+20:32 to 23:22 (UTC, 2026-12-21) and ended with 10 passed, 0 failed. Its stages, from the stamps' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - What it gave
+   * - Partition P15, synthesis to views
+     - 2,335 s (detailed routing and the stock antenna round 1,177 s, ECO stage 275 s, views 97 s)
+     - the ECO read setup -0.413 ns and hold +0.020 ns after routing, added or resized 20 cells and routed 65 nets
+       again with 570 clock nets held, and read +0.049 ns and +0.021 ns with no fault or antenna; every figure equal
+       to P13's. The abstract carries antenna figures on all 201 signal pins (``flow/lib/lef_antenna.py``)
+   * - Partition sign-off (beside the top's build)
+     - about 27 minutes
+     - SIGNOFF PASS, 30 checks; setup +0.024 ns, hold +0.031 ns, the same figures as P13. The faults check caught
+       both fault patches, the row-22 drop count among them
+   * - Top T10, synthesis to views
+     - 5,414 s (global placement 233 s, tree 311 s, global route 135 s, detailed routing and the stock antenna
+       rounds 2,808 s, ECO stage 666 s, route check 334 s, finishing 132 s, views 117 s)
+     - global route 0 overflow and 3.037 m of wire, no net's non-default rule dropped; detailed routing 0 violations
+       after its seventh pass (T8: 2 after the twelfth), then four antenna rounds (214, 8, 1 and 1 nets). The ECO read
+       setup +0.217 ns and hold +0.058 ns after routing and one capacitance pin, added or resized 26 cells, routed 52
+       nets with 817 clock nets held and 60 left to the router, repaired 3 antenna nets in one round, and wrote setup
+       +0.033 ns and hold +0.058 ns in one pass; the route check held 53 non-default-rule nets with 74 patches,
+       changed 7 nets, left no fault or antenna, and read +0.033 ns and +0.059 ns with every driver that has a wire
+       annotated. The clock report run by ``make views`` met every target
+   * - Top sign-off
+     - 1,816 s
+     - SIGNOFF PASS, 30 checks; setup +0.033 ns (``u_apb_slave/host_addr[4]`` to ``u_reg_file/acc_req[2]``), hold
+       +0.049 ns (fast corner, ``scan_in[52]`` to a scan input of ``u_fec_stats``), 0 opens of 28,790 nets, DRC
+       862 rules clean, LVS clean, IR drop 0.233% (VDD) and 0.203% (VSS), power 91.98 mW; mutants 27 of 30 and 17
+       of 20 (T8: 27 and 15)
+   * - Project checks
+     - 575 s
+     - all pass: scan shift at both levels, the four-state reset simulation, flat timing in both modes at both
+       corners (setup +0.033 ns, hold +0.039 ns at worst), the clock report with every target (trunk arrival 1.006
+       to 1.480 ns, block skew 0.479 ns), utilization (``excerpts/t10_project_checks.txt``)
+
+T10's placement is the one of probe G1 (``agnel_ed_global_route.rst``, section Upright log SRAMs for the global
+placer), since the floorplan and the placer's inputs are the same. T8 met global route with 117 overflow; T10 with
+none, so ``top_global_route`` leaves ``signoff/pending``.
+
+.. list-table:: The log SRAMs, T8 against T10
+   :header-rows: 1
+
+   * - Figure
+     - T8 (second closing run)
+     - T10 (third closing run)
+   * - Nearest cell on a signal pin, median, lower and upper SRAM: global placement, detailed placement, global route
+     - 543 and 569, 234 and 157, 203 and 125 um
+     - 79 and 113, 76 and 84, 64 and 72 um
+   * - Tie cell on a tied pin, median, lower and upper SRAM, global route
+     - 564 and 568 um
+     - 53 and 53 um
+   * - First global route
+     - 117 overflow (Metal2 48, Metal4 69), 3.507 m
+     - 0 overflow, 3.037 m
+   * - Slack at the lower SRAM, slow corner
+     - setup +2.804 in, +0.725 out; hold +0.353 in, +5.213 out ns
+     - setup +3.745 in, +0.828 out; hold +0.369 in, +4.948 out ns
+   * - Slack at the lower SRAM, fast corner
+     - setup +5.672 in, +4.867 out; hold +0.105 in, +1.842 out ns
+     - setup +5.986 in, +4.907 out; hold +0.151 in, +1.764 out ns
+   * - Slack at the upper SRAM, slow corner
+     - setup +3.055 in, +0.676 out; hold +0.301 in, +5.325 out ns
+     - setup +4.380 in, +1.267 out; hold +0.504 in, +4.892 out ns
+   * - Slack at the upper SRAM, fast corner
+     - setup +5.779 in, +4.807 out; hold +0.031 in, +1.931 out ns
+     - setup +6.175 in, +5.082 out; hold +0.159 in, +1.736 out ns
+
+The slacks of the last rows are sign-off's (the endpoint slacks of its timing runs), the worst over the paths that
+start or end at a pin of that SRAM, in functional mode. T8's come from its sign-off at release 1.1, on the same build. Every
+setup slack and the hold slack into each SRAM grew; the hold slack of the read data out of the SRAMs fell by 0.08 to
+0.43 ns and stays above +1.7 ns. The upper SRAM's write data, T8's worst hold path of the whole top (+0.031 ns), now
+has +0.159 ns.
+
+The partition's Liberty views are now each timed with their own corner's extraction (``flow/lib/extract.tcl``, the
+slow view at 1.12 and the fast view at 0.88 of the nominal capacitance), where T8 read views timed with nominal
+parasitics. The worst hold at the partition boundary in T8's sign-off (paths that start or end at a pin of
+``u_ch0`` to ``u_ch3``, fast corner, both modes) was +0.210 ns (``u_reg_file/acc_wdata[66]`` to
+``u_ch2/acc_wdata[2]``); in T10's it is +0.183 ns in both modes (``u_ch3/ev_err[18]`` to ``ev_err_q[114]``), 0.027 ns less,
+since the fast view now carries the fast corner's smaller wire delay at the ports.
+
+The top's antenna check now covers the partitions' 460 input pins, whose gate areas the abstract carries: T8's
+sign-off noted "not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of agnel_channel", and T10's
+has no note: its check found 0 nets over an antenna rule with the partitions' inputs counted.
+
+The stock antenna round after detailed routing stays (``eco_unified.rst``). It ran four rounds in T10's route stage
+of 2,808 s, against three in T8's 4,201 s; the time of each round was not separated from the router's. The ECO stage
+left 0 antenna nets at both levels (P15: none found; T10: 3 repaired in its first round).
+
 Verdicts
 --------
 
@@ -194,6 +292,15 @@ Verdicts
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
      - SIGNOFF PASS at the tag ``v1.1`` on the same build, 31 checks passed, the record check among them (19 figures)
 
+   * - ``agnel_channel``
+     - P15 (third closing run, 423e346)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
+     - run at the tag ``v1.2`` on the same build after it was made
+   * - ``agnel_ed``
+     - T10 (third closing run, 423e346)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
+     - run at the tag ``v1.2`` on the same build after it was made
+
 A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
 run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:
 density was not checked), since the configuration does not ask for it and the flow inserts no metal fill.
@@ -209,6 +316,20 @@ The sign-off runs of the second closing run end (``build/signoff_runs``)::
     figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=20771
     die_area_um2=5.511e+06 core_area_um2=5.3013e+06 cell_area_um2=5.3061e+05 wire_length_um=2.8498e+06
     power_mw=92.667 period_ns=7.5 setup_slack_ns=0.11078 hold_slack_ns=0.031068 timed_endpoints=22445
+    exceptions=16 excepted_endpoints=3628 max_delays_ns=7.5 upat_lock_bound=8192
+    SIGNOFF PASS agnel_ed: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The sign-off runs of the third closing run end (``build/signoff_runs``)::
+
+    figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=19411
+    die_area_um2=1.0107e+06 core_area_um2=9.9366e+05 cell_area_um2=3.8292e+05 wire_length_um=1.2171e+06
+    power_mw=15.233 period_ns=7.5 setup_slack_ns=0.024098 hold_slack_ns=0.03127 timed_endpoints=15584
+    exceptions=16 excepted_endpoints=4674 max_delays_ns=7.5
+    SIGNOFF PASS agnel_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=20771
+    die_area_um2=5.511e+06 core_area_um2=5.3013e+06 cell_area_um2=5.2602e+05 wire_length_um=2.4528e+06
+    power_mw=91.976 period_ns=7.5 setup_slack_ns=0.033058 hold_slack_ns=0.048762 timed_endpoints=22445
     exceptions=16 excepted_endpoints=3628 max_delays_ns=7.5 upat_lock_bound=8192
     SIGNOFF PASS agnel_ed: 30 passed; not applicable: frozen, rebuilt, faults, record
 

@@ -8,67 +8,77 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T8: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T10: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T8. The
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T10. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-**Both levels are signed off.** The figures below come from the second closing run (`runs/closure.rst`): `make
-signoff` at commit 1af9618 in a clean clone, with `build/` linked to an empty cache folder on a new machine, in one
-invocation from the sources to GDS, the hand-off views, both sign-off runs and every project check. Its partition, P13,
-gives `SIGNOFF PASS` with 30 checks and its top, T8, `SIGNOFF PASS` with 30 checks; the project's checks (scan shift at
-both levels, the four-state reset simulation, flat timing in both modes at both corners, the clock report with every
-clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed. Release 1.1 is the commit
-tagged `v1.1`, which adds to 1af9618 only these records and a probe that builds nothing; `signoff run --release`
-at the tag on the same build gives `SIGNOFF PASS` at both levels, 31 checks each. Release 1.0 (tag `v1.0`, 4e80cdf) signed off the partition only.
+**Both levels are signed off, and `signoff/pending` holds no row.** The figures below come from the third closing run
+(`runs/closure.rst`): `make signoff` at commit 423e346 in a clean clone, with `build/` linked to an empty cache folder,
+in one invocation from the sources to GDS, the hand-off views, both sign-off runs and every project check. Its
+partition, P15, gives `SIGNOFF PASS` with 30 checks and its top, T10, `SIGNOFF PASS` with 30 checks; the project's
+checks (scan shift at both levels, the four-state reset simulation, flat timing in both modes at both corners, the
+clock report with every clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed (20:32 to 23:22 UTC, 2026-12-21). The top's
+first global route ends with 0 overflow (T8: 117), so `top_global_route` is closed. Release 1.2 is the commit tagged
+`v1.2`, which adds to 423e346 only documents and these records; the release runs at the tag are recorded in
+`runs/closure.rst` (section Verdicts). Release 1.1 (tag `v1.1`, 1f6e591) and release 1.0 (tag `v1.0`, 4e80cdf) came
+before.
 
-One target stays open: the top's global route ends with 117 overflow before detailed routing (`top_global_route`),
-which detailed routing clears. Its cause is found: the global placer leaves the 508 tie cells of the log SRAMs' tied
-inputs about 283 um from their pins (`runs/agnel_ed_global_route.rst`). `make sram-tie-probe` moved them beside their
-pins on T8's placement, and global route then ended with 0 overflow and 10% less wire. Since release 1.1 the flow
-places them there itself after global placement (`flow/agnel_ed/post_global_place.tcl`). A build of this flow's top
-from P13's views, run T9 (3 threads, in a build folder of its own), ended global route with 0 overflow and 3.15 m of
-wire (T8: 117 and 3.51 m), and its detailed routing's twelve passes ended with 1 violation (T8: 2); T9 was stopped in
-the stock flow's antenna round and has not been routed to the end or signed off. So the top flow at the head of main
-differs from the signed-off release 1.1 in this one step; the row stays open until a closing run signs a build with
-it off.
+Release 1.2 against release 1.1 (tag `v1.1`, whose top T8 signed off with 117 overflow at its first global route):
+
+- The log SRAMs stand upright while the global placer runs (`flow/lib/upright.tcl`), since the placer misplaces the
+  pins of a macro at R90 by half the difference of its sides. The cells on their signal pins moved from a median 203
+  and 125 um of their pins to 64 and 72 um, the tie cells from 564 to 53 um, and the first global route from 117
+  overflow and 3.51 m of wire to 0 and 3.04 m (`runs/agnel_ed_global_route.rst`).
+- Each timing view of both levels is timed with its own corner's extraction; the partition's fast view no longer
+  carries nominal wire delay at its ports. The top's worst hold at the partition boundary is +0.183 ns (T8: +0.210
+  ns).
+- At sign-off the top's setup slack is +0.033 ns (T8: +0.111 ns) and its hold slack +0.049 ns (T8: +0.031 ns).
+- The partition's abstract carries antenna figures (`flow/lib/lef_antenna.py`), so the top's antenna check covers
+  the 460 partition input pins and its note of unchecked inputs is gone.
+- One ECO stage (`flow/lib/eco.tcl`) serves both levels, with each level's differences as settings in its
+  `route.mk`. The stock antenna round after detailed routing stays (Known weaknesses).
+- The testbench catches top mutants 99 and 106, catches review row 22 by a directed late synchronizer resolution,
+  and checks the `LANE_STATUS` latency after a receive reset that `doc/interface.rst` now states; the design review
+  argues each other survivor but partition mutant 108, which stays open.
+- The RTL is unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P13 and T8 |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P13 and T8 |
+| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P15 and T10 |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P15 and T10 |
 | `ROTATIONS` | 8 to 32, nearest the planned size | 32 (the largest value is still the nearest) | flow synthesis |
-| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777 | sign-off size check, run P13 |
-| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178 | sign-off size check, run T8 |
-| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P13 and T8 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 27 and 15 (top) | sign-off mutants, runs P13 and T8 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run P13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T8 |
-| Setup, partition, slow corner | no negative slack | +0.024 ns | sign-off, run P13 |
-| Hold, partition, every corner | no negative slack | +0.031 ns (fast corner) | sign-off, run P13 |
-| Setup, top, slow corner | no negative slack | +0.111 ns (`u_apb_slave/host_addr[0]` to `u_reg_file/cfg_restart[0]`) | sign-off, run T8 |
-| Hold, top, every corner | no negative slack | +0.031 ns (fast corner, `u_event_log/write_hi[8]` to the upper log SRAM) | sign-off, run T8 |
-| Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P13 |
-| Static IR drop, top | at most 1.5% | 0.212% (VDD), 0.169% (VSS), estimate | sign-off, run T8 |
-| clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P13 |
-| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below) | sign-off, runs P13 and T8 |
-| Parasitics, top | every net extracted | every net | sign-off, run T8 |
-| Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.329 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P13 and T8 |
-| Global route overflow, top | none | 117 (Metal2 48, Metal4 69) in a band at y = 1,000 to 1,036 um (T8, signed off); 0 with the log SRAMs' tie cells beside their pins (probe on T8, and T9, not signed off) | flow, runs T8 and T9; `make sram-tie-probe` on T8 |
-| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.078 ns (slow, `func`, inside each partition), +0.682 ns (slow, `shift`); hold +0.031 ns (fast, both modes); every driver annotated | `make flat-timing`, T8 with P13 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 1.036 to 1.362 ns | `make clock-report`, T8 with P13 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.007 ns | `make clock-report`, T8 with P13 |
-| clk_core insertion | at most 5.1 ns | 3.089 ns | `make clock-report`, T8 with P13 |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.381 ns, 0.570 ns | `make clock-report`, T8 with P13 |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.167 to 1.564 ns and 0.122 ns | `make clock-report`, T8 with P13 |
-| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T8 with P13 |
-| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T8 with P13 |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of 95 to 319 | `make scan-shift`, T8 with P13 |
-| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 1af9618 |
-| Power on the workload run, typical corner | | 15.23 mW a partition (P13); 92.67 mW for the block (T8) | sign-off, runs P13 and T8 |
+| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777 | sign-off size check, run P15 |
+| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178 | sign-off size check, run T10 |
+| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P15 and T10 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 27 and 17 (top) | sign-off mutants, runs P15 and T10 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run P15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T10 |
+| Setup, partition, slow corner | no negative slack | +0.024 ns | sign-off, run P15 |
+| Hold, partition, every corner | no negative slack | +0.031 ns (fast corner) | sign-off, run P15 |
+| Setup, top, slow corner | no negative slack | +0.033 ns (`u_apb_slave/host_addr[4]` to `u_reg_file/acc_req[2]`) | sign-off, run T10 |
+| Hold, top, every corner | no negative slack | +0.049 ns (fast corner, `scan_in[52]` to a scan input of `u_fec_stats`) | sign-off, run T10 |
+| Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P15 |
+| Static IR drop, top | at most 1.5% | 0.233% (VDD), 0.203% (VSS), estimate | sign-off, run T10 |
+| clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P15 |
+| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P15 and T10 |
+| Parasitics, top | every net extracted | every net | sign-off, run T10 |
+| Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.440 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P15 and T10 |
+| Global route overflow, top | none | 0, with 3.04 m of wire (T8 of release 1.1: 117 and 3.51 m) | flow, run T10 |
+| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.033 ns (slow, `func`), +2.288 ns (slow, `shift`); hold +0.039 ns (fast, both modes); every driver annotated | `make flat-timing`, T10 with P15 |
+| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 1.006 to 1.480 ns | `make clock-report`, T10 with P15 |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.032 ns | `make clock-report`, T10 with P15 |
+| clk_core insertion | at most 5.1 ns | 3.084 ns | `make clock-report`, T10 with P15 |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.381 ns, 0.479 ns | `make clock-report`, T10 with P15 |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.166 to 1.587 ns and 0.122 ns | `make clock-report`, T10 with P15 |
+| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T10 with P15 |
+| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T10 with P15 |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of 95 to 319 | `make scan-shift`, T10 with P15 |
+| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 423e346 |
+| Power on the workload run, typical corner | | 15.23 mW a partition (P15); 91.98 mW for the block (T10) | sign-off, runs P15 and T10 |
 
 Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze and
 each covered by a bench section that fails on the RTL before the fix; the registered read select of the register file;
@@ -76,13 +86,15 @@ the reference model and the top-level testbench (twelve runs, all passing at bot
 and both modes; the flow from synthesis to GDS at both levels, with corner extraction that matches sign-off
 (`runs/flow_correlation.rst`); the ECO stage and the top's route check, which holds the non-default-rule nets (the
 trunk, its balance stages, the tree roots) with their wide-metal margin and patches and leaves the routing clean; both
-levels' sign-off; every class of the top's misses of T6 but global route (setup, hold, antennas, the pclk fanout, the
-block skew, flow against sign-off, the trunk in the ECO's router), each in `runs/closure.rst`; flat timing, which now
-reads the cells' Liberty that the flow and sign-off read; every clock-tree target; IR drop, power, scan shift and reset;
-`make views` with every hand-off view and `doc/integration.rst`; CI with coverage and mutants.
+levels' sign-off; every class of the top's misses of T6, each in `runs/closure.rst`, and the top's global route
+(`runs/agnel_ed_global_route.rst`); flat timing, which reads the cells' Liberty that the flow and sign-off read; every
+clock-tree target; IR drop, power, scan shift and reset; `make views` with every hand-off view and
+`doc/integration.rst`, the views timed at their own corners and the partition's abstract with antenna figures; one ECO
+stage for both levels; CI with coverage and mutants.
 
-Open: the top's first global route ends with 117 overflow in the signed-off build (`top_global_route`, the only row
-of `signoff/pending`); the flow now holds the fix, which a closing run has still to build and sign off (above).
+Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top mutant 93 is caught only by the
+SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23 are not proved, and the stock
+antenna round after detailed routing stays (Known weaknesses).
 
 ## Building and testing
 
@@ -91,8 +103,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. The project's own open items stand in
 `signoff/pending` under keys without a colon.
 
-- Test command (what CI runs): `make ci` (about 17 minutes from a clean clone with an empty HOME on this machine beside
-  a flow run, CI of the last landing: 8 passed, 0 failed). It runs `signoff run ... --only
+- Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
+  a flow run; a clean clone of 423e346 gave 8 passed, 0 failed). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, and the
   floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
@@ -107,10 +119,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
   hand-off views, runs `signoff run --record` on each level (the partition's beside the top's build) and then the
   project's checks: `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report` and
-  `make utilization`. From an empty build folder it took 3 hours 42 minutes with 12 threads in the second closing
-  run: the partition 36 minutes, the top and the views 133 (detailed routing 70, the ECO stage 23, the route check
-  8), the top's sign-off 41, the project's checks 12; the partition's sign-off (25 minutes) runs beside the
-  top's build.
+  `make utilization`. From an empty build folder it took 2 hours 49 minutes with 12 threads in the third closing
+  run: the partition 39 minutes, the top and the views 90 (detailed routing with the stock antenna rounds 47, the ECO
+  stage 11, the route check 6), the top's sign-off 30, the project's checks 10; the partition's sign-off (27 minutes)
+  runs beside the top's build.
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
   cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
   whose flow already places them there, both routes see the same placement.
@@ -128,11 +140,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 
 ## Known weaknesses
 
-- The top's global route ends with 117 overflow on the signed-off build (`top_global_route`); the fix is in the flow
-  and measured through detailed routing (T9), not built through sign-off (Status).
-- The global placer leaves the cells on the log SRAMs' 86 signal pins a median 125 um (upper SRAM) and 203 um
-  (lower) from their pins, beyond the 40 um keepout; the tie cells' fix does not touch them
-  (`runs/agnel_ed_global_route.rst`).
+- The global placer misplaces every pin of a macro that stands at R90, by half the difference of its sides. The flow
+  works round it for the two log SRAMs with upright copies while the placer runs (`flow/lib/upright.tcl`); a new
+  macro at R90 or R270 needs the same.
 - No metal fill is inserted at either level (the flow's fill step copies the routed database), and sign-off's DRC
   does not check the kit's density rules (its `[decks]` density setting is off; each run notes that density was not
   checked). The chip's fill must cover the block, or the block needs fill and a density run before tape-out.
@@ -150,8 +160,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   resized flop's scan pin without an access point, whose cause is not yet found (`runs/eco_unified.rst`). The round
   therefore stays, and the ECO stage repairs what it leaves in its rounds after routing, as before.
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
-  and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. With the
-  tie cells beside their pins no net lost its rule (`runs/agnel_ed_global_route.rst`).
+  and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. In T9,
+  G1 and T10, with the log SRAMs' cells beside their pins, no net lost its rule (`runs/agnel_ed_global_route.rst`).
 - The row-22 test forces the receive reset one edge late at every lane's core side (`+sync_late`) and fails on the
   old drop-count RTL (`tests/faults/drop_count_late_clear.patch`), but whether a `DROPS` read meets the one wrong
   cycle still rests on the sweep of reset phases, not on a read placed at that cycle.
