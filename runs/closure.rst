@@ -295,11 +295,11 @@ Verdicts
    * - ``agnel_channel``
      - P15 (third closing run, 423e346)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
-     - run at the tag ``v1.2`` on the same build after it was made
+     - SIGNOFF PASS at the tag ``v1.2`` on the same build, 31 checks passed, the record check among them (18 figures)
    * - ``agnel_ed``
      - T10 (third closing run, 423e346)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
-     - run at the tag ``v1.2`` on the same build after it was made
+     - SIGNOFF PASS at the tag ``v1.2`` on the same build, 31 checks passed, the record check among them (19 figures)
 
 A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
 run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:

@@ -23,8 +23,8 @@ partition, P15, gives `SIGNOFF PASS` with 30 checks and its top, T10, `SIGNOFF P
 checks (scan shift at both levels, the four-state reset simulation, flat timing in both modes at both corners, the
 clock report with every clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed (20:32 to 23:22 UTC, 2026-12-21). The top's
 first global route ends with 0 overflow (T8: 117), so `top_global_route` is closed. Release 1.2 is the commit tagged
-`v1.2`, which adds to 423e346 only documents and these records; the release runs at the tag are recorded in
-`runs/closure.rst` (section Verdicts). Release 1.1 (tag `v1.1`, 1f6e591) and release 1.0 (tag `v1.0`, 4e80cdf) came
+`v1.2`, which adds to 423e346 only documents and these records; `signoff run --release` at the tag on the same
+build gives `SIGNOFF PASS` at both levels, 31 checks each (`runs/closure.rst`, section Verdicts). Release 1.1 (tag `v1.1`, 1f6e591) and release 1.0 (tag `v1.0`, 4e80cdf) came
 before.
 
 Release 1.2 against release 1.1 (tag `v1.1`, whose top T8 signed off with 117 overflow at its first global route):
