@@ -1,5 +1,5 @@
-One ECO stage and no antenna round after detailed routing
-=========================================================
+One ECO stage, and the antenna round after detailed routing
+===========================================================
 
 The top's ECO stage had been a copy of the partition's with three changes. Both levels now run ``flow/lib/eco.tcl``,
 and the three changes are settings in each level's ``route.mk``:
