@@ -21,19 +21,38 @@ ci-floorplan-negative: channel-global-place
 	grep -q "ev_valid is on the north edge on Metal4" build/ci/agnel_channel_broken.log
 	grep -q "chain 0 ends on , not scan_out" build/ci/agnel_channel_broken.log
 
-# the antenna figures must be refused for a pin that the partition does not have, and for a pin left open
+# the antenna figures must be written for the placed partition's own abstract, and refused for a pin that the
+# partition does not have, a pin left open, an input that reaches no gate and an output without a driver. the
+# placed database is enough, because every refusal comes from the pins, nets and cells and none from the wires
 LEF_ANTENNA_NEGATIVE = $(BUILD)/lef_antenna/negative
+LEF_ANTENNA_PLACED = $(call results,agnel_channel)/3_3_place_gp.odb
+# LEF in, case name, database
+antenna_case = $(call LEF_ANTENNA,$(1),$(LEF_ANTENNA_NEGATIVE)/$(2).lef,$(3)) > $(LEF_ANTENNA_NEGATIVE)/$(2).log 2>&1
 
-lef-antenna-negative: channel-$(channel_view_stage)
-	@mkdir -p $(LEF_ANTENNA_NEGATIVE)
-	! $(call LEF_ANTENNA,tests/cases/flow/agnel_channel_renamed_pin.lef,$(LEF_ANTENNA_NEGATIVE)/renamed_pin.lef) \
-	  > $(LEF_ANTENNA_NEGATIVE)/renamed_pin.log 2>&1
-	grep -q "pin acc_address\[0\] of the LEF is not a port of agnel_channel" $(LEF_ANTENNA_NEGATIVE)/renamed_pin.log
-	! $(call LEF_ANTENNA,tests/cases/flow/agnel_channel_open_pin.lef,$(LEF_ANTENNA_NEGATIVE)/open_pin.lef) \
-	  > $(LEF_ANTENNA_NEGATIVE)/open_pin.log 2>&1
+lef-antenna-negative: channel-global-place
+	rm -rf $(LEF_ANTENNA_NEGATIVE)
+	mkdir -p $(LEF_ANTENNA_NEGATIVE)
+	VIEW_LEF=$(LEF_ANTENNA_NEGATIVE)/placed.lef FLOATING_INPUT_DB=$(LEF_ANTENNA_NEGATIVE)/floating_input.odb \
+	  UNDRIVEN_OUTPUT_DB=$(LEF_ANTENNA_NEGATIVE)/undriven_output.odb openroad -exit -no_splash -threads 1 \
+	  -db $(LEF_ANTENNA_PLACED) tests/cases/flow/agnel_channel_unconnected_ports.tcl > $(LEF_ANTENNA_NEGATIVE)/broken.log
+
+	$(call antenna_case,$(LEF_ANTENNA_NEGATIVE)/placed.lef,annotated,$(LEF_ANTENNA_PLACED))
+	grep -q "ANTENNAGATEAREA" $(LEF_ANTENNA_NEGATIVE)/annotated.lef
+
+	! $(call antenna_case,tests/cases/flow/agnel_channel_renamed_pin.lef,renamed_pin,$(LEF_ANTENNA_PLACED))
+	grep -q "lef_antenna: pin acc_address\[0\] of the LEF is not a port of agnel_channel" \
+	  $(LEF_ANTENNA_NEGATIVE)/renamed_pin.log
+	! $(call antenna_case,tests/cases/flow/agnel_channel_open_pin.lef,open_pin,$(LEF_ANTENNA_PLACED))
 	grep -q "END agnel_channel inside pin acc_ack" $(LEF_ANTENNA_NEGATIVE)/open_pin.log
-	test ! -e $(LEF_ANTENNA_NEGATIVE)/renamed_pin.lef -a ! -e $(LEF_ANTENNA_NEGATIVE)/open_pin.lef
-	@echo "lef-antenna-negative: both broken views refused"
+	! $(call antenna_case,$(LEF_ANTENNA_NEGATIVE)/placed.lef,floating_input,$(LEF_ANTENNA_NEGATIVE)/floating_input.odb)
+	grep -q "lef_antenna: input pin acc_addr\[0\] reaches no cell pin with a gate area on net acc_addr\[0\]" \
+	  $(LEF_ANTENNA_NEGATIVE)/floating_input.log
+	! $(call antenna_case,$(LEF_ANTENNA_NEGATIVE)/placed.lef,undriven_output,$(LEF_ANTENNA_NEGATIVE)/undriven_output.odb)
+	grep -q "lef_antenna: output pin acc_ack has no driver on net acc_ack" $(LEF_ANTENNA_NEGATIVE)/undriven_output.log
+
+	@written=$$(ls $(foreach case,renamed_pin open_pin floating_input undriven_output,$(LEF_ANTENNA_NEGATIVE)/$(case).lef*) \
+	  2> /dev/null); test -z "$$written" || { echo "lef-antenna-negative: written for a broken input: $$written"; exit 1; }
+	@echo "lef-antenna-negative: the placed abstract annotated, four broken inputs refused"
 
 # four-state reset simulation of both levels from RTL
 reset-x:

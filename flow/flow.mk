@@ -122,8 +122,9 @@ view_extract = EXTRACT_DB=$(call results,$(1))/6_final.odb EXTRACT_CORNER=$(2) E
 VIEW = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),$(call view_extract,agnel_channel,$(1)) &&) \
   $(call orfs,agnel_channel) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE) \
   VIEW_SDC=constraints/agnel_channel_flow.sdc CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) run
-# write_abstract_lef gives no antenna figures, so they are added to the abstract from the same database
-LEF_ANTENNA = LEF_ANTENNA_DB=$(call results,agnel_channel)/$(CHANNEL_VIEW_SOURCE).odb LEF_ANTENNA_IN=$(1) \
+# write_abstract_lef gives no antenna figures, so they are added to the abstract from the same database, unless a
+# third argument names another one
+LEF_ANTENNA = LEF_ANTENNA_DB=$(or $(3),$(call results,agnel_channel)/$(CHANNEL_VIEW_SOURCE).odb) LEF_ANTENNA_IN=$(1) \
   LEF_ANTENNA_OUT=$(2) openroad -python -exit -no_splash -threads 1 flow/lib/lef_antenna.py
 channel-abstract: channel-$(channel_view_stage)
 	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast) && \
