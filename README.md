@@ -106,8 +106,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
   a flow run; a clean clone of 423e346 gave 8 passed, 0 failed). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
-  checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, and the
-  floorplan check on a deliberately broken copy. It ends with a line `N passed, N failed`.
+  checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, the
+  floorplan check on a deliberately broken copy and `make lef-antenna-negative`. It ends with a line
+  `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
   `eco` (the ECO stage on the routed design, which also repairs the antennas left after detailed routing:
   `flow/lib/eco.tcl` at both levels, with each level's settings in its `route.mk`), `route-check` (the top only: a
@@ -126,9 +127,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
   cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
   whose flow already places them there, both routes see the same placement.
-- `make lef-antenna-negative` checks that the script that adds antenna figures to the partition's abstract
-  (`flow/lib/lef_antenna.py`, run in the `channel-abstract` stage) refuses a LEF with a pin that the partition does
-  not have and a LEF with an unclosed pin (`tests/cases/flow/`).
+- `make lef-antenna-negative` checks the script that adds antenna figures to the partition's abstract
+  (`flow/lib/lef_antenna.py`, run in the `channel-abstract` stage) on the database after global placement, which is
+  the one that CI has. The script must annotate the abstract written from that database, and it must refuse a LEF
+  with a pin that the partition does not have, a LEF with an unclosed pin, and that abstract on two broken copies of
+  the database (`tests/cases/flow/`). In one copy the buffer of an input port is replaced by an antenna diode, which
+  has no gate, and in the other the buffer of an output port, which leaves the port without a driver. Each refusal
+  is checked by its message, and no annotated file may be left for a refused input. On the closing build's placed
+  partition it took 7 seconds.
 - `make views` writes the hand-off views of both levels to `build/handoff/`: GDS, LEF, Liberty at the slow, typical
   and fast corners, the netlist with and without supplies, SPEF at each corner, SDC for each mode, the top's trunk
   arrival and clock reports, and a manifest (`doc/integration.rst`, section Views).
