@@ -76,7 +76,7 @@ reset-x-negative:
 	grep -q "^FAIL agnel_channel: ev_locked is x" $(RESET_X_BROKEN)/agnel_channel.log
 	@echo "reset-x-negative: both broken copies refused"
 
-.PHONY: ci ci-top-synth ci-floorplan-negative lef-antenna-negative reset-x reset-x-negative
+.PHONY: power-breakdown ci ci-top-synth ci-floorplan-negative lef-antenna-negative reset-x reset-x-negative
 
 # shift simulation of every scan chain of LEVEL (agnel_channel or agnel_ed) on the netlist of SCAN_STAGE
 SCAN_STAGE ?= 6_final
@@ -147,6 +147,15 @@ clock-report:
 	@$(ESTIMATED_VIEWS)
 	@status=0; corner=slow; $(call flat_session,clock_report,clock_report,FLAT_TRUNK_REPORT=$(REPORTS)/trunk_arrival.rpt,$(LIMITS)); \
 	  exit $$status
+
+# power by class and clock tree level from a level's sign-off power table
+power-breakdown:
+	@mkdir -p $(REPORTS)
+	@for level in agnel_channel agnel_ed; do \
+	  POWER_DB=$(BUILD)/signoff/$$level/layout/final.odb POWER_TABLE=$(BUILD)/signoff/$$level/power/instances.tsv \
+	    openroad -python -exit -no_splash -threads 1 scripts/power_breakdown.py > $(REPORTS)/power_$$level.tsv || exit 1; \
+	  grep -v "^\[" $(REPORTS)/power_$$level.tsv; \
+	done
 
 # the clock report must refuse the same trees held to limits that no tree can meet
 NEGATIVE = $(REPORTS)/negative
