@@ -24,6 +24,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# transitions
+# a tenth of the clk_core period on every data pin. without a limit the cells' own 2.5 ns applied, and data
+# nets reached 1.96 ns at the slow corner, where the receiving cells' short-circuit power and delay climb
+# steeply. clock nets are held tighter by the flow's tree target, since this timer does not apply
+# set_max_transition -clock_path
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set arrival [dict create clk_core [at_mean_arrival clk_core] clk_rx [at_mean_arrival clk_rx]]
 

@@ -27,6 +27,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# transitions
+# the functional limit on every data pin, since one netlist serves both modes. clock nets are held by the
+# flow's tree target (agnel_ed_func.sdc)
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set arrival [dict create]
 foreach clock {clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3 pclk} {
