@@ -342,12 +342,11 @@ clock pins. In the first full pass (T3) the top's ungated flops arrived 0.88 ns 
 0.80 ns before the partitions' flops, which gave 1.66 ns of ``clk_core`` skew across the block. After the tree is
 built, ``flow/agnel_ed/balance.tcl`` therefore takes the partitions' leaf latency from the partition's slow view (the
 mean of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core``), adds the mean arrival at the
-four partition clock pins, and puts ``sg13g2_buf_2`` one at a time ahead of the ungated tap and each top gate whose
-flops arrive earlier than that, until the mean of its flops is within half a buffer's delay of the target. Timing
-repair after the tree then runs on the balanced trees. With P11's views (runs T5 and T6) this took nine buffers ahead
-of the ungated tap, nine ahead of the register gate and two ahead of the codeword gate, about 0.11 ns each at the
-slow corner, and the top's flops then arrive between 6.52 and 6.91 ns against a target of 6.70 ns. The log SRAMs'
-clock pins, which the tree builder clocks about 1.2 ns early, are not moved by it.
+four partition clock pins, and puts one stage at a time ahead of the ungated tap and each top gate whose flops arrive
+earlier than that, until the mean of its flops is within half a ``sg13g2_buf_2`` delay of the target. A stage is a
+delay cell while the gap is long (Clock buffers, below) and ``sg13g2_buf_2`` for the rest. Timing repair after the
+tree then runs on the balanced trees. The log SRAMs' clock pins, which the tree builder clocks about 1.2 ns early,
+are not moved by it.
 
 In each partition the two gates are fixed beside the clock pin before placement (``flow/agnel_channel/gates.tcl``), and
 the tree builder builds the gated trees and the ungated tree from the pin. It balances the ungated branch against the
@@ -355,6 +354,66 @@ gated ones with a chain of delay buffers. The trees below the gates have
 5.1 - 1.8 = 3.3 ns. For the north partitions the ``clk_rx`` path runs about 0.9 mm up the corridor from the south edge
 (the margin, one partition height and the channel). The top's part of it is kept under 1.0 ns and the partition's
 under 1.5 ns.
+
+Clock buffers
+~~~~~~~~~~~~~
+
+Clock buffers are sized by what they drive. Left to itself the tree builder derates each buffer's capacitance limit
+a hundredfold when it picks the leaf buffer, and release 1.2 used ``sg13g2_buf_16`` for every one of the 567 clock
+buffers of a partition and the 855 of the top. A leaf ``buf_16`` drives a few tens of fF, and such buffers drew about
+44 mW of the block's 92 mW (``runs/power.rst``).
+
+.. list-table:: Clock buffers by tree level
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Level
+     - Cell
+     - Load and reason
+   * - ``clk_core`` trunk and its tap
+     - ``sg13g2_buf_16``
+     - Unchanged. Ten buffers drive 200 to 900 um of double-width wire each and set the partition pins' spread.
+   * - Regional gate driver
+     - ``sg13g2_buf_16``
+     - One fixed on the first free sites east of each of the ten gates (``flow/lib/gate_drivers.tcl``). The gate,
+       ``sg13g2_slgcp_1`` and the kit's strongest with a test enable, then drives about 20 fF instead of 69 to 136 fF
+       of wire to its tree's root, which it did at 0.44 to 0.86 ns of slew. The driver takes the wire of up to 500 um.
+   * - Tree root and branches
+     - ``sg13g2_buf_4``
+     - Buffers stand at most 100 um apart (``CTS_BUF_DISTANCE``), so a branch buffer drives about 20 fF of wire and
+       two to four inputs of at most 4 fF.
+   * - Leaf
+     - ``sg13g2_buf_2``
+     - At most 8 sinks (``CTS_CLUSTER_SIZE``, the kit's fanout limit) within 50 um. The partition holds about 2,700
+       flops on some 0.7 mm2 outside its SRAMs, one every 16 um or so, so eight of them span about 45 um. A leaf
+       drives eight clock pins of about 2 fF and up to 50 um of wire, 30 to 35 fF.
+   * - Balance stages, top
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2``
+     - ``balance.tcl`` takes a ``dlygate4sd3_1`` (about 0.55 ns unloaded at the slow corner) while the gap is over
+       0.9 ns, a ``dlygate4sd1_1`` (about 0.18 ns) while it is over 0.35 ns and ``buf_2`` for the rest. Each delay cell
+       keeps within 8% of ``buf_2``'s delay ratio between the slow and fast corners, so the fast corner's skew moves
+       by a few tens of ps at most.
+   * - Balance stages, partition
+     - ``sg13g2_buf_4``
+     - The tree builder's own delay buffers take the tree's buffer, which is now ``buf_4`` in place of ``buf_16``.
+
+Clock nets are held to a slew of 0.18 ns at the slow corner on placement parasitics (``CLOCK_SLEW_TARGET``). Where
+the tree builder leaves a buffer above it, usually a branch buffer with registers hanging off a long wire, the flow
+takes that buffer one size up at a time (``flow/lib/clock_slew.tcl``), so that strong drive goes only where the load
+or the distance needs it. The target keeps the registers' clock pins near two thirds of sign-off's 150 ps at the
+typical corner: the slow-to-typical slew ratio of these cells is about 0.65, and release 1.2's partition read
+0.115 ns on placement parasitics and 75 ps at sign-off. The trunk's and the clock ports' own nets are not resized.
+
+The data pins are held to 0.75 ns, a tenth of the ``clk_core`` period, by ``set_max_transition`` in both modes'
+constraints. The timer does not apply ``set_max_transition -clock_path`` (a limit of 0.1 ns on ``clk_core`` found no
+pin over it on P15), so the clock nets' target is the flow's. The flow repairs both after placement, after the tree
+(``flow/lib/post_cts.tcl``, ahead of timing repair) and in the ECO stage.
+
+The smaller buffers lengthen the trees. On P15's placement the partition's ``clk_core`` registers arrive 1.84 to
+2.25 ns after its pin (P15: 2.00 to 2.35 ns) and its ``clk_rx`` registers 1.47 to 1.71 ns (1.18 to 1.47 ns). The
+top balances its own trees to whatever latency the partition's view gives, so the block's insertion moves with the
+partition's. These are trial figures of the tree stage (``runs/power.rst``); the sign-off figures come from the
+clock report of a routed run.
 
 Timing budgets at the slow corner
 ---------------------------------

@@ -58,5 +58,11 @@ export DONT_USE_CELLS = sg13g2_buf_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# clock buffers by tree level (doc/clocking.rst, section Clock buffers). left to itself the tree builder
+# derates each buffer's capacitance limit a hundredfold and takes buf_16 everywhere
+export CTS_BUFFER_ARGS = -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_ARGS)
+
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -20,7 +20,7 @@ SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
 FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
   flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
 PLACE_HOOKS = flow/lib/upright.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
-CTS_HOOKS = flow/route.mk flow/lib/post_cts.tcl
+CTS_HOOKS = flow/route.mk flow/lib/post_cts.tcl flow/lib/gate_drivers.tcl flow/lib/clock_slew.tcl
 ROUTE_HOOKS = flow/route.mk flow/lib/fastroute.tcl $(wildcard flow/lib/pre_global_route.tcl flow/lib/pre_detail_route.tcl)
 
 channel_RTL = $(sort $(wildcard rtl/channel/*.sv rtl/common/*.sv))

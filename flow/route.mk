@@ -3,7 +3,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(LEVEL)/config.mk
 export DESIGN_DIR = $(LEVEL_DIR)
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_LIB)/gate_drivers.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+
+# slew on every clock net at the slow corner on placement parasitics, which holds the registers' clock pins
+# to about two thirds of sign-off's 150 ps at the typical corner
+export CLOCK_SLEW_TARGET = 0.18
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # repair after the tree runs in the hook, once the constraints have been read with propagated clocks

@@ -6,6 +6,10 @@
 # of that target. the figures come from the placement parasitics at the slow corner.
 
 set balance_cell sg13g2_buf_2
+# delay cells take the bulk of a long gap in few stages. unloaded at the slow corner dlygate4sd3_1 gives
+# about 0.54 ns and dlygate4sd1_1 0.18 ns against 0.08 ns for buf_2, each within 8% of buf_2's ratio
+# between the slow and fast corners. a stage is taken only where the gap is longer than its step with wire
+set balance_stages {sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35}
 set balance_max_buffers 24
 set ::balance_block [ord::get_db_block]
 set ::balance_buffers {}
@@ -125,24 +129,32 @@ dict for {root pins} $sinks {
   utl::info FLW 828 [format "%s: %d flops, mean %.3f ns, %.3f ns early" $root [llength $pins] $mean [expr {$target - $mean}]]
 }
 
-# one buffer at a time ahead of each early root, its step measured as it goes
+# one stage at a time ahead of each early root, a delay cell while the gap is longer than one, its step
+# measured as it goes
 dict for {root pins} $sinks {
   set mean [balance_mean $pins]
-  set step 0.0
+  set fine_step 0.1
   set added 0
   set root_pin [balance_root_pin $root]
   set root_name "$root/[[$root_pin getMTerm] getName]"
   lassign [$root_pin getAvgXY] - x y
   while {$added < $balance_max_buffers} {
     set early [expr {$target - $mean}]
-    if {$added > 0 && $early < $step / 2.0} {
+    if {$added > 0 && $early < $fine_step / 2.0} {
       break
     }
     if {$added == 0 && $early < 0.05} {
       break
     }
     set name [string map {/ _} "clk_balance_${root}_$added"]
-    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $root_name] \
+    set cell $balance_cell
+    foreach {stage longer} $balance_stages {
+      if {$early > $longer} {
+        set cell $stage
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $root_name] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_out
     set net [$root_pin getNet]
     set driver ""
@@ -151,8 +163,8 @@ dict for {root pins} $sinks {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ne $balance_cell} {
-      utl::error FLW 831 "no $balance_cell was inserted ahead of $root_name"
+    if {$driver eq "" || [[$driver getMaster] getName] ne $cell} {
+      utl::error FLW 831 "no $cell was inserted ahead of $root_name"
     }
     $net setSigType CLOCK
     lappend ::balance_buffers [$driver getName]
@@ -163,6 +175,9 @@ dict for {root pins} $sinks {
     set step [expr {$mean - $before}]
     if {$step <= 0.0} {
       utl::error FLW 829 "a buffer ahead of $root did not delay it ([format %.3f $step] ns)"
+    }
+    if {$cell eq $balance_cell} {
+      set fine_step $step
     }
   }
   utl::info FLW 830 [format "%s: %d buffers, mean %.3f ns, %.3f ns from the target" $root $added $mean [expr {$mean - $target}]]

@@ -3,5 +3,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_LIB)/clock_slew.tcl
 source $::env(LEVEL_DIR)/balance.tcl
 source $::env(FLOW_LIB)/post_cts.tcl

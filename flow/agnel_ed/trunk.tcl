@@ -126,6 +126,10 @@ foreach iterm $gate_pins {
   set offset [expr {$offset + [[$gate getMaster] getWidth] + $site_width}]
   drive $center [list $iterm]
 }
+source $::env(FLOW_LIB)/gate_drivers.tcl
+if {[llength $::gate_driver_nets] != [llength $gate_pins]} {
+  utl::error FLW 807 "[llength $::gate_driver_nets] gate drivers for [llength $gate_pins] gates"
+}
 if {[llength [$port_net getITerms]] != 1} {
   utl::error FLW 803 "the clk_core port still drives [llength [$port_net getITerms]] pins"
 }
@@ -152,9 +156,7 @@ foreach inst [$block getInsts] {
 
 # the tree builder works only below the trunk: the gated nets, the ungated tap, the receive clocks and pclk
 set roots [list [[$tap findITerm X] getNet]]
-foreach iterm $gate_pins {
-  lappend roots [[[$iterm getInst] findITerm GCLK] getNet]
-}
+lappend roots {*}$::gate_driver_nets
 foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 pclk} {
   lappend roots [[$block findBTerm $port] getNet]
 }
@@ -167,6 +169,6 @@ foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 pclk} {
 # mean of 6.74 ns after balancing, on T6's placement
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -branching_point_buffers_distance 10 -no_insertion_delay -repair_clock_nets \
+  -branching_point_buffers_distance 10 -no_insertion_delay -repair_clock_nets {*}$::env(CTS_BUFFER_ARGS) \
   -clk_nets [lmap net $roots {$net getName}]]
 utl::info FLW 805 "tree roots: [lmap net $roots {$net getName}]"

@@ -2,8 +2,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
-
+source $::env(FLOW_LIB)/clock_slew.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# data transitions first, since the constraints' limit is tighter than the cells' own
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_timing_helper
 
 detailed_placement
