@@ -34,11 +34,12 @@ foreach gate [$block getInsts] {
   }
   $driver rename $name
 
-  # fixed in the gate's row, on the first free sites east of it, so that legalisation cannot move it away
+  # fixed in the gate's row, on the nearest free sites east of it or else west, so that legalisation cannot
+  # move it away
   set box [$gate getBBox]
+  set core [$block getCoreArea]
   set width [[$driver getMaster] getWidth]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set x [expr {[$box xMax] + $site_width}]
   set fixed {}
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
@@ -46,14 +47,26 @@ foreach gate [$block getInsts] {
       lappend fixed [list [$other_box xMin] [$other_box xMax]]
     }
   }
-  set moved 1
-  while {$moved} {
-    set moved 0
+  set x [expr {[$box xMax] + $site_width}]
+  set step 1
+  while {1} {
+    set clear 1
     foreach span $fixed {
       if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-        set x [lindex $span 1]
-        set moved 1
+        set clear 0
+        set x [expr {$step > 0 ? [lindex $span 1] : [lindex $span 0] - $width}]
       }
+    }
+    if {$step > 0 && $x + $width > [$core xMax]} {
+      set step -1
+      set x [expr {[$box xMin] - $site_width - $width}]
+      continue
+    }
+    if {$x < [$core xMin]} {
+      utl::error FLW 844 "no free sites beside [$gate getName]"
+    }
+    if {$clear} {
+      break
     }
   }
   $driver setOrient [$gate getOrient]
