@@ -285,6 +285,51 @@ proc eco_reroute_clock_nets {block held} {
   }
 }
 
+# diodes leave the nets that only they put over the fanout limit while the resizer works, and go back after it.
+# sign-off counts a diode as capacitance and not as fanout, but the resizer counts its pin as a load. on run T10
+# all nine fanout repairs were of such nets, and two of their buffers cost paths of the register file's address
+# decode up to 0.77 ns of setup
+proc eco_release_diodes {block} {
+  # the limit is read ahead of the count, because the count alone ends the session on signal 11 in CheckFanouts
+  # when no other fanout check has run before it
+  set limit [sta::max_fanout_min_slack_limit]
+  if {[sta::max_fanout_violation_count] == 0} {
+    return {}
+  }
+  set released {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit || $loads + [llength $diodes] <= $limit} {
+      continue
+    }
+    foreach iterm $diodes {
+      $iterm disconnect
+      lappend released [list $iterm $net]
+    }
+  }
+  utl::info FLW 868 "[llength $released] diodes out of the resizer's view, on nets that only they put over a fanout\
+ of [format %g $limit]"
+  return $released
+}
+
+proc eco_restore_diodes {released} {
+  foreach entry $released {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+}
+
 if {$pass == 1} {
   eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_4_eco_in
   set misses [eco_misses "routed"]
@@ -314,6 +359,7 @@ proc eco_pass {pass misses} {
   # repair_design runs whatever the counts above: with its margin it also takes pins within that margin of their
   # limit, which sign-off's own extraction can put over it (run P8: four pins at 2.607 ns against 2.507 that the
   # flow's extraction left under the limit)
+  set diodes [eco_release_diodes $block]
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
@@ -343,6 +389,7 @@ proc eco_pass {pass misses} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
+  eco_restore_diodes $diodes
   utl::info FLW 853 "[llength $changed] cells added or resized: [lrange $changed 0 19]"
 
   # a later pass that changes nothing leaves the last pass's result as it was written
