@@ -210,3 +210,15 @@ sram-tie-probe:
 	  grep -E 'Total wirelength' $(PROBE_DIR)/move_$$move.log; done
 
 .PHONY: sram-tie-probe
+
+# workload activity of LEVEL at STAGE (4_cts, 5_1_grt or 6_final) from a gate-level run of the bench, and the power
+# of that stage at the typical corner with it. the top runs flat with the partition's netlist of POWER_CHANNEL_STAGE,
+# and its estimate counts each partition at the partition's own estimate of STAGE, so that one runs first
+POWER_CHANNEL_STAGE ?= $(STAGE)
+power-activity:
+	POWER_BUILD=$(BUILD) POWER_CHANNEL_STAGE=$(POWER_CHANNEL_STAGE) POWER_JOBS=3 scripts/power_activity.sh $(LEVEL) $(STAGE)
+
+power-estimate:
+	POWER_BUILD=$(BUILD) POWER_THREADS=3 FLOW_HOME=$(FLOW_HOME) scripts/power_estimate.sh $(LEVEL) $(STAGE)
+
+.PHONY: power-activity power-estimate
