@@ -213,12 +213,29 @@ sram-tie-probe:
 
 # workload activity of LEVEL at STAGE (4_cts, 5_1_grt or 6_final) from a gate-level run of the bench, and the power
 # of that stage at the typical corner with it. the top runs flat with the partition's netlist of POWER_CHANNEL_STAGE,
-# and its estimate counts each partition at the partition's own estimate of STAGE, so that one runs first
+# and its estimate counts each partition at the partition's own estimate of STAGE, so that one runs first.
+# POWER_LIBERTY=platform reads the flow platform's cell liberty instead of the kit's
 POWER_CHANNEL_STAGE ?= $(STAGE)
 power-activity:
 	POWER_BUILD=$(BUILD) POWER_CHANNEL_STAGE=$(POWER_CHANNEL_STAGE) POWER_JOBS=3 scripts/power_activity.sh $(LEVEL) $(STAGE)
 
+POWER_LIBERTY ?= kit
+POWER_THREADS ?= 3
 power-estimate:
-	POWER_BUILD=$(BUILD) POWER_THREADS=3 FLOW_HOME=$(FLOW_HOME) scripts/power_estimate.sh $(LEVEL) $(STAGE)
+	POWER_BUILD=$(BUILD) POWER_THREADS=$(POWER_THREADS) POWER_LIBERTY=$(POWER_LIBERTY) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/power_estimate.sh $(LEVEL) $(STAGE)
 
-.PHONY: power-activity power-estimate
+# the estimate must refuse an activity that leaves most of the partition's pins unannotated
+POWER_NEGATIVE = $(BUILD)/power_estimate/negative
+power-estimate-negative:
+	rm -rf $(POWER_NEGATIVE)
+	mkdir -p $(POWER_NEGATIVE)/power_estimate/agnel_channel/$(STAGE)
+	ln -s $(abspath $(BUILD))/agnel_channel $(POWER_NEGATIVE)/agnel_channel
+	head -2000 $(BUILD)/power_estimate/agnel_channel/$(STAGE)/activity.tsv \
+	  > $(POWER_NEGATIVE)/power_estimate/agnel_channel/$(STAGE)/activity.tsv
+	! POWER_BUILD=$(POWER_NEGATIVE) POWER_THREADS=$(POWER_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/power_estimate.sh agnel_channel $(STAGE) \
+	  > $(POWER_NEGATIVE)/power_estimate.log 2>&1
+	grep -q "only [0-9.]* % of pins annotated" $(POWER_NEGATIVE)/power_estimate.log
+	@echo "power-estimate-negative: refused as it must be"
+
+.PHONY: power-activity power-estimate power-estimate-negative

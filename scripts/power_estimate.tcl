@@ -19,8 +19,13 @@ set started [clock milliseconds]
 read_db $::env(POWER_DB)
 
 # typical corner
+# The cells' liberty is the kit's. With POWER_LIBERTY=platform it is the flow platform's copy, an earlier
+# revision with smaller pin capacitances, which the flow and sign-off read.
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty_files [list $library/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+if {[info exists ::env(POWER_LIBERTY)] && $::env(POWER_LIBERTY) eq "platform"} {
+  set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+}
 foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   lappend liberty_files $library/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
