@@ -111,3 +111,8 @@ reason = "answer held on clk_core while the answer toggle is in flight; pclk tak
 module = "upat_lock"
 text = ["group <= (group == LAST_GROUP) ? 2'd0 : group + 2'd1;"]
 reason = "with ROTATIONS = 32 LAST_GROUP is 0 and group never leaves 0, so no input reaches the advance arm"
+
+# release 1.3: block power on the sign-off workload at the typical corner, 15% below release 1.2's 91.98 mW
+[[goal]]
+figure = "power_mw"
+max = 78.0
