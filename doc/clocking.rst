@@ -283,7 +283,7 @@ to the die's center line. There it splits north and south to the height of the p
 middle of their corridor edges, and then east and west to the four pins. Each of the four routes is about 1.7 mm long
 (900 um down to the center line, 448 um to a pin's height and 333 um across half the corridor). The top's two gates
 and its ungated tap hang off the same trunk. The trunk buffers are placed by script and the trunk nets are routed with
-double width and double spacing, and may use TopMetal1.
+double width and double spacing on Metal2 to Metal5.
 
 Below the trunk the tree builder builds one tree per regional gate, one ungated tree per partition from its clock pin,
 and one ungated tree at the top, all balanced to the same leaf latency. Because the ungated loads get built trees like
@@ -321,6 +321,12 @@ the gated ones, every ``clk_core`` sink meets the skew targets and no path needs
      - at least 70%
      - project script
 
+The skew and insertion targets are nominal figures: the clock report (``scripts/clock_report.tcl``) removes the 5%
+derate before it reads the arrivals. The derate is applied to the paths themselves in sign-off's timing, where the
+launch and capture clocks are derated in opposite directions beyond their common point, so a path between the
+earliest and the latest leaf sees more than the nominal skew. The top's balance stages stand ahead of its gates and
+its ungated tap, so the trunk arrival at those gates includes them.
+
 The 1.8 ns to the gates is shared as 1.5 ns of trunk from the ``clk_core`` pin to the partition clock pins and 0.3 ns
 from a partition clock pin to its gates, which are therefore placed next to the pin.
 
@@ -352,8 +358,10 @@ In each partition the two gates are fixed beside the clock pin before placement 
 the tree builder builds the gated trees and the ungated tree from the pin. It balances the ungated branch against the
 gated ones with a chain of delay buffers. The trees below the gates have
 5.1 - 1.8 = 3.3 ns. For the north partitions the ``clk_rx`` path runs about 0.9 mm up the corridor from the south edge
-(the margin, one partition height and the channel). The top's part of it is kept under 1.0 ns and the partition's
-under 1.5 ns.
+(the margin, one partition height and the channel). The target is the total of 3.0 ns from the block's ``clk_rx``
+pin. The plan shared it as under 1.0 ns at the top and under 1.5 ns in the partition; with ``buf_2`` leaves the
+partition's part rose to 1.71 ns on P15's placement (Clock buffers, below), so the partition's share is now 1.8 ns
+and the top's 1.2 ns. The clock report measures the total.
 
 Clock buffers
 ~~~~~~~~~~~~~
@@ -377,7 +385,10 @@ buffers of a partition and the 855 of the top. A leaf ``buf_16`` drives a few te
      - ``sg13g2_buf_16``
      - One fixed on the first free sites east of each of the ten gates (``flow/lib/gate_drivers.tcl``). The gate,
        ``sg13g2_slgcp_1`` and the kit's strongest with a test enable, then drives about 20 fF instead of 69 to 136 fF
-       of wire to its tree's root, which it did at 0.44 to 0.86 ns of slew. The driver takes the wire of up to 500 um.
+       of wire to its tree's root, which it did at 0.44 to 0.86 ns of slew. The driver takes the wire to the root,
+       up to about 830 um at the top. Its average current on the sign-off workload is about 50 uA, far below the
+       technology LEF's direct-current limit of 2 mA per um of Metal2 width (0.4 mA on a 0.2 um wire); the LEF gives
+       no rms limit, and no electromigration analysis was run.
    * - Tree root and branches
      - ``sg13g2_buf_4``
      - Buffers stand at most 100 um apart (``CTS_BUF_DISTANCE``), so a branch buffer drives about 20 fF of wire and
@@ -390,7 +401,7 @@ buffers of a partition and the 855 of the top. A leaf ``buf_16`` drives a few te
    * - Balance stages, top
      - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2``
      - ``balance.tcl`` takes a ``dlygate4sd3_1`` (about 0.55 ns unloaded at the slow corner) while the gap is over
-       0.9 ns, a ``dlygate4sd1_1`` (about 0.18 ns) while it is over 0.35 ns and ``buf_2`` for the rest. Each delay cell
+       0.9 ns, a ``dlygate4sd1_1`` (about 0.20 to 0.22 ns) while it is over 0.35 ns and ``buf_2`` for the rest. Each delay cell
        keeps within 8% of ``buf_2``'s delay ratio between the slow and fast corners, so the fast corner's skew moves
        by a few tens of ps at most.
    * - Balance stages, partition
@@ -405,12 +416,17 @@ typical corner: the slow-to-typical slew ratio of these cells is about 0.65, and
 0.115 ns on placement parasitics and 75 ps at sign-off. The trunk's and the clock ports' own nets are not resized.
 
 The data pins are held to 0.75 ns, a tenth of the ``clk_core`` period, by ``set_max_transition`` in both modes'
-constraints. The timer does not apply ``set_max_transition -clock_path`` (a limit of 0.1 ns on ``clk_core`` found no
+constraints. Where a cell's or macro's own Liberty limit is lower, the lower one binds: the SRAMs' input pins allow
+0.595 ns at the slow corner, and sign-off reads each pin against its own limit. The timer does not apply ``set_max_transition -clock_path`` (a limit of 0.1 ns on ``clk_core`` found no
 pin over it on P15), so the clock nets' target is the flow's. The flow repairs both after placement, after the tree
 (``flow/lib/post_cts.tcl``, ahead of timing repair) and in the ECO stage.
 
-The smaller buffers lengthen the trees. On P15's placement the partition's ``clk_core`` registers arrive 1.84 to
-2.25 ns after its pin (P15: 2.00 to 2.35 ns) and its ``clk_rx`` registers 1.47 to 1.71 ns (1.18 to 1.47 ns). The
+The smaller buffers shorten the ``clk_core`` trees, since the tree builder puts fewer stages in the partition's
+ungated branch, and lengthen the ``clk_rx`` tree. On P15's placement the partition's ``clk_core`` registers arrive
+1.84 to 2.25 ns after its pin (P15: 2.00 to 2.35 ns) and its ``clk_rx`` registers 1.47 to 1.71 ns (1.18 to
+1.47 ns). Clock buffers that ``clock_slew.tcl`` upsizes after the tree is built arrive earlier than the tree builder
+planned, which moved the subtrees below them by up to about 0.13 ns in the trial; in the partition nothing balances
+afterwards, so its skew is read on the routed run. The
 top balances its own trees to whatever latency the partition's view gives, so the block's insertion moves with the
 partition's. These are trial figures of the tree stage (``runs/power.rst``); the sign-off figures come from the
 clock report of a routed run.
@@ -429,10 +445,10 @@ taken from the kit's slow Liberty at short input slews.
      - Budget
      - Rule
    * - Enable flop to its gate
-     - about 3.7 ns
+     - about 3.6 ns
      - enable decided in a flop next to its gate, little logic in front of the flop
    * - SRAM output to its capture flop
-     - about 1.4 ns beyond the macro
+     - about 1.27 ns beyond the macro
      - capture flops at the macro's pins, no logic
    * - Histogram increment-and-forward loop
      - about 6.3 ns of logic
@@ -441,7 +457,7 @@ taken from the kit's slow Liberty at short input slews.
      - 3.75 ns each side
      - registered on both sides, ungated inputs
    * - ``tx_in`` to ``tx_stage``
-     - about 3.7 ns
+     - about 3.5 ns
      - about 850 um of buffered wire
    * - ``tx_stage`` to ``tx_out``
      - about 3.9 ns with clock-to-output
@@ -460,13 +476,14 @@ Enable to gate
   An enable flop is an ungated sink at the leaf latency of up to 5.1 ns, and its gate sits near the trunk at up to
   1.8 ns. The path therefore loses 3.3 ns. The launch and capture clocks share the path to the partition clock pin. The
   remaining 3.6 ns of launch clock and 0.3 ns of capture clock are derated in opposite directions, about 0.2 ns in all.
-  The gate's setup is about 0.1 ns at short slews. This leaves 7.5 - 3.3 - 0.225 - 0.2 - 0.1, about 3.7 ns, from
-  which the data path's own 5% derate is also taken.
+  The gate's (``sg13g2_slgcp_1``) setup on GATE is 0.18 to 0.40 ns in the slow Liberty, depending on the slews.
+  This leaves 7.5 - 3.3 - 0.225 - 0.2 - 0.18, about 3.6 ns at short slews and 3.4 ns at long ones, from which the
+  data path's own 5% derate is also taken.
 
 SRAM read
   The two-port macro's clock-to-output of about 5.4 ns becomes 5.67 ns with derate. With 0.225 ns of uncertainty and
-  about 0.2 ns of flop setup, about 1.4 ns remain for the wire to the capture flop and the skew between the macro's
-  clock pin and the flop (1.5 ns for the single-port macro). The macro and its capture flops are on the same gated tree.
+  0.33 to 0.53 ns of setup on a scan flop's D pin (``sg13g2_sdfrbp_1``, slow Liberty), about 1.27 ns remain for the wire to the capture flop and the skew between the macro's
+  clock pin and the flop (about 0.1 ns more for the single-port macro). The macro and its capture flops are on the same gated tree.
 
 Histogram loop
   The 7.5 ns cycle less 0.225 ns of uncertainty and about 0.6 ns of clock-to-output and setup leaves 6.7 ns, and the
@@ -481,7 +498,7 @@ Partition boundary
 
 Transmit
   ``tx_in`` and ``tx_out`` have 3.4 ns outside the block each way, counted from the mean clock arrival at
-  ``tx_stage``. The input half has 7.5 - 3.4 - 0.225 - 0.2 of setup, about 3.7 ns. The output half has
+  ``tx_stage``. The input half has 7.5 - 3.4 - 0.225 - 0.33 of setup, about 3.5 ns. The output half has
   7.5 - 3.4 - 0.225, about 3.9 ns, which includes the flop's clock-to-output. ``tx_stage`` sits at mid-height of the
   corridor, about 850 um from each edge.
 

@@ -249,6 +249,96 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
      - ``upat_last``, section errors beside the anchor: errors in the anchor word outside the compared slice and in
        the first bits of the next word. The preceding-bits histogram holds only bins of expected bits.
 
+Review of the clock-buffer plan
+-------------------------------
+
+The clock-buffer plan of release 1.3 (Clocking, section Clock buffers) was reviewed against its trial figures on
+P15's and T10's placements. Each row gives the case, the fix or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - Hold across the partition boundary is not budgeted. The plan gives each side 3.75 ns of setup, but a fast
+       boundary flop clocked late on one side and early on the other can miss hold, and the smaller clock buffers
+       move the leaf latencies that the top balances to.
+     - high
+     - The flow repairs hold at both levels with fast-corner views written in a session of their own, and the top
+       reads the partition's fast view. Flat timing of the whole block times the boundary paths with both netlists.
+     - Closing run of release 1.3 (P16, T11): sign-off hold at both levels and ``make flat-timing`` min paths.
+       Release 1.2 read +0.183 ns on the boundary (T10).
+   * - 29
+     - The top's balance stages stand ahead of its gates and ungated tap, so their delay counts in the 1.8 ns trunk
+       arrival at those gates.
+     - medium
+     - Clocking, section Clock tree, says that the trunk arrival includes the stages. Moving the stages below the
+       gates would take them out of the figure; it is not done while the arrival is within the target.
+     - ``make clock-report``, trunk arrival at the ten gates and the tap, in the closing run.
+   * - 30
+     - Shift mode has hold paths from one clock region to the next along a chain, whose leaves are balanced only
+       nominally.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free, so shift paths get hold repair with the functional ones.
+     - Sign-off timing in mode ``shift`` at both levels, and ``make scan-shift`` at both levels.
+   * - 31
+     - The skew targets are met nominally but not with the 5% derate on the clock paths.
+     - medium
+     - The targets are nominal and the clock report removes the derate; sign-off's timing applies the derate to every
+       path. Clocking, section Clock tree, says so.
+     - ``make clock-report`` (nominal) and sign-off timing (derated) in the closing run.
+   * - 32
+     - Clock buffers that are upsized after the tree is built arrive earlier than the tree builder planned, by up to
+       about 0.13 ns below them in the trial.
+     - medium
+     - At the top ``clock_slew.tcl`` runs ahead of the balance stages, which then see the new latencies. In the
+       partition nothing balances afterwards, and the skew is read on the routed run.
+     - ``make clock-report``, skew within a partition, in the closing run.
+   * - 33
+     - With ``buf_2`` leaves the partition's ``clk_rx`` arrival is 1.71 ns on P15's placement, over the plan's 1.5 ns
+       share.
+     - medium
+     - The target is the 3.0 ns total. The shares are now 1.8 ns in the partition and 1.2 ns at the top (Clocking,
+       section Implementation).
+     - ``make clock-report``, ``clk_rx`` insertion, in the closing run.
+   * - 34
+     - A regional gate's driver takes up to about 830 um of wire to its tree's root, whose slew and width are not
+       planned.
+     - medium
+     - The driver is ``sg13g2_buf_16``, and ``clock_slew.tcl`` stops the flow (FLW-0846) if a clock net is left over
+       the 0.18 ns target.
+     - Flow log of the tree stage (FLW-0845 and FLW-0846) and sign-off's clock slew check, closing run.
+   * - 35
+     - The SRAMs' input pins allow 0.595 ns of transition, below the new 0.75 ns data limit.
+     - low
+     - The lower limit binds in the flow's repair and in sign-off. Clocking, section Clock buffers, says so.
+     - Sign-off's electrical check, closing run.
+   * - 36
+     - Budgets understated the cells' setup times: ``sg13g2_slgcp_1`` GATE needs 0.18 to 0.40 ns and
+       ``sg13g2_sdfrbp_1`` D 0.33 to 0.53 ns in the slow Liberty, against 0.1 and 0.2 ns in the plan.
+     - low
+     - The enable-to-gate budget is now about 3.6 ns, the SRAM read about 1.27 ns and the transmit input half about
+       3.5 ns (Clocking, section Timing budgets).
+     - Sign-off setup at both levels, closing run.
+   * - 37
+     - Electromigration on the ``buf_16`` gate drivers is not checked.
+     - low
+     - By hand: about 50 uA average against the technology LEF's 2 mA per um of Metal2 width. The LEF has no rms
+       limit. No analysis was run; this stays open.
+     - None.
+   * - 38
+     - Text errors in the plan: the smaller buffers were said to lengthen every tree, TopMetal1 was both allowed and
+       excluded for the trunk, and ``dlygate4sd1_1`` was given 0.18 ns.
+     - low
+     - Corrected in Clocking: ``clk_core`` trees are shorter and ``clk_rx`` longer, the trunk uses Metal2 to Metal5
+       only, and ``dlygate4sd1_1`` takes 0.20 to 0.22 ns.
+     - Text only.
+
 Sign-off mutants and bench weaknesses
 -------------------------------------
 
