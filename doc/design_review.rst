@@ -310,8 +310,8 @@ P15's and T10's placements. Each row gives the case, the fix or the reason for n
      - A regional gate's driver takes up to about 830 um of wire to its tree's root, whose slew and width are not
        planned.
      - medium
-     - The driver is ``sg13g2_buf_16``, and ``clock_slew.tcl`` stops the flow (FLW-0846) if a clock net is left over
-       the 0.18 ns target.
+     - The driver is ``sg13g2_buf_16``, and ``clock_slew.tcl`` reports the worst clock net against the 0.18 ns target
+       (FLW-0846) after its upsizing rounds; it does not stop the flow.
      - Flow log of the tree stage (FLW-0845 and FLW-0846) and sign-off's clock slew check, closing run.
    * - 35
      - The SRAMs' input pins allow 0.595 ns of transition, below the new 0.75 ns data limit.
