@@ -214,12 +214,12 @@ sram-tie-probe:
 # workload activity of LEVEL at STAGE (4_cts, 5_1_grt or 6_final) from a gate-level run of the bench, and the power
 # of that stage at the typical corner with it. the top runs flat with the partition's netlist of POWER_CHANNEL_STAGE,
 # and its estimate counts each partition at the partition's own estimate of STAGE, so that one runs first.
-# POWER_LIBERTY=platform reads the flow platform's cell liberty instead of the kit's
+# the cells' liberty is the flow platform's, which sign-off reads; POWER_LIBERTY=kit reads the kit's newer copy
 POWER_CHANNEL_STAGE ?= $(STAGE)
 power-activity:
 	POWER_BUILD=$(BUILD) POWER_CHANNEL_STAGE=$(POWER_CHANNEL_STAGE) POWER_JOBS=3 scripts/power_activity.sh $(LEVEL) $(STAGE)
 
-POWER_LIBERTY ?= kit
+POWER_LIBERTY ?= platform
 POWER_THREADS ?= 3
 power-estimate:
 	POWER_BUILD=$(BUILD) POWER_THREADS=$(POWER_THREADS) POWER_LIBERTY=$(POWER_LIBERTY) FLOW_HOME=$(FLOW_HOME) \
