@@ -78,13 +78,13 @@ $(2)-route: $(2)-grt
 $(2)-eco: $(2)-route
 	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run" \
 	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(ECO_SCRIPT) flow/lib/extract.tcl \
-	  $(wildcard flow/$(1)/route.mk)
+	  $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk)
 
 $(2)-route-check: $(2)-eco
 	@$(if $(call route_check,$(1)),$(STAGE) $(1) route_check \
 	  "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call route_check,$(1)) RUN_LOG_NAME_STEM=5_5_route_check run" \
 	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call route_check,$(1)) \
-	  flow/lib/extract.tcl flow/lib/annotation.tcl $(wildcard flow/$(1)/route.mk),true)
+	  flow/lib/extract.tcl flow/lib/annotation.tcl $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk),true)
 
 $(2)-finish: $(2)-route-check
 	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \

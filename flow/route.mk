@@ -25,3 +25,5 @@ export SLEW_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
 -include $(LEVEL_DIR)/route.mk
+# the ECO stage's settings, apart so that a change in them reruns only that stage and the route check
+-include $(LEVEL_DIR)/eco.mk

@@ -24,12 +24,3 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # reroute within 30 minutes against the overflow then counted over the srams (run T3). the diodes on the
 # partitions' nets stay, and the ECO stage repairs what detailed routing leaves
 export SKIP_ANTENNA_REPAIR = 1
-
-# the ECO stage writes the database that the route check reads, in up to three passes. a leaf clock wire over a
-# cell of a rerouted net stays with the router, and a held clock net at a fault is routed anew from its guides:
-# the closing run's first top pass ended with 16 Metal2 faults beside such wires, and giving them back with
-# their wires did not converge
-export ECO_RESULT = 5_4_eco.odb
-export ECO_MAX_PASSES = 3
-export ECO_CLOCK_NEAR_CELLS = free
-export ECO_CLOCK_AT_FAULT = guides

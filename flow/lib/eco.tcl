@@ -6,7 +6,7 @@
 # its reach, and rounds of repair take its last faults and antennas. the fill goes in, the result is written and timed again, and the router's output
 # stays as it was, so that the stage can run again from it.
 #
-# settings, from the level's route.mk:
+# settings, from the level's eco.mk:
 #   ECO_RESULT            database written (5_route.odb for finishing, 5_4_eco.odb for the top's route check)
 #   ECO_MAX_PASSES        passes while the written result misses, since routing moves wires that repair did not see
 #   ECO_CLOCK_NEAR_CELLS  hold, or free to leave a clock net without a non-default rule with the router where its
