@@ -36,9 +36,9 @@ UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(
 
 # one ECO stage for both levels, with each level's settings in its route.mk
 ECO_SCRIPT = flow/lib/eco.tcl
-# a level's last router call after its ECO stage, if it has one (flow/agnel_ed/route_check.tcl), and the stage
-# that finishing follows
-route_check = $(wildcard flow/$(1)/route_check.tcl)
+# a level's last router call after its ECO stage, in a session of its own (flow/lib/route_check.tcl; both levels
+# have one), and the stage that finishing follows
+route_check = $(wildcard flow/lib/route_check.tcl)
 routed_stage = $(if $(call route_check,$(1)),route_check,eco)
 
 # level, make name, rtl, sdc, steps after yosys in synthesis, steps ahead of the floorplan,

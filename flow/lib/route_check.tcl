@@ -1,4 +1,8 @@
-# last router call on the top's ECO result, in a session of its own.
+# last router call on a level's ECO result, in a session of its own, at both levels.
+#
+# the partition has it since P16, whose ECO stage routed its 228 changed nets to one fault against a held clock
+# wire and then, in the further router calls of the same session, to 10 and 19 faults: a second detailed route in
+# one session does not converge here, and the first call of a session does.
 #
 # the ECO stage holds clock nets out of the router's reach by turning their wires into obstructions, and the router
 # keeps only the layer's plain spacing to an obstruction: not the wide-metal spacing of a non-default-rule wire
