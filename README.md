@@ -104,17 +104,18 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 `signoff/pending` under keys without a colon.
 
 - Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
-  a flow run; a clean clone of 423e346 gave 8 passed, 0 failed). It runs `signoff run ... --only
+  a flow run; it has 9 steps, and a clean clone of CI_COMMIT gave CI_RESULT). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, the
   floorplan check on a deliberately broken copy and `make lef-antenna-negative`. It ends with a line
   `N passed, N failed`.
 - Flow, per level (`channel-` or `top-`): `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`,
   `eco` (the ECO stage on the routed design, which also repairs the antennas left after detailed routing:
-  `flow/lib/eco.tcl` at both levels, with each level's settings in its `route.mk`), `route-check` (the top only: a
-  last router call in a session of its own, which holds the non-default-rule nets as obstructions widened by the
-  wide-metal margin and with their patches, mends whatever faults are left, fails if a held net changed and checks
-  that the extraction annotates every driver, `flow/agnel_ed/route_check.tcl`),
+  `flow/lib/eco.tcl` at both levels, with each level's settings in its `eco.mk`, an input of this stage and the
+  route check only), `route-check` (both levels since release 1.3: a last router call in a session of its own, which
+  holds the non-default-rule nets as obstructions widened by the wide-metal margin and with their patches, mends
+  whatever faults are left, fails if a held net changed and checks that the extraction annotates every driver,
+  `flow/lib/route_check.tcl`),
   `finish`, with `-check` and `-images`. A stage reruns only when the content of its inputs changes. Build output goes
   to `build/`, which is best made a link to a cache folder.
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
