@@ -65,7 +65,8 @@ $(2)-place: $(2)-global-place
 
 $(2)-cts: $(2)-place
 	@$(STAGE) $(1) cts "$(call orfs_late,$(1)) do-cts" \
-	  $(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $(FLOW_COMMON) $(CTS_HOOKS) $(4) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/post_cts.tcl flow/$(1)/balance.tcl flow/$(1)/route.mk)
+	  $(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $(FLOW_COMMON) $(CTS_HOOKS) $(4) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/post_cts.tcl flow/$(1)/balance.tcl flow/$(1)/partition_outputs.tcl \
+	  flow/$(1)/route.mk)
 
 $(2)-grt: $(2)-cts
 	@$(STAGE) $(1) grt "$(call orfs_late,$(1)) do-5_1_grt" \

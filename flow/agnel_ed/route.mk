@@ -2,6 +2,10 @@
 export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
 # after the tree, the top's own trees are brought to the partitions' leaf latency ahead of repair
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+# a partition output net whose pin slew exceeds this at the slow corner on placement parasitics gets a buffer beside
+# the pin (partition_outputs.tcl): T11's routed nets read 1.3 times their placement figure (0.645 to 0.84 ns), so
+# 0.45 ns keeps them about 20% under the 0.75 ns limit
+export PARTITION_OUTPUT_SLEW = 0.45
 
 # diodes on the nets that cross a partition's edge, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
