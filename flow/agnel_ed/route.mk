@@ -6,11 +6,11 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # the pin (partition_outputs.tcl): T11's routed nets read 1.3 times their placement figure (0.645 to 0.84 ns), so
 # 0.45 ns keeps them about 20% under the 0.75 ns limit
 export PARTITION_OUTPUT_SLEW = 0.45
-# the repair after the tree works to 35% under each slew limit, not the common 20%: on T11's routed top the long
-# nets (transmit inputs, register-file data, partition boundary) read 1.2 to 1.35 times their placement figure, and
-# 167 pins ended over the 0.75 ns limit, which the ECO stage then mended by rerouting 505 nets, some of them beside
-# the trunk at the clk_core port. the ECO stage keeps 20% (eco.mk)
-export SLEW_MARGIN = 35
+# the repair after the tree works to 50% under each slew limit, not the common 20%: on T11's routed top the 167
+# pins over the 0.75 ns limit read 1.13 to 2.0 times (median 1.49) their slew on placement parasitics, and the ECO
+# stage mended them by rerouting 505 nets, some of them beside the trunk at the clk_core port, where the route check
+# then left a fault. a margin of 35% still found only 10 nets on the same tree. the ECO stage keeps 20% (eco.mk)
+export SLEW_MARGIN = 50
 
 # diodes on the nets that cross a partition's edge, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
