@@ -8,6 +8,3 @@ export ECO_RESULT = 5_4_eco.odb
 export ECO_MAX_PASSES = 3
 export ECO_CLOCK_NEAR_CELLS = free
 export ECO_CLOCK_AT_FAULT = guides
-# the ECO stage repairs to 20% under each slew limit on extracted parasitics; the repair after the tree takes 50%
-# on placement parasitics (route.mk)
-export SLEW_MARGIN = 20

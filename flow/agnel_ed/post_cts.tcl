@@ -7,4 +7,6 @@ estimate_parasitics -placement
 source $::env(FLOW_LIB)/clock_slew.tcl
 source $::env(LEVEL_DIR)/balance.tcl
 source $::env(LEVEL_DIR)/partition_outputs.tcl
+# the common step's repair takes the top's own slew margin (route.mk)
+set ::env(SLEW_MARGIN) $::env(CTS_SLEW_MARGIN)
 source $::env(FLOW_LIB)/post_cts.tcl

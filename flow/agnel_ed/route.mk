@@ -6,11 +6,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # the pin (partition_outputs.tcl): T11's routed nets read 1.3 times their placement figure (0.645 to 0.84 ns), so
 # 0.45 ns keeps them about 20% under the 0.75 ns limit
 export PARTITION_OUTPUT_SLEW = 0.45
-# the repair after the tree works to 50% under each slew limit, not the common 20%: on T11's routed top the 167
-# pins over the 0.75 ns limit read 1.13 to 2.0 times (median 1.49) their slew on placement parasitics, and the ECO
-# stage mended them by rerouting 505 nets, some of them beside the trunk at the clk_core port, where the route check
-# then left a fault. a margin of 35% still found only 10 nets on the same tree. the ECO stage keeps 20% (eco.mk)
-export SLEW_MARGIN = 50
+# the repair after the tree (post_cts.tcl) works to 50% under each slew limit, not the common 20%: on T11's routed
+# top the 167 pins over the 0.75 ns limit read 1.13 to 2.0 times (median 1.49) their slew on placement parasitics,
+# and the ECO stage mended them by rerouting 505 nets, some of them beside the trunk at the clk_core port, where the
+# route check then left a fault. on T11's tree this margin repairs 538 pins with 174 buffers and 328 resized cells,
+# 0.1% of cell area. the ECO stage keeps the common 20%
+export CTS_SLEW_MARGIN = 50
 
 # diodes on the nets that cross a partition's edge, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
