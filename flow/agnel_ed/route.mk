@@ -3,9 +3,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
 # after the tree, the top's own trees are brought to the partitions' leaf latency ahead of repair
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # balance.tcl may delay the partitions' clock pins until they arrive by this at the slow corner on placement
-# parasitics. on T12's tree balance.tcl read the pins at 0.937 ns, and T12's routed clock report put the partitions'
-# histogram gates, the latest, at 1.441 ns; 1.20 ns keeps them near 1.70 ns, under the trunk's 1.8 ns target
-export BALANCE_PARTITION_PIN_MAX = 1.20
+# parasitics. T13, with 1.20 ns, took two buf_2 stages ahead of each pin: balance.tcl read the pins at 1.165 ns, and
+# once routed the partitions' histogram gates arrived up to 1.813 ns, over the trunk's 1.8 ns target (T12 without
+# stages: pins 0.937 ns, gates 1.441 ns). 1.10 ns allows one stage, about 0.16 ns routed
+export BALANCE_PARTITION_PIN_MAX = 1.10
 # a partition output net whose pin slew exceeds this at the slow corner on placement parasitics gets a buffer beside
 # the pin (partition_outputs.tcl): T11's routed nets read 1.3 times their placement figure (0.645 to 0.84 ns), so
 # 0.45 ns keeps them about 20% under the 0.75 ns limit
