@@ -420,6 +420,13 @@ constraints. Where a cell's or macro's own Liberty limit is lower, the lower one
 0.595 ns at the slow corner, and sign-off reads each pin against its own limit. The timer does not apply ``set_max_transition -clock_path`` (a limit of 0.1 ns on ``clk_core`` found no
 pin over it on P15), so the clock nets' target is the flow's. The flow repairs both after placement, after the tree
 (``flow/lib/post_cts.tcl``, ahead of timing repair) and in the ECO stage.
+The repair works to 20% under each limit, except after the top's tree, where it works to 50%
+(``CTS_SLEW_MARGIN``): on the top's first routed build of this plan (T11) the long nets (transmit inputs, the
+register file's data, the partition boundary) read 1.13 to 2.0 times, median 1.49, the slew that placement
+parasitics gave them, and 167 pins ended over the limit. The resizer does not touch a hardened block's output pin,
+so at the top each partition output whose pin slew exceeds 0.45 ns on placement parasitics gets a ``sg13g2_buf_8``
+beside the pin after the tree (``flow/agnel_ed/partition_outputs.tcl``); T11's ``u_ch3/acc_rdata[8]`` read 0.645 ns
+there and 0.84 ns routed, with 270 fF of wire to the register file.
 
 The smaller buffers shorten the ``clk_core`` trees, since the tree builder puts fewer stages in the partition's
 ungated branch, and lengthen the ``clk_rx`` tree. On P15's placement the partition's ``clk_core`` registers arrive

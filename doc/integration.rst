@@ -6,10 +6,11 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P15 for the partition and T10 for the top, the third closing run,
-``make signoff`` at commit 423e346 from an empty build folder, in which both levels gave SIGNOFF PASS and every
-project check passed (``runs/closure.rst``). The hand-off views come from that build; release 1.2 (tag ``v1.2``) adds
-only documents and records to 423e346. A figure that rests on the partition's abstract is marked as an estimate. The
+Figures measured on a layout name their run: P16 for the partition and T13 for the top, the fourth closing run
+(release 1.3), ``make signoff`` advanced in one build folder to commit 2adf860, in which both levels gave SIGNOFF
+PASS and every project check passed but one clock-tree target, the trunk arrival at one partition's histogram gate
+(1.813 ns against 1.8 ns; ``runs/closure.rst``, section Fourth closing run). The hand-off views come from that
+build. Release 1.2 (tag ``v1.2``, P15 and T10) is the last release signed off in full. A figure that rests on the partition's abstract is marked as an estimate. The
 kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
 
 The top's first global route ends with 0 overflow, and the hand-off layout is clean at sign-off (routing, DRC, LVS,
@@ -110,38 +111,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 1.006 ns
-     - T10 with P15
+     - 1.439 ns
+     - T13 with P16
    * - ``u_ch0/u_histogram_gate``
-     - 1.196 ns
-     - T10 with P15
+     - 1.813 ns (over the 1.8 ns target; README, Status)
+     - T13 with P16
    * - ``u_ch1/u_datapath_gate``
-     - 1.033 ns
-     - T10 with P15
+     - 1.424 ns
+     - T13 with P16
    * - ``u_ch1/u_histogram_gate``
-     - 1.224 ns
-     - T10 with P15
+     - 1.797 ns
+     - T13 with P16
    * - ``u_ch2/u_datapath_gate``
-     - 1.040 ns
-     - T10 with P15
+     - 1.349 ns
+     - T13 with P16
    * - ``u_ch2/u_histogram_gate``
-     - 1.230 ns
-     - T10 with P15
+     - 1.723 ns
+     - T13 with P16
    * - ``u_ch3/u_datapath_gate``
-     - 1.009 ns
-     - T10 with P15
+     - 1.378 ns
+     - T13 with P16
    * - ``u_ch3/u_histogram_gate``
-     - 1.200 ns
-     - T10 with P15
+     - 1.752 ns
+     - T13 with P16
    * - ``u_cw_gate``
-     - 1.020 ns
-     - T10 with P15
+     - 0.529 ns
+     - T13 with P16
    * - ``u_reg_gate``
-     - 1.450 ns
-     - T10 with P15
+     - 1.280 ns
+     - T13 with P16
    * - ``clk_trunk_tap_ungated``
-     - 1.480 ns
-     - T10 with P15
+     - 1.198 ns
+     - T13 with P16
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -152,40 +153,42 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - Spread of the four partition clock pins
      - at most 0.15 ns
-     - 0.032 ns
-     - T10 with P15
+     - 0.060 ns
+     - T13 with P16
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.084 ns
-     - T10 with P15
+     - 3.491 ns
+     - T13 with P16
    * - ``clk_core`` sinks in each partition
      -
-     - 2.669 to 3.084 ns, skew 0.381 ns (at most 0.6 ns)
-     - T10 with P15
+     - 2.999 to 3.479 ns, skew 0.390 ns (at most 0.6 ns)
+     - T13 with P16
    * - ``clk_core`` sinks of the top
      -
-     - 2.604 to 2.986 ns
-     - T10 with P15
+     - 2.973 to 3.491 ns
+     - T13 with P16
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.479 ns
-     - T10 with P15
+     - 0.519 ns
+     - T13 with P16
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.182, 1.587, 1.490 and 1.166 ns
-     - T10 with P15
+     - 1.525, 1.716, 1.862 and 1.514 ns
+     - T13 with P16
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
-     - 0.122 ns
-     - T10 with P15
+     - 0.134 ns
+     - T13 with P16
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
      - 88.4% (11,083 of 12,532)
-     - T10 with P15
+     - T13 with P16
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
-timing counts the budgets from the same point as the block's sign-off.
+timing counts the budgets from the same point as the block's sign-off. The hand-off constraints also hold data transitions to
+0.75 ns at the slow corner (``set_max_transition``, release 1.3), and the block's sign-off checks its own pins to it;
+a driver outside the block that feeds a port sees the port's pin capacitance in the block's Liberty view.
 
 Port budgets
 ------------
@@ -316,7 +319,7 @@ every shift.
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T10 with P15.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T13 with P16.
 
 Supply and power
 ----------------
@@ -351,16 +354,16 @@ outside this budget.
      - Run
    * - Static IR drop, partition
      - 1.5%
-     - 0.083% (VDD), 0.054% (VSS)
-     - P15
+     - 0.030% (VDD), 0.042% (VSS)
+     - P16
    * - Static IR drop, top
      - 1.5%
-     - 0.233% (VDD), 0.203% (VSS), estimate
-     - T10
+     - 0.174% (VDD), 0.125% (VSS), estimate
+     - T13
    * - Power on the workload run, typical corner
      -
-     - 91.98 mW for the block, of which 15.23 mW a partition
-     - T10 with P15
+     - 63.61 mW for the block, of which 10.15 mW a partition (release 1.2: 91.98 and 15.23 mW)
+     - T13 with P16
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -376,24 +379,24 @@ Timing at the block's boundary
      - Value
      - Run
    * - Setup, partition, slow corner
-     - +0.024 ns
-     - P15
+     - +0.245 ns
+     - P16
    * - Hold, partition, every corner
-     - +0.031 ns
-     - P15
+     - +0.062 ns
+     - P16
    * - Partition port registers against the mean ``clk_core`` arrival
-     - within 0.210 ns
-     - P15
+     - within 0.268 ns
+     - P16
    * - Setup, top, slow corner
-     - +0.033 ns, estimate
-     - T10
+     - +0.939 ns, estimate
+     - T13
    * - Hold, top, every corner
-     - +0.049 ns (fast corner), estimate
-     - T10
+     - +0.061 ns (fast corner), estimate
+     - T13
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.033 ns (slow, ``func``), +2.288 ns (slow, ``shift``); hold +0.148 ns (slow) and +0.039 ns
+     - setup +0.245 ns (slow, ``func``), +3.635 ns (slow, ``shift``); hold +0.099 ns (slow) and +0.060 ns
        (fast, both modes); every driver with a wire annotated
-     - T10 with P15
+     - T13 with P16
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.

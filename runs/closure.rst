@@ -259,6 +259,71 @@ The stock antenna round after detailed routing stays (``eco_unified.rst``). It r
 of 2,808 s, against three in T8's 4,201 s; the time of each round was not separated from the router's. The ECO stage
 left 0 antenna nets at both levels (P15: none found; T10: 3 repaired in its first round).
 
+Fourth closing run (release 1.3)
+--------------------------------
+
+Release 1.3 builds the clock-buffer plan (``doc/clocking.rst``, section Clock buffers) and the 0.75 ns data
+transition limit. ``make signoff`` (8 threads) started at commit 9ec0e76 in a clean clone, ``build/`` linked to an
+empty cache folder, at 12:55 UTC on 2026-12-22. It stopped four times on a fault of the new plan; each was fixed in
+the flow, the clone was advanced, and ``make signoff`` was started again in the same build folder, where each stage
+reran only where the content of its inputs had changed. The runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Run
+     - Commit
+     - What it gave
+   * - P16, first ECO
+     - 9ec0e76
+     - Synthesis to detailed routing in 17 minutes. Routed: setup -0.061 ns, hold +0.072 ns, 51 pins over the new
+       slew limit. The ECO stage added or resized 68 cells and routed 228 nets again; its router met held clock
+       wires in 6 Metal2 shorts, and giving the two clock nets back with their wires, in further router calls of the
+       same session, went to 34 and then 68 faults. Stopped.
+   * - P16
+     - b547db2, 49c2e46
+     - The ECO settings moved to ``flow/<level>/eco.mk``, and the partition takes the top's (leaf clock wires over
+       rerouted cells stay with the router, a held clock net at a fault is routed from its guides). The router calls
+       of the same session still went from 1 fault to 10 and 19, so the partition got the top's route check, a last
+       router call in a session of its own (``flow/lib/route_check.tcl``), which left 0 faults and 0 antennas.
+       Setup +0.245 ns and hold +0.062 ns on the flow's extraction. The partition's stages from the ECO on reran;
+       the earlier ones were reused.
+   * - T11
+     - 49c2e46
+     - Routed: setup +0.948 ns, hold -0.030 ns, 167 pins over the slew limit. The ECO's three passes left 21 pins
+       over it, all on 8 nets driven by partition outputs (``u_ch3/acc_rdata[8]`` at 0.84 ns with 270 fF of wire),
+       which the resizer does not repair at a hardened block's pin, and the route check left one Metal2 spacing
+       fault between ``tx_in[15]`` and the trunk at the ``clk_core`` port, where the ECO had rerouted the transmit
+       inputs it repaired. Stopped after the route check.
+   * - T12
+     - 1e1d4d5
+     - Partition outputs over 0.45 ns get a ``buf_8`` beside the pin (55 nets), and the repair after the tree works
+       to 50% under each slew limit (576 pins, 199 buffers, 357 resized cells), since T11's routed slews read a
+       median 1.49 and up to 2.0 times their placement figure. Routed: 15 pins over the limit; the ECO's two
+       passes added or resized 12 cells, routed 42 nets, and the route check left 0 faults: setup +0.953 ns, hold
+       +0.034 ns, no slew or capacitance pin. The clock report missed one target: ``clk_core`` skew across the block
+       1.042 ns against 0.8 (partitions 2.688 to 3.107 ns, the codeword gate's tree 3.168 to 3.730 ns). Its sign-off
+       was stopped after the power step: the top's own cells 23.04 mW, the block 63.63 mW. Three starts before it,
+       at 12ef03c, ca683e0 and 40b7e49, were stopped in the tree stage: the first kept the common margin, and in the
+       other two the margin set in the top's ``route.mk`` was put back to 20% by ``eco.mk``, which every later stage
+       reads, so their repair found the same 10 pins as T11's; 1e1d4d5 passes it as ``CTS_SLEW_MARGIN``.
+   * - T13
+     - 2adf860
+     - ``balance.tcl`` times the rising edge and brings every group to the latest group's mean, the partitions by
+       two stages ahead of each of their clock pins: T12 had balanced the falling edge's arrivals to the partitions'
+       mean, on which the codeword tree, the latest, read 0.19 ns early. Routed: 16 pins over the slew limit, setup +0.936 ns, hold +0.061 ns; the ECO's one pass
+       added or resized 11 cells and routed 40 nets, the route check changed 2 and left no fault: setup +0.939 ns,
+       hold +0.061 ns, no slew or capacitance pin. The clock report met 27 of 28 targets, the block skew among them
+       (0.519 ns), and missed the trunk arrival at ``u_ch0/u_histogram_gate``: 1.813 ns against 1.8 ns, since the
+       two stages ahead of each partition pin, 0.23 ns on placement parasitics, took 0.32 ns once routed. Sign-off
+       of both levels: SIGNOFF PASS, 30 checks each, the top's power goal met at 63.61 mW. ``make signoff`` ended
+       with 9 passed and 1 failed, the clock report (``excerpts/t13_project_checks.txt``).
+
+The partition's clean rebuild: the same commit 1e1d4d5 in a second clean clone, with its own empty build folder,
+built P16 from synthesis to views in 2,073 s and gave the same ECO and route-check figures, line for line
+(``eco_unified.rst`` has the stage's log lines). That clone's top was stopped when ``balance.tcl`` changed.
+
 Verdicts
 --------
 
@@ -300,6 +365,15 @@ Verdicts
      - T10 (third closing run, 423e346)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
      - SIGNOFF PASS at the tag ``v1.2`` on the same build, 31 checks passed, the record check among them (19 figures)
+   * - ``agnel_channel``
+     - P16 (fourth closing run, 2adf860)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
+     - SIGNOFF PASS at 2adf860 with P16's figures in ``runs/signoff.csv``, on the same build, 31 checks passed, the
+       record check among them
+   * - ``agnel_ed``
+     - T13 (fourth closing run, 2adf860)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
+     - not run: the clock report's trunk arrival target is open (``signoff/pending``, ``top_trunk_arrival``)
 
 A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
 run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:
@@ -331,6 +405,20 @@ The sign-off runs of the third closing run end (``build/signoff_runs``)::
     die_area_um2=5.511e+06 core_area_um2=5.3013e+06 cell_area_um2=5.2602e+05 wire_length_um=2.4528e+06
     power_mw=91.976 period_ns=7.5 setup_slack_ns=0.033058 hold_slack_ns=0.048762 timed_endpoints=22445
     exceptions=16 excepted_endpoints=3628 max_delays_ns=7.5 upat_lock_bound=8192
+    SIGNOFF PASS agnel_ed: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The sign-off runs of the fourth closing run end (``build/signoff_runs``)::
+
+    figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=19411
+    die_area_um2=1.0107e+06 core_area_um2=9.9366e+05 cell_area_um2=3.6591e+05 wire_length_um=1.208e+06
+    power_mw=10.148 period_ns=7.5 setup_slack_ns=0.24504 hold_slack_ns=0.061535 timed_endpoints=15584
+    exceptions=16 excepted_endpoints=4674 max_delays_ns=7.5
+    SIGNOFF PASS agnel_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    figures: bench_rotations=32 bench_lane_mwords_per_s=100 bench_upat_lock_words=256 synth_cells=20771
+    die_area_um2=5.511e+06 core_area_um2=5.3013e+06 cell_area_um2=5.3107e+05 wire_length_um=2.4617e+06
+    power_mw=63.612 period_ns=7.5 setup_slack_ns=0.93938 hold_slack_ns=0.060607 timed_endpoints=22440
+    exceptions=16 excepted_endpoints=3618 max_delays_ns=7.5 upat_lock_bound=8192
     SIGNOFF PASS agnel_ed: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Classes at the top

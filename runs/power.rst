@@ -281,3 +281,389 @@ slowest one size up (``flow/lib/clock_slew.tcl``) brought them to 0.162 and 0.17
 moved the partition's gated trees 0.4 ns earlier than the leaves-and-tree trial, because the gate no longer drives
 its long wire at 0.4 to 0.9 ns of slew, and left the tree builder six ``buf_4`` to balance the ungated branch
 (release 1.2: fourteen ``buf_16``). A ``-tree_buf sg13g2_buf_8`` trial left the gated trees unbuilt and is not used.
+
+Power estimate before routing
+-----------------------------
+
+``make power-activity LEVEL=... STAGE=...`` (``scripts/power_activity.sh``) writes a stage's netlist from its
+database, runs the sign-off bench's workload on it with Verilator and the kit's cell and SRAM models, and writes the
+toggle rate and the probability of every net of the level. At the top the netlist is flat, with the partition's
+netlist of the same stage in each of the four instances. ``make power-estimate`` (``scripts/power_estimate.sh`` and
+``scripts/power_estimate.tcl``) then reads the stage's database with the typical-corner Liberty, placement
+parasitics before routing or the stage's own typical extraction after it, annotates that activity and reports
+power by class; at the top it adds four times the partition's estimate of the same stage to the top's own cells, as
+sign-off's block figure does. It refuses an activity that annotates less than 99% of the pins
+(``make power-estimate-negative``, seen to refuse a cut activity that annotated 11.7%). The cells' Liberty is the
+flow platform's by default, the copy that sign-off reads; with the kit's copy (``POWER_LIBERTY=kit``) P15's
+routed partition read 15.40 mW against sign-off's 15.23 mW.
+
+.. list-table:: Estimate against sign-off, typical corner, workload activity
+   :header-rows: 1
+
+   * - Run, stage
+     - Estimate, mW
+     - Sign-off, mW
+     - Difference
+   * - P15, routed (``6_final``)
+     - 15.236
+     - 15.233
+     - +0.02%
+   * - P16, after the tree (``4_cts``)
+     - 10.117
+     - 10.148
+     - -0.3%
+   * - P16, routed (``6_final``)
+     - 10.151
+     - 10.148
+     - +0.03%
+   * - T11 with P16, after the tree (``4_cts``), block
+     - 63.14 (top's own cells 22.67)
+     - not signed off
+     -
+   * - T13 with P16, after the tree (``4_cts``), block
+     - 63.23 (top's own cells 22.76)
+     - 63.61
+     - -0.6%
+
+The partition's activity run took 4.5 minutes and the top's 27 (5.5 to compile, 22 to simulate the workload's
+62.9 us); each estimate takes seconds once the activity is there. The estimate after the tree is within 0.3% of
+sign-off at the partition, so an idea can be judged at the tree stage; routing adds wire capacitance to the
+switching power, which the placement parasitics already approximate at this size.
+
+Release 1.3
+-----------
+
+Release 1.3's closing run (``closure.rst``, section Fourth closing run) built the clock-buffer plan, the 0.75 ns
+data transition limit and the top's new balancing: partition P16 and top T13. The tables below are
+``make power-breakdown`` on their sign-off runs, with the same classes as release 1.2's.
+
+.. list-table:: Partition P16, 10.15 mW
+   :header-rows: 1
+   :widths: 40 22 10 10 10
+
+   * - Class
+     - Cell
+     - Cells
+     - mW
+     - Share
+   * - Clock buffers, balance chain
+     - ``buf_4``
+     - 24
+     - 0.087
+     - 0.9%
+   * - Clock buffers, branch
+     - ``buf_16``
+     - 1
+     - 0.030
+     - 0.3%
+   * - Clock buffers, branch
+     - ``buf_4``
+     - 97
+     - 0.512
+     - 5.0%
+   * - Clock buffers, chain
+     - ``buf_4``
+     - 10
+     - 0.059
+     - 0.6%
+   * - Clock buffers, gate driver
+     - ``buf_16``
+     - 2
+     - 0.011
+     - 0.1%
+   * - Clock buffers, leaf
+     - ``buf_16``
+     - 2
+     - 0.065
+     - 0.6%
+   * - Clock buffers, leaf
+     - ``buf_2``
+     - 391
+     - 1.636
+     - 16.1%
+   * - Clock buffers, leaf
+     - ``buf_4``
+     - 34
+     - 0.170
+     - 1.7%
+   * - Clock buffers, leaf
+     - ``buf_8``
+     - 3
+     - 0.109
+     - 1.1%
+   * - Clock buffers, root
+     - ``buf_4``
+     - 2
+     - 0.013
+     - 0.1%
+   * - Clock dummy loads
+     - ``buf_2``
+     - 27
+     - 0.028
+     - 0.3%
+   * - Clock dummy loads
+     - ``inv_1``
+     - 34
+     - 0.005
+     - 0.1%
+   * - Clock dummy loads
+     - ``inv_2``
+     - 59
+     - 0.014
+     - 0.1%
+   * - Clock dummy loads
+     - ``inv_4``
+     - 53
+     - 0.028
+     - 0.3%
+   * - Flops
+     - ``clk_core, ungated``
+     - 243
+     - 1.333
+     - 13.1%
+   * - Flops
+     - ``clk_rx``
+     - 638
+     - 2.341
+     - 23.1%
+   * - Flops
+     - ``u_datapath_gate``
+     - 1,405
+     - 2.513
+     - 24.8%
+   * - Flops
+     - ``u_histogram_gate``
+     - 405
+     - 0.133
+     - 1.3%
+   * - Macros
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 0.000
+     - 0.0%
+   * - Macros
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 0.002
+     - 0.0%
+   * - Other logic
+     - 
+     - 53,477
+     - 1.040
+     - 10.2%
+   * - Other port buffers
+     - 
+     - 179
+     - 0.012
+     - 0.1%
+   * - Regional gates
+     - ``slgcp_1``
+     - 2
+     - 0.006
+     - 0.1%
+
+.. list-table:: Top T13, own cells, 23.02 mW of the block's 63.61 mW
+   :header-rows: 1
+   :widths: 40 22 10 10 10
+
+   * - Class
+     - Cell
+     - Cells
+     - mW
+     - Share
+   * - Clock buffers, balance chain
+     - ``buf_2``
+     - 15
+     - 0.072
+     - 0.3%
+   * - Clock buffers, balance chain
+     - ``dlygate4sd1_1``
+     - 3
+     - 0.012
+     - 0.1%
+   * - Clock buffers, branch
+     - ``buf_4``
+     - 164
+     - 1.142
+     - 5.0%
+   * - Clock buffers, branch
+     - ``buf_8``
+     - 2
+     - 0.072
+     - 0.3%
+   * - Clock buffers, chain
+     - ``buf_4``
+     - 28
+     - 0.256
+     - 1.1%
+   * - Clock buffers, gate driver
+     - ``buf_16``
+     - 2
+     - 0.017
+     - 0.1%
+   * - Clock buffers, leaf
+     - ``buf_2``
+     - 590
+     - 3.233
+     - 14.0%
+   * - Clock buffers, leaf
+     - ``buf_4``
+     - 48
+     - 0.359
+     - 1.6%
+   * - Clock buffers, leaf
+     - ``buf_8``
+     - 6
+     - 0.187
+     - 0.8%
+   * - Clock buffers, root
+     - ``buf_4``
+     - 1
+     - 0.003
+     - 0.0%
+   * - Clock buffers, trunk
+     - ``buf_16``
+     - 10
+     - 0.314
+     - 1.4%
+   * - Clock dummy loads
+     - ``buf_2``
+     - 20
+     - 0.028
+     - 0.1%
+   * - Clock dummy loads
+     - ``buf_4``
+     - 2
+     - 0.002
+     - 0.0%
+   * - Clock dummy loads
+     - ``inv_1``
+     - 25
+     - 0.006
+     - 0.0%
+   * - Clock dummy loads
+     - ``inv_2``
+     - 38
+     - 0.013
+     - 0.1%
+   * - Clock dummy loads
+     - ``inv_4``
+     - 59
+     - 0.049
+     - 0.2%
+   * - Flops
+     - ``clk_core, ungated``
+     - 477
+     - 3.542
+     - 15.4%
+   * - Flops
+     - ``pclk``
+     - 95
+     - 0.197
+     - 0.9%
+   * - Flops
+     - ``u_cw_gate``
+     - 3,405
+     - 9.406
+     - 40.9%
+   * - Flops
+     - ``u_reg_gate``
+     - 438
+     - 0.535
+     - 2.3%
+   * - Macros
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 0.012
+     - 0.1%
+   * - Macros
+     - ``agnel_channel``
+     - 4
+     - 0.000
+     - 0.0%
+   * - Other logic
+     - 
+     - 64,393
+     - 1.476
+     - 6.4%
+   * - Other port buffers
+     - 
+     - 298
+     - 0.077
+     - 0.3%
+   * - Regional gates
+     - ``slgcp_1``
+     - 2
+     - 0.009
+     - 0.0%
+   * - Transmit stage logic and port buffers
+     - 
+     - 505
+     - 1.999
+     - 8.7%
+
+Sign-off's own classes, in mW, before (release 1.2) and after (release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - P15 (release 1.2)
+     - 15.233
+     - 11.938
+     - 3.290
+     - 0.006
+     - 7.730
+     - 6.458
+     - 1.042
+     - 0.003
+   * - P16 (release 1.3)
+     - 10.148
+     - 7.558
+     - 2.585
+     - 0.005
+     - 2.774
+     - 6.320
+     - 1.051
+     - 0.003
+   * - T10 (release 1.2)
+     - 91.976
+     - 23.100
+     - 7.935
+     - 0.007
+     - 14.393
+     - 14.504
+     - 2.132
+     - 60.946
+   * - T13 (release 1.3)
+     - 63.612
+     - 16.143
+     - 6.869
+     - 0.007
+     - 5.775
+     - 13.681
+     - 3.552
+     - 40.605
+
+At the top, sign-off's total is the top's own cells plus each partition's sign-off figure, which it counts in the
+macro class with the two log SRAMs: T13's macro class is 4 x 10.148 mW and 0.012 mW of SRAM. The block fell from
+91.98 to 63.61 mW (-30.8%): 20.3 mW in the four partitions and 8.0 mW in the top's own cells. Clock buffers,
+which drew about 44 mW of release 1.2's block, draw 2.7 mW a partition and 5.6 mW at the top, 16.4 mW in all. The
+partition's clock buffers fell by 4.7 mW and its flops and logic are within 0.2 mW of P15's; at the top sign-off's
+clock class fell by 8.6 mW and its sequential class by 0.8 mW, and its combinational class rose by 1.4 mW, which
+holds the buffers of the data slew repair.
+
+What remains is mostly the flops: 6.3 mW of a partition's 10.15 mW, of which 2.34 mW are the 638 ``clk_rx`` flops of
+the elastic buffer, clocked on every cycle of the lane's clock, and 2.51 mW the 1,405 flops behind the datapath
+gate; at the top, 9.4 of the 23.0 mW are the 3,405 flops behind the codeword gate, open 50.6% of the workload. A
+clock enable on each elastic-buffer word, which would idle most of those flops, is estimated from their power at
+about 2 mW a partition, 8 mW for the block. It needs an RTL change with its own bench run, and the target is met
+without it, so it was not made.

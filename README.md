@@ -8,93 +8,103 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T10: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T13: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T10. The
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T13. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-**Both levels are signed off, and `signoff/pending` holds no row.** The figures below come from the third closing run
-(`runs/closure.rst`): `make signoff` at commit 423e346 in a clean clone, with `build/` linked to an empty cache folder,
-in one invocation from the sources to GDS, the hand-off views, both sign-off runs and every project check. Its
-partition, P15, gives `SIGNOFF PASS` with 30 checks and its top, T10, `SIGNOFF PASS` with 30 checks; the project's
-checks (scan shift at both levels, the four-state reset simulation, flat timing in both modes at both corners, the
-clock report with every clock-tree target, utilization) all pass, and `make signoff` ends with 10 passed, 0 failed (20:32 to 23:22 UTC, 2026-12-21). The top's
-first global route ends with 0 overflow (T8: 117), so `top_global_route` is closed. Release 1.2 is the commit tagged
-`v1.2`, which adds to 423e346 only documents and these records; `signoff run --release` at the tag on the same
-build gives `SIGNOFF PASS` at both levels, 31 checks each (`runs/closure.rst`, section Verdicts). Release 1.1 (tag `v1.1`, 1f6e591) and release 1.0 (tag `v1.0`, 4e80cdf) came
-before.
+**Release 1.3 is open: both levels of its closing run sign off, the block draws 63.61 mW against the 78.0 mW
+target, and one clock-tree target is missed by 13 ps.** The figures come from the fourth closing run
+(`runs/closure.rst`, section Fourth closing run): `make signoff` started at commit 9ec0e76 in a clean clone with
+`build/` linked to an empty cache folder and was advanced in the same build folder after each fault of the new
+clock-buffer plan, each stage rerunning only where its inputs' content had changed, to commit 2adf860, whose partition
+is P16 and whose top is T13. Its last invocation ended with 9 passed and 1 failed: P16 and T13 give `SIGNOFF PASS`
+(30 checks each, the power goal among them), and scan shift, the four-state reset simulation, flat timing and
+utilization pass; the clock report meets 27 of its 28 targets and misses the trunk arrival at `u_ch0`'s histogram
+gate, 1.813 ns against 1.8 ns (`signoff/pending`, `top_trunk_arrival`). P16's release run (`signoff run --release`)
+gives `SIGNOFF PASS` with 31 checks; the top's was not run, since its clock target is open, and no release 1.3 tag
+is set. A second clean clone of 1e1d4d5 rebuilt P16 from synthesis and gave the same ECO and route-check figures.
+Commit f3bccbb holds the partitions' balance stages to one (T13 took two), the fix for the missed target; T14_STATUS
 
-Release 1.2 against release 1.1 (tag `v1.1`, whose top T8 signed off with 117 overflow at its first global route):
+Release 1.2 (tag `v1.2`, 423e346 with its records; P15 and T10) is the last release signed off. Releases 1.1 (`v1.1`,
+1f6e591) and 1.0 (`v1.0`, 4e80cdf) came before it.
 
-- The log SRAMs stand upright while the global placer runs (`flow/lib/upright.tcl`), since the placer misplaces the
-  pins of a macro at R90 by half the difference of its sides. The cells on their signal pins moved from a median 203
-  and 125 um of their pins to 64 and 72 um, the tie cells from 564 to 53 um, and the first global route from 117
-  overflow and 3.51 m of wire to 0 and 3.04 m (`runs/agnel_ed_global_route.rst`).
-- Each timing view of both levels is timed with its own corner's extraction; the partition's fast view no longer
-  carries nominal wire delay at its ports. The top's worst hold at the partition boundary is +0.183 ns (T8: +0.210
-  ns).
-- At sign-off the top's setup slack is +0.033 ns (T8: +0.111 ns) and its hold slack +0.049 ns (T8: +0.031 ns).
-- The partition's abstract carries antenna figures (`flow/lib/lef_antenna.py`), so the top's antenna check covers
-  the 460 partition input pins and its note of unchecked inputs is gone.
-- One ECO stage (`flow/lib/eco.tcl`) serves both levels, with each level's differences as settings in its
-  `route.mk`. The stock antenna round after detailed routing stays (Known weaknesses).
-- The testbench catches top mutants 99 and 106, catches review row 22 by a directed late synchronizer resolution,
-  and checks the `LANE_STATUS` latency after a receive reset that `doc/interface.rst` now states; the design review
-  argues each other survivor but partition mutant 108, which stays open.
-- The RTL is unchanged.
+Release 1.3 against release 1.2:
+
+- Block power on the sign-off workload at the typical corner: 63.61 mW (T10: 91.98 mW, -30.8%; target at most
+  78.0 mW, a `[[goal]]` of `signoff/agnel_ed.toml` that T13's sign-off checks), of which 10.15 mW a partition
+  (P15: 15.23 mW) and 23.02 mW the top's own cells (T10: 31.04 mW). `runs/power.rst` has each class before and
+  after.
+- Clock buffers are sized by tree level (`doc/clocking.rst`, section Clock buffers): leaves `sg13g2_buf_2`, tree and
+  roots `sg13g2_buf_4`, a fixed `sg13g2_buf_16` beside each regional gate, the trunk unchanged, and a clock buffer
+  whose net exceeds 0.18 ns at the slow corner taken one size up after the tree. A partition's clock buffers draw
+  2.7 mW (P15: 7.4 mW).
+- The balance chains: the partition keeps the tree builder's own delay buffers, now `buf_4` (7 on the ungated
+  branch where P15 had 14 `buf_16`; 24 in all, 0.09 mW). The top's balance step (`flow/agnel_ed/balance.tcl`) now
+  times the rising edge and brings the partitions, the ungated tap and the two gates to the latest group's mean,
+  with delay cells for long gaps: in T13 two `buf_2` ahead of each partition clock pin, five stages ahead of the
+  ungated tap and of `u_reg_gate` (T10: 9 and 9 `buf_2`), none ahead of `u_cw_gate` (T10: 5).
+- The constraints of both modes at both levels hold data transitions to 0.75 ns (`set_max_transition`), a tenth of
+  the `clk_core` period; release 1.2 had data pins at up to 1.96 ns at the slow corner. At the top the repair after
+  the tree works to 50% under the limit and buffers the partitions' slow outputs at their pins
+  (`flow/agnel_ed/partition_outputs.tcl`), since routed slews read up to twice their placement figure.
+- Both levels end routing with a route check, a last router call in a session of its own (`flow/lib/route_check.tcl`),
+  and keep their ECO settings in `flow/<level>/eco.mk`. The ECO stage takes antenna diodes out of the resizer's
+  view on nets that only they put over the fanout limit (`runs/eco_unified.rst`).
+- `make power-activity` and `make power-estimate` give the workload's power of a stage before routing; after the
+  tree they read P16 0.3% and T13's block 0.6% under sign-off (`runs/power.rst`).
+- The RTL and the testbench are unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P15 and T10 |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P15 and T10 |
+| Block power, workload, typical corner | at most 78.0 mW (release 1.3) | 63.61 mW (T10: 91.98 mW); 10.15 mW a partition (P15: 15.23 mW) | sign-off, runs P16 and T13 |
+| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P16 and T13 |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P16 and T13 |
 | `ROTATIONS` | 8 to 32, nearest the planned size | 32 (the largest value is still the nearest) | flow synthesis |
-| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777 | sign-off size check, run P15 |
-| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178 | sign-off size check, run T10 |
-| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P15 and T10 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 27 and 17 (top) | sign-off mutants, runs P15 and T10 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run P15 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T10 |
-| Setup, partition, slow corner | no negative slack | +0.024 ns | sign-off, run P15 |
-| Hold, partition, every corner | no negative slack | +0.031 ns (fast corner) | sign-off, run P15 |
-| Setup, top, slow corner | no negative slack | +0.033 ns (`u_apb_slave/host_addr[4]` to `u_reg_file/acc_req[2]`) | sign-off, run T10 |
-| Hold, top, every corner | no negative slack | +0.049 ns (fast corner, `scan_in[52]` to a scan input of `u_fec_stats`) | sign-off, run T10 |
-| Static IR drop, partition | at most 1.5% of its 3% | 0.083% (VDD), 0.054% (VSS) | sign-off, run P15 |
-| Static IR drop, top | at most 1.5% | 0.233% (VDD), 0.203% (VSS), estimate | sign-off, run T10 |
-| clk_core port registers, partition | within 0.5 ns of the mean | 0.210 ns | sign-off clocks, run P15 |
-| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P15 and T10 |
-| Parasitics, top | every net extracted | every net | sign-off, run T10 |
-| Electrical, both levels | within the Liberty limits | clean; worst slew 0.338 of 0.595 ns (partition) and 0.440 of 0.595 ns (top), worst fanout 8 of 8 at both levels | sign-off, runs P15 and T10 |
-| Global route overflow, top | none | 0, with 3.04 m of wire (T8 of release 1.1: 117 and 3.51 m) | flow, run T10 |
-| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.033 ns (slow, `func`), +2.288 ns (slow, `shift`); hold +0.039 ns (fast, both modes); every driver annotated | `make flat-timing`, T10 with P15 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 1.006 to 1.480 ns | `make clock-report`, T10 with P15 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.032 ns | `make clock-report`, T10 with P15 |
-| clk_core insertion | at most 5.1 ns | 3.084 ns | `make clock-report`, T10 with P15 |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.381 ns, 0.479 ns | `make clock-report`, T10 with P15 |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.166 to 1.587 ns and 0.122 ns | `make clock-report`, T10 with P15 |
-| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T10 with P15 |
-| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T10 with P15 |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of 95 to 319 | `make scan-shift`, T10 with P15 |
-| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 423e346 |
-| Power on the workload run, typical corner | | 15.23 mW a partition (P15); 91.98 mW for the block (T10) | sign-off, runs P15 and T10 |
+| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777; 23,615 placed, 365,906 um2 of cells (P15: 382,918) | sign-off, run P16 |
+| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178; 30,549 placed, 531,075 um2 of cells (T10: 526,022) | sign-off, run T13 |
+| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P16 and T13 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 28 and 18 (top) | sign-off mutants, runs P16 and T13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run P16 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T13 |
+| Setup, partition, slow corner | no negative slack | +0.245 ns (`u_upat_lock/confirming` to `u_err_flags/mismatch_octet_count[14]`) | sign-off, run P16 |
+| Hold, partition, every corner | no negative slack | +0.062 ns (fast corner, `u_chan_ctrl/load_anchor[3]` to `u_pat_ram` `A_ADDR[3]`) | sign-off, run P16 |
+| Setup, top, slow corner | no negative slack | +0.939 ns (`u_log_lo_ram` `B_DOUT[17]` to `u_event_log/capture_lo[17]`) | sign-off, run T13 |
+| Hold, top, every corner | no negative slack | +0.061 ns (fast corner, `scan_in[9]` to `u_ch0/scan_in[9]`) | sign-off, run T13 |
+| Static IR drop, partition | at most 1.5% of its 3% | 0.030% (VDD), 0.042% (VSS) | sign-off, run P16 |
+| Static IR drop, top | at most 1.5% | 0.174% (VDD), 0.125% (VSS), estimate | sign-off, run T13 |
+| clk_core port registers, partition | within 0.5 ns of the mean | 0.268 ns | sign-off clocks, run P16 |
+| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P16 and T13 |
+| Parasitics, top | every net extracted | every net | sign-off, run T13 |
+| Electrical, both levels | within the Liberty limits and the constraints' 0.75 ns | clean; worst slew 0.651 of 0.75 ns (partition) and 0.513 of 0.595 ns (top, an SRAM pin), worst fanout 8 of 8 | sign-off, runs P16 and T13 |
+| Global route overflow, top | none | 0, with 3.07 m of wire | flow, run T13 |
+| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.245 ns (slow, `func`), +3.635 ns (slow, `shift`); hold +0.060 ns (fast, both modes); every driver annotated | `make flat-timing`, T13 with P16 |
+| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.529 to 1.813 ns: **missed** at `u_ch0/u_histogram_gate` (1.813 ns; the other three partitions' histogram gates 1.723 to 1.797 ns) | `make clock-report`, T13 with P16 |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.060 ns | `make clock-report`, T13 with P16 |
+| clk_core insertion | at most 5.1 ns | 3.491 ns | `make clock-report`, T13 with P16 |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.390 ns, 0.519 ns (T12: 1.042 ns across the block) | `make clock-report`, T13 with P16 |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.514 to 1.862 ns and 0.134 ns | `make clock-report`, T13 with P16 |
+| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T13 with P16 |
+| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T13 with P16 |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of at most 319 | `make scan-shift`, T13 with P16 |
+| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 2adf860 |
 
-Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze and
-each covered by a bench section that fails on the RTL before the fix; the registered read select of the register file;
-the reference model and the top-level testbench (twelve runs, all passing at both levels); constraints for both levels
-and both modes; the flow from synthesis to GDS at both levels, with corner extraction that matches sign-off
-(`runs/flow_correlation.rst`); the ECO stage and the top's route check, which holds the non-default-rule nets (the
-trunk, its balance stages, the tree roots) with their wide-metal margin and patches and leaves the routing clean; both
-levels' sign-off; every class of the top's misses of T6, each in `runs/closure.rst`, and the top's global route
-(`runs/agnel_ed_global_route.rst`); flat timing, which reads the cells' Liberty that the flow and sign-off read; every
-clock-tree target; IR drop, power, scan shift and reset; `make views` with every hand-off view and
-`doc/integration.rst`, the views timed at their own corners and the partition's abstract with antenna figures; one ECO
-stage for both levels; CI with coverage and mutants.
+Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze
+and each covered by a bench section that fails on the RTL before the fix, and rows 28 to 38 from the review of the
+clock-buffer plan; the reference model and the top-level testbench (twelve runs, all passing at both levels);
+constraints for both levels and both modes, with the data transition limit; the flow from synthesis to GDS at both
+levels, with corner extraction that matches sign-off (`runs/flow_correlation.rst`), the clock-buffer plan, the ECO
+stage and the route check at both levels; both levels' sign-off; the block power target; the power breakdown and the
+power estimate before routing; flat timing, IR drop, scan shift and reset; `make views` with every hand-off view and
+`doc/integration.rst`; CI with coverage and mutants.
 
-Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top mutant 93 is caught only by the
-SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23 are not proved, and the stock
-antenna round after detailed routing stays (Known weaknesses).
+Open: `signoff/pending` row `top_trunk_arrival` (13 ps over the trunk arrival target at one gate in T13; the fix is
+committed and not yet signed off), so release 1.3 has no tag. Partition mutant 108 survives without a test, top
+mutant 93 is caught only by the SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23
+are not proved, and the stock antenna round after detailed routing stays (Known weaknesses).
 
 ## Building and testing
 
@@ -121,10 +131,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
   hand-off views, runs `signoff run --record` on each level (the partition's beside the top's build) and then the
   project's checks: `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report` and
-  `make utilization`. From an empty build folder it took 2 hours 49 minutes with 12 threads in the third closing
-  run: the partition 39 minutes, the top and the views 90 (detailed routing with the stock antenna rounds 47, the ECO
-  stage 11, the route check 6), the top's sign-off 30, the project's checks 10; the partition's sign-off (27 minutes)
-  runs beside the top's build.
+  `make utilization`. In the fourth closing run, with 8 threads, the partition took 35 minutes from an empty build
+  folder (P16's clean rebuild), the top's stages from the tree to the views 40 minutes (detailed routing 24, the ECO
+  stage 4, the route check 3), the top's sign-off 15 and the project's checks 6; the partition's sign-off (15
+  minutes) runs beside the top's build. No single invocation from an empty folder was timed for release 1.3; the
+  third closing run's took 2 hours 49 minutes with 12 threads.
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
   cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
   whose flow already places them there, both routes see the same placement.
