@@ -27,7 +27,7 @@ utilization pass; the clock report meets 27 of its 28 targets and misses the tru
 gate, 1.813 ns against 1.8 ns (`signoff/pending`, `top_trunk_arrival`). P16's release run (`signoff run --release`)
 gives `SIGNOFF PASS` with 31 checks; the top's was not run, since its clock target is open, and no release 1.3 tag
 is set. A second clean clone of 1e1d4d5 rebuilt P16 from synthesis and gave the same ECO and route-check figures.
-Commit f3bccbb holds the partitions' balance stages to one (T13 took two), the fix for the missed target; T14_STATUS
+Commit f3bccbb holds the partitions' balance stages to one (T13 took two), the fix for the missed target; a build of it (T14) had not ended when these records were written.
 
 Release 1.2 (tag `v1.2`, 423e346 with its records; P15 and T10) is the last release signed off. Releases 1.1 (`v1.1`,
 1f6e591) and 1.0 (`v1.0`, 4e80cdf) came before it.
@@ -147,6 +147,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   has no gate, and in the other the buffer of an output port, which leaves the port without a driver. Each refusal
   is checked by its message, and no annotated file may be left for a refused input. On the closing build's placed
   partition it took 7 seconds.
+- `make power-breakdown` sorts each level's sign-off power table (`build/signoff/LEVEL/power/instances.tsv`) by
+  class and clock-tree level (`scripts/power_breakdown.py`), and stops if the table and the database disagree in
+  their instance count. `make power-activity LEVEL=... STAGE=...` runs the sign-off bench's workload on a stage's
+  netlist (Verilator, the kit's cell and SRAM models) for the toggle rates of every net, and `make power-estimate`
+  computes the stage's typical-corner power with them (`runs/power.rst`, section Power estimate before routing);
+  at the top, run the partition's estimate of the same stage first. The activity takes about 5 minutes for the
+  partition and 27 for the top. `make power-estimate-negative` checks that the estimate refuses an activity that
+  annotates too few pins.
 - `make views` writes the hand-off views of both levels to `build/handoff/`: GDS, LEF, Liberty at the slow, typical
   and fast corners, the netlist with and without supplies, SPEF at each corner, SDC for each mode, the top's trunk
   arrival and clock reports, and a manifest (`doc/integration.rst`, section Views).
@@ -157,6 +165,23 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Test inputs: `python3 model/cases.py` regenerates `tests/cases/` from the reference model.
 
 ## Known weaknesses
+
+- Placement parasitics understate the top's routed slews: on T11 the 167 routed pins over the 0.75 ns limit read
+  1.13 to 2.0 times (median 1.49) their slew on placement parasitics. The top's repair after the tree therefore
+  works to 50% under the limit and the ECO stage mends what routing leaves; the flow's wire resistance and
+  capacitance for estimates are not calibrated against the extraction.
+- The top balances its clock groups on placement parasitics, and the partitions' balance stages took 0.32 ns once
+  routed where the estimate gave 0.23 ns (T13), which put one gate 13 ps over the trunk arrival target. The stages'
+  limit (`BALANCE_PARTITION_PIN_MAX`) is set from that run, not from a model of the routed delay.
+- Within one session, the ECO stage's further router calls for its last faults do not converge (P16: 1 fault, then
+  10 and 19); the route check, a router call in a session of its own, clears them at both levels.
+- `flow/lib/clock_slew.tcl` leaves a clock net over its 0.18 ns target where no larger size is left or the driver
+  is fixed (P16: 0.187 ns on one `clk_rx` net at placement); sign-off's clock slew check passes (106 ps and 120 ps
+  of 150 ps at the typical corner).
+- Electromigration on the regional gates' `buf_16` drivers is estimated by hand only (about 50 uA average against
+  the technology LEF's 2 mA per um of Metal2 width); no analysis was run (Design review, row 37).
+- The elastic buffer's `clk_rx` flops (2.34 mW a partition) are clocked on every lane clock cycle; a per-word clock
+  enable was not made (`runs/power.rst`).
 
 - The global placer misplaces every pin of a macro that stands at R90, by half the difference of its sides. The flow
   works round it for the two log SRAMs with upright copies while the placer runs (`flow/lib/upright.tcl`); a new
