@@ -271,7 +271,7 @@ P15's and T10's placements. Each row gives the case, the fix or the reason for n
      - high
      - The flow repairs hold at both levels with fast-corner views written in a session of their own, and the top
        reads the partition's fast view. Flat timing of the whole block times the boundary paths with both netlists.
-     - Closing run of release 1.3 (P16, T11): sign-off hold at both levels and ``make flat-timing`` min paths.
+     - Closing run of release 1.3 (P16, T13): sign-off hold at both levels and ``make flat-timing`` min paths.
        Release 1.2 read +0.183 ns on the boundary (T10).
    * - 29
      - The top's balance stages stand ahead of its gates and ungated tap, so their delay counts in the 1.8 ns trunk

@@ -300,7 +300,7 @@ Partition
 
 The same cause applies to the partition, which runs the same stage, so its behaviour changes too. P15's ECO repaired
 one fanout violation, on ``u_eb_rx/_3697_/Y`` with seven gates and four diodes, with the buffer ``fanout4939``.
-The release 1.3 closing run (P16, T11) is the first run of both levels with the fix.
+The release 1.3 closing run (P16, T11 to T13) is the first run of both levels with the fix: P16's ECO took one diode out of the resizer's view (FLW-0868) and found no fanout violation.
 
 Not run
 ~~~~~~~
