@@ -6,11 +6,10 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P16 for the partition and T13 for the top, the fourth closing run
-(release 1.3), ``make signoff`` advanced in one build folder to commit 2adf860, in which both levels gave SIGNOFF
-PASS and every project check passed but one clock-tree target, the trunk arrival at one partition's histogram gate
-(1.813 ns against 1.8 ns; ``runs/closure.rst``, section Fourth closing run). The hand-off views come from that
-build. Release 1.2 (tag ``v1.2``, P15 and T10) is the last release signed off in full. A figure that rests on the partition's abstract is marked as an estimate. The
+Figures measured on a layout name their run: P16 for the partition and T14 for the top, the fourth closing run
+(release 1.3), ``make signoff`` advanced in one build folder to commit f3bccbb, in which both levels gave SIGNOFF
+PASS and every project check passed (``runs/closure.rst``, section Fourth closing run). The hand-off views come
+from that build. Release 1.2 (tag ``v1.2``, P15 and T10) is the last release signed off in full. A figure that rests on the partition's abstract is marked as an estimate. The
 kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
 
 The top's first global route ends with 0 overflow, and the hand-off layout is clean at sign-off (routing, DRC, LVS,
@@ -111,38 +110,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 1.439 ns
-     - T13 with P16
+     - 1.286 ns
+     - T14 with P16
    * - ``u_ch0/u_histogram_gate``
-     - 1.813 ns (over the 1.8 ns target; README, Status)
-     - T13 with P16
+     - 1.660 ns
+     - T14 with P16
    * - ``u_ch1/u_datapath_gate``
-     - 1.424 ns
-     - T13 with P16
+     - 1.272 ns
+     - T14 with P16
    * - ``u_ch1/u_histogram_gate``
-     - 1.797 ns
-     - T13 with P16
+     - 1.645 ns
+     - T14 with P16
    * - ``u_ch2/u_datapath_gate``
-     - 1.349 ns
-     - T13 with P16
+     - 1.211 ns
+     - T14 with P16
    * - ``u_ch2/u_histogram_gate``
-     - 1.723 ns
-     - T13 with P16
+     - 1.585 ns
+     - T14 with P16
    * - ``u_ch3/u_datapath_gate``
-     - 1.378 ns
-     - T13 with P16
+     - 1.228 ns
+     - T14 with P16
    * - ``u_ch3/u_histogram_gate``
-     - 1.752 ns
-     - T13 with P16
+     - 1.602 ns
+     - T14 with P16
    * - ``u_cw_gate``
-     - 0.529 ns
-     - T13 with P16
+     - 0.495 ns
+     - T14 with P16
    * - ``u_reg_gate``
-     - 1.280 ns
-     - T13 with P16
+     - 1.245 ns
+     - T14 with P16
    * - ``clk_trunk_tap_ungated``
-     - 1.198 ns
-     - T13 with P16
+     - 1.167 ns
+     - T14 with P16
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -153,36 +152,36 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - Spread of the four partition clock pins
      - at most 0.15 ns
-     - 0.060 ns
-     - T13 with P16
+     - 0.045 ns
+     - T14 with P16
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.491 ns
-     - T13 with P16
+     - 3.475 ns
+     - T14 with P16
    * - ``clk_core`` sinks in each partition
      -
-     - 2.999 to 3.479 ns, skew 0.390 ns (at most 0.6 ns)
-     - T13 with P16
+     - 2.861 to 3.326 ns, skew 0.390 ns (at most 0.6 ns)
+     - T14 with P16
    * - ``clk_core`` sinks of the top
      -
-     - 2.973 to 3.491 ns
-     - T13 with P16
+     - 2.921 to 3.475 ns
+     - T14 with P16
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.519 ns
-     - T13 with P16
+     - 0.615 ns
+     - T14 with P16
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.525, 1.716, 1.862 and 1.514 ns
-     - T13 with P16
+     - 1.525, 1.712, 1.833 and 1.514 ns
+     - T14 with P16
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
      - 0.134 ns
-     - T13 with P16
+     - T14 with P16
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
      - 88.4% (11,083 of 12,532)
-     - T13 with P16
+     - T14 with P16
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -319,7 +318,7 @@ every shift.
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T13 with P16.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T14 with P16.
 
 Supply and power
 ----------------
@@ -358,12 +357,12 @@ outside this budget.
      - P16
    * - Static IR drop, top
      - 1.5%
-     - 0.174% (VDD), 0.125% (VSS), estimate
-     - T13
+     - 0.176% (VDD), 0.126% (VSS), estimate
+     - T14
    * - Power on the workload run, typical corner
      -
      - 63.61 mW for the block, of which 10.15 mW a partition (release 1.2: 91.98 and 15.23 mW)
-     - T13 with P16
+     - T14 with P16
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -388,15 +387,15 @@ Timing at the block's boundary
      - within 0.268 ns
      - P16
    * - Setup, top, slow corner
-     - +0.939 ns, estimate
-     - T13
+     - +0.861 ns, estimate
+     - T14
    * - Hold, top, every corner
-     - +0.061 ns (fast corner), estimate
-     - T13
+     - +0.058 ns (fast corner), estimate
+     - T14
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.245 ns (slow, ``func``), +3.635 ns (slow, ``shift``); hold +0.099 ns (slow) and +0.060 ns
-       (fast, both modes); every driver with a wire annotated
-     - T13 with P16
+     - setup +0.245 ns (slow, ``func``), +3.538 ns (slow, ``shift``); hold +0.155 ns (slow) and +0.060 ns
+       (fast); every driver with a wire annotated
+     - T14 with P16
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.

@@ -319,6 +319,14 @@ reran only where the content of its inputs had changed. The runs:
        two stages ahead of each partition pin, 0.23 ns on placement parasitics, took 0.32 ns once routed. Sign-off
        of both levels: SIGNOFF PASS, 30 checks each, the top's power goal met at 63.61 mW. ``make signoff`` ended
        with 9 passed and 1 failed, the clock report (``excerpts/t13_project_checks.txt``).
+   * - T14
+     - f3bccbb
+     - The partitions' balance stages are held to one (``BALANCE_PARTITION_PIN_MAX`` 1.10 ns). The top from the
+       tree on was built again; the ECO's one pass and the route check left no fault, slew or capacitance pin. The
+       clock report met all 28 targets: trunk arrival 0.495 to 1.660 ns, block skew 0.615 ns,
+       insertion 3.475 ns. Sign-off: SIGNOFF PASS, 30 checks, setup +0.861 ns, hold +0.058 ns,
+       power 63.61 mW. ``make signoff`` ended with 10 passed and 0 failed
+       (``excerpts/t14_project_checks.txt``).
 
 The partition's clean rebuild: the same commit 1e1d4d5 in a second clean clone, with its own empty build folder,
 built P16 from synthesis to views in 2,073 s and gave the same ECO and route-check figures, line for line
@@ -374,6 +382,10 @@ Verdicts
      - T13 (fourth closing run, 2adf860)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
      - not run: the clock report's trunk arrival target is open (``signoff/pending``, ``top_trunk_arrival``)
+   * - ``agnel_ed``
+     - T14 (fourth closing run, f3bccbb)
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
+     - not run in this session
 
 A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
 run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:

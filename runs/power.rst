@@ -334,8 +334,9 @@ Release 1.3
 -----------
 
 Release 1.3's closing run (``closure.rst``, section Fourth closing run) built the clock-buffer plan, the 0.75 ns
-data transition limit and the top's new balancing: partition P16 and top T13. The tables below are
-``make power-breakdown`` on their sign-off runs, with the same classes as release 1.2's.
+data transition limit and the top's new balancing: partition P16 and tops T13 and T14, which differ by one balance
+stage ahead of each partition pin. The tables below are ``make power-breakdown`` on the sign-off runs of P16 and
+T13, with the same classes as release 1.2's; T14's sign-off reads 63.61 mW for the block.
 
 .. list-table:: Partition P16, 10.15 mW
    :header-rows: 1
@@ -651,6 +652,15 @@ Sign-off's own classes, in mW, before (release 1.2) and after (release 1.3):
      - 5.775
      - 13.681
      - 3.552
+     - 40.605
+   * - T14 (release 1.3)
+     - 63.609
+     - 16.132
+     - 6.876
+     - 0.007
+     - 5.754
+     - 13.678
+     - 3.572
      - 40.605
 
 At the top, sign-off's total is the top's own cells plus each partition's sign-off figure, which it counts in the

@@ -18,17 +18,17 @@ agnel_channel,wire_length_um,1.20797e+06
 agnel_ed,bench_lane_mwords_per_s,100
 agnel_ed,bench_rotations,32
 agnel_ed,bench_upat_lock_words,256
-agnel_ed,cell_area_um2,531075
+agnel_ed,cell_area_um2,531187
 agnel_ed,core_area_um2,5.30133e+06
 agnel_ed,die_area_um2,5.51098e+06
 agnel_ed,excepted_endpoints,3618
 agnel_ed,exceptions,16
-agnel_ed,hold_slack_ns,0.060607
+agnel_ed,hold_slack_ns,0.057651
 agnel_ed,max_delays_ns,7.5
 agnel_ed,period_ns,7.5
-agnel_ed,power_mw,63.612
-agnel_ed,setup_slack_ns,0.939377
+agnel_ed,power_mw,63.6086
+agnel_ed,setup_slack_ns,0.861448
 agnel_ed,synth_cells,20771
 agnel_ed,timed_endpoints,22440
 agnel_ed,upat_lock_bound,8192
-agnel_ed,wire_length_um,2.46167e+06
+agnel_ed,wire_length_um,2.46223e+06

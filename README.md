@@ -8,35 +8,35 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T13: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T14: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T13. The
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T14. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-**Release 1.3 is open: both levels of its closing run sign off, the block draws 63.61 mW against the 78.0 mW
-target, and one clock-tree target is missed by 13 ps.** The figures come from the fourth closing run
-(`runs/closure.rst`, section Fourth closing run): `make signoff` started at commit 9ec0e76 in a clean clone with
-`build/` linked to an empty cache folder and was advanced in the same build folder after each fault of the new
-clock-buffer plan, each stage rerunning only where its inputs' content had changed, to commit 2adf860, whose partition
-is P16 and whose top is T13. Its last invocation ended with 9 passed and 1 failed: P16 and T13 give `SIGNOFF PASS`
-(30 checks each, the power goal among them), and scan shift, the four-state reset simulation, flat timing and
-utilization pass; the clock report meets 27 of its 28 targets and misses the trunk arrival at `u_ch0`'s histogram
-gate, 1.813 ns against 1.8 ns (`signoff/pending`, `top_trunk_arrival`). P16's release run (`signoff run --release`)
-gives `SIGNOFF PASS` with 31 checks; the top's was not run, since its clock target is open, and no release 1.3 tag
-is set. A second clean clone of 1e1d4d5 rebuilt P16 from synthesis and gave the same ECO and route-check figures.
-Commit f3bccbb holds the partitions' balance stages to one (T13 took two), the fix for the missed target; a build of it (T14) had not ended when these records were written.
+**Release 1.3 meets its targets in its closing run: the partition P16 and the top T14 give `SIGNOFF PASS`, the
+block draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
+from the fourth closing run (`runs/closure.rst`, section Fourth closing run): `make signoff` started at commit 9ec0e76
+in a clean clone with `build/` linked to an empty cache folder and was advanced in the same build folder after each
+fault of the new clock-buffer plan, each stage rerunning only where its inputs' content had changed, to commit
+f3bccbb, whose partition is P16 and whose top is T14. Its last invocation ended with 10 passed and 0 failed: P16 and
+T14 give `SIGNOFF PASS` (30 checks at the top, the power goal among them), and the clock report (28 of 28
+targets), scan shift, the four-state reset simulation, flat timing and utilization pass. T13, the build before it at
+2adf860, missed the trunk arrival at one gate by 13 ps (1.813 ns against 1.8 ns) with two balance stages ahead of
+each partition pin; f3bccbb allows one. P16's release run (`signoff run --release`) gives `SIGNOFF PASS` with 31
+checks at 2adf860 with P16's figures; the top's release run was not run in this session, so no release 1.3 tag is set yet. A second clean clone of 1e1d4d5 rebuilt P16 from synthesis and gave the same ECO and route-check
+figures. No single invocation from an empty folder was run at f3bccbb.
 
 Release 1.2 (tag `v1.2`, 423e346 with its records; P15 and T10) is the last release signed off. Releases 1.1 (`v1.1`,
 1f6e591) and 1.0 (`v1.0`, 4e80cdf) came before it.
 
 Release 1.3 against release 1.2:
 
-- Block power on the sign-off workload at the typical corner: 63.61 mW (T10: 91.98 mW, -30.8%; target at most
-  78.0 mW, a `[[goal]]` of `signoff/agnel_ed.toml` that T13's sign-off checks), of which 10.15 mW a partition
-  (P15: 15.23 mW) and 23.02 mW the top's own cells (T10: 31.04 mW). `runs/power.rst` has each class before and
+- Block power on the sign-off workload at the typical corner: 63.61 mW (T10: 91.98 mW; target at most
+  78.0 mW, a `[[goal]]` of `signoff/agnel_ed.toml` that T14's sign-off checks), of which 10.15 mW a partition
+  (P15: 15.23 mW) and 23.02 mW the top's own cells (T10: 31.04 mW); T13 read 63.61 mW. `runs/power.rst` has each class before and
   after.
 - Clock buffers are sized by tree level (`doc/clocking.rst`, section Clock buffers): leaves `sg13g2_buf_2`, tree and
   roots `sg13g2_buf_4`, a fixed `sg13g2_buf_16` beside each regional gate, the trunk unchanged, and a clock buffer
@@ -45,7 +45,7 @@ Release 1.3 against release 1.2:
 - The balance chains: the partition keeps the tree builder's own delay buffers, now `buf_4` (7 on the ungated
   branch where P15 had 14 `buf_16`; 24 in all, 0.09 mW). The top's balance step (`flow/agnel_ed/balance.tcl`) now
   times the rising edge and brings the partitions, the ungated tap and the two gates to the latest group's mean,
-  with delay cells for long gaps: in T13 two `buf_2` ahead of each partition clock pin, five stages ahead of the
+  with delay cells for long gaps: in T14 one `buf_2` ahead of each partition clock pin, five stages ahead of the
   ungated tap and of `u_reg_gate` (T10: 9 and 9 `buf_2`), none ahead of `u_cw_gate` (T10: 5).
 - The constraints of both modes at both levels hold data transitions to 0.75 ns (`set_max_transition`), a tenth of
   the `clk_core` period; release 1.2 had data pins at up to 1.96 ns at the slow corner. At the top the repair after
@@ -60,37 +60,37 @@ Release 1.3 against release 1.2:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Block power, workload, typical corner | at most 78.0 mW (release 1.3) | 63.61 mW (T10: 91.98 mW); 10.15 mW a partition (P15: 15.23 mW) | sign-off, runs P16 and T13 |
+| Block power, workload, typical corner | at most 78.0 mW (release 1.3) | 63.61 mW (T10: 91.98 mW); 10.15 mW a partition (P15: 15.23 mW) | sign-off, runs P16 and T14 |
 | Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P16 and T13 |
 | User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P16 and T13 |
 | `ROTATIONS` | 8 to 32, nearest the planned size | 32 (the largest value is still the nearest) | flow synthesis |
 | Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777; 23,615 placed, 365,906 um2 of cells (P15: 382,918) | sign-off, run P16 |
-| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178; 30,549 placed, 531,075 um2 of cells (T10: 526,022) | sign-off, run T13 |
-| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P16 and T13 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 28 and 18 (top) | sign-off mutants, runs P16 and T13 |
+| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178; 30,571 placed, 531,187 um2 of cells (T10: 526,022) | sign-off, run T14 |
+| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P16 and T14 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 28 and 18 (top) | sign-off mutants, runs P16 and T14 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run P16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T14 |
 | Setup, partition, slow corner | no negative slack | +0.245 ns (`u_upat_lock/confirming` to `u_err_flags/mismatch_octet_count[14]`) | sign-off, run P16 |
 | Hold, partition, every corner | no negative slack | +0.062 ns (fast corner, `u_chan_ctrl/load_anchor[3]` to `u_pat_ram` `A_ADDR[3]`) | sign-off, run P16 |
-| Setup, top, slow corner | no negative slack | +0.939 ns (`u_log_lo_ram` `B_DOUT[17]` to `u_event_log/capture_lo[17]`) | sign-off, run T13 |
-| Hold, top, every corner | no negative slack | +0.061 ns (fast corner, `scan_in[9]` to `u_ch0/scan_in[9]`) | sign-off, run T13 |
+| Setup, top, slow corner | no negative slack | +0.861 ns (u_event_log/u_log_lo_ram/u_macro/B_DOUT[17] to u_event_log/capture_lo[17]$_DFF_PN0_/D) | sign-off, run T14 |
+| Hold, top, every corner | no negative slack | +0.058 ns (fast corner, scan_in[44] to u_reg_file/acc_wdata[98]$_DFFE_PN0P_/SCD) | sign-off, run T14 |
 | Static IR drop, partition | at most 1.5% of its 3% | 0.030% (VDD), 0.042% (VSS) | sign-off, run P16 |
-| Static IR drop, top | at most 1.5% | 0.174% (VDD), 0.125% (VSS), estimate | sign-off, run T13 |
+| Static IR drop, top | at most 1.5% | 0.176% (VDD), 0.126% (VSS), estimate | sign-off, run T14 |
 | clk_core port registers, partition | within 0.5 ns of the mean | 0.268 ns | sign-off clocks, run P16 |
-| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P16 and T13 |
-| Parasitics, top | every net extracted | every net | sign-off, run T13 |
-| Electrical, both levels | within the Liberty limits and the constraints' 0.75 ns | clean; worst slew 0.651 of 0.75 ns (partition) and 0.513 of 0.595 ns (top, an SRAM pin), worst fanout 8 of 8 | sign-off, runs P16 and T13 |
-| Global route overflow, top | none | 0, with 3.07 m of wire | flow, run T13 |
-| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.245 ns (slow, `func`), +3.635 ns (slow, `shift`); hold +0.060 ns (fast, both modes); every driver annotated | `make flat-timing`, T13 with P16 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.529 to 1.813 ns: **missed** at `u_ch0/u_histogram_gate` (1.813 ns; the other three partitions' histogram gates 1.723 to 1.797 ns) | `make clock-report`, T13 with P16 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.060 ns | `make clock-report`, T13 with P16 |
-| clk_core insertion | at most 5.1 ns | 3.491 ns | `make clock-report`, T13 with P16 |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.390 ns, 0.519 ns (T12: 1.042 ns across the block) | `make clock-report`, T13 with P16 |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.514 to 1.862 ns and 0.134 ns | `make clock-report`, T13 with P16 |
-| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T13 with P16 |
-| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T13 with P16 |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of at most 319 | `make scan-shift`, T13 with P16 |
-| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit 2adf860 |
+| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P16 and T14 |
+| Parasitics, top | every net extracted | every net | sign-off, run T14 |
+| Electrical, both levels | within the Liberty limits and the constraints' 0.75 ns | clean; worst slew 0.651 of 0.75 ns (partition) and 0.680 of 0.750 ns (top, `acc_ack_q[2]$_DFF_PN0_/D`), worst fanout 8 of 8 | sign-off, runs P16 and T14 |
+| Global route overflow, top | none | 0, with 3.09 m of wire | flow, run T14 |
+| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.245 ns (slow, `func`), +3.538 ns (slow, `shift`); hold +0.060 ns (fast); every driver annotated | `make flat-timing`, T14 with P16 |
+| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.495 to 1.660 ns (T13: up to 1.813 ns, missed) | `make clock-report`, T14 with P16 |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.045 ns | `make clock-report`, T14 with P16 |
+| clk_core insertion | at most 5.1 ns | 3.475 ns | `make clock-report`, T14 with P16 |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.390 ns, 0.615 ns (T12: 1.042 ns across the block) | `make clock-report`, T14 with P16 |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.514 to 1.833 ns and 0.134 ns | `make clock-report`, T14 with P16 |
+| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T14 with P16 |
+| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T14 with P16 |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of at most 319 | `make scan-shift`, T14 with P16 |
+| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit f3bccbb |
 
 Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze
 and each covered by a bench section that fails on the RTL before the fix, and rows 28 to 38 from the review of the
@@ -101,8 +101,7 @@ stage and the route check at both levels; both levels' sign-off; the block power
 power estimate before routing; flat timing, IR drop, scan shift and reset; `make views` with every hand-off view and
 `doc/integration.rst`; CI with coverage and mutants.
 
-Open: `signoff/pending` row `top_trunk_arrival` (13 ps over the trunk arrival target at one gate in T13; the fix is
-committed and not yet signed off), so release 1.3 has no tag. Partition mutant 108 survives without a test, top
+Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top
 mutant 93 is caught only by the SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23
 are not proved, and the stock antenna round after detailed routing stays (Known weaknesses).
 
