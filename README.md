@@ -101,7 +101,7 @@ stage and the route check at both levels; both levels' sign-off; the block power
 power estimate before routing; flat timing, IR drop, scan shift and reset; `make views` with every hand-off view and
 `doc/integration.rst`; CI with coverage and mutants.
 
-Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top
+Open: no row of `signoff/pending`; the top's `signoff run --release` on T14 and the release 1.3 tag are still to do, and no single `make signoff` from an empty folder has run at f3bccbb. Partition mutant 108 survives without a test, top
 mutant 93 is caught only by the SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23
 are not proved, and the stock antenna round after detailed routing stays (Known weaknesses).
 
