@@ -8,8 +8,9 @@ takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical 
 
 Figures measured on a layout name their run: P16 for the partition and T14 for the top, the fourth closing run
 (release 1.3), ``make signoff`` advanced in one build folder to commit f3bccbb, in which both levels gave SIGNOFF
-PASS and every project check passed (``runs/closure.rst``, section Fourth closing run). The hand-off views come
-from that build. Release 1.2 (tag ``v1.2``, P15 and T10) is the last release signed off in full. A figure that rests on the partition's abstract is marked as an estimate. The
+PASS and every project check passed (``runs/closure.rst``, section Fourth closing run). One ``make signoff`` from an
+empty build folder at c369518 (the same flow and sources) rebuilt both with the same figures, and both levels' release
+runs on that build give SIGNOFF PASS: release 1.3, tag ``v1.3``. The hand-off views come from that build. A figure that rests on the partition's abstract is marked as an estimate. The
 kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
 
 The top's first global route ends with 0 overflow, and the hand-off layout is clean at sign-off (routing, DRC, LVS,

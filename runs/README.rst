@@ -326,11 +326,14 @@ Records of the runs that decided something:
 - ``first_pass.rst``: P6 and T3, both levels routed to GDS and signed off.
 - ``second_pass.rst``: P9 to P11 and T4 to T6, with the ECO stage, the top's clock balancing and the top's verdict.
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
-- ``closure.rst``: the closing runs (P12 and T7, P13 and T8, then P15 and T10), each class of the top's misses before
+- ``closure.rst``: the closing runs (P12 and T7, P13 and T8, P15 and T10, then P16 and T14 with release 1.3's run from an empty folder), each class of the top's misses before
   and after.
 - ``eco_unified.rst``: the shared ECO stage on T8's and P13's routed designs, and P14, the partition routed without
   the stock antenna round.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run
-  (T7b, T7c), the second (T8) and the third (T10).
+  (T7b, T7c), the second (T8), the third (T10) and the fourth (T12's clock report, T13, T14), release 1.3's
+  ``make signoff`` from an empty folder (``release_1_3_clean_signoff.txt``) and both levels' release runs on it
+  (``release_1_3_release_runs.txt``).
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P15 and T10 of the third closing run.
+  --record``): P16 and T14 of the fourth closing run, written again unchanged by release 1.3's run from an empty
+  folder.

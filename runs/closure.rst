@@ -332,6 +332,22 @@ The partition's clean rebuild: the same commit 1e1d4d5 in a second clean clone, 
 built P16 from synthesis to views in 2,073 s and gave the same ECO and route-check figures, line for line
 (``eco_unified.rst`` has the stage's log lines). That clone's top was stopped when ``balance.tcl`` changed.
 
+Release 1.3 from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` (``NUM_CORES=8``) at commit c369518, whose flow, constraints and sources are those of f3bccbb
+(the commits between change only records and documents), ran in a clean clone with ``build/`` linked to an empty
+cache folder, from 19:06 to 20:51 UTC on 2026-12-22: 1 hour 45 minutes, 10 passed and 0 failed. The partition took
+1,948 s (detailed routing 560 s, the ECO stage 797 s, the route check 153 s), the top's build 3,023 s (placement
+292 s, detailed routing 1,567 s, the ECO stage 207 s, the route check 195 s), the top's sign-off 973 s and the
+project's checks 338 s. Both sign-off runs wrote the same figures as P16 and T14 (``runs/signoff.csv`` unchanged),
+and the clock report, flat timing, scan shift, reset and utilization printed the same lines as T14's
+(``excerpts/release_1_3_clean_signoff.txt`` against ``excerpts/t14_project_checks.txt``). On that build,
+``signoff run --release`` at c369518, each level with its own ``--out``, gives ``SIGNOFF PASS`` with 31 checks at
+both levels (``excerpts/release_1_3_release_runs.txt``); the same two release runs on the fourth closing run's own
+build folder, at the same commit, gave the same verdicts and figures. Release 1.3 is tagged ``v1.3`` on the commit
+that adds these records.
+
 Verdicts
 --------
 
@@ -377,15 +393,17 @@ Verdicts
      - P16 (fourth closing run, 2adf860)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable
      - SIGNOFF PASS at 2adf860 with P16's figures in ``runs/signoff.csv``, on the same build, 31 checks passed, the
-       record check among them
+       record check among them;
+       again at c369518 on the clean build, 31 checks passed (18 figures); ``v1.3``
    * - ``agnel_ed``
      - T13 (fourth closing run, 2adf860)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
      - not run: the clock report's trunk arrival target is open (``signoff/pending``, ``top_trunk_arrival``)
    * - ``agnel_ed``
-     - T14 (fourth closing run, f3bccbb)
+     - T14 (fourth closing run, f3bccbb; rebuilt from an empty folder at c369518)
      - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable
-     - not run in this session
+     - SIGNOFF PASS at c369518 on the clean build, 31 checks passed, the record check among them (19 figures);
+       ``v1.3``
 
 A release run leaves out the kit's extra DRC rules for a design of over 10,000 cells, as its note says; the closing
 run's own sign-off ran them at both levels. Neither run checked the kit's metal density rules (sign-off's note:
@@ -561,6 +579,10 @@ layout before finishing, read +0.111 ns and +0.031 ns, and sign-off read +0.1108
 
 What was not run or stays open
 ------------------------------
+
+This list was written after the first closing run and is kept as it stood then; the README's Known weaknesses
+say what is open now (the top's global route, for one, ends with 0 overflow in T14).
+
 
 - The top's global route still ends with 117 overflow on the signed-off build (``signoff/pending``,
   ``top_global_route``). The attempts: the SRAMs given to global route as core-class cells (1,583 to 117), thirty

@@ -16,20 +16,20 @@ specification is in `doc/` (start at `doc/index.rst`; ports and registers in `do
 
 ## Status
 
-**Release 1.3 meets its targets in its closing run: the partition P16 and the top T14 give `SIGNOFF PASS`, the
-block draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
-from the fourth closing run (`runs/closure.rst`, section Fourth closing run): `make signoff` started at commit 9ec0e76
-in a clean clone with `build/` linked to an empty cache folder and was advanced in the same build folder after each
-fault of the new clock-buffer plan, each stage rerunning only where its inputs' content had changed, to commit
-f3bccbb, whose partition is P16 and whose top is T14. Its last invocation ended with 10 passed and 0 failed: P16 and
-T14 give `SIGNOFF PASS` (30 checks at the top, the power goal among them), and the clock report (28 of 28
-targets), scan shift, the four-state reset simulation, flat timing and utilization pass. T13, the build before it at
-2adf860, missed the trunk arrival at one gate by 13 ps (1.813 ns against 1.8 ns) with two balance stages ahead of
-each partition pin; f3bccbb allows one. P16's release run (`signoff run --release`) gives `SIGNOFF PASS` with 31
-checks at 2adf860 with P16's figures; the top's release run was not run in this session, so no release 1.3 tag is set yet. A second clean clone of 1e1d4d5 rebuilt P16 from synthesis and gave the same ECO and route-check
-figures. No single invocation from an empty folder was run at f3bccbb.
+**Release 1.3 is signed off: the partition P16 and the top T14 give `SIGNOFF PASS` in their release runs, the block
+draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
+from one `make signoff` from an empty build folder at commit c369518, whose flow and sources are those of f3bccbb:
+a clean clone with `build/` linked to an empty cache folder, 8 threads, 1 hour 45 minutes, ending with 10 passed
+and 0 failed (`runs/excerpts/release_1_3_clean_signoff.txt`). It reproduced the fourth closing run's P16 and T14
+figure for figure (`runs/signoff.csv` unchanged; clock report, flat timing, scan shift, reset and utilization lines
+identical). On that build, `signoff run --release` gives `SIGNOFF PASS` with 31 checks at each level
+(`runs/excerpts/release_1_3_release_runs.txt`); release 1.3 is tagged `v1.3` on the commit that adds these
+records. The fourth closing run (`runs/closure.rst`, section Fourth closing run) is how the design got there:
+`make signoff` started at 9ec0e76 and advanced in the same build folder after each fault of the new clock-buffer
+plan, to f3bccbb. T13, the build before it at 2adf860, missed the trunk arrival at one gate by 13 ps (1.813 ns
+against 1.8 ns) with two balance stages ahead of each partition pin; f3bccbb allows one.
 
-Release 1.2 (tag `v1.2`, 423e346 with its records; P15 and T10) is the last release signed off. Releases 1.1 (`v1.1`,
+Release 1.2 (tag `v1.2`, 423e346 with its records; P15 and T10) came before it, and releases 1.1 (`v1.1`,
 1f6e591) and 1.0 (`v1.0`, 4e80cdf) came before it.
 
 Release 1.3 against release 1.2:
@@ -69,7 +69,7 @@ Release 1.3 against release 1.2:
 | Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P16 and T14 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 28 and 18 (top) | sign-off mutants, runs P16 and T14 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run P16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off, run T14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run T14 |
 | Setup, partition, slow corner | no negative slack | +0.245 ns (`u_upat_lock/confirming` to `u_err_flags/mismatch_octet_count[14]`) | sign-off, run P16 |
 | Hold, partition, every corner | no negative slack | +0.062 ns (fast corner, `u_chan_ctrl/load_anchor[3]` to `u_pat_ram` `A_ADDR[3]`) | sign-off, run P16 |
 | Setup, top, slow corner | no negative slack | +0.861 ns (u_event_log/u_log_lo_ram/u_macro/B_DOUT[17] to u_event_log/capture_lo[17]$_DFF_PN0_/D) | sign-off, run T14 |
@@ -101,7 +101,7 @@ stage and the route check at both levels; both levels' sign-off; the block power
 power estimate before routing; flat timing, IR drop, scan shift and reset; `make views` with every hand-off view and
 `doc/integration.rst`; CI with coverage and mutants.
 
-Open: no row of `signoff/pending`; the top's `signoff run --release` on T14 and the release 1.3 tag are still to do, and no single `make signoff` from an empty folder has run at f3bccbb. Partition mutant 108 survives without a test, top
+Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top
 mutant 93 is caught only by the SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23
 are not proved, and the stock antenna round after detailed routing stays (Known weaknesses).
 
@@ -133,8 +133,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   `make utilization`. In the fourth closing run, with 8 threads, the partition took 35 minutes from an empty build
   folder (P16's clean rebuild), the top's stages from the tree to the views 40 minutes (detailed routing 24, the ECO
   stage 4, the route check 3), the top's sign-off 15 and the project's checks 6; the partition's sign-off (15
-  minutes) runs beside the top's build. No single invocation from an empty folder was timed for release 1.3; the
-  third closing run's took 2 hours 49 minutes with 12 threads.
+  minutes) runs beside the top's build. The release 1.3 invocation from an empty folder (c369518, 8 threads) took
+  1 hour 45 minutes: the partition 32 minutes (detailed routing 9, the ECO stage 13), the top's build 50 (placement 5,
+  detailed routing 26, the ECO stage 3, the route check 3), the top's sign-off 16 and the project's checks 6.
 - `make sram-tie-probe`: a probe, not a check; it routes the top's placement globally again with the log SRAMs' tie
   cells moved beside their pins, and without the move for reference (`runs/agnel_ed_global_route.rst`). On a build
   whose flow already places them there, both routes see the same placement.
