@@ -346,7 +346,8 @@ and the clock report, flat timing, scan shift, reset and utilization printed the
 ``signoff run --release`` at c369518, each level with its own ``--out``, gives ``SIGNOFF PASS`` with 31 checks at
 both levels (``excerpts/release_1_3_release_runs.txt``); the same two release runs on the fourth closing run's own
 build folder, at the same commit, gave the same verdicts and figures. Release 1.3 is tagged ``v1.3`` on the commit
-that adds these records.
+that adds these records (b7e5f3d), and both release runs on the clean build at that commit give ``SIGNOFF PASS``
+with 31 checks again, with the same figures.
 
 Verdicts
 --------

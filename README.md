@@ -23,8 +23,8 @@ a clean clone with `build/` linked to an empty cache folder, 8 threads, 1 hour 4
 and 0 failed (`runs/excerpts/release_1_3_clean_signoff.txt`). It reproduced the fourth closing run's P16 and T14
 figure for figure (`runs/signoff.csv` unchanged; clock report, flat timing, scan shift, reset and utilization lines
 identical). On that build, `signoff run --release` gives `SIGNOFF PASS` with 31 checks at each level
-(`runs/excerpts/release_1_3_release_runs.txt`); release 1.3 is tagged `v1.3` on the commit that adds these
-records. The fourth closing run (`runs/closure.rst`, section Fourth closing run) is how the design got there:
+(`runs/excerpts/release_1_3_release_runs.txt`); release 1.3 is tagged `v1.3` on b7e5f3d, the commit that adds
+these records, where both release runs on the same build pass again. The fourth closing run (`runs/closure.rst`, section Fourth closing run) is how the design got there:
 `make signoff` started at 9ec0e76 and advanced in the same build folder after each fault of the new clock-buffer
 plan, to f3bccbb. T13, the build before it at 2adf860, missed the trunk arrival at one gate by 13 ps (1.813 ns
 against 1.8 ns) with two balance stages ahead of each partition pin; f3bccbb allows one.
@@ -113,7 +113,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 `signoff/pending` under keys without a colon.
 
 - Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
-  a flow run; it has 9 steps, and a clean clone of 12f5d97 gave 9 passed, 0 failed in 10 minutes). It runs `signoff run ... --only
+  a flow run; it has 9 steps, and a clean clone of b7e5f3d, the tag v1.3, gave 9 passed, 0 failed in 12 minutes). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, the
   floorplan check on a deliberately broken copy and `make lef-antenna-negative`. It ends with a line
