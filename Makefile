@@ -1,5 +1,8 @@
 include flow/flow.mk
 include flow/handoff.mk
+include flow/spares.mk
+include scripts/em.mk
+include scripts/rc_calibration.mk
 
 ci:
 	scripts/ci.sh
