@@ -187,6 +187,26 @@ utilization:
 
 .PHONY: flat-timing clock-report clock-report-negative utilization
 
+# the same flat timing and clock report with the fill in the extraction as grounded metal, against the reports
+# without it (scripts/fill_ground.tcl). the extraction of sign-off and of the flow does not see fill
+GROUNDED = 6_final_grounded_fill
+fill-effect:
+	@mkdir -p $(REPORTS)
+	@$(foreach level,agnel_channel agnel_ed,GROUND_DB=$(call results,$(level))/6_final.odb \
+	  GROUND_OUT=$(call results,$(level))/$(GROUNDED).odb openroad -threads 1 -exit -no_splash scripts/fill_ground.tcl \
+	  > $(REPORTS)/fill_ground_$(level).log 2>&1 || { echo "FAIL fill effect: $(level) not grounded"; exit 1; } &&) true
+	@$(MAKE) --no-print-directory flat-timing clock-report STAGE=$(GROUNDED) REPORTS=$(REPORTS)/fill_effect \
+	  FLAT_WORK=$(FLAT_WORK)/fill_effect > $(REPORTS)/fill_effect.log 2>&1 || true
+	python3 scripts/fill_effect.py $(REPORTS) $(REPORTS)/fill_effect | tee $(REPORTS)/fill_effect.rpt
+
+# the comparison must refuse a target missed with the fill grounded and a report set without its clock report
+fill-effect-negative:
+	! python3 scripts/fill_effect.py tests/cases/fill_effect/without tests/cases/fill_effect/grounded > /dev/null
+	! python3 scripts/fill_effect.py tests/cases/fill_effect/without tests/cases/flow > /dev/null
+	@echo "fill-effect-negative: a missed target and a missing report refused"
+
+.PHONY: fill-effect fill-effect-negative
+
 # the README's picture of the routed top: partitions, log srams, corridor cells and the clk_core trunk
 layout-picture:
 	rm -f runs/agnel_ed_layout.png

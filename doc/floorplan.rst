@@ -355,7 +355,10 @@ Partition
 
 Top
   The corridor's standard-cell area has Metal1 rails joined to TopMetal1 straps, and TopMetal2 straps run across the
-  whole die and join the partitions' TopMetal1 pins. The rotated log SRAMs have their Metal4 supply pins running
+  whole die and join the partitions' TopMetal1 pins. The TopMetal2 straps, 4 um wide in VSS and VDD pairs, come every
+  24.885 um from 12.0 um above the core's south edge. That half pitch divides the 895.86 um between the south and north
+  partitions' outlines exactly 36 times, so every partition sees the straps at the same heights and keeps the same
+  lanes free of its own fill (section Fill). The rotated log SRAMs have their Metal4 supply pins running
   east-west, and they are reached from TopMetal1 straps through stacked vias. The top has no Metal5 straps, which keeps
   Metal5 over the log SRAMs for the partition signals. Every stacked via down to a Metal4 supply bar also takes the
   Metal5 tracks above that bar, so each log SRAM is reached from three pairs of TopMetal1 straps, 45.6 um apart,
@@ -384,6 +387,239 @@ Routing layers
      - ``clk_core`` trunk may use TopMetal1
      - Metal1, TopMetal1, TopMetal2
 
+
+Fill
+----
+
+Both levels are filled to the kit's density rules on every layer that the rules cover. Each partition is filled in
+its own layout, and the top fills its own area around the partitions, so that the block is handed over filled. Fill
+is made in the fill stage (``flow/lib/fill.tcl``), which follows the route check and writes ``6_1_fill.odb``, and
+finishing streams that database to GDS.
+
+.. list-table:: Density rules (kit's density deck)
+   :header-rows: 1
+
+   * - Layers
+     - Whole layout
+     - Any 800 x 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     -
+
+Metal fill
+~~~~~~~~~~
+
+Metal1 to TopMetal2 are filled by OpenROAD's ``density_fill`` with the project's rules (``flow/lib/fill_rules.json``).
+The flow platform's rules place 2 x 5 um shapes 1.0 um from other metal, and on the partition of release 1.3 they
+left Metal1 to Metal5 between 22.6% and 31.6%. The project's rules use the kit's own fill limits: shapes of 1 to 5 um
+(M1Fil.a1, M1Fil.a2 and the same for Metal2 to Metal5) 0.42 um apart (MxFil.b), and on the two top metals 5 to 10 um
+(TM1Fil.a, TM1Fil.a1) 3.1 um apart and 3.1 um from other metal, 0.1 um over TM1Fil.b and TM1Fil.c as the kit's own
+filler keeps them. The spacing to other metal is wider than the kit's 0.42 um where the layer still reaches its
+minimum, because every shape of fill adds capacitance to the wires beside it.
+
+.. list-table:: Metal fill settings
+   :header-rows: 1
+
+   * - Layer
+     - Shapes (um)
+     - Space to other metal
+     - Release 1.3 partition, before and after (trial)
+   * - Metal1
+     - 5 x 2 to 1 x 1, horizontal
+     - 1.0 um
+     - 27.5% to 42.8%
+   * - Metal2
+     - 2 x 5 to 1 x 1, vertical
+     - 0.42 um
+     - 16.5% to 36.5%
+   * - Metal3
+     - 5 x 2 to 1 x 1, horizontal
+     - 0.6 um
+     - 19.3% to 37.8%
+   * - Metal4
+     - 2 x 5 to 1 x 1, vertical
+     - 1.0 um
+     - 15.8% to 41.6%
+   * - Metal5
+     - 5 x 2 to 1 x 1, horizontal
+     - 1.0 um
+     - 18.0% to 45.3%
+   * - TopMetal1
+     - 10 x 10 to 5 x 5
+     - 3.1 um
+     - 8.5% to 38.9%
+   * - TopMetal2
+     - 10 x 10 to 5 x 5
+     - 3.1 um
+     - 0% to 30.3%
+
+The trial filled P16's routed database (``5_route.odb``) with the fill stage (top metals then 3.0 um apart) and
+measured the GDS with the kit's density deck. Metal2 is the tightest layer, 1.5 points above its minimum. Sign-off's
+``drc`` with the density rules, ``lvs`` and ``routing`` passed on that trial.
+
+Activ and GatPoly
+~~~~~~~~~~~~~~~~~
+
+Rows and macros cover each partition's core completely, the SRAMs' halos included, whose rows hold fill cells only,
+and sign-off takes no device layer drawn over a cell. The kit's fill cells carry Activ and GatPoly shapes of their
+own, but they left the partition of release 1.3 at 33.3% Activ. The fill stage therefore takes the plain fill cells
+out again and fills every gap of four sites or more with decap cells (``sg13g2_decap_8`` of seven sites and
+``sg13g2_decap_4`` of four), whose Activ covers 50% and 49% of their area against 37% for ``sg13g2_fill_8``. Narrower
+gaps keep plain fill cells. On the trial this gave 22,352 decaps and 36.9% Activ (GatPoly 21.3%). Decaps also hold
+charge for the supply, and each leaks about 0.8 nW at the typical corner.
+
+The decaps go in after routing. The help of the sign-off command warns that decaps placed after routing can break
+Metal1 spacing (M1.b) beside routed wires. Signals here are routed from Metal2 up, so a row's gap holds no signal
+Metal1, and on the trial sign-off's ``drc`` found no M1.b marker. The closing run's ``drc`` covers both levels. A
+metal-only change runs the fill stage with ``FILL_DECAP_CELLS`` empty, which keeps the cells in the rows as they are
+and replaces only the metal fill.
+
+The top's channels between stacked partitions and its die margins carry no rows, and the decaps in the corridor alone
+do not bring the whole top to 35%. There the kit's KLayout filler (its ``filler.py`` with the Activ and GatPoly step
+only) fills the GDS after streaming (``flow/lib/fill_feol.py``). The filler fills only inside a seal ring, so it runs
+on a copy of the layout with a ring around the die and the kit's no-fill layers over every instance of the top cell,
+and the shapes of its fill cells are then drawn flat in the top cell of the real layout, on the fill layers (1/22
+and 5/22) only. Partitions and SRAMs are left out of the copy, with their no-fill boxes 1.5 um wider than their
+outlines, and the copy's ring and boxes never reach the real layout. On T14's GDS the step took about three minutes.
+The partition's core has no such area.
+
+Keep-outs
+~~~~~~~~~
+
+Sign-off's extraction and the flow's do not see fill (the partition's extraction was the same with and without it),
+so fill is kept away from the wires whose delay has the least margin. No fill lies within 1.0 um plus the layer's fill
+spacing of a net under a non-default rule (the ``clk_core`` trunk, its balance stages and the tree roots) on its own
+layer, and none within 0.5 um of its outline on the layers above and below. These nets are the trunk and its balance
+stages at the top, and in each partition its clock roots and the regional gates' ``buf_16`` output nets (50 nets on
+the trial). The trunk's arrival at the gates has 0.14 ns left of its 1.8 ns target, and its wires are the
+widest-spaced in the block.
+
+The effect of the fill on timing is bounded by a second extraction with every fill shape taken as grounded metal, a
+copy of the database in which the fill becomes wiring of ``VSS`` (``make fill-effect``). Floating fill couples less
+than grounded fill, so this extraction reads high. On the trial it added 11.9% to the partition's total capacitance
+(median net 9.6%, one net in ten over 25.7%). ``make fill-effect`` runs the flat timing of both levels and the clock
+report on that extraction, and it fails when any of their targets is missed, so every target holds with the fill
+grounded as well. It is a step of ``make signoff``.
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+The partition fills only its core. The abstract's obstruction on Metal1 to TopMetal1 is the envelope of everything
+that the partition draws on those layers, from 4.8 um to the east edge of the outline, where the pins are, and from
+1.955 um to 854.5 um in height, and OpenROAD's fill at the top keeps its spacing from an abstract's obstructions (a
+trial on T14 put no fill inside them). The top's fill therefore reaches into the thin strips west, south and north of
+that envelope, which hold no metal of the partition. On TopMetal2, which the partition leaves to the top, the
+partition keeps a 5 um lane free under each of the top's straps (34 lanes, 24.885 um apart from 12.0 um) and its fill
+keeps 3.1 um from each lane, so that an 11.2 um band around each strap centre is free of it. The abstract carries the
+filled bands as TopMetal2 obstructions (``flow/lib/lef_fill.py``), so the top fills around them and runs its 4 um
+straps in the lanes, 3.6 um from the partition's fill (TM2Fil.c asks 3.0 um). The lanes follow the outline: both the
+top's strap pitch and the partition's lanes are computed from it in ``flow/outline.tcl``.
+
+Windows
+~~~~~~~
+
+A partition (1,178 x 858 um) holds four overlapping 800 um windows and meets each rule on its own. A window at the top
+that takes in a partition edge and a channel adds the partition's filled area to the top's filled channel, so it
+passes when both do. Over an SRAM only Metal5 and the top metals can be filled, since the macro's own layout covers
+Metal1 to Metal4 and its obstruction keeps fill off them. No SRAM is wider than 703 um, so every window also takes in
+filled logic area. The corridor beside the log SRAMs, the most crowded part of the top, is filled like the rest.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. They are inserted after global placement and scan stitching
+(``flow/lib/spares.tcl``, called from the global placement hook) and are legalized, repaired around and filled around
+like any other cell from then on.
+
+A spare set holds twelve cells. The gates cover the usual patches (a gate added to a cone, an inverted or buffered
+signal, a select), and the flop serves a register added by a fix.
+
+.. list-table:: Spare set
+   :header-rows: 1
+
+   * - Cell
+     - Inputs tied high
+     - Inputs tied low
+   * - ``sg13g2_nand2_2``
+     - A
+     - B
+   * - ``sg13g2_nor2_2``
+     - A, B
+     -
+   * - ``sg13g2_or2_1``
+     - A, B
+     -
+   * - ``sg13g2_a21oi_1``
+     - A1
+     - A2, B1
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     -
+     - A
+   * - ``sg13g2_buf_4``
+     - A
+     -
+   * - ``sg13g2_mux2_1``
+     - A1
+     - A0, S
+   * - ``sg13g2_sdfrbpq_1``
+     -
+     - CLK, RESET_B, SCE, D, SCD
+
+Every input is held by a tie cell of its own set (one ``sg13g2_tiehi`` and two ``sg13g2_tielo``, the second for the
+flop alone), which keeps each tie within the Liberty fanout limit of 8. Outputs are left open. The tie values put each
+gate in its state of least leakage at the typical corner.
+
+Each level is split into tiles of about 300 um over its free rows (rows less macros, halos and hard blockages), four
+by two in the partition and two by six in the corridor. A tile receives one set per 1% of its cells, rounded up. The
+logic most likely to change gets a further group of its own, one set per 1% of its cells and placed among its cells,
+so that spares are about twice as dense there. In the partition these are ``u_chan_ctrl``, ``u_upat_lock``,
+``u_hist_pos`` and ``u_hist_pre``. At the top they are ``u_reg_file``, ``u_apb_slave`` and the codeword histogram of
+``u_fec_stats``. A region whose utilization would exceed 80% with its group stops the stage. On release 1.3's
+placement the fullest tile, in the corridor east of the log SRAMs, reached 63%, and the tiles beside the SRAMs 51 to
+55%.
+
+Spare gates and tie cells are dont_touch, so the repair steps leave them alone. A change that uses a spare clears
+dont_touch on it before it reconnects the spare. The flops are not dont_touch, because the tree builder stops on a
+held flop (ODB-0370). Their clock is tied low, their reset asserted, and their scan enable and data inputs tied, so no
+clock reaches them and the chains, stitched before the spares exist, do not include them. The flow's floorplan check
+and the shift simulation take no unchained ``spare_*`` flop for a fault, and the shift simulation fails if a chain
+holds one. A free flop could still be removed by a later step, so ``make spare-list`` fails unless every set is
+whole in the final database. Sign-off's equivalence, structure and RTL checks need no entry
+for the spares: their registers are constant and read by nothing, so they are no compare points.
+
+The hand-off lists every spare with its cell, place, orientation and the tie on each input
+(``<level>_spares.csv``, ``make spare-list``). A metal-only change connects a spare by Metal1 to Metal5 and the vias
+between them, and leaves the base layers and the top metals of the supply grid as they are. The sets carry no antenna
+diode, since an unconnected diode pin is an unread input to sign-off's structure check, so a long new net into a
+spare input is broken by a hop up to a higher metal near the gate instead.
+
+.. list-table:: Spares after placement on release 1.3's netlists (trial)
+   :header-rows: 1
+
+   * - Result
+     - ``agnel_channel``
+     - ``agnel_ed``
+   * - Sets and cells
+     - 28 sets, 336 cells, 1.49% of 22,506
+     - 29 sets, 348 cells, 1.24% of 28,024
+   * - Area
+     - 4,928 um2
+     - 5,104 um2
+   * - Leakage at the typical corner
+     - 57.7 nW
+     - 59.8 nW
+   * - Wire length after detailed placement
+     - +0.28%
+     - +0.16%
 
 Outline
 -------

@@ -24,6 +24,9 @@ export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LEVEL_LEFS)
 export ADDITIONAL_GDS = $(SRAM_GDS) $(LEVEL_GDS)
 
+# estimates before routing, calibrated on the extraction (runs/rc_calibration.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/set_rc.tcl
+
 # project hooks
 export POST_SYNTH_TCL = $(FLOW_LIB)/post_synth.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl

@@ -15,11 +15,11 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 export PARTITION_DIR = $(abspath $(call results,agnel_channel))
 
-FLOW_COMMON = flow/common.mk
+FLOW_COMMON = flow/common.mk flow/lib/set_rc.tcl
 SYNTH_HOOKS = flow/lib/post_synth.tcl flow/lib/checks.tcl
 FLOORPLAN_HOOKS = flow/lib/post_floorplan.tcl flow/lib/post_pdn.tcl flow/lib/scan.tcl flow/lib/checks.tcl \
   flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/tapcell.tcl
-PLACE_HOOKS = flow/lib/upright.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+PLACE_HOOKS = flow/lib/upright.tcl flow/lib/post_global_place.tcl flow/lib/spares.tcl flow/lib/post_detail_place.tcl flow/lib/report_timing.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 CTS_HOOKS = flow/route.mk flow/lib/post_cts.tcl flow/lib/gate_drivers.tcl flow/lib/clock_slew.tcl
 ROUTE_HOOKS = flow/route.mk flow/lib/fastroute.tcl $(wildcard flow/lib/pre_global_route.tcl flow/lib/pre_detail_route.tcl)
 
@@ -40,6 +40,11 @@ ECO_SCRIPT = flow/lib/eco.tcl
 # have one), and the stage that finishing follows
 route_check = $(wildcard flow/lib/route_check.tcl)
 routed_stage = $(if $(call route_check,$(1)),route_check,eco)
+
+# Activ and GatPoly fill of the top's channels and margins, which carry no rows, by the kit's filler in the GDS
+PYTHON_EXE ?= python3
+FEOL_FILL_agnel_ed = $(PYTHON_EXE) flow/lib/fill_feol.py $(call results,agnel_ed)/6_final.gds agnel_ed \
+  $(shell tclsh flow/outline.tcl top_die) $(call results,agnel_ed)/6_final.gds
 
 # level, make name, rtl, sdc, steps after yosys in synthesis, steps ahead of the floorplan,
 # floorplan prerequisites and their stamps, outline figures the level uses (all if none)
@@ -85,11 +90,18 @@ $(2)-route-check: $(2)-eco
 	@$(if $(call route_check,$(1)),$(STAGE) $(1) route_check \
 	  "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(call route_check,$(1)) RUN_LOG_NAME_STEM=5_5_route_check run" \
 	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call route_check,$(1)) \
-	  flow/lib/extract.tcl flow/lib/annotation.tcl $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk),true)
+	  flow/lib/extract.tcl flow/lib/annotation.tcl flow/lib/wires.tcl $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk),true)
 
-$(2)-finish: $(2)-route-check
-	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-finish && $(call orfs_late,$(1)) do-gds" \
-	  $(BUILD)/$(1)/stamps/$(call routed_stage,$(1)) flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk
+$(2)-fill: $(2)-route-check
+	@$(STAGE) $(1) fill "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/fill.tcl RUN_LOG_NAME_STEM=6_1_fill run" \
+	  $(BUILD)/$(1)/stamps/$(call routed_stage,$(1)) flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/fill.mk \
+	  flow/lib/fill.tcl flow/lib/fill_rules.json flow/lib/wires.tcl flow/outline.tcl $(wildcard flow/$(1)/fill.mk)
+
+# finishing reads the fill stage's database
+$(2)-finish: $(2)-fill
+	@$(STAGE) $(1) finish "$(call orfs_late,$(1)) do-6_final.sdc do-6_report elapsed && $(call orfs_late,$(1)) do-gds \
+	  $(if $(FEOL_FILL_$(1)),&& $(FEOL_FILL_$(1)))" \
+	  $(BUILD)/$(1)/stamps/fill flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(if $(FEOL_FILL_$(1)),flow/lib/fill_feol.py)
 
 $(2)-check: $(2)-place
 	$(call CHECK,$(1),3_place)
@@ -103,7 +115,7 @@ $(2)-clean:
 	rm -rf $(addprefix $(BUILD)/$(1)/,results logs reports objects stamps)
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-route-check \
-  $(2)-finish $(2)-check \
+  $(2)-fill $(2)-finish $(2)-check \
   $(2)-images $(2)-clean
 endef
 
@@ -127,11 +139,15 @@ VIEW = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),$(call view_extract,agnel_c
 # third argument names another one
 LEF_ANTENNA = LEF_ANTENNA_DB=$(or $(3),$(call results,agnel_channel)/$(CHANNEL_VIEW_SOURCE).odb) LEF_ANTENNA_IN=$(1) \
   LEF_ANTENNA_OUT=$(2) openroad -python -exit -no_splash -threads 1 flow/lib/lef_antenna.py
+# the routed partition's TopMetal2 fill bands become obstructions of its abstract (flow/lib/lef_fill.py)
+LEF_FILL = LEF_FILL_LAYER=TopMetal2 LEF_FILL_BAND_GAP=5.0 LEF_FILL_DB=$(call results,agnel_channel)/6_final.odb \
+  LEF_FILL_IN=$(1) LEF_FILL_OUT=$(1) openroad -python -exit -no_splash -threads 1 flow/lib/lef_fill.py
 channel-abstract: channel-$(channel_view_stage)
 	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast) && \
-	  $(call LEF_ANTENNA,$(call results,agnel_channel)/agnel_channel.lef,$(call results,agnel_channel)/agnel_channel.lef)" \
+	  $(call LEF_ANTENNA,$(call results,agnel_channel)/agnel_channel.lef,$(call results,agnel_channel)/agnel_channel.lef) \
+	  $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),&& $(call LEF_FILL,$(call results,agnel_channel)/agnel_channel.lef))" \
 	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/lef_antenna.py \
-	  $(channel_SDC)
+	  flow/lib/lef_fill.py $(channel_SDC)
 
 .PHONY: channel-abstract
 

@@ -1,4 +1,4 @@
-# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF a corner, SDC a mode, and the top's clock reports
+# hand-off views of both levels: GDS (filled), spare list, LEF, Liberty, netlists, SPEF a corner, SDC a mode, and the top's clock reports
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
 VIEW_CORNERS = slow typ fast
@@ -18,7 +18,7 @@ views: channel-abstract top-abstract
 	@$(MAKE) --no-print-directory handoff
 
 handoff_fail = { echo "handoff: $(1)"; exit 1; }
-level_views = $(1).gds $(1).lef $(1).v $(1)_supply.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+level_views = $(1).gds $(1)_spares.csv $(1).lef $(1).v $(1)_supply.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
 CLOCK_REPORTS = trunk_arrival.rpt clock_report.rpt
 
@@ -54,8 +54,11 @@ handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(call handoff_level,agnel_channel,)
 	$(call handoff_level,agnel_ed,$(abspath $(call results,agnel_channel))/agnel_channel)
+	$(MAKE) --no-print-directory spare-list SPARE_LIST_DIR=$(HANDOFF) > $(HANDOFF_LOGS)/spares.log \
+	  || $(call handoff_fail,spare lists not written (log $(HANDOFF_LOGS)/spares.log))
 	cp $(addprefix $(REPORTS)/,$(CLOCK_REPORTS)) $(HANDOFF)/agnel_ed/
-	scripts/handoff_manifest.sh $(HANDOFF) $(REPORTS)/clock_report.log \
+	FILL_LOGS="$(foreach level,agnel_channel agnel_ed,$(level)=$(BUILD)/$(level)/logs/ihp-sg13g2/$(level)/base/6_1_fill.log)" \
+	  scripts/handoff_manifest.sh $(HANDOFF) $(REPORTS)/clock_report.log \
 	  $(addprefix agnel_channel/,$(call level_views,agnel_channel)) \
 	  $(addprefix agnel_ed/,$(call level_views,agnel_ed) $(CLOCK_REPORTS))
 	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"

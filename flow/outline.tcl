@@ -118,6 +118,14 @@ set outline(u_ch1) [rounded $die_margin_x $north_y R0]
 set outline(u_ch2) [rounded $corridor_east $north_y MY]
 set outline(u_ch3) [rounded $corridor_east $die_margin_y MY]
 
+# the top's TopMetal2 straps, a VDD and VSS pair a pitch, come a whole number of half pitches apart between the
+# south and north partitions, so that every partition sees them at the same height and keeps the same lanes free
+# of its own fill. the half pitch is the one nearest 25.2 um
+set strap_offset 12.0
+set strap_half_pitch [expr {($north_y - $die_margin_y) / round(($north_y - $die_margin_y) / 25.2)}]
+set outline(top_straps) [rounded $strap_offset [expr {2 * $strap_half_pitch}]]
+set outline(partition_strap_lanes) [rounded $strap_offset $strap_half_pitch]
+
 # log sram column, rotated, split at the center line in line with the west channel
 set log_x [expr {$corridor_west + $log_sram_clearance}]
 set center_y [expr {$die_height / 2}]

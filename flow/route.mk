@@ -27,3 +27,5 @@ export SKIP_REPORT_METRICS = 1
 -include $(LEVEL_DIR)/route.mk
 # the ECO stage's settings, apart so that a change in them reruns only that stage and the route check
 -include $(LEVEL_DIR)/eco.mk
+# the fill stage's settings, which rerun only that stage
+include $(FLOW_DIR)/fill.mk

@@ -389,7 +389,7 @@ foreach domain [lsort [array names chains_in]] {
 }
 set unchained 0
 foreach flop $scanned {
-  if {![info exists in_chain($flop)]} {
+  if {![info exists in_chain($flop)] && ![string match spare_* [$flop getName]]} {
     incr unchained
   }
 }

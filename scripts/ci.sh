@@ -70,6 +70,8 @@ step top-synth make ci-top-synth NUM_CORES=4 CHANNEL_VIEW_SOURCE=3_place
 step top-early signoff_step signoff/agnel_ed.toml -j 4 --early build/ci/agnel_ed_synth.v --out "$out/top-early"
 step floorplan-check-bad make ci-floorplan-negative NUM_CORES=4
 step lef-antenna-bad make lef-antenna-negative NUM_CORES=4
+step spares-bad make spares-negative NUM_CORES=4
+step fill-effect-bad make fill-effect-negative
 
 wait "$function_checks"
 collect channel-function

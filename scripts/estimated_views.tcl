@@ -31,7 +31,7 @@ foreach lib [[ord::get_db] getLibs] {
 file mkdir [file dirname $::env(VIEW_OUT)]
 write_verilog -remove_cells $physical $::env(VIEW_OUT).v
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. flow lib set_rc.tcl]
 estimate_parasitics -placement -spef_file $::env(VIEW_OUT).spef
 
 } message]} {

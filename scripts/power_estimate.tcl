@@ -46,12 +46,12 @@ read_sdc [file join $project constraints ${level}_func.sdc]
 # parasitics
 switch -glob $stage {
   3_* - 4_* {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source [file join $project flow lib set_rc.tcl]
     estimate_parasitics -placement
     set wire_model "estimated from placement"
   }
   5_1_grt {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source [file join $project flow lib set_rc.tcl]
     estimate_parasitics -global_routing
     set wire_model "estimated from the global route"
   }

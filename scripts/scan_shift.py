@@ -767,10 +767,13 @@ def check(options, work):
     scan_flops = [name for name, (cell, _) in design.cells.items() if library.is_scan_flop(cell)]
     plain_flops = [name for name, (cell, _) in design.cells.items()
                    if library.is_flop(cell) and not library.is_scan_flop(cell)]
-    unchained = [name for name in scan_flops if name not in owner]
+    unchained = [name for name in scan_flops if name not in owner and not name.split("/")[-1].startswith("spare_")]
     log(f"scan flops: {len(scan_flops)}, on chains: {len(owner)}, flops without scan: {len(plain_flops)}")
     if unchained:
         failures.append(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+    chained_spares = [name for name in owner if name.split("/")[-1].startswith("spare_")]
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops are on a chain, for example {chained_spares[0]}")
 
     # simulation
     stamp = time.time()

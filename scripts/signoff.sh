@@ -32,6 +32,9 @@ step() {
 step channel make channel-abstract NUM_CORES=$cores || { echo "$passed passed, $failed failed"; exit 1; }
 signoff run signoff/agnel_channel.toml --record -j 4 > "$out/agnel_channel.log" 2>&1 &
 channel_signoff=$!
+# the workload's toggle rates on each routed level, for the current density check
+POWER_SECONDS=3600 make power-activity LEVEL=agnel_channel STAGE=6_final > "$out/power-activity-agnel_channel.log" 2>&1 &
+channel_activity=$!
 step build make views NUM_CORES=$cores
 built=$?
 
@@ -48,8 +51,12 @@ fi
 [ $built -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
 tail -1 "$out/agnel_channel.log"
 
+POWER_SECONDS=3600 make power-activity LEVEL=agnel_ed STAGE=6_final > "$out/power-activity-agnel_ed.log" 2>&1 &
+top_activity=$!
 step agnel_ed signoff run signoff/agnel_ed.toml --record -j $cores
 tail -1 "$out/agnel_ed.log"
+step power-activity-agnel_channel wait $channel_activity
+step power-activity-agnel_ed wait $top_activity
 
 step scan-shift-agnel_channel make scan-shift LEVEL=agnel_channel
 step scan-shift-agnel_ed make scan-shift LEVEL=agnel_ed
@@ -57,6 +64,13 @@ step reset-x make reset-x
 step flat-timing make flat-timing
 step clock-report make clock-report
 step utilization make utilization
+step fill-effect make fill-effect
+step fill-effect-negative make fill-effect-negative
+step em make em
+step em-negative make em-negative
+# the estimate figures fitted again on this build, beside the committed ones, and the fit's negative case
+step rc-calibration make rc-calibration RC_OUT=build/rc_calibration/set_rc.tcl
+step rc-calibration-negative make rc-calibration-negative
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

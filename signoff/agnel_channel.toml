@@ -10,6 +10,10 @@ synth = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/1_2_yosys.v"
 odb = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/$stage.odb"
 gds = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
 
+# the kit's density rules, read on the filled GDS
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

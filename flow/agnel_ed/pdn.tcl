@@ -11,7 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 23.0 -pitch 50.4 -offset 12.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 21.2 -pitch 50.4 -offset 12.0
+# TopMetal2 at the pitch that keeps the partitions' fill lanes in step (outline.tcl)
+source [file join $::env(FLOW_LIB) .. outline.tcl]
+lassign $outline(top_straps) strap_offset strap_pitch
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing [expr {$strap_pitch / 2 - 4.0}] -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

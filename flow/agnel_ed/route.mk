@@ -3,20 +3,22 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
 # after the tree, the top's own trees are brought to the partitions' leaf latency ahead of repair
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # balance.tcl may delay the partitions' clock pins until they arrive by this at the slow corner on placement
-# parasitics. T13, with 1.20 ns, took two buf_2 stages ahead of each pin: balance.tcl read the pins at 1.165 ns, and
-# once routed the partitions' histogram gates arrived up to 1.813 ns, over the trunk's 1.8 ns target (T12 without
-# stages: pins 0.937 ns, gates 1.441 ns). 1.10 ns allows one stage, about 0.16 ns routed
+# parasitics. T13, with 1.20 ns, took two buf_2 stages ahead of each pin and its histogram gates arrived up to
+# 1.813 ns once routed, over the trunk's 1.8 ns target; 1.10 ns allows one stage. the calibrated wire figures do not
+# change it: on T14 the stages' estimate (0.145 to 0.232 ns) brackets their routed delay (0.145 to 0.189 ns), and
+# the pins' rise from 1.066 ns to 1.119 ns came from legalisation moving the u_ch0 and u_ch1 stages up to 188 um
+# after balance.tcl had read them (runs/rc_calibration.rst)
 export BALANCE_PARTITION_PIN_MAX = 1.10
 # a partition output net whose pin slew exceeds this at the slow corner on placement parasitics gets a buffer beside
-# the pin (partition_outputs.tcl): T11's routed nets read 1.3 times their placement figure (0.645 to 0.84 ns), so
-# 0.45 ns keeps them about 20% under the 0.75 ns limit
-export PARTITION_OUTPUT_SLEW = 0.45
-# the repair after the tree (post_cts.tcl) works to 50% under each slew limit, not the common 20%: on T11's routed
-# top the 167 pins over the 0.75 ns limit read 1.13 to 2.0 times (median 1.49) their slew on placement parasitics,
-# and the ECO stage mended them by rerouting 505 nets, some of them beside the trunk at the clk_core port, where the
-# route check then left a fault. on T11's tree this margin repairs 538 pins with 174 buffers and 328 resized cells,
-# 0.1% of cell area. the ECO stage keeps the common 20%
-export CTS_SLEW_MARGIN = 50
+# the pin (partition_outputs.tcl). with the calibrated figures T14's unbuffered partition outputs read 0.99 (median)
+# and 1.17 (p90) times their estimate once routed, so 0.6 ns / 1.17 keeps nine in ten of them 20% under the 0.75 ns
+# limit
+export PARTITION_OUTPUT_SLEW = 0.50
+# the repair after the tree (post_cts.tcl) works to 40% under each slew limit, not the common 20%. with the
+# calibrated figures T14's pins over 0.375 ns read 1.04 (median), 1.21 (p90) and 1.58 (p99) times their estimate once
+# routed, and 40% covers 1.67. the 13 pins beyond it are on nets routed 1.7 to 2.4 times their Steiner length with
+# diodes added after the tree, which the ECO stage mends. the ECO stage keeps the common 20%
+export CTS_SLEW_MARGIN = 40
 
 # diodes on the nets that cross a partition's edge, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl

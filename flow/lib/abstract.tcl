@@ -15,7 +15,7 @@ proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 
 # a routed view reads its own corner's extraction (extract.tcl), written ahead of this session
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {$routed} {
   read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).$::env(CORNERS).spef
 } else {

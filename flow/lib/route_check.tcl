@@ -27,6 +27,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_LIB)/wires.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
@@ -105,36 +106,6 @@ proc route_check_patches {block names} {
   return $patches
 }
 
-# each shape of a routed wire as {layer xlo ylo xhi yhi}, vias by their boxes on each layer
-proc route_check_wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {![$shape isVia]} {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set bbox [$via getBBox]
-      set dx [expr {[$shape xMin] - [$bbox xMin]}]
-      set dy [expr {[$shape yMin] - [$bbox yMin]}]
-      foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-      }
-    }
-  }
-  return $shapes
-}
-
 # the non-default-rule nets leave the router's view as in the ECO stage (eco.tcl, eco_hold_clock_nets): the wire is
 # detached, its shapes and patches stand as obstructions, bloated above Via1, the guides are put aside and the
 # cells' pins are disconnected; a port stays on its net (clk_core), as in the ECO stage, or the router crashes as it
@@ -151,7 +122,7 @@ proc route_check_hold {block bloat} {
   set count_patches 0
   dict for {name net} $names {
     set wire [$net getWire]
-    set shapes [route_check_wire_shapes $wire]
+    set shapes [wire_shapes $wire]
     if {[dict exists $patches $name]} {
       set shapes [concat $shapes [dict get $patches $name]]
       incr count_patches [llength [dict get $patches $name]]

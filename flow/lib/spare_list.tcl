@@ -40,6 +40,7 @@ proc drives_loads {inst tie} {
 
 set lines {}
 set errors {}
+set set_sizes [dict create]
 set free 0
 set used 0
 foreach inst [$block getInsts] {
@@ -77,6 +78,11 @@ foreach inst [$block getInsts] {
     lappend errors "free spare $name is not dont_touch"
   }
 
+  if {[regexp {^(.*_[0-9]+)_[a-z]} $name -> set_name]} {
+    dict incr set_sizes $set_name
+  } else {
+    lappend errors "spare $name is named outside the sets' scheme"
+  }
   lassign [$inst getLocation] x y
   lappend lines [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [$inst getOrient] $state [join $ties " "]]
@@ -84,6 +90,15 @@ foreach inst [$block getInsts] {
 
 if {[llength $lines] == 0} {
   utl::error FLW 931 "[$block getName] holds no spare cell"
+}
+# every set whole: a flop left free is not dont_touch, so a later step could remove it
+if {[llength $lines] > 0} {
+  set whole [tcl::mathfunc::max {*}[dict values $set_sizes]]
+  dict for {set_name size} $set_sizes {
+    if {$size != $whole} {
+      lappend errors "spare set $set_name has $size cells, not $whole"
+    }
+  }
 }
 if {[llength $errors] > 0} {
   utl::error FLW 932 "[llength $errors] faults in the spares of [$block getName]:\n[join [lrange [lsort $errors] 0 29] \n]"
