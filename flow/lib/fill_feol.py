@@ -42,8 +42,11 @@ def main():
     covered = db.Region()
     macros = []
     for instance in scratch_top.each_inst():
+        name = instance.cell.name
+        if name.upper().startswith("VIA"):
+            continue
         box = instance.bbox()
-        if not instance.cell.name.startswith("sg13g2_"):
+        if not name.startswith("sg13g2_"):
             box = box.enlarged(int(MACRO_MARGIN / dbu), int(MACRO_MARGIN / dbu))
             macros.append(instance)
         covered.insert(box)
