@@ -3,6 +3,7 @@ include flow/handoff.mk
 include flow/spares.mk
 include scripts/em.mk
 include scripts/rc_calibration.mk
+include scripts/proofs.mk
 
 ci:
 	scripts/ci.sh

@@ -36,6 +36,7 @@ OP_LABEL = 0x11
 OP_WAIT_RX = 0x12
 OP_MARK = 0x13
 OP_CUT = 0x14
+OP_RX_RESET_AT = 0x15
 
 ERR_NONE = 0
 ERR_SET = 1
@@ -53,6 +54,7 @@ FLAG_STORE = 1 << 6
 FLAG_ADD = 1 << 7
 FLAG_BACKGROUND = 1 << 8
 FLAG_CHAINED = 1 << 9
+FLAG_TALLY = 1 << 10
 
 LOG_EXACT = 0
 LOG_PREFIX = 1
@@ -863,12 +865,70 @@ def drops_across_resets(case):
         case.wait(drain=20)
         for number in range(4):
             case.read_raw(case.lane(number, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+    drops_read_at_reset(case, sources)
     settle(case, list(range(4)))
     case.sampler = sampler
 
 
+# three passes over reset times 47.5 to 85 ns after the aligned pclk edge, which span the cycles around the change
+DROPS_SWEEP_PS = [47500 + 2500 * step for step in range(16)] * 3
+
+
+def drops_read_at_reset(case, sources):
+    # Directed reads of DROPS at the cycle after the receive reset reaches the clk_core side, one edge late with
+    # +sync_late=u_rx_ready_sync. There the drop count's return to zero and the late reset notice arrive on one edge,
+    # and a count that took the zero count ahead of the clear would read it against the old base (review row 22).
+    # Each step overflows lane 0, clears it to leave a nonzero base, overflows it again and asserts rst_rx0_n a
+    # step later against the read that follows, from a pclk edge of one phase against clk_core. The steps are a
+    # third of a clk_core cycle, so some read meets each cycle of the window, and the reads must give the count
+    # before the reset or zero, both outcomes seen, so that the window holds the change.
+    case.label("DROPS read at each cycle of a receive reset")
+    # register 39 counts the reads that gave zero; a mark taken with nothing left to play sets it to zero
+    case.emit(OP_MARK, reg=39, a=0)
+    for after_ps in DROPS_SWEEP_PS:
+        case.emit(OP_CLOCK, a=0, b=2500)
+        case.play([full(sources[0].take(1)), [], [], []], model=False, drain=40, stagger=0, passes=99)
+        case.clear_lanes([0])
+        case.play([full(sources[0].take(1)), [], [], []], model=False, drain=40, stagger=0, passes=60)
+        case.emit(OP_CLOCK, a=0, b=5000)
+        case.read_raw(case.lane(0, DROPS), check=CHECK_RANGE, b=1, c=140, store=38)
+        case.emit(OP_RX_RESET_AT, a=1, b=after_ps, c=300)
+        case.emit(OP_READ, ERR_NONE | (CHECK_EITHER << 3) | FLAG_TALLY, 39, case.lane(0, DROPS), 0, 0, 38)
+        case.exact += 1
+        case.emit(OP_WAIT_RX, a=1, b=0)
+        case.emit(OP_WAIT_RX, a=1, b=1)
+        case.delay(4)
+        case.read_raw(case.lane(0, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+    case.check(39, NO_REGISTER, 1, len(DROPS_SWEEP_PS) - 1)
+
+
+def short_receive_resets(case):
+    # A receive reset of 2 ns on idle lane 0 after a clear that leaves a nonzero base, at 30 times 1 ns apart
+    # against the clocks. The receive side's reset synchronizer holds it for one or two clk_rx cycles, so at some
+    # phases the clk_core side sees it for one cycle, in which the lane's datapath gate is closed. DROPS must then
+    # read 0 (Interface, section Resets: the old value until the core side sees the reset, zero from then on).
+    rng = random.Random("reset_rx short receive resets")
+    source = Source(3, rng)
+    case.label("short receive resets of an idle lane")
+    case.clear_lanes([0])
+    case.configure(0, mode=3)
+    for after_ps in range(40000, 70000, 1000):
+        case.emit(OP_CLOCK, a=0, b=2500)
+        case.play([full(source.take(1)), [], [], []], model=False, drain=40, stagger=0, passes=99)
+        case.clear_lanes([0])
+        case.play([full(source.take(1)), [], [], []], model=False, drain=40, stagger=0, passes=60)
+        case.emit(OP_CLOCK, a=0, b=5000)
+        case.read_raw(case.lane(0, DROPS), check=CHECK_RANGE, b=1, c=140)
+        case.delay(20)
+        case.emit(OP_RX_RESET_AT, a=1, b=after_ps, c=2)
+        case.delay(20)
+        case.read_raw(case.lane(0, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+    settle(case, [0])
+
+
 def run_reset_rx(case, rng):
     drops_across_resets(case)
+    short_receive_resets(case)
     patterns = {0: random_pattern(rng, 16), 2: random_pattern(rng, 48)}
     anchors = {number: pick_anchor(pattern, len(pattern) - 1) for number, pattern in patterns.items()}
     modes = (MODE_USER, 3, MODE_USER, 0)
@@ -1474,6 +1534,33 @@ def run_zero_data(case, rng):
     case.play(entries)
     check_all(case)
     heavy_words(case, sources, rng)
+    restarts_between_confirmations(case, sources, rng)
+
+
+def restarts_between_confirmations(case, sources, rng):
+    # A seed and three confirming words, then a relock while the lane is idle, so that the restart reaches the
+    # checker in a cycle without a word and finds three confirmations counted. The next word continues the
+    # sequence but is only a new seed. Words that do not continue it follow, so that the search does not lock
+    # and LOCK_WORDS keeps the value of the lock before. The second time the sequence goes on and locks on the
+    # fifth word after the restart, which LOCK_WORDS counts (review, Sign-off mutants and bench weaknesses).
+    case.label("restarts between confirmations")
+    for then_lock in (False, True):
+        for number in range(4):
+            case.write(case.lane(number, LANE_CMD), 2)
+        case.play([full(sources[number].take(4)) for number in range(4)], drain=40)
+        for number in range(4):
+            case.read(case.lane(number, LANE_STATUS), mask=0xB)
+            case.write(case.lane(number, LANE_CMD), 2)
+        entries = []
+        for number in range(4):
+            words = sources[number].take(8 if then_lock else 1)
+            if not then_lock:
+                words += [rng.getrandbits(32) for _ in range(12)]
+            entries.append(full(words))
+        case.play(entries, drain=40)
+        for number in range(4):
+            for offset in (LOCK_WORDS, LANE_STATUS, LOCK_LOSSES):
+                case.read(case.lane(number, offset))
 
 
 def heavy_error(rng, kind):

@@ -102,6 +102,11 @@ fails = "bench"
 patch = "tests/faults/drop_count_late_clear.patch"
 fails = "bench"
 
+# sign-off mutant 108: a restart between PRBS confirmations must not let the next word declare lock
+[[fault]]
+patch = "tests/faults/prbs_restart_declares_lock.patch"
+fails = "bench"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"

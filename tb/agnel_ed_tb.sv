@@ -34,6 +34,7 @@ module agnel_ed_tb;
   localparam logic [7:0] OP_WAIT_RX = 8'h12;
   localparam logic [7:0] OP_MARK = 8'h13;
   localparam logic [7:0] OP_CUT = 8'h14;
+  localparam logic [7:0] OP_RX_RESET_AT = 8'h15;
 
   // pslverr expectations
   localparam int ERR_NONE = 0;
@@ -168,6 +169,7 @@ module agnel_ed_tb;
   logic [3:0] stream_reset;
   logic [3:0] script_reset;
   logic [31:0] core_cycles;
+  realtime last_core_edge_ns;
 
   logic signed [63:0] regs [64];
   int unsigned step;
@@ -235,6 +237,10 @@ module agnel_ed_tb;
         stream_reset[lane] <= 1'b0;
       end
     end
+  end
+
+  always @(posedge clk_core) begin
+    last_core_edge_ns = $realtime;
   end
 
   always @(posedge clk_core or negedge rst_core_n) begin
@@ -439,6 +445,13 @@ module agnel_ed_tb;
       end
       if (flags[7]) begin
         regs[register[5:0]] = regs[register[5:0]] + 64'(value);
+      end
+      // a read of a sweep: counts the reads that gave the first alternative (b)
+      if (flags[10]) begin
+        $display("sweep read 0x%03h: 0x%h (step %0d)", a[11:0], value, step);
+        if (value == b) begin
+          regs[register[5:0]] = regs[register[5:0]] + 64'sd1;
+        end
       end
     end
   endtask
@@ -669,6 +682,32 @@ module agnel_ed_tb;
         OP_LABEL: label = a;
         OP_WAIT_RX: wait (rst_rx_n[a[1:0] - 2'd1] == b[0]);
         OP_MARK: regs[register[5:0]] = 64'(play_left[a[1:0]]);
+        OP_RX_RESET_AT: begin
+          int edges;
+          // Wait for the pclk edge that follows a clk_core edge by less than a third of the core period, so that
+          // every such edge has one phase against clk_core, and assert rst_rxN_n b ps after it for c ns. The next
+          // transfer starts on the pclk edge after this one, so that stepping b steps the reset against the
+          // transfer's clk_core cycles.
+          edges = 0;
+          do begin
+            @(posedge pclk);
+            edges++;
+            if (edges > 64) begin
+              fail("no pclk edge close after a clk_core edge");
+            end
+          end while ($realtime - last_core_edge_ns >= core_half_ns * 2.0 / 3.0);
+          fork
+            begin
+              automatic int lane = int'(a[2:0]) - 1;
+              automatic logic [31:0] after_ps = b;
+              automatic logic [31:0] hold_ns = c;
+              #(real'(after_ps) / 1000.0);
+              script_reset[lane] = 1'b1;
+              #(real'(hold_ns));
+              script_reset[lane] = 1'b0;
+            end
+          join_none
+        end
         OP_CUT: begin
           bit error;
           bit aborted;

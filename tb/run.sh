@@ -9,7 +9,7 @@ runs=${*:-"workload upat_last upat_recurring reset_core reset_rx reset_apb burst
 
 mkdir -p $build
 verilator --binary --timing -Wno-fatal -j ${TB_JOBS:-4} --top-module agnel_ed_tb -Mdir $build/obj -Irtl/common \
-  tb/agnel_ed_tb.sv rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv \
+  -DAGNEL_SYNC_JITTER tb/agnel_ed_tb.sv tb/agnel_sync_jitter.sv rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v > $build/verilator.log 2>&1 || {
@@ -21,7 +21,10 @@ verilator --binary --timing -Wno-fatal -j ${TB_JOBS:-4} --top-module agnel_ed_tb
 passed=0
 failed=0
 for run in $runs; do
-  timeout 120 $build/obj/Vagnel_ed_tb +test=$run +period_ns=7.5 > $build/$run.log 2>&1
+  # the plusargs of design.json
+  extra=""
+  [ "$run" = reset_rx ] && extra="+sync_jitter +sync_late=u_rx_ready_sync"
+  timeout 120 $build/obj/Vagnel_ed_tb +test=$run $extra +period_ns=7.5 > $build/$run.log 2>&1
   last=$(grep -v '^- ' $build/$run.log | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $build/$run.log; then
     passed=$((passed + 1))
