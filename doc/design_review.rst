@@ -199,8 +199,11 @@ Top-level testbench, section Checks, and "first full pass" marks a flow run that
        testbench's model of late resolution (Clocking, section Resets and crossings).
      - ``reset_rx``, run with ``+sync_jitter`` and ``+sync_late=u_rx_ready_sync``, section drops across receive
        resets: receive resets of a lane with a nonzero drop count and, in every second phase, a nonzero base at many
-       phases while ``DROPS`` is read back to back. The faults check of ``signoff/agnel_channel.toml`` applies the
-       old RTL (``tests/faults/drop_count_late_clear.patch``), on which the run fails.
+       phases while ``DROPS`` is read back to back, then directed reads of lane 0's ``DROPS`` stepped a third of a
+       ``clk_core`` cycle at a time across the reset's arrival, so that some read falls in the cycle after the late
+       reset notice. The faults check of ``signoff/agnel_channel.toml`` applies the old RTL
+       (``tests/faults/drop_count_late_clear.patch``), on which the run fails, and the directed reads alone fail on it
+       too.
    * - 23
      - Interface did not give the receive-side windows around ``rst_core_n``: words accepted and lost uncounted in the
        first receive edges, and dropped and counted after release until the receive side sees it.
@@ -328,9 +331,12 @@ P15's and T10's placements. Each row gives the case, the fix or the reason for n
    * - 37
      - Electromigration on the ``buf_16`` gate drivers is not checked.
      - low
-     - By hand: about 50 uA average against the technology LEF's 2 mA per um of Metal2 width. The LEF has no rms
-       limit. No analysis was run; this stays open.
-     - None.
+     - ``make em`` checks the first wires of every clock net, the ten gate drivers among them, against the process
+       specification's limits (Integration notes, section Current density). On release 1.3 the partition's drivers
+       carry 30.5 and 20.0 uA average and 293 and 207 uA rms through a single-cut Via1 and Via2 of 0.4 mA, 0.73 and
+       0.52 of the limit with the rms current held to the average limit, and the top's carry 139 and 47 uA rms, 0.35
+       and 0.12. The kit gives no rms limit. Closed.
+     - ``make em`` on release 1.3 (P16, T14), and in ``make signoff`` from release 1.4 on.
    * - 38
      - Text errors in the plan: the smaller buffers were said to lengthen every tree, TopMetal1 was both allowed and
        excluded for the trunk, and ``dlygate4sd1_1`` was given 0.18 ns.
@@ -338,6 +344,96 @@ P15's and T10's placements. Each row gives the case, the fix or the reason for n
      - Corrected in Clocking: ``clk_core`` trees are shorter and ``clk_rx`` longer, the trunk uses Metal2 to Metal5
        only, and ``dlygate4sd1_1`` takes 0.20 to 0.22 ns.
      - Text only.
+
+Review of the fill and spare-cell plan
+--------------------------------------
+
+The fill and spare-cell plan of release 1.4 (Floorplan and power, sections Power grid, Fill and Spare cells) was
+reviewed from the requirements and the plan alone, before its first full run, against the kit's rule decks and the
+sign-off command's help. The trial figures are those of release 1.3's databases filled by the fill stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - Decap cells placed after detailed routing can break Metal1 spacing (M1.b) beside routed wires, and the plan
+       gave the decaps' widths and Activ wrong (three sites and 65%).
+     - high
+     - Kept after the route check: signals are routed from Metal2 up, so a gap holds no signal Metal1, and sign-off's
+       ``drc``, ``routing`` and ``lvs`` passed on the filled trial of P16. Corrected to four and seven sites and 49%
+       and 50% Activ. A metal-only change runs the stage without decaps.
+     - Trial on P16 (``drc``, ``lvs``, ``routing`` pass); sign-off ``drc`` of both levels in the closing run.
+   * - 40
+     - The top's fill in the strips between a partition's outline and its core may meet the partition's own wiring,
+       which its abstract does not show.
+     - high
+     - The abstract's obstruction is the envelope of everything the partition draws on Metal1 to TopMetal1 and reaches
+       the east edge, where the pins are, so the strips outside it hold no partition metal. The plan now says so.
+     - Sign-off ``drc`` and ``lvs`` of the top in the closing run.
+   * - 41
+     - Top-metal fill exactly 3.0 um from other metal, as TM1Fil.c and TM2Fil.c allow, which the kit's own filler
+       avoids, and the density rules must be switched on in sign-off.
+     - medium
+     - Top-metal fill now keeps 3.1 um (``flow/lib/fill_rules.json``). Both configurations set ``density = true``.
+     - Sign-off ``drc`` of both levels in the closing run.
+   * - 42
+     - The plan said that rows cover each core, while the SRAMs' halos carry no logic.
+     - low
+     - The halos carry rows of fill cells, so rows and macros cover the core (measured on P16's GDS: no area of the
+       core is outside an instance). The text now says so.
+     - Text only.
+   * - 43
+     - Fill adds capacitance that no extraction sees, and the grounded-fill bound had no pass criterion and covered
+       the partition only. The keep-out follows the non-default rule, which a workaround could strip.
+     - medium-high
+     - ``make fill-effect`` runs the flat timing of both levels and the clock report with the fill grounded, and fails
+       on any missed target. It is a step of ``make signoff``. The flow keeps the non-default rules to the end, and
+       the fill stage prints how many nets it keeps fill from (FLW-0901).
+     - ``make fill-effect`` in the closing run.
+   * - 44
+     - A spare flop is not dont_touch, so a later step could remove it, and skipping ``spare_*`` in the shift
+       simulation could hide a stitched spare.
+     - medium
+     - ``make spare-list`` fails unless every set is whole in the final database, and the shift simulation fails if a
+       chain holds a spare flop.
+     - ``make views`` and ``make scan-shift`` in the closing run.
+   * - 45
+     - A metal-only change that runs the fill stage again re-places decaps, which changes base layers, and the spare
+       sets carry no antenna diode.
+     - medium
+     - The stage keeps the cells in the rows when ``FILL_DECAP_CELLS`` is empty. No diode is added, because an
+       unconnected diode pin is an unread input to sign-off's structure check; a long net into a spare hops to a
+       higher metal near the gate instead (Floorplan and power, section Spare cells).
+     - Text; no metal-only change has been made.
+   * - 46
+     - The top's spare groups for the register file and the codeword histogram add cells to the crowded corridor east
+       of the log SRAMs.
+     - low
+     - Kept: the groups add 1% of the region's cells, and the fullest tile reached 63% against the 80% stop.
+     - Global route overflow of the top in the closing run.
+   * - 47
+     - The kit's KLayout filler adds fill cells as instances, which sign-off's comparison of the GDS with the database
+       does not allow, and its run time at the top's size is unknown.
+     - medium
+     - The filler's shapes are drawn flat in the top cell on the fill layers only. On T14's GDS the step took about
+       three minutes.
+     - Sign-off ``drc`` of the top in the closing run.
+   * - 48
+     - The free band around each of the top's TopMetal2 straps was stated loosely, and the lanes depend on the
+       outline.
+     - low
+     - The band is 11.2 um (a 5 um lane and 3.1 um of fill spacing), 3.6 um from each strap edge. The strap pitch and
+       the lanes are both computed from the outline in ``flow/outline.tcl``. The first full run then showed that the
+       grid generator drops the top's TopMetal2 straps over an abstract with TopMetal2 obstructions (PDN-0233 on two
+       partitions), so the abstract carries none on that layer and the top's fill stage keeps its own TopMetal2 fill
+       off the partitions' outlines instead.
+     - Sign-off ``drc`` of the top in the first full run.
 
 Sign-off mutants and bench weaknesses
 -------------------------------------
@@ -359,7 +455,11 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. ``reg_file`` answers every lane-register write and every reserved offset itself and forwards to a partition only reads of words 2 to 14, for which the term is 1. No APB sequence reaches the partition with another lane address, and Interface gives ``acc_err`` for lane registers no other meaning.
    * - Partition 24
      - ``upat_lock.busy`` stuck at 1, so the datapath gate of the lane stays open.
-     - Argued, not proved. The enable only saves power. Behind the gate, each flop loads under an enable of its own (a valid word, a load step, a restart) or reloads the value that the last enabled edge gave it (``pattern_q``, ``spares``, ``pos`` and ``read_index`` while unlocked), so an extra edge changes no output. The sign-off proof did not finish.
+     - Not equivalent, found in release 1.4. The argument held that the enable only saves power, but a receive
+       reset that the ``clk_core`` side sees for one cycle misses a gated register, and ``DROPS`` then reads zero
+       less the old base, while with the mutation it reads 0 (row Short receive reset below, which is open). The
+       section that shows it fails on the RTL and passes with the mutation. ``make proofs`` (``scripts/proofs.py``)
+       did not decide this mutant within 900 s.
    * - Partition 31
      - ``upat_lock.second_word`` not reset.
      - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
@@ -371,7 +471,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The bit is bit 34 of ``WORDS``, ``ERRBITS`` or ``ERRWORDS``. No register presets a counter, and 2^34 counted words take 172 s at 100 M words/s, against 2.5 ms of simulated time for a run.
    * - Partition 108
      - ``prbs_check.sv:81``, ``valid & (state_kept == CONFIRM)`` stuck at 1 in ``declared_kept``.
-     - Still surviving. A restart that reaches the checker in a cycle without a word after the third confirming word leaves ``confirmed`` at 3 in the seed state, and the next word that continues the sequence then pulses ``lock_found`` with the mutant. ``LOCK_WORDS`` shows it only if the search does not lock afterwards. The bench has no section that places a restart at that cycle.
+     - Caught by ``zero_data``, section restarts between confirmations. A restart that reaches the checker in a cycle without a word after the third confirming word leaves ``confirmed`` at 3 in the seed state, and the next word that continues the sequence then pulses ``lock_found`` with the mutant. The section gives every lane a seed and three confirming words, a relock while the lane is idle and then the next word of the sequence, followed by noise the first time and by the rest of the sequence the second time, and reads ``LOCK_WORDS`` exactly after each. With the mutation the first read of lane 0 gives 1 against 5, the value of the lock before; the second pass alone gives 4 against 5, since the false lock also restarts the search count. Fault ``tests/faults/prbs_restart_declares_lock.patch`` of ``signoff/agnel_channel.toml`` applies the mutation, and the mutants check of that file on the release 1.4 bench records mutant 108 as caught by ``test=zero_data``.
    * - Top 5
      - ``prbs_check.sv:120``, ``count[7]`` inverted on a loss of lock.
      - Argued. ``count`` gives ``pos`` only while locked, and the word that declares lock loads it with 0.
@@ -380,10 +480,15 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The bins are read only, zeroed by reset and clear, and step by one per codeword. A bin reaches 2^28 only after 2^28 codewords, about 45 s of traffic at four lanes.
    * - Top 23
      - ``u_ch3.u_chan_ctrl.datapath_enable`` stuck at 1.
-     - Argued, not proved, as for partition mutant 24: the datapath gate's enable only saves power.
+     - Not equivalent, as partition mutant 24. ``make proofs`` finds a counterexample in 20 steps: a drop and a clear
+       that leave a base of 1, a receive reset that the ``clk_core`` side sees for one cycle while the gate is closed,
+       and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. The same bench section on lane
+       3 fails on the RTL and passes with the mutation. The proof finds its bad inputs (``make proofs-negative``: a
+       gate that does not open for a word about to enter or for a clear) and proves an equivalent rewrite of
+       ``upat_lock.busy``.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
-     - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives its mutants check.
+     - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives its mutants check. A port check was tried for release 1.4: in that section the mutation changes 4 of the 256 record reads, each to the record that the previous fill left at that address, and all 256 reads equal, with every timestamp one higher, those of the unmutated RTL whose write-pointer synchronizers take every change one edge late (``+sync_late=u_write_pointer_sync``), which is a timing that Interface allows. The mutation thus acts as one more cycle between an event's timestamp and its record's write, and Interface fixes neither that latency nor the ``clk_core`` cycle in which a transfer's read is made, so a check that told the two apart would test the pipeline depth of this RTL rather than the interface.
    * - Top 94
      - ``u_ch1.u_err_flags.lock_found`` not reset.
      - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.
@@ -398,7 +503,16 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Caught by ``hist_access``, section codeword at the end of traffic. With the inversion the codeword-and-log region stops once the events end while a block waits for the queue, so the last codeword is not counted until an access opens the region. Interface now states that a codeword is counted within eight cycles whether or not words or accesses follow, and the section reads ``FEC_CODEWORDS`` as the first access 200 cycles after traffic that ends with a codeword's last word. A copy of the RTL with the inversion read 1 instead of 2.
    * - Row 22 test
      - The drops section of ``reset_rx`` caught the old drop-count RTL only through the random late resolution of ``+sync_jitter``.
-     - Done. ``+sync_late=u_rx_ready_sync`` holds the receive reset one edge late at every lane's ``clk_core`` side, and every second phase meets the reset with a nonzero base. On the old RTL (fault ``tests/faults/drop_count_late_clear.patch``) the run fails with ``+sync_late`` alone, reading 0xFFFFFFDF against a base of 0x21.
+     - Done. ``+sync_late=u_rx_ready_sync`` holds the receive reset one edge late at every lane's ``clk_core`` side, and every second phase meets the reset with a nonzero base. On the old RTL (fault ``tests/faults/drop_count_late_clear.patch``) the run fails with ``+sync_late`` alone, reading 0xFFFFFFDF against a base of 0x21. Those reads met the one wrong cycle, in which the count has returned to zero with the late reset notice while the base is still the old one, only by the spread of the phases. Since release 1.4 the section ends with directed reads of lane 0: ``rst_rx0_n`` is asserted at 16 times a third of a ``clk_core`` cycle apart against a read from a ``pclk`` edge of one phase, three times over, after a clear that leaves a nonzero base, and the 48 reads must give the count before the reset or 0 and both outcomes, so that they cross that cycle. On the current RTL they pass, 8 of them in the wrong cycle reading 0 (a copy of the RTL that prints the drop-count registers shows which). On the old RTL the directed reads alone fail, the tenth reading 5 against 0xC in that cycle (the count's return to zero half resolved, 0x1F, against the base 0x1A).
+   * - Short receive reset
+     - A receive reset that the ``clk_core`` side sees for one cycle (a 2 ns pulse on ``rst_rxN_n`` at some phases)
+       leaves ``DROPS`` reading the count's return to zero against the old base, 0xFFFFFFE8, against Interface,
+       section Resets. With the datapath gate held open (partition mutant 24, top mutant 23) the reads are right.
+     - Open. ``reset_rx``, section short receive resets of an idle lane (30 resets of lane 0, 1 ns apart against the
+       clocks, after a clear that leaves a nonzero base), fails on the current RTL
+       (``runs/excerpts/release_1_4_short_receive_reset.txt``) and stays in the bench as a listed miss. Clocking the
+       drop count, its base and the pending flag from the free ``clk_core`` branch was tried and the run still failed
+       at the same read, so the gated register that loses the reset is not yet found.
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.

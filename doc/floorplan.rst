@@ -519,10 +519,11 @@ that the partition draws on those layers, from 4.8 um to the east edge of the ou
 trial on T14 put no fill inside them). The top's fill therefore reaches into the thin strips west, south and north of
 that envelope, which hold no metal of the partition. On TopMetal2, which the partition leaves to the top, the
 partition keeps a 5 um lane free under each of the top's straps (34 lanes, 24.885 um apart from 12.0 um) and its fill
-keeps 3.1 um from each lane, so that an 11.2 um band around each strap centre is free of it. The abstract carries the
-filled bands as TopMetal2 obstructions (``flow/lib/lef_fill.py``), so the top fills around them and runs its 4 um
-straps in the lanes, 3.6 um from the partition's fill (TM2Fil.c asks 3.0 um). The lanes follow the outline: both the
-top's strap pitch and the partition's lanes are computed from it in ``flow/outline.tcl``.
+keeps 3.1 um from each lane, so that an 11.2 um band around each strap centre is free of it. The top runs its 4 um
+straps in the lanes, 3.6 um from the partition's fill (TM2Fil.c asks 3.0 um). The abstract carries no TopMetal2
+obstruction, because the grid generator drops the top's straps over an abstract that has one (PDN-0233), so the top's
+fill stage keeps its own TopMetal2 fill off the partitions' outlines (``FILL_MACRO_KEEPOUT``). The lanes follow the
+outline: both the top's strap pitch and the partition's lanes are computed from it in ``flow/outline.tcl``.
 
 Windows
 ~~~~~~~

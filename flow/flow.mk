@@ -139,15 +139,11 @@ VIEW = $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),$(call view_extract,agnel_c
 # third argument names another one
 LEF_ANTENNA = LEF_ANTENNA_DB=$(or $(3),$(call results,agnel_channel)/$(CHANNEL_VIEW_SOURCE).odb) LEF_ANTENNA_IN=$(1) \
   LEF_ANTENNA_OUT=$(2) openroad -python -exit -no_splash -threads 1 flow/lib/lef_antenna.py
-# the routed partition's TopMetal2 fill bands become obstructions of its abstract (flow/lib/lef_fill.py)
-LEF_FILL = LEF_FILL_LAYER=TopMetal2 LEF_FILL_BAND_GAP=5.0 LEF_FILL_DB=$(call results,agnel_channel)/6_final.odb \
-  LEF_FILL_IN=$(1) LEF_FILL_OUT=$(1) openroad -python -exit -no_splash -threads 1 flow/lib/lef_fill.py
 channel-abstract: channel-$(channel_view_stage)
 	@$(STAGE) agnel_channel abstract "$(call VIEW,slow) && $(call VIEW,typ) && $(call VIEW,fast) && \
-	  $(call LEF_ANTENNA,$(call results,agnel_channel)/agnel_channel.lef,$(call results,agnel_channel)/agnel_channel.lef) \
-	  $(if $(filter 6_final,$(CHANNEL_VIEW_SOURCE)),&& $(call LEF_FILL,$(call results,agnel_channel)/agnel_channel.lef))" \
+	  $(call LEF_ANTENNA,$(call results,agnel_channel)/agnel_channel.lef,$(call results,agnel_channel)/agnel_channel.lef)" \
 	  $(BUILD)/agnel_channel/stamps/$(channel_view_stage) flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/lef_antenna.py \
-	  flow/lib/lef_fill.py $(channel_SDC)
+	  $(channel_SDC)
 
 .PHONY: channel-abstract
 

@@ -88,6 +88,25 @@ if {[info exists ::env(FILL_STRAP_LANES)] && $::env(FILL_STRAP_LANES) ne ""} {
   utl::info FLW 902 "fill keep-out: $lanes strap lanes on $layer_name from $offset um at $pitch um"
 }
 
+# macros whose own fill on a layer the level must not meet, each kept clear over its whole outline
+if {[info exists ::env(FILL_MACRO_KEEPOUT)] && $::env(FILL_MACRO_KEEPOUT) ne ""} {
+  foreach {master_name layer_name} $::env(FILL_MACRO_KEEPOUT) {
+    set layer [$tech findLayer $layer_name]
+    set macros 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        set box [$inst getBBox]
+        keepout_box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
+        incr macros
+      }
+    }
+    if {$macros == 0} {
+      utl::error FLW 907 "fill keep-out: no instance of $master_name"
+    }
+    utl::info FLW 908 "fill keep-out: $macros instances of $master_name on $layer_name"
+  }
+}
+
 # fill inside the area that the level's abstract covers
 set area [$block get$::env(FILL_AREA)Area]
 density_fill -rules $::env(FILL_RULES) -area [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {
