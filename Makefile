@@ -208,6 +208,22 @@ fill-effect-negative:
 
 .PHONY: fill-effect fill-effect-negative
 
+# density of every layer over the whole layout and in every 800 um window, from the kit's density deck
+density-report:
+	@mkdir -p $(REPORTS)
+	@status=0; for level in agnel_channel agnel_ed; do \
+	  python3 scripts/density_windows.py $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.gds $$level \
+	    $(BUILD)/density/$$level $(REPORTS)/density_$$level.rpt | tail -n 1 || status=1; done; exit $$status
+
+# the report must refuse a layout below the minimums (tests/cases/density/make_sparse.py writes it)
+density-report-negative:
+	! python3 scripts/density_windows.py tests/cases/density/sparse.gds sparse $(BUILD)/density/negative \
+	  $(BUILD)/density/negative.rpt > /dev/null
+	grep -q "^FAIL density windows sparse: Activ windows, Activ, GatPoly, TopMetal1" $(BUILD)/density/negative.rpt
+	@echo "density-report-negative: a layout below the minimums refused"
+
+.PHONY: density-report density-report-negative
+
 # the README's picture of the routed top: partitions, log srams, corridor cells and the clk_core trunk
 layout-picture:
 	rm -f runs/agnel_ed_layout.png

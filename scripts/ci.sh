@@ -72,6 +72,7 @@ step floorplan-check-bad make ci-floorplan-negative NUM_CORES=4
 step lef-antenna-bad make lef-antenna-negative NUM_CORES=4
 step spares-bad make spares-negative NUM_CORES=4
 step fill-effect-bad make fill-effect-negative
+step density-report-bad make density-report-negative
 
 wait "$function_checks"
 collect channel-function

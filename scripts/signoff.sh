@@ -64,6 +64,8 @@ step reset-x make reset-x
 step flat-timing make flat-timing
 step clock-report make clock-report
 step utilization make utilization
+step density-report make density-report
+step density-report-negative make density-report-negative
 step fill-effect make fill-effect
 step fill-effect-negative make fill-effect-negative
 step em make em
