@@ -455,11 +455,12 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. ``reg_file`` answers every lane-register write and every reserved offset itself and forwards to a partition only reads of words 2 to 14, for which the term is 1. No APB sequence reaches the partition with another lane address, and Interface gives ``acc_err`` for lane registers no other meaning.
    * - Partition 24
      - ``upat_lock.busy`` stuck at 1, so the datapath gate of the lane stays open.
-     - Not equivalent, found in release 1.4. The argument held that the enable only saves power, but a receive
-       reset that the ``clk_core`` side sees for one cycle misses a gated register, and ``DROPS`` then reads zero
-       less the old base, while with the mutation it reads 0 (row Short receive reset below, which is open). The
-       section that shows it fails on the RTL and passes with the mutation. ``make proofs`` (``scripts/proofs.py``)
-       did not decide this mutant within 900 s.
+     - Argued. Release 1.4 found it not equivalent on the earlier RTL, where a receive reset that the ``clk_core`` side
+       saw for one cycle missed the gated clear of the drop count and ``DROPS`` read zero less the old base, while with
+       the mutation it read 0 (row Short receive reset below, fixed). With the clear also taken on the receive reset
+       notice, every edge at which a read can capture ``DROPS`` is open in both, and the enable again only saves
+       power. ``make proofs`` (``scripts/proofs.py``) did not decide this mutant within 900 s on the earlier RTL and
+       was not run on the fixed one.
    * - Partition 31
      - ``upat_lock.second_word`` not reset.
      - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
@@ -480,12 +481,12 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The bins are read only, zeroed by reset and clear, and step by one per codeword. A bin reaches 2^28 only after 2^28 codewords, about 45 s of traffic at four lanes.
    * - Top 23
      - ``u_ch3.u_chan_ctrl.datapath_enable`` stuck at 1.
-     - Not equivalent, as partition mutant 24. ``make proofs`` finds a counterexample in 20 steps: a drop and a clear
-       that leave a base of 1, a receive reset that the ``clk_core`` side sees for one cycle while the gate is closed,
-       and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. The same bench section on lane
-       3 fails on the RTL and passes with the mutation. The proof finds its bad inputs (``make proofs-negative``: a
+     - Argued, as partition mutant 24. On the earlier RTL ``make proofs`` found a counterexample in 20 steps: a drop
+       and a clear that leave a base of 1, a receive reset that the ``clk_core`` side sees for one cycle while the gate
+       is closed, and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. That is the bug
+       fixed in release 1.4 (row Short receive reset). The proof finds its bad inputs (``make proofs-negative``: a
        gate that does not open for a word about to enter or for a clear) and proves an equivalent rewrite of
-       ``upat_lock.busy``.
+       ``upat_lock.busy``; it was not run on the fixed RTL.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
      - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives its mutants check. A port check was tried for release 1.4: in that section the mutation changes 4 of the 256 record reads, each to the record that the previous fill left at that address, and all 256 reads equal, with every timestamp one higher, those of the unmutated RTL whose write-pointer synchronizers take every change one edge late (``+sync_late=u_write_pointer_sync``), which is a timing that Interface allows. The mutation thus acts as one more cycle between an event's timestamp and its record's write, and Interface fixes neither that latency nor the ``clk_core`` cycle in which a transfer's read is made, so a check that told the two apart would test the pipeline depth of this RTL rather than the interface.
@@ -505,14 +506,19 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - The drops section of ``reset_rx`` caught the old drop-count RTL only through the random late resolution of ``+sync_jitter``.
      - Done. ``+sync_late=u_rx_ready_sync`` holds the receive reset one edge late at every lane's ``clk_core`` side, and every second phase meets the reset with a nonzero base. On the old RTL (fault ``tests/faults/drop_count_late_clear.patch``) the run fails with ``+sync_late`` alone, reading 0xFFFFFFDF against a base of 0x21. Those reads met the one wrong cycle, in which the count has returned to zero with the late reset notice while the base is still the old one, only by the spread of the phases. Since release 1.4 the section ends with directed reads of lane 0: ``rst_rx0_n`` is asserted at 16 times a third of a ``clk_core`` cycle apart against a read from a ``pclk`` edge of one phase, three times over, after a clear that leaves a nonzero base, and the 48 reads must give the count before the reset or 0 and both outcomes, so that they cross that cycle. On the current RTL they pass, 8 of them in the wrong cycle reading 0 (a copy of the RTL that prints the drop-count registers shows which). On the old RTL the directed reads alone fail, the tenth reading 5 against 0xC in that cycle (the count's return to zero half resolved, 0x1F, against the base 0x1A).
    * - Short receive reset
-     - A receive reset that the ``clk_core`` side sees for one cycle (a 2 ns pulse on ``rst_rxN_n`` at some phases)
-       leaves ``DROPS`` reading the count's return to zero against the old base, 0xFFFFFFE8, against Interface,
-       section Resets. With the datapath gate held open (partition mutant 24, top mutant 23) the reads are right.
-     - Open. ``reset_rx``, section short receive resets of an idle lane (30 resets of lane 0, 1 ns apart against the
-       clocks, after a clear that leaves a nonzero base), fails on the current RTL
-       (``runs/excerpts/release_1_4_short_receive_reset.txt``) and stays in the bench as a listed miss. Clocking the
-       drop count, its base and the pending flag from the free ``clk_core`` branch was tried and the run still failed
-       at the same read, so the gated register that loses the reset is not yet found.
+     - A receive reset pulse shorter than a ``clk_rx`` cycle (2 ns on ``rst_rxN_n``) left ``DROPS`` reading the
+       count's return to zero against the old base, 0xFFFFFFE8, against Interface, section Resets. The receive side
+       held its reset for 13.9 ns, across a single ``clk_core`` edge at which ``u_rx_ready_sync`` resolved late, so
+       the core side never saw the reset while the count's own return to zero crossed. Where ``rx_ready`` did fall for
+       a single cycle, the gated edge of that cycle was closed and the clear was missed as well.
+     - Fixed in release 1.4, with the failing runs recorded first (``runs/excerpts/release_1_4_short_receive_reset.txt``).
+       ``eb_rx.sv`` holds the level that it sends to ``u_rx_ready_sync`` low until the second ``clk_rx`` edge after
+       the first that samples the reset, so the core side sees every receive reset for at least two edges, and
+       ``chan_ctrl.sv`` also clears the drop count and its base on the receive reset notice. ``reset_rx``, section
+       short receive resets of an idle lane (30 resets of lane 0, 1 ns apart against the clocks, after a clear that
+       leaves a nonzero base), failed before the first fix, and run ``reset_rx`` with ``+sync_seed=5`` failed before
+       the second. Faults ``tests/faults/drop_count_short_reset.patch`` and
+       ``tests/faults/drop_count_single_cycle_reset.patch`` put each back.
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.

@@ -484,7 +484,8 @@ module chan_ctrl #(
       drop_base_pending <= 1'b0;
     end else begin
       drop_base_pending <= cfg_clear_q;
-      if (!rx_ready) begin
+      // a receive reset seen for one cycle ends before the gate opens, and its notice still clears
+      if (!rx_ready || rx_reset_event) begin
         drop_split_q <= 32'd0;
         drop_base <= 32'd0;
       end else begin
