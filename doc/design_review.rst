@@ -509,16 +509,17 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - A receive reset pulse shorter than a ``clk_rx`` cycle (2 ns on ``rst_rxN_n``) left ``DROPS`` reading the
        count's return to zero against the old base, 0xFFFFFFE8, against Interface, section Resets. The receive side
        held its reset for 13.9 ns, across a single ``clk_core`` edge at which ``u_rx_ready_sync`` resolved late, so
-       the core side never saw the reset while the count's own return to zero crossed. Where ``rx_ready`` did fall for
-       a single cycle, the gated edge of that cycle was closed and the clear was missed as well.
+       the core side never saw the reset while the count's own return to zero crossed. Where ``rx_ready`` falls for a
+       single cycle, the gated edge of that cycle is closed and the clear is missed as well.
      - Fixed in release 1.4, with the failing runs recorded first (``runs/excerpts/release_1_4_short_receive_reset.txt``).
-       ``eb_rx.sv`` holds the level that it sends to ``u_rx_ready_sync`` low until the second ``clk_rx`` edge after
-       the first that samples the reset, so the core side sees every receive reset for at least two edges, and
-       ``chan_ctrl.sv`` also clears the drop count and its base on the receive reset notice. ``reset_rx``, section
-       short receive resets of an idle lane (30 resets of lane 0, 1 ns apart against the clocks, after a clear that
-       leaves a nonzero base), failed before the first fix, and run ``reset_rx`` with ``+sync_seed=5`` failed before
-       the second. Faults ``tests/faults/drop_count_short_reset.patch`` and
-       ``tests/faults/drop_count_single_cycle_reset.patch`` put each back.
+       ``eb_rx.sv`` sends the core side a reset level with one more ``clk_rx`` stage, so every receive reset spans at
+       least two ``clk_core`` edges there, and ``chan_ctrl.sv`` also clears the drop count and its base on the receive
+       reset notice. ``reset_rx``, section short receive resets of an idle lane (30 resets of lane 0, 1 ns apart
+       against the clocks, after a clear that leaves a nonzero base), failed before the fix, and fault
+       ``tests/faults/drop_count_short_reset.patch`` puts ``eb_rx.sv`` back. Run ``reset_rx`` with ``+sync_seed=5``
+       failed on an intermediate fix without the notice's clear; with the longer level no run of the bench leaves
+       ``rx_ready`` low for a single cycle (seeds 1 to 80 searched), so no test tells the notice's clear apart, and it
+       stays without a fault of its own.
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.

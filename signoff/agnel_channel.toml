@@ -71,8 +71,8 @@ reason = "core reset, asserted asynchronously on clk_core flops only and release
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_eb_rx.u_rx_reset_sync.stage2", "u_eb_rx.rx_reset_hold"]
-reason = "each domain's synchronized reset enters the other domain through a synchronizer and acts there as a synchronous clear; the receive side's reset reaches the core side's synchronizer held low until two clk_rx edges after the first that samples it"
+from = ["u_core_reset_sync.stage2", "u_eb_rx.u_rx_reset_sync.stage2", "u_eb_rx.rx_reset_level"]
+reason = "each domain's synchronized reset enters the other domain through a synchronizer and acts there as a synchronous clear; the receive side's reset reaches the core side's synchronizer through one more clk_rx stage"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,11 +110,6 @@ fails = "bench"
 # a receive reset pulse shorter than a clk_rx cycle must still reach DROPS on the core side
 [[fault]]
 patch = "tests/faults/drop_count_short_reset.patch"
-fails = "bench"
-
-# a receive reset that the core side sees for one cycle must still clear the drop count and its base
-[[fault]]
-patch = "tests/faults/drop_count_single_cycle_reset.patch"
 fails = "bench"
 
 # coverage

@@ -37,8 +37,6 @@ module eb_rx (
   logic [31:0] drop_count_next;
   logic [31:0] drop_gray_rx;
   logic [31:0] storage [16];
-  logic [1:0]  rx_reset_sample;
-  logic        rx_reset_hold;
   logic        rx_reset_level;
   logic [1:0]  rx_ready_delay;
   logic [4:0]  write_gray_core;
@@ -60,16 +58,16 @@ module eb_rx (
     .rst_out_n (rx_rst_n)
   );
 
-  // a reset pulse shorter than a clk_rx cycle can hold rx_rst_n low for little more than one clk_rx period,
-  // across which the core side's synchronizer may see a single edge and resolve it late. the level sent to the
-  // core side is therefore held low until the second clk_rx edge after the first one that samples the reset.
-  // the hold and rx_rst_n never change in opposite directions on the same edge, so rx_reset_level cannot glitch
-  always_ff @(posedge clk_rx) begin
-    rx_reset_sample <= {rx_reset_sample[0], rx_rst_n};
-    rx_reset_hold <= (rx_reset_sample[0] & ~rx_rst_n) | (rx_reset_sample[1] & ~rx_reset_sample[0]);
+  // the core side takes the receive reset one clk_rx edge longer than the receive side. a reset pulse shorter
+  // than a clk_rx cycle holds rx_rst_n low for little more than a clk_rx period, which the core side's
+  // synchronizer can meet with a single edge and resolve late; the longer level spans at least two of its edges
+  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      rx_reset_level <= 1'b0;
+    end else begin
+      rx_reset_level <= 1'b1;
+    end
   end
-
-  assign rx_reset_level = rx_rst_n & ~rx_reset_hold;
 
   agnel_sync #(.WIDTH(1), .STAGES(2)) u_core_ready_sync (
     .clk      (clk_rx),
