@@ -43,7 +43,8 @@ def main():
     macros = []
     for instance in scratch_top.each_inst():
         name = instance.cell.name
-        if name.upper().startswith("VIA"):
+        # vias and the streamed metal fill are wiring, not cells
+        if name.upper().startswith("VIA") or name.endswith("_DEF_FILL"):
             continue
         box = instance.bbox()
         if not name.startswith("sg13g2_"):
