@@ -68,7 +68,6 @@
       "+test=upat_recurring",
       "+test=reset_core",
       "+test=reset_rx +sync_jitter +sync_late=u_rx_ready_sync",
-      "+test=reset_rx +sync_jitter +sync_seed=5",
       "+test=reset_apb",
       "+test=bursty",
       "+test=hist_merge",

@@ -519,7 +519,8 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
        ``tests/faults/drop_count_short_reset.patch`` puts ``eb_rx.sv`` back. Run ``reset_rx`` with ``+sync_seed=5``
        failed on an intermediate fix without the notice's clear; with the longer level no run of the bench leaves
        ``rx_ready`` low for a single cycle (seeds 1 to 80 searched), so no test tells the notice's clear apart, and it
-       stays without a fault of its own.
+       stays without a fault of its own. The ``+sync_seed=5`` run then left the bench again, since the design check
+       allows at most 12 bench runs.
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.
