@@ -73,6 +73,18 @@ foreach net [$block getNets] {
 }
 utl::info FLW 901 "fill keep-out: $clock_boxes shapes of $clock_nets non-default-rule nets"
 
+# the ports' pins, which density_fill does not see on a port without a wire (paddr[0] at the top)
+set pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      keepout_box [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
+      incr pins
+    }
+  }
+}
+utl::info FLW 909 "fill keep-out: $pins port pin shapes"
+
 # lanes for the supply straps that the level above runs across this one, each as wide as the strap
 set die [$block getDieArea]
 if {[info exists ::env(FILL_STRAP_LANES)] && $::env(FILL_STRAP_LANES) ne ""} {
