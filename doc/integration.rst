@@ -369,6 +369,159 @@ The top's IR drop is an estimate because the partitions enter that analysis as a
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
 the power of its own run.
 
+Fill and density
+----------------
+
+Both levels carry fill on every layer that the kit's density rules cover, and sign-off's ``drc`` runs the kit's
+density rules at both levels (``density = true``). Each partition is filled in its own layout, and the top fills its
+own area around the partitions. Metal1 to TopMetal2 are filled by OpenROAD's ``density_fill`` in the fill stage
+(``flow/lib/fill.tcl``), so the fill is part of each level's final database as well as its GDS. Activ and GatPoly
+come from decap cells, which the fill stage puts in every gap of four sites or more, and from the fill cells in the
+narrower gaps. The top's channels and margins, which carry no rows, take Activ and GatPoly fill from the kit's
+KLayout filler in the GDS alone (``flow/lib/fill_feol.py``). Floorplan and power, section Fill, gives the rules and
+keep-outs.
+
+.. list-table:: Density on the first full run of release 1.4 (P17 and T15), kit's density deck
+   :header-rows: 1
+
+   * - Layer
+     - Limits, whole / any 800 um window
+     - Partition, whole (lowest and highest window)
+     - Top, whole
+   * - Activ
+     - 35% to 55% / 25% to 65%
+     - 36.9% (36.5% to 37.3%)
+     - 37.5%
+   * - GatPoly
+     - at least 15%
+     - 21.1%
+     - 21.4%
+   * - Metal1
+     - 35% to 60% / 25% to 75%
+     - 42.7% (42.7% to 44.0%)
+     - 44.1%
+   * - Metal2
+     - 35% to 60% / 25% to 75%
+     - 36.6% (31.1% to 39.5%)
+     - 38.3%
+   * - Metal3
+     - 35% to 60% / 25% to 75%
+     - 37.9% (32.2% to 41.2%)
+     - 39.4%
+   * - Metal4
+     - 35% to 60% / 25% to 75%
+     - 41.7% (35.6% to 44.8%)
+     - 41.2%
+   * - Metal5
+     - 35% to 60% / 25% to 75%
+     - 45.4% (40.6% to 47.7%)
+     - 47.2%
+   * - TopMetal1
+     - 25% to 70%
+     - 38.7%
+     - 39.2%
+   * - TopMetal2
+     - 25% to 70%
+     - 29.9%
+     - 45.7%
+
+The top's windows all met their limits in sign-off's run of the deck, which lists only the windows that break a rule;
+``make density-report`` gives each window's figure and had not finished on the top when this was written.
+
+Sign-off's extraction does not see fill, so every timing, power and IR figure of this document is that of the
+layout without its fill. ``make fill-effect`` extracts both levels again with every fill shape as grounded metal,
+which couples more than the floating fill does, and runs the flat timing and the clock report on that extraction.
+
+On the first full run the fill, taken as grounded, moved the worst setup slack at the slow corner from +0.104 ns to
++0.026 ns, the worst hold slack from +0.061 ns to +0.084 ns, the latest trunk arrival from 1.784 ns to 1.798 ns
+(target 1.8 ns), the partition pin spread from 0.088 ns to 0.090 ns and the block skew from 0.643 ns to 0.631 ns, and
+every target held (``runs/excerpts/release_1_4_t15_fill_effect.txt``). The trunk arrival thus has 2 ps left in the
+grounded bound.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes (Floorplan and power, section Spare cells), listed with their
+cells, places, orientations and input ties in ``LEVEL/LEVEL_spares.csv`` of the hand-off. A change connects a spare
+by Metal1 to Metal5 and their vias, clears the spare's dont_touch, and leaves the base layers and the top metals as
+they are. The spare flops are held in reset with their clock tied low, so a change that uses one also connects its
+clock, reset and scan pins.
+
+.. list-table:: Spares
+   :header-rows: 1
+
+   * - Level
+     - Sets and cells
+     - Area and leakage at the typical corner
+   * - ``agnel_channel``
+     - 28 sets, 336 cells
+     - 4,928 um2, 57.7 nW
+   * - ``agnel_ed``
+     - 29 sets, 348 cells
+     - 5,104 um2, 59.8 nW
+
+The counts are those of the first full run; area and leakage were measured on release 1.3's placements with the same
+sets.
+
+Current density
+---------------
+
+``make em`` (``scripts/em.py``) checks each level's routed layout for electromigration. The supply grid is judged on
+sign-off's grid currents (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``). Each row, a segment or via of the grid,
+is matched to a special wire, pin or via of the final database, and a row that matches no shape fails the check. A
+segment is held to the technology LEF's ``DCCURRENTDENSITY`` times the width of its shape, and a via to the LEF's
+limit per cut times its cuts.
+
+Every clock net and the data nets with the 20 largest average and the 20 largest rms currents are judged at the
+typical corner, with the typical extraction at 1.2 V. A clock net switches twice in every period of its clock, gated
+or not, and a data net at its toggle rate on the sign-off workload (``make power-activity STAGE=6_final``). Each
+transition moves the net's charge, pins included, through every wire and via from the driver's pin to the first
+branch or load. Where several wires leave the pin, each carries the loads behind it and a share of the net's wire
+capacitance in proportion to its length. The average current is the charge times the toggle rate. For the rms
+current each transition's current is taken as a triangle over the driver's full transition, the 20-80% transition
+time divided by 0.6.
+
+The signal limits are those of the SG13G2 Process Specification, section 2.15 (Maximum Current Densities), given for
+11 years at 105 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 0.36 mA up to 0.36 um wide, 1 mA per um above
+   * - Metal2 to Metal5
+     - 0.6 mA up to 0.3 um wide, 2 mA per um above
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA per um
+   * - Via1 to Via4, TopVia1, TopVia2
+     - 0.4, 1.4 and 10 mA per cut
+
+The kit gives these average limits only, with no rms or peak limit. The check therefore holds the rms current to the
+average limit as well, which is the stricter reading because the rms of a pulse train is never below its average.
+Peak currents are reported but not judged. A ratio above 1.0 fails the check.
+
+.. list-table:: Worst ratio to the limit, first full run of release 1.4 (P17 and T15)
+   :header-rows: 1
+
+   * - Class
+     - Partition (P17)
+     - Top (T15)
+   * - Supply grid
+     - 0.086, a cell's Metal1 pin
+     - 0.319, a cell's Metal1 pin
+   * - Clock
+     - 0.853, ``clknet_4_5_0_clk_rx``, single-cut Via2
+     - 1.468, ``clk_trunk_center_out``, single-cut Via1, 587 uA rms (fails)
+   * - Data
+     - 0.189, single-cut Via3
+     - 0.723, ``u_tx_stage/net7736``, Via4
+
+Every worst signal element is a single-cut via at a driver's pin. On release 1.3 (P16, T14) the same check read
+0.80 and 0.88, where ``clk_trunk_center_out`` left its driver on two wires. The top therefore does not meet the check
+yet (README, section Status).
+
 Timing at the block's boundary
 ------------------------------
 
@@ -411,8 +564,10 @@ carry 40 um halos, no standard cell is placed in the channels or the margins, th
 the west partitions, and rows within 40 um of the log SRAMs' pin edges are left empty. These are part of the layout and
 need nothing from the chip.
 
-The block carries no metal fill, and its sign-off did not check the kit's density rules. The chip's fill must
-cover the block's area on every metal layer, and the chip's density check must include it.
+The block is handed over filled (section Fill and density), and the chip's fill must stay outside the block's
+outline on every layer. The block's own fill keeps at least 1 um from its outline on Metal1 to Metal5, Activ and
+GatPoly and 3 um on the two top metals, so the kit's fill spacing holds at the edge when the chip's fill stops at the
+outline.
 
 What integration must not change
 --------------------------------
@@ -439,7 +594,9 @@ its end or is older than either routed database stops the hand-off, and so does 
    * - File (``LEVEL`` is ``agnel_ed`` or ``agnel_channel``)
      - Contents
    * - ``LEVEL/LEVEL.gds``
-     - Layout. The top's GDS contains the partitions.
+     - Layout with its fill. The top's GDS contains the partitions.
+   * - ``LEVEL/LEVEL_spares.csv``
+     - Every spare cell with its cell, place, orientation and the tie on each input.
    * - ``LEVEL/LEVEL.lef``
      - Abstract with pins, obstructions and supply pins as drawn. See below for the partition's antenna figures.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -459,7 +616,8 @@ its end or is older than either routed database stops the hand-off, and so does 
    * - ``agnel_ed/clock_report.rpt``
      - Insertion delay, skew and gated share of every clock tree, flat across both levels.
    * - ``manifest.txt``
-     - Every file with its size and the commit it came from, and the clock report's verdict.
+     - Every file with its size and the commit it came from, the clock report's verdict, and each level's fill (its
+       metal fill shapes and decap cells, from the fill stage's log).
 
 The partition's abstract also carries antenna figures, which the flow adds from the routed partition after writing
 it (``flow/lib/lef_antenna.py``). ``ANTENNAGATEAREA`` on an input pin is the gate area of the cell and SRAM pins that

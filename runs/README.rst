@@ -315,6 +315,28 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 0
      - 526,022
+   * - P17
+     - 99b1be2
+     - agnel_channel
+     - release 1.4 flow (fill stage, spares, calibrated estimates), GDS, sign-off: every layout and timing check
+       passed, density on; bench fails on the short-receive-reset section (RTL of release 1.3)
+     - +0.104 (met)
+     - 0.00
+     - +0.062 (met)
+     -
+     - 0
+     - 374,855
+   * - T15
+     - 2648c36
+     - agnel_ed
+     - release 1.4 flow, GDS, views, sign-off: density passes; electrical fails (3 pins at 0.775 ns), routing fails
+       (fill on ``paddr[0]``); current density fails on the trunk's centre stage
+     - met
+     -
+     - met
+     - 3
+     - see record
+     -
 
 Records of the runs that decided something:
 
@@ -328,6 +350,9 @@ Records of the runs that decided something:
 - ``flow_correlation.rst``: the flow's corner extraction against sign-off on T6's database.
 - ``closure.rst``: the closing runs (P12 and T7, P13 and T8, P15 and T10, then P16 and T14 with release 1.3's run from an empty folder), each class of the top's misses before
   and after.
+- ``release_1_4_first_run.rst``: P17 and T15, the first full run of the release 1.4 flow, with its faults and
+  results.
+- ``rc_calibration.rst``: the estimate figures fitted to P16's and T14's extraction and their effect.
 - ``eco_unified.rst``: the shared ECO stage on T8's and P13's routed designs, and P14, the partition routed without
   the stock antenna round.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run

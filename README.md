@@ -16,6 +16,80 @@ specification is in `doc/` (start at `doc/index.rst`; ports and registers in `do
 
 ## Status
 
+### Release 1.4 (in progress)
+
+Release 1.4 prepares the block for tape-out: fill to the kit's density rules at both levels, a current-density check,
+spare cells for metal-only changes, estimates before routing calibrated on the extraction, and the bench items left
+by release 1.3. It is not signed off yet. Release 1.3 (tag `v1.3`) stays the signed-off release, and the figures of
+the tables below are release 1.3's unless a row names a release 1.4 run.
+
+The first full run of the release 1.4 flow (runs P17 and T15) was built in one build folder that advanced from the
+flow of 99b1be2 to that of 2648c36, with `flow/lib/fill_feol.py` of e74234d, on the RTL of release 1.3. It is a
+development run, not the closing one: its bench already held the short-receive-reset section, which that RTL fails
+(below), so sign-off's bench, gatesim, coverage, mutants and faults fail on it at both levels. Its layout results:
+
+| Figure (run P17 and T15) | Target | Release 1.4, first full run | Release 1.3 (P16, T14) |
+|---|---|---|---|
+| Density, partition, every layer | kit's density rules | pass (sign-off `drc` with density on); Activ 36.9%, GatPoly 21.1%, Metal1 to Metal5 36.6% to 45.4%, TopMetal1 38.7%, TopMetal2 29.9%; lowest 800 um window Metal2 31.1% | not checked |
+| Density, top | kit's density rules | pass in sign-off's density deck (no marker over the whole top or in any window): Activ 37.5%, GatPoly 21.4%, Metal1 to Metal5 38.3% to 47.2%, TopMetal1 39.2%, TopMetal2 45.7% | not checked |
+| Fill in the extraction | every target with the fill grounded | `make fill-effect` pass: setup +0.026 ns (slow, `func`; +0.104 ns without fill), hold +0.084 ns, trunk arrival up to 1.798 ns (1.784 ns without), pin spread 0.090 ns, block skew 0.631 ns | no fill |
+| Clock report (28 targets) | all met | all met: trunk arrival 0.534 to 1.784 ns, pin spread 0.088 ns, insertion 3.541 ns, block skew 0.643 ns, 88.4% gated | all met (trunk up to 1.660 ns) |
+| Setup and hold, partition | no negative slack | +0.104 ns, +0.062 ns | +0.245 ns, +0.062 ns |
+| Power, partition, typical corner | | 10.12 mW | 10.15 mW |
+| Partition cells | | 24,138 placed, 374,855 um2 of cells (spares 336 cells, decaps in the rows' gaps) | 23,615, 365,906 um2 |
+| Spares | about 1% to 2% a region | 336 cells in 28 sets (partition), 348 in 29 (top) | none |
+| Current density | at most 1.0 of the limit | partition 0.853 (clock, Via2), pass; top 1.468, fail: `clk_trunk_center_out` through a single-cut Via1 at its driver pin, 587 uA rms against 400 uA | hand estimate |
+| Top sign-off, layout and timing | SIGNOFF PASS | slack, clocks, power, IR and LVS pass; electrical fails (3 pins at 0.775 ns on one partition output net) and routing fails (metal fill on the unread port `paddr[0]`, fixed since in the fill stage) | SIGNOFF PASS |
+
+Done in release 1.4 (each item with its record):
+
+- Fill stage after the route check at both levels (`flow/lib/fill.tcl`, its own database `6_1_fill.odb`): metal fill
+  by OpenROAD's `density_fill` with rules from the kit's fill limits (`flow/lib/fill_rules.json`), decap cells in the
+  rows' gaps for Activ and GatPoly, keep-outs around the non-default-rule clock nets, the port pins and, in the
+  partition, the lanes of the top's TopMetal2 straps, whose pitch now follows the outline; the kit's KLayout filler
+  for Activ and GatPoly in the top's channels and margins (`flow/lib/fill_feol.py`). `make views` hands off the filled
+  GDS, and the manifest names each level's fill. Plan and rules: `doc/floorplan.rst`, section Fill.
+- The plan was reviewed before its first full run; rows 39 to 48 of `doc/design_review.rst` hold the findings and
+  their fixes. The first full run then showed two faults, fixed since: TopMetal2 obstructions in the partition's
+  abstract made the grid generator drop the top's straps (PDN-0233), and metal fill met the unread port `paddr[0]`
+  (sign-off routing, one short).
+- Sign-off's extraction does not see fill; `make fill-effect` times both levels flat and runs the clock report with
+  the fill extracted as grounded metal, and fails on any missed target.
+- `make density-report`: each layer's whole and lowest and highest window density from the kit's density deck.
+- `make em`: current density of the supply grid (sign-off's grid currents against the technology LEF) and of every
+  clock net and the strongest data drivers (average and rms from the extraction and the workload's toggle rates,
+  against the SG13G2 Process Specification, section 2.15). Design review row 37 is closed by it; on release 1.3 it
+  read 0.80 (partition) and 0.88 (top) of the limit.
+- Spare cells at both levels (`flow/lib/spares.tcl`, `doc/floorplan.rst`, section Spare cells) and the spare list in
+  the hand-off (`make spare-list`).
+- Estimate figures fitted to P16's and T14's extraction (`flow/lib/set_rc.tcl`, generated by `make rc-calibration`,
+  record `runs/rc_calibration.rst`); with them `CTS_SLEW_MARGIN` is 40 (was 50) and `PARTITION_OUTPUT_SLEW` 0.50 ns
+  (was 0.45), and `BALANCE_PARTITION_PIN_MAX` stays 1.10 ns with its reason in `flow/agnel_ed/route.mk`.
+- Bench: partition mutant 108 (release 1.3's draw) is caught by `zero_data`, the row-22 test ends with 48 directed
+  `DROPS` reads across the late receive reset, top mutant 93 stays argued (no port check can tell it apart, design
+  review), and `make proofs` states the gate-enable arguments as equivalence proofs.
+- A new bench section found that a receive reset pulse shorter than a `clk_rx` cycle never reached the `clk_core`
+  side, so `DROPS` read the count's return to zero against the old base. The failing run is recorded
+  (`runs/excerpts/release_1_4_short_receive_reset.txt`) and the RTL is fixed (`eb_rx.sv`, `chan_ctrl.sv`, commit
+  28739d5); both levels' bench pass on the fixed RTL.
+
+Open for release 1.4:
+
+- The closing run: one `make signoff` at the head from an empty build folder, on the fixed RTL. No layout has been
+  built from the fixed RTL yet.
+- At the top of the first full run, three pins of one partition output net read 0.775 ns against the 0.75 ns data
+  transition limit (sign-off `electrical`; `partition_out_148670/A` and its antenna diode), which the ECO stage could
+  not mend. It is the first run with `PARTITION_OUTPUT_SLEW` at 0.50 ns.
+- The trunk arrival at `u_ch1`'s histogram gate has 16 ps left without fill and 2 ps with the fill grounded.
+- The mutants were drawn anew by the RTL change, and their survivors on the fixed RTL are not yet argued in the
+  design review (CI lists them); `make proofs` was not run on the fixed RTL.
+- Current density at the top: the trunk's centre stage carries 587 uA rms through a single-cut Via1 at its driver
+  pin, 1.47 of the limit (`runs/release_1_4_first_run.rst`); its driver pins need double-cut vias or a second
+  driver.
+- The release runs and the tag `v1.4`. Record of the first full run: `runs/release_1_4_first_run.rst`.
+
+### Release 1.3 (signed off)
+
 **Release 1.3 is signed off: the partition P16 and the top T14 give `SIGNOFF PASS` in their release runs, the block
 draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
 from one `make signoff` from an empty build folder at commit c369518, whose flow and sources are those of f3bccbb:
@@ -101,9 +175,9 @@ stage and the route check at both levels; both levels' sign-off; the block power
 power estimate before routing; flat timing, IR drop, scan shift and reset; `make views` with every hand-off view and
 `doc/integration.rst`; CI with coverage and mutants.
 
-Open: no row of `signoff/pending`. Partition mutant 108 survives without a test, top
-mutant 93 is caught only by the SRAM wrapper's assertion, the arguments for partition mutant 24 and top mutant 23
-are not proved, and the stock antenna round after detailed routing stays (Known weaknesses).
+Open at release 1.3: no row of `signoff/pending`. Partition mutant 108 survived without a test, top mutant 93 was
+caught only by the SRAM wrapper's assertion, and the arguments for partition mutant 24 and top mutant 23 were not
+proved; release 1.4 takes these up (above). The stock antenna round after detailed routing stays (Known weaknesses).
 
 ## Building and testing
 
@@ -112,6 +186,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. The project's own open items stand in
 `signoff/pending` under keys without a colon.
 
+- Release 1.4 adds the fill stage (`channel-fill`, `top-fill`, between the route check and finishing),
+  `make density-report`, `make fill-effect`, `make em` (after `make power-activity STAGE=6_final` at each level),
+  `make spare-list`, `make rc-calibration` and `make rc-effect`, `make proofs`, and the negative cases
+  `density-report-negative`, `fill-effect-negative`, `spares-negative`, `em-negative` and
+  `rc-calibration-negative`; `make signoff` runs them all.
 - Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
   a flow run; it has 9 steps, and a clean clone of b7e5f3d, the tag v1.3, gave 9 passed, 0 failed in 12 minutes). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
@@ -166,10 +245,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 
 ## Known weaknesses
 
-- Placement parasitics understate the top's routed slews: on T11 the 167 routed pins over the 0.75 ns limit read
-  1.13 to 2.0 times (median 1.49) their slew on placement parasitics. The top's repair after the tree therefore
-  works to 50% under the limit and the ECO stage mends what routing leaves; the flow's wire resistance and
-  capacitance for estimates are not calibrated against the extraction.
+- Placement parasitics understated the top's routed slews (T11: 1.13 to 2.0 times, median 1.49). Since release 1.4
+  the estimates use figures fitted to the extraction (`runs/rc_calibration.rst`); on T14's databases the slowest
+  300 pins then read 1.29 times their estimate (median), and the spread left comes from detours that per-um figures
+  cannot model. The top's repair after the tree works to 40% under the limit.
 - The top balances its clock groups on placement parasitics, and the partitions' balance stages took 0.32 ns once
   routed where the estimate gave 0.23 ns (T13), which put one gate 13 ps over the trunk arrival target. The stages'
   limit (`BALANCE_PARTITION_PIN_MAX`) is set from that run, not from a model of the routed delay.
@@ -178,17 +257,20 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - `flow/lib/clock_slew.tcl` leaves a clock net over its 0.18 ns target where no larger size is left or the driver
   is fixed (P16: 0.187 ns on one `clk_rx` net at placement); sign-off's clock slew check passes (106 ps and 120 ps
   of 150 ps at the typical corner).
-- Electromigration on the regional gates' `buf_16` drivers is estimated by hand only (about 50 uA average against
-  the technology LEF's 2 mA per um of Metal2 width); no analysis was run (Design review, row 37).
+- `make em` holds rms currents to the kit's average limits, since the kit states no rms or peak limit, and models each
+  transition as a triangle over the driver's full transition; over the 20-80% time alone the worst clock nets of
+  release 1.3 would read 1.04 (partition) and 1.14 (top) of the limit.
 - The elastic buffer's `clk_rx` flops (2.34 mW a partition) are clocked on every lane clock cycle; a per-word clock
   enable was not made (`runs/power.rst`).
 
 - The global placer misplaces every pin of a macro that stands at R90, by half the difference of its sides. The flow
   works round it for the two log SRAMs with upright copies while the placer runs (`flow/lib/upright.tcl`); a new
   macro at R90 or R270 needs the same.
-- No metal fill is inserted at either level (the flow's fill step copies the routed database), and sign-off's DRC
-  does not check the kit's density rules (its `[decks]` density setting is off; each run notes that density was not
-  checked). The chip's fill must cover the block, or the block needs fill and a density run before tape-out.
+- Sign-off's extraction does not see fill, so sign-off's timing, power and IR figures are those of the layout without
+  it; `make fill-effect` bounds the fill's effect with the fill grounded. Metal2 is the partition's tightest layer,
+  1.6 points over its 35% minimum (first full run).
+- Decap cells go into the rows' gaps after routing, which the sign-off command's help warns can break Metal1 spacing;
+  sign-off's DRC found no such marker on the first full run's partition.
 - The route check holds the non-default-rule nets as obstructions 0.03 um wider than the wires on every layer above
   Via1, a margin that is wider than some spacing rules need, so the router keeps further from them than it must.
 - 216 drivers of the top have no wire and so no parasitics: 149 dummy clock loads, the unread ports `paddr[1:0]`
@@ -205,9 +287,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. In T9,
   G1 and T10, with the log SRAMs' cells beside their pins, no net lost its rule (`runs/agnel_ed_global_route.rst`).
-- The row-22 test forces the receive reset one edge late at every lane's core side (`+sync_late`) and fails on the
-  old drop-count RTL (`tests/faults/drop_count_late_clear.patch`), but whether a `DROPS` read meets the one wrong
-  cycle still rests on the sweep of reset phases, not on a read placed at that cycle.
+- The clear of the drop count on the receive reset notice (`chan_ctrl.sv`, release 1.4) has no bench run that tells
+  it apart, since with the longer reset level no run leaves `rx_ready` low for a single cycle (Design review, row
+  Short receive reset).
 - At 8 or 16 rotations the channel compares two shift groups side by side (16 or 32 comparators), so `ROTATIONS` does
   not scale the comparators one for one. The built design uses 32.
 - Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
