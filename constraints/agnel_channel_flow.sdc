@@ -16,3 +16,10 @@ set_input_delay {*}[dict get $arrival clk_core] -max 0.0 $test_controls
 set_input_delay {*}[dict get $arrival clk_core] -min 0.0 $test_controls
 set_max_delay 10.0 -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls
+
+# output drivers
+# implementation only: the repair sizes each output's driver for twice the 20 fF of the sign-off modes. the top
+# buffers a partition output beside its pin, but legalisation may move that buffer: in T15 it stood 89 um from
+# u_ch1/acc_rdata[0], whose pin then read 0.775 ns at the slow corner against the 0.75 ns limit, out of reach of
+# the top's repair. the sign-off modes keep 20 fF
+set_load 0.040 [all_outputs]

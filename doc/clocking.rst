@@ -333,15 +333,21 @@ from a partition clock pin to its gates, which are therefore placed next to the 
 Implementation
 ~~~~~~~~~~~~~~
 
-``flow/agnel_ed/trunk.tcl`` builds the trunk ahead of the tree builder from nine ``sg13g2_buf_16``: ``clk_trunk_north``
-12 um below the core's north edge on the die's center line, ``clk_trunk_middle`` halfway down, ``clk_trunk_center`` on the
-center line, ``clk_trunk_branch_north`` and ``clk_trunk_branch_south`` at the height of the partition pins, and one leaf
+``flow/agnel_ed/trunk.tcl`` builds the trunk ahead of the tree builder from nine ``sg13g2_buf_16`` and two
+``sg13g2_buf_8``: ``clk_trunk_north`` 12 um below the core's north edge on the die's center line, ``clk_trunk_middle``
+halfway down, ``clk_trunk_center`` on the center line, which drives the top's two gates and the tap beside it,
+``clk_trunk_center_north`` and ``clk_trunk_center_south`` (the two ``buf_8``) in the rows above and below it, each driving
+one half of the long wire north and south, ``clk_trunk_branch_north`` and ``clk_trunk_branch_south`` at the height of
+the partition pins, and one leaf
 buffer a partition (``clk_trunk_west_north`` and so on), 44 um east of the log SRAM column for the west partitions and
 mirrored about the center line for the east ones, so that the four last wires are equally long. The clock port's net
-and the nine buffers' output nets get a non-default rule of twice the width and spacing on Metal2 to Metal5. The trunk
+and the eleven buffers' output nets (the tap's aside) get a non-default rule of twice the width and spacing on Metal2 to Metal5. The trunk
 is routed on Metal2 to Metal5 and does not use TopMetal1. The top's two gates and ``clk_trunk_tap_ungated``, which
 drives the top's ungated sinks, are fixed beside ``clk_trunk_center``. The tree builder then works only on the nets
-below them and on ``clk_rx0`` to ``clk_rx3`` and ``pclk``.
+below them and on ``clk_rx0`` to ``clk_rx3`` and ``pclk``. Until T15 one ``buf_16`` at the center drove all three
+loads, 230 fF through the single-cut Via1 at its output pin, which ``make em`` found at 1.47 times its rms limit; on
+T15's placement the split leaves the partition pins' arrival as it was (0.894 ns against 0.895 ns at the slow corner)
+and brings the top's gated and ungated trees 0.07 ns earlier (the tree stage's log, FLW-0826 and FLW-0828).
 
 The tree builder balances each of those trees on its own, and it does not see the partitions' leaves behind their
 clock pins. In the first full pass (T3) the top's ungated flops arrived 0.88 ns and those behind its register gate

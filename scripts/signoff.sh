@@ -17,6 +17,7 @@ step() {
   "$@" > "$out/$name.log" 2>&1
   local status=$?
   local seconds=$(($(date +%s) - start))
+  echo "$status" > "$out/$name.status"
   if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     echo "pass $name ($seconds s)"
@@ -26,6 +27,18 @@ step() {
     tail -8 "$out/$name.log"
   fi
   return $status
+}
+
+# steps run in a background chain count by their status files once the chain is waited for
+tally_chain() {
+  local name
+  for name in "$@"; do
+    if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
 }
 
 # the partition first; its sign-off runs beside the top's build, which reads the partition's views
@@ -51,28 +64,45 @@ fi
 [ $built -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
 tail -1 "$out/agnel_channel.log"
 
+rm -f "$out"/*.status
 POWER_SECONDS=3600 make power-activity LEVEL=agnel_ed STAGE=6_final > "$out/power-activity-agnel_ed.log" 2>&1 &
 top_activity=$!
-step agnel_ed signoff run signoff/agnel_ed.toml --record -j $cores
-tail -1 "$out/agnel_ed.log"
+# the top's sign-off runs beside the project's checks, which read the build and not sign-off's output; only the
+# current density check reads sign-off's grid currents, and it runs after both
+step agnel_ed signoff run signoff/agnel_ed.toml --record -j $cores &
+top_signoff=$!
+density_chain="density-report density-report-negative"
+(
+  step density-report make density-report
+  step density-report-negative make density-report-negative
+) &
+density=$!
+checks_chain="scan-shift-agnel_channel scan-shift-agnel_ed reset-x flat-timing clock-report utilization fill-effect
+  fill-effect-negative rc-calibration rc-calibration-negative"
+(
+  step scan-shift-agnel_channel make scan-shift LEVEL=agnel_channel
+  step scan-shift-agnel_ed make scan-shift LEVEL=agnel_ed
+  step reset-x make reset-x
+  step flat-timing make flat-timing
+  step clock-report make clock-report
+  step utilization make utilization
+  step fill-effect make fill-effect
+  step fill-effect-negative make fill-effect-negative
+  # the estimate figures fitted again on this build, beside the committed ones, and the fit's negative case
+  step rc-calibration make rc-calibration RC_OUT=build/rc_calibration/set_rc.tcl
+  step rc-calibration-negative make rc-calibration-negative
+) &
+checks=$!
 step power-activity-agnel_channel wait $channel_activity
 step power-activity-agnel_ed wait $top_activity
-
-step scan-shift-agnel_channel make scan-shift LEVEL=agnel_channel
-step scan-shift-agnel_ed make scan-shift LEVEL=agnel_ed
-step reset-x make reset-x
-step flat-timing make flat-timing
-step clock-report make clock-report
-step utilization make utilization
-step density-report make density-report
-step density-report-negative make density-report-negative
-step fill-effect make fill-effect
-step fill-effect-negative make fill-effect-negative
+wait $top_signoff
+tally_chain agnel_ed
+tail -1 "$out/agnel_ed.log"
+wait $checks
+wait $density
+tally_chain $checks_chain $density_chain
 step em make em
 step em-negative make em-negative
-# the estimate figures fitted again on this build, beside the committed ones, and the fit's negative case
-step rc-calibration make rc-calibration RC_OUT=build/rc_calibration/set_rc.tcl
-step rc-calibration-negative make rc-calibration-negative
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

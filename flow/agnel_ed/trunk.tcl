@@ -72,9 +72,12 @@ proc row_orient {block y} {
   utl::error FLW 806 "no row starts at y [expr {$y / 1000.0}] um"
 }
 
-proc trunk_buffer {name x y} {
+proc trunk_buffer {name x y {master ""}} {
   upvar block block trunk_master trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
+  if {$master eq ""} {
+    set master $trunk_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   $inst setOrient [row_orient $block $y]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -102,10 +105,21 @@ drive $north [list [$middle findITerm A]]
 set center [trunk_buffer clk_trunk_center $trunk_x $center_y]
 drive $middle [list [$center findITerm A]]
 
+# the center row splits three ways, each on a driver of its own: clk_trunk_center feeds the tap and the two gates
+# beside it, and one buffer in the row above and one below feed the wires north and south. one buf_16 took all three
+# loads in T15 (230 fF through the single-cut Via1 at its output pin, 587 uA rms against 400 uA, make em); a buf_8
+# on each half of the long wires (about 110 fF) gives the stage about the delay that the buf_16 gave the whole, and
+# adds 16 fF to the middle stage's 83 fF, where a third buf_16 would add 32
+set center_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_y(north) [expr {$center_y + $row_height}]
+set split_y(south) [expr {$center_y - $row_height}]
+
 # north and south to the height of the partition pins, then west and east
 foreach level {north south} {
+  set splitter [trunk_buffer clk_trunk_center_$level $trunk_x $split_y($level) $center_master]
+  drive $middle [list [$splitter findITerm A]]
   set branch [trunk_buffer clk_trunk_branch_$level $trunk_x $pin_y($level)]
-  drive $center [list [$branch findITerm A]]
+  drive $splitter [list [$branch findITerm A]]
   foreach side {west east} x [list $west_x $east_x] {
     set leaf [trunk_buffer clk_trunk_${side}_$level $x $pin_y($level)]
     drive $branch [list [$leaf findITerm A]]
