@@ -441,7 +441,11 @@ Sign-off mutants and bench weaknesses
 The mutants that the release run's sign-off left as survivors, and three weaknesses of the bench, are listed below
 with the bench section that now catches each, or the reason why no input sequence tells it from the design. Mutant
 numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (partition) and ``signoff/agnel_ed.toml``
-(top), whose draw is stable.
+(top). The draw is stable for one RTL; release 1.4's receive reset fix drew it anew. The survivors of the release 1.4
+draw, read from the mutants check of both files on the fixed RTL (``signoff run --only lock,design,bench,mutants``,
+as CI runs it), are partition 1, 25, 32, 103 and 105 and top 5, 11, 23, 93, 94, 99 and 100. Partition 25 and 32 are
+release 1.3's 24 and 31, and top 99 is a new mutation of the same line as release 1.3's 99; the other numbers name the
+same mutations as before. Rows of mutants that the release 1.4 draw no longer holds keep release 1.3's numbers.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +457,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
    * - Partition 1
      - ``chan_ctrl.sv:278``, ``lane_read_ok | lane_write_ok`` stuck at 1, so no lane-register access fails in the partition.
      - Argued. ``reg_file`` answers every lane-register write and every reserved offset itself and forwards to a partition only reads of words 2 to 14, for which the term is 1. No APB sequence reaches the partition with another lane address, and Interface gives ``acc_err`` for lane registers no other meaning.
-   * - Partition 24
+   * - Partition 25 (release 1.3: 24)
      - ``upat_lock.busy`` stuck at 1, so the datapath gate of the lane stays open.
      - Argued. Release 1.4 found it not equivalent on the earlier RTL, where a receive reset that the ``clk_core`` side
        saw for one cycle missed the gated clear of the drop count and ``DROPS`` read zero less the old base, while with
@@ -461,7 +465,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
        notice, every edge at which a read can capture ``DROPS`` is open in both, and the enable again only saves
        power. ``make proofs`` (``scripts/proofs.py``) did not decide this mutant within 900 s on the earlier RTL and
        was not run on the fixed one.
-   * - Partition 31
+   * - Partition 32 (release 1.3: 31)
      - ``upat_lock.second_word`` not reset.
      - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
    * - Partition 103
@@ -481,7 +485,7 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
      - Argued. The bins are read only, zeroed by reset and clear, and step by one per codeword. A bin reaches 2^28 only after 2^28 codewords, about 45 s of traffic at four lanes.
    * - Top 23
      - ``u_ch3.u_chan_ctrl.datapath_enable`` stuck at 1.
-     - Argued, as partition mutant 24. On the earlier RTL ``make proofs`` found a counterexample in 20 steps: a drop
+     - Argued, as partition mutant 25. On the earlier RTL ``make proofs`` found a counterexample in 20 steps: a drop
        and a clear that leave a base of 1, a receive reset that the ``clk_core`` side sees for one cycle while the gate
        is closed, and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. That is the bug
        fixed in release 1.4 (row Short receive reset). The proof finds its bad inputs (``make proofs-negative``: a
@@ -493,9 +497,12 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
    * - Top 94
      - ``u_ch1.u_err_flags.lock_found`` not reset.
      - Argued. The flag is a one-cycle pulse. The datapath gate is open during the core reset, so the flag takes 0 on the first gated edge of the reset, while ``LOCK_WORDS`` and the search count, its only loads, are still held in reset.
-   * - Top 99
-     - ``fec_stats.sv:269``, ``carry[1]`` of ``FEC_SLIPS`` inverted as the load condition of ``count_full``.
-     - Caught by ``fec_drift``, section slips past 0xFEFF: four lanes lose and regain lock every nine words, 16,352 times, which takes ``FEC_SLIPS`` to 0xFF80. With the mutation, byte 2 steps early at 0xFEFF and the register reads 0x1FF80 until byte 1 wraps, which the check's bound refuses (copy of the RTL with the mutation).
+   * - Top 99 (release 1.3)
+     - ``fec_stats.sv:269``, ``carry[1]`` of ``FEC_SLIPS`` (``g_count[2]``) inverted as the load condition of ``count_full``.
+     - Caught by ``fec_drift``, section slips past 0xFEFF: four lanes lose and regain lock every nine words, 16,352 times, which takes ``FEC_SLIPS`` to 0xFF80. With the mutation, byte 2 steps early at 0xFEFF and the register reads 0x1FF80 until byte 1 wraps, which the check's bound refuses (copy of the RTL with the mutation). Not in the release 1.4 draw.
+   * - Top 99 (release 1.4)
+     - ``fec_stats.sv:269``, ``carry[1]`` of ``FEC_UNLOCKED`` (``g_count[1]``) inverted as the load condition of ``count_full``.
+     - Argued. ``count_full[1][1]`` then loads on edges without a carry into byte 1, so byte 2 steps early once ``FEC_UNLOCKED`` passes 0xFEFF, and at no lower count. The counter steps once a tainted codeword, and a codeword takes a block of 1,360 bits from every lane of the mask, 42.5 words at 100 M words/s a lane: 65,280 tainted codewords take 27.7 ms of traffic, against the bench's 2.5 ms watchdog, and no register presets the count. ``fec_drift``'s slips section, which reaches 0xFF80 on ``FEC_SLIPS`` in nine-word rounds, has no such shortcut for codewords.
    * - Top 100
      - ``fec_stats.write_pending`` not reset.
      - Argued. The flag only holds the codeword-and-log gate open for the bins' zeroing write. The gate is open during the core reset and on the first edge after it, which takes that write, and after that edge the flag is the same in both designs.

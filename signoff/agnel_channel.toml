@@ -71,8 +71,8 @@ reason = "core reset, asserted asynchronously on clk_core flops only and release
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_eb_rx.u_rx_reset_sync.stage2", "u_eb_rx.rx_reset_level"]
-reason = "each domain's synchronized reset enters the other domain through a synchronizer and acts there as a synchronous clear; the receive side's reset reaches the core side's synchronizer through one more clk_rx stage"
+from = ["u_core_reset_sync.stage2", "u_eb_rx.rx_reset_level"]
+reason = "each domain's synchronized reset enters the other domain through a synchronizer and acts there as a synchronous clear; the receive side's reset reaches the core side's synchronizer from one more clk_rx stage, rx_reset_level, and no longer from its synchronizer's last stage"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -185,6 +185,23 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 
 set stream [open $report]
 set faults [regexp -all {violation type} [read $stream]]
 close $stream
+
+# the nets that this call routes again can break an antenna rule that the ECO stage had met: P18's route check
+# changed 12 nets and left net5310 at a ratio of 219 on Metal3 against 200, which sign-off's antenna check failed.
+# such nets get diodes and one more router call, with the held nets still held and the row fill taken out for the
+# diodes and put back after
+set antennas [check_antennas]
+for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
+  utl::info FLW 885 "route check, antenna round $round: $antennas antenna nets"
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement $::env(FILL_CELLS)
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+  set stream [open $report]
+  set faults [regexp -all {violation type} [read $stream]]
+  close $stream
+  set antennas [check_antennas]
+}
 route_check_release $block $held
 set antennas [check_antennas]
 set after [route_check_wires $block]
