@@ -463,8 +463,9 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        saw for one cycle missed the gated clear of the drop count and ``DROPS`` read zero less the old base, while with
        the mutation it read 0 (row Short receive reset below, fixed). With the clear also taken on the receive reset
        notice, every edge at which a read can capture ``DROPS`` is open in both, and the enable again only saves
-       power. ``make proofs`` (``scripts/proofs.py``) did not decide this mutant within 900 s on the earlier RTL and
-       was not run on the fixed one.
+       power. ``make proofs`` (``scripts/proofs.py``) did not decide this mutant within 900 s on the earlier RTL, and
+       on the fixed RTL (at 0e7fafc) no engine decided it either (OPEN after 2,156 s), while the control, the same
+       signal written as a reduction, was proved in 316 s. The argument stands without a proof.
    * - Partition 32 (release 1.3: 31)
      - ``upat_lock.second_word`` not reset.
      - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
@@ -490,7 +491,8 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        is closed, and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. That is the bug
        fixed in release 1.4 (row Short receive reset). The proof finds its bad inputs (``make proofs-negative``: a
        gate that does not open for a word about to enter or for a clear) and proves an equivalent rewrite of
-       ``upat_lock.busy``; it was not run on the fixed RTL.
+       ``upat_lock.busy``. On the fixed RTL (at 0e7fafc) no engine decided this mutant (OPEN after 2,155 s), so the
+       argument stands without a proof.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
      - Argued for the ports, caught by the assertion. The read that meets its record's write then returns the record's old contents, which is what a read one cycle earlier returns, and Interface leaves a record not yet written unspecified, so no value read over APB tells the two apart. ``hist_access``, section log reads ahead of its writes, makes reads meet their records' writes at one record a cycle, and the log SRAM wrapper's assertion fails the run on a copy of the RTL with the mutation (address 67 of ``u_log_hi_ram``). Sign-off simulates mutants without assertions, so the mutant survives its mutants check. A port check was tried for release 1.4: in that section the mutation changes 4 of the 256 record reads, each to the record that the previous fill left at that address, and all 256 reads equal, with every timestamp one higher, those of the unmutated RTL whose write-pointer synchronizers take every change one edge late (``+sync_late=u_write_pointer_sync``), which is a timing that Interface allows. The mutation thus acts as one more cycle between an event's timestamp and its record's write, and Interface fixes neither that latency nor the ``clk_core`` cycle in which a transfer's read is made, so a check that told the two apart would test the pipeline depth of this RTL rather than the interface.

@@ -36,11 +36,11 @@ FILES = [
 
 # name: (file, [(text as written, text in the copy), ...], what it is)
 CHANGES = {
-    # sign-off mutant 24 of signoff/agnel_channel.toml
+    # sign-off mutant 25 of signoff/agnel_channel.toml (24 in the draw of release 1.3)
     "upat_busy_stuck_1": (
         "rtl/channel/upat_lock.sv",
         [("  assign busy = load_step != 7'd0;\n", "  assign busy = 1'b1;\n")],
-        "partition mutant 24: upat_lock.busy stuck at 1, so the datapath gate stays open",
+        "partition mutant 25: upat_lock.busy stuck at 1, so the datapath gate stays open",
     ),
     # sign-off mutant 23 of signoff/agnel_ed.toml, in u_ch3; every partition is the same module. The register
     # stays, and every reader of its output sees 1

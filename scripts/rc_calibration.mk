@@ -58,7 +58,7 @@ RC_NEGATIVE = $(RC_WORK)/negative
 rc_negative_levels = --level agnel_channel $(RC_NEGATIVE)/$(1) $(2) "$(RC_WORK)/agnel_channel.global_route_{pass}.spef"
 rc_negative = python3 scripts/calibrate_rc.py derive $(1) --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --extract-tcl flow/lib/extract.tcl --out $(RC_NEGATIVE)/$(2).tcl --report $(RC_NEGATIVE)/$(2).txt \
-  > $(RC_NEGATIVE)/$(2).log 2>&1
+  --command "make rc-calibration-negative" --source "the negative case $(2)" > $(RC_NEGATIVE)/$(2).log 2>&1
 
 rc-calibration-negative:
 	rm -rf $(RC_NEGATIVE)
