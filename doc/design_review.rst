@@ -335,8 +335,10 @@ P15's and T10's placements. Each row gives the case, the fix or the reason for n
        specification's limits (Integration notes, section Current density). On release 1.3 the partition's drivers
        carry 30.5 and 20.0 uA average and 293 and 207 uA rms through a single-cut Via1 and Via2 of 0.4 mA, 0.73 and
        0.52 of the limit with the rms current held to the average limit, and the top's carry 139 and 47 uA rms, 0.35
-       and 0.12. The kit gives no rms limit. Closed.
-     - ``make em`` on release 1.3 (P16, T14), and in ``make signoff`` from release 1.4 on.
+       and 0.12. The kit gives no rms limit. On release 1.4's first full run the check found the trunk's centre stage at
+       1.468 (T15, a single-cut Via1 under 230 fF), which was then split over three drivers (0e7fafc); in the closing
+       run every clock net reads at most 0.837 at both levels. Closed.
+     - ``make em`` on release 1.3 (P16, T14), and in ``make signoff`` from release 1.4 on; closing run P19 and T17.
    * - 38
      - Text errors in the plan: the smaller buffers were said to lengthen every tree, TopMetal1 was both allowed and
        excluded for the trunk, and ``dlygate4sd1_1`` was given 0.18 ns.

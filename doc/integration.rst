@@ -381,62 +381,63 @@ narrower gaps. The top's channels and margins, which carry no rows, take Activ a
 KLayout filler in the GDS alone (``flow/lib/fill_feol.py``). Floorplan and power, section Fill, gives the rules and
 keep-outs.
 
-.. list-table:: Density on the first full run of release 1.4 (P17 and T15), kit's density deck
+.. list-table:: Density in release 1.4's closing run (P19 and T17), ``make density-report`` with the kit's density deck
    :header-rows: 1
 
    * - Layer
      - Limits, whole / any 800 um window
      - Partition, whole (lowest and highest window)
-     - Top, whole
+     - Top, whole (lowest and highest window)
    * - Activ
      - 35% to 55% / 25% to 65%
-     - 36.9% (36.5% to 37.3%)
-     - 37.5%
+     - 36.92% (36.52% to 37.36%)
+     - 37.52% (35.52% to 40.17%)
    * - GatPoly
      - at least 15%
-     - 21.1%
-     - 21.4%
+     - 21.11%
+     - 21.41%
    * - Metal1
      - 35% to 60% / 25% to 75%
-     - 42.7% (42.7% to 44.0%)
-     - 44.1%
+     - 42.76% (42.70% to 43.99%)
+     - 44.12% (40.31% to 46.36%)
    * - Metal2
      - 35% to 60% / 25% to 75%
-     - 36.6% (31.1% to 39.5%)
-     - 38.3%
+     - 36.18% (30.97% to 39.03%)
+     - 38.02% (29.48% to 42.72%)
    * - Metal3
      - 35% to 60% / 25% to 75%
-     - 37.9% (32.2% to 41.2%)
-     - 39.4%
+     - 37.62% (32.19% to 40.76%)
+     - 39.24% (30.13% to 43.93%)
    * - Metal4
      - 35% to 60% / 25% to 75%
-     - 41.7% (35.6% to 44.8%)
-     - 41.2%
+     - 41.40% (35.52% to 44.70%)
+     - 41.02% (31.21% to 48.01%)
    * - Metal5
      - 35% to 60% / 25% to 75%
-     - 45.4% (40.6% to 47.7%)
-     - 47.2%
+     - 44.37% (39.57% to 46.88%)
+     - 46.80% (38.32% to 49.75%)
    * - TopMetal1
      - 25% to 70%
-     - 38.7%
-     - 39.2%
+     - 38.73%
+     - 39.22%
    * - TopMetal2
      - 25% to 70%
-     - 29.9%
-     - 45.7%
+     - 29.94%
+     - 45.70%
 
-The top's windows all met their limits in sign-off's run of the deck, which lists only the windows that break a rule;
-``make density-report`` gives each window's figure and had not finished on the top when this was written.
+Windows are 800 um squares at 400 um steps, 3 over the partition and 28 over the top; sign-off's run of the same deck
+found no marker at either level. Metal2 is the tightest layer, 1.2 points over its 35% minimum in the partition and
+4.5 points over the window minimum of 25% in the top's lowest window.
 
 Sign-off's extraction does not see fill, so every timing, power and IR figure of this document is that of the
 layout without its fill. ``make fill-effect`` extracts both levels again with every fill shape as grounded metal,
 which couples more than the floating fill does, and runs the flat timing and the clock report on that extraction.
 
-On the first full run the fill, taken as grounded, moved the worst setup slack at the slow corner from +0.104 ns to
-+0.026 ns, the worst hold slack from +0.061 ns to +0.084 ns, the latest trunk arrival from 1.784 ns to 1.798 ns
-(target 1.8 ns), the partition pin spread from 0.088 ns to 0.090 ns and the block skew from 0.643 ns to 0.631 ns, and
-every target held (``runs/excerpts/release_1_4_t15_fill_effect.txt``). The trunk arrival thus has 2 ps left in the
-grounded bound.
+In the closing run the fill, taken as grounded, moved the worst setup slack at the slow corner from +0.151 ns to
++0.076 ns, the worst hold slack from +0.086 ns to +0.085 ns, the latest trunk arrival from 1.544 ns to 1.552 ns
+(target 1.8 ns), the partition pin spread from 0.026 ns to 0.027 ns, the block skew from 0.622 ns to 0.621 ns and the
+latest ``clk_rx`` insertion to 2.050 ns (target 3.0 ns), and every target held
+(``runs/excerpts/release_1_4_closing_signoff.txt``).
 
 Spare cells
 -----------
@@ -460,8 +461,8 @@ clock, reset and scan pins.
      - 29 sets, 348 cells
      - 5,104 um2, 59.8 nW
 
-The counts are those of the first full run; area and leakage were measured on release 1.3's placements with the same
-sets.
+The figures are those of release 1.4's closing run (P19, T17), with the leakage summed from sign-off's power table
+over the spares and their tie cells (``runs/release_1_4_closing_run.rst``, section Spares).
 
 Current density
 ---------------
@@ -502,25 +503,27 @@ The kit gives these average limits only, with no rms or peak limit. The check th
 average limit as well, which is the stricter reading because the rms of a pulse train is never below its average.
 Peak currents are reported but not judged. A ratio above 1.0 fails the check.
 
-.. list-table:: Worst ratio to the limit, first full run of release 1.4 (P17 and T15)
+.. list-table:: Worst ratio to the limit, release 1.4's closing run (P19 and T17)
    :header-rows: 1
 
    * - Class
-     - Partition (P17)
-     - Top (T15)
+     - Partition (P19)
+     - Top (T17)
    * - Supply grid
-     - 0.086, a cell's Metal1 pin
-     - 0.319, a cell's Metal1 pin
+     - 0.090, a cell's Metal1 pin
+     - 0.339, a cell's Metal1 pin
    * - Clock
-     - 0.853, ``clknet_4_5_0_clk_rx``, single-cut Via2
-     - 1.468, ``clk_trunk_center_out``, single-cut Via1, 587 uA rms (fails)
+     - 0.837, ``clknet_4_13_0_clk_rx``, single-cut Via2
+     - 0.837, ``clknet_4_11_0_clk_trunk_tap_ungated_out``, single-cut Via1
    * - Data
-     - 0.189, single-cut Via3
-     - 0.723, ``u_tx_stage/net7736``, Via4
+     - 0.146, single-cut Via1
+     - 0.768, ``u_tx_stage/net7735``, Via4
 
-Every worst signal element is a single-cut via at a driver's pin. On release 1.3 (P16, T14) the same check read
-0.80 and 0.88, where ``clk_trunk_center_out`` left its driver on two wires. The top therefore does not meet the check
-yet (README, section Status).
+Every worst signal element is a single-cut via at a driver's pin. On the first full run (T15) the trunk's centre
+stage drove 230 fF through one single-cut Via1 and read 1.468; the stage now has a driver for each of its three loads,
+and its two drivers of the long wires read 0.530 and 0.515 (``runs/excerpts/release_1_4_closing_em.txt``). With each
+transition's current taken over its 20-80% time alone, the worst clock nets would read 1.080 at both levels, which
+the check reports but does not judge. The clock ports' own nets inside the block read at most 0.672 (``clk_rx2``).
 
 Timing at the block's boundary
 ------------------------------

@@ -337,6 +337,48 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 3
      - see record
      -
+   * - P18
+     - 0e7fafc
+     - agnel_channel
+     - release 1.4 closing run, first attempt (fixed RTL, empty folder): sign-off fails ``antenna`` (one net left by
+       the route check's router call, ratio 219 of 200) and ``crossings`` (a stale reset source)
+     - +0.152 (met)
+     - 0.00
+     - +0.127 (met)
+     -
+     - 0
+     - 375,169
+   * - T16
+     - 0e7fafc
+     - agnel_ed
+     - release 1.4 closing run, first attempt: sign-off passes every check but ``levels`` (P18's verdict);
+       ``make em`` 0.837
+     - +0.689 (met)
+     - 0.00
+     - +0.086 (met)
+     - 0
+     - 0
+     - 538,715
+   * - P19
+     - 46f91ad
+     - agnel_channel
+     - release 1.4 closing run from an empty folder: SIGNOFF PASS, density on
+     - +0.151 (met)
+     - 0.00
+     - +0.127 (met)
+     -
+     - 0
+     - 375,180
+   * - T17
+     - 46f91ad
+     - agnel_ed
+     - release 1.4 closing run from an empty folder: SIGNOFF PASS, density on; every project check passes
+     - +0.689 (met)
+     - 0.00
+     - +0.086 (met)
+     - 0
+     - 0
+     - 538,715
 
 Records of the runs that decided something:
 
@@ -352,13 +394,17 @@ Records of the runs that decided something:
   and after.
 - ``release_1_4_first_run.rst``: P17 and T15, the first full run of the release 1.4 flow, with its faults and
   results.
+- ``release_1_4_closing_run.rst``: P18 and T16, the first attempt at release 1.4's closing run, and P19 and T17, the
+  closing run from an empty folder, with fill and density, current density, spares, the calibration after and the
+  clock report.
 - ``rc_calibration.rst``: the estimate figures fitted to P16's and T14's extraction and their effect.
 - ``eco_unified.rst``: the shared ECO stage on T8's and P13's routed designs, and P14, the partition routed without
   the stock antenna round.
 - ``excerpts/``: summary lines of the project's checks and the trunk arrival report of T5, T6, the first closing run
   (T7b, T7c), the second (T8), the third (T10) and the fourth (T12's clock report, T13, T14), release 1.3's
   ``make signoff`` from an empty folder (``release_1_3_clean_signoff.txt``) and both levels' release runs on it
-  (``release_1_3_release_runs.txt``).
+  (``release_1_3_release_runs.txt``), release 1.4's first full run (``release_1_4_p17_*``, ``release_1_4_t15_*``)
+  and its closing run (``release_1_4_closing_*``: the summary of ``make signoff`` with the project's checks, the
+  current density reports, ``make rc-effect``, and the release runs).
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P16 and T14 of the fourth closing run, written again unchanged by release 1.3's run from an empty
-  folder.
+  --record``): P19 and T17, release 1.4's closing run.

@@ -332,10 +332,20 @@ and ``open.tcl`` source in place of the platform's file. With the platform's fig
        p90 (1.361) gives 0.44, the present value. Above p90 the nets are routed around the partitions, as
        ``u_ch2/acc_ack``, and read far under any threshold on the estimate.
 
+After: release 1.4's runs
+-------------------------
+
+The flow reads ``set_rc.tcl`` as ``LAYER_PARASITICS_FILE`` (``flow/common.mk``) with the proposed settings since
+release 1.4's first full run. Release 1.4's closing run (P19, T17) fitted the figures again on its own build, within
+4% of this file, and ``make rc-effect`` there gives the slowest 300 routed top pins 1.301 times their calibrated
+estimate (T14: 1.289), the unbuffered partition outputs 1.177 at p90 (T14: 1.171), and the partition pins 0.995 to
+1.022 ns routed under the 1.10 ns limit; 13 pins were over 0.75 ns before the ECO stage and none at sign-off
+(``release_1_4_closing_run.rst``, section Calibration, before and after).
+
 Not done
 --------
 
-No flow stage was run with ``set_rc.tcl``. The tree builder, ``clock_slew.tcl`` (``CLOCK_SLEW_TARGET``), repair and
+Before release 1.4's first full run no flow stage was run with ``set_rc.tcl``. The tree builder, ``clock_slew.tcl`` (``CLOCK_SLEW_TARGET``), repair and
 ``balance.tcl`` read the clock figure, which falls from 2.49 to 1.16 ohm/um and rises from 0.145 to 0.182 fF/um at
 the slow corner, so the tree and its buffers will change, and only a run shows by how much. The hold margins
 (``HOLD_SLACK_MARGIN``) and the partition's repair margins were not examined, nor the fast corner's figures beyond

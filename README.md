@@ -8,87 +8,108 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T14: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T17: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T14. The
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T17, release 1.4's
+closing run; it draws cells (decaps among them), macros and the trunk, not the metal fill. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-### Release 1.4 (in progress)
+### Release 1.4 (signed off)
 
-Release 1.4 prepares the block for tape-out: fill to the kit's density rules at both levels, a current-density check,
-spare cells for metal-only changes, estimates before routing calibrated on the extraction, and the bench items left
-by release 1.3. It is not signed off yet. Release 1.3 (tag `v1.3`) stays the signed-off release, and the figures of
-the tables below are release 1.3's unless a row names a release 1.4 run.
+**Release 1.4 is signed off: the partition P19 and the top T17 give `SIGNOFF PASS` with the kit's density rules on
+in the closing run; the block draws 63.41 mW against the 78.0 mW target, every clock-tree
+target is met, and `make em` passes at both levels.** The figures come from one `make signoff` from an empty build
+folder at commit 46f91ad (a clean clone with `build/` linked to an empty cache folder, 8 threads, 2 hours 15 minutes,
+20 passed and 0 failed), recorded in `runs/release_1_4_closing_run.rst`. The clone was fast-forwarded
+during the partition's sign-off to 0b1e65b, whose changes (the negative case of `make rc-calibration`, comments and
+the design review) no flow stage or sign-off reads. The release runs (`signoff run --release` at both levels on
+the closing run's build) run on the commit that adds these records, and their record follows it.
 
-The first full run of the release 1.4 flow (runs P17 and T15) was built in one build folder that advanced from the
-flow of 99b1be2 to that of 2648c36, with `flow/lib/fill_feol.py` of e74234d, on the RTL of release 1.3. It is a
-development run, not the closing one: its bench already held the short-receive-reset section, which that RTL fails
-(below), so sign-off's bench, gatesim, coverage, mutants and faults fail on it at both levels. Its layout results:
+Release 1.4 against release 1.3:
 
-| Figure (run P17 and T15) | Target | Release 1.4, first full run | Release 1.3 (P16, T14) |
-|---|---|---|---|
-| Density, partition, every layer | kit's density rules | pass (sign-off `drc` with density on); Activ 36.9%, GatPoly 21.1%, Metal1 to Metal5 36.6% to 45.4%, TopMetal1 38.7%, TopMetal2 29.9%; lowest 800 um window Metal2 31.1% | not checked |
-| Density, top | kit's density rules | pass in sign-off's density deck (no marker over the whole top or in any window): Activ 37.5%, GatPoly 21.4%, Metal1 to Metal5 38.3% to 47.2%, TopMetal1 39.2%, TopMetal2 45.7% | not checked |
-| Fill in the extraction | every target with the fill grounded | `make fill-effect` pass: setup +0.026 ns (slow, `func`; +0.104 ns without fill), hold +0.084 ns, trunk arrival up to 1.798 ns (1.784 ns without), pin spread 0.090 ns, block skew 0.631 ns | no fill |
-| Clock report (28 targets) | all met | all met: trunk arrival 0.534 to 1.784 ns, pin spread 0.088 ns, insertion 3.541 ns, block skew 0.643 ns, 88.4% gated | all met (trunk up to 1.660 ns) |
-| Setup and hold, partition | no negative slack | +0.104 ns, +0.062 ns | +0.245 ns, +0.062 ns |
-| Power, partition, typical corner | | 10.12 mW | 10.15 mW |
-| Partition cells | | 24,138 placed, 374,855 um2 of cells (spares 336 cells, decaps in the rows' gaps) | 23,615, 365,906 um2 |
-| Spares | about 1% to 2% a region | 336 cells in 28 sets (partition), 348 in 29 (top) | none |
-| Current density | at most 1.0 of the limit | partition 0.853 (clock, Via2), pass; top 1.468, fail: `clk_trunk_center_out` through a single-cut Via1 at its driver pin, 587 uA rms against 400 uA | hand estimate |
-| Top sign-off, layout and timing | SIGNOFF PASS | slack, clocks, power, IR and LVS pass; electrical fails (3 pins at 0.775 ns on one partition output net) and routing fails (metal fill on the unread port `paddr[0]`, fixed since in the fill stage) | SIGNOFF PASS |
-
-Done in release 1.4 (each item with its record):
-
-- Fill stage after the route check at both levels (`flow/lib/fill.tcl`, its own database `6_1_fill.odb`): metal fill
-  by OpenROAD's `density_fill` with rules from the kit's fill limits (`flow/lib/fill_rules.json`), decap cells in the
-  rows' gaps for Activ and GatPoly, keep-outs around the non-default-rule clock nets, the port pins and, in the
-  partition, the lanes of the top's TopMetal2 straps, whose pitch now follows the outline; the kit's KLayout filler
-  for Activ and GatPoly in the top's channels and margins (`flow/lib/fill_feol.py`). `make views` hands off the filled
-  GDS, and the manifest names each level's fill. Plan and rules: `doc/floorplan.rst`, section Fill.
-- The plan was reviewed before its first full run; rows 39 to 48 of `doc/design_review.rst` hold the findings and
-  their fixes. The first full run then showed two faults, fixed since: TopMetal2 obstructions in the partition's
-  abstract made the grid generator drop the top's straps (PDN-0233), and metal fill met the unread port `paddr[0]`
-  (sign-off routing, one short).
-- Sign-off's extraction does not see fill; `make fill-effect` times both levels flat and runs the clock report with
-  the fill extracted as grounded metal, and fails on any missed target.
-- `make density-report`: each layer's whole and lowest and highest window density from the kit's density deck.
+- Fill at both levels: a fill stage after the route check with its own database (`flow/lib/fill.tcl`,
+  `6_1_fill.odb`): OpenROAD's `density_fill` on Metal1 to TopMetal2 with rules from the kit's fill limits, decap cells
+  in the rows' gaps, keep-outs around the non-default-rule clock nets, the port pins and the top's TopMetal2 straps,
+  and the kit's KLayout filler for Activ and GatPoly in the top's channels and margins (`flow/lib/fill_feol.py`).
+  `make views` hands off the filled GDS. Both levels pass sign-off's density rules; `make density-report` gives
+  every layer's figure (table below and `doc/integration.rst`, section Fill and density).
+- Sign-off's extraction does not see fill, so its timing, power and IR figures are those of the layout without it.
+  `make fill-effect` extracts both levels with the fill as grounded metal and meets every target there: setup
+  +0.151 to +0.076 ns, latest trunk arrival 1.544 to 1.552 ns.
 - `make em`: current density of the supply grid (sign-off's grid currents against the technology LEF) and of every
   clock net and the strongest data drivers (average and rms from the extraction and the workload's toggle rates,
-  against the SG13G2 Process Specification, section 2.15). Design review row 37 is closed by it; on release 1.3 it
-  read 0.80 (partition) and 0.88 (top) of the limit.
-- Spare cells at both levels (`flow/lib/spares.tcl`, `doc/floorplan.rst`, section Spare cells) and the spare list in
-  the hand-off (`make spare-list`).
-- Estimate figures fitted to P16's and T14's extraction (`flow/lib/set_rc.tcl`, generated by `make rc-calibration`,
-  record `runs/rc_calibration.rst`); with them `CTS_SLEW_MARGIN` is 40 (was 50) and `PARTITION_OUTPUT_SLEW` 0.50 ns
-  (was 0.45), and `BALANCE_PARTITION_PIN_MAX` stays 1.10 ns with its reason in `flow/agnel_ed/route.mk`.
-- Bench: partition mutant 108 (release 1.3's draw) is caught by `zero_data`, the row-22 test ends with 48 directed
-  `DROPS` reads across the late receive reset, top mutant 93 stays argued (no port check can tell it apart, design
-  review), and `make proofs` states the gate-enable arguments as equivalence proofs.
-- A new bench section found that a receive reset pulse shorter than a `clk_rx` cycle never reached the `clk_core`
-  side, so `DROPS` read the count's return to zero against the old base. The failing run is recorded
-  (`runs/excerpts/release_1_4_short_receive_reset.txt`) and the RTL is fixed (`eb_rx.sv`, `chan_ctrl.sv`, commit
-  28739d5); both levels' bench pass on the fixed RTL.
+  against the SG13G2 Process Specification, section 2.15). It found the trunk's centre stage at 1.47 of the limit on
+  the first full run (T15); the centre stage now has a driver for each of its three loads (`flow/agnel_ed/trunk.tcl`),
+  and the worst ratio is 0.837 at both levels (a `clk_rx` tree net in the partition, the top's ungated tree; the centre stage 0.53). Design review row 37 is closed by the check.
+- Spare cells at both levels for metal-only changes (`flow/lib/spares.tcl`; 336 cells in the partition, 348 at the
+  top), listed in the hand-off (`LEVEL_spares.csv`); the plan is in `doc/floorplan.rst`, section Spare cells.
+- The flow's estimates before routing use wire figures fitted to the extraction (`flow/lib/set_rc.tcl`, generated by
+  `make rc-calibration`); with them `CTS_SLEW_MARGIN` is 40 (was 50), `PARTITION_OUTPUT_SLEW` 0.50 ns (was 0.45) and
+  `BALANCE_PARTITION_PIN_MAX` stays 1.10 ns (`runs/rc_calibration.rst` for the derivation on T14,
+  `runs/release_1_4_closing_run.rst` for the ratios on T17).
+- RTL: a receive reset pulse shorter than a `clk_rx` cycle never reached the `clk_core` side, so `DROPS` read the
+  count's return to zero against the old base (found by a new bench section; failing run in
+  `runs/excerpts/release_1_4_short_receive_reset.txt`). `eb_rx.sv` gives the core side's reset level one more
+  `clk_rx` stage and `chan_ctrl.sv` clears the drop count on the reset notice (28739d5).
+- Bench: partition mutant 108 of release 1.3's draw is caught (`zero_data`), the row-22 test ends with 48 directed
+  `DROPS` reads across the late receive reset, and the survivors of the release 1.4 draw are argued in the design
+  review. `make proofs` proved its control but decided neither gate-enable mutant on the fixed RTL (OPEN after about
+  2,150 s each), so those two arguments stand without proof.
+- Partition: its flow repairs the output drivers for 40 fF (the sign-off constraints keep 20 fF), and the route check
+  mends antennas that its own router call makes. Top: the worst data slew is 0.705 ns (limit 0.75 ns).
 
-Open for release 1.4:
+| Target | Specification | Release 1.4 (P19, T17) | Release 1.3 (P16, T14) | Source |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run recorded after this commit | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run recorded after this commit | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
+| Density, every layer, both levels | the kit's density rules (whole layout and 800 um windows) | pass; partition Metal2 36.2% (lowest window 31.0%), Activ 36.9%; top Metal2 38.0% (lowest window 29.5%), Activ 37.5% | not checked | sign-off `drc`, `make density-report` |
+| Fill in the extraction | every target with the fill grounded | pass: setup +0.076 ns, hold +0.085 ns, trunk arrival up to 1.552 ns | no fill | `make fill-effect` |
+| Current density | at most 1.0 of the limit | pass: partition 0.837 (clock, Via2), top 0.837 (clock, Via1); supply 0.090 and 0.339; data 0.146 and 0.768 | 0.80 and 0.88 (check written in release 1.4) | `make em` |
+| Spare cells | about 1% to 2% of each region's cells | 336 cells in 28 sets (partition), 348 in 29 (top), 4,928 and 5,104 um2 | none | flow, `build/handoff/` |
+| Block power, workload, typical corner | at most 78.0 mW | 63.41 mW; 10.11 mW a partition | 63.61 mW; 10.15 mW | sign-off |
+| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | 100.00 M words/s | sign-off bench |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | the same | sign-off bench |
+| `ROTATIONS` | 8 to 32, nearest the planned size | 32 | 32 | flow synthesis |
+| Partition cells (buffers and ties aside) | about 17,600 (planned) | 17,753; 24,125 placed, 375,180 um2 of cells (spares included) | 17,777; 23,615, 365,906 um2 | sign-off |
+| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178; 30,919 placed, 538,715 um2 of cells | 19,178; 30,571, 531,187 um2 | sign-off |
+| Line and branch coverage | at least 90% each | 99.76% and 98.03% (partition), 99.86% and 98.45% (top) | the same | sign-off coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18 (partition), 27 and 16 (top), release 1.4 draw | 27 and 17, 28 and 18 | sign-off mutants |
+| Setup, partition, slow corner | no negative slack | +0.151 ns (`u_upat_lock/confirming` to `u_err_flags/searched`) | +0.245 ns | sign-off |
+| Hold, partition, every corner | no negative slack | +0.127 ns (fast, `acc_addr[9]` to `u_chan_ctrl/acc_addr_q[9]`) | +0.062 ns | sign-off |
+| Setup, top, slow corner | no negative slack | +0.689 ns (`u_log_lo_ram` `B_DOUT[17]` to `u_event_log/capture_lo[17]`) | +0.861 ns | sign-off |
+| Hold, top, every corner | no negative slack | +0.086 ns (fast, scan data into `u_fec_stats/histogram[0][298]`) | +0.058 ns | sign-off |
+| Static IR drop | at most 1.5% a level | partition 0.043% (VDD), 0.038% (VSS); top 0.228%, 0.141% | 0.030%, 0.042%; 0.176%, 0.126% | sign-off |
+| DRC, LVS, routing and antennas | clean | clean at both levels, density rules included | clean, without the density rules | sign-off |
+| Electrical | within the Liberty limits and 0.75 ns | clean; worst slew 0.600 ns (partition), 0.705 ns (top), worst fanout 8 of 8 | clean; 0.651 ns, 0.680 ns | sign-off |
+| Global route overflow, top | none | 0 | 0 | flow |
+| Flat timing, both modes, both corners | no negative slack | setup +0.151 ns (slow, `func`), +3.500 ns (slow, `shift`); hold +0.086 ns (fast) | +0.245 ns, +3.538 ns; +0.060 ns | `make flat-timing` |
+| Trunk arrival at the ten gates and the tap | at most 1.8 ns | 0.474 to 1.544 ns | 0.495 to 1.660 ns | `make clock-report` |
+| Spread of the four partition clock pins | at most 0.15 ns | 0.026 ns | 0.045 ns | `make clock-report` |
+| clk_core insertion | at most 5.1 ns | 3.445 ns | 3.475 ns | `make clock-report` |
+| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.476 ns, 0.622 ns | 0.390 ns, 0.615 ns | `make clock-report` |
+| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.572 to 1.937 ns and 0.191 ns | 1.514 to 1.833 ns and 0.134 ns | `make clock-report` |
+| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | 88.4% | `make clock-report` |
+| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of at most 319 | the same | `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | the same | `make reset-x` |
 
-- The closing run: one `make signoff` at the head from an empty build folder, on the fixed RTL. No layout has been
-  built from the fixed RTL yet.
-- At the top of the first full run, three pins of one partition output net read 0.775 ns against the 0.75 ns data
-  transition limit (sign-off `electrical`; `partition_out_148670/A` and its antenna diode), which the ECO stage could
-  not mend. It is the first run with `PARTITION_OUTPUT_SLEW` at 0.50 ns.
-- The trunk arrival at `u_ch1`'s histogram gate has 16 ps left without fill and 2 ps with the fill grounded.
-- The mutants were drawn anew by the RTL change, and their survivors on the fixed RTL are not yet argued in the
-  design review (CI lists them); `make proofs` was not run on the fixed RTL.
-- Current density at the top: the trunk's centre stage carries 587 uA rms through a single-cut Via1 at its driver
-  pin, 1.47 of the limit (`runs/release_1_4_first_run.rst`); its driver pins need double-cut vias or a second
-  driver.
-- The release runs and the tag `v1.4`. Record of the first full run: `runs/release_1_4_first_run.rst`.
+Every figure of the release 1.4 column is from the closing run (P19 and T17, commit 46f91ad); the release 1.3 column
+is from release 1.3's run from an empty folder (c369518).
 
-### Release 1.3 (signed off)
+Closed in release 1.4: the fill and spare-cell plan and its review (design review rows 39 to 48), the fill stage and
+its hand-off, density at both levels, the fill's effect on timing, the current density check (row 37), spares at
+both levels, the calibration of the estimates and the three settings, partition mutant 108, the row-22 test, the
+short receive reset found on the way (RTL fixed), and the release 1.4 draw's survivors argued.
+
+Open at release 1.4: no row of `signoff/pending`. Partition mutant 25 and top mutant 23 (the datapath gate's enable)
+rest on arguments that `make proofs` did not decide; top mutant 93 is caught only by the SRAM wrapper's assertion;
+the clear of the drop count on the receive reset notice has no bench run that tells it apart (Known weaknesses). The
+first full run of the release 1.4 flow (P17, T15) and the first attempt at the closing run (P18, T16) are recorded
+in `runs/release_1_4_first_run.rst` and `runs/release_1_4_closing_run.rst`.
+
+### Release 1.3 (previous release)
 
 **Release 1.3 is signed off: the partition P16 and the top T14 give `SIGNOFF PASS` in their release runs, the block
 draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
@@ -132,39 +153,8 @@ Release 1.3 against release 1.2:
   tree they read P16 0.3% and T13's block 0.6% under sign-off (`runs/power.rst`).
 - The RTL and the testbench are unchanged.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Block power, workload, typical corner | at most 78.0 mW (release 1.3) | 63.61 mW (T10: 91.98 mW); 10.15 mW a partition (P15: 15.23 mW) | sign-off, runs P16 and T14 |
-| Checked words, slowest lane | at least 100 M words/s | 100.00 M words/s | sign-off bench, runs P16 and T13 |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | sign-off bench, runs P16 and T13 |
-| `ROTATIONS` | 8 to 32, nearest the planned size | 32 (the largest value is still the nearest) | flow synthesis |
-| Partition cells (buffers and ties aside) | about 17,600 (planned, Specification, Units and sizes) | 17,777; 23,615 placed, 365,906 um2 of cells (P15: 382,918) | sign-off, run P16 |
-| Top's own cells (buffers and ties aside) | about 19,200 (planned) | 19,178; 30,571 placed, 531,187 um2 of cells (T10: 526,022) | sign-off, run T14 |
-| Line and branch coverage | at least 90% each | 99.76% and 98.02% (partition), 99.86% and 98.45% (top) | sign-off coverage, runs P16 and T14 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 17 (partition), 28 and 18 (top) | sign-off mutants, runs P16 and T14 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run P16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 | sign-off, run T14 |
-| Setup, partition, slow corner | no negative slack | +0.245 ns (`u_upat_lock/confirming` to `u_err_flags/mismatch_octet_count[14]`) | sign-off, run P16 |
-| Hold, partition, every corner | no negative slack | +0.062 ns (fast corner, `u_chan_ctrl/load_anchor[3]` to `u_pat_ram` `A_ADDR[3]`) | sign-off, run P16 |
-| Setup, top, slow corner | no negative slack | +0.861 ns (u_event_log/u_log_lo_ram/u_macro/B_DOUT[17] to u_event_log/capture_lo[17]$_DFF_PN0_/D) | sign-off, run T14 |
-| Hold, top, every corner | no negative slack | +0.058 ns (fast corner, scan_in[44] to u_reg_file/acc_wdata[98]$_DFFE_PN0P_/SCD) | sign-off, run T14 |
-| Static IR drop, partition | at most 1.5% of its 3% | 0.030% (VDD), 0.042% (VSS) | sign-off, run P16 |
-| Static IR drop, top | at most 1.5% | 0.176% (VDD), 0.126% (VSS), estimate | sign-off, run T14 |
-| clk_core port registers, partition | within 0.5 ns of the mean | 0.268 ns | sign-off clocks, run P16 |
-| DRC, LVS, routing and antennas, both levels | clean | clean; DRC ran 862 KLayout rules at each level, the kit's extra rules among them; metal density not checked (below); the top's antenna check covers the partitions' inputs | sign-off, runs P16 and T14 |
-| Parasitics, top | every net extracted | every net | sign-off, run T14 |
-| Electrical, both levels | within the Liberty limits and the constraints' 0.75 ns | clean; worst slew 0.651 of 0.75 ns (partition) and 0.680 of 0.750 ns (top, `acc_ack_q[2]$_DFF_PN0_/D`), worst fanout 8 of 8 | sign-off, runs P16 and T14 |
-| Global route overflow, top | none | 0, with 3.09 m of wire | flow, run T14 |
-| Flat timing across the hierarchy, both modes, both corners | no negative slack | setup +0.245 ns (slow, `func`), +3.538 ns (slow, `shift`); hold +0.060 ns (fast); every driver annotated | `make flat-timing`, T14 with P16 |
-| Trunk arrival at the ten gates and the ungated tap | at most 1.8 ns | 0.495 to 1.660 ns (T13: up to 1.813 ns, missed) | `make clock-report`, T14 with P16 |
-| Spread of the four partition clock pins | at most 0.15 ns | 0.045 ns | `make clock-report`, T14 with P16 |
-| clk_core insertion | at most 5.1 ns | 3.475 ns | `make clock-report`, T14 with P16 |
-| clk_core skew within a partition, across the block | 0.6 ns, 0.8 ns | 0.390 ns, 0.615 ns (T12: 1.042 ns across the block) | `make clock-report`, T14 with P16 |
-| clk_rx insertion and skew | 3.0 ns and 0.5 ns | 1.514 to 1.833 ns and 0.134 ns | `make clock-report`, T14 with P16 |
-| clk_core flops behind a regional gate | at least 70% | 88.4% (11,083 of 12,532) | `make clock-report`, T14 with P16 |
-| Clock report, parasitics | every driver annotated | every driver | `make clock-report`, T14 with P16 |
-| Scan shift through all 56 chains | every chain flushes, at most 320 flops | pass at both levels: 2,691 and 15,179 scan flops, chains of at most 319 | `make scan-shift`, T14 with P16 |
-| Four-state reset simulation | no unknown control output | pass at both levels (150 and 1,103 edge checks) | `make reset-x`, commit f3bccbb |
+Release 1.3's figures stand in the release 1.3 column of the table above; `git show v1.3:README.md` has its own
+table with each figure's run.
 
 Closed: the specification, interface and review table, with review rows 22 and 25 to 27 fixed in the RTL after freeze
 and each covered by a bench section that fails on the RTL before the fix, and rows 28 to 38 from the review of the
@@ -207,9 +197,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   `finish`, with `-check` and `-images`. A stage reruns only when the content of its inputs changes. Build output goes
   to `build/`, which is best made a link to a cache folder.
 - `make signoff` (`scripts/signoff.sh`) builds both levels from the sources through the ECO stage to GDS and the
-  hand-off views, runs `signoff run --record` on each level (the partition's beside the top's build) and then the
-  project's checks: `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report` and
-  `make utilization`. In the fourth closing run, with 8 threads, the partition took 35 minutes from an empty build
+  hand-off views, runs `signoff run --record` on each level (the partition's beside the top's build, the top's beside
+  the project's checks) and the project's checks: `make power-activity STAGE=6_final` at both levels,
+  `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make clock-report`, `make utilization`,
+  `make density-report`, `make fill-effect`, `make rc-calibration` (into `build/rc_calibration/`) and, once sign-off's
+  grid currents are written, `make em`, each negative case beside its check. Release 1.4's closing run (46f91ad,
+  8 threads, empty folder) took 2 hours 15 minutes: the partition 28 minutes, the top's build 59 minutes, then the top's
+  sign-off (25 minutes, its DRC with the density rules about 25 minutes) beside the project's checks, of which the top's
+  activity (35 minutes) and density report (41 minutes) are the longest. In the fourth closing run, with 8 threads, the partition took 35 minutes from an empty build
   folder (P16's clean rebuild), the top's stages from the tree to the views 40 minutes (detailed routing 24, the ECO
   stage 4, the route check 3), the top's sign-off 15 and the project's checks 6; the partition's sign-off (15
   minutes) runs beside the top's build. The release 1.3 invocation from an empty folder (c369518, 8 threads) took
@@ -248,7 +243,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Placement parasitics understated the top's routed slews (T11: 1.13 to 2.0 times, median 1.49). Since release 1.4
   the estimates use figures fitted to the extraction (`runs/rc_calibration.rst`); on T14's databases the slowest
   300 pins then read 1.29 times their estimate (median), and the spread left comes from detours that per-um figures
-  cannot model. The top's repair after the tree works to 40% under the limit.
+  cannot model. The top's repair after the tree works to 40% under the limit. On the closing run's T17 the slowest 300
+  read 1.30 (`runs/release_1_4_closing_run.rst`).
 - The top balances its clock groups on placement parasitics, and the partitions' balance stages took 0.32 ns once
   routed where the estimate gave 0.23 ns (T13), which put one gate 13 ps over the trunk arrival target. The stages'
   limit (`BALANCE_PARTITION_PIN_MAX`) is set from that run, not from a model of the routed delay.
@@ -259,7 +255,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   of 150 ps at the typical corner).
 - `make em` holds rms currents to the kit's average limits, since the kit states no rms or peak limit, and models each
   transition as a triangle over the driver's full transition; over the 20-80% time alone the worst clock nets of
-  release 1.3 would read 1.04 (partition) and 1.14 (top) of the limit.
+  release 1.4's closing run would read 1.080 of the limit at both levels (0.837 as judged).
 - The elastic buffer's `clk_rx` flops (2.34 mW a partition) are clocked on every lane clock cycle; a per-word clock
   enable was not made (`runs/power.rst`).
 
@@ -268,9 +264,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   macro at R90 or R270 needs the same.
 - Sign-off's extraction does not see fill, so sign-off's timing, power and IR figures are those of the layout without
   it; `make fill-effect` bounds the fill's effect with the fill grounded. Metal2 is the partition's tightest layer,
-  1.6 points over its 35% minimum (first full run).
+  1.2 points over its 35% minimum on the closing run (36.18%).
 - Decap cells go into the rows' gaps after routing, which the sign-off command's help warns can break Metal1 spacing;
-  sign-off's DRC found no such marker on the first full run's partition.
+  sign-off's DRC found no such marker on the closing run at either level.
 - The route check holds the non-default-rule nets as obstructions 0.03 um wider than the wires on every layer above
   Via1, a margin that is wider than some spacing rules need, so the router keeps further from them than it must.
 - 216 drivers of the top have no wire and so no parasitics: 149 dummy clock loads, the unread ports `paddr[1:0]`
@@ -293,7 +289,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - At 8 or 16 rotations the channel compares two shift groups side by side (16 or 32 comparators), so `ROTATIONS` does
   not scale the comparators one for one. The built design uses 32.
 - Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
-  Sign-off mutants and bench weaknesses, argues each survivor of the release run that no input can tell from the
-  design and names the one still open, partition mutant 108 (a restart between PRBS confirmations). Top mutant 93 (a log read
-  meeting its record's write) fails the SRAM wrapper's assertion in `hist_access` but survives sign-off's mutants
-  check, which simulates without assertions.
+  Sign-off mutants and bench weaknesses, argues each survivor of the release 1.4 draw that no input can tell from the
+  design (partition 1, 25, 32, 103 and 105; top 5, 11, 23, 93, 94, 99 and 100). Top mutant 93 (a log read meeting its
+  record's write) fails the SRAM wrapper's assertion in `hist_access` but survives sign-off's mutants check, which
+  simulates without assertions. Three rest on counts that no run of the bench's 2.5 ms reaches (partition 105, top 11
+  and 99), and partition 25 and top 23 on arguments that `make proofs` did not decide on the fixed RTL.
