@@ -34,6 +34,14 @@ check passed on it, ``make em`` among them (partition 0.837, top 0.837). T17 giv
 report line for line; P19 differs from P18 by its route check's diodes, with setup +0.1510 ns against +0.1517 ns and
 hold +0.1265 ns against +0.1267 ns.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` at 7c4efd9, the commit that adds these records, on this run's build and
+each with its own ``--out`` folder, gives ``SIGNOFF PASS`` with 31 checks at both levels (partition -j 4 in about
+12 minutes, top -j 8 in about 21 minutes; ``excerpts/release_1_4_release_runs.txt``). Release 1.4 is tagged ``v1.4``
+on 7c4efd9.
+
 Verdicts and figures
 --------------------
 

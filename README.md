@@ -19,14 +19,16 @@ specification is in `doc/` (start at `doc/index.rst`; ports and registers in `do
 
 ### Release 1.4 (signed off)
 
-**Release 1.4 is signed off: the partition P19 and the top T17 give `SIGNOFF PASS` with the kit's density rules on
-in the closing run; the block draws 63.41 mW against the 78.0 mW target, every clock-tree
+**Release 1.4 is signed off: the partition P19 and the top T17 give `SIGNOFF PASS` with the kit's density rules on,
+in the closing run and in their release runs; the block draws 63.41 mW against the 78.0 mW target, every clock-tree
 target is met, and `make em` passes at both levels.** The figures come from one `make signoff` from an empty build
 folder at commit 46f91ad (a clean clone with `build/` linked to an empty cache folder, 8 threads, 2 hours 15 minutes,
 20 passed and 0 failed), recorded in `runs/release_1_4_closing_run.rst`. The clone was fast-forwarded
 during the partition's sign-off to 0b1e65b, whose changes (the negative case of `make rc-calibration`, comments and
-the design review) no flow stage or sign-off reads. The release runs (`signoff run --release` at both levels on
-the closing run's build) run on the commit that adds these records, and their record follows it.
+the design review) no flow stage or sign-off reads. On that build, `signoff run --release` at 7c4efd9, the commit that adds
+the closing run's records, gives `SIGNOFF PASS` with 31 checks at each level (`runs/excerpts/release_1_4_release_runs.txt`),
+and release 1.4 is tagged `v1.4` on 7c4efd9. The commit after it adds only the release runs' record and this text.
+Release 1.3 (`v1.3`, b7e5f3d) was not rebuilt in this release.
 
 Release 1.4 against release 1.3:
 
@@ -63,8 +65,8 @@ Release 1.4 against release 1.3:
 
 | Target | Specification | Release 1.4 (P19, T17) | Release 1.3 (P16, T14) | Source |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run recorded after this commit | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run recorded after this commit | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run 31 (v1.4) | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, density on; release run 31 (v1.4) | SIGNOFF PASS, 30 checks; release run 31 | sign-off |
 | Density, every layer, both levels | the kit's density rules (whole layout and 800 um windows) | pass; partition Metal2 36.2% (lowest window 31.0%), Activ 36.9%; top Metal2 38.0% (lowest window 29.5%), Activ 37.5% | not checked | sign-off `drc`, `make density-report` |
 | Fill in the extraction | every target with the fill grounded | pass: setup +0.076 ns, hold +0.085 ns, trunk arrival up to 1.552 ns | no fill | `make fill-effect` |
 | Current density | at most 1.0 of the limit | pass: partition 0.837 (clock, Via2), top 0.837 (clock, Via1); supply 0.090 and 0.339; data 0.146 and 0.768 | 0.80 and 0.88 (check written in release 1.4) | `make em` |
