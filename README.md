@@ -184,7 +184,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
   `density-report-negative`, `fill-effect-negative`, `spares-negative`, `em-negative` and
   `rc-calibration-negative`; `make signoff` runs them all.
 - Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
-  a flow run; it has 12 steps, and a clean clone of 0fe8cfd gave 12 passed, 0 failed in about 15 minutes beside a sign-off run). It runs `signoff run ... --only
+  a flow run; it has 12 steps, and a clean clone of 1a4ff1f with an empty HOME gave 12 passed, 0 failed in about
+  16 minutes on an otherwise idle machine). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, the
   floorplan check on a deliberately broken copy and `make lef-antenna-negative`. It ends with a line
