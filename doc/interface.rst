@@ -116,6 +116,24 @@ A word that finds the sixteen-word elastic buffer full is also dropped and count
 while both sides run at their nominal clocks.
 Any drop clears the lane's lock.
 
+Polarity
+~~~~~~~~
+
+With ``LANE_CTRL.invert`` set, every word read from the lane's elastic buffer is inverted bit by bit before any check,
+in every mode, so that a lane whose P and N are swapped, or a generator that sends its sequence inverted, checks as if
+the stream were true. Everything below refers to the inverted word: the seed and the prediction, the user-pattern
+window, the error vector e, ``pos``, B, the log's record and both histograms. The receive side, the elastic buffer and
+``DROPS`` are unchanged.
+
+The polarity changes only with the search restart of a ``LANE_CTRL`` write. The words checked before the restart keep
+the old polarity, and the new search takes its first word with the new one, so no word is checked with a polarity
+that its search did not start with. A PRBS lane whose ``invert`` does not match the stream never locks, because the
+complements of the two taps cancel in the recurrence, so a complemented seed predicts mostly the complement of the
+words that follow it.
+
+Release 1.4 has no polarity control. Its bit 1 of ``LANE_CTRL`` reads 0 and ignores writes, so software can tell the
+releases apart by writing the bit and reading it back.
+
 PRBS checking
 ~~~~~~~~~~~~~
 
@@ -377,8 +395,9 @@ Events are logged only while ``LOG_CTRL.enable`` is set. Lost events are counted
      - ``LANE_CTRL``
      - RW
      - 0
-     - [0] enable, [6:4] mode (0 to 3 PRBS7/15/23/31, 4 user pattern, 5 to 7 reserved: treated as PRBS31),
-       [15:8] ``upat_last``, [23:16] ``upat_anchor``. A write restarts the search.
+     - [0] enable, [1] invert (the received words are inverted before checking, see Polarity), [6:4] mode (0 to 3
+       PRBS7/15/23/31, 4 user pattern, 5 to 7 reserved: treated as PRBS31), [15:8] ``upat_last``, [23:16]
+       ``upat_anchor``. A write restarts the search.
    * - 0x04
      - ``LANE_CMD``
      - WO, reads 0
@@ -551,7 +570,7 @@ Inputs are registered by ungated flops.
    * - Port
      - Dir
      - Description
-   * - ``cfg_enable``, ``cfg_mode[2:0]``, ``cfg_upat_last[7:0]``, ``cfg_upat_anchor[7:0]``
+   * - ``cfg_enable``, ``cfg_invert``, ``cfg_mode[2:0]``, ``cfg_upat_last[7:0]``, ``cfg_upat_anchor[7:0]``
      - in
      - ``LANE_CTRL`` fields, static between writes
    * - ``cfg_restart``

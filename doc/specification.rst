@@ -48,6 +48,11 @@ A ``LANE_CTRL`` write or the relock command reaches the checkers three ``clk_cor
 partition's input register. Words already read from the buffer by then are checked under the old configuration and
 lock state, and are counted if the lane was locked.
 
+The lane's polarity (``LANE_CTRL.invert``) is applied to each word as it is read from the buffer, into ``entry_word``.
+It is taken from the input register one edge after the capture (``word_invert`` in ``chan_ctrl``), so the words read
+until then are exactly those checked under the old configuration, and the first word of the new search is read with
+the new polarity.
+
 PRBS lock
 ~~~~~~~~~
 
