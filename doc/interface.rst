@@ -121,15 +121,18 @@ Polarity
 
 With ``LANE_CTRL.invert`` set, every word read from the lane's elastic buffer is inverted bit by bit before any check,
 in every mode, so that a lane whose P and N are swapped, or a generator that sends its sequence inverted, checks as if
-the stream were true. Everything below refers to the inverted word: the seed and the prediction, the user-pattern
-window, the error vector e, ``pos``, B, the log's record and both histograms. The receive side, the elastic buffer and
-``DROPS`` are unchanged.
+the stream were true. Everything below refers to the inverted word: the seed, its refusal and the prediction, the
+zero-word rule, the user-pattern window, the error vector e, ``pos``, B, the log's record and both histograms. The
+receive side, the elastic buffer and ``DROPS`` are unchanged. ``rst_core_n`` clears the bit with the rest of
+``LANE_CTRL``, and a receive reset keeps it.
 
-The polarity changes only with the search restart of a ``LANE_CTRL`` write. The words checked before the restart keep
-the old polarity, and the new search takes its first word with the new one, so no word is checked with a polarity
-that its search did not start with. A PRBS lane whose ``invert`` does not match the stream never locks, because the
-complements of the two taps cancel in the recurrence, so a complemented seed predicts mostly the complement of the
-words that follow it.
+The polarity is taken with the search restart of a ``LANE_CTRL`` write, and the relock command takes the same value
+again. The words checked before the restart keep the old polarity, and the new search takes its first word with the
+new one, so no word is checked with a polarity that its search did not start with. A lane that the write enables
+checks every word with the new polarity. A PRBS lane whose ``invert`` does not match the stream never locks, because
+the complements of the two taps cancel in the recurrence, so a complemented seed predicts mostly the complement of the
+words that follow it. A user pattern locks with the wrong polarity only if the complement of its anchor occurs in the
+repeated pattern, which the anchor's choice should avoid as it avoids a second occurrence.
 
 Release 1.4 has no polarity control. Its bit 1 of ``LANE_CTRL`` reads 0 and ignores writes, so software can tell the
 releases apart by writing the bit and reading it back.

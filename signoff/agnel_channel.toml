@@ -14,6 +14,12 @@ gds = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
 [decks]
 density = true
 
+# release 1.5 is release 1.4's signed-off layout with the lane polarity patch, made on the base that make rebuilds
+# from release 1.4's commit (doc/floorplan.rst, section Engineering changes)
+[frozen]
+start = "$build/base/build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.odb"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -110,6 +116,19 @@ fails = "bench"
 # a receive reset pulse shorter than a clk_rx cycle must still reach DROPS on the core side
 [[fault]]
 patch = "tests/faults/drop_count_short_reset.patch"
+fails = "bench"
+
+# the polarity must change exactly with the search restart, one edge neither way, and survive a receive reset
+[[fault]]
+patch = "tests/faults/polarity_late_at_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_early_at_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_lost_on_receive_reset.patch"
 fails = "bench"
 
 # coverage
