@@ -437,6 +437,119 @@ sign-off command's help. The trial figures are those of release 1.3's databases 
        off the partitions' outlines instead.
      - Sign-off ``drc`` of the top in the first full run.
 
+Review of the engineering-change plan
+-------------------------------------
+
+The plan of release 1.5 (Floorplan and power, section Engineering changes) was reviewed from the requirements and the
+plan alone, before the first ECO run, against cases that the change raises. The trial figures are those of the patch
+stage on P19's and T17's databases (trial runs E1 and E2, not sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 49
+     - The plan gave no cycle table for ``invert`` against the restart. Taken one edge late, the new PRBS search
+       seeds on a word of the old polarity and ``LOCK_WORDS`` reads 6. Taken one edge early, the last word checked
+       under the old lock is complemented and counts 32 errored bits.
+     - serious
+     - The plan and the specification carry the table. ``word_invert`` loads on the restart's first stage, so the
+       words loaded into ``entry_word`` up to that edge keep the old polarity and are exactly those checked under the
+       old configuration. ``reg_file`` sets ``cfg_invert`` and ``cfg_restart`` from the same write on the same edge.
+     - ``bursty``, polarity turned against and back to a locked lane's stream with a word on every edge. Faults
+       ``polarity_late_at_restart`` and ``polarity_early_at_restart`` fail it.
+   * - 50
+     - The cell counts were taken before fanout repair, since ``word_invert`` and ``word_enter`` drive 32 or more new
+       loads, and the claim that the partition's worst path (+0.076 ns with the fill grounded) avoids the change was
+       not shown. Remade fill can move slack by as much as that margin.
+     - medium
+     - The plan counts the stage's buffers (nine on E1) and names the worst path, ``u_err_flags/searched``, which
+       shares no cell with the change. The fill stage places fill by the base's rules, so it differs only near changed
+       nets, and ``make fill-effect`` measures the patched layout with the fill grounded.
+     - Sign-off timing and ``make fill-effect`` in the closing run.
+   * - 51
+     - The nearest leaf with room may lie far from a new flop, and its extra load delays the leaf's other sinks
+       against a hold margin of some 60 ps. The two partition flops might sit on leaves far apart, with 0.2 ns of data
+       between them.
+     - medium
+     - Both partition flops join one leaf (``clknet_leaf_38_clk_core_regs`` on E1). The stage checks hold on every
+       changed endpoint on placement parasitics and puts a delay cell ahead of a pin under 0.1 ns. The new port gets
+       an input buffer as every base port has, which took ``request_invert`` from -0.019 ns of hold to a pass.
+     - Sign-off timing at the fast corner, and the flat timing of both levels.
+   * - 52
+     - Spare flops at the top would carry ``spare_*`` names into the chains, which the shift simulation refuses, or
+       stay out of scan.
+     - medium
+     - The top's change adds cells (row 57), so its four registers are new scan flops named as in the synthesis, in
+       chains 40 to 54 ahead of the nearest flop.
+     - ``make scan-shift`` at the top.
+   * - 53
+     - Antenna repair inserts diodes, which a metal-only change cannot take, and the top's check needs the new pin's
+       antenna figures in the partition's abstract.
+     - medium
+     - The top adds cells, so diodes may go in. The top's patch runs after ``make`` has rebuilt the partition's views,
+       whose LEF carries the figures that ``flow/lib/lef_antenna.py`` adds.
+     - Sign-off ``antenna`` at the top.
+   * - 54
+     - The west partitions' nets reach the corridor on straight Metal5 over the log SRAMs, so the new pin's track must be
+       free over both SRAMs and of the top's routes.
+     - medium
+     - The pin takes the partition's track grid clear of its Metal5 straps, as the other pins did. The top's patch
+       routes the four new nets, and the route check and sign-off judge them.
+     - The top's route check, sign-off ``routing`` and ``drc`` at the top.
+   * - 55
+     - A spare set's tie-high already drives eight inputs, so a mapped gate that needs a constant beyond its own freed
+       tie breaks the fanout limit, and the spare list must say which spares were used.
+     - low
+     - Not met in release 1.5, which uses no spare. ``flow/lib/spare_list.tcl`` lists a spare whose output drives a
+       net as used and judges the ties of free ones only.
+     - ``make spare-list`` in the hand-off.
+   * - 56
+     - Register names of the new synthesis may not match, and 4,096 random patterns miss a difference that needs
+       twelve or more particular input bits about a third of the time.
+     - medium
+     - The patch script fails on any base register without a namesake and on a new register that no changed endpoint
+       reaches (``tests/cases/eco``). Its own check is a quick one. Sign-off's ``equiv`` against the new synthesis and
+       ``rtl`` against the new RTL prove every register.
+     - Sign-off ``equiv`` and ``rtl`` at both levels.
+   * - 57
+     - A metal-only change at the top saves no mask in this release, because the partitions inside the top change their
+       base layers anyway, and it costs scan, drive and antenna options.
+     - medium
+     - The top's change adds cells. The mapping onto spares stays as a record (``patch_spares.json``) and can be
+       applied with ``PATCH_METAL_ONLY_agnel_ed``.
+     - The plan, section Release 1.5.
+   * - 58
+     - The plan gave no count, places or slews for the repeaters on the 1 mm nets to the partitions.
+     - low
+     - A load more than 400 um from its new driver gets a chain of ``sg13g2_buf_4`` on the straight line between them.
+     - Sign-off ``timing`` (slew) at the top.
+   * - 59
+     - Equal sign-off figures do not show that the rebuilt base is the released layout.
+     - low
+     - Open. The GDS carries a time stamp, so its bytes differ between builds, and no release 1.4 GDS is kept in the
+       project to compare shapes with. The base's sign-off figures, its record item against ``runs/signoff.csv`` among
+       them, are compared with P19's and T17's.
+     - The base's sign-off in the closing run.
+   * - 60
+     - New cell names from a new synthesis can coincide with base names, and a coincidence reads as a moved cell.
+     - low
+     - Copied gates are named ``eco_<n>``, and the stage's own cells ``input_``, ``eco_buffer_``, ``eco_repeater_`` and
+       ``eco_hold_``. The stage stops on a name that the base has.
+     - Sign-off ``frozen``.
+   * - 61
+     - The plan did not order the partition's views before the top's change, nor list the hand-off files that change.
+     - low
+     - ``make`` builds the partition's abstract and views before the top's patch. ``cfg_invert`` falls under the
+       ``cfg_*`` port budgets of both partition modes. The integration notes give the chain lengths and files after
+       the change.
+     - ``make views`` in the closing run.
+
 Sign-off mutants and bench weaknesses
 -------------------------------------
 
@@ -529,9 +642,13 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        against the clocks, after a clear that leaves a nonzero base), failed before the fix, and fault
        ``tests/faults/drop_count_short_reset.patch`` puts ``eb_rx.sv`` back. Run ``reset_rx`` with ``+sync_seed=5``
        failed on an intermediate fix without the notice's clear; with the longer level no run of the bench leaves
-       ``rx_ready`` low for a single cycle (seeds 1 to 80 searched), so no test tells the notice's clear apart, and it
-       stays without a fault of its own. The ``+sync_seed=5`` run then left the bench again, since the design check
-       allows at most 12 bench runs.
+       ``rx_ready`` low for a single cycle (seeds 1 to 80 searched). The ``+sync_seed=5`` run then left the bench
+       again, since the design check allows at most 12 bench runs. Release 1.5 found the case that needs the notice's
+       clear: with ``clk_rx`` faster than ``clk_core`` (5 ns against 7.5 ns), a receive reset of 1 ns can reach the
+       core side at one edge only. ``reset_core``, section receive resets seen for one ``clk_core`` cycle, holds lane 0
+       at 5 ns and sweeps 30 such resets over 15 ns, 9 of which leave ``rx_ready`` low for one cycle. Fault
+       ``tests/faults/drop_clear_without_notice.patch`` (the clear on ``rx_ready`` alone) reads 0xFFFFFF6F there
+       against 0, so the clear stays in the RTL.
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.

@@ -842,6 +842,7 @@ def run_reset_core(case, rng):
     case.play(entries)
     check_all(case)
     polarity_after_core_reset(case, sources, stream)
+    one_cycle_receive_resets(case)
 
 
 def polarity_after_core_reset(case, sources, stream):
@@ -951,21 +952,43 @@ def short_receive_resets(case):
     # phases the clk_core side sees it for one cycle, in which the lane's datapath gate is closed. DROPS must then
     # read 0 (Interface, section Resets: the old value until the core side sees the reset, zero from then on).
     rng = random.Random("reset_rx short receive resets")
-    source = Source(3, rng)
     case.label("short receive resets of an idle lane")
+    idle_lane_resets(case, Source(3, rng), range(40000, 70000, 1000), hold_ns=2, reset_half_ps=5000)
+
+
+def one_cycle_receive_resets(case):
+    # clk_rx0 stays at 5 ns through the reset, so the receive side's reset level after a 1 ns pulse can span a
+    # single clk_core edge. rx_ready is then low for exactly one cycle with the datapath gate closed, and only the
+    # reset notice clears the count and the base. The 30 times cover 15 ns, the common period of the two clocks.
+    # The run takes neither +sync_jitter nor +sync_late, since a synchronizer that takes its input one edge late
+    # misses a level that is low at a single edge.
+    rng = random.Random("reset_core receive resets seen for one cycle")
+    case.label("receive resets seen for one clk_core cycle")
+    # the log stays off for the repeated plays
+    case.write(LOG_CTRL, 2)
+    idle_lane_resets(case, Source(3, rng), range(0, 15000, 500), hold_ns=1, reset_half_ps=2500)
+
+
+def idle_lane_resets(case, source, times_ps, hold_ns, reset_half_ps):
+    # each time: an overflow at a 5 ns period, a clear that leaves a nonzero base and a second overflow, then
+    # rst_rx0_n low for hold_ns that many ps after the aligned pclk edge, with clk_rx0 at reset_half_ps from the
+    # read before the reset to the read after it
     case.clear_lanes([0])
     case.configure(0, mode=3)
-    for after_ps in range(40000, 70000, 1000):
+    for after_ps in times_ps:
         case.emit(OP_CLOCK, a=0, b=2500)
         case.play([full(source.take(1)), [], [], []], model=False, drain=40, stagger=0, passes=99)
         case.clear_lanes([0])
         case.play([full(source.take(1)), [], [], []], model=False, drain=40, stagger=0, passes=60)
-        case.emit(OP_CLOCK, a=0, b=5000)
+        if reset_half_ps != 2500:
+            case.emit(OP_CLOCK, a=0, b=reset_half_ps)
         case.read_raw(case.lane(0, DROPS), check=CHECK_RANGE, b=1, c=140)
         case.delay(20)
-        case.emit(OP_RX_RESET_AT, a=1, b=after_ps, c=2)
+        case.emit(OP_RX_RESET_AT, a=1, b=after_ps, c=hold_ns)
         case.delay(20)
         case.read_raw(case.lane(0, DROPS), check=CHECK_MASK, b=0, c=MASK32)
+    if reset_half_ps != 5000:
+        case.emit(OP_CLOCK, a=0, b=5000)
     settle(case, [0])
 
 

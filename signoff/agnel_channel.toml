@@ -131,6 +131,12 @@ fails = "bench"
 patch = "tests/faults/polarity_lost_on_receive_reset.patch"
 fails = "bench"
 
+# the drop count and its base must also clear on the receive reset notice, for a reset that the core side sees for
+# one cycle only (clk_rx faster than clk_core)
+[[fault]]
+patch = "tests/faults/drop_clear_without_notice.patch"
+fails = "bench"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"

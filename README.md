@@ -286,9 +286,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 - Global route disables the non-default rule of congested clock nets (GRT-0273), the trunk's `clk_trunk_center_out`
   and `clk_trunk_middle_out` among them in T7 and T8, and detailed routing then routes them with their rule. In T9,
   G1 and T10, with the log SRAMs' cells beside their pins, no net lost its rule (`runs/agnel_ed_global_route.rst`).
-- The clear of the drop count on the receive reset notice (`chan_ctrl.sv`, release 1.4) has no bench run that tells
-  it apart, since with the longer reset level no run leaves `rx_ready` low for a single cycle (Design review, row
-  Short receive reset).
 - At 8 or 16 rotations the channel compares two shift groups side by side (16 or 32 comparators), so `ROTATIONS` does
   not scale the comparators one for one. The built design uses 32.
 - Mutants that the bench does not catch are listed in each sign-off run's mutants report. Design review, section
