@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/patch.mk
 include flow/handoff.mk
 include flow/spares.mk
 include scripts/em.mk

@@ -622,6 +622,131 @@ spare input is broken by a hop up to a higher metal near the gate instead.
      - +0.28%
      - +0.16%
 
+Engineering changes
+-------------------
+
+A change after sign-off is made on the signed-off databases, not by a new run from RTL, so that the clock trees, the
+placement and the pins of the released block stay as they were. Release 1.5 (the lane polarity control) is the
+first such change, on release 1.4. The stages stay in the flow for the next one (``flow/patch.mk``).
+
+Method
+~~~~~~
+
+1. The base is rebuilt by ``make base`` from the released commit's own sources, named by its commit id in
+   ``flow/patch.mk``, in ``build/base``. Its sign-off figures must equal the release's.
+2. The new RTL is synthesized as in a full run. ``flow/lib/eco_patch.py`` compares that netlist with the base's final
+   database: registers and macro pins are matched by name, and every net of both netlists gets a signature from
+   4,096 random patterns in functional mode (``scan_en`` and ``test_mode`` low). A register input, macro input or
+   port whose signature differs is a changed endpoint. Its fan-in cone is copied from the synthesis, and the copy
+   stops at any base net of the same signature, which is reused. Base gates that then drive nothing are removed.
+   The script applies the patch to the base netlist in memory and fails unless every endpoint of the new netlist
+   then has its signature. This is a quick check only. Sign-off's ``equiv`` against the new synthesis and ``rtl``
+   against the new RTL prove the result.
+3. ``flow/lib/eco_apply.tcl`` applies the patch to the base's ``6_final.odb``. Metal fill is taken out. A new port is
+   placed on the edge and layer of the port that ``flow/patch.mk`` names for it, on the nearest free track clear of
+   the other pins and the Metal5 straps. New cells take the nearest free sites to the cells they connect to. Filler
+   and decap cells give way where a new cell needs their sites, and no base cell moves. A new register becomes the
+   scan flop, takes the nearest ungated leaf net of its clock with room under the fanout limit, the reset from the
+   nearest net of its reset tree, and a place in the nearest chain of its clock that holds fewer than 320 flops,
+   ahead of the flop there. A net over the fanout limit of 8 hands its new loads to other nets of its buffer tree,
+   and what is left gets new buffers among the loads. The nets that changed lose their wires and get new guides.
+4. The route check routes them, in a session of its own with the non-default-rule nets held as in a full run. The fill
+   stage then runs again. It places decap cells in the rows' gaps as the base's fill stage did, so they come back
+   everywhere but under the new cells, and it fills the metal layers anew. Finishing and the views follow as in a
+   full run.
+
+A metal-only change takes spare cells instead of new ones (section Spare cells). ``eco_patch.py
+--spares`` maps the copied gates onto the spare set's cell types with ABC and picks the nearest free spare of each
+type. A used spare loses its ties and dont_touch, and its ties stay in place with fewer loads. Dead gates stay in
+place, since removing them would change the base layers. The fill stage then leaves the rows as they are and only the
+metal fill is made anew.
+
+What a change may touch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check compares each level with its base database (``[frozen]`` in ``signoff/NAME.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Changed
+   * - Outline, every existing pin and the pin order
+     - New ports, at a free track beside their neighbour
+   * - Placement of every base cell
+     - New cells, and filler and decap cells under them; dead gates (not in a metal-only change)
+   * - Clock trees, their cells, places and sinks
+     - New registers as sinks of existing leaf nets
+   * - Base layers, fill included, in a metal-only change
+     - Wires and vias of the changed nets, and of nets that the router moves beside them; metal fill
+
+Release 1.5
+~~~~~~~~~~~
+
+The partition gets input port ``cfg_invert`` on the east edge on Metal5, beside ``cfg_clear``, from the same track grid
+clear of the partition's Metal5 straps as the other pins. Behind it are an input buffer, the boundary register
+``u_chan_ctrl/request_invert``, the polarity register ``u_chan_ctrl/word_invert``, and an inversion in front of each
+of the 32 ``entry_word`` flops, which lie at x = 641 to 965 um and y = 214 to 304 um next to the elastic buffer.
+
+The polarity changes with the restart as the table shows, for a ``LANE_CTRL`` write whose ``cfg_restart`` and
+``cfg_invert`` the partition's input registers capture on edge E0, with a word read on every edge. ``reg_file`` sets
+both on the same edge, from the same write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Control
+     - Word loaded into ``entry_word``
+     - Word checked after the edge
+   * - E0
+     - ``restart``, ``request_invert`` loaded
+     - old polarity
+     - old configuration
+   * - E1
+     - ``word_invert`` takes ``request_invert``; ``restart_delay1``
+     - old polarity
+     - old configuration
+   * - E2
+     - ``restart_delay2``, the new configuration is loaded
+     - new polarity
+     - old configuration, the E1 word
+   * - E3
+     - ``search_restart``
+     - new polarity
+     - the E2 word seeds the new search
+
+On release 1.4's database the patch changes 36 endpoints (the 32 ``entry_word`` inputs and the new registers' data and
+reset inputs), reuses 74 base nets, adds 103 cells (32 each of ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1`` and
+``sg13g2_nor2_1`` for the inversion and the load enable, the two flops, a mux and four buffers) and removes the 54
+gates of the old load enable. Of the base nets that carry a reused value (a driver and the repeaters and fanout
+buffers below it), each new gate takes the one whose driver lies nearest the endpoint, so the base's own repeaters
+and fanout buffers keep serving. The ECO stage then adds the port's buffer and one buffer for fanout (trial on P19's
+database). New cells keep 0.5 um clear of the Metal1 and Metal2 wires of the non-default-rule clock nets, which the
+route check holds.
+The partition's setup slack at ``entry_word`` was 2.733 ns at the slow corner on P19's sign-off parasitics, against
+about 0.3 ns for an xnor and a buffer. Its worst path (+0.151 ns, +0.076 ns with the fill grounded, at
+``u_err_flags/searched``) shares no cell with the change, and the fill stage places the fill by the same rules as
+the base's, so it differs only near the changed nets. ``make fill-effect`` measures it again on the patched layout.
+
+The top gets ``cfg_invert[3:0]`` in ``u_reg_file``, bit 1 of the ``LANE_CTRL`` read data and a net from each bit to its
+partition's new pin. Its patch reuses 31 base nets, changes 13 endpoints (the four new registers' data and reset
+inputs, the four partition pins and ``host_rdata[1]``), and adds 26 gates and four flops, with 10 dead gates removed.
+The change adds cells, as the partition's does. The spares near ``u_reg_file`` could carry it: mapped onto the spare
+set's types the gates become 28 spares (15 ``sg13g2_nand2_2``) and the flops four spare flops, and every type has 17
+free spares within 200 um of the middle of ``u_reg_file``. A metal-only change saves no mask in this release, though,
+because the partitions inside the top change their base layers anyway. It would also cost the patch what it needs:
+the 15 nand2 come from 15 sets, up to 357 um from the cells they join, the repeaters could only be the spare buffers
+in the tiles, a diode from antenna repair would break the base layers, and the spare flops in a chain would carry
+``spare_*`` names, which the shift simulation refuses. ``flow/patch.mk`` keeps the mapping (``patch_spares.json``) as
+the record of a metal-only change, and ``PATCH_METAL_ONLY_agnel_ed`` with that file applies it.
+
+The four nets to the partitions run about 1 mm from ``u_reg_file`` down the corridor, as the other ``cfg_*`` nets do.
+The ECO stage gives a load more than 400 um from its driver a chain of ``sg13g2_buf_4`` repeaters on the straight
+line between them, and a changed endpoint whose hold slack on placement parasitics is under 0.1 ns a delay cell. The
+top's patch runs on the patched partition's abstract and views, with the new pin's antenna figures, so ``make`` builds
+the partition's views first.
+
 Outline
 -------
 

@@ -41,8 +41,12 @@ tally_chain() {
   done
 }
 
-# the partition first; its sign-off runs beside the top's build, which reads the partition's views
+# release 1.4's layout first, rebuilt from its own commit (flow/patch.mk), then the partition's patch on it. the
+# base's sign-off runs beside what follows, in its own folders, and its record item compares its figures with the
+# release's
 step channel make channel-abstract NUM_CORES=$cores || { echo "$passed passed, $failed failed"; exit 1; }
+make base-signoff NUM_CORES=3 > "$out/base-signoff.log" 2>&1 &
+base_signoff=$!
 signoff run signoff/agnel_channel.toml --record -j 4 > "$out/agnel_channel.log" 2>&1 &
 channel_signoff=$!
 # the workload's toggle rates on each routed level, for the current density check
@@ -103,6 +107,9 @@ wait $density
 tally_chain $checks_chain $density_chain
 step em make em
 step em-negative make em-negative
+step base-signoff wait $base_signoff
+tail -2 "$out/base-signoff.log"
+step lock signoff lock
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -15,6 +15,12 @@ gds = "$build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/6_final.gds"
 [decks]
 density = true
 
+# release 1.5 is release 1.4's signed-off layout with the lane polarity patch, made on the base that make rebuilds
+# from release 1.4's commit (doc/floorplan.rst, section Engineering changes)
+[frozen]
+start = "$build/base/build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/6_final.odb"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -791,6 +791,8 @@ class Patch:
         self.width = width
         self.mask = (1 << width) - 1
         self.memo = {}
+        self.reuse_memo = {}
+        self.anchor = None
         self.cells = []
         self.cell_names = set()
         self.nets = []
@@ -815,6 +817,22 @@ class Patch:
                 for pin in sorted(cell.clock_pins):
                     if pins.get(pin):
                         self.clock_leaves[clock_root(base, pins[pin])].append((plain(name), pins[pin]))
+
+    # where an endpoint lies, so that a reused net is taken from the buffer tree near it
+    def centre(self, instance, pin=None):
+        box = self.base.pin_boxes.get((instance, pin)) or self.base.boxes.get(instance)
+        if box is None:
+            return None
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def distance(self, candidate):
+        driver = self.base.driver[candidate][0]
+        if self.anchor is None or driver == '<port>':
+            return 0
+        place = self.centre(driver)
+        if place is None:
+            return 0
+        return abs(place[0] - self.anchor[0]) + abs(place[1] - self.anchor[1])
 
     def fresh(self):
         self.count += 1
@@ -842,6 +860,8 @@ class Patch:
             return target
         value = new_values.get(net)
         choices = self.candidates.get(value, [])
+        if choices and (net, self.anchor) in self.reuse_memo:
+            return self.reuse_memo[(net, self.anchor)]
         if choices:
             # prefer a net that also agrees with scan_en and test_mode free, so that test logic stays in the path
             strict = [candidate for candidate in choices if free_base.get(candidate) == free_new.get(net)]
@@ -849,13 +869,17 @@ class Patch:
                 self.functional_only.append(new.label.get(net, net))
             source = new.driver.get(net)
             home = scope(source[0]) if source and source[0] != '<port>' else ''
+            # of the nets that carry the value (a driver and the buffers below it), the one whose driver lies
+            # nearest the endpoint, so that the base's own repeaters and fanout buffers keep serving the new gates
             choices = sorted(strict or choices, key=lambda candidate: (
-                self.depths.get(candidate, 0), scope(base.driver[candidate][0]) != home, candidate))
-            nearest = [candidate for candidate in choices if self.depths.get(candidate, 0) == self.depths.get(choices[0], 0)]
+                self.distance(candidate), self.depths.get(candidate, 0), scope(base.driver[candidate][0]) != home,
+                candidate))
+            nearest = [candidate for candidate in choices if self.distance(candidate) == self.distance(choices[0])
+                       and self.depths.get(candidate, 0) == self.depths.get(choices[0], 0)]
             if len({base.driver[candidate] for candidate in nearest}) > 1:
                 self.ambiguous.append((new.label.get(net, net), nearest[:4]))
-            self.memo[net] = choices[0]
-            self.reused[net] = choices[0]
+            self.reuse_memo[(net, self.anchor)] = choices[0]
+            self.reused[(net, self.anchor)] = choices[0]
             return choices[0]
         source = new.driver.get(net)
         if source is None:
@@ -1506,6 +1530,7 @@ def run(options):
         net = new.cells[name][1].get(pin)
         if net is None:
             fail(f'changed endpoint {name}/{pin} is open in the new synthesis')
+        patch.anchor = patch.centre(instance, pin)
         patch.reconnect.append({'inst': instance, 'pin': pin, 'net': patch.resolve(net)})
     unexplained = [name for name in new_only if escaped(name) not in patch.registers]
     if unexplained:
@@ -1537,7 +1562,7 @@ def run(options):
             'changed_endpoints': len(changed),
             'cells_added': len(patch.cells),
             'cells_removed': len(remove),
-            'cut_points_reused': len(patch.reused),
+            'cut_points_reused': len(set(patch.reused.values())),
             'registers_added': len(patch.registers),
             'ports_added': len(patch.ports),
             'nets_added': len(patch.nets),
@@ -1564,7 +1589,7 @@ def run(options):
         write_json(options.out, result)
 
     print(f'{options.level}: {len(changed)} changed endpoints, {len(patch.cells)} cells added '
-          f'({len(patch.registers)} registers), {len(remove)} removed, {len(patch.reused)} cut points reused, '
+          f'({len(patch.registers)} registers), {len(remove)} removed, {len(set(patch.reused.values()))} cut points reused, '
           f'{len(patch.reconnect)} reconnects, {len(patch.ports)} new ports, self-check '
           f'{"pass" if not problems else "FAIL"} on {compared} endpoints ({width} patterns)')
     print(f'  registers only in the new synthesis: {", ".join(new_only) or "none"}')
