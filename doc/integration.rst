@@ -464,6 +464,24 @@ clock, reset and scan pins.
 The figures are those of release 1.4's closing run (P19, T17), with the leakage summed from sign-off's power table
 over the spares and their tie cells (``runs/release_1_4_closing_run.rst``, section Spares).
 
+Engineering changes
+-------------------
+
+Release 1.5 is release 1.4's layout with a functional patch (Floorplan and power, section Engineering changes). The
+partition has one more input, ``cfg_invert``, on its corridor edge on Metal5 beside the other ``cfg_*`` pins, and
+``LANE_CTRL`` has bit 1, ``invert`` (Interface, section Polarity). Every other pin, base cell and clock sink of both
+levels is where release 1.4 has it, which sign-off's ``frozen`` check shows against the rebuilt base.
+
+A further change takes the same stages. Its RTL is committed, and ``BASE_COMMIT`` in ``flow/patch.mk`` names the
+released commit that it is made on. ``make views`` then rebuilds that commit's layout under ``build/base``,
+synthesizes the new RTL, computes each level's patch (``build/patch/LEVEL/patch.json``), applies it with the route
+check, fill, finishing and views as in a full run, and ``make signoff`` signs off the base and the patched levels
+together. The ``[frozen]`` tables of ``signoff/NAME.toml`` list every added port, removed gate and new clock sink by
+name, so they are written from the patch of the change. A metal-only change applies the patch's mapping onto the spare
+cells instead (``patch_spares.json``, ``PATCH_METAL_ONLY_LEVEL = 1`` in ``flow/flow.mk``), which keeps the base layers
+and the rows' decap and filler cells as they are. The spare lists of the hand-off give each spare as free or used.
+Release 1.5 uses no spare at either level. ``LAYOUT_FROM=rtl`` builds both levels from the RTL instead, for a respin.
+
 Current density
 ---------------
 

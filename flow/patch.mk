@@ -60,7 +60,7 @@ $(2)-patch-compute: $(2)-synth $(BASE_TARGET) $(3)
 	  flow/lib/eco_patch.py --level $(1) --base $(call base_results,$(1))/6_final.odb \
 	  --synth $(call results,$(1))/1_2_yosys.v --out $(PATCH_DIR)/$(1)/patch.json $(PATCH_SPARES_$(1)) \
 	  > $(PATCH_DIR)/$(1)/patch.log" \
-	  $(BUILD)/$(1)/stamps/synth flow/lib/eco_patch.py flow/patch.mk $(call base_results,$(1))/6_final.odb
+	  $(BUILD)/$(1)/stamps/synth flow/lib/eco_patch.py $(call base_results,$(1))/6_final.odb
 
 $(2)-patch: $(2)-patch-compute
 	@$(STAGE) $(1) patch "mkdir -p $(call results,$(1)) && \
@@ -69,7 +69,7 @@ $(2)-patch: $(2)-patch-compute
 	  $(call orfs_late,$(1)) $(PATCH_SETTINGS) ECO_PATCH=$(abspath $(PATCH_DIR))/$(1)/$(PATCH_FILE_$(1)) ECO_METAL_ONLY=$(PATCH_METAL_ONLY_$(1)) \
 	  ECO_PORT_BESIDE='$(PATCH_PORT_BESIDE_$(1))' ECO_PARTITION_LEF=$(PATCH_PARTITION_LEF_$(1)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_patch run" \
-	  $(BUILD)/$(1)/stamps/patch_compute flow/lib/eco_apply.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/patch.mk \
+	  $(BUILD)/$(1)/stamps/patch_compute flow/lib/eco_apply.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/wires.tcl \
 	  $(FLOW_COMMON) flow/route.mk $(PATCH_SDC_$(1)) $(PATCH_PARTITION_LEF_$(1))
 
 $(2)-patch-route-check: $(2)-patch

@@ -92,9 +92,11 @@ checks_chain="scan-shift-agnel_channel scan-shift-agnel_ed reset-x flat-timing c
   step utilization make utilization
   step fill-effect make fill-effect
   step fill-effect-negative make fill-effect-negative
-  # the estimate figures fitted again on this build, beside the committed ones, and the fit's negative case
-  step rc-calibration make rc-calibration RC_OUT=build/rc_calibration/set_rc.tcl
-  step rc-calibration-negative make rc-calibration-negative
+  # the estimate figures fitted again on the base, the last build that ran the flow's estimates from placement to
+  # routing, beside the committed ones, and the fit's negative case
+  step rc-calibration make rc-calibration RC_OUT=build/rc_calibration/set_rc.tcl RC_BUILD=build/base/build \
+    RC_SOURCE="the base build in build/base/build"
+  step rc-calibration-negative make rc-calibration-negative RC_BUILD=build/base/build
 ) &
 checks=$!
 step power-activity-agnel_channel wait $channel_activity

@@ -120,6 +120,26 @@ if {[info exists ::env(ECO_PARTITION_LEF)] && $::env(ECO_PARTITION_LEF) ne ""} {
       utl::info FLW 945 "$inst_name takes the new $name ([llength [$master getMTerms]] pins)"
     }
   }
+
+  # the old masters go, since the router looks a master up by its name (DRT-0404 on trial E5: mterm cfg_invert not
+  # found, with both libraries read)
+  foreach old_lib [$db getLibs] {
+    if {$old_lib eq $lib} {
+      continue
+    }
+    set masters [$old_lib getMasters]
+    set names [lmap master $masters {$master getName}]
+    if {[llength $names] == 0 || [llength [lmap name $names {expr {[$lib findMaster $name] ne "NULL" ? $name : [continue]}}]] != [llength $names]} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getLib] eq $old_lib} {
+        utl::error FLW 975 "[$inst getName] still uses the old [[$inst getMaster] getName]"
+      }
+    }
+    utl::info FLW 976 "library [$old_lib getName] removed ([join $names {, }])"
+    odb::dbLib_destroy $old_lib
+  }
 }
 
 # new ports, on the edge and layer of the neighbour that the patch names, at the nearest free track
