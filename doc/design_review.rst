@@ -442,7 +442,7 @@ Review of the engineering-change plan
 
 The plan of release 1.5 (Floorplan and power, section Engineering changes) was reviewed from the requirements and the
 plan alone, before the first ECO run, against cases that the change raises. The trial figures are those of the patch
-stage on P19's and T17's databases (trial runs E1 and E2, not sign-off runs).
+stages on P19's and T17's databases (trial runs E1 to E6, recorded in ``runs/release_1_5_trials.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +468,11 @@ stage on P19's and T17's databases (trial runs E1 and E2, not sign-off runs).
        loads, and the claim that the partition's worst path (+0.076 ns with the fill grounded) avoids the change was
        not shown. Remade fill can move slack by as much as that margin.
      - medium
-     - The plan counts the stage's buffers (nine on E1) and names the worst path, ``u_err_flags/searched``, which
-       shares no cell with the change. The fill stage places fill by the base's rules, so it differs only near changed
+     - The plan counts the stage's buffers and names the worst path, ``u_err_flags/searched``, which shares no cell
+       with the change. E1 needed nine buffers for fanout, because the patch had taken every reused value from the
+       top of its buffer tree and dropped the base's fanout buffers and repeaters. The patch now takes each value from
+       the net of its tree whose driver lies nearest the endpoint, and E4 needs one buffer for fanout and one beside
+       ``word_invert``'s flop for drive. The fill stage places fill by the base's rules, so it differs only near changed
        nets, and ``make fill-effect`` measures the patched layout with the fill grounded.
      - Sign-off timing and ``make fill-effect`` in the closing run.
    * - 51

@@ -121,7 +121,7 @@ if {[info exists ::env(ECO_PARTITION_LEF)] && $::env(ECO_PARTITION_LEF) ne ""} {
     }
   }
 
-  # the old masters go, since the router looks a master up by its name (DRT-0404 on trial E5: mterm cfg_invert not
+  # the old masters go, since the router looks a master up by its name (DRT-0404 on trial E6: mterm cfg_invert not
   # found, with both libraries read)
   foreach old_lib [$db getLibs] {
     if {$old_lib eq $lib} {
@@ -353,7 +353,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 # the non-default-rule clock nets stay held while the route check routes the patch, as obstructions over their own
-# wires, so a new cell under one on Metal1 or Metal2 has pins that the router cannot reach (trial E2: two Metal2
+# wires, so a new cell under one on Metal1 or Metal2 has pins that the router cannot reach (trial E3: two Metal2
 # shorts that twelve router passes did not clear, at a gate placed under a held wire)
 source $::env(FLOW_LIB)/wires.tcl
 set held_margin [expr {round(0.5 * $dbu)}]
@@ -947,7 +947,7 @@ foreach net [dict values $touched] {
 utl::info FLW 965 "placed [llength $added] new cells ($buffers buffers for fanout); $decaps_removed decap and\
  $fillers_removed filler cells gave way"
 # slew: a new driver whose loads see more than ECO_SLEW_TARGET on placement parasitics hands them to a buffer beside
-# it (trial E3: word_invert's flop drove 0.778 ns against the 0.75 ns limit at the slow corner)
+# it (trial E4: word_invert's flop drove 0.778 ns against the 0.75 ns limit at the slow corner)
 estimate_parasitics -placement
 set slew_buffers 0
 foreach net [dict values $touched] {
