@@ -563,7 +563,22 @@ numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (part
 draw, read from the mutants check of both files on the fixed RTL (``signoff run --only lock,design,bench,mutants``,
 as CI runs it), are partition 1, 25, 32, 103 and 105 and top 5, 11, 23, 93, 94, 99 and 100. Partition 25 and 32 are
 release 1.3's 24 and 31, and top 99 is a new mutation of the same line as release 1.3's 99; the other numbers name the
-same mutations as before. Rows of mutants that the release 1.4 draw no longer holds keep release 1.3's numbers.
+same mutations as before. Rows of mutants that the release 1.4 draw no longer holds keep release 1.3's numbers. The
+release 1.5 RTL draws the same mutations at the same numbers (the same command at 9ca2cd4): its survivors are
+partition 1, 25, 32, 103 and 105 and top 11, 23, 93, 99 and 100. Top 5 is now proved equivalent by the mutants check
+and replaced, and top 94 set aside, so their rows stand for release 1.4's draw.
+
+The draw holds no mutant of release 1.5's polarity logic, so its one-bit changes were also made by hand, 41 in all
+(stuck values, inversions, lost resets, other enables and bits of ``request_invert``, ``word_invert``, the inversion
+of ``entry_word``, the ports, and ``cfg_invert`` with its read-back in ``reg_file``), each run through all twelve runs.
+36 fail a run, most of them five or more. The other five change no output. The reset value of ``request_invert``
+and its loss (two mutants) are never read, since the register is loaded from the pin on every edge and only read on
+the edge after a restart that it captured on the same edge. The reset value of ``word_invert`` and its loss (two) never
+reach a checked word, because after ``rst_core_n`` every lane is disabled and the enabling write loads ``word_invert``
+one edge before the lane's first buffer read (a probe that enabled lanes with a word on every edge three times after
+a core reset read ``LOCK_WORDS`` 5 with both). Loading ``word_invert`` on every edge in place of on the restart (one)
+gives the same values, since ``request_invert`` changes only on the edge that captures a restart or in
+``rst_core_n``, which also resets ``word_invert``.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +598,11 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        notice, every edge at which a read can capture ``DROPS`` is open in both, and the enable again only saves
        power. ``make proofs`` (``scripts/proofs.py``) did not decide this mutant within 900 s on the earlier RTL, and
        on the fixed RTL (at 0e7fafc) no engine decided it either (OPEN after 2,156 s), while the control, the same
-       signal written as a reduction, was proved in 316 s. The argument stands without a proof.
+       signal written as a reduction, was proved in 316 s. Those runs compared only the output bits that are 1 in the
+       original, since the miter's x mask became "the original's bit is 0" once undefined values were zeroed, so the
+       control's proof was one-sided. The fixed script compares every bit both ways and finds the new negative case
+       ``status_locked_or`` (a 1 where the original reads 0), which the old one proved. On release 1.5's RTL it
+       proves the control in 296 s and leaves this mutant OPEN after 2,154 s. The argument stands without a proof.
    * - Partition 32 (release 1.3: 31)
      - ``upat_lock.second_word`` not reset.
      - Argued. A core reset also resets ``LANE_CTRL``, so no search runs until a write loads the anchor, and that load rewrites ``second_word`` three cycles before ``anchor_valid`` rises. The stale value reaches only ``low_word`` and the mismatch of words that are neither counted nor compared.
@@ -609,7 +628,8 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        is closed, and a ``DROPS`` read that returns 0xFFFFFFFF as written and 0 with the mutation. That is the bug
        fixed in release 1.4 (row Short receive reset). The proof finds its bad inputs (``make proofs-negative``: a
        gate that does not open for a word about to enter or for a clear) and proves an equivalent rewrite of
-       ``upat_lock.busy``. On the fixed RTL (at 0e7fafc) no engine decided this mutant (OPEN after 2,155 s), so the
+       ``upat_lock.busy``. On the fixed RTL (at 0e7fafc) no engine decided this mutant (OPEN after 2,155 s), nor with the
+       two-sided miter on release 1.5's RTL (OPEN after 2,154 s; partition mutant 25's row), so the
        argument stands without a proof.
    * - Top 93
      - ``event_log.sv:226``, ``record_valid && !clear`` stuck at 0, so a host read of the record being written is not held.
@@ -651,7 +671,8 @@ same mutations as before. Rows of mutants that the release 1.4 draw no longer ho
        core side at one edge only. ``reset_core``, section receive resets seen for one ``clk_core`` cycle, holds lane 0
        at 5 ns and sweeps 30 such resets over 15 ns, 9 of which leave ``rx_ready`` low for one cycle. Fault
        ``tests/faults/drop_clear_without_notice.patch`` (the clear on ``rx_ready`` alone) reads 0xFFFFFF6F there
-       against 0, so the clear stays in the RTL.
+       against 0, so the clear stays in the RTL. ``scripts/proofs.py`` finds the same change different in frame 26
+       (``drop_clear_without_notice``, 702 s).
    * - Collision check
      - The SRAM wrapper's assertion starts only after both enables have been low together.
      - Stated in Specification, section SRAMs: every enable is a flop that the core reset clears and the gates are open during reset, so the check is armed on the first edge of every reset. It fires on fault ``tests/faults/hist_read_write_collision.patch``.

@@ -73,6 +73,18 @@ CHANGES = {
           "  assign histogram_enable_next = histogram_held;\n")],
         "negative: the histogram gate no longer opens for a clear command",
     ),
+    "drop_clear_without_notice": (
+        "rtl/channel/chan_ctrl.sv",
+        [("      if (!rx_ready || rx_reset_event) begin\n", "      if (!rx_ready) begin\n")],
+        "the drop count and its base are cleared only while rx_ready is low, not on the receive reset notice",
+    ),
+    # differs only where the original reads 0, which a miter that compares 1s alone would miss
+    "status_locked_or": (
+        "rtl/channel/chan_ctrl.sv",
+        [("request_enable & ~locked, request_enable & locked};\n",
+          "request_enable & ~locked, request_enable | locked};\n")],
+        "negative: LANE_STATUS bit 0 reads enabled or locked instead of enabled and locked",
+    ),
 }
 
 
@@ -81,7 +93,8 @@ def run(command, log, timeout):
         handle.write("# " + " ".join(command) + "\n")
         handle.flush()
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=os.path.dirname(log))
             return result.returncode
         except subprocess.TimeoutExpired:
             return None
@@ -149,7 +162,9 @@ def yosys_script(folder, ticks):
     lines += [
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
-        "miter -equiv -flatten -ignore_gold_x gold gate miter",
+        # -ignore_gold_x is left off because setundef below turns its x into 0, and the miter would then compare
+        # only the bits where gold is 1
+        "miter -equiv -flatten gold gate miter",
         "hierarchy -top miter",
         # functional mode
         "delete -port miter/in_scan_en miter/in_test_mode",
@@ -268,7 +283,8 @@ def ticks(source, target):
 
 
 def prove(name, build, seconds, clocking):
-    folder = os.path.join(build, name)
+    # dprove writes sm01.aig into the working directory, so every tool runs in this folder
+    folder = os.path.abspath(os.path.join(build, name))
     os.makedirs(folder, exist_ok=True)
     prepare(name, folder)
     scripts = yosys_script(folder, clocking == "ticks")
