@@ -379,6 +379,27 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 0
      - 538,715
+   * - P20
+     - 49f5d59
+     - agnel_channel
+     - release 1.5 closing run: release 1.4's base with the polarity patch, SIGNOFF PASS, density and frozen on
+     - +0.151 (met)
+     - 0.00
+     - +0.022 (met)
+     - no new global route
+     - 0
+     - 375,898
+   * - T18
+     - 49f5d59
+     - agnel_ed
+     - release 1.5 closing run: release 1.4's base with the polarity patch, SIGNOFF PASS, density and frozen on;
+       every project check passes
+     - +0.685 (met)
+     - 0.00
+     - +0.086 (met)
+     - no new global route
+     - 0
+     - 539,378
 
 Records of the runs that decided something:
 
@@ -406,5 +427,8 @@ Records of the runs that decided something:
   (``release_1_3_release_runs.txt``), release 1.4's first full run (``release_1_4_p17_*``, ``release_1_4_t15_*``)
   and its closing run (``release_1_4_closing_*``: the summary of ``make signoff`` with the project's checks, the
   current density reports, ``make rc-effect``, and the release runs).
+- ``release_1_5_trials.rst``: E1 to E6, the trials of the patch stages on a copy of P19's and T17's build.
+- ``release_1_5_closing_run.rst``: P20 and T18, release 1.5's closing run: the base rebuilt from release 1.4's
+  commit, the patch at both levels, the frozen figures and the targets against release 1.4.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P19 and T17, release 1.4's closing run.
+  --record``): P20 and T18, release 1.5's closing run.

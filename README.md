@@ -8,16 +8,81 @@ RS(544,514) codewords and histograms them, logs error events in two SRAMs, holds
 neighbor's 136-bit transmit bus through one register stage. There are 14 SRAM macros, regional clock gates in every
 region that has work only some of the time, and a scripted clk_core trunk down the corridor between the partitions.
 
-![Routed top, run T17: the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top, run T18 (release 1.5): the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
-The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T17, release 1.4's
+The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) from the routed top of run T18, release 1.5's
 closing run; it draws cells (decaps among them), macros and the trunk, not the metal fill. The
 specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`, hand-off in
 `doc/integration.rst`), the run records in `runs/`.
 
 ## Status
 
-### Release 1.4 (signed off)
+### Release 1.5 (signed off)
+
+**Release 1.5 adds a receive polarity control to each lane (`LANE_CTRL` bit 1, `invert`; `doc/interface.rst`,
+section Polarity), made as an ECO on release 1.4's signed-off layout at both levels. The patched partition P20 and top
+T18 give `SIGNOFF PASS` with density on and `frozen` passing, every project check passes, and the block draws
+63.54 mW.** The figures come from one `make signoff` (8 threads) from an empty build folder in a clean clone of
+49f5d59, fast-forwarded to bd80b7f before any patch stage ran, recorded in `runs/release_1_5_closing_run.rst`
+(base rebuild, patch figures, targets against release 1.4). Release 1.5 is tagged `v1.5` on the commit that adds
+that record; the release runs on its build are recorded in `runs/excerpts/release_1_5_release_runs.txt`.
+
+How it is made (`doc/floorplan.rst`, section Engineering changes): `make base` rebuilds release 1.4 from its own
+commit (7c4efd9, named in `flow/patch.mk`) under `build/base`, and its sign-off gives P19's and T17's figures. The new
+RTL is synthesized, `flow/lib/eco_patch.py` computes each level's patch against the base's final database (changed
+registers' cones copied up to reused base nets, dead gates removed, a random-simulation self-check), and
+`flow/lib/eco_apply.tcl` places it on free sites beside its logic with every base cell held, then the flow's route
+check, fill, finishing and views follow. The partition adds 106 cells and removes 54, the top adds 46 and removes 10,
+no base cell moves or changes size, and sign-off's `equiv` (against the new synthesis) and `rtl` pass at both levels.
+The top takes new cells rather than its spares, because the partitions change their base layers in the same release
+(design review row 57); the mapping onto spares is kept as a record. The patch stages took 374 s (partition) and
+807 s (top) against 1,483 s and 2,538 s for the base's own stages.
+
+Release 1.5 against release 1.4:
+
+- RTL: `reg_file` holds `cfg_invert[3:0]` (read back in bit 1), the partition has port `cfg_invert` beside the other
+  `cfg_*` pins, and `chan_ctrl` takes the polarity on the restart's first stage, so the new search's first word is
+  read with it; `entry_word` takes the inverted word. Release 1.4 reads bit 1 as 0.
+- Bench: the failing run on release 1.4 first (`runs/excerpts/release_1_5_invert_failing_run.txt`), then inverted
+  traffic in every mode, mismatched polarity, a change in mid-traffic with a word on every edge, each reset with
+  `invert` set, and the register; three new faults. The drop count's clear on the receive reset notice is now told
+  apart by `reset_core` (a 1 ns receive reset with `clk_rx` at 5 ns), with a fault of its own, so it stays in the RTL.
+- `make proofs` compares every output bit both ways (the old miter saw only bits that were 1 in the original, and
+  proved `a & b` against `a | b`); with the fix the control is proved and both gate-enable mutants stay OPEN.
+- Flow: `make base`, `channel-patch`, `top-patch` and their route checks (`flow/patch.mk`), `make patch-negative`
+  in CI; `LAYOUT_FROM=rtl` builds both levels from the RTL for a respin.
+
+| Target | Specification | Release 1.5 (P20, T18) | Release 1.4 (P19, T17) | Source |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, density and `frozen` on | SIGNOFF PASS, 30 checks | sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, density and `frozen` on | SIGNOFF PASS, 30 checks | sign-off |
+| Lane polarity | `LANE_CTRL.invert`, every mode | locks and counts on inverted data in every mode (bench) | none (bit reads 0) | sign-off bench |
+| Frozen, partition | outline, pins, placement and clock trees kept | pass: 106 added, 54 removed, 0 resized, 0 moved, 333 nets rerouted | - | sign-off `frozen` |
+| Frozen, top | as above | pass: 46 added, 10 removed, 0 resized, 0 moved, 860 nets rerouted | - | sign-off `frozen` |
+| Base rebuilt from 7c4efd9 | P19's and T17's figures | partition SIGNOFF PASS with P19's figures (+0.151 ns, +0.127 ns, 375,180 um2, 10.11 mW), `record` passes; top in `runs/release_1_5_closing_run.rst` | - | base sign-off |
+| Block power, workload, typical corner | at most 78.0 mW | 63.54 mW; 10.14 mW a partition | 63.41 mW; 10.11 mW | sign-off |
+| Setup, hold, partition | no negative slack | +0.151 ns, +0.022 ns | +0.151 ns, +0.127 ns | sign-off |
+| Setup, hold, top | no negative slack | +0.685 ns, +0.086 ns | +0.689 ns, +0.086 ns | sign-off |
+| Partition cells, cell area | reported | 24,177, 375,898 um2 | 24,125, 375,180 um2 | sign-off |
+| Top cells, cell area | reported | 30,955, 539,378 um2 | 30,919, 538,715 um2 | sign-off |
+| Static IR drop | at most 1.5% a level | 0.044%, 0.228% | 0.043%, 0.228% | sign-off |
+| Clock report | 28 targets | all met; trunk 0.474 to 1.546 ns, skew 0.480 and 0.620 ns | all met | `make clock-report` |
+| Flat timing | no negative slack | setup +0.151 ns, hold +0.086 ns | +0.151 ns, +0.086 ns | `make flat-timing` |
+| Fill grounded | every target | pass, setup +0.076 ns | pass, +0.076 ns | `make fill-effect` |
+| Current density | at most 1.0 | 0.839, 0.837 | 0.837, 0.837 | `make em` |
+| Density | the kit's rules | pass at both levels | pass | sign-off `drc`, `make density-report` |
+| Scan shift, reset simulation | pass | pass at both levels | pass | `make scan-shift`, `make reset-x` |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18, 28 and 17 | 27 and 18, 27 and 16 | sign-off mutants |
+
+Open at release 1.5: no row of `signoff/pending`. The partition's worst hold, +0.022 ns at the new port's boundary
+register, is thinner than release 1.4's, because the patch stage checks hold on the flow's constraints and not on
+sign-off's port budget. Partition mutant 25 and top mutant 23 rest on arguments that `make proofs` did not decide,
+and top mutant 93 is caught only by the SRAM wrapper's assertion. The rebuilt base is shown equal to release 1.4 by
+its sign-off figures, not by a comparison of shapes (design review row 59). The requirements ask for an ECO's RTL
+change as a patch in `eco/` applied to a copy; release 1.5 follows its work order instead, with the new RTL in
+`rtl/` and the base built from the release commit. Trials of the patch stages are in `runs/release_1_5_trials.rst`.
+
+### Release 1.4 (previous release)
 
 **Release 1.4 is signed off: the partition P19 and the top T17 give `SIGNOFF PASS` with the kit's density rules on,
 in the closing run and in their release runs; the block draws 63.41 mW against the 78.0 mW target, every clock-tree
@@ -111,7 +176,7 @@ the clear of the drop count on the receive reset notice has no bench run that te
 first full run of the release 1.4 flow (P17, T15) and the first attempt at the closing run (P18, T16) are recorded
 in `runs/release_1_4_first_run.rst` and `runs/release_1_4_closing_run.rst`.
 
-### Release 1.3 (previous release)
+### Release 1.3
 
 **Release 1.3 is signed off: the partition P16 and the top T14 give `SIGNOFF PASS` in their release runs, the block
 draws 63.61 mW against the 78.0 mW target, and every clock-tree target and project check is met.** The figures come
