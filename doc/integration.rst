@@ -470,7 +470,9 @@ Engineering changes
 Release 1.5 is release 1.4's layout with a functional patch (Floorplan and power, section Engineering changes). The
 partition has one more input, ``cfg_invert``, on its corridor edge on Metal5 beside the other ``cfg_*`` pins, and
 ``LANE_CTRL`` has bit 1, ``invert`` (Interface, section Polarity). Every other pin, base cell and clock sink of both
-levels is where release 1.4 has it, which sign-off's ``frozen`` check shows against the rebuilt base.
+levels is where release 1.4 has it, which sign-off's ``frozen`` check shows against the rebuilt base. In the
+closing run (P20, T18, ``runs/release_1_5_closing_run.rst``) the pin lies at y = 448.14 um of the partition at R0, the
+partition's clk_core chains 1 and 2 hold 258 flops and the top's chains 49, 50, 52 and 53 hold 290, 289, 289 and 289.
 
 A further change takes the same stages. Its RTL is committed, and ``BASE_COMMIT`` in ``flow/patch.mk`` names the
 released commit that it is made on. ``make views`` then rebuilds that commit's layout under ``build/base``,

@@ -14,7 +14,12 @@ both levels, signed off the patched partition (P20) and top (T18) and the base, 
   SIGNOFF PASS agnel_channel: 31 passed; not applicable: rebuilt, levels, record
   SIGNOFF PASS agnel_ed: 31 passed; not applicable: rebuilt, faults, record
   pass em (81 s)
+  pass base-signoff (525 s)
+  pass lock (0 s)
+  22 passed, 0 failed
 
+The invocation took 2 hours 19 minutes: the base's build and the partition's patch 76 minutes, the top's patch and
+the views 17 minutes, then the sign-off runs beside the project's checks.
 The step ``channel`` holds the base's whole build (both levels, its views and hand-off) and the partition's patch.
 The full log of the steps is in ``runs/excerpts/release_1_5_closing_signoff.txt``.
 
@@ -22,8 +27,9 @@ Base
 ----
 
 ``make base`` built 7c4efd9 from a work tree of that commit at 8 threads, as P19 and T17 were. Its sign-off in
-``build/base_signoff`` gives the same figures as P19 and T17, and its ``record`` item, against release 1.4's
-``runs/signoff.csv``, passes.
+``build/base_signoff`` gives SIGNOFF PASS at both levels with P19's and T17's figures to the digits they were
+recorded with (cell area 375,180 and 538,715 um2, placed cells 24,125 and 30,919, power 10.1085 and 63.4079 mW),
+and its ``record`` item, against release 1.4's ``runs/signoff.csv``, passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +42,17 @@ Base
    * - Sign-off
      - PASS, 30 checks
      - PASS, 30 checks
-     - see the excerpt
+     - PASS, 30 checks
      - PASS, 30 checks
    * - Setup, hold (ns)
      - +0.151, +0.127
      - +0.151, +0.127
-     - see the excerpt
+     - +0.689, +0.086
      - +0.689, +0.086
    * - Cell area (um2), power (mW)
      - 375,180, 10.109
      - 375,180, 10.11
-     - see the excerpt
+     - 538,715, 63.408
      - 538,715, 63.41
 
 Patch

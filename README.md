@@ -59,7 +59,7 @@ Release 1.5 against release 1.4:
 | Lane polarity | `LANE_CTRL.invert`, every mode | locks and counts on inverted data in every mode (bench) | none (bit reads 0) | sign-off bench |
 | Frozen, partition | outline, pins, placement and clock trees kept | pass: 106 added, 54 removed, 0 resized, 0 moved, 333 nets rerouted | - | sign-off `frozen` |
 | Frozen, top | as above | pass: 46 added, 10 removed, 0 resized, 0 moved, 860 nets rerouted | - | sign-off `frozen` |
-| Base rebuilt from 7c4efd9 | P19's and T17's figures | partition SIGNOFF PASS with P19's figures (+0.151 ns, +0.127 ns, 375,180 um2, 10.11 mW), `record` passes; top in `runs/release_1_5_closing_run.rst` | - | base sign-off |
+| Base rebuilt from 7c4efd9 | P19's and T17's figures | SIGNOFF PASS at both levels with P19's and T17's figures (+0.151 and +0.689 ns setup, 10.11 and 63.41 mW), `record` passes | - | base sign-off |
 | Block power, workload, typical corner | at most 78.0 mW | 63.54 mW; 10.14 mW a partition | 63.41 mW; 10.11 mW | sign-off |
 | Setup, hold, partition | no negative slack | +0.151 ns, +0.022 ns | +0.151 ns, +0.127 ns | sign-off |
 | Setup, hold, top | no negative slack | +0.685 ns, +0.086 ns | +0.689 ns, +0.086 ns | sign-off |
@@ -243,14 +243,17 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilato
 `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. The project's own open items stand in
 `signoff/pending` under keys without a colon.
 
+- Release 1.5 adds `make base` (release 1.4 rebuilt from its commit under `build/base`), the patch stages
+  `channel-patch-compute`, `channel-patch`, `channel-patch-route-check` and their `top-` twins (`flow/patch.mk`,
+  `flow/lib/eco_patch.py`, `flow/lib/eco_apply.tcl`), `make base-signoff` and `make patch-negative`. With
+  `LAYOUT_FROM=patch` (the default) the fill stage follows the patch's route check; `LAYOUT_FROM=rtl` runs the flow
+  from the RTL. `make signoff` rebuilds the base, signs it off beside the patched levels and ends with `signoff lock`.
 - Release 1.4 adds the fill stage (`channel-fill`, `top-fill`, between the route check and finishing),
   `make density-report`, `make fill-effect`, `make em` (after `make power-activity STAGE=6_final` at each level),
   `make spare-list`, `make rc-calibration` and `make rc-effect`, `make proofs`, and the negative cases
   `density-report-negative`, `fill-effect-negative`, `spares-negative`, `em-negative` and
   `rc-calibration-negative`; `make signoff` runs them all.
-- Test command (what CI runs): `make ci` (about 18 minutes from a clean clone with an empty HOME on this machine beside
-  a flow run; it has 12 steps, and a clean clone of 1a4ff1f with an empty HOME gave 12 passed, 0 failed in about
-  16 minutes on an otherwise idle machine). It runs `signoff run ... --only
+- Test command (what CI runs): `make ci` (13 steps since release 1.5, which adds `make patch-negative`; a clean clone of 665db31 with an empty HOME gave 13 passed, 0 failed in about 11 minutes). It runs `signoff run ... --only
   lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the flow's own
   checks, `signoff run --early` on the partition's placed database and on the top's synthesized netlist, the
   floorplan check on a deliberately broken copy and `make lef-antenna-negative`. It ends with a line
