@@ -34,14 +34,6 @@ CHECK = CHECK_LEVEL=$(1) CHECK_DB=$(call results,$(1))/$(2).odb CHECK_NETLIST=$(
 UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(1))/synth_units.txt \
   openroad -exit -no_splash scripts/report_units.tcl
 
-# the layout of release 1.5 comes from release 1.4's with a functional patch (flow/patch.mk); rtl builds it anew
-LAYOUT_FROM ?= patch
-# release 1.5 adds cells at both levels (doc/floorplan.rst, section Engineering changes). a metal-only patch keeps the
-# rows' decap and filler cells as they are
-PATCH_METAL_ONLY_agnel_channel = 0
-PATCH_METAL_ONLY_agnel_ed = 0
-PATCH_FILL_agnel_ed = $(if $(filter 1,$(PATCH_METAL_ONLY_agnel_ed)),FILL_DECAP_CELLS=)
-
 # one ECO stage for both levels, with each level's settings in its route.mk
 ECO_SCRIPT = flow/lib/eco.tcl
 # a level's last router call after its ECO stage, in a session of its own (flow/lib/route_check.tcl; both levels
@@ -100,10 +92,9 @@ $(2)-route-check: $(2)-eco
 	  $(BUILD)/$(1)/stamps/eco flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(call route_check,$(1)) \
 	  flow/lib/extract.tcl flow/lib/annotation.tcl flow/lib/wires.tcl $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk),true)
 
-$(2)-fill: $(2)-$(if $(filter patch,$(LAYOUT_FROM)),patch-route-check,route-check)
-	@$(STAGE) $(1) fill "$(call orfs_late,$(1)) $(if $(filter patch,$(LAYOUT_FROM)),$(PATCH_FILL_$(1))) \
-	  RUN_SCRIPT=$(CURDIR)/flow/lib/fill.tcl RUN_LOG_NAME_STEM=6_1_fill run" \
-	  $(BUILD)/$(1)/stamps/$(if $(filter patch,$(LAYOUT_FROM)),patch_route_check,$(call routed_stage,$(1))) flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/fill.mk \
+$(2)-fill: $(2)-route-check
+	@$(STAGE) $(1) fill "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/fill.tcl RUN_LOG_NAME_STEM=6_1_fill run" \
+	  $(BUILD)/$(1)/stamps/$(call routed_stage,$(1)) flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk flow/fill.mk \
 	  flow/lib/fill.tcl flow/lib/fill_rules.json flow/lib/wires.tcl flow/outline.tcl $(wildcard flow/$(1)/fill.mk)
 
 # finishing reads the fill stage's database

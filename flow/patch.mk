@@ -1,61 +1,96 @@
-# release 1.5 is release 1.4's signed-off layout with a functional patch (doc/floorplan.rst, section Engineering
-# changes). the base is built by make from the base commit's own sources, in a folder of its own; the patch is
-# computed from this commit's synthesis and applied to the base's final database at each level, and the stages
-# after it (route check, fill, finishing, views) are the flow's own, on the patched database. LAYOUT_FROM=rtl
-# builds both levels from the RTL instead, for a respin
-LAYOUT_FROM ?= patch
-BASE_COMMIT = 7c4efd9cec3d2b2116613d8ee10c0c78517f9956
-BASE_DIR ?= $(BUILD)/base
-BASE_BUILD ?= $(abspath $(BASE_DIR))/build
-BASE_TARGET ?= base
+# engineering changes on the frozen design, release 1.4, whose sources are the checkout's own (doc/floorplan.rst,
+# section Engineering changes). each change under eco/NAME holds patches of the sources. make applies them to a copy
+# of the project under build/eco/NAME/src, polarity to the checkout and revision to polarity's copy, and the copy's
+# own make runs the patch stages on the final databases of the design that it starts from. in a copy,
+# LAYOUT_FROM=rtl builds both levels anew instead, for a respin
+LAYOUT_FROM ?= rtl
+ECO_DIR = $(BUILD)/eco
+eco_source = $(ECO_DIR)/$(1)/src
+eco_build = $(abspath $(ECO_DIR))/$(1)/build
+ECO_FROM_polarity =
+ECO_FROM_revision = polarity
+
+# the copy: the checkout's sources or the earlier change's copy, its patches in name order, the bench's cases
+# written anew by the patched model, and for sign-off a design file and fault patches with paths from the root
+ECO_COPIED = Makefile design.json designs constraints doc flow model rtl scripts signoff tb tests
+ECO_CASE_JOBS = 4
+
+define eco_copy
+eco-$(1)-source: $(if $(ECO_FROM_$(1)),eco-$(ECO_FROM_$(1))-source)
+	rm -rf $(call eco_source,$(1)) $(ECO_DIR)/$(1)/faults
+	mkdir -p $(call eco_source,$(1)) $(ECO_DIR)/$(1)/faults
+	$(if $(ECO_FROM_$(1)),cp -a $(call eco_source,$(ECO_FROM_$(1)))/. $(call eco_source,$(1))/,cp -a $(ECO_COPIED) $(call eco_source,$(1))/)
+	for patch in $(sort $(wildcard eco/$(1)/*.patch)); do patch -s -p1 -d $(call eco_source,$(1)) < $$$$patch || exit 1; done
+	cd $(call eco_source,$(1)) && python3 -c "import sys; sys.path.insert(0, 'model'); import cases; print(' '.join(cases.RUNS))" \
+	  | tr ' ' '\n' | xargs -P $(ECO_CASE_JOBS) -I NAME python3 model/cases.py NAME > ../cases.log
+	mkdir -p $(ECO_DIR)/$(1)/designs
+	for design in design.json $(wildcard designs/*.json); do python3 scripts/eco_design.py $(call eco_source,$(1))/$$$$design \
+	  $(call eco_source,$(1)) > $(ECO_DIR)/$(1)/$$$$design || exit 1; done
+	for patch in $(wildcard tests/faults/*.patch eco/polarity/faults/*.patch $(if $(filter revision,$(1)),eco/revision/faults/*.patch)); do \
+	  sed -E 's#^(diff --git a/)([^ ]*) b/#\1$(call eco_source,$(1))/\2 b/$(call eco_source,$(1))/#; s#^(---|\+\+\+) ([ab])/#\1 \2/$(call eco_source,$(1))/#' \
+	    $$$$patch > $(ECO_DIR)/$(1)/faults/$$$$(basename $$$$patch) || exit 1; done
+	@echo "eco-$(1)-source: $(call eco_source,$(1)), cases in $(ECO_DIR)/$(1)/cases.log"
+
+.PHONY: eco-$(1)-source
+endef
+
+$(eval $(call eco_copy,polarity))
+$(eval $(call eco_copy,revision))
+
+# the layers whose fill a metal-only change makes anew; TopMetal1 and TopMetal2 keep theirs
+METAL_ONLY_FILL = Metal1 Metal2 Metal3 Metal4 Metal5
+
+# the ECOs' layouts. polarity patches both levels of the frozen build. revision changes the top's metal alone on
+# polarity's top and keeps polarity's partition, which its build folder links to. the flow's own route check is never
+# made in a copy: each level's patch stage and its route check stand in its place ahead of fill. a metal-only change
+# leaves the rows' filler and decap cells and the top metals' fill as they are
+eco-polarity: views eco-polarity-source
+	$(MAKE) --no-print-directory -C $(call eco_source,polarity) views LAYOUT_FROM=patch BUILD=$(call eco_build,polarity) \
+	  BASE_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) -o channel-route-check -o top-route-check
+
+eco-revision: eco-polarity eco-revision-source
+	mkdir -p $(call eco_build,revision)
+	ln -sfn $(call eco_build,polarity)/agnel_channel $(call eco_build,revision)/agnel_channel
+	python3 -c "import json, sys; rules = json.load(open('flow/lib/fill_rules.json')); \
+	  rules['layers'] = {name: rule for name, rule in rules['layers'].items() if name in sys.argv[1:]}; \
+	  json.dump(rules, sys.stdout, indent=2)" $(METAL_ONLY_FILL) > $(ECO_DIR)/revision/fill_rules.json
+	$(MAKE) --no-print-directory -C $(call eco_source,revision) views LAYOUT_FROM=patch BUILD=$(call eco_build,revision) \
+	  BASE_BUILD=$(call eco_build,polarity) PATCH_METAL_ONLY_agnel_ed=1 FILL_DECAP_CELLS= \
+	  FILL_RULES=$(abspath $(ECO_DIR))/revision/fill_rules.json ECO_FILL_LAYERS='$(METAL_ONLY_FILL)' \
+	  NUM_CORES=$(NUM_CORES) -o channel-abstract -o top-route-check
+
+.PHONY: eco-polarity eco-revision
+
+# inside a copy: the patch stages. the base is the final database of the build that the change starts from
+BASE_BUILD ?= $(abspath $(BUILD))
 base_results = $(BASE_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 PATCH_DIR = $(BUILD)/patch
-
-# the base, from a work tree of the base commit (its hand-off names the commit it was built from), built once into a
-# folder; its sign-off configurations find its build under build/
-BASE_BUILT = $(BASE_DIR)/built_$(BASE_COMMIT)
-base: $(BASE_BUILT)
-$(BASE_BUILT):
-	rm -rf $(BASE_DIR)/source
-	git worktree prune
-	mkdir -p $(BASE_DIR) $(BASE_BUILD)
-	git worktree add --detach --force $(BASE_DIR)/source $(BASE_COMMIT)
-	ln -sfn $(BASE_BUILD) $(BASE_DIR)/source/build
-	$(MAKE) --no-print-directory -C $(BASE_DIR)/source views BUILD=$(BASE_BUILD) NUM_CORES=$(NUM_CORES)
-	touch $@
-
-# the base's sign-off at both levels, each in its own folder
-BASE_SIGNOFF = $(BUILD)/base_signoff
-base-signoff:
-	mkdir -p $(BASE_SIGNOFF)
-	status=0; cd $(BASE_DIR)/source && for level in agnel_channel agnel_ed; do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(abspath $(BASE_SIGNOFF))/$$level \
-	    > $(abspath $(BASE_SIGNOFF))/$$level.log 2>&1 || status=1; tail -1 $(abspath $(BASE_SIGNOFF))/$$level.log; done; \
-	  exit $$status
+PATCH_METAL_ONLY_agnel_channel ?= 0
+PATCH_METAL_ONLY_agnel_ed ?= 0
 
 # new ports follow a neighbour's edge, layer and place
 PATCH_PORT_BESIDE_agnel_channel = cfg_invert cfg_clear
 PATCH_PORT_BESIDE_agnel_ed =
-# the top takes the patched partition's abstract
-PATCH_PARTITION_LEF_agnel_ed = $(abspath $(call results,agnel_channel))/agnel_channel.lef
-# the top's patch is also mapped onto its spare cells, as a record of what a metal-only change would take;
-# PATCH_FILE_agnel_ed = patch_spares.json with PATCH_METAL_ONLY_agnel_ed = 1 (flow/flow.mk) applies that instead
+# the top takes the patched partition's abstract, unless its change is metal-only and keeps the partition
+PATCH_PARTITION_LEF_agnel_ed = $(if $(filter 1,$(PATCH_METAL_ONLY_agnel_ed)),,$(abspath $(call results,agnel_channel))/agnel_channel.lef)
+# the top's patch is also mapped onto its spare cells: a metal-only change applies that mapping
 PATCH_SPARES_agnel_ed = --spares $(PATCH_DIR)/agnel_ed/patch_spares.json \
   --spare-list $(BASE_BUILD)/handoff/agnel_ed/agnel_ed_spares.csv
-PATCH_FILE_agnel_channel = patch.json
-PATCH_FILE_agnel_ed = patch.json
+patch_file = $(if $(filter 1,$(PATCH_METAL_ONLY_$(1))),patch_spares.json,patch.json)
 PATCH_SDC_agnel_channel = constraints/agnel_channel_flow.sdc
 PATCH_SDC_agnel_ed = constraints/agnel_ed_flow.sdc
 
 # the kit's fanout limit for new and changed nets, the rows searched around a new cell's place, the longest scan
 # chain, the longest wire from a new driver without a repeater, the hold slack that a changed endpoint keeps on
-# placement parasitics (against 0.15 ns that the flow keeps after the tree), and the slew at a new driver's loads,
-# 20% under the 0.75 ns limit as the flow's SLEW_MARGIN (doc/floorplan.rst, section Engineering changes)
-PATCH_SETTINGS = ECO_MAX_FANOUT=8 ECO_SEARCH_ROWS=6 ECO_SCAN_MAX=320 ECO_REPEATER_SPAN=400 ECO_HOLD_MARGIN=0.1 ECO_SLEW_TARGET=0.6
+# placement parasitics (against 0.15 ns that the flow keeps after the tree) in the sign-off modes' constraints at the
+# fast corner, and the slew at a new driver's loads, 20% under the 0.75 ns limit as the flow's SLEW_MARGIN
+# (doc/floorplan.rst, section Engineering changes)
+PATCH_SETTINGS = ECO_MAX_FANOUT=8 ECO_SEARCH_ROWS=6 ECO_SCAN_MAX=320 ECO_REPEATER_SPAN=400 ECO_HOLD_MARGIN=0.1 \
+  ECO_HOLD_MODES='func shift' ECO_HOLD_CORNER=fast ECO_SLEW_TARGET=0.6
 
 # level, make name, prerequisites beside its synthesis
 define patch_rules
-$(2)-patch-compute: $(2)-synth $(BASE_TARGET) $(3)
+$(2)-patch-compute: $(2)-synth $(3)
 	@$(STAGE) $(1) patch_compute "mkdir -p $(PATCH_DIR)/$(1) && openroad -python -exit -no_splash -threads 2 \
 	  flow/lib/eco_patch.py --level $(1) --base $(call base_results,$(1))/6_final.odb \
 	  --synth $(call results,$(1))/1_2_yosys.v --out $(PATCH_DIR)/$(1)/patch.json $(PATCH_SPARES_$(1)) \
@@ -66,14 +101,16 @@ $(2)-patch: $(2)-patch-compute
 	@$(STAGE) $(1) patch "mkdir -p $(call results,$(1)) && \
 	  cp $(call base_results,$(1))/6_final.odb $(call results,$(1))/6_0_base.odb && \
 	  cp $(PATCH_SDC_$(1)) $(call results,$(1))/6_0_base.sdc && \
-	  $(call orfs_late,$(1)) $(PATCH_SETTINGS) ECO_PATCH=$(abspath $(PATCH_DIR))/$(1)/$(PATCH_FILE_$(1)) ECO_METAL_ONLY=$(PATCH_METAL_ONLY_$(1)) \
-	  ECO_PORT_BESIDE='$(PATCH_PORT_BESIDE_$(1))' ECO_PARTITION_LEF=$(PATCH_PARTITION_LEF_$(1)) \
-	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_patch run" \
-	  $(BUILD)/$(1)/stamps/patch_compute flow/lib/eco_apply.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/wires.tcl \
-	  $(FLOW_COMMON) flow/route.mk $(PATCH_SDC_$(1)) $(PATCH_PARTITION_LEF_$(1))
+	  $(call orfs_late,$(1)) $(PATCH_SETTINGS) ECO_PATCH=$(abspath $(PATCH_DIR))/$(1)/$(call patch_file,$(1)) \
+	  ECO_METAL_ONLY=$(PATCH_METAL_ONLY_$(1)) ECO_PORT_BESIDE='$(PATCH_PORT_BESIDE_$(1))' \
+	  ECO_PARTITION_LEF=$(PATCH_PARTITION_LEF_$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_patch run" \
+	  $(BUILD)/$(1)/stamps/patch_compute flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/eco_metal.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
+	  flow/lib/wires.tcl $(FLOW_COMMON) flow/route.mk $(sort $(PATCH_SDC_$(1)) $(wildcard constraints/$(1)_*.sdc)) \
+	  $(PATCH_PARTITION_LEF_$(1))
 
+# the route check after the patch takes the flow's route check's place, under its name, so that fill follows it
 $(2)-patch-route-check: $(2)-patch
-	@$(STAGE) $(1) patch_route_check \
+	@$(STAGE) $(1) route_check \
 	  "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/route_check.tcl RUN_LOG_NAME_STEM=5_5_route_check run" \
 	  $(BUILD)/$(1)/stamps/patch flow/lib/route_check.tcl flow/lib/extract.tcl flow/lib/annotation.tcl flow/lib/wires.tcl \
 	  $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk)
@@ -84,10 +121,30 @@ endef
 $(eval $(call patch_rules,agnel_channel,channel,))
 $(eval $(call patch_rules,agnel_ed,top,channel-abstract))
 
-.PHONY: base base-signoff
+ifeq ($(LAYOUT_FROM),patch)
+channel-fill: channel-patch-route-check
+top-fill: top-patch-route-check
+endif
 
 # the patch computation must refuse broken inputs, and its own check must catch a change that few patterns reach
 patch-negative:
 	ECO_NEGATIVE_DIR=$(BUILD)/patch/negative tests/cases/eco/run.sh
 
 .PHONY: patch-negative
+
+# the checkout's frozen sources against release 1.4's list, and the check's negative case: a copy with one changed
+# constraint must be refused by name
+frozen-sources:
+	scripts/frozen_sources.sh check
+
+FROZEN_NEGATIVE = $(BUILD)/frozen_sources/negative
+frozen-sources-negative:
+	rm -rf $(FROZEN_NEGATIVE)
+	mkdir -p $(FROZEN_NEGATIVE)
+	grep -v '^#' eco/frozen/sources.sha256 | awk '{print $$2}' | xargs cp --parents -t $(FROZEN_NEGATIVE)
+	echo "set_max_fanout 9 [current_design]" >> $(FROZEN_NEGATIVE)/constraints/agnel_channel_func.sdc
+	! scripts/frozen_sources.sh check $(abspath $(FROZEN_NEGATIVE)) > $(FROZEN_NEGATIVE).log
+	grep -q "constraints/agnel_channel_func.sdc: FAILED" $(FROZEN_NEGATIVE).log
+	@echo "frozen-sources-negative: the changed constraint refused"
+
+.PHONY: frozen-sources frozen-sources-negative

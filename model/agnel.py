@@ -172,7 +172,6 @@ class Lane:
 
     def reset_core(self):
         self.enable = 0
-        self.invert = 0
         self.mode = 0
         self.last = 0
         self.anchor = 0
@@ -201,7 +200,7 @@ class Lane:
         self.run = 0
 
     def control_value(self):
-        return self.enable | (self.invert << 1) | (self.mode << 4) | (self.last << 8) | (self.anchor << 16)
+        return self.enable | (self.mode << 4) | (self.last << 8) | (self.anchor << 16)
 
     def user_mode(self):
         return self.mode == MODE_USER
@@ -217,7 +216,6 @@ class Lane:
     def write_control(self, value):
         was_enabled = self.enable
         self.enable = value & 1
-        self.invert = (value >> 1) & 1
         self.mode = (value >> 4) & 7
         self.last = (value >> 8) & 0xFF
         self.anchor = (value >> 16) & 0xFF
@@ -247,9 +245,6 @@ class Lane:
     def receive(self, word, index=None):
         if not self.enable:
             return None
-        # every check, the search window included, sees the word after the lane's polarity
-        if self.invert:
-            word ^= MASK32
         if self.locked:
             event = self.check_locked(word, index)
         else:
@@ -632,40 +627,22 @@ class Chip:
 
 
 class Segment:
-    def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None,
-                 writes=None):
+    def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None):
         self.entries = entries
         self.periods = periods
         self.phases = phases
         # per lane, a list of (words checked after the lock ended, words lost, cycles skipped after the release)
         self.cuts = cuts or {}
-        # per lane, a list of choices, each a list of (words checked before the restart, LANE_CTRL value)
-        self.writes = writes or {}
 
 
-def lane_outcomes(chip, number, entries, base, cut, writes=None):
+def lane_outcomes(chip, number, entries, base, cut):
     lane = copy.deepcopy(chip.lanes[number])
     framing = copy.deepcopy(chip.framing[number])
     timeline = []
     accepted = []
     in_reset = False
     release = None
-    writes = list(writes or [])
-    if writes and cut:
-        raise ValueError("a segment cannot hold both a receive reset and a write in mid-traffic")
-    taken = 0
     for cycle, (valid, word, reset) in enumerate(entries):
-        # a LANE_CTRL write in mid-traffic restarts the search after the words accepted before it
-        while writes and taken == writes[0][0]:
-            _, value = writes.pop(0)
-            if (value & 1) != lane.enable:
-                raise ValueError("a write in mid-traffic must keep the lane enabled")
-            for when, word_seen, index in accepted:
-                timeline.extend(run_word(lane, framing, when, word_seen, index))
-            accepted = []
-            lane.write_control(value)
-        if valid and not reset:
-            taken += 1
         if reset and not in_reset:
             in_reset = True
             late = []
@@ -692,8 +669,6 @@ def lane_outcomes(chip, number, entries, base, cut, writes=None):
             continue
         if valid:
             accepted.append((cycle, word, base + cycle))
-    if writes:
-        raise ValueError("a write in mid-traffic falls after the segment's last word")
     for when, word_seen, index in accepted:
         timeline.extend(run_word(lane, framing, when, word_seen, index))
     return lane, framing, timeline
@@ -778,9 +753,8 @@ class Model:
             entries = segment.entries[number]
             options = []
             for cut in segment.cuts.get(number, [None]):
-                for writes in segment.writes.get(number, [None]):
-                    lane, framing, timeline = lane_outcomes(chip, number, entries, bases[number], cut, writes)
-                    options.append((lane, framing, timeline))
+                lane, framing, timeline = lane_outcomes(chip, number, entries, bases[number], cut)
+                options.append((lane, framing, timeline))
             per_lane.append(options)
         outcomes = []
         mask = chip.mask()

@@ -14,18 +14,6 @@ gds = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.gds"
 [decks]
 density = true
 
-# release 1.5 is release 1.4's signed-off layout with the lane polarity patch, made on the base that make rebuilds
-# from release 1.4's commit (doc/floorplan.rst, section Engineering changes)
-[frozen]
-start = "$build/base/build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/6_final.odb"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-# cfg_invert is the new port, and cfg_upat_last[2] follows it on the edge. the two new registers are new sinks of a
-# clock leaf. the 54 gates from _394_ to _538_ are entry_word's old load enable, which the patch removes as dead
-# (build/patch/agnel_channel/patch.json, "remove")
-except = ["cfg_invert", "cfg_upat_last[2]", "u_chan_ctrl.request_invert$_DFF_PN0_", "u_chan_ctrl.word_invert$_DFFE_PN0P_",
-  "_394_", "_395_", "_396_", "_397_", "_398_", "_399_", "_400_", "_401_", "_402_", "_485_", "_486_", "_487_", "_488_", "_489_", "_490_", "_491_", "_492_", "_493_", "_494_", "_495_", "_496_", "_497_", "_498_", "_499_", "_500_", "_502_", "_503_", "_504_", "_505_", "_507_", "_508_", "_509_", "_510_", "_511_", "_512_", "_513_", "_514_", "_515_", "_516_", "_517_", "_518_", "_519_", "_520_", "_521_", "_522_", "_529_", "_531_", "_532_", "_533_", "_534_", "_535_", "_536_", "_537_", "_538_"]
-reason = "release 1.5's polarity patch adds a port, two registers and the inversion in front of entry_word, and removes the gates of entry_word's old load enable; every other pin, base cell and clock sink is kept"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -122,25 +110,6 @@ fails = "bench"
 # a receive reset pulse shorter than a clk_rx cycle must still reach DROPS on the core side
 [[fault]]
 patch = "tests/faults/drop_count_short_reset.patch"
-fails = "bench"
-
-# the polarity must change exactly with the search restart, one edge neither way, and survive a receive reset
-[[fault]]
-patch = "tests/faults/polarity_late_at_restart.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/polarity_early_at_restart.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/polarity_lost_on_receive_reset.patch"
-fails = "bench"
-
-# the drop count and its base must also clear on the receive reset notice, for a reset that the core side sees for
-# one cycle only (clk_rx faster than clk_core)
-[[fault]]
-patch = "tests/faults/drop_clear_without_notice.patch"
 fails = "bench"
 
 # coverage

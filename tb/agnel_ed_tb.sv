@@ -681,12 +681,7 @@ module agnel_ed_tb;
         OP_OFFERED: regs[register[5:0]] = 64'(offered_in_reset[a[1:0]]);
         OP_LABEL: label = a;
         OP_WAIT_RX: wait (rst_rx_n[a[1:0] - 2'd1] == b[0]);
-        OP_MARK: begin
-          if (!flags[7]) begin
-            regs[register[5:0]] = '0;
-          end
-          regs[register[5:0]] = regs[register[5:0]] + 64'(play_left[a[1:0]]);
-        end
+        OP_MARK: regs[register[5:0]] = 64'(play_left[a[1:0]]);
         OP_RX_RESET_AT: begin
           int edges;
           // Wait for the pclk edge that follows a clk_core edge by less than a third of the core period, so that

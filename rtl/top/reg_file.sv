@@ -16,7 +16,6 @@ module reg_file (
   output logic [3:0][7:0]  cfg_upat_anchor,
   output logic [3:0]       cfg_restart,
   output logic [3:0]       cfg_clear,
-  output logic [3:0]       cfg_invert,
 
   output logic [3:0]       acc_req,
   output logic [3:0]       acc_write,
@@ -233,7 +232,7 @@ module reg_file (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      lane_ctrl_data[n] = {8'd0, cfg_upat_anchor[n], cfg_upat_last[n], 1'b0, cfg_mode[n], 2'd0, cfg_invert[n], cfg_enable[n]};
+      lane_ctrl_data[n] = {8'd0, cfg_upat_anchor[n], cfg_upat_last[n], 1'b0, cfg_mode[n], 3'd0, cfg_enable[n]};
     end
   end
 
@@ -277,7 +276,6 @@ module reg_file (
       cfg_upat_anchor <= '0;
       cfg_restart     <= '0;
       cfg_clear       <= '0;
-      cfg_invert      <= '0;
       acc_req         <= '0;
       fec_clear       <= 1'b0;
       log_enable      <= 1'b0;
@@ -307,7 +305,6 @@ module reg_file (
       for (int n = 0; n < 4; n++) begin
         if (write_lane_ctrl[n]) begin
           cfg_enable[n]      <= host_wdata[0];
-          cfg_invert[n]      <= host_wdata[1];
           cfg_mode[n]        <= host_wdata[6:4];
           cfg_upat_last[n]   <= host_wdata[15:8];
           cfg_upat_anchor[n] <= host_wdata[23:16];
