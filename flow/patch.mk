@@ -84,8 +84,11 @@ PATCH_SDC_agnel_ed = constraints/agnel_ed_flow.sdc
 # chain, the longest wire from a new driver without a repeater, the hold slack that a changed endpoint keeps on
 # placement parasitics (against 0.15 ns that the flow keeps after the tree) in the sign-off modes' constraints at the
 # fast corner, and the slew at a new driver's loads, 20% under the 0.75 ns limit as the flow's SLEW_MARGIN
-# (doc/floorplan.rst, section Engineering changes)
-PATCH_SETTINGS = ECO_MAX_FANOUT=8 ECO_SEARCH_ROWS=6 ECO_SCAN_MAX=320 ECO_REPEATER_SPAN=400 ECO_HOLD_MARGIN=0.1 \
+# (doc/floorplan.rst, section Engineering changes). a metal-only change's repeaters are spare buf_4 cells, the last
+# one beside its load, and 200 um keeps the wire into each buffer's input under the antenna ratio of 200 with no diode
+# (trial M5 of release 1.6: 462 um into a buf_4 read 213)
+patch_span = $(if $(filter 1,$(PATCH_METAL_ONLY_$(1))),200,400)
+PATCH_SETTINGS = ECO_MAX_FANOUT=8 ECO_SEARCH_ROWS=6 ECO_SCAN_MAX=320 ECO_HOLD_MARGIN=0.1 \
   ECO_HOLD_MODES='func shift' ECO_HOLD_CORNER=fast ECO_SLEW_TARGET=0.6
 
 # level, make name, prerequisites beside its synthesis
@@ -101,7 +104,7 @@ $(2)-patch: $(2)-patch-compute
 	@$(STAGE) $(1) patch "mkdir -p $(call results,$(1)) && \
 	  cp $(call base_results,$(1))/6_final.odb $(call results,$(1))/6_0_base.odb && \
 	  cp $(PATCH_SDC_$(1)) $(call results,$(1))/6_0_base.sdc && \
-	  $(call orfs_late,$(1)) $(PATCH_SETTINGS) ECO_PATCH=$(abspath $(PATCH_DIR))/$(1)/$(call patch_file,$(1)) \
+	  $(call orfs_late,$(1)) $(PATCH_SETTINGS) ECO_REPEATER_SPAN=$(call patch_span,$(1)) ECO_PATCH=$(abspath $(PATCH_DIR))/$(1)/$(call patch_file,$(1)) \
 	  ECO_METAL_ONLY=$(PATCH_METAL_ONLY_$(1)) ECO_PORT_BESIDE='$(PATCH_PORT_BESIDE_$(1))' \
 	  ECO_PARTITION_LEF=$(PATCH_PARTITION_LEF_$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_patch run" \
 	  $(BUILD)/$(1)/stamps/patch_compute flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/eco_metal.tcl flow/lib/pins.tcl flow/lib/scan.tcl \

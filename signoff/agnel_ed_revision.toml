@@ -146,3 +146,12 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# REVISION must answer 0x0106 and refuse writes
+[[fault]]
+patch = "build/eco/revision/faults/revision_write_accepted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/revision/faults/revision_wrong_minor.patch"
+fails = "bench"

@@ -12,6 +12,8 @@
 #   ECO_REPEATER_SPAN    the longest distance from a new driver to a load without a repeater, in um
 #   ECO_SLEW_TARGET      the slew at the loads of a new driver on placement parasitics, in ns, above which it gets a buffer
 #   ECO_HOLD_MARGIN      the hold slack that a changed endpoint keeps on placement parasitics, in ns
+#   ECO_HOLD_MODES       the sign-off modes whose constraints (constraints/LEVEL_MODE.sdc) time that hold
+#   ECO_HOLD_CORNER      the corner at which they time it
 #   ECO_METAL_ONLY       1 where the patch may use only spare cells and must keep the base layers
 #   ECO_SEARCH_ROWS      rows above and below a new cell's place that the site search looks at
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -38,13 +40,18 @@ if {$::env(ECO_METAL_ONLY) && [llength [dict get $patch cells]] + [llength [dict
   utl::error FLW 971 "a metal-only patch adds or removes cells"
 }
 
-# metal fill out, the fill stage puts it back
+# metal fill out, the fill stage puts it back. a metal-only change keeps the top metals' fill, and its fill stage
+# fills only the layers that it may change (ECO_FILL_LAYERS)
 set fills 0
+set fill_layers [expr {[info exists ::env(ECO_FILL_LAYERS)] ? $::env(ECO_FILL_LAYERS) : ""}]
 foreach fill [$block getFills] {
+  if {$fill_layers ne "" && [[$fill getTechLayer] getName] ni $fill_layers} {
+    continue
+  }
   odb::dbFill_destroy $fill
   incr fills
 }
-utl::info FLW 941 "$fills fill shapes taken out"
+utl::info FLW 941 "$fills fill shapes taken out[expr {$fill_layers ne "" ? " of $fill_layers" : ""}]"
 
 # every base cell keeps its place
 set base_cells [dict create]
@@ -780,6 +787,17 @@ proc free_spare_buffer {place} {
   return $best
 }
 
+# the next name of a kind whose cell and net are both free, since an earlier change may have used the first ones
+proc fresh_name {prefix counter} {
+  upvar $counter count
+  while 1 {
+    set name "${prefix}_[incr count]"
+    if {[$::block findInst $name] eq "NULL" && [$::block findNet "${name}_net"] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # a buffer for a repeater or for fanout: a new cell placed at x y, or in a metal-only change the nearest free spare
 proc new_buffer {name master x y} {
   if {$::env(ECO_METAL_ONLY)} {
@@ -817,7 +835,12 @@ proc repeat_far_loads {net} {
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $step / ($count + 1)}]
       set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $step / ($count + 1)}]
-      set name "eco_repeater_[incr ::repeaters]"
+      # a metal-only change takes the spare buffer nearest the load for the last repeater, so that the long wire ends
+      # on the buffer's input, whose gate area is 1.7 times an or2's, and not on the load's antenna ratio
+      if {$::env(ECO_METAL_ONLY) && $step == $count} {
+        lassign $to x y
+      }
+      set name [fresh_name eco_repeater ::repeaters]
       set buffer [new_buffer $name sg13g2_buf_4 $x $y]
       set out [odb::dbNet_create $::block "${name}_net"]
       [$buffer findITerm A] connect $feed
@@ -912,7 +935,7 @@ proc split_loads {net {depth 1}} {
   set size [expr {int(ceil(double([llength $left]) / $groups))}]
   for {set start 0} {$start < [llength $left]} {incr start $size} {
     set group [lrange $left $start [expr {$start + $size - 1}]]
-    set name "eco_buffer_[incr ::buffers]"
+    set name [fresh_name eco_buffer ::buffers]
     set xs {}
     set ys {}
     foreach iterm $group {
@@ -970,7 +993,7 @@ foreach net [dict values $touched] {
   if {$worst <= $::env(ECO_SLEW_TARGET)} {
     continue
   }
-  set name "eco_drive_[incr slew_buffers]"
+  set name [fresh_name eco_drive slew_buffers]
   set buffer [new_buffer $name sg13g2_buf_4 {*}[centre [$driver getInst]]]
   set out [odb::dbNet_create $block "${name}_net"]
   foreach iterm $loads_here {
@@ -983,21 +1006,109 @@ foreach net [dict values $touched] {
   utl::info FLW 974 "[$net getName]: slew [format %.3f $worst] ns at its loads, buffer $name beside its driver"
 }
 
-# hold on the changed endpoints, on placement parasitics at the fast corner: a delay cell ahead of each pin under
-# ECO_HOLD_MARGIN, up to three
-estimate_parasitics -placement
+# hold on the changed endpoints, in the sign-off modes' constraints at ECO_HOLD_CORNER on placement parasitics.
+# this session read its constraints on the base, so a new port has no input delay here and its paths read as
+# unconstrained (cfg_invert in release 1.5's closing run, +0.022 ns at sign-off). each mode is therefore read on the
+# patched database in a session of its own. a pin under ECO_HOLD_MARGIN gets a delay cell ahead of it, up to
+# three, and a pin still under it or timed by no mode stops the stage
+set hold_modes {}
+foreach mode $::env(ECO_HOLD_MODES) {
+  set sdc constraints/[$block getName]_$mode.sdc
+  if {![file exists $sdc]} {
+    utl::error FLW 977 "hold: mode $mode has no constraints $sdc"
+  }
+  dict set hold_modes $mode $sdc
+}
+set hold_db $::env(OBJECTS_DIR)/5_4_patch_hold.odb
+set hold_pins $::env(OBJECTS_DIR)/5_4_patch_hold_pins.txt
+
+proc eco_session {log settings} {
+  if {[catch {exec env {*}$settings openroad -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_LIB)/eco_hold.tcl > $log 2>@1} message]} {
+    utl::error FLW 978 "timing session failed ([lindex [split $message \n] 0]), see $log"
+  }
+}
+
+# the worst hold slack of each pin over the modes, with its mode
+proc hold_slacks {pins round} {
+  write_db $::hold_db
+  set stream [open $::hold_pins w]
+  puts $stream [join [lmap iterm $pins {$iterm getName}] \n]
+  close $stream
+  set slacks [dict create]
+  dict for {mode sdc} $::hold_modes {
+    set file $::env(OBJECTS_DIR)/5_4_patch_hold_$mode.txt
+    file delete $file
+    eco_session $::env(LOG_DIR)/5_4_patch_hold_${mode}_$round.log [list ECO_HOLD_DB=$::hold_db \
+      ECO_HOLD_CORNERS=$::env(ECO_HOLD_CORNER) ECO_HOLD_MODE=$mode ECO_HOLD_SDC=$sdc ECO_HOLD_PINS=$::hold_pins \
+      ECO_HOLD_SLACKS=$file]
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    if {[lindex $lines end] ne "end"} {
+      utl::error FLW 979 "hold: the $mode session's slacks end early, see $file"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      if {[regexp {^worst (\S+)$} $line -> worst]} {
+        dict set ::hold_worst $mode $worst
+        continue
+      }
+      if {![regexp {^slack (\S+) (\S+)$} $line -> name slack] || ($slack ne "INF" && ![string is double $slack])} {
+        utl::error FLW 979 "hold: unread line in the $mode session's slacks: $line"
+      }
+      if {![dict exists $slacks $name] || [lindex [dict get $slacks $name] 0] eq "INF" \
+        || ($slack ne "INF" && $slack < [lindex [dict get $slacks $name] 0])} {
+        dict set slacks $name [list $slack $mode]
+      }
+    }
+  }
+  foreach iterm $pins {
+    if {![dict exists $slacks [$iterm getName]]} {
+      utl::error FLW 979 "hold: no slack read for [$iterm getName]"
+    }
+  }
+  return $slacks
+}
+
+set hold_worst [dict create]
 set delays 0
-foreach iterm $endpoints {
-  for {set round 0} {$round < 3} {incr round} {
-    set pin [get_pins -quiet [$iterm getName]]
-    if {$pin eq ""} {
-      break
+if {[llength $endpoints] == 0} {
+  utl::error FLW 983 "hold: the patch changed no endpoint"
+}
+for {set round 0} {1} {incr round} {
+  set slacks [hold_slacks $endpoints $round]
+  set low {}
+  foreach iterm $endpoints {
+    lassign [dict get $slacks [$iterm getName]] slack mode
+    if {$slack eq "INF"} {
+      utl::error FLW 980 "hold: no mode times [$iterm getName] ($::env(ECO_HOLD_MODES)), so its constraints miss it"
     }
-    set slack [get_property $pin slack_min]
-    if {$slack eq "INF" || $slack >= $::env(ECO_HOLD_MARGIN)} {
-      break
+    if {$slack < $::env(ECO_HOLD_MARGIN)} {
+      lappend low $iterm
     }
-    set name "eco_hold_[incr delays]"
+  }
+  if {[llength $low] == 0} {
+    break
+  }
+  if {$::env(ECO_METAL_ONLY)} {
+    set listed [lmap iterm [lrange $low 0 4] {
+      lassign [dict get $slacks [$iterm getName]] slack mode
+      format "%s %.3f ns (%s)" [$iterm getName] $slack $mode
+    }]
+    utl::error FLW 984 "hold: [llength $low] changed endpoints under $::env(ECO_HOLD_MARGIN) ns, and a metal-only\
+ change can add no delay cell: [join $listed {, }]"
+  }
+  if {$round == 3} {
+    set listed [lmap iterm [lrange $low 0 4] {
+      lassign [dict get $slacks [$iterm getName]] slack mode
+      format "%s %.3f ns (%s)" [$iterm getName] $slack $mode
+    }]
+    utl::error FLW 981 "hold: [llength $low] changed endpoints still under $::env(ECO_HOLD_MARGIN) ns after three\
+ delay cells: [join $listed {, }]"
+  }
+  foreach iterm $low {
+    lassign [dict get $slacks [$iterm getName]] slack mode
+    set name [fresh_name eco_hold delays]
     set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] $name]
     [$delay findITerm VDD] connect $vdd
     [$delay findITerm VSS] connect $vss
@@ -1010,11 +1121,27 @@ foreach iterm $endpoints {
     dict set new_cells $delay 1
     lappend added $delay
     place_cell $delay {*}[centre [$iterm getInst]]
+    touch $net
     touch $out
-    estimate_parasitics -placement
-    utl::info FLW 972 "[$iterm getName]: hold [format %.3f $slack] ns, delay cell $name"
+    utl::info FLW 972 "[$iterm getName]: hold [format %.3f $slack] ns ($mode, $::env(ECO_HOLD_CORNER)), delay cell $name"
   }
 }
+file delete $hold_db $hold_pins
+
+set report [open $::env(REPORTS_DIR)/5_4_patch_hold.rpt w]
+puts $report "hold slack of the changed endpoints, ns, at $::env(ECO_HOLD_CORNER) on placement parasitics"
+foreach iterm [lsort -command [list apply {{slacks a b} {
+  expr {[lindex [dict get $slacks [$a getName]] 0] < [lindex [dict get $slacks [$b getName]] 0] ? -1 : 1}
+}} $slacks] $endpoints] {
+  puts $report [format "%-60s %8.4f %s" [$iterm getName] {*}[dict get $slacks [$iterm getName]]]
+}
+close $report
+set worst_iterm [lindex [lsort -real -index 1 [lmap iterm $endpoints {
+  list [$iterm getName] [lindex [dict get $slacks [$iterm getName]] 0]
+}]] 0]
+utl::info FLW 982 "hold at $::env(ECO_HOLD_CORNER) in [dict keys $hold_modes]: [llength $endpoints] changed endpoints,\
+ worst [format %.3f [lindex $worst_iterm 1]] ns at [lindex $worst_iterm 0], $delays delay cells; level worst\
+ [join [lmap mode [dict keys $hold_worst] {format "%s %.3f ns" $mode [dict get $hold_worst $mode]}] {, }]"
 
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 966 "placement after the patch: $message"
@@ -1041,6 +1168,17 @@ foreach net [dict values $touched] {
   incr rerouted
 }
 utl::info FLW 968 "$rerouted nets to route"
+
+# a metal-only change routes its nets here, with every other net held, so that the route check finds them routed
+if {$::env(ECO_METAL_ONLY)} {
+  source $::env(FLOW_LIB)/wires.tcl
+  source $::env(FLOW_LIB)/eco_metal.tcl
+  eco_metal_route $block $touched
+}
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# the stages after the patch read the flow's constraints as read on the patched database, new ports included
+eco_session $::env(LOG_DIR)/5_4_patch_sdc.log [list ECO_HOLD_DB=$::env(RESULTS_DIR)/5_4_eco.odb \
+  ECO_HOLD_CORNERS=$::env(CORNERS) ECO_HOLD_SDC=$::env(RESULTS_DIR)/6_0_base.sdc \
+  ECO_HOLD_WRITE=$::env(RESULTS_DIR)/5_route.sdc]

@@ -577,14 +577,23 @@ def source_key(netlist, cell, name, pin):
     return f'out:{plain(name)}/{pin}'
 
 
-def simulate(netlist, seed, width, holds):
+def simulate(netlist, seed, width, holds, fixed=None):
     mask = (1 << width) - 1
     values = {'<const0>': 0, '<const1>': mask}
     floating = []
     netlist.index()
+
+    # fixed: source key to (bits that are set, their values), the rest random
+    def draw(key):
+        value = pattern(seed, key, width)
+        if fixed and key in fixed:
+            assigned, bits = fixed[key]
+            value = (value & ~assigned) | bits
+        return value
+
     for name, (direction, net) in netlist.ports.items():
         if direction == 'INPUT' and net is not None:
-            values[net] = (mask if holds[name] else 0) if name in holds else pattern(seed, f'port:{name}', width)
+            values[net] = (mask if holds[name] else 0) if name in holds else draw(f'port:{name}')
     order = []
     waiting = {}
     users = collections.defaultdict(list)
@@ -593,14 +602,14 @@ def simulate(netlist, seed, width, holds):
         if cell.problem:
             fail(f'{netlist.name}: {name} is a {master}, whose liberty entry cannot be used: {cell.problem}')
         if cell.kind in ('ff', 'latch'):
-            state = pattern(seed, source_key(netlist, cell, name, None), width)
+            state = draw(source_key(netlist, cell, name, None))
             for pin in cell.outputs:
                 if pins.get(pin) is not None:
                     values[pins[pin]] = state if cell.state_outputs[pin] is False else mask ^ state
         elif cell.kind in ('icg', 'box'):
             for pin in cell.outputs:
                 if pins.get(pin) is not None:
-                    values[pins[pin]] = pattern(seed, source_key(netlist, cell, name, pin), width)
+                    values[pins[pin]] = draw(source_key(netlist, cell, name, pin))
         elif cell.kind == 'comb':
             count = 0
             for pin in cell.inputs:
@@ -638,6 +647,78 @@ def simulate(netlist, seed, width, holds):
             if pins.get(pin) is not None:
                 values[pins[pin]] = cell.functions[pin](mask, *arguments)
     return values, floating
+
+
+def sources_of(netlist, net, memo):
+    if net in memo:
+        return memo[net]
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None:
+            continue
+        name, pin = driver
+        if name == '<port>':
+            found.add(f'port:{pin}')
+            continue
+        cell = netlist.cell(name)
+        if cell.kind != 'comb':
+            found.add(source_key(netlist, cell, name, pin))
+            continue
+        for input_pin in cell.inputs:
+            if netlist.cells[name][1].get(input_pin) is not None:
+                stack.append(netlist.cells[name][1][input_pin])
+    memo[net] = found
+    return found
+
+
+def rare_candidates(base, new, base_values, new_values, width, rare):
+    # a net that random patterns set to its rarer value a few times at most (an address decode, say) hides a change
+    # behind it. functions that the other netlist lacks come first, and one net stands for each function
+    mask = (1 << width) - 1
+    candidates = []
+    base_functions = set(base_values.values())
+    new_functions = set(new_values.values())
+    for netlist, values, other in ((new, new_values, base_functions), (base, base_values, new_functions)):
+        seen = set()
+        for net, value in values.items():
+            if net.startswith('<') or netlist.driver.get(net) is None:
+                continue
+            ones = bin(value).count('1')
+            if not (0 < ones <= rare or 0 < width - ones <= rare) or value in seen:
+                continue
+            seen.add(value)
+            hits = value if ones <= rare else mask ^ value
+            candidates.append((value in other, netlist, net, (hits & -hits).bit_length() - 1))
+    candidates.sort(key=lambda item: item[0])
+    return candidates
+
+
+def pattern_sets(candidates, width, memos):
+    # each set holds, in a group of 64 patterns a candidate, the candidate's sources at the values of the pattern that
+    # set it (a random one, or one of an earlier set), with every other source random
+    groups = width // 64
+    sets = []
+    for start in range(0, len(candidates), groups):
+        fixed = {}
+        for group, (netlist, net, index, seed, given) in enumerate(candidates[start:start + groups]):
+            assigned = ((1 << 64) - 1) << (64 * group)
+            for key in sources_of(netlist, net, memos[id(netlist)]):
+                value = pattern(seed, key, width)
+                if given and key in given:
+                    given_assigned, given_bits = given[key]
+                    value = (value & ~given_assigned) | given_bits
+                bit = (value >> index) & 1
+                old_assigned, old_bits = fixed.get(key, (0, 0))
+                fixed[key] = (old_assigned | assigned, old_bits | (assigned if bit else 0))
+        sets.append(fixed)
+    return sets
 
 
 def endpoints(netlist, values, skipped_pins, skipped_ports):
@@ -800,6 +881,7 @@ class Patch:
         self.registers = []
         self.reconnect = []
         self.reused = {}
+        self.rectified = []
         self.ambiguous = []
         self.count = 0
         self.base_names = {plain(name): name for name in base.cells}
@@ -835,7 +917,10 @@ class Patch:
         return abs(place[0] - self.anchor[0]) + abs(place[1] - self.anchor[1])
 
     def fresh(self):
+        # a base that an earlier change patched already has names of this form
         self.count += 1
+        while f'eco_{self.count}' in self.base.cells or f'eco_{self.count}' in self.base.net_types:
+            self.count += 1
         return f'eco_{self.count}'
 
     def add_net(self, name):
@@ -929,6 +1014,97 @@ class Patch:
             else:
                 connections[input_pin] = self.resolve(upstream)
         return self.memo[net]
+
+    # cells that resolve() would add for a net, counted up to a limit
+    def cost(self, net, limit=40):
+        seen = set()
+        stack = [net]
+        count = 0
+        while stack and count <= limit:
+            current = stack.pop()
+            if current in seen or current in self.memo or current in ('<const0>', '<const1>'):
+                continue
+            seen.add(current)
+            if self.candidates.get(self.signatures[1].get(current)):
+                continue
+            source = self.new.driver.get(current)
+            if source is None or source[0] == '<port>' or self.new.cell(source[0]).kind != 'comb':
+                continue
+            count += 1
+            stack.extend(other for other in self.new.cells[source[0]][1].values() if other != current)
+        return count
+
+    # an endpoint whose new function only sets or only clears bits of its old one keeps its old logic, joined by one
+    # gate to a cover of the difference: a net of the new synthesis, or the AND of two, with either polarity. it is
+    # taken where that adds no more cells than the endpoint's cone
+    def rectify(self, old_net, new_net):
+        base_values, new_values = self.signatures
+        mask = self.mask
+        old = base_values.get(old_net)
+        new = new_values.get(new_net)
+        label = self.new.label.get(new_net, new_net)
+        if old is None or new is None or old_net in self.base.clock_nets:
+            return None
+        # the cover Z: low within Z within high. a clear is the complement's set: new = old AND NOT Z
+        if old & ~new & mask == 0:
+            kind, low, high = 'or', new & ~old & mask, new
+        elif new & ~old & mask == 0:
+            kind, low, high = 'and', old & ~new & mask, ~new & mask
+        else:
+            print(f'  rectify {label}: sets and clears bits, cone copied')
+            return None
+        candidates = []
+        for net, value in new_values.items():
+            if value is None or net.startswith('<'):
+                continue
+            for inverted, function in ((False, value), (True, value ^ mask)):
+                if function & low == low:
+                    candidates.append([None, net, inverted, function])
+        for candidate in candidates:
+            candidate[0] = self.cost(candidate[1]) + candidate[2]
+        candidates.sort(key=lambda item: (item[0], item[1], item[2]))
+        best = None
+        for price, net, inverted, function in candidates:
+            if function & ~high & mask == 0 and (best is None or price < best[0]):
+                best = (price, [(net, inverted)])
+        shortlist = candidates[:300]
+        for first in range(len(shortlist)):
+            for second in range(first + 1, len(shortlist)):
+                price = shortlist[first][0] + shortlist[second][0] + 1
+                if best is not None and price >= best[0]:
+                    break
+                if shortlist[first][3] & shortlist[second][3] & ~high & mask == 0:
+                    best = (price, [tuple(shortlist[first][1:3]), tuple(shortlist[second][1:3])])
+        cone = self.cost(new_net)
+        if best is None or best[0] + 1 > cone:
+            print(f'  rectify {label}: {kind}, cover {best}, cone {cone} cells: cone copied')
+            return None
+        terms = []
+        for net, inverted in best[1]:
+            term = self.resolve(net)
+            if inverted:
+                name = self.fresh()
+                target = self.add_net(f'{name}_Y')
+                self.add_cell(name, 'sg13g2_inv_1', {'A': term, 'Y': target})
+                term = target
+            terms.append(term)
+        if len(terms) == 2:
+            name = self.fresh()
+            cover = self.add_net(f'{name}_{"X" if kind == "or" else "Y"}')
+            self.add_cell(name, 'sg13g2_and2_1' if kind == 'or' else 'sg13g2_nand2_1',
+                          {'A': terms[0], 'B': terms[1], 'X' if kind == 'or' else 'Y': cover})
+        elif kind == 'and':
+            name = self.fresh()
+            cover = self.add_net(f'{name}_Y')
+            self.add_cell(name, 'sg13g2_inv_1', {'A': terms[0], 'Y': cover})
+        else:
+            cover = terms[0]
+        name = self.fresh()
+        target = self.add_net(f'{name}_X')
+        self.add_cell(name, 'sg13g2_or2_1' if kind == 'or' else 'sg13g2_and2_1', {'A': old_net, 'B': cover, 'X': target})
+        self.rectified.append({'endpoint_net': label, 'kind': kind, 'cover': best[1], 'cells': best[0] + 1, 'cone': cone})
+        print(f'  rectify {label}: {kind} with {best[1]}, {best[0] + 1} cells against a cone of {cone}')
+        return target
 
     def add_cell(self, name, master, connections):
         if name in self.base.cells or name in self.cell_names:
@@ -1067,27 +1243,33 @@ def apply_patch(base, patch, library):
     return patched
 
 
-def self_check(base, new, patched, changed, options, holds):
-    seed = options.seed + 1
-    base_values, _ = simulate(base, seed, options.words * 64, holds)
-    new_values, _ = simulate(new, seed, options.words * 64, holds)
-    patched_values, floating = simulate(patched, seed, options.words * 64, holds)
-    if floating:
-        fail(f'patched netlist has open inputs: {floating[:5]}')
-    before = endpoints(base, base_values, options.scan_pins, options.scan_ports)
-    wanted = endpoints(new, new_values, options.scan_pins, options.scan_ports)
-    after = endpoints(patched, patched_values, options.scan_pins, options.scan_ports)
+def self_check(base, new, patched, changed, options, holds, rare_sets=()):
     problems = []
-    spent = {plain(name) for name in patched.alias}
-    for key, value in wanted.items():
-        if key not in after:
-            problems.append(f'{key[0]}/{key[1]} is missing after the patch')
-        elif after[key] != value:
-            problems.append(f'{key[0]}/{key[1]} differs from the new synthesis after the patch')
-    for key, value in before.items():
-        if key not in changed and key[0] not in spent and after.get(key) != value:
-            problems.append(f'{key[0]}/{key[1]} moved although it is not a changed endpoint')
-    return problems, len(wanted)
+    compared = 0
+    # fresh random patterns, then each set of rare-net patterns
+    for number, fixed in enumerate([None] + list(rare_sets)):
+        seed = options.seed + 1 + 1000 * number
+        base_values, _ = simulate(base, seed, options.words * 64, holds, fixed)
+        new_values, _ = simulate(new, seed, options.words * 64, holds, fixed)
+        patched_values, floating = simulate(patched, seed, options.words * 64, holds, fixed)
+        if floating:
+            fail(f'patched netlist has open inputs: {floating[:5]}')
+        before = endpoints(base, base_values, options.scan_pins, options.scan_ports)
+        wanted = endpoints(new, new_values, options.scan_pins, options.scan_ports)
+        after = endpoints(patched, patched_values, options.scan_pins, options.scan_ports)
+        spent = {plain(name) for name in patched.alias}
+        for key, value in wanted.items():
+            if key not in after:
+                problems.append(f'{key[0]}/{key[1]} is missing after the patch')
+            elif after[key] != value:
+                problems.append(f'{key[0]}/{key[1]} differs from the new synthesis after the patch')
+        for key, value in before.items():
+            if key not in changed and key[0] not in spent and after.get(key) != value:
+                problems.append(f'{key[0]}/{key[1]} moved although it is not a changed endpoint')
+        compared = len(wanted)
+        if problems:
+            break
+    return problems, compared
 
 
 # spare cells
@@ -1502,7 +1684,59 @@ def run(options):
              f'{" and more" if len(base_only) > 8 else ""} ({len(base_only)})')
     base_points = endpoints(base, base_values, options.scan_pins, options.scan_ports)
     new_points = endpoints(new, new_values, options.scan_pins, options.scan_ports)
-    changed = sorted(key for key, value in new_points.items() if base_points.get(key, -1) != value)
+    changed = {key for key, value in new_points.items() if base_points.get(key, -1) != value}
+    groups = width // 64
+    mask = (1 << width) - 1
+    memos = {id(base): {}, id(new): {}}
+    candidates = rare_candidates(base, new, base_values, new_values, width, options.rare)
+    lacking = sum(1 for item in candidates if not item[0])
+    if lacking > groups * options.rare_rounds:
+        fail(f'{lacking} rare nets whose function the other netlist lacks, more than {groups * options.rare_rounds} '
+             f'groups of patterns ({options.rare_rounds} sets): raise --rare-rounds')
+    taken = candidates[:groups * options.rare_rounds]
+    level = pattern_sets([(netlist, net, index, options.seed, None) for _, netlist, net, index in taken], width, memos)
+    rare_nets = len(taken)
+    rare_sets = []
+    rare_only = set()
+    # each set with two seeds for the rest. the values join the signatures by which the patch reuses base nets, so
+    # that a net differing only where a rare net is set is not taken for its namesake. a net that no random pattern
+    # set but a set's patterns do is a candidate of a second level of sets
+    signature_base, signature_new = dict(base_values), dict(new_values)
+    toggled = {id(base): {net for net, value in base_values.items() if value not in (0, mask)},
+               id(new): {net for net, value in new_values.items() if value not in (0, mask)}}
+    shift = width
+    for depth in range(2):
+        deeper = []
+        for fixed in level:
+            number = len(rare_sets)
+            rare_sets.append(fixed)
+            for seed in (options.seed + 2 + number, options.seed + 500 + number):
+                base_rare = simulate(base, seed, width, holds, fixed)[0]
+                new_rare = simulate(new, seed, width, holds, fixed)[0]
+                base_rare_points = endpoints(base, base_rare, options.scan_pins, options.scan_ports)
+                new_rare_points = endpoints(new, new_rare, options.scan_pins, options.scan_ports)
+                rare_only |= {key for key, value in new_rare_points.items()
+                              if base_rare_points.get(key, -1) != value and key not in changed}
+                for signature, values in ((signature_base, base_rare), (signature_new, new_rare)):
+                    for net in signature:
+                        if net in values and signature[net] is not None and values[net] is not None:
+                            signature[net] |= values[net] << shift
+                shift += width
+                for netlist, values in ((base, base_rare), (new, new_rare)):
+                    for net, value in values.items():
+                        if (value is None or value in (0, mask) or net in toggled[id(netlist)] or net.startswith('<')
+                                or netlist.driver.get(net) is None):
+                            continue
+                        toggled[id(netlist)].add(net)
+                        random_value = (base_values if netlist is base else new_values).get(net)
+                        hits = value if random_value == 0 else mask ^ value
+                        deeper.append((netlist, net, (hits & -hits).bit_length() - 1, seed, fixed))
+        if depth == 1 or not deeper:
+            break
+        deeper = deeper[:groups * options.rare_rounds]
+        rare_nets += len(deeper)
+        level = pattern_sets(deeper, width, memos)
+    changed = sorted(changed | rare_only)
     unmatched_points = sorted(key for key in base_points if key not in new_points
                               and key[0] not in base_only and not key[0].startswith('spare_'))
     if unmatched_points:
@@ -1512,8 +1746,8 @@ def run(options):
     clock, scan, spare, tie = base_net_classes(base)
     base.clock_nets = clock
     depths = buffer_depths(base)
-    patch = Patch(base, new, (base_values, new_values), free, depths,
-                  clock | scan | spare | tie, width)
+    patch = Patch(base, new, (signature_base, signature_new), free, depths,
+                  clock | scan | spare | tie, shift)
     new_names = set(new_only)
     base_names = {plain(name): name for name in base.cells}
     for key in changed:
@@ -1531,7 +1765,9 @@ def run(options):
         if net is None:
             fail(f'changed endpoint {name}/{pin} is open in the new synthesis')
         patch.anchor = patch.centre(instance, pin)
-        patch.reconnect.append({'inst': instance, 'pin': pin, 'net': patch.resolve(net)})
+        old_net = base.cells[instance][1].get(pin)
+        target = patch.rectify(old_net, net) if old_net is not None else None
+        patch.reconnect.append({'inst': instance, 'pin': pin, 'net': target or patch.resolve(net)})
     unexplained = [name for name in new_only if escaped(name) not in patch.registers]
     if unexplained:
         fail(f'new registers that no changed endpoint reaches: {unexplained[:8]}')
@@ -1574,15 +1810,19 @@ def run(options):
             'base_only_registers': base_only,
             'new_only_registers': new_only,
             'reuse_with_several_drivers': len(patch.ambiguous),
+            'rectified_endpoints': patch.rectified,
             'reuse_functional_only': len(patch.functional_only),
             'patterns': width,
             'seed': options.seed,
+            'rare_nets': rare_nets,
+            'rare_pattern_sets': len(rare_sets),
+            'changed_by_rare_patterns': len(rare_only),
         },
     }
 
     # self-check
     patched = apply_patch(base, result, new.library)
-    problems, compared = self_check(base, new, patched, set(changed), options, holds)
+    problems, compared = self_check(base, new, patched, set(changed), options, holds, rare_sets)
     result['summary']['self_check'] = 'pass' if not problems else 'fail'
     result['summary']['self_check_endpoints'] = compared
     if not problems:
@@ -1592,6 +1832,8 @@ def run(options):
           f'({len(patch.registers)} registers), {len(remove)} removed, {len(set(patch.reused.values()))} cut points reused, '
           f'{len(patch.reconnect)} reconnects, {len(patch.ports)} new ports, self-check '
           f'{"pass" if not problems else "FAIL"} on {compared} endpoints ({width} patterns)')
+    print(f'  rare nets: {rare_nets} in {len(rare_sets)} sets of patterns ({len(candidates)} found in random '
+          f'patterns), {len(rare_only)} changed endpoints found only by them')
     print(f'  registers only in the new synthesis: {", ".join(new_only) or "none"}')
     print(f'  registers only in the base: {", ".join(base_only) or "none"}')
     for item in new.inferred:
@@ -1633,7 +1875,7 @@ def run(options):
                 patched.alias[spare] = plain(key)
         for port in spares['ports']:
             patched.ports[port['name']] = (port['direction'], port['name'])
-        problems, compared = self_check(base, new, patched, set(changed), options, holds)
+        problems, compared = self_check(base, new, patched, set(changed), options, holds, rare_sets)
         spares['summary']['self_check'] = 'pass' if not problems else 'fail'
         spares['summary']['self_check_endpoints'] = compared
         if not problems:
@@ -1667,6 +1909,10 @@ def main():
     parser.add_argument('--work')
     parser.add_argument('--words', type=int, default=64)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--rare', type=int, default=16,
+                        help='a net set to its rarer value in at most this many patterns gets patterns of its own')
+    parser.add_argument('--rare-rounds', type=int, default=8,
+                        help='sets of rare-net patterns, each for 64 nets at most')
     parser.add_argument('--hold', action='append', default=[])
     parser.add_argument('--scan-pins', default='scan_in')
     parser.add_argument('--scan-ports', default='scan_out')

@@ -37,7 +37,7 @@ patch() {
 }
 
 if patch good --synth "$here/eco_case_new.v" && grep -q "^eco_case: 1 changed endpoints, 1 cells added" "$work/good.log"; then
-  echo "eco-negative: good synthesis patched: $(head -1 "$work/good.log")"
+  echo "eco-negative: good synthesis patched: $(grep -m1 "^eco_case:" "$work/good.log")"
 else
   echo "eco-negative: the good synthesis was not patched as expected ($work/good.log)"
   status=1
@@ -63,7 +63,16 @@ refused changed_port "output port y changes" --synth "$here/eco_case_port.v"
 refused unparsed_function "sg13g2_xor2_1, whose liberty entry cannot be used" \
   --synth "$here/eco_case_new.v" --liberty "$work/broken_xor.lib"
 refused missed_change "self-check failed" --synth "$here/eco_case_rare_new.v" --base "$work/eco_case_rare.odb" \
-  --words 1 --seed 4
+  --words 1 --seed 4 --rare 0
+
+# the same change, found by the rare-net patterns that the case above turns off
+if patch rare_change --synth "$here/eco_case_rare_new.v" --base "$work/eco_case_rare.odb" --words 1 --seed 4 \
+    && grep -q "1 changed endpoints found only by them" "$work/rare_change.log"; then
+  echo "eco-negative: rare change found: $(grep -m1 'rare nets' "$work/rare_change.log")"
+else
+  echo "eco-negative: the rare change was not found by the rare-net patterns ($work/rare_change.log)"
+  status=1
+fi
 refused missing_synthesis "missing input" --synth "$here/eco_case_absent.v"
 refused missing_base "missing input" --synth "$here/eco_case_new.v" --base "$work/absent.odb"
 exit $status
