@@ -535,15 +535,18 @@ stages on P19's and T17's databases (trial runs E1 to E6, recorded in ``runs/rel
    * - 59
      - Equal sign-off figures do not show that the rebuilt base is the released layout.
      - low
-     - Open. The GDS carries a time stamp, so its bytes differ between builds, and no release 1.4 GDS is kept in the
-       project to compare shapes with. The base's sign-off figures, its record item against ``runs/signoff.csv`` among
-       them, are compared with P19's and T17's.
-     - The base's sign-off in the closing run.
+     - Closed in release 1.6. ``scripts/layout_fingerprint.py`` digests each GDS layer's shapes and placements, time
+       stamps and element order aside, and ``eco/frozen/`` holds release 1.4's fingerprints, written from that
+       release's closing build. ``make fingerprint`` compares every rebuild of the frozen design with them, and
+       ``make fingerprint-negative`` shows it fails on one moved and on one added rectangle, naming that layer.
+     - ``make fingerprint`` in the closing run; the rebuild made by release 1.5's closing run matches on all 44 and 50
+       layer entries.
    * - 60
      - New cell names from a new synthesis can coincide with base names, and a coincidence reads as a moved cell.
      - low
      - Copied gates are named ``eco_<n>``, and the stage's own cells ``input_``, ``eco_buffer_``, ``eco_repeater_`` and
-       ``eco_hold_``. The stage stops on a name that the base has.
+       ``eco_hold_``. The stage stops on a name that the base has. From release 1.6, where a base patched before
+       already holds such names, the counters skip every name in use.
      - Sign-off ``frozen``.
    * - 61
      - The plan did not order the partition's views before the top's change, nor list the hand-off files that change.
@@ -552,6 +555,77 @@ stages on P19's and T17's databases (trial runs E1 to E6, recorded in ``runs/rel
        ``cfg_*`` port budgets of both partition modes. The integration notes give the chain lengths and files after
        the change.
      - ``make views`` in the closing run.
+   * - 62
+     - Release 1.6 plan: taking spares from the ``regfile`` and ``apb`` sets first puts one ``or2`` join at least 620
+       um from its flop. ``host_rdata[8]``'s ``nand4_1`` would drive 665 um (2.40 ns slew at the slow corner) and the
+       ``or2_1`` 664 um back, 2.95 ns against 2.652 ns of setup slack.
+     - high
+     - Each gate takes the free spare of its type nearest the cells it connects to, over every set. The patch keeps
+       each endpoint's old logic and adds one join where the new function only sets or clears bits, so the old driver
+       keeps its own load. A changed net whose slew would pass 0.6 ns gets a spare ``buf_4``.
+     - Sign-off ``slack`` and ``electrical`` of ``agnel_ed_revision.toml``; trials in ``runs/release_1_6_trials.rst``.
+   * - 63
+     - ``read_revision`` would fan out over 1,020 to 1,130 um of wire, 1.15 to 3.04 ns of slew from a spare gate.
+     - medium
+     - As row 62: the decode's loads are the joins nearest each endpoint, and the slew check gives a spare
+       ``buf_4`` where it would pass 0.6 ns.
+     - Sign-off ``electrical`` of ``agnel_ed_revision.toml``.
+   * - 64
+     - Repeaters come at 400 um of distance, while the old drivers fail the slew limit from 175 to 250 um.
+     - medium
+     - The stage's slew check on every changed net, at 0.6 ns, stands beside the distance rule, and a metal-only
+       change takes free spare ``buf_4`` cells for both.
+     - Sign-off ``electrical``; the route check's slew count.
+   * - 65
+     - The fill stage runs on a database that holds 360,916 fill shapes, and ``density_fill`` adds to the fill there,
+       so TopMetal1 and TopMetal2 fill would change and the old fill would stay under the new wires.
+     - high
+     - A metal-only change takes out only the Metal1 to Metal5 fill, and its fill stage reads a copy of the fill rules
+       with those layers alone, so the top metals keep their fill.
+     - ``make fingerprint-metal-only`` and ``frozen`` (layers and ``base_layers``) in the closing run.
+   * - 66
+     - Tie nets that lose a pin, held as they were, would short to the new nets on those pins.
+     - medium
+     - Every net that loses or gains a pin is a changed net whose wire is taken out and routed again. Nets whose wires
+       lie over a used spare's output, open in the base, are routed again too.
+     - Trials M1 to M4 in ``runs/release_1_6_trials.rst``; sign-off ``routing``.
+   * - 67
+     - Of the base top's 475 rare nets, 204 never reached their rare value in 4,096 patterns, and 512 groups cannot
+       hold the rare nets of both netlists; at one in 16,000, ``read_revision`` is missed with probability 0.77.
+     - medium
+     - Nets whose function the other netlist lacks come first and must all fit, or the script stops. A net that only a
+       set of patterns reaches gets a second level of sets. ``read_revision`` is kept as one net through synthesis,
+       at one in 2,048 of the random patterns.
+     - ``make patch-negative`` (``rare_change`` found by the sets, ``missed_change`` refused by the self-check without
+       them); sign-off ``equiv``.
+   * - 68
+     - The plan's count of 17 free spares of each type within 200 um of ``u_reg_file`` comes from release 1.5's text
+       and does not hold on this database (7 sets within 200 um of the unit's centre).
+     - low
+     - Restated from the spare list in the integration notes, with the spares that release 1.6 uses.
+     - ``build/handoff/agnel_ed/agnel_ed_spares.csv`` of the closing run.
+   * - 69
+     - The plan names an ``and2`` join, which the spare set lacks.
+     - low
+     - The plan names the joins as OR and AND, mapped onto the spare types by ABC.
+     - The plan, section Release 1.6.
+   * - 70
+     - Every ``tiehi`` has 8 loads, the kit's limit, and a bit that goes from 1 to 0 in a later change could take a
+       ninth.
+     - low
+     - The stage's fanout limit of 8 applies to every changed net, ties included, and a later change ties a freed
+       input to the set's ``flop_tielo`` (5 loads).
+     - Sign-off ``electrical`` (fanout).
+   * - 71
+     - Top mutant 93 is caught only by the log SRAM wrapper's assertion, which sign-off's mutants check does not run.
+     - medium
+     - In release 1.6 the wrapper's simulation view returns a word that differs from both the old and the new data
+       when a read meets a write of its address, as the macro's output is then undefined, and ``hist_access`` checks
+       every read-ahead as a record of the previous fill. The check rests on this RTL leaving a record's previous
+       contents in place until it is written, which Interface does not state.
+     - ``tb/run.sh`` on a copy with the mutation: ``hist_access`` fails on the compare without the assertion. Sign-off's
+       own mutants check still reports 93 as a survivor, because its mutated model does not carry the wrapper's
+       simulation code.
 
 Sign-off mutants and bench weaknesses
 -------------------------------------

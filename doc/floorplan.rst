@@ -626,59 +626,129 @@ Engineering changes
 -------------------
 
 A change after sign-off is made on the signed-off databases, not by a new run from RTL, so that the clock trees, the
-placement and the pins of the released block stay as they were. Release 1.5 (the lane polarity control) is the
-first such change, on release 1.4. The stages stay in the flow for the next one (``flow/patch.mk``).
+placement and the pins of the released block stay as they were. The frozen design is release 1.4. Its sources and
+scripts are the checkout's own, so ``make`` builds its databases as it always has, and each change is kept apart
+from them under ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Starts from
+     - Levels
+     - Kind
+     - Sign-off configurations
+   * - ``eco/polarity`` (release 1.5)
+     - the frozen design
+     - partition and top
+     - new cells
+     - ``agnel_channel_polarity.toml``, ``agnel_ed_polarity.toml``
+   * - ``eco/revision`` (release 1.6)
+     - ``eco/polarity``
+     - top
+     - metal-only
+     - ``agnel_ed_revision.toml``
+
+The released layout is the polarity partition inside the revision top.
+
+Frozen design
+~~~~~~~~~~~~~
+
+``eco/frozen/sources.sha256`` lists a digest of every file that a stage of the frozen build or its testbench reads
+(``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``flow/``, ``constraints/``, the design files and the scripts that
+the flow calls), written by ``scripts/frozen_sources.sh write`` from release 1.4's commit. ``make frozen-sources``
+compares the checkout with it and names every file that differs. The files that changes added to ``flow/``
+(``patch.mk`` and the ``eco_*`` scripts) are read only by the patch stages.
+
+``scripts/layout_fingerprint.py`` reads a GDS with KLayout and writes one line a layer and datatype: the shape count,
+the count of cell placements that draw on the layer, and a digest of the sorted shapes and placements, so that time
+stamps, the library name and the order of cells and elements do not count. ``make fingerprint`` compares each
+level's rebuilt GDS with the fingerprints of release 1.4's closing build in ``eco/frozen/``. Sign-off of the frozen
+design is ``signoff/agnel_channel.toml`` and ``signoff/agnel_ed.toml``, with no ``[frozen]`` table, and its
+``record`` item holds it to release 1.4's figures.
 
 Method
 ~~~~~~
 
-1. The base is rebuilt by ``make base`` from the released commit's own sources, named by its commit id in
-   ``flow/patch.mk``, in ``build/base``. Its sign-off figures must equal the release's.
-2. The new RTL is synthesized as in a full run. ``flow/lib/eco_patch.py`` compares that netlist with the base's final
-   database: registers and macro pins are matched by name, and every net of both netlists gets a signature from
-   4,096 random patterns in functional mode (``scan_en`` and ``test_mode`` low). A register input, macro input or
-   port whose signature differs is a changed endpoint. Its fan-in cone is copied from the synthesis, and the copy
-   stops at any base net of the same signature, which is reused. Base gates that then drive nothing are removed.
-   The script applies the patch to the base netlist in memory and fails unless every endpoint of the new netlist
-   then has its signature. This is a quick check only. Sign-off's ``equiv`` against the new synthesis and ``rtl``
-   against the new RTL prove the result.
-3. ``flow/lib/eco_apply.tcl`` applies the patch to the base's ``6_final.odb``. Metal fill is taken out. A new port is
-   placed on the edge and layer of the port that ``flow/patch.mk`` names for it, on the nearest free track clear of
-   the other pins and the Metal5 straps. New cells take the nearest free sites to the cells they connect to. Filler
-   and decap cells give way where a new cell needs their sites, and no base cell moves. A new register becomes the
-   scan flop, takes the nearest ungated leaf net of its clock with room under the fanout limit, the reset from the
-   nearest net of its reset tree, and a place in the nearest chain of its clock that holds fewer than 320 flops,
-   ahead of the flop there. A net over the fanout limit of 8 hands its new loads to other nets of its buffer tree,
-   and what is left gets new buffers among the loads. The nets that changed lose their wires and get new guides.
-4. The route check routes them, in a session of its own with the non-default-rule nets held as in a full run. The fill
-   stage then runs again. It places decap cells in the rows' gaps as the base's fill stage did, so they come back
-   everywhere but under the new cells, and it fills the metal layers anew. Finishing and the views follow as in a
+1. ``make eco-NAME-source`` copies the project to ``build/eco/NAME/src`` (the checkout for polarity, polarity's copy
+   for revision) and applies ``eco/NAME/*.patch`` in name order. The patched model writes the testbench's cases
+   anew in the copy. A design file and the fault patches with paths from the project's root are written beside the
+   copy for its sign-off configuration, whose testbench reads the copy's cases (``+cases``).
+2. ``make eco-NAME`` runs the copy's own make with ``LAYOUT_FROM=patch`` and the final databases of the build it
+   starts from as the base. The copy's synthesis is made as in a full run. ``flow/lib/eco_patch.py`` compares it
+   with the base's final database. Registers and macro pins are matched by name, and every net of both netlists gets
+   a signature from 4,096 random patterns in functional mode (``scan_en`` and ``test_mode`` low). A net that the
+   patterns set to its rarer value 16 times or fewer (an address decode, for example) gets 64 patterns of its own,
+   with its sources held at the values of a pattern that sets it and every other source random, in up to eight sets
+   of 64 nets, each simulated with two seeds. Nets whose function the other netlist lacks come first, and the script
+   stops if they do not all fit. A net that no random pattern sets but one of these sets does gets a second level of
+   sets in the same way. A register input, macro input or port whose signature differs in any set is a changed
+   endpoint. Without the rare-net sets, the revision change showed only ``read_err`` and missed the three
+   ``host_rdata`` bits, whose change needs ``LOCAL`` and address 0x024 together (about one pattern in 16,000).
+3. An endpoint whose new function only sets, or only clears, bits of its old one keeps its old logic, and one gate
+   joins it to a cover of the difference: a net of the synthesis, or the AND of two, of either polarity. The cover is
+   taken where it adds no more cells than copying the endpoint's fan-in cone. Otherwise the cone is copied from the
+   synthesis, stopping at any base net of the same signature (the rare-net sets included), which is reused, and base
+   gates that then drive nothing are removed. The script applies the patch to the base netlist in memory and fails
+   unless every endpoint has the new synthesis' signature on fresh patterns and on each rare-net set. This is a
+   quick check only. Sign-off's ``equiv`` against the copy's synthesis and ``rtl`` against its RTL prove the result.
+4. ``flow/lib/eco_apply.tcl`` applies the patch to the base's ``6_final.odb`` as described for release 1.5 below.
+   Every changed endpoint's hold is then timed in a session of its own, in the sign-off modes' constraints (``func``
+   and ``shift``, port budgets included) at the fast corner on placement parasitics, and one under 0.1 ns gets a delay
+   cell, up to three. An endpoint that no mode times stops the stage.
+5. The patch's route check takes the flow's route check's place, and fill, finishing and the views follow as in a
    full run.
 
-A metal-only change takes spare cells instead of new ones (section Spare cells). ``eco_patch.py
---spares`` maps the copied gates onto the spare set's cell types with ABC and picks the nearest free spare of each
-type. A used spare loses its ties and dont_touch, and its ties stay in place with fewer loads. Dead gates stay in
-place, since removing them would change the base layers. The fill stage then leaves the rows as they are and only the
-metal fill is made anew.
+``LAYOUT_FROM=rtl`` in a copy builds both levels from its RTL instead, with every patch applied, for a respin.
+
+A metal-only change takes spare cells instead of new ones (section Spare cells). ``eco_patch.py --spares`` maps the
+patch's gates onto the spare set's cell types with ABC and takes the nearest free spare of each type. A used spare
+loses its ties and dont_touch, and its ties stay in place with fewer loads. Dead gates stay in place, since removing
+them would change the base layers. A repeater or fanout buffer is a free spare ``sg13g2_buf_4``, and a hold miss stops
+the stage, since a delay cell would be a new cell. The partition's abstract is not read again. Only the fill on
+Metal1 to Metal5 is taken out, and the fill stage fills only those layers (a copy of ``fill_rules.json`` without the
+top metals), so the top metals keep their fill.
+
+The detailed router moves neighbours. After ``global_route -end_incremental``, its first pass routes the changed nets
+across the existing wires and leaves violations, and every later pass rips up and reroutes all nets in a region with
+a violation. Release 1.5's top route check started from 107 nets to route, its first pass left 3,003 violations, and
+it ended with 1,017 nets changed (860 in ``[frozen]``, which counts against the base after fill). A metal-only change
+therefore routes its nets in the patch stage (``flow/lib/eco_metal.tcl``) with every other signal net held, as the
+route check holds the clock nets: the wire is detached, its shapes and patches stand as obstructions and its pins
+are disconnected. A net whose Metal1, Via1 or Metal2 shapes lie over the output pin of a spare that the change
+uses is routed again with the change, because that pin was open in the base and the router may have covered its
+only access. The router is called once, since it keeps the design that its first call read and does not see
+obstructions taken out after it. The route check then finds every net routed. Antennas are met by layer changes alone
+(``repair_antennas -jumper_only``), since a diode is a new cell, and the stage stops on any routing fault or
+antenna net. The fill stage leaves the rows' filler and decap cells as they are (``FILL_DECAP_CELLS`` empty) and
+makes the metal fill anew.
 
 What a change may touch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``frozen`` check compares each level with its base database (``[frozen]`` in ``signoff/NAME.toml``).
+Sign-off's ``frozen`` check compares each change's level with its start database (``[frozen]`` in the change's
+configuration), and the change's own targets are goals on the ``frozen`` figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Kept
      - Changed
+     - Goals (polarity partition, polarity top, revision top)
    * - Outline, every existing pin and the pin order
      - New ports, at a free track beside their neighbour
+     -
    * - Placement of every base cell
      - New cells, and filler and decap cells under them; dead gates (not in a metal-only change)
+     - cells_moved 0, 0, 0; cells_resized 0, 0, 0; cells_added at most 120, 60, 0; cells_removed at most 60, 10, 0
    * - Clock trees, their cells, places and sinks
      - New registers as sinks of existing leaf nets
-   * - Base layers, fill included, in a metal-only change
-     - Wires and vias of the changed nets, and of nets that the router moves beside them; metal fill
+     -
+   * - Base layers, fill included, and TopMetal1 and TopMetal2, in a metal-only change
+     - Metal1 to Metal5 and Via1 to Via4: wires and vias of the changed nets, and of nets that the router moves
+       beside them; metal fill
+     -
+
 
 Release 1.5
 ~~~~~~~~~~~
@@ -746,6 +816,53 @@ The ECO stage gives a load more than 400 um from its driver a chain of ``sg13g2_
 line between them, and a changed endpoint whose hold slack on placement parasitics is under 0.1 ns a delay cell. The
 top's patch runs on the patched partition's abstract and views, with the new pin's antenna figures, so ``make`` builds
 the partition's views first.
+
+Release 1.6
+~~~~~~~~~~~
+
+The top gets the read-only register ``REVISION`` at 0x024 (Interface, section Registers). ``reg_file`` decodes it
+from the held address in the answer cycle (``read_revision``, kept as one net through synthesis), without a select
+register, so that the change needs no flop: a spare flop would need a clock, which ``[frozen]`` keeps. The decode
+sets bits 8, 2 and 1 of the read data in the ``LOCAL`` state and clears ``read_err``'s input for a read of 0x024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Endpoints
+     - ``host_rdata[8]``, ``host_rdata[2]``, ``host_rdata[1]`` (set only) and ``read_err`` (clear only)
+   * - Logic
+     - each endpoint keeps its old input, joined by an OR or an AND to the decode in ``LOCAL`` or in
+       ``access_local``, and the gates are mapped onto the spare types (``or2``, ``nand2``, ``nor2``, ``a21oi``,
+       ``inv``)
+   * - Cells
+     - for each gate, the free spare of its type nearest the cells it connects to, over every set; a changed net
+       whose slew at the slow corner would pass 0.6 ns gets a free spare ``buf_4`` beside its driver, and a load more
+       than 400 um from its driver a spare ``buf_4`` repeater; no cell added, removed, moved or resized
+   * - Layers
+     - Metal1 to Metal5 and Via1 to Via4 and their metal fill; every base layer, the Activ and GatPoly fill, and
+       TopMetal1 and TopMetal2 unchanged, shown by the fingerprint with those layers left out
+   * - Routing
+     - the nets that the change connects, and the few nets whose wires lie over a used spare's output pin, which was
+       open in the base; every other net held; no diode
+   * - Checks
+     - ``equiv`` against the revision copy's synthesis, ``rtl``, ``frozen`` with ``base_layers``, the goals, timing
+       of the read path at both corners in both modes, tie fanout of 8 at most, ``make scan-shift`` with the
+       chains unchanged
+   * - Next number
+     - a change of the number moves the decode's connection on the ``or2`` inputs of the bits that change, and a
+       bit that becomes 1 takes a free spare ``or2`` near its ``host_rdata`` flop, by metal alone
+
+The number's bits come from the decode through the joins of the bits that are 1, not from tie cells. With a tie on
+every bit, each of the 16 ``host_rdata`` inputs would need a join of its own (a spare ``mux2`` or an ``a21oi`` and an
+inverter), and a spare set holds one ``mux2`` and one ``a21oi``, so the joins would come from 16 sets across the
+corridor instead of three. A later number changes by metal alone either way.
+
+On release 1.5's layout the patch is 25 gates on 40 spares, and routing with the other nets held leaves no routing
+fault but one antenna net, on a wire from a spare into a repeater taken from a spare set off the line to its load
+(``runs/release_1_6_trials.rst``, trials M1 to M6). The change is not yet made without a diode.
+
 
 Outline
 -------

@@ -474,15 +474,26 @@ levels is where release 1.4 has it, which sign-off's ``frozen`` check shows agai
 closing run (P20, T18, ``runs/release_1_5_closing_run.rst``) the pin lies at y = 448.14 um of the partition at R0, the
 partition's clk_core chains 1 and 2 hold 258 flops and the top's chains 49, 50, 52 and 53 hold 290, 289, 289 and 289.
 
-A further change takes the same stages. Its RTL is committed, and ``BASE_COMMIT`` in ``flow/patch.mk`` names the
-released commit that it is made on. ``make views`` then rebuilds that commit's layout under ``build/base``,
-synthesizes the new RTL, computes each level's patch (``build/patch/LEVEL/patch.json``), applies it with the route
-check, fill, finishing and views as in a full run, and ``make signoff`` signs off the base and the patched levels
-together. The ``[frozen]`` tables of ``signoff/NAME.toml`` list every added port, removed gate and new clock sink by
-name, so they are written from the patch of the change. A metal-only change applies the patch's mapping onto the spare
-cells instead (``patch_spares.json``, ``PATCH_METAL_ONLY_LEVEL = 1`` in ``flow/flow.mk``), which keeps the base layers
-and the rows' decap and filler cells as they are. The spare lists of the hand-off give each spare as free or used.
-Release 1.5 uses no spare at either level. ``LAYOUT_FROM=rtl`` builds both levels from the RTL instead, for a respin.
+Release 1.6 adds the read-only register ``REVISION`` at 0x024, which reads 0x0106 (Interface, section Register
+map), as a metal-only change of the top on release 1.5's layout. Its pins, placement, clock trees and every layer
+below Metal1 and above Metal5 are release 1.5's, and the partitions are release 1.5's partitions, unchanged. The
+release is built from the checkout: the frozen design (release 1.4) from the committed sources, the polarity change
+(release 1.5) and the revision change from ``eco/polarity`` and ``eco/revision`` (Floorplan and power, section
+Engineering changes).
+
+A further change is a folder ``eco/NAME`` with patches of the sources, applied to a copy of the change that it
+follows (``ECO_FROM_NAME`` and a rule in ``flow/patch.mk``), and a sign-off configuration of its own that includes the
+level's locked limits, reads the copy's design file and synthesis, and holds ``[frozen]`` against the database it
+starts from, with goals on the ``frozen`` figures. The ``[frozen]`` tables list every added port, removed gate and new
+clock sink by name, so they are written from the change's patch (``build/eco/NAME/build/patch/LEVEL/patch.json``). A
+metal-only change (``PATCH_METAL_ONLY_LEVEL = 1``) applies the patch's mapping onto the spare cells
+(``patch_spares.json``) and keeps the base layers, the rows' decap and filler cells and the top metals' fill as they
+are. The spare lists of the hand-off (``build/handoff/LEVEL/LEVEL_spares.csv``) give each spare as free or used.
+A later revision number changes by metal alone: a bit that becomes 1 takes a free spare ``or2`` near its
+``host_rdata`` flop, joined to the decode of 0x024, and a bit that becomes 0 loses its join.
+
+``LAYOUT_FROM=rtl`` in a copy (``make -C build/eco/revision/src views LAYOUT_FROM=rtl BUILD=...``) builds both levels
+from the copy's RTL with every change applied, for a respin.
 
 Current density
 ---------------

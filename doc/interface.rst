@@ -383,8 +383,16 @@ A transfer to an address that is not listed, or a write to a read-only register,
      - RO
      - 0
      - Events lost
+   * - 0x024
+     - ``REVISION``
+     - RO
+     - 0x0106
+     - [15:8] major and [7:0] minor release number (release 1.6)
 
 Events are logged only while ``LOG_CTRL.enable`` is set. Lost events are counted only while it is set.
+
+``REVISION`` holds a constant, and resets do not affect it. Releases 1.4 and 1.5 have no register at 0x024 and answer
+it with ``pslverr``, so software can tell a release from those by a read of 0x024.
 
 .. list-table:: Lane registers (offset from the lane's base)
    :header-rows: 1

@@ -403,6 +403,7 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
 
 Records of the runs that decided something:
 
+- ``release_history.rst``: every release with its commit, tag, runs and figures.
 - ``partition_placement.rst``: P1 to P5, the partition's long paths and the RTL passes that shortened them.
 - ``top_placement.rst``: T1 and T2, the top's placements.
 - ``agnel_ed_congestion.rst``: why the placed top did not route globally in T1 and T2, and what was tried.
@@ -428,6 +429,8 @@ Records of the runs that decided something:
   and its closing run (``release_1_4_closing_*``: the summary of ``make signoff`` with the project's checks, the
   current density reports, ``make rc-effect``, and the release runs).
 - ``release_1_5_trials.rst``: E1 to E6, the trials of the patch stages on a copy of P19's and T17's build.
+- ``release_1_6_trials.rst``: C1, C2, U1 and M1 to M6, the trials of the revision change on release 1.5's top (patch
+  computation, the route check on the change, and routing with the other nets held).
 - ``release_1_5_closing_run.rst``: P20 and T18, release 1.5's closing run: the base rebuilt from release 1.4's
   commit, the patch at both levels, the frozen figures and the targets against release 1.4.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
