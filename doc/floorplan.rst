@@ -859,9 +859,12 @@ every bit, each of the 16 ``host_rdata`` inputs would need a join of its own (a 
 inverter), and a spare set holds one ``mux2`` and one ``a21oi``, so the joins would come from 16 sets across the
 corridor instead of three. A later number changes by metal alone either way.
 
-On release 1.5's layout the patch is 25 gates on 40 spares, and routing with the other nets held leaves no routing
-fault but one antenna net, on a wire from a spare into a repeater taken from a spare set off the line to its load
-(``runs/release_1_6_trials.rst``, trials M1 to M6). The change is not yet made without a diode.
+On release 1.5's layout the patch is 25 gates on 40 spares. Routed with the other nets held, with each repeater the
+spare ``buf_4`` that splits its segment best, it leaves no routing fault and no antenna net, and the route check
+changes no net, but 47 pins on reused base nets that now reach far spares are over the slew limit
+(``runs/release_1_6_trials.rst``, trial M7). Spare buffers for those nets, taken after the mapping, lie far from their
+drivers once the three sets near ``u_reg_file`` are used, and bring back an antenna net (trial M8). The spares are
+therefore to be picked in the patch computation with each wire's slew and antenna reach as bounds.
 
 
 Outline

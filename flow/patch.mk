@@ -84,10 +84,10 @@ PATCH_SDC_agnel_ed = constraints/agnel_ed_flow.sdc
 # chain, the longest wire from a new driver without a repeater, the hold slack that a changed endpoint keeps on
 # placement parasitics (against 0.15 ns that the flow keeps after the tree) in the sign-off modes' constraints at the
 # fast corner, and the slew at a new driver's loads, 20% under the 0.75 ns limit as the flow's SLEW_MARGIN
-# (doc/floorplan.rst, section Engineering changes). a metal-only change's repeaters are spare buf_4 cells, the last
-# one beside its load, and 200 um keeps the wire into each buffer's input under the antenna ratio of 200 with no diode
-# (trial M5 of release 1.6: 462 um into a buf_4 read 213)
-patch_span = $(if $(filter 1,$(PATCH_METAL_ONLY_$(1))),200,400)
+# (doc/floorplan.rst, section Engineering changes). a metal-only change's repeaters are spare buf_4 cells, each the
+# one that splits its segment best, and 250 um keeps the wire into a buffer's or an or2's input under the antenna
+# ratio of 200 with no diode (trials M4 to M6 of release 1.6: 462 um into a buf_4 read 213)
+patch_span = $(if $(filter 1,$(PATCH_METAL_ONLY_$(1))),250,400)
 PATCH_SETTINGS = ECO_MAX_FANOUT=8 ECO_SEARCH_ROWS=6 ECO_SCAN_MAX=320 ECO_HOLD_MARGIN=0.1 \
   ECO_HOLD_MODES='func shift' ECO_HOLD_CORNER=fast ECO_SLEW_TARGET=0.6
 

@@ -97,8 +97,43 @@ obstructions (30,258 nets, 967,568 shapes).
        net (``eco_spare_tile1_4_0_or2_X`` into the repeater ``spare_tile1_2_0_buf4/A``, ratio 288 on Metal4)
 
 The antenna repair with jumpers alone (``repair_antennas -jumper_only``) cleared none of these nets. The spare nearest
-a repeater's ideal place can lie far from the line between driver and load, so a repeater does not bound the wire
-into its own input, and every repeater costs a spare ``buf_4`` and the nets released over its output. The metal-only
-change therefore does not yet route without an antenna violation: the stage stops (FLW-0996), and no layout of the
-revision change exists. The next step is to bound the wire into each input when the spares are picked (the patch
-computation knows every spare's place), instead of after, and to try jumpers in a router call of their own.
+a repeater's ideal place can lie far from the line between driver and load, so a repeater did not bound the wire into
+its own input.
+
+M7: repeaters that split their segments
+---------------------------------------
+
+Each repeater became the free spare ``buf_4`` that keeps the longer of its two wires shortest (the wire from the
+segment's start, and its share of the wire to the load), with a metal-only span of 250 um. Nine nets got repeaters,
+35 nets over used spare outputs were released, and the change routed clean::
+
+  [INFO FLW-0995] metal-only routing: 174 nets routed, 0 routing faults and 0 antenna nets left
+  [INFO FLW-0871] route check: 0 nets changed, 0 routing faults and 0 antenna nets left
+  [INFO FLW-0873] after the route check: slew pins 47, capacitance pins 0, setup 0.708 ns, hold 0.090 ns
+
+The route check changed no net, so the change's nets are those it connects and the 35 beside the used spares'
+outputs. Setup and hold are met on the route check's extraction, but 47 pins are over the 0.75 ns slew limit at the
+slow corner, up to 1.34 ns. The worst are base nets that the patch reuses and that now also reach a far spare, such
+as ``u_fec_stats/slips[1]`` (its ``sg13g2_dfrbpq`` output, 1.33 ns at its own loads) for
+``spare_histogram_1_nand2/B``, and ``eco_17/Y``, a gate of release 1.5's patch, for ``spare_tile1_4_0_or2/A``
+(1.05 ns). The stage's drive check gives a buffer only to the nets of new or spare drivers.
+
+M8: drive buffers on reused base nets
+-------------------------------------
+
+A base net that gains loads on used spares now hands those loads to a spare ``buf_4`` when the slew at its loads on
+placement parasitics passes 0.6 ns, as a new driver's net does. Eleven nets took one (``u_fec_stats`` slips and
+``u_reg_file/read_lane[0]`` among them, 0.63 to 1.06 ns before), and with the nine repeaters the change used 20 of the
+top's 29 spare ``buf_4`` cells. The routing left no fault but one antenna net::
+
+  [INFO FLW-0995] metal-only routing: 199 nets routed, 0 routing faults and 1 antenna nets left
+
+The net is ``eco_17_Y``, a gate of release 1.5's patch, into its drive buffer ``spare_tile1_5_1_buf4/A``: the free
+spare buffer nearest the driver lay far from it, and the wire into its input read a ratio of 400 on Metal4. Only
+three spare sets lie within 200 um of ``u_reg_file``, so once they are used a buffer "beside its driver" is not.
+
+The trials so far keep one approach (the nearest free spare of each type, then buffers for reach) and move its
+failure from antennas (M1 to M6) to slew (M7) and back to an antenna (M8). Left for the next trials: picking the
+spares in the patch computation with each wire's slew and antenna reach as bounds, where every spare's place is known,
+instead of repairing reach afterwards. Not run on any trial: fill, finishing, the fingerprint comparison and
+sign-off.

@@ -759,7 +759,10 @@ foreach name $registers {
 # repeaters: a load of a changed net farther from its driver than ECO_REPEATER_SPAN gets a chain of buffers on the
 # straight line between them, new ones, or in a metal-only change the nearest free spare buffers
 set repeaters 0
-proc free_spare_buffer {place} {
+# with a segment, the buffer that keeps the longer of the wire from the segment's start and its share of the wire to
+# the load shortest: {start load segments left after the buffer}. the wire into each input is then bounded by
+# ECO_REPEATER_SPAN where the spares allow, which a metal-only change needs for its antenna ratios
+proc free_spare_buffer {place {segment {}}} {
   set best ""
   set best_distance 1e18
   foreach inst [$::block getInsts] {
@@ -770,7 +773,12 @@ proc free_spare_buffer {place} {
     if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set gap [distance [centre $inst] $place]
+    if {$segment ne ""} {
+      lassign $segment start load left
+      set gap [expr {max([distance $start [centre $inst]], [distance [centre $inst] $load] / double($left))}]
+    } else {
+      set gap [distance [centre $inst] $place]
+    }
     if {$gap < $best_distance} {
       set best $inst
       set best_distance $gap
@@ -798,10 +806,11 @@ proc fresh_name {prefix counter} {
   }
 }
 
-# a buffer for a repeater or for fanout: a new cell placed at x y, or in a metal-only change the nearest free spare
-proc new_buffer {name master x y} {
+# a buffer for a repeater or for fanout: a new cell placed at x y, or in a metal-only change the nearest free spare,
+# or the one that splits a segment best
+proc new_buffer {name master x y {segment {}}} {
   if {$::env(ECO_METAL_ONLY)} {
-    return [free_spare_buffer [list $x $y]]
+    return [free_spare_buffer [list $x $y] $segment]
   }
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
   [$buffer findITerm VDD] connect $::vdd
@@ -831,17 +840,14 @@ proc repeat_far_loads {net} {
       continue
     }
     set feed $net
+    set start $from
     $iterm disconnect
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $step / ($count + 1)}]
       set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $step / ($count + 1)}]
-      # a metal-only change takes the spare buffer nearest the load for the last repeater, so that the long wire ends
-      # on the buffer's input, whose gate area is 1.7 times an or2's, and not on the load's antenna ratio
-      if {$::env(ECO_METAL_ONLY) && $step == $count} {
-        lassign $to x y
-      }
       set name [fresh_name eco_repeater ::repeaters]
-      set buffer [new_buffer $name sg13g2_buf_4 $x $y]
+      set buffer [new_buffer $name sg13g2_buf_4 $x $y [list $start $to [expr {$count + 1 - $step}]]]
+      set start [centre $buffer]
       set out [odb::dbNet_create $::block "${name}_net"]
       [$buffer findITerm A] connect $feed
       [$buffer findITerm X] connect $out
@@ -973,24 +979,29 @@ utl::info FLW 965 "placed [llength $added] new cells ($buffers buffers for fanou
 # it (trial E4: word_invert's flop drove 0.778 ns against the 0.75 ns limit at the slow corner)
 estimate_parasitics -placement
 set slew_buffers 0
+# a base driver whose net gained loads on used spares hands only those to the buffer
 foreach net [dict values $touched] {
   set driver [net_driver $net]
-  if {$driver eq "" || [$net getNonDefaultRule] ne "NULL" || ![dict exists $new_cells [$driver getInst]]} {
+  if {$driver eq "" || [$net getNonDefaultRule] ne "NULL"} {
     continue
   }
+  set own [expr {[dict exists $new_cells [$driver getInst]] || [dict exists $spare_outputs [$driver getInst]]}]
   set worst 0.0
   set loads_here {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lappend loads_here $iterm
+    set inst [$iterm getInst]
+    if {$own || [dict exists $new_cells $inst] || [dict exists $used_spares $inst]} {
+      lappend loads_here $iterm
+    }
     set pin [get_pins -quiet [$iterm getName]]
     if {$pin ne ""} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {$worst <= $::env(ECO_SLEW_TARGET)} {
+  if {$worst <= $::env(ECO_SLEW_TARGET) || [llength $loads_here] == 0} {
     continue
   }
   set name [fresh_name eco_drive slew_buffers]
