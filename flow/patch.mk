@@ -40,12 +40,15 @@ $(eval $(call eco_copy,revision))
 # the layers whose fill a metal-only change makes anew; TopMetal1 and TopMetal2 keep theirs
 METAL_ONLY_FILL = Metal1 Metal2 Metal3 Metal4 Metal5
 
+# the copies have no repository of their own, so the hand-off manifest names the checkout's commit
+ECO_GIT = GIT_DIR=$(abspath .git) GIT_WORK_TREE=$(CURDIR)
+
 # the ECOs' layouts. polarity patches both levels of the frozen build. revision changes the top's metal alone on
 # polarity's top and keeps polarity's partition, which its build folder links to. the flow's own route check is never
 # made in a copy: each level's patch stage and its route check stand in its place ahead of fill. a metal-only change
 # leaves the rows' filler and decap cells and the top metals' fill as they are
 eco-polarity: views eco-polarity-source
-	$(MAKE) --no-print-directory -C $(call eco_source,polarity) views LAYOUT_FROM=patch BUILD=$(call eco_build,polarity) \
+	$(ECO_GIT) $(MAKE) --no-print-directory -C $(call eco_source,polarity) views LAYOUT_FROM=patch BUILD=$(call eco_build,polarity) \
 	  BASE_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) -o channel-route-check -o top-route-check
 
 eco-revision: eco-polarity eco-revision-source
@@ -54,7 +57,7 @@ eco-revision: eco-polarity eco-revision-source
 	python3 -c "import json, sys; rules = json.load(open('flow/lib/fill_rules.json')); \
 	  rules['layers'] = {name: rule for name, rule in rules['layers'].items() if name in sys.argv[1:]}; \
 	  json.dump(rules, sys.stdout, indent=2)" $(METAL_ONLY_FILL) > $(ECO_DIR)/revision/fill_rules.json
-	$(MAKE) --no-print-directory -C $(call eco_source,revision) views LAYOUT_FROM=patch BUILD=$(call eco_build,revision) \
+	$(ECO_GIT) $(MAKE) --no-print-directory -C $(call eco_source,revision) views LAYOUT_FROM=patch BUILD=$(call eco_build,revision) \
 	  BASE_BUILD=$(call eco_build,polarity) PATCH_METAL_ONLY_agnel_ed=1 FILL_DECAP_CELLS= \
 	  FILL_RULES=$(abspath $(ECO_DIR))/revision/fill_rules.json ECO_FILL_LAYERS='$(METAL_ONLY_FILL)' \
 	  NUM_CORES=$(NUM_CORES) -o channel-abstract -o top-route-check

@@ -20,11 +20,10 @@ density = true
 [frozen]
 start = "build/agnel_ed/results/ihp-sg13g2/agnel_ed/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-# the four cfg_invert registers are new sinks of u_reg_file's clock leaves. the ten gates of u_reg_file are the old
-# read-data logic of host_rdata[1] that the patch removes as dead (build/eco/polarity/build/patch/agnel_ed/patch.json, "remove")
-except = ["u_reg_file.cfg_invert[0]$_DFFE_PN0P_", "u_reg_file.cfg_invert[1]$_DFFE_PN0P_", "u_reg_file.cfg_invert[2]$_DFFE_PN0P_", "u_reg_file.cfg_invert[3]$_DFFE_PN0P_",
-  "u_reg_file._2442_", "u_reg_file._2443_", "u_reg_file._2445_", "u_reg_file._2446_", "u_reg_file._2447_", "u_reg_file._2449_", "u_reg_file._2450_", "u_reg_file._2451_", "u_reg_file._2453_", "u_reg_file._2455_"]
-reason = "the polarity patch adds the four cfg_invert registers, their read path and the nets to the partitions' new pins, and removes the dead gates of the old read path; every pin, base cell and other clock sink is kept, and the partitions keep their places"
+# the four cfg_invert registers are new sinks of u_reg_file's clock leaves. the read path of host_rdata[1] keeps
+# its old gates and takes one join (build/eco/polarity/build/patch/agnel_ed/patch.json), so no gate is removed
+except = ["u_reg_file.cfg_invert[0]$_DFFE_PN0P_", "u_reg_file.cfg_invert[1]$_DFFE_PN0P_", "u_reg_file.cfg_invert[2]$_DFFE_PN0P_", "u_reg_file.cfg_invert[3]$_DFFE_PN0P_"]
+reason = "the polarity patch adds the four cfg_invert registers, their read path and the nets to the partitions' new pins; every pin, base cell and other clock sink is kept, and the partitions keep their places"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
