@@ -5,6 +5,35 @@ The revision change was tried on release 1.5's closing build (T18's top and its 
 revision copy's synthesis, in a development build. None of these trials is a sign-off run. Each ran
 ``make top-patch-route-check`` in the copy at four threads.
 
+P1: the polarity change from its copy
+-------------------------------------
+
+``make eco-polarity-source`` and the copy's ``make views`` (``LAYOUT_FROM=patch``, eight threads) ran on release 1.5's
+rebuild of 7c4efd9 as the base, at commit 3ac3ad0 (the hand-off stopped at the manifest, which needs the checkout's
+repository, fixed in e0373c5 and run again by hand). Every stage ran in the copy, and the flow's own route check was
+never made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Patch
+     - Stages
+     - Route check
+     - ``frozen`` (sign-off, ``--only``)
+   * - partition
+     - 103 cells, 54 removed, one hold delay cell (``cfg_invert`` path)
+     - 35 s compute, 42 s patch, 265 s route check
+     - 291 nets changed, 0 faults, setup +0.151 ns, hold +0.095 ns
+     - pass: 110 added, 54 removed, 0 resized, 0 moved, 346 nets rerouted
+   * - top
+     - 21 cells, none removed (the join keeps ``host_rdata[1]``'s gates; release 1.5's patch removed 10)
+     - 52 s compute, 55 s patch, 347 s route check
+     - 966 nets changed, 0 faults, setup +0.690 ns, hold +0.087 ns
+     - pass: 38 added, 0 removed, 0 resized, 0 moved, 813 nets rerouted
+
+The clock report met all 28 targets on the hand-off.
+
 C1: the changed endpoints
 -------------------------
 

@@ -67,7 +67,8 @@ are in `runs/release_1_6_trials.rst`.
   configuration (`signoff/*_polarity.toml`, `agnel_ed_revision.toml`); `make fingerprint` compares a rebuild with
   release 1.4's layout shape for shape (all layers equal on release 1.5's rebuild of 7c4efd9); `REVISION` (0x024,
   0x0106) with its bench tests and faults; a bench check on top mutant 93; the patch stage's hold check in the
-  sign-off modes (cfg_invert path +0.266 ns on a development build of release 1.5's partition).
+  sign-off modes (cfg_invert path +0.266 ns on a development build of release 1.5's partition); the polarity
+  change built from its copy on the frozen layout, `frozen` passing at both levels (trial P1).
 - Open: the metal-only `REVISION` change routes with no fault, antenna or other net changed (trial M7), but 47
   pins on base nets that now reach far spares are over the slew limit, and spare buffers for them (trial M8) bring
   back an antenna net; it has not been filled, finished or signed off; the number's bits come from the decode, not from tie cells; no closing run of release 1.6 has been
