@@ -562,7 +562,9 @@ stages on P19's and T17's databases (trial runs E1 to E6, recorded in ``runs/rel
      - high
      - Each gate takes the free spare of its type nearest the cells it connects to, over every set. The patch keeps
        each endpoint's old logic and adds one join where the new function only sets or clears bits, so the old driver
-       keeps its own load. A changed net whose slew would pass 0.6 ns gets a spare ``buf_4``.
+       keeps its own load. A changed net whose slew would pass 0.6 ns gets a spare ``buf_4``. Still open: on trial M7
+       setup held (+0.708 ns) but 47 pins passed the slew limit, and the spare buffers for them brought back an
+       antenna net (M8), so the spares are to be picked with their reach as a bound.
      - Sign-off ``slack`` and ``electrical`` of ``agnel_ed_revision.toml``; trials in ``runs/release_1_6_trials.rst``.
    * - 63
      - ``read_revision`` would fan out over 1,020 to 1,130 um of wire, 1.15 to 3.04 ns of slew from a spare gate.
