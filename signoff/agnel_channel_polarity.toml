@@ -34,11 +34,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/agnel_channel_func.sdc"]
+sdc = ["build/eco/polarity/src/constraints/agnel_channel_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/agnel_channel_shift.sdc"]
+sdc = ["build/eco/polarity/src/constraints/agnel_channel_shift.sdc"]
 
 # partition port budgets: the project's, since the partition's limits carry none
 [[timing.port]]

@@ -38,11 +38,11 @@ lib = { slow = "$build/agnel_channel/results/ihp-sg13g2/agnel_channel/base/agnel
 
 [[mode]]
 name = "func"
-sdc = ["constraints/agnel_ed_func.sdc"]
+sdc = ["build/eco/revision/src/constraints/agnel_ed_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/agnel_ed_shift.sdc"]
+sdc = ["build/eco/revision/src/constraints/agnel_ed_shift.sdc"]
 
 # shift-mode budgets of the functional ports, and the scan ports
 [[timing.port]]
