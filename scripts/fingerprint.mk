@@ -55,6 +55,15 @@ fingerprint-negative:
 	  $(FINGERPRINT_NEGATIVE)/added.log
 	$(FINGERPRINT_TOOL) compare $(call fingerprint_case,case.fingerprint) $(call fingerprint_case,moved.fingerprint) \
 	  --except Metal2 > $(FINGERPRINT_NEGATIVE)/moved_except.log
+	# the metal-only comparison: a moved Metal2 shape passes it, an added Activ shape fails it
+	$(FINGERPRINT_TOOL) compare $(call fingerprint_case,case.fingerprint) $(call fingerprint_case,moved.fingerprint) \
+	  --except $(METAL_ONLY_LAYERS) > $(FINGERPRINT_NEGATIVE)/moved_metal_only.log
+	$(PYTHON_EXE) $(FINGERPRINT_CASES)/change_shape.py $(FINGERPRINT_NEGATIVE)/case.gds case_top \
+	  $(FINGERPRINT_NEGATIVE)/base_moved.gds 1/0 --add 5000,5000,5200,5200
+	$(FINGERPRINT_TOOL) write $(FINGERPRINT_NEGATIVE)/base_moved.gds case_top $(call fingerprint_case,base_moved.fingerprint)
+	$(call fingerprint_refused,compare $(call fingerprint_case,case.fingerprint) \
+	  $(call fingerprint_case,base_moved.fingerprint) --except $(METAL_ONLY_LAYERS),base_moved,1)
+	$(call fingerprint_names,base_moved,Activ.drawing 1/0)
 
 	$(call fingerprint_refused,write $(call fingerprint_case,missing.gds) case_top $(call fingerprint_case,x),missing,2)
 	grep -q '^FAIL fingerprint: no such GDS' $(FINGERPRINT_NEGATIVE)/missing.log
@@ -66,7 +75,7 @@ fingerprint-negative:
 	$(call fingerprint_refused,compare $(call fingerprint_case,case.fingerprint) \
 	  $(call fingerprint_case,moved.fingerprint) --except Metal9,unknown_layer,2)
 	grep -q "^FAIL fingerprint: unknown layer 'Metal9'" $(FINGERPRINT_NEGATIVE)/unknown_layer.log
-	@echo "fingerprint-negative: a moved and an added rectangle found on their layers alone, four bad inputs refused"
+	@echo "fingerprint-negative: a moved and an added rectangle found on their layers alone, an added Activ shape refused by the metal-only comparison, four bad inputs refused"
 
 .PHONY: fingerprint fingerprint-negative
 
