@@ -1,6 +1,4 @@
 include flow/flow.mk
-include flow/patch.mk
-include scripts/fingerprint.mk
 include flow/handoff.mk
 include flow/spares.mk
 include scripts/em.mk

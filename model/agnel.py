@@ -9,6 +9,7 @@ SYMBOL_BITS = 10
 BLOCK_QUEUE_DEPTH = 16
 LOG_RECORDS = 256
 ID_VALUE = 0x41454431
+REVISION_VALUE = 0x0106
 
 MODE_USER = 4
 
@@ -25,6 +26,7 @@ FEC_SLIPS = 0x014
 LOG_CTRL = 0x018
 LOG_STATUS = 0x01C
 LOG_LOST = 0x020
+REVISION = 0x024
 CODEWORD_HIST = 0x100
 LANE_BASE = 0x200
 LANE_STRIDE = 0x80
@@ -172,6 +174,7 @@ class Lane:
 
     def reset_core(self):
         self.enable = 0
+        self.invert = 0
         self.mode = 0
         self.last = 0
         self.anchor = 0
@@ -200,7 +203,7 @@ class Lane:
         self.run = 0
 
     def control_value(self):
-        return self.enable | (self.mode << 4) | (self.last << 8) | (self.anchor << 16)
+        return self.enable | (self.invert << 1) | (self.mode << 4) | (self.last << 8) | (self.anchor << 16)
 
     def user_mode(self):
         return self.mode == MODE_USER
@@ -216,6 +219,7 @@ class Lane:
     def write_control(self, value):
         was_enabled = self.enable
         self.enable = value & 1
+        self.invert = (value >> 1) & 1
         self.mode = (value >> 4) & 7
         self.last = (value >> 8) & 0xFF
         self.anchor = (value >> 16) & 0xFF
@@ -245,6 +249,9 @@ class Lane:
     def receive(self, word, index=None):
         if not self.enable:
             return None
+        # every check, the search window included, sees the word after the lane's polarity
+        if self.invert:
+            word ^= MASK32
         if self.locked:
             event = self.check_locked(word, index)
         else:
@@ -537,7 +544,7 @@ class Chip:
             ID: ID_VALUE, MEM_SEL: self.mem_sel, FEC_CTRL: 0,
             FEC_CODEWORDS: self.codewords.codewords, FEC_UNLOCKED: self.codewords.unlocked,
             FEC_SLIPS: self.codewords.slips, LOG_CTRL: self.log.enable,
-            LOG_STATUS: len(self.log.records), LOG_LOST: self.log.lost,
+            LOG_STATUS: len(self.log.records), LOG_LOST: self.log.lost, REVISION: REVISION_VALUE,
         }
         if address in values:
             return values[address], False
@@ -627,22 +634,40 @@ class Chip:
 
 
 class Segment:
-    def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None):
+    def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None,
+                 writes=None):
         self.entries = entries
         self.periods = periods
         self.phases = phases
         # per lane, a list of (words checked after the lock ended, words lost, cycles skipped after the release)
         self.cuts = cuts or {}
+        # per lane, a list of choices, each a list of (words checked before the restart, LANE_CTRL value)
+        self.writes = writes or {}
 
 
-def lane_outcomes(chip, number, entries, base, cut):
+def lane_outcomes(chip, number, entries, base, cut, writes=None):
     lane = copy.deepcopy(chip.lanes[number])
     framing = copy.deepcopy(chip.framing[number])
     timeline = []
     accepted = []
     in_reset = False
     release = None
+    writes = list(writes or [])
+    if writes and cut:
+        raise ValueError("a segment cannot hold both a receive reset and a write in mid-traffic")
+    taken = 0
     for cycle, (valid, word, reset) in enumerate(entries):
+        # a LANE_CTRL write in mid-traffic restarts the search after the words accepted before it
+        while writes and taken == writes[0][0]:
+            _, value = writes.pop(0)
+            if (value & 1) != lane.enable:
+                raise ValueError("a write in mid-traffic must keep the lane enabled")
+            for when, word_seen, index in accepted:
+                timeline.extend(run_word(lane, framing, when, word_seen, index))
+            accepted = []
+            lane.write_control(value)
+        if valid and not reset:
+            taken += 1
         if reset and not in_reset:
             in_reset = True
             late = []
@@ -669,6 +694,8 @@ def lane_outcomes(chip, number, entries, base, cut):
             continue
         if valid:
             accepted.append((cycle, word, base + cycle))
+    if writes:
+        raise ValueError("a write in mid-traffic falls after the segment's last word")
     for when, word_seen, index in accepted:
         timeline.extend(run_word(lane, framing, when, word_seen, index))
     return lane, framing, timeline
@@ -753,8 +780,9 @@ class Model:
             entries = segment.entries[number]
             options = []
             for cut in segment.cuts.get(number, [None]):
-                lane, framing, timeline = lane_outcomes(chip, number, entries, bases[number], cut)
-                options.append((lane, framing, timeline))
+                for writes in segment.writes.get(number, [None]):
+                    lane, framing, timeline = lane_outcomes(chip, number, entries, bases[number], cut, writes)
+                    options.append((lane, framing, timeline))
             per_lane.append(options)
         outcomes = []
         mask = chip.mask()

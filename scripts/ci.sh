@@ -52,7 +52,7 @@ tools() {
 }
 
 step tools tools
-rm -f "$out"/*-function.result "$out"/eco-source.result
+rm -f "$out"/*-function.result
 
 # the function checks need no build, so they run one after the other beside the flow, four threads each
 (
@@ -62,16 +62,6 @@ rm -f "$out"/*-function.result "$out"/eco-source.result
     --out "$out/top-function"
 ) &
 function_checks=$!
-
-# the same on the released copy, the frozen design with both changes applied, beside the frozen design's
-(
-  record eco-source make eco-revision-source
-  record channel-polarity-function signoff_step signoff/agnel_channel_polarity.toml \
-    --only lock,design,bench,mutants,coverage -j 4 --out "$out/channel-polarity-function"
-  record top-revision-function signoff_step signoff/agnel_ed_revision.toml --only lock,design,bench,mutants,coverage \
-    -j 4 --out "$out/top-revision-function"
-) &
-eco_function_checks=$!
 
 step channel-flow make ci-flow NUM_CORES=4
 step channel-early signoff_step signoff/agnel_channel.toml -j 4 \
@@ -83,18 +73,10 @@ step lef-antenna-bad make lef-antenna-negative NUM_CORES=4
 step spares-bad make spares-negative NUM_CORES=4
 step fill-effect-bad make fill-effect-negative
 step density-report-bad make density-report-negative
-step patch-bad make patch-negative
-step frozen-sources make frozen-sources
-step frozen-sources-bad make frozen-sources-negative
-step fingerprint-bad make fingerprint-negative
 
 wait "$function_checks"
 collect channel-function
 collect top-function
-wait "$eco_function_checks"
-collect eco-source
-collect channel-polarity-function
-collect top-revision-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -112,6 +112,25 @@ fails = "bench"
 patch = "tests/faults/drop_count_short_reset.patch"
 fails = "bench"
 
+# the polarity must change exactly with the search restart, one edge neither way, and survive a receive reset
+[[fault]]
+patch = "tests/faults/polarity_late_at_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_early_at_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_lost_on_receive_reset.patch"
+fails = "bench"
+
+# the drop count and its base must also clear on the receive reset notice, for a reset that the core side sees for
+# one cycle only (clk_rx faster than clk_core)
+[[fault]]
+patch = "tests/faults/drop_clear_without_notice.patch"
+fails = "bench"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"

@@ -120,3 +120,12 @@ reason = "with ROTATIONS = 32 LAST_GROUP is 0 and group never leaves 0, so no in
 [[goal]]
 figure = "power_mw"
 max = 78.0
+
+# REVISION must answer 0x0106 and refuse writes
+[[fault]]
+patch = "tests/faults/revision_write_accepted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_wrong_minor.patch"
+fails = "bench"

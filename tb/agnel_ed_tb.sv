@@ -374,6 +374,9 @@ module agnel_ed_tb;
     if ($isunknown(error) || (!write && !error && $isunknown(read_data))) begin
       fail($sformatf("unknown response at 0x%03h", address));
     end
+    if ((write || error) && read_data !== '0) begin
+      fail($sformatf("prdata %h with %s at 0x%03h", read_data, write ? "a write" : "pslverr", address));
+    end
   endtask
 
   function automatic bit error_expected(input int mode, input bit error, input logic [31:0] condition);
@@ -681,7 +684,12 @@ module agnel_ed_tb;
         OP_OFFERED: regs[register[5:0]] = 64'(offered_in_reset[a[1:0]]);
         OP_LABEL: label = a;
         OP_WAIT_RX: wait (rst_rx_n[a[1:0] - 2'd1] == b[0]);
-        OP_MARK: regs[register[5:0]] = 64'(play_left[a[1:0]]);
+        OP_MARK: begin
+          if (!flags[7]) begin
+            regs[register[5:0]] = '0;
+          end
+          regs[register[5:0]] = regs[register[5:0]] + 64'(play_left[a[1:0]]);
+        end
         OP_RX_RESET_AT: begin
           int edges;
           // Wait for the pclk edge that follows a clk_core edge by less than a third of the core period, so that
@@ -741,6 +749,7 @@ module agnel_ed_tb;
   initial begin
     logic [31:0] info;
     string prefix;
+    string cases;
     rst_core_n = 1'b0;
     presetn = 1'b0;
     script_reset = '1;
@@ -817,7 +826,11 @@ module agnel_ed_tb;
       fail($sformatf("ID 0x%h", info));
     end
 
-    prefix = {"tests/cases/", test_name};
+    // a copy of the project is run from the root, with its own cases
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    prefix = {cases, "/", test_name};
     $readmemh($sformatf("%s.r%0d.hex", prefix, rotations), script);
     $readmemh({prefix, ".lane0.hex"}, stream0);
     $readmemh({prefix, ".lane1.hex"}, stream1);

@@ -14,6 +14,7 @@ module agnel_channel #(
   input  logic [7:0]  cfg_upat_anchor,
   input  logic        cfg_restart,
   input  logic        cfg_clear,
+  input  logic        cfg_invert,
 
   input  logic        acc_req,
   input  logic        acc_write,
@@ -53,6 +54,7 @@ module agnel_channel #(
   logic        prbs_active;
   logic        upat_active;
   logic [1:0]  polynomial;
+  logic        word_invert;
 
   logic        word_next;
   logic        word_enter;
@@ -228,8 +230,9 @@ module agnel_channel #(
       entry_word <= 32'd0;
       check_word <= 32'd0;
     end else begin
+      // the lane's polarity: with invert set, every check sees the complement of the received word
       if (word_enter) begin
-        entry_word <= word_data;
+        entry_word <= word_data ^ {32{word_invert}};
       end
       if (entry_valid) begin
         check_word <= entry_word;
@@ -349,6 +352,7 @@ module agnel_channel #(
     .cfg_upat_anchor        (cfg_upat_anchor),
     .cfg_restart            (cfg_restart),
     .cfg_clear              (cfg_clear),
+    .cfg_invert             (cfg_invert),
     .acc_req                (acc_req),
     .acc_write              (acc_write),
     .acc_addr               (acc_addr),
@@ -361,6 +365,7 @@ module agnel_channel #(
     .prbs_active            (prbs_active),
     .upat_active            (upat_active),
     .polynomial             (polynomial),
+    .word_invert            (word_invert),
     .upat_last              (upat_last),
     .read_enable            (read_enable),
     .load                   (load),

@@ -12,6 +12,7 @@ module chan_ctrl #(
   input  logic [7:0]  cfg_upat_anchor,
   input  logic        cfg_restart,
   input  logic        cfg_clear,
+  input  logic        cfg_invert,
   input  logic        acc_req,
   input  logic        acc_write,
   input  logic [9:0]  acc_addr,
@@ -25,6 +26,7 @@ module chan_ctrl #(
   output logic        prbs_active,
   output logic        upat_active,
   output logic [1:0]  polynomial,
+  output logic        word_invert,
   output logic [7:0]  upat_last,
   output logic        read_enable,
   output logic        load,
@@ -109,6 +111,7 @@ module chan_ctrl #(
   logic [2:0]  request_mode;
   logic [7:0]  request_last;
   logic [7:0]  request_anchor;
+  logic        request_invert;
   logic        request_user;
   logic        restart;
   logic        restart_delay1;
@@ -190,6 +193,7 @@ module chan_ctrl #(
       request_mode <= 3'd0;
       request_last <= 8'd0;
       request_anchor <= 8'd0;
+      request_invert <= 1'b0;
       restart <= 1'b0;
       cfg_clear_q <= 1'b0;
       acc_req_q <= 1'b0;
@@ -201,6 +205,7 @@ module chan_ctrl #(
       request_mode <= cfg_mode;
       request_last <= cfg_upat_last;
       request_anchor <= cfg_upat_anchor;
+      request_invert <= cfg_invert;
       restart <= cfg_restart;
       cfg_clear_q <= cfg_clear;
       acc_req_q <= acc_req;
@@ -235,7 +240,14 @@ module chan_ctrl #(
       upat_active <= 1'b0;
       polynomial <= 2'd0;
       upat_last <= 8'd0;
+      word_invert <= 1'b0;
     end else begin
+      // the polarity is applied as a word is read from the buffer, two edges ahead of its check, so it
+      // changes with the restart's first stage: the words read before then are checked under the old
+      // configuration, and the new search's first word is read on the next edge with the new polarity
+      if (restart) begin
+        word_invert <= request_invert;
+      end
       restart_delay1 <= restart;
       restart_delay2 <= restart_delay1;
       search_restart <= search_reset;

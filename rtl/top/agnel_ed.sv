@@ -53,6 +53,7 @@ module agnel_ed (
   logic [3:0][7:0]  cfg_upat_anchor;
   logic [3:0]       cfg_restart;
   logic [3:0]       cfg_clear;
+  logic [3:0]       cfg_invert;
   logic [3:0]       acc_req;
   logic [3:0]       acc_write;
   logic [3:0][9:0]  acc_addr;
@@ -123,6 +124,7 @@ module agnel_ed (
     .cfg_upat_anchor (cfg_upat_anchor[0]),
     .cfg_restart     (cfg_restart[0]),
     .cfg_clear       (cfg_clear[0]),
+    .cfg_invert      (cfg_invert[0]),
     .acc_req         (acc_req[0]),
     .acc_write       (acc_write[0]),
     .acc_addr        (acc_addr[0]),
@@ -153,6 +155,7 @@ module agnel_ed (
     .cfg_upat_anchor (cfg_upat_anchor[1]),
     .cfg_restart     (cfg_restart[1]),
     .cfg_clear       (cfg_clear[1]),
+    .cfg_invert      (cfg_invert[1]),
     .acc_req         (acc_req[1]),
     .acc_write       (acc_write[1]),
     .acc_addr        (acc_addr[1]),
@@ -183,6 +186,7 @@ module agnel_ed (
     .cfg_upat_anchor (cfg_upat_anchor[2]),
     .cfg_restart     (cfg_restart[2]),
     .cfg_clear       (cfg_clear[2]),
+    .cfg_invert      (cfg_invert[2]),
     .acc_req         (acc_req[2]),
     .acc_write       (acc_write[2]),
     .acc_addr        (acc_addr[2]),
@@ -213,6 +217,7 @@ module agnel_ed (
     .cfg_upat_anchor (cfg_upat_anchor[3]),
     .cfg_restart     (cfg_restart[3]),
     .cfg_clear       (cfg_clear[3]),
+    .cfg_invert      (cfg_invert[3]),
     .acc_req         (acc_req[3]),
     .acc_write       (acc_write[3]),
     .acc_addr        (acc_addr[3]),
@@ -332,6 +337,7 @@ module agnel_ed (
     .cfg_upat_anchor (cfg_upat_anchor),
     .cfg_restart     (cfg_restart),
     .cfg_clear       (cfg_clear),
+    .cfg_invert      (cfg_invert),
     .acc_req         (acc_req),
     .acc_write       (acc_write),
     .acc_addr        (acc_addr),

@@ -16,6 +16,7 @@ module reg_file (
   output logic [3:0][7:0]  cfg_upat_anchor,
   output logic [3:0]       cfg_restart,
   output logic [3:0]       cfg_clear,
+  output logic [3:0]       cfg_invert,
 
   output logic [3:0]       acc_req,
   output logic [3:0]       acc_write,
@@ -42,6 +43,7 @@ module reg_file (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4145_4431;
+  localparam logic [15:0] REVISION = 16'h0106;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -77,6 +79,7 @@ module reg_file (
   logic [1:0]      lane;
   logic [4:0]      lane_word;
   logic            lane_remote;
+  (* keep *) logic read_revision;
   logic            global_ok;
   global_select_t  global_select;
   logic            local_ok;
@@ -149,6 +152,7 @@ module reg_file (
         global_ok              = !host_write;
         global_select.log_lost = 1'b1;
       end
+      6'd9: global_ok = !host_write;
       default: global_ok = 1'b0;
     endcase
   end
@@ -232,12 +236,19 @@ module reg_file (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      lane_ctrl_data[n] = {8'd0, cfg_upat_anchor[n], cfg_upat_last[n], 1'b0, cfg_mode[n], 3'd0, cfg_enable[n]};
+      lane_ctrl_data[n] = {8'd0, cfg_upat_anchor[n], cfg_upat_last[n], 1'b0, cfg_mode[n], 2'd0, cfg_invert[n], cfg_enable[n]};
     end
   end
 
+  // revision number
+  // decoded from the held address in the answer cycle, without a select register, so that spare gates can carry
+  // it in a metal-only change. the address stays held until the answer reaches pclk. the decode is kept as one
+  // net, which both the read data and the error take
+  assign read_revision = is_global && global_word == 6'd9 && !host_write;
+
   always_comb begin
     local_data = '0;
+    if (read_revision)             local_data |= {16'd0, REVISION};
     if (read_global.block_id)      local_data |= BLOCK_ID;
     if (read_global.mem_sel)       local_data |= {26'd0, mem_select, 2'd0, mem_lane};
     if (read_global.fec_codewords) local_data |= fec_codewords;
@@ -276,6 +287,7 @@ module reg_file (
       cfg_upat_anchor <= '0;
       cfg_restart     <= '0;
       cfg_clear       <= '0;
+      cfg_invert      <= '0;
       acc_req         <= '0;
       fec_clear       <= 1'b0;
       log_enable      <= 1'b0;
@@ -305,6 +317,7 @@ module reg_file (
       for (int n = 0; n < 4; n++) begin
         if (write_lane_ctrl[n]) begin
           cfg_enable[n]      <= host_wdata[0];
+          cfg_invert[n]      <= host_wdata[1];
           cfg_mode[n]        <= host_wdata[6:4];
           cfg_upat_last[n]   <= host_wdata[15:8];
           cfg_upat_anchor[n] <= host_wdata[23:16];
