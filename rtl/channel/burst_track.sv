@@ -241,7 +241,10 @@ module burst_track (
     end else begin
       run_valid <= search_valid;
       run_clear <= search_clear;
-      if (search_valid) begin
+      // a clear discards the open run with the word that meets it, and also where no word is beside it
+      if (search_clear) begin
+        open_run <= 32'd0;
+      end else if (search_valid) begin
         if (!search_counted) begin
           open_run <= 32'd0;
         end else if (search_all_ones) begin
@@ -249,6 +252,8 @@ module burst_track (
         end else begin
           open_run <= {26'd0, search_trail};
         end
+      end
+      if (search_valid) begin
         run_counted <= search_counted;
         run_all_ones <= search_all_ones;
         run_inner <= search_inner;

@@ -46,6 +46,7 @@ module eb_rx (
   logic [4:0]  read_gray;
   logic        read_now;
   logic        read_next;
+  logic        word_read;
   logic        drop_parity;
   logic [1:0]  drop_parity_delay;
 
@@ -178,19 +179,23 @@ module eb_rx (
       read_bin <= 5'd0;
       read_gray <= 5'd0;
       read_now <= 1'b0;
-      word_enter <= 1'b0;
+      word_read <= 1'b0;
     end else if (!rx_ready) begin
       read_bin <= 5'd0;
       read_gray <= 5'd0;
       read_now <= 1'b0;
-      word_enter <= 1'b0;
+      word_read <= 1'b0;
     end else begin
       read_bin <= read_bin_next;
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
       read_now <= read_next;
-      word_enter <= word_next;
+      word_read <= word_next;
     end
   end
+
+  // a word read on the edge at which rx_ready falls belongs to the buffer that the receive reset clears: it
+  // enters no stage, so that no word accepted before the reset reaches the search that follows it
+  assign word_enter = word_read & rx_ready;
 
   assign word_data = storage[read_bin[3:0]];
 

@@ -80,10 +80,12 @@ module fec_stats (
     );
   end
 
-  // codeword formation, a full queue is judged before this cycle's pop
+  // codeword formation. a block counts toward a codeword in the cycle that it arrives, so the codeword that it
+  // completes is taken in that cycle, ahead of any realignment in the next; a full queue is judged on the fill at
+  // the start of the cycle, before this cycle's pop
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      not_empty[n] = fill[n] != 5'd0;
+      not_empty[n] = (fill[n] != 5'd0) || block_valid[n];
       full[n]      = fill[n] == 5'd16;
     end
   end
@@ -139,8 +141,9 @@ module fec_stats (
       end
     end
 
-    assign head_count[n] = slot[read_ptr[n]][7:0];
-    assign head_taint[n] = slot[read_ptr[n]][8];
+    // an empty queue passes the arriving block straight to the codeword
+    assign head_count[n] = (fill[n] == 5'd0) ? block_count[n] : slot[read_ptr[n]][7:0];
+    assign head_taint[n] = (fill[n] == 5'd0) ? block_taint[n] : slot[read_ptr[n]][8];
   end
 
   // codeword total and bin
