@@ -96,7 +96,9 @@ Clocks
      - 20 ns
      - 40 ns
 
-The clocks are asynchronous to each other. A lane carries a word on every cycle of its forwarded clock without drops
+The clocks are asynchronous to each other. Each clock may run slower than its functional period, and ``clk_rxN`` up
+to 1% faster. Where a lane's words arrive faster than ``clk_core`` takes them, words are dropped (Interface, section
+Receive words). A lane carries a word on every cycle of its forwarded clock without drops
 up to 1% above 100 MHz (Specification, section Elastic buffer depth). The block gates its own regions, and each clock
 must keep running while a reset of its domain is asserted and released.
 

@@ -114,6 +114,8 @@ A word offered while only the core side is in reset is dropped and counted in ``
 A word offered while ``rst_rxN_n`` is low is neither accepted nor counted.
 A word that finds the sixteen-word elastic buffer full is also dropped and counted in ``DROPS``. This cannot happen
 while both sides run at their nominal clocks.
+After such a drop the lane can lock again on the words still in the buffer and then count errored bits and a loss of
+lock at the missing words, so the statistics hold only while no word is dropped.
 Any drop clears the lane's lock.
 
 Polarity
@@ -189,6 +191,7 @@ shift s is W[s+31:s], for s = 1 to 32 (s = 32 is w[t] itself).
 ``ROTATIONS`` shifts are compared per word. With ``ROTATIONS`` = 32 every shift is compared on every word.
 With fewer, the shifts are taken in groups of ``ROTATIONS`` (group g holds s = g*ROTATIONS+1 to (g+1)*ROTATIONS),
 and the group advances after every L+1 words of the search, so that each group sees one whole pattern period.
+Each search starts with group 0, and every search word, a failed confirming word included, counts toward the L+1.
 ``ROTATIONS`` is 8, 16 or 32, so the groups cover the 32 shifts exactly.
 When several shifts match in one word, the smallest s is taken.
 
@@ -215,7 +218,7 @@ Loss of lock
 ~~~~~~~~~~~~
 
 In every mode, four consecutive checked words each with at least 8 errored bits end lock. Lock also ends on a drop,
-a change of ``LANE_CTRL``, the relock command, or when the lane is disabled. Only the first two rules and the PRBS
+a write of ``LANE_CTRL``, the relock command, or when the lane is disabled. Only the heavy-word rule and the PRBS
 zero-word rule count in ``LOCK_LOSSES``. After any loss of lock the search starts again on the next word.
 A search also starts when the lane is enabled and after a reset of either of its domains.
 
@@ -304,8 +307,10 @@ Records of one lane are written in the order of their words. The order between l
      - ``pos``
    * - high
      - 21:0
-     - ``clk_core`` timestamp, a free-running count from the release of ``rst_core_n``, wrapping at 2^22, taken when
-       the top's boundary register holds the event
+     - ``clk_core`` timestamp, taken in the cycle in which the top's boundary register holds the event. The count
+       is zero until the top's reset synchronizer releases ``rst_core_n``, steps on every ``clk_core`` edge after
+       that and wraps at 2^22. At the nominal clocks a word's timestamp is 8 to 10 more than the number of
+       ``clk_core`` edges from the release of ``rst_core_n`` at the pin to the word's ``clk_rxN`` edge.
 
 Register map
 ------------
@@ -408,7 +413,8 @@ it with ``pslverr``, so software can tell a release from those by a read of 0x02
      - 0
      - [0] enable, [1] invert (the received words are inverted before checking, see Polarity), [6:4] mode (0 to 3
        PRBS7/15/23/31, 4 user pattern, 5 to 7 reserved: treated as PRBS31), [15:8] ``upat_last``, [23:16]
-       ``upat_anchor``. A write restarts the search.
+       ``upat_anchor``. ``upat_anchor`` must not exceed ``upat_last``. A write restarts the search, also one of the
+       value already held.
    * - 0x04
      - ``LANE_CMD``
      - WO, reads 0
@@ -419,7 +425,8 @@ it with ``pslverr``, so software can tell a release from those by a read of 0x02
      - ``LANE_STATUS``
      - RO
      - 0
-     - [0] locked, [1] searching, [2] clear in progress, [3] receive side in reset
+     - [0] locked, [1] searching (enabled and not locked, also while the anchor is loaded), [2] clear in progress,
+       [3] receive side in reset. A disabled lane reads 0 in bits 0 and 1.
    * - 0x0C
      - ``LANE_INFO``
      - RO
@@ -507,7 +514,8 @@ Where requests meet
    * - ``FEC_CTRL`` or ``LOG_CTRL`` clear and a block or event in the same cycle
      - The clear wins. The block or event is discarded without being counted.
    * - ``LANE_CMD`` clear and a counter update in the same cycle
-     - The clear wins. The word is not counted.
+     - The clear wins. The word is counted in no lane counter or histogram. Its event reaches the codeword statistics
+       and the log as usual.
    * - APB transfer and ``rst_core_n``
      - A transfer issued while the core side is in reset, or outstanding when ``rst_core_n`` asserts, completes with
        ``pslverr`` and no effect, unless the core had already answered it. An answer that reached the APB side at least
@@ -533,7 +541,9 @@ out of reset.
      - Lane N's receive side and its elastic buffer are cleared. The core side clears its end of the buffer synchronously
        and ends the lane's lock. Counters, histograms, the pattern memory and the registers keep their values.
        ``DROPS`` starts again from zero. It reads its value from before the reset until the core side sees the reset
-       and zero from then on, never a value in between. Words offered during the reset are ignored.
+       and zero from then on, never a value in between. Words offered during the reset are ignored. Words offered on
+       the first three ``clk_rxN`` edges after the release, or the first four if its synchronizer resolves late, are
+       neither accepted nor counted.
    * - ``rst_core_n``
      - Every core register, counter, the log state, the codeword statistics and the lane configuration return to their reset
        values. Memory contents are kept but are not defined as statistics. The receive sides drop offered words and count

@@ -30,7 +30,9 @@ through three-stage synchronizers. The core side of the buffer is clocked by the
 word-available from the synchronized write pointer and the read pointer, taking the read already under way into
 account, and registers it. That register also opens the datapath gate. The buffer is read only on an edge whose
 registered enable is set, so the read and the first pipeline stage see the same edge. Every accepted word of an enabled
-lane is checked exactly once and in order, at the cost of one cycle of latency.
+lane is checked exactly once and in order, at the cost of one cycle of latency. A word read on the edge at which the
+core side sees a receive reset is discarded with the buffer, so no word accepted before the reset reaches the search
+that follows it.
 
 Words are dropped only when the buffer is full or while the core side is in reset. Drops are counted on ``clk_rx`` in a
 32-bit saturating count, which crosses to ``clk_core`` in Gray code. The core side sees a change of the count a few
@@ -110,7 +112,8 @@ the eight expected bits before the first error. Both are read-modify-write pipel
 (`Histogram update pipeline`_). Counters and bins saturate.
 
 A clear (``LANE_CMD`` bit 0) zeroes the counters and walks both histograms to zero in 256 cycles. The word that meets
-the clear is counted nowhere, and an open burst run is discarded with it. The lock state is kept, and so is a search
+the clear is counted in no lane counter or histogram, and an open burst run is discarded with it. Its event reaches
+the codeword statistics and the log as usual. The lock state is kept, and so is a search
 in progress, whose ``LOCK_WORDS`` then counts from the start of the search.
 
 Codeword statistics
@@ -120,7 +123,9 @@ Each channel sends every checked word of an enabled lane to the top as an event 
 lock state and position). ``fec_stats`` divides each lane's stream into 10-bit symbols and 136-symbol blocks of
 1,360 bits (42.5 words, so 85 words hold exactly two blocks), counts the errored symbols of each block and marks a
 block tainted if any of its words was checked while the lane was unlocked. Block counts wait in a queue of 16 per lane.
-When every lane in the mask of enabled lanes has a block, one block is taken from each and forms a codeword. A codeword
+When every lane in the mask of enabled lanes has a block, one block is taken from each and forms a codeword. A block
+counts in the cycle in which it arrives, and an empty queue passes it straight to the codeword, so the codeword that
+it completes is formed in that cycle, ahead of any realignment in the next. A codeword
 with a tainted block is counted in ``FEC_UNLOCKED`` and kept out of the histogram. Otherwise the sum of its block counts
 selects a bin of the 32-bin codeword histogram, which is held in 1,024 flops and read through a one-hot select.
 
@@ -663,12 +668,12 @@ The outcomes below are the design's choices where the contract allows more than 
        counted. The search window keeps its earlier word.
    * - ``LANE_CMD`` clear during a search or a burst
      - The search goes on, and its ``LOCK_WORDS`` counts from its start. An open burst run is discarded. The word that
-       meets the clear is counted nowhere.
+       meets the clear is counted as Interface, section Where requests meet, states.
    * - ``_HI`` read before any ``_LO`` read
      - Returns zero. A clear zeroes the copies.
    * - ``DROPS`` around resets
-     - 32 bits, saturating. Kept through ``rst_core_n`` back to the last ``rst_rxN_n``, restarted by ``rst_rxN_n``. Words offered in the first two
-       ``clk_rxN`` cycles after ``rst_rxN_n`` is released are neither accepted nor counted. When ``rst_core_n``
+     - 32 bits, saturating. Kept through ``rst_core_n`` back to the last ``rst_rxN_n``, restarted by ``rst_rxN_n``. The words refused after the
+       release of ``rst_rxN_n`` are those that Interface, section Resets, gives. When ``rst_core_n``
        asserts, words still in the buffer are lost without being counted, and words offered from about two ``clk_rxN``
        cycles later until the receive side sees the release are counted. When ``rst_rxN_n`` asserts, a read returns
        the value from before the reset until the core side sees the reset and zero from the next ``clk_core`` edge,
