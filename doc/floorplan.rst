@@ -625,31 +625,25 @@ spare input is broken by a hop up to a higher metal near the gate instead.
 Engineering changes
 -------------------
 
-A change after sign-off is made on the signed-off databases, not by a new run from RTL, so that the clock trees, the
-placement and the pins of the released block stay as they were. The frozen design is release 1.4. Its sources and
-scripts are the checkout's own, so ``make`` builds its databases as it always has, and each change is kept apart
-from them under ``eco/``.
+Release 1.6 is a new run of both levels from the sources. They hold release 1.4's design with three changes: the lane
+polarity (``LANE_CTRL.invert``), the read-only register ``REVISION`` and three mends of the lane and codeword
+statistics (Specification, sections Receive, Statistics and Codeword statistics). The polarity was first made in
+release 1.5 as a patch of release 1.4's layout, and ``REVISION`` was planned as a metal-only change on top of it.
+The mends reach the logic of both levels, so one new run replaces the chain of changes, and placement, clock trees
+and routing are new. The pins come from the same pin list as before (``flow/agnel_channel/pins.tcl``), with
+``cfg_invert`` on the east edge on Metal5 beside ``cfg_clear``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Starts from
-     - Levels
-     - Kind
-     - Sign-off configurations
-   * - ``eco/polarity`` (release 1.5)
-     - the frozen design
-     - partition and top
-     - new cells
-     - ``agnel_channel_polarity.toml``, ``agnel_ed_polarity.toml``
-   * - ``eco/revision`` (release 1.6)
-     - ``eco/polarity``
-     - top
-     - metal-only
-     - ``agnel_ed_revision.toml``
-
-The released layout is the polarity partition inside the revision top.
+The next change after sign-off is made on the signed-off databases, not by a new run from RTL, so that the clock
+trees, the placement and the pins of the released block stay as they were. The scripts for that are kept in the tree,
+and neither ``make`` nor CI runs them at this release: ``flow/patch.mk``, ``flow/lib/eco_patch.py``,
+``flow/lib/eco_apply.tcl``, ``flow/lib/eco_hold.tcl``, ``flow/lib/eco_metal.tcl``, ``scripts/eco_design.py``,
+``scripts/frozen_sources.sh``, ``scripts/fingerprint.mk`` and ``scripts/layout_fingerprint.py``, with the patch
+sets of release 1.5 and 1.6 in ``eco/polarity`` and ``eco/revision``, their sign-off configurations in
+``eco/signoff/`` and their test inputs in ``tests/cases/eco`` and ``tests/cases/fingerprint``. They run at commit
+9521aff, whose sources are release 1.4's and to which the patch sets apply. For a change on release 1.6, the
+frozen design becomes release 1.6: ``eco/frozen`` is written anew from its commit and closing build, the Makefile
+includes ``flow/patch.mk`` and ``scripts/fingerprint.mk`` again, and the change's patches are made against release
+1.6's sources.
 
 Frozen design
 ~~~~~~~~~~~~~
@@ -663,9 +657,9 @@ compares the checkout with it and names every file that differs. The files that 
 ``scripts/layout_fingerprint.py`` reads a GDS with KLayout and writes one line a layer and datatype: the shape count,
 the count of cell placements that draw on the layer, and a digest of the sorted shapes and placements, so that time
 stamps, the library name and the order of cells and elements do not count. ``make fingerprint`` compares each
-level's rebuilt GDS with the fingerprints of release 1.4's closing build in ``eco/frozen/``. Sign-off of the frozen
-design is ``signoff/agnel_channel.toml`` and ``signoff/agnel_ed.toml``, with no ``[frozen]`` table, and its
-``record`` item holds it to release 1.4's figures.
+level's rebuilt GDS with the fingerprints of release 1.4's closing build in ``eco/frozen/``. At 9521aff, sign-off of
+the frozen design is ``signoff/agnel_channel.toml`` and ``signoff/agnel_ed.toml``, with no ``[frozen]`` table, and
+their ``record`` item holds it to release 1.4's figures.
 
 Method
 ~~~~~~
@@ -692,7 +686,10 @@ Method
    gates that then drive nothing are removed. The script applies the patch to the base netlist in memory and fails
    unless every endpoint has the new synthesis' signature on fresh patterns and on each rare-net set. This is a
    quick check only. Sign-off's ``equiv`` against the copy's synthesis and ``rtl`` against its RTL prove the result.
-4. ``flow/lib/eco_apply.tcl`` applies the patch to the base's ``6_final.odb`` as described for release 1.5 below.
+4. ``flow/lib/eco_apply.tcl`` applies the patch to the base's ``6_final.odb``. New ports take a free track beside
+   their neighbour, new cells take free sites next to their loads while every base cell keeps its place and size,
+   a load more than 400 um from its driver gets a chain of ``sg13g2_buf_4`` repeaters on the straight line between
+   them, and new cells keep 0.5 um clear of the wires of the non-default-rule clock nets, which the route check holds.
    Every changed endpoint's hold is then timed in a session of its own, in the sign-off modes' constraints (``func``
    and ``shift``, port budgets included) at the fast corner on placement parasitics, and one under 0.1 ns gets a delay
    cell, up to three. An endpoint that no mode times stops the stage.
@@ -750,121 +747,23 @@ configuration), and the change's own targets are goals on the ``frozen`` figures
      -
 
 
-Release 1.5
-~~~~~~~~~~~
+Revision number
+~~~~~~~~~~~~~~~
 
-The partition gets input port ``cfg_invert`` on the east edge on Metal5, beside ``cfg_clear``, from the same track grid
-clear of the partition's Metal5 straps as the other pins. Behind it are an input buffer, the boundary register
-``u_chan_ctrl/request_invert``, the polarity register ``u_chan_ctrl/word_invert``, and an inversion in front of each
-of the 32 ``entry_word`` flops, which lie at x = 641 to 965 um and y = 214 to 304 um next to the elastic buffer.
+``reg_file`` decodes ``REVISION`` from the held address in the answer cycle (``read_revision``, kept as one net
+through synthesis), without a select register, so that a later number needs no flop. The decode sets the bits that
+are 1 in the ``LOCAL`` state and clears ``read_err``'s input for a read of 0x024. A later number can change by metal
+alone: a bit that becomes 1 takes a free spare ``or2`` near its ``host_rdata`` flop, joined to ``read_revision``, and
+a bit that becomes 0 loses its join. The bits come from the decode, not from tie cells. With a tie on every bit, each
+of the 16 ``host_rdata`` inputs would need a join of its own (a spare ``mux2`` or an ``a21oi`` and an inverter), and
+a spare set holds one ``mux2`` and one ``a21oi``, so the joins would come from 16 sets across the corridor instead of
+three.
 
-The polarity changes with the restart as the table shows, for a ``LANE_CTRL`` write whose ``cfg_restart`` and
-``cfg_invert`` the partition's input registers capture on edge E0, with a word read on every edge. ``reg_file`` sets
-both on the same edge, from the same write.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Control
-     - Word loaded into ``entry_word``
-     - Word checked after the edge
-   * - E0
-     - ``restart``, ``request_invert`` loaded
-     - old polarity
-     - old configuration
-   * - E1
-     - ``word_invert`` takes ``request_invert``; ``restart_delay1``
-     - old polarity
-     - old configuration
-   * - E2
-     - ``restart_delay2``, the new configuration is loaded
-     - new polarity
-     - old configuration, the E1 word
-   * - E3
-     - ``search_restart``
-     - new polarity
-     - the E2 word seeds the new search
-
-On release 1.4's database the patch changes 36 endpoints (the 32 ``entry_word`` inputs and the new registers' data and
-reset inputs), reuses 74 base nets, adds 103 cells (32 each of ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1`` and
-``sg13g2_nor2_1`` for the inversion and the load enable, the two flops, a mux and four buffers) and removes the 54
-gates of the old load enable. Of the base nets that carry a reused value (a driver and the repeaters and fanout
-buffers below it), each new gate takes the one whose driver lies nearest the endpoint, so the base's own repeaters
-and fanout buffers keep serving. The ECO stage then adds the port's buffer and one buffer for fanout (trial on P19's
-database). New cells keep 0.5 um clear of the Metal1 and Metal2 wires of the non-default-rule clock nets, which the
-route check holds.
-The partition's setup slack at ``entry_word`` was 2.733 ns at the slow corner on P19's sign-off parasitics, against
-about 0.3 ns for an xnor and a buffer. Its worst path (+0.151 ns, +0.076 ns with the fill grounded, at
-``u_err_flags/searched``) shares no cell with the change, and the fill stage places the fill by the same rules as
-the base's, so it differs only near the changed nets. ``make fill-effect`` measures it again on the patched layout.
-
-The top gets ``cfg_invert[3:0]`` in ``u_reg_file``, bit 1 of the ``LANE_CTRL`` read data and a net from each bit to its
-partition's new pin. Its patch reuses 31 base nets, changes 13 endpoints (the four new registers' data and reset
-inputs, the four partition pins and ``host_rdata[1]``), and adds 26 gates and four flops, with 10 dead gates removed.
-The change adds cells, as the partition's does. The spares near ``u_reg_file`` could carry it: mapped onto the spare
-set's types the gates become 28 spares (15 ``sg13g2_nand2_2``) and the flops four spare flops, and every type has 17
-free spares within 200 um of the middle of ``u_reg_file``. A metal-only change saves no mask in this release, though,
-because the partitions inside the top change their base layers anyway. It would also cost the patch what it needs:
-the 15 nand2 come from 15 sets, up to 357 um from the cells they join, the repeaters could only be the spare buffers
-in the tiles, a diode from antenna repair would break the base layers, and the spare flops in a chain would carry
-``spare_*`` names, which the shift simulation refuses. ``flow/patch.mk`` keeps the mapping (``patch_spares.json``) as
-the record of a metal-only change, and ``PATCH_METAL_ONLY_agnel_ed`` with that file applies it.
-
-The four nets to the partitions run about 1 mm from ``u_reg_file`` down the corridor, as the other ``cfg_*`` nets do.
-The ECO stage gives a load more than 400 um from its driver a chain of ``sg13g2_buf_4`` repeaters on the straight
-line between them, and a changed endpoint whose hold slack on placement parasitics is under 0.1 ns a delay cell. The
-top's patch runs on the patched partition's abstract and views, with the new pin's antenna figures, so ``make`` builds
-the partition's views first.
-
-Release 1.6
-~~~~~~~~~~~
-
-The top gets the read-only register ``REVISION`` at 0x024 (Interface, section Registers). ``reg_file`` decodes it
-from the held address in the answer cycle (``read_revision``, kept as one net through synthesis), without a select
-register, so that the change needs no flop: a spare flop would need a clock, which ``[frozen]`` keeps. The decode
-sets bits 8, 2 and 1 of the read data in the ``LOCAL`` state and clears ``read_err``'s input for a read of 0x024.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Plan
-   * - Endpoints
-     - ``host_rdata[8]``, ``host_rdata[2]``, ``host_rdata[1]`` (set only) and ``read_err`` (clear only)
-   * - Logic
-     - each endpoint keeps its old input, joined by an OR or an AND to the decode in ``LOCAL`` or in
-       ``access_local``, and the gates are mapped onto the spare types (``or2``, ``nand2``, ``nor2``, ``a21oi``,
-       ``inv``)
-   * - Cells
-     - for each gate, the free spare of its type nearest the cells it connects to, over every set; a changed net
-       whose slew at the slow corner would pass 0.6 ns gets a free spare ``buf_4`` beside its driver, and a load more
-       than 400 um from its driver a spare ``buf_4`` repeater; no cell added, removed, moved or resized
-   * - Layers
-     - Metal1 to Metal5 and Via1 to Via4 and their metal fill; every base layer, the Activ and GatPoly fill, and
-       TopMetal1 and TopMetal2 unchanged, shown by the fingerprint with those layers left out
-   * - Routing
-     - the nets that the change connects, and the few nets whose wires lie over a used spare's output pin, which was
-       open in the base; every other net held; no diode
-   * - Checks
-     - ``equiv`` against the revision copy's synthesis, ``rtl``, ``frozen`` with ``base_layers``, the goals, timing
-       of the read path at both corners in both modes, tie fanout of 8 at most, ``make scan-shift`` with the
-       chains unchanged
-   * - Next number
-     - a change of the number moves the decode's connection on the ``or2`` inputs of the bits that change, and a
-       bit that becomes 1 takes a free spare ``or2`` near its ``host_rdata`` flop, by metal alone
-
-The number's bits come from the decode through the joins of the bits that are 1, not from tie cells. With a tie on
-every bit, each of the 16 ``host_rdata`` inputs would need a join of its own (a spare ``mux2`` or an ``a21oi`` and an
-inverter), and a spare set holds one ``mux2`` and one ``a21oi``, so the joins would come from 16 sets across the
-corridor instead of three. A later number changes by metal alone either way.
-
-On release 1.5's layout the patch is 25 gates on 40 spares. Routed with the other nets held, with each repeater the
-spare ``buf_4`` that splits its segment best, it leaves no routing fault and no antenna net, and the route check
-changes no net, but 47 pins on reused base nets that now reach far spares are over the slew limit
-(``runs/release_1_6_trials.rst``, trial M7). Spare buffers for those nets, taken after the mapping, lie far from their
-drivers once the three sets near ``u_reg_file`` are used, and bring back an antenna net (trial M8). The spares are
-therefore to be picked in the patch computation with each wire's slew and antenna reach as bounds.
+On release 1.5's layout the metal-only patch of ``REVISION`` was 25 gates on 40 spares. Routed with the other nets
+held, it left no routing fault and no antenna net, and the route check changed no net, but 47 pins on reused base
+nets that then reached far spares were over the slew limit, and spare buffers for them brought back an antenna net
+(``runs/release_1_6_trials.rst``, trials M7 and M8). ``eco_patch.py`` picks each spare by distance alone, so a
+metal-only change on this release still needs the spares picked with each wire's slew and antenna reach as bounds.
 
 
 Outline

@@ -469,33 +469,22 @@ over the spares and their tie cells (``runs/release_1_4_closing_run.rst``, secti
 Engineering changes
 -------------------
 
-Release 1.5 is release 1.4's layout with a functional patch (Floorplan and power, section Engineering changes). The
-partition has one more input, ``cfg_invert``, on its corridor edge on Metal5 beside the other ``cfg_*`` pins, and
-``LANE_CTRL`` has bit 1, ``invert`` (Interface, section Polarity). Every other pin, base cell and clock sink of both
-levels is where release 1.4 has it, which sign-off's ``frozen`` check shows against the rebuilt base. In the
-closing run (P20, T18, ``runs/release_1_5_closing_run.rst``) the pin lies at y = 448.14 um of the partition at R0, the
-partition's clk_core chains 1 and 2 hold 258 flops and the top's chains 49, 50, 52 and 53 hold 290, 289, 289 and 289.
+Release 1.6 is a new run of both levels from the sources (Floorplan and power, section Engineering changes), so
+every view of the hand-off replaces release 1.5's. The partition has the input ``cfg_invert`` on its corridor edge
+on Metal5 beside the other ``cfg_*`` pins, ``LANE_CTRL`` has bit 1, ``invert`` (Interface, section Polarity), and
+the read-only register ``REVISION`` at 0x024 reads 0x0106 (Interface, section Register map). Releases 1.4 and 1.5
+answer 0x024 with ``pslverr``. Every other pin is where release 1.5 has it, from the same pin list. Placement, clock
+trees, scan chains and spare cells are those of this run, and the spare list of the hand-off
+(``LEVEL/LEVEL_spares.csv``) gives its spares.
 
-Release 1.6 adds the read-only register ``REVISION`` at 0x024, which reads 0x0106 (Interface, section Register
-map), as a metal-only change of the top on release 1.5's layout. Its pins, placement, clock trees and every layer
-below Metal1 and above Metal5 are release 1.5's, and the partitions are release 1.5's partitions, unchanged. The
-release is built from the checkout: the frozen design (release 1.4) from the committed sources, the polarity change
-(release 1.5) and the revision change from ``eco/polarity`` and ``eco/revision`` (Floorplan and power, section
-Engineering changes).
-
-A further change is a folder ``eco/NAME`` with patches of the sources, applied to a copy of the change that it
-follows (``ECO_FROM_NAME`` and a rule in ``flow/patch.mk``), and a sign-off configuration of its own that includes the
-level's locked limits, reads the copy's design file and synthesis, and holds ``[frozen]`` against the database it
-starts from, with goals on the ``frozen`` figures. The ``[frozen]`` tables list every added port, removed gate and new
-clock sink by name, so they are written from the change's patch (``build/eco/NAME/build/patch/LEVEL/patch.json``). A
-metal-only change (``PATCH_METAL_ONLY_LEVEL = 1``) applies the patch's mapping onto the spare cells
-(``patch_spares.json``) and keeps the base layers, the rows' decap and filler cells and the top metals' fill as they
-are. The spare lists of the hand-off (``build/handoff/LEVEL/LEVEL_spares.csv``) give each spare as free or used.
-A later revision number changes by metal alone: a bit that becomes 1 takes a free spare ``or2`` near its
-``host_rdata`` flop, joined to the decode of 0x024, and a bit that becomes 0 loses its join.
-
-``LAYOUT_FROM=rtl`` in a copy (``make -C build/eco/revision/src views LAYOUT_FROM=rtl BUILD=...``) builds both levels
-from the copy's RTL with every change applied, for a respin.
+The next change is made on this release's signed-off databases with the scripts that made release 1.5's, which are
+kept in the tree and run at commit 9521aff (Floorplan and power, section Engineering changes). A change is a folder
+``eco/NAME`` with patches of the sources, applied to a copy of the change that it follows, and a sign-off
+configuration of its own that includes the level's locked limits, reads the copy's design file and synthesis, and
+holds ``[frozen]`` against the database it starts from, with goals on the ``frozen`` figures. A metal-only change
+applies the patch's mapping onto the spare cells and keeps the base layers, the rows' decap and filler cells and the
+top metals' fill as they are. A later revision number can change by metal alone (Floorplan and power, section
+Revision number).
 
 Current density
 ---------------
