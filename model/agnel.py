@@ -1,5 +1,6 @@
 import copy
 import itertools
+import math
 
 MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
@@ -7,6 +8,7 @@ MASK48 = (1 << 48) - 1
 BLOCK_BITS = 1360
 SYMBOL_BITS = 10
 BLOCK_QUEUE_DEPTH = 16
+CORE_NS = 7.5
 LOG_RECORDS = 256
 ID_VALUE = 0x41454431
 REVISION_VALUE = 0x0106
@@ -423,6 +425,19 @@ class Codewords:
             self.realign()
             return
         self.queues[lane].append(block)
+        self.form(mask)
+
+    def cycle(self, blocks, acquired, mask):
+        # one clk_core cycle: a full queue is judged on the fill at its start, and a realignment discards the
+        # blocks that finish in its cycle and forms no codeword
+        if acquired or any(len(self.queues[lane]) >= BLOCK_QUEUE_DEPTH for lane, _ in blocks):
+            self.realign()
+            return
+        for lane, block in blocks:
+            self.queues[lane].append(block)
+        self.form(mask)
+
+    def form(self, mask):
         lanes = [n for n in range(4) if (mask >> n) & 1]
         while lanes and all(self.queues[n] for n in lanes):
             taken = [self.queues[n].pop(0) for n in lanes]
@@ -635,10 +650,12 @@ class Chip:
 
 class Segment:
     def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None,
-                 writes=None):
+                 writes=None, offsets=None):
         self.entries = entries
         self.periods = periods
         self.phases = phases
+        # ns from a clk_core edge to each lane's first entry, where the bench has placed the lanes exactly
+        self.offsets = offsets
         # per lane, a list of (words checked after the lock ended, words lost, cycles skipped after the release)
         self.cuts = cuts or {}
         # per lane, a list of choices, each a list of (words checked before the restart, LANE_CTRL value)
@@ -787,6 +804,9 @@ class Model:
         outcomes = []
         mask = chip.mask()
         for choice in itertools.product(*per_lane):
+            if segment.offsets is not None:
+                outcomes.extend(self.play_cycles(chip, choice, segment, mask))
+                continue
             offsets = [(-self.jitter_ns, self.jitter_ns)] * 4
             close = self.close_acquisitions(choice, segment)
             for jitter, merge in itertools.product(itertools.product(*offsets), (False, True) if close else (False,)):
@@ -819,6 +839,39 @@ class Model:
                 outcome.codewords = codewords
                 outcome.log = log
                 outcomes.append(outcome)
+        return outcomes
+
+    def play_cycles(self, chip, choice, segment, mask, steps=30):
+        # Every lane's word reaches the top with one latency, unknown within a clk_core cycle, so each is placed in
+        # its cycle for every such latency and the cycles are taken in turn.
+        outcomes = []
+        for step in range(steps):
+            latency = (step + 0.5) * CORE_NS / steps
+            cycles = {}
+            for number, (_, _, timeline) in enumerate(choice):
+                for order, (entry, kind, payload) in enumerate(timeline):
+                    when = segment.offsets[number] + entry * segment.periods[number]
+                    cycle = math.ceil((when + latency) / CORE_NS)
+                    cycles.setdefault(cycle, []).append((number, order, kind, payload))
+            codewords = chip.codewords.copy()
+            log = chip.log.copy()
+            for cycle in sorted(cycles):
+                blocks = []
+                acquired = False
+                for number, _, kind, payload in sorted(cycles[cycle], key=lambda item: item[:2]):
+                    if kind == "block":
+                        blocks.append((number, payload))
+                    elif kind == "acquired":
+                        acquired = acquired or bool((mask >> number) & 1)
+                    else:
+                        log.event(number, payload)
+                codewords.cycle(blocks, acquired, mask)
+            outcome = copy.copy(chip)
+            outcome.lanes = [lane for lane, _, _ in choice]
+            outcome.framing = [framing for _, framing, _ in choice]
+            outcome.codewords = codewords
+            outcome.log = log
+            outcomes.append(outcome)
         return outcomes
 
     def close_acquisitions(self, choice, segment):

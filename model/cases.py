@@ -37,6 +37,7 @@ OP_WAIT_RX = 0x12
 OP_MARK = 0x13
 OP_CUT = 0x14
 OP_RX_RESET_AT = 0x15
+OP_PHASE = 0x16
 
 ERR_NONE = 0
 ERR_SET = 1
@@ -82,10 +83,13 @@ class Case:
         self.labels = 0
         self.pending = []
         self.sampler = random.Random(name)
+        self.placed = None
 
     # script
 
     def emit(self, op, flags=0, reg=0, a=0, b=0, c=0, d=0):
+        if op not in (OP_PHASE, OP_PLAY, OP_LABEL):
+            self.placed = None
         self.script.append([op, flags, reg, a & MASK32, b & MASK32, c & MASK32, d & MASK32])
         return self.script[-1]
 
@@ -275,10 +279,36 @@ class Case:
 
     # traffic
 
+    def phase(self, offsets):
+        # Each lane with an offset (ns) rises that long after one clk_core edge, and its next play starts one
+        # period later. The lanes must run at 10 ns, and no lane edge may fall within 0.1 ns of a clk_core edge.
+        lanes = 0
+        packed = 0
+        for number, offset in enumerate(offsets):
+            if offset is None:
+                continue
+            if offset < 0 or not 0.1 <= offset % 2.5 <= 2.4:
+                raise ValueError("%s: lane %d at %.3f ns meets clk_core" % (self.name, number, offset))
+            lanes |= 1 << number
+            packed |= int(round(offset * 1000)) << (16 * number)
+        placed = [offset for offset in offsets if offset is not None]
+        if max(placed) - min(placed) > 9.9:
+            raise ValueError("%s: lane offsets more than 9.9 ns apart" % self.name)
+        self.emit(OP_PHASE, a=lanes, b=packed & MASK32, c=packed >> 32)
+        self.placed = [None if offset is None else offset + 10.0 for offset in offsets]
+
     def play(self, entries, periods=(10.0, 10.0, 10.0, 10.0), cuts=None, drain=80, wait=True, model=True,
-             stagger=4, passes=0, writes=None):
-        # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle
+             stagger=4, passes=0, writes=None, placed=False):
+        # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle. A placed play
+        # follows phase() directly, and the model then follows every lane's words cycle by cycle.
         entries = [list(lane) for lane in entries]
+        offsets = None
+        if placed:
+            offsets = self.placed
+            if offsets is None or stagger or passes or any(entries[n] and offsets[n] is None for n in range(4)):
+                raise ValueError("%s: a placed play needs every playing lane placed, one pass and no stagger"
+                                 % self.name)
+        self.placed = None
         if passes and any(chip.log.enable for chip in self.model.worlds):
             raise ValueError("%s: log records of a repeated play cannot be traced to their words" % self.name)
         played = []
@@ -294,7 +324,7 @@ class Case:
             played.append(stored + entries[number] * passes)
         if cuts:
             cuts = {number: cut for number, cut in cuts.items()}
-        segment = Segment(played, periods=periods, cuts=cuts, writes=writes)
+        segment = Segment(played, periods=periods, cuts=cuts, writes=writes, offsets=offsets)
         self.segment = (segment, bases, model)
         if wait:
             self.wait(drain)

@@ -35,6 +35,7 @@ module agnel_ed_tb;
   localparam logic [7:0] OP_MARK = 8'h13;
   localparam logic [7:0] OP_CUT = 8'h14;
   localparam logic [7:0] OP_RX_RESET_AT = 8'h15;
+  localparam logic [7:0] OP_PHASE = 8'h16;
 
   // pslverr expectations
   localparam int ERR_NONE = 0;
@@ -144,12 +145,32 @@ module agnel_ed_tb;
   end
 
   // each lane on its own phase, clear of the pclk and clk_core edges
+  logic [3:0] phase_hold;
+  logic [3:0] phase_held;
+  real phase_after_ns [4];
+
+  initial begin
+    phase_hold = '0;
+    phase_held = '0;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
     localparam real PHASE_NS = 1.3 + 2.4 * lane;
     initial begin
       clk_rx[lane] = 1'b0;
       #(PHASE_NS);
-      forever #(rx_half_ns[lane]) clk_rx[lane] = ~clk_rx[lane];
+      forever begin
+        #(rx_half_ns[lane]);
+        clk_rx[lane] = ~clk_rx[lane];
+        // a held lane stays low until released on a clk_core edge and rises phase_after_ns after it
+        if (!clk_rx[lane] && phase_hold[lane]) begin
+          phase_held[lane] = 1'b1;
+          wait (!phase_hold[lane]);
+          #(phase_after_ns[lane]);
+          clk_rx[lane] = 1'b1;
+          phase_held[lane] = 1'b0;
+        end
+      end
     end
   end
 
@@ -715,6 +736,31 @@ module agnel_ed_tb;
               script_reset[lane] = 1'b0;
             end
           join_none
+        end
+        OP_PHASE: begin
+          logic [3:0] lanes;
+          // The lanes in a[3:0] stop low, and all rise again on their offsets after one clk_core edge: lane N
+          // after {c, b}[16N+15:16N] ps. Each lane's next play then starts one period after that edge plus its
+          // offset, so the script knows every word's phase against clk_core and the other lanes. Offsets must lie
+          // within 9.9 ns of each other.
+          lanes = a[3:0];
+          for (int n = 0; n < 4; n++) begin
+            phase_after_ns[n] = real'(n < 2 ? b[16 * n +: 16] : c[16 * (n - 2) +: 16]) / 1000.0;
+          end
+          if (play_left[0] != 0 || play_left[1] != 0 || play_left[2] != 0 || play_left[3] != 0) begin
+            fail("lane phases moved during a play");
+          end
+          phase_hold = lanes;
+          wait ((phase_held & lanes) == lanes);
+
+          // a whole low half period for every held lane
+          #(rx_half_ns[0] + rx_half_ns[1] + rx_half_ns[2] + rx_half_ns[3]);
+          @(posedge clk_core);
+          phase_hold = '0;
+          wait ((phase_held & lanes) == '0);
+
+          // clear of the edges just placed, so that each lane's play starts on its next edge
+          #0.1;
         end
         OP_CUT: begin
           bit error;
