@@ -212,6 +212,7 @@ class Lane:
 
     def new_search(self):
         self.locked = False
+        self.acquiring = False
         self.search_words = 0
         self.confirmed = None
         self.candidate = None
@@ -255,10 +256,14 @@ class Lane:
         if self.invert:
             word ^= MASK32
         if self.locked:
+            # the top sees the acquisition on the first locked word, from the lock state of the word before it
+            acquired = self.acquiring
+            self.acquiring = False
             event = self.check_locked(word, index)
+            event.acquired = acquired
         else:
-            acquired = self.search(word)
-            event = Event(False, 0, 0, acquired, index)
+            self.search(word)
+            event = Event(False, 0, 0, False, index)
         self.previous_word = word
         self.window_state = "valid"
         return event
@@ -315,6 +320,7 @@ class Lane:
 
     def acquire(self, expected, words):
         self.locked = True
+        self.acquiring = True
         self.lock_words = saturate(words, MASK32)
         self.previous_expected = expected
         self.bad_words = 0
@@ -518,8 +524,8 @@ class Chip:
     def signature(self):
         lanes = []
         for lane in self.lanes:
-            lanes.append((lane.control_value(), lane.locked, lane.search_words, lane.confirmed, lane.candidate,
-                          lane.prediction,
+            lanes.append((lane.control_value(), lane.locked, lane.acquiring, lane.search_words, lane.confirmed,
+                          lane.candidate, lane.prediction,
                           tuple(sorted(lane.statistics().items())), lane.drops, lane.run, tuple(lane.hist_pos),
                           tuple(lane.hist_pre), lane.window_state, lane.previous_word,
                           getattr(lane, "k", None), getattr(lane, "pos", None),
@@ -656,7 +662,7 @@ class Segment:
         self.phases = phases
         # ns from a clk_core edge to each lane's first entry, where the bench has placed the lanes exactly
         self.offsets = offsets
-        # per lane, a list of (words checked after the lock ended, words lost, cycles skipped after the release)
+        # per lane, a list of (words lost with the buffer, cycles skipped after the release)
         self.cuts = cuts or {}
         # per lane, a list of choices, each a list of (words checked before the restart, LANE_CTRL value)
         self.writes = writes or {}
@@ -687,19 +693,14 @@ def lane_outcomes(chip, number, entries, base, cut, writes=None):
             taken += 1
         if reset and not in_reset:
             in_reset = True
-            late = []
             if cut:
-                # the newest words are lost with the buffer, the ones before them may already be
-                # in the core's pipeline and are then checked after the lock has ended
-                for _ in range(min(cut[1], len(accepted))):
-                    accepted.pop()
+                # the newest words are lost with the buffer, and every word before them is checked under the
+                # old lock, so none joins the search after the reset
                 for _ in range(min(cut[0], len(accepted))):
-                    late.insert(0, accepted.pop())
+                    accepted.pop()
             for when, word_seen, index in accepted:
                 timeline.extend(run_word(lane, framing, when, word_seen, index))
             lane.reset_receive()
-            for when, word_seen, index in late:
-                timeline.extend(run_word(lane, framing, when, word_seen, index))
             accepted = []
             continue
         if reset:
@@ -707,7 +708,7 @@ def lane_outcomes(chip, number, entries, base, cut, writes=None):
         if in_reset:
             in_reset = False
             release = cycle
-        if release is not None and cut and cycle < release + cut[2]:
+        if release is not None and cut and cycle < release + cut[1]:
             continue
         if valid:
             accepted.append((cycle, word, base + cycle))
@@ -723,13 +724,14 @@ def run_word(lane, framing, when, word, index):
     if event is None:
         return []
     timeline = []
+    # framing starts again at the acquisition, which is the first word of the new framing
+    if event.acquired:
+        framing.restart()
+        timeline.append((when, "acquired", None))
     for block in framing.word(event.locked, event.error):
         timeline.append((when, "block", block))
     if event.locked and event.error:
         timeline.append((when, "event", event))
-    if event.acquired:
-        framing.restart()
-        timeline.append((when, "acquired", None))
     return timeline
 
 

@@ -1090,7 +1090,7 @@ def run_reset_rx(case, rng):
                 for cycle in range(150, 210):
                     lane_entries[cycle] = (1, lane_entries[cycle][1], 1)
             entries.append(lane_entries)
-        cuts = {target: [(late, lost, skipped) for late in range(0, 3) for lost in range(0, 6) for skipped in range(0, 5)]}
+        cuts = {target: [(lost, skipped) for lost in range(0, 6) for skipped in range(0, 5)]}
         case.play(entries, cuts=cuts, wait=False)
         case.emit(OP_WAIT_RX, a=target + 1, b=0)
         case.delay(6)
