@@ -1119,6 +1119,54 @@ def run_reset_rx(case, rng):
     entries = [full(stream(number, sprinkle(sources[number].take(400), rng, 20, 30))) for number in range(4)]
     case.play(entries)
     check_all(case)
+    receive_resets_at_every_phase(case)
+
+# reset edges of lanes 0 and 2 at 24 phases over the clk_core cycle, in different orders
+RESET_PHASES = [(0.15 + 7.5 * step / 24, 0.15 + 7.5 * (step * 7 % 24) / 24) for step in range(24)]
+
+
+def receive_resets_at_every_phase(case):
+    # Lane 0 in PRBS31 and lane 2 in mode 4 are locked on clean words, one on every clk_rx edge, when their receive
+    # resets assert right after a word, at a phase against clk_core that steps through the cycle. No word is
+    # offered during the 300 ns of the reset, and a new stream starts on the fourth clk_rx edge after the release.
+    # A word accepted before the reset is checked under the old lock or lost with the buffer, so the new PRBS31
+    # search locks on its fifth word, and lane 2's first word after the release only fills the window. That word
+    # holds the whole anchor (shift 32), so lock waits for the anchor to pass again.
+    rng = random.Random("reset_rx receive resets at every phase")
+    pattern = random_pattern(rng, 8)
+    last = len(pattern) - 1
+    anchor = pick_anchor(pattern, last)
+    case.label("receive resets at every phase")
+    settle(case, list(range(4)))
+    case.load_pattern(2, pattern, readback=2)
+    case.configure(0, mode=3)
+    case.configure(2, mode=MODE_USER, last=last, anchor=anchor)
+    start = start_for_lock(pattern, last, anchor, 9, 3)
+    sources = {0: Source(3, rng), 2: Source(MODE_USER, rng, pattern, last, start)}
+    case.play([full(sources[0].take(30)), [], full(sources[2].take(40)), []])
+    expect_locked(case, [0, 2], True)
+    case.clear_lanes([0, 2])
+    cuts = [(lost, skipped) for lost in range(0, 6) for skipped in range(0, 3)]
+    # the anchor lies whole in the first word after each release
+    start = start_for_lock(pattern, last, anchor, 32, 0)
+    for offsets in RESET_PHASES:
+        # each reset asserts on the edge that follows the twelfth word, 130 ns after the placing clk_core edge
+        phases = tuple((offset + 130.0) % 7.5 for offset in offsets)
+        case.label("receive resets %.2f and %.2f ns after clk_core" % phases)
+        entries = [[], [], [], []]
+        fresh = {0: Source(3, rng), 2: Source(MODE_USER, rng, pattern, last, start)}
+        for number in (0, 2):
+            entries[number] = full(sources[number].take(12)) + [(0, 0, 1)] * 30 + [(0, 0, 0)] * 3
+            entries[number] += full(fresh[number].take(48))
+            sources[number] = fresh[number]
+        case.phase([offsets[0], None, offsets[1], None])
+        case.play(entries, cuts={0: cuts, 2: cuts}, stagger=0)
+        expect_locked(case, [0, 2], True)
+        for number in (0, 2):
+            for offset in (LOCK_WORDS, LANE_STATUS, WORDS_LO, ERRBITS_LO, DROPS):
+                case.read(case.lane(number, offset), mask=0xB if offset == LANE_STATUS else MASK32)
+        case.clear_lanes([0, 2])
+        case.write(FEC_CTRL, 1)
 
 
 def run_reset_apb(case, rng):
