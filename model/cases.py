@@ -1424,10 +1424,35 @@ def run_bursty(case, rng):
         for number in range(4):
             for offset in (BURSTS, BURST_MAX, ERRBITS_LO):
                 case.read(case.lane(number, offset))
+    open_run_across_clear(case, sources)
     for number in range(4):
         case.check_lane(number)
     case.check_codewords(bins=False)
     polarity_in_traffic(case)
+
+
+def open_run_across_clear(case, sources):
+    # A word whose bits 28 to 31 are errored leaves a run of 4 open, and the lanes then stay idle for 40 clk_core
+    # cycles, so the clear meets no word. The clear discards the open run, and the next word's errors from bit 0
+    # start a new one: a run of 1 gives no burst and a run of 6 one burst of 6.
+    case.label("open run across a clear")
+    for follow in (0x00000001, 0x0000003F):
+        entries = []
+        for number in range(4):
+            lane_entries = full(sources[number].take(3))
+            lane_entries.append((1, sources[number].take(1)[0] ^ 0xF0000000, 0))
+            entries.append(lane_entries)
+        case.play(entries, drain=40)
+        case.clear_lanes(range(4))
+        entries = []
+        for number in range(4):
+            lane_entries = [(1, sources[number].take(1)[0] ^ follow, 0)]
+            lane_entries += full(sources[number].take(3))
+            entries.append(lane_entries)
+        case.play(entries, drain=40)
+        for number in range(4):
+            for offset in (BURSTS, BURST_MAX, ERRBITS_LO):
+                case.read(case.lane(number, offset))
 
 
 # words of a lane offered but not yet checked when a LANE_CTRL write completes, with a word on every cycle
