@@ -1121,6 +1121,7 @@ def run_reset_rx(case, rng):
     check_all(case)
     receive_resets_at_every_phase(case)
 
+
 # reset edges of lanes 0 and 2 at 24 phases over the clk_core cycle, in different orders
 RESET_PHASES = [(0.15 + 7.5 * step / 24, 0.15 + 7.5 * (step * 7 % 24) / 24) for step in range(24)]
 
@@ -1738,6 +1739,7 @@ def run_hist_access(case, rng):
     case.check_log()
     case.check_codewords()
     log_reads_ahead(case, sources)
+    codewords_beside_realignment(case)
 
 
 def log_reads_ahead(case, sources):
@@ -2219,6 +2221,104 @@ def revision_writes(case):
         case.read(case.lane(number, LANE_STATUS), mask=0x7)
     case.write(LOG_CTRL, 0)
     case.write(MEM_SEL, 0)
+
+
+def heavy_bits(rng, count=12):
+    return sum(1 << bit for bit in rng.sample(range(32), count))
+
+
+def clear_of_core(offset):
+    # the nearest offset at or after this one whose lane edges keep 0.15 ns from every clk_core edge
+    while not 0.15 <= offset % 2.5 <= 2.35:
+        offset += 0.05
+    return round(offset, 3)
+
+
+def expect_codewords(case, codewords, unlocked, slips):
+    for chip in case.model.worlds:
+        counts = (chip.codewords.codewords, chip.codewords.unlocked, chip.codewords.slips)
+        if counts != (codewords, unlocked, slips):
+            raise ValueError("%s: codeword counts %s, meant %s" % (case.name, counts, (codewords, unlocked, slips)))
+
+
+def codewords_beside_realignment(case):
+    # The codeword that a block completes is counted in the block's own cycle, so a realignment in a later cycle
+    # never takes it. Lanes are placed against clk_core and each other with phase(), and the model follows every
+    # latency of their words within a clk_core cycle. Every gap below is at least one clk_core cycle, so each read
+    # is exact.
+    rng = random.Random("hist_access codewords beside a realignment")
+    sources = [Source(3, rng), Source(1, rng)]
+    settle(case, list(range(4)))
+    case.configure(0, mode=3)
+    case.play([full(sources[0].take(20)), [], [], []])
+    codeword_before_own_acquisition(case, sources, rng)
+    case.configure(1, mode=1)
+    case.play([full(sources[0].take(20)), full(sources[1].take(20)), [], []])
+    codeword_before_other_acquisition(case, sources, rng)
+    full_queue_after_codeword(case, sources, rng)
+
+
+def codeword_before_own_acquisition(case, sources, rng):
+    # Lane 0 alone: 34 clean words after the clear and four with 12 errored bits, which end lock. Words 38 to 42
+    # seed and confirm, word 42 declares lock and ends the first block, which is tainted, and word 43 acquires.
+    case.label("codeword completed before the lane's own acquisition")
+    for step in range(8):
+        case.write(FEC_CTRL, 1)
+        case.phase([clear_of_core(0.3 + 0.9 * step), None, None, None])
+        words = sources[0].take(60)
+        for position in range(34, 38):
+            words[position] ^= heavy_bits(rng)
+        case.play([full(words), [], [], []], stagger=0, placed=True)
+        expect_codewords(case, 0, 1, 1)
+        for address in (FEC_UNLOCKED, FEC_CODEWORDS, FEC_SLIPS):
+            case.read(address)
+
+
+def codeword_before_other_acquisition(case, sources, rng):
+    # Lane 1 runs 5 or 10 words ahead of lane 0 and ends its first block while lane 0's is open. It then loses
+    # lock on four heavy words and acquires again on the word that shares lane 0's word 42, 7.6 to 9.35 ns later
+    # on its clock. Lane 1's block holds its seed word 5 words ahead, and only locked words 10 words ahead.
+    case.label("codeword completed before another lane's acquisition")
+    for step in range(16):
+        ahead = 5 if step % 2 == 0 else 10
+        gap = 7.6 + 0.25 * (step // 2)
+        first = clear_of_core((0.35 + 0.95 * step) % 7.5)
+        while not 0.15 <= (first + gap) % 2.5 <= 2.35:
+            first = clear_of_core(first + 0.05)
+        case.write(FEC_CTRL, 1)
+        case.phase([first, first + gap, None, None])
+        lane0 = sources[0].take(50)
+        for position in rng.sample(range(2, 40), 3):
+            lane0[position] ^= 1 << rng.randint(0, 31)
+        lane1 = sources[1].take(42 + ahead + 8)
+        for position in rng.sample(range(2, 30), 2):
+            lane1[position] ^= 1 << rng.randint(0, 31)
+        for position in range(33 + ahead, 37 + ahead):
+            lane1[position] ^= heavy_bits(rng)
+        case.play([[(0, 0, 0)] * ahead + full(lane0), full(lane1), [], []], stagger=0, placed=True)
+        expect_codewords(case, int(ahead == 10), int(ahead == 5), 1)
+        case.check_codewords(zeros=2)
+
+
+def full_queue_after_codeword(case, sources, rng):
+    # Lane 0 fills its queue with 16 blocks while lane 1 is idle. Then both send words from edges 7.6 to 9.04 ns
+    # apart, lane 1 first, so that each of lane 1's blocks ends a cycle or more before lane 0's next one, and the
+    # codeword that it completes takes a block from lane 0's full queue before that block arrives.
+    case.label("full queue judged after the codeword of the cycle before")
+    case.write(FEC_CTRL, 1)
+    case.play([full(sprinkle(sources[0].take(680), rng, 10, 60)), [], [], []])
+    for step in range(10):
+        gap = 7.6 + 0.16 * step
+        first = clear_of_core((0.2 + 0.77 * step) % 7.5)
+        while not 0.15 <= (first + gap) % 2.5 <= 2.35:
+            first = clear_of_core(first + 0.05)
+        case.phase([first + gap, first, None, None])
+        entries = [full(sprinkle(sources[number].take(85), rng, 5, 40)) for number in range(2)]
+        case.play(entries + [[], []], stagger=0, placed=True)
+        expect_codewords(case, 2 * step + 2, 0, 0)
+        for address in (FEC_SLIPS, FEC_CODEWORDS, FEC_UNLOCKED):
+            case.read(address)
+    case.check_codewords()
 
 
 RUNS = {
