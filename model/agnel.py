@@ -1,5 +1,6 @@
 import copy
 import itertools
+import math
 
 MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
@@ -7,6 +8,7 @@ MASK48 = (1 << 48) - 1
 BLOCK_BITS = 1360
 SYMBOL_BITS = 10
 BLOCK_QUEUE_DEPTH = 16
+CORE_NS = 7.5
 LOG_RECORDS = 256
 ID_VALUE = 0x41454431
 REVISION_VALUE = 0x0106
@@ -210,6 +212,7 @@ class Lane:
 
     def new_search(self):
         self.locked = False
+        self.acquiring = False
         self.search_words = 0
         self.confirmed = None
         self.candidate = None
@@ -253,10 +256,14 @@ class Lane:
         if self.invert:
             word ^= MASK32
         if self.locked:
+            # the top sees the acquisition on the first locked word, from the lock state of the word before it
+            acquired = self.acquiring
+            self.acquiring = False
             event = self.check_locked(word, index)
+            event.acquired = acquired
         else:
-            acquired = self.search(word)
-            event = Event(False, 0, 0, acquired, index)
+            self.search(word)
+            event = Event(False, 0, 0, False, index)
         self.previous_word = word
         self.window_state = "valid"
         return event
@@ -313,6 +320,7 @@ class Lane:
 
     def acquire(self, expected, words):
         self.locked = True
+        self.acquiring = True
         self.lock_words = saturate(words, MASK32)
         self.previous_expected = expected
         self.bad_words = 0
@@ -423,6 +431,19 @@ class Codewords:
             self.realign()
             return
         self.queues[lane].append(block)
+        self.form(mask)
+
+    def cycle(self, blocks, acquired, mask):
+        # one clk_core cycle: a full queue is judged on the fill at its start, and a realignment discards the
+        # blocks that finish in its cycle and forms no codeword
+        if acquired or any(len(self.queues[lane]) >= BLOCK_QUEUE_DEPTH for lane, _ in blocks):
+            self.realign()
+            return
+        for lane, block in blocks:
+            self.queues[lane].append(block)
+        self.form(mask)
+
+    def form(self, mask):
         lanes = [n for n in range(4) if (mask >> n) & 1]
         while lanes and all(self.queues[n] for n in lanes):
             taken = [self.queues[n].pop(0) for n in lanes]
@@ -503,8 +524,8 @@ class Chip:
     def signature(self):
         lanes = []
         for lane in self.lanes:
-            lanes.append((lane.control_value(), lane.locked, lane.search_words, lane.confirmed, lane.candidate,
-                          lane.prediction,
+            lanes.append((lane.control_value(), lane.locked, lane.acquiring, lane.search_words, lane.confirmed,
+                          lane.candidate, lane.prediction,
                           tuple(sorted(lane.statistics().items())), lane.drops, lane.run, tuple(lane.hist_pos),
                           tuple(lane.hist_pre), lane.window_state, lane.previous_word,
                           getattr(lane, "k", None), getattr(lane, "pos", None),
@@ -635,11 +656,13 @@ class Chip:
 
 class Segment:
     def __init__(self, entries, periods=(10.0, 10.0, 10.0, 10.0), phases=(0.0, 2.5, 5.0, 7.5), cuts=None,
-                 writes=None):
+                 writes=None, offsets=None):
         self.entries = entries
         self.periods = periods
         self.phases = phases
-        # per lane, a list of (words checked after the lock ended, words lost, cycles skipped after the release)
+        # ns from a clk_core edge to each lane's first entry, where the bench has placed the lanes exactly
+        self.offsets = offsets
+        # per lane, a list of (words lost with the buffer, cycles skipped after the release)
         self.cuts = cuts or {}
         # per lane, a list of choices, each a list of (words checked before the restart, LANE_CTRL value)
         self.writes = writes or {}
@@ -670,19 +693,14 @@ def lane_outcomes(chip, number, entries, base, cut, writes=None):
             taken += 1
         if reset and not in_reset:
             in_reset = True
-            late = []
             if cut:
-                # the newest words are lost with the buffer, the ones before them may already be
-                # in the core's pipeline and are then checked after the lock has ended
-                for _ in range(min(cut[1], len(accepted))):
-                    accepted.pop()
+                # the newest words are lost with the buffer, and every word before them is checked under the
+                # old lock, so none joins the search after the reset
                 for _ in range(min(cut[0], len(accepted))):
-                    late.insert(0, accepted.pop())
+                    accepted.pop()
             for when, word_seen, index in accepted:
                 timeline.extend(run_word(lane, framing, when, word_seen, index))
             lane.reset_receive()
-            for when, word_seen, index in late:
-                timeline.extend(run_word(lane, framing, when, word_seen, index))
             accepted = []
             continue
         if reset:
@@ -690,7 +708,7 @@ def lane_outcomes(chip, number, entries, base, cut, writes=None):
         if in_reset:
             in_reset = False
             release = cycle
-        if release is not None and cut and cycle < release + cut[2]:
+        if release is not None and cut and cycle < release + cut[1]:
             continue
         if valid:
             accepted.append((cycle, word, base + cycle))
@@ -706,13 +724,14 @@ def run_word(lane, framing, when, word, index):
     if event is None:
         return []
     timeline = []
+    # framing starts again at the acquisition, which is the first word of the new framing
+    if event.acquired:
+        framing.restart()
+        timeline.append((when, "acquired", None))
     for block in framing.word(event.locked, event.error):
         timeline.append((when, "block", block))
     if event.locked and event.error:
         timeline.append((when, "event", event))
-    if event.acquired:
-        framing.restart()
-        timeline.append((when, "acquired", None))
     return timeline
 
 
@@ -787,6 +806,9 @@ class Model:
         outcomes = []
         mask = chip.mask()
         for choice in itertools.product(*per_lane):
+            if segment.offsets is not None:
+                outcomes.extend(self.play_cycles(chip, choice, segment, mask))
+                continue
             offsets = [(-self.jitter_ns, self.jitter_ns)] * 4
             close = self.close_acquisitions(choice, segment)
             for jitter, merge in itertools.product(itertools.product(*offsets), (False, True) if close else (False,)):
@@ -819,6 +841,39 @@ class Model:
                 outcome.codewords = codewords
                 outcome.log = log
                 outcomes.append(outcome)
+        return outcomes
+
+    def play_cycles(self, chip, choice, segment, mask, steps=30):
+        # Every lane's word reaches the top with one latency, unknown within a clk_core cycle, so each is placed in
+        # its cycle for every such latency and the cycles are taken in turn.
+        outcomes = []
+        for step in range(steps):
+            latency = (step + 0.5) * CORE_NS / steps
+            cycles = {}
+            for number, (_, _, timeline) in enumerate(choice):
+                for order, (entry, kind, payload) in enumerate(timeline):
+                    when = segment.offsets[number] + entry * segment.periods[number]
+                    cycle = math.ceil((when + latency) / CORE_NS)
+                    cycles.setdefault(cycle, []).append((number, order, kind, payload))
+            codewords = chip.codewords.copy()
+            log = chip.log.copy()
+            for cycle in sorted(cycles):
+                blocks = []
+                acquired = False
+                for number, _, kind, payload in sorted(cycles[cycle], key=lambda item: item[:2]):
+                    if kind == "block":
+                        blocks.append((number, payload))
+                    elif kind == "acquired":
+                        acquired = acquired or bool((mask >> number) & 1)
+                    else:
+                        log.event(number, payload)
+                codewords.cycle(blocks, acquired, mask)
+            outcome = copy.copy(chip)
+            outcome.lanes = [lane for lane, _, _ in choice]
+            outcome.framing = [framing for _, framing, _ in choice]
+            outcome.codewords = codewords
+            outcome.log = log
+            outcomes.append(outcome)
         return outcomes
 
     def close_acquisitions(self, choice, segment):

@@ -37,6 +37,7 @@ OP_WAIT_RX = 0x12
 OP_MARK = 0x13
 OP_CUT = 0x14
 OP_RX_RESET_AT = 0x15
+OP_PHASE = 0x16
 
 ERR_NONE = 0
 ERR_SET = 1
@@ -82,10 +83,13 @@ class Case:
         self.labels = 0
         self.pending = []
         self.sampler = random.Random(name)
+        self.placed = None
 
     # script
 
     def emit(self, op, flags=0, reg=0, a=0, b=0, c=0, d=0):
+        if op not in (OP_PHASE, OP_PLAY, OP_LABEL):
+            self.placed = None
         self.script.append([op, flags, reg, a & MASK32, b & MASK32, c & MASK32, d & MASK32])
         return self.script[-1]
 
@@ -275,10 +279,36 @@ class Case:
 
     # traffic
 
+    def phase(self, offsets):
+        # Each lane with an offset (ns) rises that long after one clk_core edge, and its next play starts one
+        # period later. The lanes must run at 10 ns, and no lane edge may fall within 0.1 ns of a clk_core edge.
+        lanes = 0
+        packed = 0
+        for number, offset in enumerate(offsets):
+            if offset is None:
+                continue
+            if offset < 0 or not 0.1 <= offset % 2.5 <= 2.4:
+                raise ValueError("%s: lane %d at %.3f ns meets clk_core" % (self.name, number, offset))
+            lanes |= 1 << number
+            packed |= int(round(offset * 1000)) << (16 * number)
+        placed = [offset for offset in offsets if offset is not None]
+        if max(placed) - min(placed) > 9.9:
+            raise ValueError("%s: lane offsets more than 9.9 ns apart" % self.name)
+        self.emit(OP_PHASE, a=lanes, b=packed & MASK32, c=packed >> 32)
+        self.placed = [None if offset is None else offset + 10.0 for offset in offsets]
+
     def play(self, entries, periods=(10.0, 10.0, 10.0, 10.0), cuts=None, drain=80, wait=True, model=True,
-             stagger=4, passes=0, writes=None):
-        # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle
+             stagger=4, passes=0, writes=None, placed=False):
+        # lane N starts N * stagger cycles late, so that lanes never acquire lock in one cycle. A placed play
+        # follows phase() directly, and the model then follows every lane's words cycle by cycle.
         entries = [list(lane) for lane in entries]
+        offsets = None
+        if placed:
+            offsets = self.placed
+            if offsets is None or stagger or passes or any(entries[n] and offsets[n] is None for n in range(4)):
+                raise ValueError("%s: a placed play needs every playing lane placed, one pass and no stagger"
+                                 % self.name)
+        self.placed = None
         if passes and any(chip.log.enable for chip in self.model.worlds):
             raise ValueError("%s: log records of a repeated play cannot be traced to their words" % self.name)
         played = []
@@ -294,7 +324,7 @@ class Case:
             played.append(stored + entries[number] * passes)
         if cuts:
             cuts = {number: cut for number, cut in cuts.items()}
-        segment = Segment(played, periods=periods, cuts=cuts, writes=writes)
+        segment = Segment(played, periods=periods, cuts=cuts, writes=writes, offsets=offsets)
         self.segment = (segment, bases, model)
         if wait:
             self.wait(drain)
@@ -1060,7 +1090,7 @@ def run_reset_rx(case, rng):
                 for cycle in range(150, 210):
                     lane_entries[cycle] = (1, lane_entries[cycle][1], 1)
             entries.append(lane_entries)
-        cuts = {target: [(late, lost, skipped) for late in range(0, 3) for lost in range(0, 6) for skipped in range(0, 5)]}
+        cuts = {target: [(lost, skipped) for lost in range(0, 6) for skipped in range(0, 5)]}
         case.play(entries, cuts=cuts, wait=False)
         case.emit(OP_WAIT_RX, a=target + 1, b=0)
         case.delay(6)
@@ -1089,6 +1119,55 @@ def run_reset_rx(case, rng):
     entries = [full(stream(number, sprinkle(sources[number].take(400), rng, 20, 30))) for number in range(4)]
     case.play(entries)
     check_all(case)
+    receive_resets_at_every_phase(case)
+
+
+# reset edges of lanes 0 and 2 at 24 phases over the clk_core cycle, in different orders
+RESET_PHASES = [(0.15 + 7.5 * step / 24, 0.15 + 7.5 * (step * 7 % 24) / 24) for step in range(24)]
+
+
+def receive_resets_at_every_phase(case):
+    # Lane 0 in PRBS31 and lane 2 in mode 4 are locked on clean words, one on every clk_rx edge, when their receive
+    # resets assert right after a word, at a phase against clk_core that steps through the cycle. No word is
+    # offered during the 300 ns of the reset, and a new stream starts on the fourth clk_rx edge after the release.
+    # A word accepted before the reset is checked under the old lock or lost with the buffer, so the new PRBS31
+    # search locks on its fifth word, and lane 2's first word after the release only fills the window. That word
+    # holds the whole anchor (shift 32), so lock waits for the anchor to pass again.
+    rng = random.Random("reset_rx receive resets at every phase")
+    pattern = random_pattern(rng, 8)
+    last = len(pattern) - 1
+    anchor = pick_anchor(pattern, last)
+    case.label("receive resets at every phase")
+    settle(case, list(range(4)))
+    case.load_pattern(2, pattern, readback=2)
+    case.configure(0, mode=3)
+    case.configure(2, mode=MODE_USER, last=last, anchor=anchor)
+    start = start_for_lock(pattern, last, anchor, 9, 3)
+    sources = {0: Source(3, rng), 2: Source(MODE_USER, rng, pattern, last, start)}
+    case.play([full(sources[0].take(30)), [], full(sources[2].take(40)), []])
+    expect_locked(case, [0, 2], True)
+    case.clear_lanes([0, 2])
+    cuts = [(lost, skipped) for lost in range(0, 6) for skipped in range(0, 3)]
+    # the anchor lies whole in the first word after each release
+    start = start_for_lock(pattern, last, anchor, 32, 0)
+    for offsets in RESET_PHASES:
+        # each reset asserts on the edge that follows the twelfth word, 130 ns after the placing clk_core edge
+        phases = tuple((offset + 130.0) % 7.5 for offset in offsets)
+        case.label("receive resets %.2f and %.2f ns after clk_core" % phases)
+        entries = [[], [], [], []]
+        fresh = {0: Source(3, rng), 2: Source(MODE_USER, rng, pattern, last, start)}
+        for number in (0, 2):
+            entries[number] = full(sources[number].take(12)) + [(0, 0, 1)] * 30 + [(0, 0, 0)] * 3
+            entries[number] += full(fresh[number].take(48))
+            sources[number] = fresh[number]
+        case.phase([offsets[0], None, offsets[1], None])
+        case.play(entries, cuts={0: cuts, 2: cuts}, stagger=0)
+        expect_locked(case, [0, 2], True)
+        for number in (0, 2):
+            for offset in (LOCK_WORDS, LANE_STATUS, WORDS_LO, ERRBITS_LO, DROPS):
+                case.read(case.lane(number, offset), mask=0xB if offset == LANE_STATUS else MASK32)
+        case.clear_lanes([0, 2])
+        case.write(FEC_CTRL, 1)
 
 
 def run_reset_apb(case, rng):
@@ -1346,10 +1425,35 @@ def run_bursty(case, rng):
         for number in range(4):
             for offset in (BURSTS, BURST_MAX, ERRBITS_LO):
                 case.read(case.lane(number, offset))
+    open_run_across_clear(case, sources)
     for number in range(4):
         case.check_lane(number)
     case.check_codewords(bins=False)
     polarity_in_traffic(case)
+
+
+def open_run_across_clear(case, sources):
+    # A word whose bits 28 to 31 are errored leaves a run of 4 open, and the lanes then stay idle for 40 clk_core
+    # cycles, so the clear meets no word. The clear discards the open run, and the next word's errors from bit 0
+    # start a new one: a run of 1 gives no burst and a run of 6 one burst of 6.
+    case.label("open run across a clear")
+    for follow in (0x00000001, 0x0000003F):
+        entries = []
+        for number in range(4):
+            lane_entries = full(sources[number].take(3))
+            lane_entries.append((1, sources[number].take(1)[0] ^ 0xF0000000, 0))
+            entries.append(lane_entries)
+        case.play(entries, drain=40)
+        case.clear_lanes(range(4))
+        entries = []
+        for number in range(4):
+            lane_entries = [(1, sources[number].take(1)[0] ^ follow, 0)]
+            lane_entries += full(sources[number].take(3))
+            entries.append(lane_entries)
+        case.play(entries, drain=40)
+        for number in range(4):
+            for offset in (BURSTS, BURST_MAX, ERRBITS_LO):
+                case.read(case.lane(number, offset))
 
 
 # words of a lane offered but not yet checked when a LANE_CTRL write completes, with a word on every cycle
@@ -1635,6 +1739,7 @@ def run_hist_access(case, rng):
     case.check_log()
     case.check_codewords()
     log_reads_ahead(case, sources)
+    codewords_beside_realignment(case)
 
 
 def log_reads_ahead(case, sources):
@@ -2116,6 +2221,104 @@ def revision_writes(case):
         case.read(case.lane(number, LANE_STATUS), mask=0x7)
     case.write(LOG_CTRL, 0)
     case.write(MEM_SEL, 0)
+
+
+def heavy_bits(rng, count=12):
+    return sum(1 << bit for bit in rng.sample(range(32), count))
+
+
+def clear_of_core(offset):
+    # the nearest offset at or after this one whose lane edges keep 0.15 ns from every clk_core edge
+    while not 0.15 <= offset % 2.5 <= 2.35:
+        offset += 0.05
+    return round(offset, 3)
+
+
+def expect_codewords(case, codewords, unlocked, slips):
+    for chip in case.model.worlds:
+        counts = (chip.codewords.codewords, chip.codewords.unlocked, chip.codewords.slips)
+        if counts != (codewords, unlocked, slips):
+            raise ValueError("%s: codeword counts %s, meant %s" % (case.name, counts, (codewords, unlocked, slips)))
+
+
+def codewords_beside_realignment(case):
+    # The codeword that a block completes is counted in the block's own cycle, so a realignment in a later cycle
+    # never takes it. Lanes are placed against clk_core and each other with phase(), and the model follows every
+    # latency of their words within a clk_core cycle. Every gap below is at least one clk_core cycle, so each read
+    # is exact.
+    rng = random.Random("hist_access codewords beside a realignment")
+    sources = [Source(3, rng), Source(1, rng)]
+    settle(case, list(range(4)))
+    case.configure(0, mode=3)
+    case.play([full(sources[0].take(20)), [], [], []])
+    codeword_before_own_acquisition(case, sources, rng)
+    case.configure(1, mode=1)
+    case.play([full(sources[0].take(20)), full(sources[1].take(20)), [], []])
+    codeword_before_other_acquisition(case, sources, rng)
+    full_queue_after_codeword(case, sources, rng)
+
+
+def codeword_before_own_acquisition(case, sources, rng):
+    # Lane 0 alone: 34 clean words after the clear and four with 12 errored bits, which end lock. Words 38 to 42
+    # seed and confirm, word 42 declares lock and ends the first block, which is tainted, and word 43 acquires.
+    case.label("codeword completed before the lane's own acquisition")
+    for step in range(8):
+        case.write(FEC_CTRL, 1)
+        case.phase([clear_of_core(0.3 + 0.9 * step), None, None, None])
+        words = sources[0].take(60)
+        for position in range(34, 38):
+            words[position] ^= heavy_bits(rng)
+        case.play([full(words), [], [], []], stagger=0, placed=True)
+        expect_codewords(case, 0, 1, 1)
+        for address in (FEC_UNLOCKED, FEC_CODEWORDS, FEC_SLIPS):
+            case.read(address)
+
+
+def codeword_before_other_acquisition(case, sources, rng):
+    # Lane 1 runs 5 or 10 words ahead of lane 0 and ends its first block while lane 0's is open. It then loses
+    # lock on four heavy words and acquires again on the word that shares lane 0's word 42, 7.6 to 9.35 ns later
+    # on its clock. Lane 1's block holds its seed word 5 words ahead, and only locked words 10 words ahead.
+    case.label("codeword completed before another lane's acquisition")
+    for step in range(16):
+        ahead = 5 if step % 2 == 0 else 10
+        gap = 7.6 + 0.25 * (step // 2)
+        first = clear_of_core((0.35 + 0.95 * step) % 7.5)
+        while not 0.15 <= (first + gap) % 2.5 <= 2.35:
+            first = clear_of_core(first + 0.05)
+        case.write(FEC_CTRL, 1)
+        case.phase([first, first + gap, None, None])
+        lane0 = sources[0].take(50)
+        for position in rng.sample(range(2, 40), 3):
+            lane0[position] ^= 1 << rng.randint(0, 31)
+        lane1 = sources[1].take(42 + ahead + 8)
+        for position in rng.sample(range(2, 30), 2):
+            lane1[position] ^= 1 << rng.randint(0, 31)
+        for position in range(33 + ahead, 37 + ahead):
+            lane1[position] ^= heavy_bits(rng)
+        case.play([[(0, 0, 0)] * ahead + full(lane0), full(lane1), [], []], stagger=0, placed=True)
+        expect_codewords(case, int(ahead == 10), int(ahead == 5), 1)
+        case.check_codewords(zeros=2)
+
+
+def full_queue_after_codeword(case, sources, rng):
+    # Lane 0 fills its queue with 16 blocks while lane 1 is idle. Then both send words from edges 7.6 to 9.04 ns
+    # apart, lane 1 first, so that each of lane 1's blocks ends a cycle or more before lane 0's next one, and the
+    # codeword that it completes takes a block from lane 0's full queue before that block arrives.
+    case.label("full queue judged after the codeword of the cycle before")
+    case.write(FEC_CTRL, 1)
+    case.play([full(sprinkle(sources[0].take(680), rng, 10, 60)), [], [], []])
+    for step in range(10):
+        gap = 7.6 + 0.16 * step
+        first = clear_of_core((0.2 + 0.77 * step) % 7.5)
+        while not 0.15 <= (first + gap) % 2.5 <= 2.35:
+            first = clear_of_core(first + 0.05)
+        case.phase([first + gap, first, None, None])
+        entries = [full(sprinkle(sources[number].take(85), rng, 5, 40)) for number in range(2)]
+        case.play(entries + [[], []], stagger=0, placed=True)
+        expect_codewords(case, 2 * step + 2, 0, 0)
+        for address in (FEC_SLIPS, FEC_CODEWORDS, FEC_UNLOCKED):
+            case.read(address)
+    case.check_codewords()
 
 
 RUNS = {
