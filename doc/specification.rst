@@ -740,6 +740,12 @@ covered by the testbench run that its row names.
      - The preceding bits always come from the checker's expected word. The first counted word follows the
        confirming word, whose expected word is known.
 
+Later releases change the RTL for the lane polarity (release 1.5), ``REVISION`` and three mends of the statistics
+(release 1.6), as Interface and the sections above describe them. The testbench covers the polarity in runs
+``bursty`` and ``registers``, ``REVISION`` in ``registers`` and the reset runs, and the mends in ``reset_rx`` (a word
+read as ``rx_ready`` falls), ``bursty`` (a clear that meets no word) and ``hist_access`` (a codeword beside a
+realignment). Each of these checks fails on the RTL without its change.
+
 The routed top of run T6 missed setup at the slow corner on 26 endpoints, by up to 0.342 ns, all from
 ``u_apb_slave/host_addr`` to ``u_reg_file/host_rdata``. About 6.5 ns of the 7.5 ns cycle went to the address decode,
 the fan-out of the decoded select and the read multiplexer, and little of it to wire. ``reg_file`` therefore registers
