@@ -642,7 +642,11 @@ release 1.3's 24 and 31, and top 99 is a new mutation of the same line as releas
 same mutations as before. Rows of mutants that the release 1.4 draw no longer holds keep release 1.3's numbers. The
 release 1.5 RTL draws the same mutations at the same numbers (the same command at 9ca2cd4): its survivors are
 partition 1, 25, 32, 103 and 105 and top 11, 23, 93, 99 and 100. Top 5 is now proved equivalent by the mutants check
-and replaced, and top 94 set aside, so their rows stand for release 1.4's draw.
+and replaced, and top 94 set aside, so their rows stand for release 1.4's draw. Release 1.6's RTL (the mutants check
+of both files at 578a863, with release 1.6's bench) leaves partition 1, 25, 32, 103 and 105 and top 5, 11, 23, 95,
+96, 101 and 102. Top 95, 96, 101 and 102 are the mutations of release 1.4's top 93, 94, 99 (release 1.4) and 100,
+renumbered because the ``fec_stats`` mend adds mutation points ahead of them, and the rows below keep the older
+numbers. Top 5 is the same mutation as before and survives again.
 
 The draw holds no mutant of release 1.5's polarity logic, so its one-bit changes were also made by hand, 41 in all
 (stuck values, inversions, lost resets, other enables and bits of ``request_invert``, ``word_invert``, the inversion
