@@ -196,17 +196,28 @@ fill-effect:
 	@$(foreach level,agnel_channel agnel_ed,GROUND_DB=$(call results,$(level))/6_final.odb \
 	  GROUND_OUT=$(call results,$(level))/$(GROUNDED).odb openroad -threads 1 -exit -no_splash scripts/fill_ground.tcl \
 	  > $(REPORTS)/fill_ground_$(level).log 2>&1 || { echo "FAIL fill effect: $(level) not grounded"; exit 1; } &&) true
-	@$(MAKE) --no-print-directory flat-timing clock-report STAGE=$(GROUNDED) REPORTS=$(REPORTS)/fill_effect \
+	@$(MAKE) --no-print-directory -k flat-timing clock-report STAGE=$(GROUNDED) REPORTS=$(REPORTS)/fill_effect \
 	  FLAT_WORK=$(FLAT_WORK)/fill_effect > $(REPORTS)/fill_effect.log 2>&1 || true
-	python3 scripts/fill_effect.py $(REPORTS) $(REPORTS)/fill_effect | tee $(REPORTS)/fill_effect.rpt
+	@$(MAKE) --no-print-directory fill-effect-compare
+
+# the comparison's status is its own, not that of a pipe into tee
+FILL_EFFECT_WITHOUT ?= $(REPORTS)
+FILL_EFFECT_GROUNDED ?= $(REPORTS)/fill_effect
+FILL_EFFECT_REPORT ?= $(REPORTS)/fill_effect.rpt
+fill-effect-compare:
+	@mkdir -p $(dir $(FILL_EFFECT_REPORT))
+	@python3 scripts/fill_effect.py $(FILL_EFFECT_WITHOUT) $(FILL_EFFECT_GROUNDED) > $(FILL_EFFECT_REPORT); \
+	  status=$$?; cat $(FILL_EFFECT_REPORT); exit $$status
 
 # the comparison must refuse a target missed with the fill grounded and a report set without its clock report
 fill-effect-negative:
 	! python3 scripts/fill_effect.py tests/cases/fill_effect/without tests/cases/fill_effect/grounded > /dev/null
 	! python3 scripts/fill_effect.py tests/cases/fill_effect/without tests/cases/flow > /dev/null
-	@echo "fill-effect-negative: a missed target and a missing report refused"
+	! $(MAKE) --no-print-directory fill-effect-compare FILL_EFFECT_WITHOUT=tests/cases/fill_effect/without \
+	  FILL_EFFECT_GROUNDED=tests/cases/fill_effect/grounded FILL_EFFECT_REPORT=$(BUILD)/fill_effect_negative.rpt > /dev/null
+	@echo "fill-effect-negative: a missed target and a missing report refused, also through fill-effect-compare"
 
-.PHONY: fill-effect fill-effect-negative
+.PHONY: fill-effect fill-effect-compare fill-effect-negative
 
 # density of every layer over the whole layout and in every 800 um window, from the kit's density deck
 density-report:
