@@ -6,12 +6,15 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run: P16 for the partition and T14 for the top, the fourth closing run
-(release 1.3), ``make signoff`` advanced in one build folder to commit f3bccbb, in which both levels gave SIGNOFF
-PASS and every project check passed (``runs/closure.rst``, section Fourth closing run). One ``make signoff`` from an
-empty build folder at c369518 (the same flow and sources) rebuilt both with the same figures, and both levels' release
-runs on that build give SIGNOFF PASS: release 1.3, tag ``v1.3``. The hand-off views come from that build. A figure that rests on the partition's abstract is marked as an estimate. The
-kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only model.
+Figures measured on a layout name their run. P22 for the partition and T19 for the top are release 1.6's closing
+run, ``make signoff`` started at 5040642 and advanced in the same build folder to commit b0dcd82 after the partition's
+first sign-off (P21) missed setup by 1.3 ps (``runs/release_1_6_closing_run.rst``). The hand-off views come from that
+build. A figure that this run did not measure keeps the run it was measured on. P19 and T17 are release 1.4's closing
+run (``runs/release_1_4_closing_run.rst``). P16 and T14 are the fourth closing run (release 1.3), ``make signoff``
+advanced in one build folder to commit f3bccbb, in which both levels gave SIGNOFF PASS and every project check passed
+(``runs/closure.rst``, section Fourth closing run). A figure that rests on the partition's abstract is marked as an
+estimate. The kit's SRAM macros have slow, typical and fast Liberty views, so no figure here rests on a typical-only
+model.
 
 The top's first global route ends with 0 overflow, and the hand-off layout is clean at sign-off (routing, DRC, LVS,
 parasitics, antennas with the partitions' inputs counted).
@@ -113,38 +116,38 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Arrival
      - Run
    * - ``u_ch0/u_datapath_gate``
-     - 1.286 ns
-     - T14 with P16
+     - 1.301 ns
+     - T19 with P22
    * - ``u_ch0/u_histogram_gate``
-     - 1.660 ns
-     - T14 with P16
+     - 1.551 ns
+     - T19 with P22
    * - ``u_ch1/u_datapath_gate``
-     - 1.272 ns
-     - T14 with P16
+     - 1.395 ns
+     - T19 with P22
    * - ``u_ch1/u_histogram_gate``
      - 1.645 ns
-     - T14 with P16
+     - T19 with P22
    * - ``u_ch2/u_datapath_gate``
-     - 1.211 ns
-     - T14 with P16
+     - 1.334 ns
+     - T19 with P22
    * - ``u_ch2/u_histogram_gate``
-     - 1.585 ns
-     - T14 with P16
+     - 1.584 ns
+     - T19 with P22
    * - ``u_ch3/u_datapath_gate``
-     - 1.228 ns
-     - T14 with P16
+     - 1.247 ns
+     - T19 with P22
    * - ``u_ch3/u_histogram_gate``
-     - 1.602 ns
-     - T14 with P16
+     - 1.497 ns
+     - T19 with P22
    * - ``u_cw_gate``
-     - 0.495 ns
-     - T14 with P16
+     - 0.492 ns
+     - T19 with P22
    * - ``u_reg_gate``
-     - 1.245 ns
-     - T14 with P16
+     - 1.381 ns
+     - T19 with P22
    * - ``clk_trunk_tap_ungated``
-     - 1.167 ns
-     - T14 with P16
+     - 1.217 ns
+     - T19 with P22
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -155,36 +158,36 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - Spread of the four partition clock pins
      - at most 0.15 ns
-     - 0.045 ns
-     - T14 with P16
+     - 0.116 ns
+     - T19 with P22
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.475 ns
-     - T14 with P16
+     - 3.580 ns
+     - T19 with P22
    * - ``clk_core`` sinks in each partition
      -
-     - 2.861 to 3.326 ns, skew 0.390 ns (at most 0.6 ns)
-     - T14 with P16
+     - 2.807 to 3.440 ns, skew 0.485 ns (at most 0.6 ns)
+     - T19 with P22
    * - ``clk_core`` sinks of the top
      -
-     - 2.921 to 3.475 ns
-     - T14 with P16
+     - 3.014 to 3.580 ns
+     - T19 with P22
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.615 ns
-     - T14 with P16
+     - 0.774 ns
+     - T19 with P22
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
-     - 1.525, 1.712, 1.833 and 1.514 ns
-     - T14 with P16
+     - 1.639, 1.983, 1.983 and 1.621 ns
+     - T19 with P22
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
-     - 0.134 ns
-     - T14 with P16
+     - 0.361 ns
+     - T19 with P22
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
-     - 88.4% (11,083 of 12,532)
-     - T14 with P16
+     - 88.4% (11,087 of 12,544)
+     - T19 with P22
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -297,7 +300,7 @@ one clock domain and one level, which needs no lockup latch, and holds at most 3
 and ``test_mode`` gives the reset pins direct control of the reset trees, so the resets must be held steady around
 every shift.
 
-.. list-table:: Chains, as traced on the placed netlists of commit 4b52a9c (Clocking, section Modes and scan)
+.. list-table:: Chains, as traced by ``make scan-shift`` on the routed netlists of T19 with P22
    :header-rows: 1
 
    * - Chains
@@ -307,7 +310,7 @@ every shift.
    * - 10N to 10N+7
      - ``u_chN``
      - ``clk_core``
-     - 253 (10N to 10N+2) or 252
+     - 257 (10N to 10N+6) or 256
    * - 10N+8, 10N+9
      - ``u_chN``
      - ``clk_rxN``
@@ -315,13 +318,14 @@ every shift.
    * - 40 to 54
      - top
      - ``clk_core``
-     - 288 (40) or 287
+     - 289 (40 to 43) or 288
    * - 55
      - top
      - ``pclk``
      - 95
 
-``make scan-shift`` shifts through every chain of the routed netlist and passed on T14 with P16.
+``make scan-shift`` shifts through every chain of the routed netlist and passed on T19 with P22. Clocking, section
+Modes and scan, gives how the chains are built.
 
 Supply and power
 ----------------
@@ -356,8 +360,8 @@ outside this budget.
      - Run
    * - Static IR drop, partition
      - 1.5%
-     - 0.030% (VDD), 0.042% (VSS)
-     - P16
+     - 0.038% (VDD), 0.048% (VSS)
+     - P22
    * - Static IR drop, top
      - 1.5%
      - 0.176% (VDD), 0.126% (VSS), estimate
@@ -383,62 +387,63 @@ narrower gaps. The top's channels and margins, which carry no rows, take Activ a
 KLayout filler in the GDS alone (``flow/lib/fill_feol.py``). Floorplan and power, section Fill, gives the rules and
 keep-outs.
 
-.. list-table:: Density in release 1.4's closing run (P19 and T17), ``make density-report`` with the kit's density deck
+.. list-table:: Density, ``make density-report`` with the kit's density deck
    :header-rows: 1
 
    * - Layer
      - Limits, whole / any 800 um window
-     - Partition, whole (lowest and highest window)
-     - Top, whole (lowest and highest window)
+     - Partition (P22), whole (lowest and highest window)
+     - Top (T17), whole (lowest and highest window)
    * - Activ
      - 35% to 55% / 25% to 65%
-     - 36.92% (36.52% to 37.36%)
+     - 36.92% (36.61% to 37.35%)
      - 37.52% (35.52% to 40.17%)
    * - GatPoly
      - at least 15%
-     - 21.11%
+     - 21.07%
      - 21.41%
    * - Metal1
      - 35% to 60% / 25% to 75%
-     - 42.76% (42.70% to 43.99%)
+     - 42.74% (42.65% to 44.00%)
      - 44.12% (40.31% to 46.36%)
    * - Metal2
      - 35% to 60% / 25% to 75%
-     - 36.18% (30.97% to 39.03%)
+     - 36.28% (30.93% to 39.04%)
      - 38.02% (29.48% to 42.72%)
    * - Metal3
      - 35% to 60% / 25% to 75%
-     - 37.62% (32.19% to 40.76%)
+     - 37.85% (32.06% to 41.43%)
      - 39.24% (30.13% to 43.93%)
    * - Metal4
      - 35% to 60% / 25% to 75%
-     - 41.40% (35.52% to 44.70%)
+     - 41.80% (35.94% to 45.14%)
      - 41.02% (31.21% to 48.01%)
    * - Metal5
      - 35% to 60% / 25% to 75%
-     - 44.37% (39.57% to 46.88%)
+     - 44.81% (40.26% to 47.52%)
      - 46.80% (38.32% to 49.75%)
    * - TopMetal1
      - 25% to 70%
-     - 38.73%
+     - 38.71%
      - 39.22%
    * - TopMetal2
      - 25% to 70%
      - 29.94%
      - 45.70%
 
-Windows are 800 um squares at 400 um steps, 3 over the partition and 28 over the top; sign-off's run of the same deck
-found no marker at either level. Metal2 is the tightest layer, 1.2 points over its 35% minimum in the partition and
-4.5 points over the window minimum of 25% in the top's lowest window.
+Windows are 800 um squares at 400 um steps, 3 over the partition and 28 over the top. The top's figures are those of
+release 1.4's closing run. Sign-off's run of the same deck found no marker on P22 or on T17. Metal2 is the tightest
+layer, 1.3 points over its 35% minimum in the partition and 4.5 points over the window minimum of 25% in the top's
+lowest window.
 
 Sign-off's extraction does not see fill, so every timing, power and IR figure of this document is that of the
 layout without its fill. ``make fill-effect`` extracts both levels again with every fill shape as grounded metal,
 which couples more than the floating fill does, and runs the flat timing and the clock report on that extraction.
 
-In the closing run the fill, taken as grounded, moved the worst setup slack at the slow corner from +0.151 ns to
-+0.076 ns, the worst hold slack from +0.086 ns to +0.085 ns, the latest trunk arrival from 1.544 ns to 1.552 ns
-(target 1.8 ns), the partition pin spread from 0.026 ns to 0.027 ns, the block skew from 0.622 ns to 0.621 ns and the
-latest ``clk_rx`` insertion to 2.050 ns (target 3.0 ns), and every target held
+In release 1.4's closing run (P19 and T17) the fill, taken as grounded, moved the worst setup slack at the slow
+corner from +0.151 ns to +0.076 ns, the worst hold slack from +0.086 ns to +0.085 ns, the latest trunk arrival from
+1.544 ns to 1.552 ns (target 1.8 ns), the partition pin spread from 0.026 ns to 0.027 ns, the block skew from 0.622 ns
+to 0.621 ns and the latest ``clk_rx`` insertion to 2.050 ns (target 3.0 ns), and every target held
 (``runs/excerpts/release_1_4_closing_signoff.txt``).
 
 Spare cells
@@ -463,8 +468,8 @@ clock, reset and scan pins.
      - 29 sets, 348 cells
      - 5,104 um2, 59.8 nW
 
-The figures are those of release 1.4's closing run (P19, T17), with the leakage summed from sign-off's power table
-over the spares and their tie cells (``runs/release_1_4_closing_run.rst``, section Spares).
+The figures are those of release 1.6's closing run (P22, T19), the same as release 1.4's. The leakage is summed from
+sign-off's power table over the spares and their tie cells.
 
 Engineering changes
 -------------------
@@ -557,14 +562,14 @@ Timing at the block's boundary
      - Value
      - Run
    * - Setup, partition, slow corner
-     - +0.245 ns
-     - P16
+     - +0.024 ns
+     - P22
    * - Hold, partition, every corner
-     - +0.062 ns
-     - P16
+     - +0.121 ns (fast corner)
+     - P22
    * - Partition port registers against the mean ``clk_core`` arrival
-     - within 0.268 ns
-     - P16
+     - within 0.351 ns (slow corner)
+     - P22
    * - Setup, top, slow corner
      - +0.861 ns, estimate
      - T14
@@ -572,9 +577,9 @@ Timing at the block's boundary
      - +0.058 ns (fast corner), estimate
      - T14
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.245 ns (slow, ``func``), +3.538 ns (slow, ``shift``); hold +0.155 ns (slow) and +0.060 ns
+     - setup +0.325 ns (slow, ``func``), +3.250 ns (slow, ``shift``); hold +0.009 ns (slow) and +0.059 ns
        (fast); every driver with a wire annotated
-     - T14 with P16
+     - T19 with P22
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.
