@@ -364,12 +364,12 @@ outside this budget.
      - P22
    * - Static IR drop, top
      - 1.5%
-     - 0.176% (VDD), 0.126% (VSS), estimate
-     - T14
+     - 0.095% (VDD), 0.067% (VSS), estimate
+     - T19
    * - Power on the workload run, typical corner
      -
-     - 63.61 mW for the block, of which 10.15 mW a partition (release 1.2: 91.98 and 15.23 mW)
-     - T14 with P16
+     - 64.02 mW for the block, of which 10.25 mW a partition (release 1.2: 91.98 and 15.23 mW)
+     - T19 with P22
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -440,7 +440,11 @@ Sign-off's extraction does not see fill, so every timing, power and IR figure of
 layout without its fill. ``make fill-effect`` extracts both levels again with every fill shape as grounded metal,
 which couples more than the floating fill does, and runs the flat timing and the clock report on that extraction.
 
-In release 1.4's closing run (P19 and T17) the fill, taken as grounded, moved the worst setup slack at the slow
+In release 1.6's closing run (T19 with P22) the fill, taken as grounded, moved the worst hold slack at the slow corner
+from +0.009 ns to -0.003 ns in ``func`` and -0.002 ns in ``shift``, on ``u_apb_slave/host_addr[5]`` to ``B_ADDR[4]``
+of ``u_event_log/u_log_hi_ram``, so that target is missed, and every other figure held, the 28 clock report targets
+among them (``runs/release_1_6_closing_run.rst``, section Fill effect). In release 1.4's closing run (P19 and T17)
+the fill, taken as grounded, moved the worst setup slack at the slow
 corner from +0.151 ns to +0.076 ns, the worst hold slack from +0.086 ns to +0.085 ns, the latest trunk arrival from
 1.544 ns to 1.552 ns (target 1.8 ns), the partition pin spread from 0.026 ns to 0.027 ns, the block skew from 0.622 ns
 to 0.621 ns and the latest ``clk_rx`` insertion to 2.050 ns (target 3.0 ns), and every target held
@@ -571,11 +575,11 @@ Timing at the block's boundary
      - within 0.351 ns (slow corner)
      - P22
    * - Setup, top, slow corner
-     - +0.861 ns, estimate
-     - T14
+     - +0.811 ns, estimate
+     - T19
    * - Hold, top, every corner
-     - +0.058 ns (fast corner), estimate
-     - T14
+     - +0.009 ns (slow corner), +0.059 ns (fast corner), estimate
+     - T19
    * - Setup and hold, flat across both levels, both modes
      - setup +0.325 ns (slow, ``func``), +3.250 ns (slow, ``shift``); hold +0.009 ns (slow) and +0.059 ns
        (fast); every driver with a wire annotated

@@ -401,6 +401,37 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 539,378
 
+   * - P21
+     - 5040642
+     - agnel_channel
+     - release 1.6 closing run, first partition: SIGNOFF FAIL on slack alone (one endpoint by 1.3 ps)
+     - -0.001 (missed)
+     - 0.00
+     - +0.121 (met)
+     - 0
+     - 0
+     - 376,274
+   * - P22
+     - b0dcd82
+     - agnel_channel
+     - release 1.6 closing run, P21's build advanced from the ECO stage: SIGNOFF PASS, density on
+     - +0.024 (met)
+     - 0.00
+     - +0.121 (met)
+     - 0
+     - 0
+     - 376,312
+   * - T19
+     - b0dcd82
+     - agnel_ed
+     - release 1.6 closing run: SIGNOFF PASS, density on; fill-effect misses hold by 3 ps at the slow corner
+     - +0.811 (met)
+     - 0.00
+     - +0.009 (met)
+     - 0
+     - 0
+     - 542,028
+
 Records of the runs that decided something:
 
 - ``release_history.rst``: every release with its commit, tag, runs and figures.
@@ -433,5 +464,7 @@ Records of the runs that decided something:
   computation, the route check on the change, and routing with the other nets held).
 - ``release_1_5_closing_run.rst``: P20 and T18, release 1.5's closing run: the base rebuilt from release 1.4's
   commit, the patch at both levels, the frozen figures and the targets against release 1.4.
+- ``release_1_6_closing_run.rst``: P21, P22 and T19, release 1.6's closing run, a new run of both levels, with the
+  fill-effect miss.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P20 and T18, release 1.5's closing run.
+  --record``): P22 and T19, release 1.6's closing run.

@@ -13,6 +13,11 @@ levels.
      - Tag
      - Runs
      - Record
+   * - 1.6
+     - not yet tagged
+     -
+     - P22, T19 (built at 5040642, advanced to b0dcd82), first partition P21
+     - ``release_1_6_closing_run.rst``
    * - 1.5
      - 3ed44cd
      - ``v1.5``
@@ -43,6 +48,17 @@ levels.
      - ``v1.0``
      - P12, T7c (first closing run, 4e80cdf)
      - ``closure.rst``, section First closing run
+
+Release 1.6
+-----------
+
+Release 1.6 adds the read-only register ``REVISION`` (0x024, 0x0106) and mends three defects of the lane and codeword
+statistics (a word read as a receive reset reaches the core side, a clear that meets no word, and a codeword beside
+a realignment). With the polarity control of release 1.5, these changes are made in the sources, and both levels
+are laid out anew from them. The ECO scripts and patch sets of releases 1.5 and 1.6 stay in the tree and run at
+9521aff. P22 and T19 give ``SIGNOFF PASS`` at both levels, and the block draws 64.02 mW. With the fill grounded,
+hold at the slow corner misses by 3 ps on one log SRAM address path, so the release is not yet tagged
+(``release_1_6_closing_run.rst``).
 
 Release 1.5
 -----------
