@@ -9,7 +9,7 @@ passes a neighbor's 136-bit transmit bus through one register stage. There are 1
 in every region that has work only some of the time, and a scripted clk_core trunk down the corridor between the
 partitions.
 
-![Routed top of run T18 at 3ed44cd (release 1.5): the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top of run T19 at b0dcd82 (release 1.6): the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
 The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) and shows cells (decaps among them),
 macros and the trunk, not the metal fill. The specification is in `doc/` (start at `doc/index.rst`, ports and
@@ -18,38 +18,42 @@ registers in `doc/interface.rst`), the run records are in `runs/`, and every rel
 
 ## Targets and results
 
-Release 1.5 is signed off. Its figures are those of the closing run, partition P20 and top T18, from one
-`make signoff` at 8 threads with an empty build folder, in a clean clone of 49f5d59 that was fast-forwarded to bd80b7f
-before the patch stages. The run is recorded at 3ed44cd (`runs/release_1_5_closing_run.rst`), and the release runs
-at 3ed44cd on its build give `SIGNOFF PASS` with 32 checks at both levels. Where a row gives two figures, the first
-is the partition's.
+Release 1.6 is release 1.4's design with the lane polarity control, the read-only register `REVISION` (0x024, reads
+0x0106) and three mends of the lane and codeword statistics, laid out anew at both levels. Both levels give
+`SIGNOFF PASS`, but two project targets are missed (timing with the fill grounded, current density at the top), so
+release 1.6 is not yet tagged
+and release 1.5 (3ed44cd, `v1.5`) is the last release. The figures are those of the closing run, partition P22 and top T19, from `make signoff` at 8 threads in a clean clone, recorded
+in `runs/release_1_6_closing_run.rst`. The clone's build started empty at 5040642, where the partition's sign-off
+missed setup by 1.3 ps (P21), and was advanced to b0dcd82, which gives the partition's ECO stage three passes, so
+that every stage from the partition's ECO stage on ran again. Where a row gives two figures, the first is the
+partition's. Release 1.5's figures are those of P20 and T18 at 3ed44cd.
 
-| Target | Specification | Release 1.5 | Run, commit |
-|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, density and `frozen` on | P20, T18, 3ed44cd |
-| Lane polarity (`LANE_CTRL.invert`) | every mode | locks and counts on inverted data in every mode | P20, T18, 3ed44cd |
-| Frozen base layout | outline, pins, placement and clock trees kept | pass, 106 and 46 cells added, 54 and 10 removed, none moved or resized | P20, T18, 3ed44cd |
-| Block power, workload, typical corner | at most 78.0 mW | 63.54 mW, 10.14 mW a partition | T18, P20, 3ed44cd |
-| Setup, hold, partition | no negative slack | +0.151 ns, +0.022 ns | P20, 3ed44cd |
-| Setup, hold, top | no negative slack | +0.685 ns, +0.086 ns | T18, 3ed44cd |
-| Checked words, slowest lane | at least 100 M words/s | 100 M words/s | P20, T18, 3ed44cd |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | T18, 3ed44cd |
-| Static IR drop | at most 1.5% a level | 0.044%, 0.228% | P20, T18, 3ed44cd |
-| Clock report | 28 targets, trunk arrival at most 1.8 ns | all met, trunk arrival 0.474 to 1.546 ns | T18, 3ed44cd |
-| Flat timing | no negative slack | setup +0.151 ns, hold +0.086 ns | T18 with P20, 3ed44cd |
-| Timing with the fill grounded | every target | pass, setup +0.076 ns | T18 with P20, 3ed44cd |
-| Current density | at most 1.0 of the limit | 0.839, 0.837 | P20, T18, 3ed44cd |
-| Metal density | the kit's rules | pass, Metal2 36.16% and 38.01% | P20, T18, 3ed44cd |
-| Scan shift, reset simulation | pass | pass at both levels | P20, T18, 3ed44cd |
-| Line and branch coverage | at least 90% each | 99.77% and 98.04%, 99.86% and 98.46% | P20, T18, 3ed44cd |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18, 28 and 17 | P20, T18, 3ed44cd |
-
-The base, release 1.4 rebuilt from 7c4efd9 in the same run, signs off with P19's and T17's figures.
+| Target | Specification | Release 1.6 | Release 1.5 | Run, commit |
+|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 and 31 checks | `SIGNOFF PASS`, 31 checks | P22, T19, b0dcd82 |
+| Statistics mends (receive reset, clear, codewords) | a test each, failing before the mend | `reset_rx`, `bursty`, `hist_access` fail on fd37d7a's RTL and pass | not made | bench, 578a863 |
+| `REVISION` | reads 0x0106, writes fail | pass (bench and two faults) | answers `pslverr` | P22, T19, b0dcd82 |
+| Block power, workload, typical corner | at most 78.0 mW | 64.02 mW, 10.25 mW a partition | 63.54 mW, 10.14 mW | T19, P22, b0dcd82 |
+| Setup, hold, partition | no negative slack | +0.024 ns, +0.121 ns | +0.151 ns, +0.022 ns | P22, b0dcd82 |
+| Setup, hold, top | no negative slack | +0.811 ns, +0.009 ns (slow corner) | +0.685 ns, +0.086 ns | T19, b0dcd82 |
+| Cells, cell area | reported | 24,228 and 31,189, 376,312 and 542,028 um2 | 24,177 and 30,955, 375,898 and 539,378 um2 | P22, T19, b0dcd82 |
+| Checked words, slowest lane | at least 100 M words/s | 100 M words/s | 100 M words/s | P22, T19, b0dcd82 |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | 256 x 32 | T19, b0dcd82 |
+| Static IR drop | at most 1.5% a level | 0.048%, 0.095% | 0.044%, 0.228% | P22, T19, b0dcd82 |
+| Clock report | 28 targets, trunk arrival at most 1.8 ns | all met, trunk arrival 0.492 to 1.645 ns, block skew 0.774 ns | all met, 0.474 to 1.546 ns, 0.620 ns | T19, b0dcd82 |
+| Flat timing | no negative slack | setup +0.325 ns, hold +0.009 ns (slow corner) | +0.151 ns, +0.086 ns | T19 with P22, b0dcd82 |
+| Timing with the fill grounded | every target | **missed**: hold -0.003 ns at the slow corner, one log SRAM address pin; setup +0.222 ns | pass, +0.076 ns | T19 with P22, b0dcd82 |
+| Current density | at most 1.0 of the limit | **missed** at the top: 0.952, 1.248 (one single-cut via of a clock net) | 0.839, 0.837 | P22, T19, b0dcd82 |
+| Metal density | the kit's rules | pass, Metal2 36.28% and 37.75% | pass | P22, T19, b0dcd82 |
+| Scan shift, reset simulation | pass | pass at both levels | pass | P22, T19, b0dcd82 |
+| Line and branch coverage | at least 90% each | 99.77% and 98.06%, 99.86% and 98.49% | 99.77% and 98.04%, 99.86% and 98.46% | P22, T19, b0dcd82 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18, 27 and 16 | 27 and 18, 28 and 17 | P22, T19, b0dcd82 |
 
 ## Releases
 
 | Release | Commit | Tag | What changed | Record |
 |---|---|---|---|---|
+| 1.6 | not yet tagged | | polarity, `REVISION`, three statistics mends, a new run of both levels | `runs/release_1_6_closing_run.rst` |
 | 1.5 | 3ed44cd | `v1.5` | lane polarity control, made as an ECO on release 1.4's layout | `runs/release_1_5_closing_run.rst` |
 | 1.4 | 7c4efd9 | `v1.4` | fill and density, current density, spare cells, calibrated estimates | `runs/release_1_4_closing_run.rst` |
 | 1.3 | b7e5f3d | `v1.3` | clock buffers sized by tree level, 0.75 ns transition limit, 63.61 mW | `runs/closure.rst` |
@@ -59,65 +63,51 @@ The base, release 1.4 rebuilt from 7c4efd9 in the same run, signs off with P19's
 
 ## Open
 
-Release 1.6 is in progress from commit f5b04ce on, and nothing of it is signed off. Its development trials
-are in `runs/release_1_6_trials.rst`.
-
-- Done: the frozen design (release 1.4) is the checkout's own source again (`make frozen-sources`, 223 files equal
-  to 7c4efd9), each change is a patch set in `eco/` applied to a copy under `build/eco/`, with its own sign-off
-  configuration (`signoff/*_polarity.toml`, `agnel_ed_revision.toml`); `make fingerprint` compares a rebuild with
-  release 1.4's layout shape for shape (all layers equal on release 1.5's rebuild of 7c4efd9); `REVISION` (0x024,
-  0x0106) with its bench tests and faults; a bench check on top mutant 93; the patch stage's hold check in the
-  sign-off modes (cfg_invert path +0.266 ns on a development build of release 1.5's partition); the polarity
-  change built from its copy on the frozen layout, `frozen` passing at both levels (trial P1).
-- Open: the metal-only `REVISION` change routes with no fault, antenna or other net changed (trial M7), but 47
-  pins on base nets that now reach far spares are over the slew limit, and spare buffers for them (trial M8) bring
-  back an antenna net; it has not been filled, finished or signed off; the number's bits come from the decode, not from tie cells; no closing run of release 1.6 has been
-  made, and the polarity and revision configurations have no sign-off figures yet.
-
-No row of `signoff/pending` is open. Partition mutant 25 and top mutant 23 rest on arguments that `make proofs` did
-not decide, and top mutant 5 survived the revision copy's mutants draw.
+- The ECO scripts and patch sets of releases 1.5 and 1.6 (`flow/patch.mk`, `flow/lib/eco_*`, `scripts/*fingerprint*`,
+  `scripts/frozen_sources.sh`, `eco/`, configurations in `eco/signoff/`) stay in the tree and run at 9521aff, where
+  the sources are release 1.4's; neither `make` nor CI runs them. The metal-only `REVISION` change on release 1.5's
+  top was never completed (`runs/release_1_6_trials.rst`).
+- No bench section changes the lane mask while a codeword is forming, although the `fec_stats` mend covers that
+  case too. Run `reset_core` checks `FEC_CODEWORDS` and 10 bins as two-value bounds since the reference model
+  takes acquisitions one word later (`tb/README.rst`).
+- Partition mutant 25 and top mutant 23 rest on arguments that `make proofs` did not decide. Top mutant 5 survives
+  the draw again and is argued (`doc/design_review.rst`). Sign-off's `equiv` of the partition rests 2 of 8,990
+  compare points (`u_burst_track.shape_inner[2:1]`) on 20,000 random cycles.
+- With the fill grounded, hold at the slow corner misses by 3 ps (func) and 2 ps (shift) on one path,
+  `u_apb_slave/host_addr[5]` to `B_ADDR[4]` of `u_event_log/u_log_hi_ram`, whose hold time there is 0.872 ns; without
+  the fill it is +0.009 ns (T19, `make fill-effect`). The closing run's own fill-effect step passed because its
+  status was that of a pipe into `tee` (fixed in d87034c; rerun on the closing build). The flow repairs hold with
+  no margin at the slow corner, so the address paths of the log SRAMs need one before release.
+- `make em` at the top reads 1.248 of the limit on one single-cut Via3 of clock net
+  `clknet_4_8_0_clk_trunk_tap_ungated_out` (0.211 mA rms against 0.169 mA); the partition reads 0.952 (T19, P22).
+- The release runs (`signoff run ... --release`) and the tag are not done.
+- No row of `signoff/pending` is open.
 
 ## Building and testing
 
 The project needs the tools of this machine: `signoff` (the sign-off command), yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout and
-`patch`. Only a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. Build output goes to `build/`,
-best a link to a cache folder, and a stage reruns only when the content of its inputs changes.
+OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and KLayout. Only
+a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. Build output goes to `build/`, best a link
+to a cache folder, and a stage reruns only when the content of its inputs changes.
 
-- `make ci` is the test command that CI runs: `signoff run ... --only lock,design,bench,mutants,coverage` on the
-  frozen design and on the released copy, the partition's flow through global placement with its checks,
-  `signoff run --early` at both levels, the frozen sources check and the negative cases. It ends with a line
-  `N passed, N failed`. A clean clone of e0373c5 with an empty `HOME` gave 19 passed, 0 failed in 15 minutes.
-- `make signoff` (`scripts/signoff.sh`) builds and signs off the frozen design, then `make eco-polarity` and
-  `make eco-revision`, signs each change off, runs the project's checks on the released layout in the revision copy,
-  and ends with `signoff lock`.
+- `make ci` is the test command that CI runs: `signoff run ... --only lock,design,bench,mutants,coverage` at both
+  levels, the partition's flow through global placement with its checks, `signoff run --early` at both levels, and
+  the negative cases. It ends with a line `N passed, N failed`. A clean clone of 94b4eb9 with an empty `HOME` gave 12 passed, 0 failed in
+  18 minutes.
+- `make signoff` (`scripts/signoff.sh`) builds both levels, signs each off with `--record`, runs the project's
+  checks on the result and ends with the current density check.
 - Flow stages per level (`channel-` or `top-`) are `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`,
-  `route`, `eco`, `route-check`, `fill` and `finish`. The patch stages (`flow/patch.mk`) run in a copy with
-  `LAYOUT_FROM=patch`; `LAYOUT_FROM=rtl` in a copy is a respin.
+  `route`, `eco`, `route-check`, `fill` and `finish`. `make views` writes the hand-off views to `build/handoff/`.
 - The project's checks are `make power-activity`, `power-estimate`, `power-breakdown`, `scan-shift`, `reset-x`,
   `flat-timing`, `clock-report`, `utilization`, `density-report`, `fill-effect`, `em`, `spare-list`,
-  `rc-calibration`, `rc-effect`, `proofs`, `frozen-sources`, `fingerprint` and `fingerprint-metal-only`, and their
-  negative cases carry the suffix `-negative`. `make views` writes the hand-off views to `build/handoff/`.
+  `rc-calibration`, `rc-effect` and `proofs`, and their negative cases carry the suffix `-negative`.
 
 ## Known weaknesses
 
-The release history gives each in full (section Known weaknesses at release 1.5).
-
-- Estimates before routing understate routed slews (1.30 times for T17's slowest 300 pins), and the partitions'
-  balance limit is set from T13's routed delay, not from a model.
-- Further router calls in one session do not converge, so each ECO pass and the route check run in sessions of
-  their own.
-- Detailed routing keeps the stock antenna round, because the ECO stage without it stopped on DRT-1231 (P14).
-- Sign-off's extraction does not see fill, and `make fill-effect` bounds its effect. Partition Metal2 is 1.2 points
-  over its minimum (P19).
-- `make em` holds rms currents to the kit's average limits, since the kit gives no rms limit.
-- Decaps placed after routing can break Metal1 spacing (none found on P19 and T17).
-- The route check's 0.03 um margin around held clock wires is wider than some spacing rules need.
-- 216 top drivers have no wire and no parasitics.
-- A macro at R90 or R270 needs an upright copy for the global placer.
-- The elastic buffer's `clk_rx` flops are clocked on every lane clock cycle (2.34 mW a partition).
-- Global route can drop the non-default rule of congested clock nets (GRT-0273).
-- A clock net can stay over the flow's 0.18 ns slew target where no larger size is left.
-- `ROTATIONS` of 8 or 16 do not scale the comparators one for one.
-- Surviving mutants are argued in `doc/design_review.rst`. Top mutant 93 is caught only by an assertion, three rest
-  on counts the bench does not reach, and partition 25 and top 23 on undecided proofs.
+Those of release 1.5 still hold (release history): slews before routing are underestimated (1.30 times, T17),
+further router calls in one session do not converge, sign-off's extraction does not see fill, 216 top drivers have
+no wire, and the elastic buffer's `clk_rx` flops are clocked on every cycle (2.34 mW a partition).
+Surviving mutants are argued in `doc/design_review.rst`: top mutant 95 (release 1.4's 93) is caught only by an
+assertion, three rest on counts the bench does not reach, and partition 25 and top 23 on undecided proofs. The
+post-CTS repair can string buffers on a path that needs none (15 on `cfg_clear` to `host_inject` in P21), and the
+ECO stage's passes only resize them.
