@@ -534,6 +534,10 @@ The kit gives these average limits only, with no rms or peak limit. The check th
 average limit as well, which is the stricter reading because the rms of a pulse train is never below its average.
 Peak currents are reported but not judged. A ratio above 1.0 fails the check.
 
+In release 1.6's closing run the worst ratio is 0.952 in the partition (P22, a Via2 of ``clknet_3_1_0_clk_core_regs``)
+and 1.248 at the top (T19), on one single-cut via of the clock net ``clknet_4_8_0_clk_trunk_tap_ungated_out``, which
+misses the limit (``runs/release_1_6_closing_run.rst``). The table gives release 1.4's figures.
+
 .. list-table:: Worst ratio to the limit, release 1.4's closing run (P19 and T17)
    :header-rows: 1
 
