@@ -34,8 +34,12 @@ CHECK = CHECK_LEVEL=$(1) CHECK_DB=$(call results,$(1))/$(2).odb CHECK_NETLIST=$(
 UNITS = UNITS_DB=$(call results,$(1))/1_synth.odb UNITS_REPORT=$(call reports,$(1))/synth_units.txt \
   openroad -exit -no_splash scripts/report_units.tcl
 
-# one ECO stage for both levels, with each level's settings in its route.mk
-ECO_SCRIPT = flow/lib/eco.tcl
+# the ECO stage, with each level's settings in its eco.mk. eco_stage.tcl is eco.tcl with a hold margin and a current
+# bound on clock nets (ECO_HOLD_MARGIN, ECO_CLOCK_CURRENT). the partition's layout P22 was made by eco.tcl, and the
+# partition keeps it until its next layout run, when it takes eco_stage.tcl with its own settings and eco.tcl leaves
+# the tree
+ECO_SCRIPT_agnel_channel = flow/lib/eco.tcl
+ECO_SCRIPT_agnel_ed = flow/lib/eco_stage.tcl
 # a level's last router call after its ECO stage, in a session of its own (flow/lib/route_check.tcl; both levels
 # have one), and the stage that finishing follows
 route_check = $(wildcard flow/lib/route_check.tcl)
@@ -82,8 +86,8 @@ $(2)-route: $(2)-grt
 	  $(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk $(FLOW_COMMON) $(ROUTE_HOOKS) $(wildcard flow/$(1)/route.mk)
 
 $(2)-eco: $(2)-route
-	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run" \
-	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(ECO_SCRIPT) flow/lib/extract.tcl \
+	@$(STAGE) $(1) eco "$(call orfs_late,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $(FLOW_COMMON) flow/route.mk $(ECO_SCRIPT_$(1)) flow/lib/extract.tcl \
 	  $(wildcard flow/$(1)/route.mk flow/$(1)/eco.mk)
 
 $(2)-route-check: $(2)-eco

@@ -8,3 +8,17 @@ export ECO_RESULT = 5_4_eco.odb
 export ECO_MAX_PASSES = 3
 export ECO_CLOCK_NEAR_CELLS = free
 export ECO_CLOCK_AT_FAULT = guides
+
+# the top's ECO stage is flow/lib/eco_stage.tcl (flow.mk). hold is repaired to 0.04 ns at each corner, and a pass's
+# result counts as clean only with that much left: in T19 the stage's wire buffers on the log srams' address nets
+# took slow-corner hold from 0.023 to 0.009 ns on u_apb_slave/host_addr[5] to B_ADDR[4] of u_log_hi_ram (the macro's
+# hold time there is 0.872 ns), and the fill, which the stage's extraction does not see, took 0.012 ns more
+# (make fill-effect: -0.003 ns). 0.04 ns keeps three times that coupling
+export ECO_HOLD_MARGIN = 0.04
+# a clock net whose rms current, estimated from the largest corner's capacitance and the driver's shortest
+# transition (eco_stage.tcl), exceeds one cut's limit of 0.4 mA (SG13G2 Process Specification, section 2.15) is split
+# between its driver and a twin: in T19 the clock slew step's buf_16 on clknet_4_8_0_clk_trunk_tap_ungated_out
+# (233 fF) put 0.499 mA rms through the single cut at its pin (make em 1.248), which the estimate read as 0.761 mA.
+# the estimate reads about 1.4 times make em's figure, so the bound holds the tree's nets to about 0.7 of the limit
+export ECO_CLOCK_CURRENT = 0.4
+export ECO_CLOCK_SUPPLY = 1.2
