@@ -16,9 +16,10 @@ export ECO_CLOCK_AT_FAULT = guides
 # (make fill-effect: -0.003 ns). 0.04 ns keeps three times that coupling
 export ECO_HOLD_MARGIN = 0.04
 # a clock net whose rms current, estimated from the largest corner's capacitance and the driver's shortest
-# transition (eco_stage.tcl), exceeds one cut's limit of 0.4 mA (SG13G2 Process Specification, section 2.15) is split
-# between its driver and a twin: in T19 the clock slew step's buf_16 on clknet_4_8_0_clk_trunk_tap_ungated_out
-# (233 fF) put 0.499 mA rms through the single cut at its pin (make em 1.248), which the estimate read as 0.761 mA.
-# the estimate reads about 1.4 times make em's figure, so the bound holds the tree's nets to about 0.7 of the limit
-export ECO_CLOCK_CURRENT = 0.4
+# transition (eco_stage.tcl), exceeds 0.5 mA is split between its driver and a twin. in T19 the clock slew step's
+# buf_16 on clknet_4_8_0_clk_trunk_tap_ungated_out (233 fF) put 0.499 mA rms through the single cut at its pin against
+# one cut's limit of 0.4 mA (SG13G2 Process Specification, section 2.15; make em 1.248), which the estimate read as
+# 0.762 mA, 1.53 times. 0.5 mA so holds a tree net to about 0.33 mA in make em, 0.82 of the limit. a bound of 0.4 mA
+# split that net's two buf_8 halves again in the stage's first trial (0.468 and 0.436 mA estimated)
+export ECO_CLOCK_CURRENT = 0.5
 export ECO_CLOCK_SUPPLY = 1.2

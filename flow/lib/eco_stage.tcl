@@ -95,7 +95,7 @@ proc eco_driver {net} {
 # over the driver's transition time divided by 0.6, two transitions a period) but with the capacitance of the
 # largest corner, the driver's shortest transition of any corner and the period of the fastest clock, exceeds
 # ECO_CLOCK_CURRENT. all of the charge passes the first cut at the driver's pin. on the closing run's top, T19,
-# this read 0.708 mA for the net that make em put at 0.499 mA (a buf_16 that the clock slew step had chosen for
+# this read 0.762 mA for the net that make em put at 0.499 mA (a buf_16 that the clock slew step had chosen for
 # 233 fF), and 0.353 mA for the next tree net (0.270 mA in make em). each entry: net, driver, current in mA.
 # nets with a non-default rule are the trunk's, whose stages trunk.tcl sizes and places, and are left to make em
 proc eco_clock_currents {block} {
@@ -179,8 +179,14 @@ proc eco_split_clock_nets {block} {
     set loads [lsort -integer -index $axis $loads]
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
 
-    set name [$net getName]_split
-    set twin [odb::dbInst_create $block $half [$driver getName]_split]
+    # names not yet taken, for a net split again in a later pass
+    set suffix split
+    for {set count 2} {[$block findNet [$net getName]_$suffix] ne "NULL"
+        || [$block findInst [$driver getName]_$suffix] ne "NULL"} {incr count} {
+      set suffix split$count
+    }
+    set name [$net getName]_$suffix
+    set twin [odb::dbInst_create $block $half [$driver getName]_$suffix]
     lassign [$driver getLocation] x y
     $twin setLocation $x $y
     $twin setOrient [$driver getOrient]
