@@ -421,6 +421,16 @@ or the distance needs it. The target keeps the registers' clock pins near two th
 typical corner: the slow-to-typical slew ratio of these cells is about 0.65, and release 1.2's partition read
 0.115 ns on placement parasitics and 75 ps at sign-off. The trunk's and the clock ports' own nets are not resized.
 
+A strong driver on a heavy clock net also sets the current through the single cut at its output pin, which carries
+the whole net's charge. At the top, ``clock_slew.tcl`` took one tree buffer to ``buf_16`` for 233 fF in T19, whose
+cut then read 0.499 mA rms against the 0.4 mA of one cut (``make em`` 1.248, SG13G2 Process Specification, section
+2.15). The top's ECO stage (``flow/lib/eco_stage.tcl``) therefore estimates each tree net's rms current as
+``make em`` does, but from the largest corner's capacitance and the driver's shortest transition of any corner, and
+splits a net over ``ECO_CLOCK_CURRENT`` (0.5 mA on that estimate, about 0.33 mA in ``make em``) between its driver and
+a twin beside it, each one size down, with the loads parted at the median of their wider spread. The trunk's nets,
+which carry a non-default rule and which ``trunk.tcl`` sizes, are left out. The partition's layout (P22) was made
+before this step and keeps ``flow/lib/eco.tcl``; its heaviest tree net reads 0.952 of the limit in ``make em``.
+
 The data pins are held to 0.75 ns, a tenth of the ``clk_core`` period, by ``set_max_transition`` in both modes'
 constraints. Where a cell's or macro's own Liberty limit is lower, the lower one binds: the SRAMs' input pins allow
 0.595 ns at the slow corner, and sign-off reads each pin against its own limit. The timer does not apply ``set_max_transition -clock_path`` (a limit of 0.1 ns on ``clk_core`` found no

@@ -652,7 +652,8 @@ Frozen design
 (``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``flow/``, ``constraints/``, the design files and the scripts that
 the flow calls), written by ``scripts/frozen_sources.sh write`` from release 1.4's commit. ``make frozen-sources``
 compares the checkout with it and names every file that differs. The files that changes added to ``flow/``
-(``patch.mk`` and the ``eco_*`` scripts) are read only by the patch stages.
+(``patch.mk`` and ``eco_apply.tcl``, ``eco_hold.tcl``, ``eco_metal.tcl`` and ``eco_patch.py``) are read only by the
+patch stages; ``eco_stage.tcl`` is the top's ECO stage.
 
 ``scripts/layout_fingerprint.py`` reads a GDS with KLayout and writes one line a layer and datatype: the shape count,
 the count of cell placements that draw on the layer, and a digest of the sorted shapes and placements, so that time

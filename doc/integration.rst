@@ -6,10 +6,12 @@ partition ``agnel_channel``. It has one supply, six asynchronous clocks and no p
 are specified in Interface. The top's sign-off already reads the partition's LEF abstract, Liberty and GDS, so the chip
 takes ``agnel_ed`` whole. The partition's views are handed off for hierarchical checks only.
 
-Figures measured on a layout name their run. P22 for the partition and T19 for the top are release 1.6's closing
-run, ``make signoff`` started at 5040642 and advanced in the same build folder to commit b0dcd82 after the partition's
-first sign-off (P21) missed setup by 1.3 ps (``runs/release_1_6_closing_run.rst``). The hand-off views come from that
-build. A figure that this run did not measure keeps the run it was measured on. P19 and T17 are release 1.4's closing
+Figures measured on a layout name their run. P22 for the partition and T20 for the top are the present layout.
+P22 and T19 are release 1.6's closing run, ``make signoff`` started at 5040642 and advanced in the same build folder to
+commit b0dcd82 after the partition's first sign-off (P21) missed setup by 1.3 ps. T20 is T19's routed database through
+the top's ECO stage of 575bc12 (hold margin, clock current bound) and finishing, signed off with P22 in one
+``make signoff`` in the same build folder (``runs/release_1_6_closing_run.rst``, section T20). The hand-off views come
+from that build. A figure that this run did not measure keeps the run it was measured on. P19 and T17 are release 1.4's closing
 run (``runs/release_1_4_closing_run.rst``). P16 and T14 are the fourth closing run (release 1.3), ``make signoff``
 advanced in one build folder to commit f3bccbb, in which both levels gave SIGNOFF PASS and every project check passed
 (``runs/closure.rst``, section Fourth closing run). A figure that rests on the partition's abstract is marked as an
@@ -117,37 +119,37 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
      - Run
    * - ``u_ch0/u_datapath_gate``
      - 1.301 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_ch0/u_histogram_gate``
      - 1.551 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_ch1/u_datapath_gate``
-     - 1.395 ns
-     - T19 with P22
+     - 1.396 ns
+     - T20 with P22
    * - ``u_ch1/u_histogram_gate``
      - 1.645 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_ch2/u_datapath_gate``
-     - 1.334 ns
-     - T19 with P22
+     - 1.335 ns
+     - T20 with P22
    * - ``u_ch2/u_histogram_gate``
      - 1.584 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_ch3/u_datapath_gate``
      - 1.247 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_ch3/u_histogram_gate``
      - 1.497 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_cw_gate``
      - 0.492 ns
-     - T19 with P22
+     - T20 with P22
    * - ``u_reg_gate``
      - 1.381 ns
-     - T19 with P22
+     - T20 with P22
    * - ``clk_trunk_tap_ungated``
      - 1.217 ns
-     - T19 with P22
+     - T20 with P22
 
 .. list-table:: Clock arrival at the sinks
    :header-rows: 1
@@ -159,35 +161,35 @@ clock pin. The trunk arrival report is part of the hand-off (``trunk_arrival.rpt
    * - Spread of the four partition clock pins
      - at most 0.15 ns
      - 0.116 ns
-     - T19 with P22
+     - T20 with P22
    * - ``clk_core`` insertion delay
      - at most 5.1 ns
-     - 3.580 ns
-     - T19 with P22
+     - 3.566 ns
+     - T20 with P22
    * - ``clk_core`` sinks in each partition
      -
      - 2.807 to 3.440 ns, skew 0.485 ns (at most 0.6 ns)
-     - T19 with P22
+     - T20 with P22
    * - ``clk_core`` sinks of the top
      -
-     - 3.014 to 3.580 ns
-     - T19 with P22
+     - up to 3.566 ns
+     - T20 with P22
    * - ``clk_core`` skew across the block
      - at most 0.8 ns
-     - 0.774 ns
-     - T19 with P22
+     - 0.760 ns
+     - T20 with P22
    * - ``clk_rx0`` to ``clk_rx3`` insertion delay
      - at most 3.0 ns
      - 1.639, 1.983, 1.983 and 1.621 ns
-     - T19 with P22
+     - T20 with P22
    * - ``clk_rx`` skew, each lane
      - at most 0.5 ns
      - 0.361 ns
-     - T19 with P22
+     - T20 with P22
    * - ``clk_core`` flops behind a regional gate
      - at least 70%
      - 88.4% (11,087 of 12,544)
-     - T19 with P22
+     - T20 with P22
 
 The port budgets below count from the mean clock arrival at the block's registers. For each such port the hand-off
 constraints name the register whose arrival is nearest that mean at the slow and fast corners, so that the chip's
@@ -368,8 +370,8 @@ outside this budget.
      - T19
    * - Power on the workload run, typical corner
      -
-     - 64.02 mW for the block, of which 10.25 mW a partition (release 1.2: 91.98 and 15.23 mW)
-     - T19 with P22
+     - 64.04 mW for the block, of which 10.25 mW a partition (release 1.2: 91.98 and 15.23 mW)
+     - T20 with P22
 
 The top's IR drop is an estimate because the partitions enter that analysis as abstracts. The power comes from the
 testbench's sustained workload, which offers every lane a word on every ``clk_rx`` cycle, and each partition counts with
@@ -440,10 +442,12 @@ Sign-off's extraction does not see fill, so every timing, power and IR figure of
 layout without its fill. ``make fill-effect`` extracts both levels again with every fill shape as grounded metal,
 which couples more than the floating fill does, and runs the flat timing and the clock report on that extraction.
 
-In release 1.6's closing run (T19 with P22) the fill, taken as grounded, moved the worst hold slack at the slow corner
-from +0.009 ns to -0.003 ns in ``func`` and -0.002 ns in ``shift``, on ``u_apb_slave/host_addr[5]`` to ``B_ADDR[4]``
-of ``u_event_log/u_log_hi_ram``, so that target is missed, and every other figure held, the 28 clock report targets
-among them (``runs/release_1_6_closing_run.rst``, section Fill effect). In release 1.4's closing run (P19 and T17)
+On the present layout (T20 with P22) the fill, taken as grounded, leaves the worst hold slack at +0.062 ns at the
+slow corner and moves it from +0.065 ns to +0.066 ns at the fast corner; the worst setup slack at the slow corner
+moves from +0.325 ns to +0.222 ns in ``func``, the latest trunk arrival from 1.645 ns to 1.654 ns, and every target
+holds (``make fill-effect``, ``runs/release_1_6_closing_run.rst``, section T20). The top's ECO stage repairs hold to
+0.04 ns at each corner (``ECO_HOLD_MARGIN``), since on T19, repaired to zero, the grounded fill took the slow-corner
+hold of ``u_apb_slave/host_addr[5]`` to ``B_ADDR[4]`` of ``u_event_log/u_log_hi_ram`` from +0.009 ns to -0.003 ns. In release 1.4's closing run (P19 and T17)
 the fill, taken as grounded, moved the worst setup slack at the slow
 corner from +0.151 ns to +0.076 ns, the worst hold slack from +0.086 ns to +0.085 ns, the latest trunk arrival from
 1.544 ns to 1.552 ns (target 1.8 ns), the partition pin spread from 0.026 ns to 0.027 ns, the block skew from 0.622 ns
@@ -534,9 +538,12 @@ The kit gives these average limits only, with no rms or peak limit. The check th
 average limit as well, which is the stricter reading because the rms of a pulse train is never below its average.
 Peak currents are reported but not judged. A ratio above 1.0 fails the check.
 
-In release 1.6's closing run the worst ratio is 0.952 in the partition (P22, a Via2 of ``clknet_3_1_0_clk_core_regs``)
-and 1.248 at the top (T19), on one single-cut via of the clock net ``clknet_4_8_0_clk_trunk_tap_ungated_out``, which
-misses the limit (``runs/release_1_6_closing_run.rst``). The table gives release 1.4's figures.
+On the present layout the worst ratio is 0.952 in the partition (P22, a Via2 of ``clknet_3_1_0_clk_core_regs``) and
+0.814 at the top (T20, a Via3 of the trunk's ``clk_trunk_middle_out``). The top's ECO stage splits a clock tree net
+whose estimated rms current exceeds its bound (Clocking, section Clock buffers): on T19 the single-cut via at the
+``buf_16`` driver of ``clknet_4_8_0_clk_trunk_tap_ungated_out`` read 1.248, and on T20 its two ``buf_8`` halves read
+0.772 and 0.460 (``runs/release_1_6_closing_run.rst``, section T20). The partition's net at 0.952 was laid out before
+that step. The table gives release 1.4's figures.
 
 .. list-table:: Worst ratio to the limit, release 1.4's closing run (P19 and T17)
    :header-rows: 1
@@ -579,15 +586,15 @@ Timing at the block's boundary
      - within 0.351 ns (slow corner)
      - P22
    * - Setup, top, slow corner
-     - +0.811 ns, estimate
-     - T19
+     - +0.818 ns, estimate
+     - T20
    * - Hold, top, every corner
-     - +0.009 ns (slow corner), +0.059 ns (fast corner), estimate
-     - T19
+     - +0.062 ns (worst corner), estimate
+     - T20
    * - Setup and hold, flat across both levels, both modes
-     - setup +0.325 ns (slow, ``func``), +3.250 ns (slow, ``shift``); hold +0.009 ns (slow) and +0.059 ns
+     - setup +0.325 ns (slow, ``func``), +3.251 ns (slow, ``shift``); hold +0.062 ns (slow) and +0.065 ns
        (fast); every driver with a wire annotated
-     - T19 with P22
+     - T20 with P22
 
 The top's own sign-off times the partitions by their Liberty views, so its slack figures are estimates. The flat
 figures read each level's netlist and extracted parasitics and rest on no abstract.

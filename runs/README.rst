@@ -431,6 +431,17 @@ is the sign-off DRC count, and area is the placed standard-cell area that sign-o
      - 0
      - 0
      - 542,028
+   * - T20
+     - 575bc12
+     - agnel_ed
+     - T19's routed database from the ECO stage with a 0.04 ns hold margin and a split clock net: SIGNOFF PASS,
+       density on; make em 0.814, fill-effect passes
+     - +0.818 (met)
+     - 0.00
+     - +0.062 (met)
+     - 0
+     - 0
+     - 542,063
 
 Records of the runs that decided something:
 
@@ -465,6 +476,7 @@ Records of the runs that decided something:
 - ``release_1_5_closing_run.rst``: P20 and T18, release 1.5's closing run: the base rebuilt from release 1.4's
   commit, the patch at both levels, the frozen figures and the targets against release 1.4.
 - ``release_1_6_closing_run.rst``: P21, P22 and T19, release 1.6's closing run, a new run of both levels, with the
-  fill-effect miss.
+  fill-effect and current density misses, and T20, the top from its ECO stage with a hold margin and a clock current
+  bound (575bc12), signed off with P22.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level (written by ``signoff run
-  --record``): P22 and T19, release 1.6's closing run.
+  --record``): P22 and T20 (575bc12).

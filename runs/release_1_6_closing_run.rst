@@ -164,3 +164,59 @@ Checks not run, and what is left
 - Sign-off's ``equiv`` of the partition rests 2 of 8,990 compare points (``u_burst_track.shape_inner[2:1]``) on
   20,000 random cycles.
 - Top mutant 5 survives the draw and is argued in ``doc/design_review.rst``.
+
+T20: the top's ECO stage with a hold margin and a clock current bound
+----------------------------------------------------------------------
+
+T19 missed two project targets: ``make em`` read 1.248 at the top, on the single cut at the ``buf_16`` driver of
+``clknet_4_8_0_clk_trunk_tap_ungated_out`` (233 fF at the slow corner, sized by the clock slew step), and ``make
+fill-effect`` read hold at -0.003 ns on ``u_apb_slave/host_addr[5]`` to ``B_ADDR[4]`` of ``u_log_hi_ram``, where the
+ECO stage's wire buffers on the log SRAMs' address nets had taken the routed +0.023 ns to +0.009 ns and the stage
+repaired only negative slack. Commits e680c4d and 575bc12 give the top its own ECO script,
+``flow/lib/eco_stage.tcl`` (``flow/lib/eco.tcl`` with ``ECO_HOLD_MARGIN`` and ``ECO_CLOCK_CURRENT``; settings in
+``flow/agnel_ed/eco.mk``). The partition keeps ``eco.tcl``, so that P22's stages keep their inputs.
+
+The same build folder was advanced to 575bc12 and ``make signoff NUM_CORES=8`` run once. Every partition stage and
+the top's stages up to detailed routing were kept (inputs unchanged); the top ran again from its ECO stage (748 s,
+one pass), route check (351 s), fill (40 s), finishing (675 s) and views (182 s). A first start at e680c4d, with a
+bound of 0.4 mA, was stopped in its ECO stage: the first pass split the net and left its halves at 0.468 and
+0.436 mA estimated, and the second pass stopped on a name already taken while splitting them again. 575bc12 sets
+the bound to 0.5 mA (about 0.82 of the limit in ``make em``) and takes free names.
+
+ECO stage of T20 (``5_4_eco.log``)::
+
+    routed: slew pins 26, capacitance pins 0, setup 0.818 ns, hold 0.023 ns (margin 0.04 ns), clock nets over 0.5 mA 1
+    clock net clknet_4_8_0_clk_trunk_tap_ungated_out (0.751 mA estimated): clkbuf_4_8_0_clk_trunk_tap_ungated_out
+      and clkbuf_4_8_0_clk_trunk_tap_ungated_out_split, each sg13g2_buf_8, drive 3 and 3 loads
+    26 cells added or resized
+    70 nets routed again
+    after pass 1: slew pins 0, capacitance pins 0, setup 0.818 ns, hold 0.062 ns (margin 0.04 ns), clock nets over 0.5 mA 0
+
+The route check changed one net and left no fault or antenna. ``make signoff`` then ended with 20 passed, 0 failed:
+
+.. list-table:: T20 with P22, 575bc12
+   :header-rows: 1
+
+   * - Check
+     - T20 (T19)
+   * - ``signoff run`` top
+     - ``SIGNOFF PASS``, 31 checks; setup +0.818 ns (+0.811), hold +0.062 ns (+0.009); 31,192 cells (31,189),
+       542,063 um2; 64.04 mW (64.02); IR 0.095%
+   * - ``signoff run`` partition (P22, the same layout)
+     - ``SIGNOFF PASS``, 30 checks
+   * - ``make em``
+     - partition 0.952 (``clknet_3_1_0_clk_core_regs``), top 0.814 (``clk_trunk_middle_out``, Via3; T19 1.248). The
+       split net's halves read 0.772 (Via2) and 0.460
+   * - ``make fill-effect``
+     - pass: hold slow +0.062 ns with and without the fill, fast +0.065 to +0.066 ns; setup slow ``func``
+       +0.325 to +0.222 ns; latest trunk arrival 1.645 to 1.654 ns
+   * - ``make clock-report``
+     - 28 of 28; trunk arrival 0.492 to 1.645 ns, pin spread 0.116 ns, block skew 0.760 ns (0.774), ``clk_core``
+       insertion 3.566 ns
+   * - ``make flat-timing``
+     - setup +0.325 ns (slow, ``func``), hold +0.062 ns (slow), +0.065 ns (fast)
+   * - scan shift, reset-x, utilization, density, rc-calibration, and their negative cases
+     - pass
+
+The invocation ran from 11:42 to 13:27 UTC, 1 h 45 min, the top's density deck 3,598 s of it. No run from an empty build
+folder was made at 575bc12.

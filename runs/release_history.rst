@@ -16,7 +16,7 @@ levels.
    * - 1.6
      - not yet tagged
      -
-     - P22, T19 (built at 5040642, advanced to b0dcd82), first partition P21
+     - P22, T20 (built at 5040642, advanced to b0dcd82 and 575bc12), first partition P21, first top T19
      - ``release_1_6_closing_run.rst``
    * - 1.5
      - 3ed44cd
@@ -56,9 +56,10 @@ Release 1.6 adds the read-only register ``REVISION`` (0x024, 0x0106) and mends t
 statistics (a word read as a receive reset reaches the core side, a clear that meets no word, and a codeword beside
 a realignment). With the polarity control of release 1.5, these changes are made in the sources, and both levels
 are laid out anew from them. The ECO scripts and patch sets of releases 1.5 and 1.6 stay in the tree and run at
-9521aff. P22 and T19 give ``SIGNOFF PASS`` at both levels, and the block draws 64.02 mW. With the fill grounded,
-hold at the slow corner misses by 3 ps on one log SRAM address path, so the release is not yet tagged
-(``release_1_6_closing_run.rst``).
+9521aff. P22 and T19 gave ``SIGNOFF PASS`` at both levels, but T19 missed hold with the fill grounded and current
+density on one clock via. The top's ECO stage then took a hold margin and a clock current bound (575bc12), and
+P22 with T20 give ``SIGNOFF PASS`` with every project script passing; the block draws 64.04 mW. The release runs
+are not made and the release is not yet tagged (``release_1_6_closing_run.rst``).
 
 Release 1.5
 -----------

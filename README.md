@@ -9,7 +9,7 @@ passes a neighbor's 136-bit transmit bus through one register stage. There are 1
 in every region that has work only some of the time, and a scripted clk_core trunk down the corridor between the
 partitions.
 
-![Routed top of run T19 at b0dcd82 (release 1.6): the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
+![Routed top of run T20 at 575bc12 (release 1.6): the four partitions, the log SRAMs (purple) on the corridor's west side, the corridor's cells (grey) and the clk_core trunk (yellow)](runs/agnel_ed_layout.png)
 
 The picture is drawn by `make layout-picture` (`scripts/layout_picture.tcl`) and shows cells (decaps among them),
 macros and the trunk, not the metal fill. The specification is in `doc/` (start at `doc/index.rst`, ports and
@@ -19,35 +19,39 @@ registers in `doc/interface.rst`), the run records are in `runs/`, and every rel
 ## Targets and results
 
 Release 1.6 is release 1.4's design with the lane polarity control, the read-only register `REVISION` (0x024, reads
-0x0106) and three mends of the lane and codeword statistics, laid out anew at both levels. Both levels give
-`SIGNOFF PASS`, but two project targets are missed (timing with the fill grounded, current density at the top), so
-release 1.6 is not yet tagged
-and release 1.5 (3ed44cd, `v1.5`) is the last release. The figures are those of the closing run, partition P22 and top T19, from `make signoff` at 8 threads in a clean clone, recorded
-in `runs/release_1_6_closing_run.rst`. The clone's build started empty at 5040642, where the partition's sign-off
-missed setup by 1.3 ps (P21), and was advanced to b0dcd82, which gives the partition's ECO stage three passes, so
-that every stage from the partition's ECO stage on ran again. Where a row gives two figures, the first is the
-partition's. Release 1.5's figures are those of P20 and T18 at 3ed44cd.
+0x0106) and three mends of the lane and codeword statistics, laid out anew at both levels. The design is signed off
+at 575bc12: one `make signoff` at 8 threads gave `SIGNOFF PASS` at both levels and passed every project script
+(20 passed, 0 failed), on partition P22 and top T20. Release 1.6 is not yet tagged, since its release runs are not
+made, and release 1.5 (3ed44cd, `v1.5`) is the last release.
+
+P22 and T19 are release 1.6's closing run (`runs/release_1_6_closing_run.rst`): a clean clone whose build started
+empty at 5040642 (the partition's sign-off P21 missed setup by 1.3 ps) and was advanced to b0dcd82, which gives the
+partition's ECO stage three passes. T19 missed two project targets, timing with the fill grounded and current density
+at the top. T20 is the same build advanced to 575bc12, whose top ECO stage (`flow/lib/eco_stage.tcl`) repairs hold to
+0.04 ns and splits a clock net over its current bound; only the top's stages from its ECO stage on ran again, and
+`make signoff` signed both levels off and ran every project script on the result (same record, section T20). Where a
+row gives two figures, the first is the partition's. Release 1.5's figures are those of P20 and T18 at 3ed44cd.
 
 | Target | Specification | Release 1.6 | Release 1.5 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 and 31 checks | `SIGNOFF PASS`, 31 checks | P22, T19, b0dcd82 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 and 31 checks | `SIGNOFF PASS`, 31 checks | P22, T20, 575bc12 |
 | Statistics mends (receive reset, clear, codewords) | a test each, failing before the mend | `reset_rx`, `bursty`, `hist_access` fail on fd37d7a's RTL and pass | not made | bench, 578a863 |
-| `REVISION` | reads 0x0106, writes fail | pass (bench and two faults) | answers `pslverr` | P22, T19, b0dcd82 |
-| Block power, workload, typical corner | at most 78.0 mW | 64.02 mW, 10.25 mW a partition | 63.54 mW, 10.14 mW | T19, P22, b0dcd82 |
+| `REVISION` | reads 0x0106, writes fail | pass (bench and two faults) | answers `pslverr` | P22, T20, 575bc12 |
+| Block power, workload, typical corner | at most 78.0 mW | 64.04 mW, 10.25 mW a partition | 63.54 mW, 10.14 mW | T20, P22, 575bc12 |
 | Setup, hold, partition | no negative slack | +0.024 ns, +0.121 ns | +0.151 ns, +0.022 ns | P22, b0dcd82 |
-| Setup, hold, top | no negative slack | +0.811 ns, +0.009 ns (slow corner) | +0.685 ns, +0.086 ns | T19, b0dcd82 |
-| Cells, cell area | reported | 24,228 and 31,189, 376,312 and 542,028 um2 | 24,177 and 30,955, 375,898 and 539,378 um2 | P22, T19, b0dcd82 |
-| Checked words, slowest lane | at least 100 M words/s | 100 M words/s | 100 M words/s | P22, T19, b0dcd82 |
-| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | 256 x 32 | T19, b0dcd82 |
-| Static IR drop | at most 1.5% a level | 0.048%, 0.095% | 0.044%, 0.228% | P22, T19, b0dcd82 |
-| Clock report | 28 targets, trunk arrival at most 1.8 ns | all met, trunk arrival 0.492 to 1.645 ns, block skew 0.774 ns | all met, 0.474 to 1.546 ns, 0.620 ns | T19, b0dcd82 |
-| Flat timing | no negative slack | setup +0.325 ns, hold +0.009 ns (slow corner) | +0.151 ns, +0.086 ns | T19 with P22, b0dcd82 |
-| Timing with the fill grounded | every target | **missed**: hold -0.003 ns at the slow corner, one log SRAM address pin; setup +0.222 ns | pass, +0.076 ns | T19 with P22, b0dcd82 |
-| Current density | at most 1.0 of the limit | **missed** at the top: 0.952, 1.248 (one single-cut via of a clock net) | 0.839, 0.837 | P22, T19, b0dcd82 |
-| Metal density | the kit's rules | pass, Metal2 36.28% and 37.75% | pass | P22, T19, b0dcd82 |
-| Scan shift, reset simulation | pass | pass at both levels | pass | P22, T19, b0dcd82 |
-| Line and branch coverage | at least 90% each | 99.77% and 98.06%, 99.86% and 98.49% | 99.77% and 98.04%, 99.86% and 98.46% | P22, T19, b0dcd82 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18, 27 and 16 | 27 and 18, 28 and 17 | P22, T19, b0dcd82 |
+| Setup, hold, top | no negative slack | +0.818 ns, +0.062 ns | +0.685 ns, +0.086 ns | T20, 575bc12 |
+| Cells, cell area | reported | 24,228 and 31,192, 376,312 and 542,063 um2 | 24,177 and 30,955, 375,898 and 539,378 um2 | P22, T20, 575bc12 |
+| Checked words, slowest lane | at least 100 M words/s | 100 M words/s | 100 M words/s | P22, T20, 575bc12 |
+| User-pattern lock, words x rotations | at most 8,192 | 256 x 32 = 8,192 | 256 x 32 | T20, 575bc12 |
+| Static IR drop | at most 1.5% a level | 0.048%, 0.095% | 0.044%, 0.228% | P22, T20, 575bc12 |
+| Clock report | 28 targets, trunk arrival at most 1.8 ns | all met, trunk arrival 0.492 to 1.645 ns, block skew 0.760 ns | all met, 0.474 to 1.546 ns, 0.620 ns | T20, 575bc12 |
+| Flat timing | no negative slack | setup +0.325 ns, hold +0.062 ns (slow corner) | +0.151 ns, +0.086 ns | T20 with P22, 575bc12 |
+| Timing with the fill grounded | every target | pass: setup +0.222 ns, hold +0.062 ns (slow corner); T19 missed hold by 3 ps | pass, +0.076 ns | T20 with P22, 575bc12 |
+| Current density | at most 1.0 of the limit | pass: 0.952, 0.814; T19 read 1.248 at the top | 0.839, 0.837 | P22, T20, 575bc12 |
+| Metal density | the kit's rules | pass | pass | P22, T20, 575bc12 |
+| Scan shift, reset simulation | pass | pass at both levels | pass | P22, T20, 575bc12 |
+| Line and branch coverage | at least 90% each | 99.77% and 98.06%, 99.86% and 98.49% | 99.77% and 98.04%, 99.86% and 98.46% | P22, T20, 575bc12 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 and 18, 27 and 16 | 27 and 18, 28 and 17 | P22, T20, 575bc12 |
 
 ## Releases
 
@@ -63,7 +67,7 @@ partition's. Release 1.5's figures are those of P20 and T18 at 3ed44cd.
 
 ## Open
 
-- The ECO scripts and patch sets of releases 1.5 and 1.6 (`flow/patch.mk`, `flow/lib/eco_*`, `scripts/*fingerprint*`,
+- The ECO scripts and patch sets of releases 1.5 and 1.6 (`flow/patch.mk`, `flow/lib/eco_apply.tcl`, `eco_hold.tcl`, `eco_metal.tcl`, `eco_patch.py`, `scripts/*fingerprint*`,
   `scripts/frozen_sources.sh`, `eco/`, configurations in `eco/signoff/`) stay in the tree and run at 9521aff, where
   the sources are release 1.4's; neither `make` nor CI runs them. The metal-only `REVISION` change on release 1.5's
   top was never completed (`runs/release_1_6_trials.rst`).
@@ -73,13 +77,12 @@ partition's. Release 1.5's figures are those of P20 and T18 at 3ed44cd.
 - Partition mutant 25 and top mutant 23 rest on arguments that `make proofs` did not decide. Top mutant 5 survives
   the draw again and is argued (`doc/design_review.rst`). Sign-off's `equiv` of the partition rests 2 of 8,990
   compare points (`u_burst_track.shape_inner[2:1]`) on 20,000 random cycles.
-- With the fill grounded, hold at the slow corner misses by 3 ps (func) and 2 ps (shift) on one path,
-  `u_apb_slave/host_addr[5]` to `B_ADDR[4]` of `u_event_log/u_log_hi_ram`, whose hold time there is 0.872 ns; without
-  the fill it is +0.009 ns (T19, `make fill-effect`). The closing run's own fill-effect step passed because its
-  status was that of a pipe into `tee` (fixed in d87034c; rerun on the closing build). The flow repairs hold with
-  no margin at the slow corner, so the address paths of the log SRAMs need one before release.
-- `make em` at the top reads 1.248 of the limit on one single-cut Via3 of clock net
-  `clknet_4_8_0_clk_trunk_tap_ungated_out` (0.211 mA rms against 0.169 mA); the partition reads 0.952 (T19, P22).
+- The partition's layout P22 keeps `flow/lib/eco.tcl`, the ECO stage without the hold margin and the clock current
+  bound, until its next layout run. Its heaviest clock tree net, `clknet_3_1_0_clk_core_regs`, reads 0.952 of the
+  current limit in `make em` (a pass, near the limit), and its hold slack is +0.121 ns.
+- The top's trunk nets are outside the clock current bound and read up to 0.814 of the limit (`clk_trunk_middle_out`).
+- No run from an empty build folder was made at 575bc12 or b0dcd82: the build started empty at 5040642 and was
+  advanced, each stage rerunning where the content of its inputs changed.
 - The release runs (`signoff run ... --release`) and the tag are not done.
 - No row of `signoff/pending` is open.
 
