@@ -80,7 +80,29 @@ reset-x-negative:
 	grep -q "^FAIL agnel_channel: ev_locked is x" $(RESET_X_BROKEN)/agnel_channel.log
 	@echo "reset-x-negative: both broken copies refused"
 
-.PHONY: power-breakdown ci ci-top-synth ci-floorplan-negative lef-antenna-negative reset-x reset-x-negative
+# the bench at the other allowed values of ROTATIONS (8 and 16), each on a copy of rtl/ with the default set
+BENCH_ROTATIONS_DIR = $(BUILD)/bench_rotations
+
+bench-rotations:
+	BENCH_ROTATIONS_BUILD=$(BENCH_ROTATIONS_DIR) scripts/bench_rotations.sh
+
+# it must fail on a search that compares one shift group where two are needed, which changes no output at the
+# default of 32, and refuse a copy whose default it cannot set
+bench-rotations-negative:
+	rm -rf $(BENCH_ROTATIONS_DIR)/negative
+	mkdir -p $(BENCH_ROTATIONS_DIR)/negative
+	! BENCH_ROTATIONS_BUILD=$(BENCH_ROTATIONS_DIR)/negative/one_choice \
+	  BENCH_PATCH=tests/faults/upat_lock_one_choice.patch scripts/bench_rotations.sh \
+	  > $(BENCH_ROTATIONS_DIR)/negative/one_choice.log
+	grep -q "^FAIL r8 upat_last: BENCH FAIL" $(BENCH_ROTATIONS_DIR)/negative/one_choice.log
+	grep -q "^FAIL r16 upat_last: BENCH FAIL" $(BENCH_ROTATIONS_DIR)/negative/one_choice.log
+	! BENCH_ROTATIONS_BUILD=$(BENCH_ROTATIONS_DIR)/negative/default BENCH_RUNS=workload \
+	  BENCH_PATCH=tests/cases/bench_rotations/default_written_otherwise.patch scripts/bench_rotations.sh \
+	  > $(BENCH_ROTATIONS_DIR)/negative/default.log
+	grep -q "^FAIL r8: copy not made: .*found 0 times, not once" $(BENCH_ROTATIONS_DIR)/negative/default.log
+	@echo "bench-rotations-negative: the one-group search fails upat_last at 8 and 16, the unset default is refused"
+
+.PHONY: power-breakdown ci bench-rotations bench-rotations-negative ci-top-synth ci-floorplan-negative lef-antenna-negative reset-x reset-x-negative
 
 # shift simulation of every scan chain of LEVEL (agnel_channel or agnel_ed) on the netlist of SCAN_STAGE
 SCAN_STAGE ?= 6_final

@@ -632,7 +632,7 @@ stages on P19's and T17's databases (trial runs E1 to E6, recorded in ``runs/rel
 Sign-off mutants and bench weaknesses
 -------------------------------------
 
-The mutants that the release run's sign-off left as survivors, and three weaknesses of the bench, are listed below
+The mutants that the release run's sign-off left as survivors, and weaknesses of the bench, are listed below
 with the bench section that now catches each, or the reason why no input sequence tells it from the design. Mutant
 numbers are those of the mutants reports of ``signoff/agnel_channel.toml`` (partition) and ``signoff/agnel_ed.toml``
 (top). The draw is stable for one RTL; release 1.4's receive reset fix drew it anew. The survivors of the release 1.4
@@ -759,6 +759,18 @@ gives the same values, since ``request_invert`` changes only on the edge that ca
    * - LANE_STATUS after a receive reset
      - ``reset_rx`` passed by one ``clk_core`` cycle of access latency that Interface did not fix.
      - Interface, section Resets, gives the latency of bit 3. ``reset_rx`` reads lanes 0 and 2 in the first cycle with bit 3 free and lanes 1 and 3 from the fourth ``pclk`` edge with bit 3 clear.
+   * - Search groups at 8 and 16 rotations
+     - ``upat_lock.sv:38`` with its condition inverted, ``CHOICES = (GROUPS != 1) ? 1 : 2``, so that one shift group
+       is compared at 8 and 16 rotations and a word that enters the check stage as the group moves on is compared at
+       the shifts of the group before. At 32 both choices compare group 0 and no output changes. The bench ran at 32
+       only, as sign-off runs it, so every test of ``make ci`` passed on the change.
+     - Caught by ``make bench-rotations``, which runs all twelve runs on copies of the RTL with ``ROTATIONS`` at 8 and
+       at 16 (Top-level testbench, section Other values of ROTATIONS). With the change, ``upat_last``, ``bursty``,
+       ``hist_merge`` and ``hist_access`` fail at both values; in ``upat_last`` lane 0 reads ``LANE_STATUS`` 2
+       (searching) against 1 at 8, and ``WORDS_LO`` 0x483 against 0x683 at 16. ``make bench-rotations-negative`` and
+       the ``[[fault]]`` of ``signoff/agnel_channel.toml`` with ``tests/faults/upat_lock_one_choice.patch`` apply it.
+       No section is written for a candidate on the first word of a group's period alone, and neither coverage nor a
+       mutant draw is measured at 8 or 16.
 
 Departures from the plan
 ------------------------

@@ -73,6 +73,8 @@ step lef-antenna-bad make lef-antenna-negative NUM_CORES=4
 step spares-bad make spares-negative NUM_CORES=4
 step fill-effect-bad make fill-effect-negative
 step density-report-bad make density-report-negative
+step bench-rotations make bench-rotations
+step bench-rotations-bad make bench-rotations-negative
 
 wait "$function_checks"
 collect channel-function

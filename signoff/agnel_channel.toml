@@ -131,6 +131,14 @@ fails = "bench"
 patch = "tests/faults/drop_clear_without_notice.patch"
 fails = "bench"
 
+# at 8 and 16 rotations the search must compare the present shift group and the next, since the group can move on
+# between the comparison and the check stage; one group compared changes no output at the default of 32, so the
+# project's target runs the bench at 8 and 16 on copies with the default set
+[[fault]]
+patch = "tests/faults/upat_lock_one_choice.patch"
+command = "make bench-rotations"
+says = "FAIL r8 upat_last"
+
 # coverage
 [[coverage.exclude]]
 module = "upat_lock"

@@ -94,16 +94,16 @@ a `SIGNOFF PASS` from `signoff run signoff/NAME.toml` signs a level off. Build o
 to a cache folder, and a stage reruns only when the content of its inputs changes.
 
 - `make ci` is the test command that CI runs: `signoff run ... --only lock,design,bench,mutants,coverage` at both
-  levels, the partition's flow through global placement with its checks, `signoff run --early` at both levels, and
-  the negative cases. It ends with a line `N passed, N failed`. A clean clone of c09a57f with an empty `HOME` gave 12 passed, 0 failed in
-  20 minutes.
+  levels, the partition's flow through global placement with its checks, `signoff run --early` at both levels, the
+  bench at 8 and 16 rotations (`make bench-rotations`) and the negative cases. It ends with a line
+  `N passed, N failed`. A clean clone of c09a57f with an empty `HOME` gave 12 passed, 0 failed in 20 minutes.
 - `make signoff` (`scripts/signoff.sh`) builds both levels, signs each off with `--record`, runs the project's
   checks on the result and ends with the current density check.
 - Flow stages per level (`channel-` or `top-`) are `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`,
   `route`, `eco`, `route-check`, `fill` and `finish`. `make views` writes the hand-off views to `build/handoff/`.
-- The project's checks are `make power-activity`, `power-estimate`, `power-breakdown`, `scan-shift`, `reset-x`,
-  `flat-timing`, `clock-report`, `utilization`, `density-report`, `fill-effect`, `em`, `spare-list`,
-  `rc-calibration`, `rc-effect` and `proofs`, and their negative cases carry the suffix `-negative`.
+- The project's checks are `make bench-rotations`, `power-activity`, `power-estimate`, `power-breakdown`,
+  `scan-shift`, `reset-x`, `flat-timing`, `clock-report`, `utilization`, `density-report`, `fill-effect`, `em`,
+  `spare-list`, `rc-calibration`, `rc-effect` and `proofs`, and their negative cases carry the suffix `-negative`.
 
 ## Known weaknesses
 
@@ -111,6 +111,7 @@ Those of release 1.5 still hold (release history): slews before routing are unde
 further router calls in one session do not converge, sign-off's extraction does not see fill, 216 top drivers have
 no wire, and the elastic buffer's `clk_rx` flops are clocked on every cycle (2.34 mW a partition).
 Surviving mutants are argued in `doc/design_review.rst`: top mutant 95 (release 1.4's 93) is caught only by an
-assertion, three rest on counts the bench does not reach, and partition 25 and top 23 on undecided proofs. The
-post-CTS repair can string buffers on a path that needs none (15 on `cfg_clear` to `host_inject` in P21), and the
-ECO stage's passes only resize them.
+assertion, three rest on counts the bench does not reach, and partition 25 and top 23 on undecided proofs. At 8
+and 16 rotations the bench runs (`make bench-rotations`), but no coverage or mutant draw is measured. The post-CTS
+repair can string buffers on a path that needs none (15 on `cfg_clear` to `host_inject` in P21), and the ECO stage's
+passes only resize them.
