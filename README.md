@@ -96,7 +96,7 @@ to a cache folder, and a stage reruns only when the content of its inputs change
 - `make ci` is the test command that CI runs: `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, the partition's flow through global placement with its checks, `signoff run --early` at both levels, the
   bench at 8 and 16 rotations (`make bench-rotations`) and the negative cases. It ends with a line
-  `N passed, N failed`. A clean clone of c09a57f with an empty `HOME` gave 12 passed, 0 failed in 20 minutes.
+  `N passed, N failed`. A clean clone of fb8457d with an empty `HOME` gave 14 passed, 0 failed in 15 minutes.
 - `make signoff` (`scripts/signoff.sh`) builds both levels, signs each off with `--record`, runs the project's
   checks on the result and ends with the current density check.
 - Flow stages per level (`channel-` or `top-`) are `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`,
